@@ -1,0 +1,221 @@
+Alien-crosstalk canceller: interface
+====================================
+
+This note specifies what is seen at the ports and registers of ``axc``. The
+number formats, the prediction and the update are defined in the design plan
+(*Alien-crosstalk canceller: design plan*, sections Number formats and
+Update). Bit 0 is the least significant bit of every bus.
+
+Ports
+-----
+
+===================  =====  ====  =====================================================
+port                 bits   dir   meaning
+===================  =====  ====  =====================================================
+``clk``              1      in    core clock, 889 ps
+``rst_n``            1      in    core reset, active low, asynchronous assertion
+``ring_clk``         1      in    ring clock, 4 ns, asynchronous to ``clk``
+``ring_rst_n``       1      in    ring reset, active low, asynchronous assertion
+``smp_valid``        1      in    a sample vector is on ``smp_data``
+``smp_frame``        1      in    with ``smp_valid``: first symbol of a frame
+``smp_data``         48     in    pair p's 12-bit sample in bits 12p+11:12p
+``fb_valid``         1      out   one cycle for each accepted vector
+``fb_decision``      16     out   pair p's level index in bits 4p+3:4p
+``fb_error``         48     out   pair p's error in bits 12p+11:12p
+``dm_valid``         1      out   one cycle for each accepted vector
+``dm_frame``         1      out   ``smp_frame`` of that vector
+``dm_soft``          48     out   pair p's soft value in bits 12p+11:12p
+``dm_decision``      16     out   as ``fb_decision``
+``ring_in_valid``    1      in    a flit is on ``ring_in_data`` (``ring_clk``)
+``ring_in_data``     32     in    flit from the previous slave
+``ring_out_valid``   1      out   a flit is on ``ring_out_data`` (``ring_clk``)
+``ring_out_data``    32     out   flit to the next slave
+``test_mode``        1      in    scan test: the ring logic runs on ``clk``
+``scan_en``          1      in    scan shift enable, also the clock gates' test enable
+``scan_in``          8      in    chain inputs
+``scan_out``         8      out   chain outputs
+===================  =====  ====  =====================================================
+
+``clk``, the west ports and the east ports are timed against ``clk``; the
+ring ports against ``ring_clk``. In functional mode ``test_mode`` and
+``scan_en`` are low.
+
+Sample stream
+-------------
+
+A vector is accepted in each cycle in which ``smp_valid`` is high and the core
+is out of reset. Vectors may arrive in any pattern with at least one idle
+cycle between two of them, so at most one every two cycles; a vector that
+follows the previous one directly is outside this specification. The four
+pairs of the vector are processed together.
+
+For each accepted vector the block drives ``fb_valid`` for one cycle exactly 4
+cycles after ``smp_valid`` (counting the cycle in which ``smp_valid`` is high
+as 0), with the decisions and errors of that vector, and ``dm_valid`` for one
+cycle exactly 6 cycles after, with its soft values, decisions and frame flag.
+Between valid cycles the data outputs hold their last values.
+
+``fb_error`` and ``dm_soft`` follow the formulas of the design plan exactly,
+with the coefficient set in use. With ``CANCEL_ENABLE`` clear the prediction is
+zero.
+
+Coefficient sets and the swap
+-----------------------------
+
+The block holds an active set, used by the slicers, and a shadow set, written
+either by an update's load or over the ring. A swap copies the whole shadow
+set into the active set.
+
+* A swap is armed by a complete load from an update, or by the ring command
+  ``ARM_SWAP``. It happens at the next accepted vector with ``smp_frame`` set,
+  and disarms. The flagged vector is predicted wholly with the old set, and
+  the next vector wholly with the new set.
+* An update's load writes every shadow word, in index order, one a cycle.
+  It disarms the swap at its first word and arms it after its last, unless
+  ``OVERRIDE`` was set at any time during the load.
+* ``OVERRIDE`` is sampled when an update's load would start. If it is set,
+  the solver's result is dropped whole: no shadow word is written, the arming
+  is unchanged, the abort checks are not applied, and ``DROPPED`` is set.
+* Setting ``OVERRIDE``, or any ring write to a shadow word, disarms the swap
+  until the next ``ARM_SWAP``.
+* A ring write to a shadow word, or ``ARM_SWAP``, that arrives during a load is
+  held until the load has ended and then takes effect; its response comes
+  after that. With ``OVERRIDE`` clear, a ring write to a shadow word is
+  refused with an error response.
+* An aborted update writes no shadow word and leaves the arming unchanged.
+
+So only a complete set from one source becomes active: a frame strobe can
+never activate a set that is partly written.
+
+Update
+------
+
+``START_UPDATE`` begins an update when none is running. The capture starts
+with the first error vector that leaves the slicers after the command has
+reached the core, and takes 4,096 consecutive accepted vectors. The walk,
+solve and load follow as the design plan describes. ``STATUS.PHASE`` shows the
+step. At the end ``DONE``, ``ABORTED`` or ``DROPPED`` is set, and
+``UPDATE_CYCLES`` gives the number of ``clk`` cycles from the write of row 0 to
+the last shadow word (or to the end of the solve when nothing was loaded),
+saturating at 65,535. ``START_UPDATE`` during an update is refused with an
+error response and changes nothing.
+
+The capture memory can be read over the ring while no update runs. A
+readback request during an update is refused with an error response.
+
+Ring flits
+----------
+
+The ring carries one 32-bit flit a ``ring_clk`` cycle, qualified by
+``*_valid``.
+
+=======  ==============  ========================================================
+bits     field           meaning
+=======  ==============  ========================================================
+31:30    kind            0 read request, 1 write request, 2 read response,
+                         3 write response
+29       error           in a response: the request was refused or cut by a reset
+28:27    hop             see below
+26:16    address         register address
+15:0     data            write data, or read data in a read response (0 otherwise)
+=======  ==============  ========================================================
+
+Forwarding. A request with hop 0 is for this slave. A request with any other
+hop is forwarded with the hop decremented. A response is forwarded with the
+hop incremented modulo 4. A slave sends its own responses with hop 0, so the
+hop of a response that reaches the master counts the slaves that forwarded
+it, which identifies the port that sent it. Forwarded flits leave
+``ring_out_*`` one ``ring_clk`` cycle after they arrive.
+
+Requests for this slave. The slave holds one request at a time and passes it
+to the core domain. Its response has the request's address, kind plus 2, and
+hop 0. It leaves on the first cycle in which the slave has no flit to forward.
+A request that arrives while one is held, or while the core domain is in
+reset, is turned in place into an error response, in the same cycle slot as a
+forwarded flit would take.
+
+Latency. A register read or write takes a few ``ring_clk`` cycles for the
+clock crossing, plus, for a capture read, the memory read, and, for a held
+request, the end of a load.
+
+Registers
+---------
+
+Addresses are 11 bits and data 16 bits. A write to an address that is not
+writable, or a request to an address that is not mapped, gets an error
+response and changes nothing. Reads have no side effects.
+
+=============  ===============  ======  =====  =============================================
+address        name             access  reset  fields
+=============  ===============  ======  =====  =============================================
+0x000          ID               R       -      0xAC00 + ``OLDER_TAPS``
+0x001          CONTROL          RW      0      bit 0 CANCEL_ENABLE, bit 1 OVERRIDE
+0x002          COMMAND          W       -      bit 0 START_UPDATE, bit 1 ARM_SWAP (reads 0)
+0x003          STATUS           R       0      see below
+0x004          UPDATE_CYCLES    R       0      cycles of the last update, saturating
+0x005          SWAP_COUNT       R       0      swaps since reset, modulo 2^16
+0x008          CAPTURE_ROW      RW      0      bits 11:0, the row for readback
+0x010 + p      CAPTURE_DATA[p]  R       -      pair p's 16-bit word of row CAPTURE_ROW
+0x040 + i      SHADOW[i]        RW      0      shadow word i, sign-extended on read
+0x080 + i      ACTIVE[i]        R       0      active word i, sign-extended
+=============  ===============  ======  =====  =============================================
+
+Word i runs over 0..15 + 4L (design plan, Coefficient words). Writes to
+SHADOW take bits 11:0. CAPTURE_DATA is refused during an update.
+
+STATUS fields:
+
+=====  ============  ===============================================================
+bit    name          meaning
+=====  ============  ===============================================================
+0      BUSY          an update is running
+3:1    PHASE         0 idle, 1 capture and walk, 2 walk, 3 solve, 4 load
+4      DONE          the last update loaded the shadow set
+5      ABORTED       the last update was aborted by the solver
+6      DROPPED       the last update's result was dropped (override)
+7      SWAP_ARMED    a swap is armed
+=====  ============  ===============================================================
+
+DONE, ABORTED and DROPPED clear when an update starts.
+
+Resets
+------
+
+Each reset is asynchronous in assertion and synchronous in release. Hold each
+reset low for at least 16 ns (four cycles of the ring clock).
+
+Core reset alone (``rst_n``). The core goes into reset two ``clk`` cycles after
+``rst_n`` falls and leaves it four cycles after it rises. In reset it ignores
+``smp_valid``, drives ``fb_valid`` and ``dm_valid`` low, and clears every core
+register: coefficients, control, status, the update, the error history. The
+ring keeps forwarding flits. A request for this slave that arrives while the
+core is in reset gets an error response. A request that the core had not
+answered when its reset came gets an error response once the ring side is
+out of reset, and is never executed after the reset.
+
+Ring reset alone (``ring_rst_n``). The ring side drops incoming flits and
+drives ``ring_out_valid`` low. A request in flight is lost with no response;
+if the core had already executed it, its effect stays. The core keeps
+processing samples and any update carries on.
+
+First cycle after a reset. A vector offered in the first cycle after the core
+leaves reset is accepted. A flit offered in the first ``ring_clk`` cycle after
+the ring side leaves reset is accepted.
+
+Meeting requests
+----------------
+
+=======================================  ===================================================
+requests that meet                       outcome
+=======================================  ===================================================
+ring write to SHADOW during a load       held until the load ends, then written; disarms
+``ARM_SWAP`` during a load               held until the load ends, then arms
+``OVERRIDE`` set during a load           the load finishes writing, and does not arm
+override set when the load starts        result dropped whole, DROPPED, arming unchanged
+``START_UPDATE`` during an update        error response, no effect
+frame strobe during ring SHADOW writes   swaps only if armed, which a shadow write prevents
+CAPTURE_DATA read during an update       error response
+capture write and walk read, one cycle   the capture write goes first, the read next cycle
+two requests for this slave              the second is answered with an error response
+request while the core is in reset       error response
+=======================================  ===================================================
