@@ -76,8 +76,9 @@ set into the active set.
 * ``OVERRIDE`` is sampled when an update's load would start. If it is set,
   the solver's result is dropped whole: no shadow word is written, the arming
   is unchanged, the abort checks are not applied, and ``DROPPED`` is set.
-* Setting ``OVERRIDE``, or any ring write to a shadow word, disarms the swap
-  until the next ``ARM_SWAP``.
+* A write of CONTROL with ``OVERRIDE`` set (whether or not it was set
+  before), or any ring write to a shadow word, disarms the swap until the next
+  ``ARM_SWAP``.
 * A ring write to a shadow word, or ``ARM_SWAP``, that arrives during a load is
   held until the load has ended and then takes effect; its response comes
   after that. With ``OVERRIDE`` clear, a ring write to a shadow word is

@@ -170,7 +170,8 @@ Solve
 Abort and override
    A pivot at or below zero, or a coefficient outside its format, aborts the
    update, and the shadow set keeps its contents. With δ on every diagonal an
-   all-zero or constant capture gives zero coefficients and does not abort.
+   all-zero capture gives zero coefficients, and a constant capture gives a
+   matrix that predicts the constant and taps near zero. Neither aborts.
    The load, override and swap rules are in the interface document.
 
 Update time, from the first captured row to the last shadow word, at

@@ -1,0 +1,20 @@
+{
+  "top": "axc",
+  "files": ["rtl/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
+    {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {"top": "axc_tb", "files": ["tb/axc_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
+            "plusargs": ["+test=workload"]},
+  "spec": "doc/plan.rst",
+  "model": "model/axc_model.py",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/axc_func.sdc"]},
+  "goal": {"figure": "bench_update_ns", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
