@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and saw only the requirements and the plan. Each finding below came with a
+failing case, and the plan in *Alien-crosstalk canceller: design plan* carries
+every fix. A second reading of the plan and the requirements gave findings
+S1 to S4, which are entered the same way. The last column names the model
+run, testbench run (``+test=NAME``) or flow run that covers the finding, as
+listed in *Verification* and in the runs table.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Uncoupled AR(1) noise with ρ = 0.9: solving the older taps from the
+       pair's own lags counts its correlation twice. The residual was 4.45σ²
+       against 1.00σ² for the matrix alone.
+     - serious
+     - The matrix is solved first; the taps predict what it leaves, with
+       c(l) = r(l) − Σ_q B[p][q] R_{l−1}[q][p].
+     - ``model/residual.py`` (uncoupled, coupled and common noise)
+   * - 2
+     - Registers behind clock gates are never reset, because the gate enables
+       are low during reset.
+     - serious
+     - Every functional gate enable is forced on while its domain's reset is
+       asserted.
+     - ``+test=registers`` reads every register in the first cycles after
+       reset; the four-state Icarus run
+   * - 3
+     - A reset of one domain alone replays a completed ring request or
+       executes one during the other domain's reset.
+     - serious
+     - Each reset is synchronized into the other domain and returns both
+       sides of the handshake to idle; a cut request gets an error response
+       and is never replayed.
+     - ``+test=core_reset`` and ``+test=ring_reset``
+   * - 4
+     - A swap at a frame strobe installs a set that is partly from a solver
+       load and partly from ring writes.
+     - serious
+     - A load writes the whole set from one source, override is sampled at
+       the load's start, and only a complete load or ``ARM_SWAP`` arms.
+     - ``+test=conflicts``
+   * - 5
+     - Stage A of the loop had 886 of 889 ps before routing at the slow
+       corner.
+     - serious
+     - The last compressor levels move into stage B, each pair has its own
+       error register, and the error needs only a 5-bit subtraction.
+     - placement runs in ``runs/``
+   * - 6
+     - The older-tap sum was planned with three cycles, but 400 MBaud also
+       brings gaps of two.
+     - moderate
+     - Two-cycle budget, with the lag-2 rows in the stage-A tree.
+     - ``+test=workload`` (every gap is two cycles) and ``+test=gaps``
+   * - 7
+     - The flagged symbol ran with the new matrix and the old taps.
+     - moderate
+     - The symbol after the flagged one is the first on the whole new set.
+     - ``+test=gaps`` with ``stream_swap`` (flag at vector 6)
+   * - 8
+     - With override set, only an update that may abort could arm a swap.
+     - moderate
+     - ``ARM_SWAP`` arms without an update, and a dropped result skips the
+       abort checks.
+     - ``+test=conflicts``
+   * - 9
+     - An all-zero or constant capture aborted on a zero pivot.
+     - moderate
+     - δ on every diagonal.
+     - ``+test=update_corners`` (``update_zero``, ``update_constant``,
+       ``update_fullscale``)
+   * - 10
+     - An 8 um pair channel could not hold the station, selects, hold buffers
+       and gates.
+     - moderate
+     - 12 um channels.
+     - channel density in the first placed run
+   * - 11
+     - SRAM power was half the Liberty figure.
+     - moderate
+     - The grid is planned for 3.0 mW a clocked macro, as Liberty gives.
+     - power and IR of the first full sign-off run
+   * - 12
+     - The update time a tap was understated, since the walk rounds up to
+       whole cycles a row.
+     - moderate
+     - The plan states the rounding; the walk overlaps the capture.
+     - ``FIGURE update_ns`` of ``+test=update``
+   * - 13
+     - The instance count left out hold buffers and undercounted the loop.
+     - moderate
+     - The first synthesis count sets ``OLDER_TAPS``.
+     - the first synthesis record in ``runs/``
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Noise common to all pairs, r(l) = 0.8^l: without the cross-pair terms
+       at lags of two and more, c(3) and c(4) are far from zero, the taps come
+       out near −0.85 and 1.07, and the residual rises from 0.36 to about
+       0.77.
+     - serious
+     - The engine accumulates the full 4x4 covariances at lags 1 to L
+       (14 + 16L products a row), and the walk overlaps the capture so the
+       update stays within 36 us.
+     - ``model/residual.py`` (common noise, and its negative control
+       ``--drop-cross-lags``); ``+test=update_corners`` (``update_common``)
+   * - S2
+     - A complete load arms a swap, then software sets override and starts
+       writing; a strobe after five writes activates a mixed set.
+     - serious
+     - Setting override or any shadow write disarms until ``ARM_SWAP``; a
+       load in progress finishes without arming; ring shadow writes wait for
+       it.
+     - ``+test=conflicts``
+   * - S3
+     - Ring responses from two ports carry the same hop count, so the master
+       cannot tell which port answered.
+     - moderate
+     - A slave sends its own responses with hop 0 and increments the hop of
+       every response it forwards.
+     - ``+test=ring``
+   * - S4
+     - The reset synchronizer's output falls asynchronously into synchronous
+       reset inputs, so a forwarded flit can leave with some bits cleared.
+     - serious
+     - Two ordinary flip-flops follow each reset synchronizer, and the second
+       drives every synchronous reset and forced gate enable.
+     - ``+test=ring_reset`` (flits around the assertion); sign-off
+       ``crossings`` (the raw reset reaches only synchronizer chains)

@@ -1,0 +1,18 @@
+// Behavioral stand-in for the clock gate wrapper in unit simulations.
+module axc_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!clk)
+      enable_latch = enable || test_enable;
+  end
+
+  assign gated_clk = clk && enable_latch;
+
+endmodule

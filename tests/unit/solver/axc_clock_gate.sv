@@ -1,0 +1,19 @@
+// Behavioral stand-in for the clock gate wrapper in unit simulations.
+module axc_clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic test_enable,
+    output logic gated_clk
+);
+
+    logic enable_latched;
+
+    always_latch begin
+        if (!clk) begin
+            enable_latched = enable | test_enable;
+        end
+    end
+
+    assign gated_clk = clk & enable_latched;
+
+endmodule

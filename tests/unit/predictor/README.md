@@ -1,0 +1,119 @@
+# Predictor unit checks
+
+These files test `axc_predictor` and `axc_east_pipe` on their own, and hold the
+generator of the predictor's three compression modules.
+
+| file | purpose |
+|---|---|
+| `heap_gen.py` | writes `rtl/axc_predictor_heap_a.sv`, `rtl/axc_predictor_heap_b.sv` and `rtl/axc_predictor_tap_heap.sv` |
+| `golden.py` | stimulus and expected outputs, cycle by cycle, from the formulas of the design plan |
+| `compare_model.py` | runs one stream through `golden.py` and `model/axc_model.py` and compares them |
+| `predictor_tb.sv` | bench of the predictor and the east pipe, compares every output in every cycle |
+| `axc_clock_gate.sv` | behavioral clock gate for the benches |
+| `run.py` | runs every check below |
+| `orfs/` | synthesis and placement of the predictor alone |
+
+## Running
+
+    python3 tests/unit/predictor/run.py --threads 4
+
+Results go to `build/predictor/unit`, and a full run takes about 12 minutes on
+four threads, most of it in the mutant builds. After a change to the
+compression, the modules are rewritten with
+
+    python3 tests/unit/predictor/heap_gen.py --rtl rtl
+
+## Loop structure
+
+The matrix coefficients are the Booth operand, so the radix-4 digits are
+decoded from the active words one cycle ahead, with `cancel_enable` folded in,
+and registered as select lines. Stage A selects the 24 rows of each pair from
+the pair's own copy of the four errors and compresses them, with the rows of
+`1024 y + 512`, minus the older-tap sum and the summed negate bits, to three
+bits a column. Stage B compresses to two rows, adds, and forms the error bits
+11:8 for both values of the carry into bit 18. Sums are kept modulo 2^22,
+since bits 21:10 are all that is used.
+
+The older-tap sum is negated and computed in the two cycles after a vector
+enters the input register. The first cycle decodes the taps, selects the rows
+of the error register and the history, and compresses to three bits a column.
+The second adds, and the result is held until stage A of the next vector.
+
+## What the bench expects
+
+`golden.py` applies the formulas to every accepted vector, and the timing
+below, which a bench of the top needs as well.
+
+- `soft_*` and `error_*` come 3 cycles after the vector's input cycle, `fb_*` 4
+  and `dm_*` 6. Data outputs hold between valid cycles.
+- A vector is lost if reset is high in any cycle from its input cycle to its
+  output. After a reset, the data outputs read zero until the next vector.
+- A swap is taken for a vector with `smp_frame` while `swap_armed` is high,
+  except in a cycle with `load_valid` high. `swap_done` follows one cycle
+  later. Each vector is predicted with the set of the last swap taken at an
+  earlier vector.
+- On `active_data`, the tap words change at the end of the flagged vector's
+  input cycle and the matrix words one cycle later.
+- The prediction of a vector is zero when `cancel_enable` is low in its input
+  cycle.
+- A shadow write takes effect at the end of its cycle. An index above the last
+  word is ignored on writes and reads as zero.
+
+The stimulus interleaves full-rate and slower streams, frame flags, update
+loads in index order, single writes, arming, `cancel_enable` changes and
+resets. Half of the resets are followed by a quiet restart, in which a full
+load is armed before the first vector, which is flagged.
+
+## Checks
+
+| check | pass condition |
+|---|---|
+| generated modules | `heap_gen.py` writes the files in `rtl/` unchanged |
+| golden against the reference model | no difference on 5,000 vectors, at each legal `OLDER_TAPS` |
+| comparison fails on a bad input | one changed sample gives a difference |
+| lint | Verilator `-Wall` clean at `OLDER_TAPS` 2 to 5, with `UNUSEDSIGNAL` waived (bits above bit 21, and the low sum bits, are dropped on purpose) |
+| bench, Verilator | ten cases, 100,000 or 200,000 cycles each, at `OLDER_TAPS` 2 to 5 |
+| bench, Icarus | 4,000 cycles at `OLDER_TAPS` 3, four-state |
+| bench fails on a bad input | one flipped bit of an expected `fb_error` is reported |
+| mutants | each of the RTL mutants in `run.py` makes the bench fail |
+
+The mutants are: matrix swapped with the taps, taps one edge late, a swap taken
+during a shadow write, the matrix ignoring `cancel_enable`, the tap row
+cancelled a cycle early, active readback showing the shadow, the tap row not
+cancelled, the tap sum loaded every cycle, the loop copies not held, the older
+taps one lag late, error bit 7 not inverted, the carry select swapped, history
+kept through reset, the rounding constant dropped, and the east output one
+station short.
+
+## Synthesis and placement
+
+`orfs/flow.sh VARIANT TAPS [make variables]` synthesizes and places the
+predictor alone with the flow's asap7 platform at the WC corner, and writes the
+stage report to `build/predictor/orfs/logs/asap7/predictor/VARIANT/`. Synthesis
+is flat with an empty adder map, LVT and SLVT, and `abc_speed.script`. The plain
+flops are then replaced by scan flops with their scan pins tied low. The core
+is square at 55 % utilization, the clock is ideal, and parasitics are
+estimated from placement. Slack is at 889 ps with 27 ps of setup uncertainty
+and no derate. Instance counts leave out ties, taps and end caps.
+
+| run | taps | Vt | cells after synthesis | flops | instances after placement | SLVT | stage A slack | stage B slack | tap cycles 1 and 2 slack |
+|---|---|---|---|---|---|---|---|---|---|
+| `flow.sh base 3` | 3 | LVT, SLVT | 23,419 | 2,135 | 22,421 | 5.1 % | 205 ps | 138 ps | 181 ps, 154 ps |
+| `flow.sh taps2 2` | 2 | LVT, SLVT | 20,411 | 1,991 | 19,552 | 5.4 % | 202 ps | 135 ps | 230 ps, 185 ps |
+| `flow.sh lvt 3 ASAP7_USE_VT=LVT` | 3 | LVT | 23,910 | 2,135 | 22,453 | 0 | 203 ps | 87 ps | 185 ps, 47 ps |
+
+In the `base` run, stage A arrives at 638 ps and stage B at 690 ps, of which
+76 ps is the scan flop's clock to output. With `abc_area.script`, the RTL as
+it stood before the per-pair copies of the cancel register gave 30,186 cells
+after synthesis and about 30 % SLVT after placement.
+
+## Not covered
+
+- `test_enable` is held low, so scan shift through the clock gate is not run.
+- `swap_armed` comes from a model of the update control in `golden.py`. The
+  real control's disarm timing is seen only in a bench of the top.
+- A flagged vector in a write cycle with the swap armed occurs only 0 to 6
+  times a case.
+- The four-state run is short (4,000 cycles).
+- Placement is of the predictor alone, in a square, with an ideal clock and
+  no routing.
