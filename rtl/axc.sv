@@ -1,6 +1,6 @@
 // Alien-crosstalk canceller of one 5GBASE-T port.
 module axc #(
-  parameter int OLDER_TAPS = 3
+  parameter int OLDER_TAPS = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
