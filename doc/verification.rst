@@ -244,3 +244,275 @@ the coupled solve aborts with a tap outside the word format.
 The figures rest on the solver model, not on the RTL solver, on one capture
 of each synthetic process, and on one set of fresh vectors. Measured
 crosstalk has not been run.
+
+Testbench
+---------
+
+The testbench ``tb/axc_tb.sv`` (top ``axc_tb``) drives ``axc`` only through its
+ports and checks every output against the interface specification and the
+test vectors. It was written from the two specification documents alone,
+without the RTL. It runs under Verilator 5 (``--binary --timing``) from the
+root of the repository, reads its cases from ``tests/cases/`` and writes no
+file. The design stands once, as ``dut``, with its parameters at their
+defaults, and the bench reads L from the ``ID`` register.
+
+A run is chosen by ``+test=NAME``, with ``+case=A,B`` for the stream and
+update runs. ``+period_ns`` sets the ``clk`` period (0.889 ns in every run),
+and ``ring_clk`` runs at 4 ns, started 1.3 ns late so that the two clocks
+never share an edge. ``test_mode``, ``scan_en`` and ``scan_in`` stay low.
+
+Each run ends with ``BENCH PASS``, or with ``BENCH FAIL`` after the first
+mismatch, which is printed with its time, cycle and the expected and seen
+values (``+keep_going`` lets a run go on to the twentieth). A watchdog ends a run with ``BENCH FAIL`` when it is still going
+after 100 us plus 150 us for each case (500 us for ``load``, 250 us for
+``meeting``). Every wait inside a run has its own, shorter limit, and
+``+watchdog_ns=N`` shortens the watchdog for a check of the watchdog itself.
+
+Conventions
+~~~~~~~~~~~
+
+The bench changes its inputs, and samples the outputs, at the falling edge
+of each clock, so no output is sampled near the edge that changes it. A
+``clk`` cycle is numbered by its falling edge, and the cycle in which
+``smp_valid`` is high is cycle 0 of that vector, as in the interface.
+While ``smp_valid`` or ``ring_in_valid`` is low, the data inputs beside it
+carry pseudo-random values, except in the workload, where they hold.
+
+Resets are counted the same way. Cycle 0 is the one in which ``rst_n`` (or
+``ring_rst_n``) changes. From the interface, the core is in reset from cycle
+2 after ``rst_n`` falls and out of it in cycle 4 after it rises. The ring
+side has the same synchronizer and two registers (design plan, Clocks,
+resets and test), so we take it to leave reset in ring cycle 4 after
+``ring_rst_n`` rises. That is the cycle in which the first vector, or the
+first flit, is offered after a reset.
+
+No output is judged before the first reset has been held for 32 ns, so a
+netlist may start from any state.
+
+Output checks
+~~~~~~~~~~~~~
+
+Every accepted vector is followed by exactly one ``fb_valid`` and one
+``dm_valid``, in order. The bench checks for each vector:
+
+* ``fb_valid`` exactly 4 cycles and ``dm_valid`` exactly 6 cycles after
+  ``smp_valid``, with no valid cycle that no vector explains;
+* ``fb_decision``, ``fb_error``, ``dm_soft`` and ``dm_decision`` against the
+  case's ``.out`` line when the vector comes from a case file;
+* the same outputs against the bench's own predictor, which computes S, z, d
+  and e from the plan's formulas with the coefficient set that the bench
+  expects to be active and an error history that it keeps itself;
+* ``dm_frame`` equal to the vector's ``smp_frame``;
+* the data outputs unchanged in every cycle without their valid, from the
+  first valid after a reset on.
+
+Both references must agree with the design, so the bench's predictor is
+itself compared with the model on every case vector. The predictor lets
+runs check vectors that no case file holds: random vectors, streams after a
+reset and streams across a change of the active set.
+
+A change of set (a swap, or a write of ``CANCEL_ENABLE``) is announced to the
+predictor as an expected change. Each vector must then match either the old
+or the new set in full, and the first vector that matches only the new one
+marks the change. A swap may happen only on the vector after a flagged one.
+Once the request that causes the change has been answered, the next vector
+(for ``CANCEL_ENABLE``) or the vector after the next flagged one (for a swap)
+must use the new set. A partly written set matches neither and fails.
+
+Around a core reset, outputs due up to cycle 1 after ``rst_n`` falls must
+still appear and those due in cycle 2 may, and all of them must be correct.
+From cycle 3 until 4 (``fb_valid``)
+or 6 (``dm_valid``) cycles after the core leaves reset, both must be low.
+Vectors offered while the core is in reset must give no output. During a
+ring reset ``ring_out_valid`` must be low from ring cycle 3 until the ring
+side leaves reset.
+
+Ring master
+~~~~~~~~~~~
+
+Register accesses pass through one process that sends a request with hop 0,
+waits for the next flit out of ``ring_out`` and checks that it is the
+response: kind plus 2, hop 0, the request's address, data 0 in a write
+response, and the error bit as expected. A flit that nobody expects fails
+the run, and each test ends by checking that no flit is left. Tests that
+need exact slots (forwarding, the error response in place, resets) drive
+``ring_in`` cycle by cycle and check the ring cycle of every flit that comes
+out.
+
+Runs
+~~~~
+
+=======================================================  ===============================================================  ==================================
+plusargs                                                 what the run checks                                              rules (interface section)
+=======================================================  ===============================================================  ==================================
+``+test=workload``                                       ``stream_workload`` (2,000 vectors, one every two cycles) after  Sample stream, Coefficient sets
+                                                         the stream-case setup, with an update started and dropped by     and the swap, Update
+                                                         ``OVERRIDE`` so that the capture and walk run under it; every
+                                                         output, ``STATUS`` during the stream, ``SWAP_COUNT`` and
+                                                         ``ACTIVE`` after it; the throughput and latency figures
+``+test=update +case=update_coupled``                    the update-case protocol: outputs during the capture,            Update, Registers, Meeting
+                                                         ``START_UPDATE`` and ``CAPTURE_DATA`` refused during the         requests
+                                                         update, ``PHASE`` never going back, ``STATUS`` ``DONE`` and
+                                                         armed, ``UPDATE_CYCLES``, every shadow word against
+                                                         ``.words``, ``ACTIVE`` still zero, the swap at the next flag
+                                                         and ``ACTIVE`` equal to the words, 23 capture rows read back
+                                                         (every macro) against the errors; ``update_ns``
+``+test=update +case=update_zero,update_constant``       the same for two corner captures, each from its own reset        Update
+``+test=update +case=update_fullscale,update_common``    the same for two more corner captures                            Update
+``+test=stream +case=stream_gaps``                       gaps of 1 to 39 cycles, two-cycle bursts and flags that must     Sample stream, Coefficient sets
+                                                         not swap; ``SWAP_COUNT`` 1 and ``ACTIVE`` after the stream       and the swap
+``+test=stream +case=stream_swap``                       the swap boundary at the first flagged vector                    Coefficient sets and the swap
+``+test=registers``                                      every register read at once after reset (``SHADOW`` and          Registers, Ring flits, Meeting
+                                                         ``ACTIVE`` all zero); 28 unmapped addresses read and written;    requests
+                                                         writes to the read-only registers; ``CONTROL``,
+                                                         ``CAPTURE_ROW`` and ``SHADOW`` (sign extension, refusal with
+                                                         ``OVERRIDE`` clear); arming by ``ARM_SWAP`` and disarming by a
+                                                         shadow write and by setting ``OVERRIDE``; a forwarded write not
+                                                         executed; 64 forwarded flits of every kind and hop; the own
+                                                         response in the first free slot after 40 forwarded flits; a
+                                                         second request answered in place with an error
+``+test=meeting``                                        flags without an arm; a swap after ``ARM_SWAP``; flags on        Coefficient sets and the swap,
+                                                         every vector while the ring writes a new shadow set (no swap);   Meeting requests
+                                                         ``OVERRIDE`` disarming; an update under ``OVERRIDE`` with a
+                                                         swap armed (``DROPPED``, shadow words unchanged, still armed,
+                                                         then the swap); ``DROPPED`` cleared by the next start
+``+test=load``                                           requests aimed into an update's load (see below):                Coefficient sets and the swap,
+                                                         ``ARM_SWAP`` held, and ``OVERRIDE`` set during the load          Meeting requests
+``+test=core_reset``                                     ``rst_n`` alone in a stream, with an update running and a        Resets, Ring flits
+                                                         ``CONTROL`` write in flight (error, not replayed); forwarding
+                                                         and the in-place error during the reset; a vector in the first
+                                                         cycle out of reset; every core register cleared; a second
+                                                         reset with a capture read in flight (error); ``stream_gaps``
+                                                         again from its start, which needs a zero history and set
+``+test=ring_reset``                                     ``ring_rst_n`` alone during ``stream_workload`` with an update   Resets
+                                                         running; a request lost without response; flits dropped;
+                                                         ``ring_out_valid`` low; a request and a forwarded flit in the
+                                                         first ring cycles out of reset; the stream, the update and
+                                                         ``CONTROL`` unaffected
+=======================================================  ===============================================================  ==================================
+
+Requests during a load
+~~~~~~~~~~~~~~~~~~~~~~
+
+A load lasts 16 + 4L cycles (24 at L = 2), so a request must reach the core
+within a window of 21 ns at a known time. The ``load`` run finds that time
+from the design itself. It first measures how long a ``CONTROL`` write takes
+from ``ring_in`` to the first vector computed with ``CANCEL_ENABLE`` changed
+(six writes, 12 to 14 cycles in the run below). It then runs
+``update_coupled`` three times, each from a reset and with identical stimulus.
+The case's vectors are sent with their flags cleared and are followed by
+random vectors, every one flagged, so that the swap that follows the load
+marks the load's end to within two cycles:
+
+* pass 0 finds the flagged vector at which the swap happens (26,308 cycles
+  after row 0);
+* pass 1 sends ``ARM_SWAP`` to reach the core in the middle of the load. It
+  must be held, so the swap must happen at exactly the same vector as in pass
+  0, with the whole new set. An ``ARM_SWAP`` acted on at once would swap a
+  partly loaded set at the next flag;
+* pass 2 sets ``OVERRIDE`` so that it reaches the core early in the load. The
+  load must finish (``DONE``, not ``DROPPED``, every word written), must not
+  arm, and no flag may swap. A shadow write sent right after it must take
+  effect, and ``ARM_SWAP`` then swaps the loaded set.
+
+The run reports where each request landed. In the run below they reached the
+core at about cycles 26,296 and 26,291, inside the load, which ends a few
+cycles before 26,308.
+
+Figures
+~~~~~~~
+
+The figures come from the runs named below, on the RTL as it stood when this
+section was written (L = 2), at ``+period_ns=0.889``.
+
+============================  ======================================================  ==========  =====================================
+figure                        how it is measured                                      value       run
+============================  ======================================================  ==========  =====================================
+``cycles_per_vector``         cycles from the first to the last correct vector,       2.000       ``test=workload``
+                              divided by the number of vectors less one
+``decision_loop_cycles``      smallest spacing of two consecutive correct vectors,    2           ``test=workload``
+                              the second computed with a nonzero B, so that its
+                              decisions depend on the errors of the first
+``west_latency_cycles``       largest delay from ``smp_valid`` to ``fb_valid``        4           every run
+``east_latency_cycles``       largest delay from ``smp_valid`` to ``dm_valid``        6           every run
+``update_ns``                 from the rising edge that starts the cycle of row 0     23,416.2    ``test=update,case=update_coupled``
+                              to the rising ``ring_clk`` edge that presents the
+                              first ``STATUS`` response with ``BUSY`` low
+``update_register_cycles``    ``UPDATE_CYCLES`` read after the update                 26,303      ``test=update,case=update_coupled``
+``workload_start_ns``         start of the workload's stream, for the power           1,011.2     ``test=workload``
+                              analysis
+``workload_end_ns``           end of the workload's stream                            4,903.3     ``test=workload``
+============================  ======================================================  ==========  =====================================
+
+``update_ns`` is measured at the ports and is an upper bound of the update
+time. ``STATUS`` is read without a pause from the start of the update, and
+``DONE`` cannot be set before the last shadow word. The bound therefore
+exceeds the true time by at most one read (7 ring cycles, 28 ns) and the
+path of the response to the pins. The run checks that ``UPDATE_CYCLES``
+times the clock period (23,383.4 ns here) does not exceed it. The other
+update cases give the same figures, since every case sends its rows at
+the same times.
+
+Negative runs
+~~~~~~~~~~~~~
+
+The checks were seen to fail once each on bad input (at L = 2), in a build
+kept out of the repository. A wrapper named ``axc`` around the real design injected one
+fault at its ports, chosen at run time, and copies of the cases were
+damaged. Every run below ended in ``BENCH FAIL`` with the message shown.
+
+=============================================  ==========================  =====================================================
+fault                                          run                         first message
+=============================================  ==========================  =====================================================
+``fb_error`` bit flipped once                  ``test=workload``           ``fb_error`` changed without ``fb_valid``
+``dm_frame`` inverted                          ``test=stream``             ``dm_frame 1, smp_frame was 0``
+``fb_*`` one cycle late                        ``test=workload``           ``fb_valid 5 cycles after smp_valid``
+forwarded responses keep their hop             ``test=registers``          flit came out with the wrong hop
+``ring_out`` one cycle late                    ``test=registers``          flit came out a ring cycle late
+``fb_error`` zero between valids               ``test=workload``           ``fb_error`` changed without ``fb_valid``
+one vector swallowed                           ``test=workload``           no ``fb_valid`` for the vector
+``ring_out_valid`` high in ring reset          ``test=ring_reset``         ``ring_out_valid`` high in reset
+error bit of every response cleared            ``test=registers``          read of 006 accepted
+``smp_frame`` forced low                       ``test=stream``             ``dm_frame 0, smp_frame was 1``
+core leaves reset one cycle late               ``test=core_reset``         no ``fb_valid`` for the first vector
+``dm_soft`` bit 47 flipped                     ``test=workload``           expected and seen outputs differ
+``STATUS.DONE`` read as 0                      ``test=update``             ``STATUS`` after the update reads 0080
+one ``.out`` line changed                      ``test=stream``             expected and seen outputs differ
+one ``.words`` line changed                    ``test=update``             ``SHADOW[4]`` reads 0000, expected 0001
+a gap of 0 and a ``z`` digit in ``.in``        ``test=stream``,            line unparsed
+                                               ``test=update``
+a ``.coef`` line missing                       ``test=workload``           holds 23 words, the design has 24
+a case that does not exist                     ``test=stream``             cannot open the file
+``+watchdog_ns=5000``                          ``test=update``             watchdog
+=============================================  ==========================  =====================================================
+
+Run times
+~~~~~~~~~
+
+The eleven runs took 5.3 s together on the RTL (the three update runs and
+``load`` take 3.6 s of it), with a bench build of about two minutes on two
+threads. They also passed with every register and memory of the RTL started
+from random values (``--x-initial unique``, two seeds).
+
+Not checked
+~~~~~~~~~~~
+
+* A ring write to ``SHADOW`` held during a load. It needs ``OVERRIDE`` set
+  after the load has started and the shadow write to follow it within the
+  same 24 cycles, but the slave holds one request at a time and a register
+  access takes 7 ring cycles (31 clock cycles). In pass 2 the shadow write
+  reached the core at about cycle 26,323, after the load.
+* The order of a capture write and a walk read in one cycle. It is internal
+  and shows only through correct update results.
+* An aborted update. No case aborts, so the bench's checks for ``ABORTED``
+  (no word written, arming unchanged) have not met the design.
+* ``UPDATE_CYCLES`` saturating at 65,535 and ``SWAP_COUNT`` wrapping at 2^16.
+* A request lost in a ring reset after the core had executed it. In the run
+  the write had not reached the core (``CAPTURE_ROW`` read 0).
+* Scan and test mode, which the bench holds low. ``scan_out`` is not judged,
+  since it is tied low in the RTL but carries the chains after stitching.
+* The data of a read refused with an error, which the interface leaves open.
+* Writes of ``CONTROL`` bits above bit 1 and of ``CAPTURE_ROW`` bits above bit
+  11, whose read-back the interface does not give.
+* The runs on netlists from random starts. No netlist of the whole block
+  existed when this was written.
