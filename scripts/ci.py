@@ -1,0 +1,72 @@
+#!/usr/bin/env python3
+"""The checks that every landing runs, with a closing count."""
+
+import os
+import subprocess
+import sys
+import threading
+import time
+
+CORES = os.environ.get("NUM_CORES", "8")
+RESULTS = "build/flow/results/asap7/axc/base"
+
+
+def run(name, command, expect_failure=False, says=()):
+    start = time.time()
+    log = os.path.join("build", "ci", name + ".log")
+    with open(log, "w") as handle:
+        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
+    text = open(log, errors="replace").read()
+    if expect_failure:
+        missing = [line for line in says if line not in text]
+        passed = result.returncode != 0 and not missing
+    else:
+        passed = result.returncode == 0
+    tail = "\n".join(text.rstrip().splitlines()[-15:])
+    print(f"{'PASS' if passed else 'FAIL'}  {name} ({time.time() - start:.0f} s, log {log})")
+    if not passed:
+        print(tail)
+    return passed
+
+
+def main():
+    os.makedirs("build/ci", exist_ok=True)
+    results = {}
+
+    # The function checks run beside the flow, which takes the larger share of the cores.
+    def function_checks():
+        results["signoff function"] = run("signoff_function", [
+            "signoff", "run", "signoff/axc.toml", "--only", "lock,design,bench,coverage,mutants",
+            "-j", "6", "--out", "build/signoff/ci_function"])
+        results["residual"] = run("residual", [sys.executable, "model/residual.py"])
+
+    side = threading.Thread(target=function_checks)
+    side.start()
+
+    bad = os.path.join("tests", "cases", "floorplan_bad")
+    expected = [line.strip() for line in open(os.path.join(bad, "expected.txt")) if line.strip()]
+    results["floorplan check on a bad input"] = run("floorplan_bad", [
+        sys.executable, "scripts/check_floorplan.py", os.path.join(bad, "axc_bad.def")],
+        expect_failure=True, says=expected)
+
+    placed = run("flow_to_global_place", ["make", "place-gp", f"NUM_CORES={CORES}"])
+    results["flow to global placement"] = placed
+    if placed:
+        results["signoff early"] = run("signoff_early", [
+            "signoff", "run", "signoff/axc.toml", "--early", f"{RESULTS}/3_3_place_gp.odb",
+            "-j", CORES, "--out", "build/signoff/ci_early"])
+        results["floorplan check"] = run("floorplan", [
+            sys.executable, "scripts/check_floorplan.py", f"{RESULTS}/3_3_place_gp.def", "--global-placement"])
+    else:
+        results["signoff early"] = False
+        results["floorplan check"] = False
+
+    side.join()
+    passed = sum(results.values())
+    failed = len(results) - passed
+    print(f"ci: {passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
