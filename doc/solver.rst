@@ -2,13 +2,13 @@ Alien-crosstalk canceller: coefficient solver
 =============================================
 
 The solver ``axc_solver`` turns the covariance engine's 14 + 16L sums into the
-16 + 4L coefficient words of the shadow set. It is a small sequential machine:
-one multiplier, one divider, a register file of intermediate values and a file
-of finished words. Every value is an integer, and every rounding is defined
-here, so the Python model ``model/axc_solver_model.py`` and the RTL give the
-same words bit for bit. The mathematics is that of the design plan
-(*Alien-crosstalk canceller: design plan*, section Update). L is the
-parameter ``OLDER_TAPS``.
+16 + 4L coefficient words of the shadow set. It is a small sequential machine
+with one multiplier, one divider, a register file of intermediate values and a
+file of finished words. Every value is an integer and every rounding is
+defined here, so the Python model ``model/axc_solver_model.py`` and the RTL
+give the same words bit for bit. The mathematics is that of the design plan
+(*Alien-crosstalk canceller: design plan*, section Update). L is the parameter
+``OLDER_TAPS``.
 
 Ports
 -----
@@ -20,15 +20,19 @@ port              bits   dir   meaning
 ``reset``         1      in    synchronous, active high
 ``test_enable``   1      in    test enable of the solver's clock gate
 ``start``         1      in    one-cycle pulse, ignored while ``busy``
-``stat_index``    6      out   statistic requested from the engine
+``stat_index``    6 / 7  out   statistic requested from the engine
 ``stat_data``     36     in    that statistic, one cycle after ``stat_index``
 ``busy``          1      out   from the cycle after ``start`` to the last word
 ``finished``      1      out   one-cycle pulse at the end of the solve
-``aborted``       1      out   with ``finished``: the solve aborted
-``word_valid``    1      out   a coefficient word is on ``word_index``, ``word_data``
+``aborted``       1      out   with ``finished``, the solve aborted
+``word_valid``    1      out   a coefficient word is on ``word_index`` and ``word_data``
 ``word_index``    6      out   word index (design plan, Coefficient words)
 ``word_data``     12     out   word, two's complement, 10 fractional bits
 ================  =====  ====  ====================================================
+
+``stat_index`` has 6 bits for L up to 3 and 7 bits for L = 4 and 5, because
+the last statistic index is 13 + 16L. The width is the parameter
+``STAT_INDEX_BITS``, which defaults to that rule as in the covariance engine.
 
 Without an abort the words follow ``finished`` in index order, one a cycle,
 from the next cycle on. After an abort no word is sent and ``busy`` falls with
@@ -53,9 +57,9 @@ ratio           34      2^−24                           (−512, 512)
 word            12      2^−10                           [−2, 2)
 ==============  ======  ==============================  ===================================
 
-Sums hold matrix elements, partial products of the factorization, pivots and
-the forward-substituted vectors. Ratios hold the factor L, the quotients and
-the unrounded coefficients.
+Sums hold matrix elements, partial values of the factorization, pivots and
+forward-substituted vectors. Ratios hold the factor L, the quotients and the
+unrounded coefficients.
 
 Normalization
 -------------
@@ -64,18 +68,16 @@ We read every statistic once and OR together their magnitudes, taking x for
 x ≥ 0 and −x − 1 otherwise. If the result has b significant bits, the shift
 is s = max(0, b − 24), and every statistic is used as x >> s (arithmetic,
 rounded down). All normalized values then lie in [−2^24, 2^24). For a real
-capture the largest magnitude is the largest diagonal of R0, because every
-lag sum is bounded by the product of two diagonals' square roots.
+capture the largest magnitude is the largest diagonal of R0, because no lag
+sum can exceed the geometric mean of two diagonals.
 
 The diagonal load is δ = 256 normalized LSBs, added to every diagonal element
-of R0 and of each Toeplitz matrix. With the RMS error below 64 LSBs the
-diagonals stay below 2^24 and s is 0, so δ is a sixteenth of an LSB² a row,
-below the error's own rounding noise. Above that δ is at least 2^−16 of the
-largest diagonal. Since every pivot of a matrix with δ on its diagonal is at
-least δ, this bounds |L| and every quotient by about 256, which is what the
-ratio format holds.
-
-B and the taps do not change with s, apart from rounding.
+of R0 and of each Toeplitz matrix. While the RMS error stays below 64 LSBs
+the diagonals stay below 2^24 and s is 0, so δ is a sixteenth of an LSB² a
+row, below the rounding noise of the error itself. For larger captures δ is
+at least 2^−16 of the largest diagonal. Every pivot of a matrix with δ on its
+diagonal is at least δ, which bounds |L| and every quotient by about 256 and
+sets the ratio format.
 
 Arithmetic
 ----------
@@ -86,14 +88,14 @@ Every product-sum has the form
 
 evaluated exactly, where x is the initial value, each a_t is a ratio or a
 word, and each b_t is a sum, a normalized statistic or a ratio. The shift f is
-24 throughout except for the right-hand sides of the taps, where it is 10.
-The rounding is round(y, f) = (y + 2^(f−1)) >> f, which rounds halves
-upwards. Only the final result is rounded and range-checked.
+24 throughout, except for the right-hand sides of the taps, where it is 10.
+The rounding is round(y, f) = (y + 2^(f−1)) >> f, so halves round upwards.
+Only the final value is rounded and range-checked.
 
 A quotient of a sum n by a positive pivot d is a ratio. With
 t = floor(|n| · 2^25 / d), its magnitude is (t + 1) >> 1 and its sign is that
-of n, so it rounds to nearest with halves away from zero. When |n| ≥ 2^9 d the
-quotient is out of range and the solve aborts without dividing.
+of n, so it rounds to nearest with halves away from zero. When |n| ≥ 2^9 d
+the quotient is out of range and the solve aborts without dividing.
 
 A coefficient word is w = round(v, 14) of its ratio v. A word outside
 [−2048, 2047] aborts.
@@ -102,44 +104,44 @@ Factorization
 -------------
 
 An n×n symmetric matrix M is factored as M + δI = L D Lᵀ, row by row, with L
-unit lower triangular. For row i = 0..n−1:
+unit lower triangular and no square root. For row i = 0..n−1:
 
 * for j = 0..i−1, the partial value w_j = round(M_ij · 2^24 − Σ_{k<j} L_jk w_k, 24)
-  (a sum), then L_ij = w_j / D_j (a ratio);
-* the pivot D_i = round((M_ii + δ) · 2^24 − Σ_{k<i} L_ik w_k, 24) (a sum).
+  (a sum), then L_ij = w_j / d_j (a quotient);
+* the pivot d_i = round((M_ii + δ) · 2^24 − Σ_{k<i} L_ik w_k, 24) (a sum).
   A pivot of zero or below aborts.
 
-The w_k in row i are those of row i itself. No square root is taken.
+The w_k of row i are those of row i itself.
 
 A right-hand side r is then solved in three steps:
 
 * forward, for i = 0..n−1: y_i = round(r_i · 2^24 − Σ_{k<i} L_ik y_k, 24), a sum;
-* divide, z_i = y_i / D_i, a ratio;
+* divide, z_i = y_i / d_i, a quotient;
 * back, for i = n−1 down to 0: x_i = round(z_i · 2^24 − Σ_{k>i} L_ki x_k, 24), a ratio,
   whose word round(x_i, 14) must be in range.
 
-The divide of element i happens just before its back step. The back step of
-element i uses the unrounded ratios x_k of the elements already solved.
+Element i is divided just before its back step, which uses the unrounded
+ratios x_k of the elements already solved.
 
 Solve
 -----
 
-The matrix is R0 (normalized). For each pair p = 0..3 in turn, the
-right-hand side is r_q = R1[p][q] for q = 0..3, and x_q gives the word B[p][q].
+The matrix is R0, normalized. For each pair p = 0..3 the right-hand side is
+r_q = R1[p][q] for q = 0..3, and x_q gives the word B[p][q].
 
-Then, for each pair p = 0..3, the Toeplitz matrix has elements
+For each pair p = 0..3 the Toeplitz matrix then has the elements
 T_ij = r_p(|i − j|) for i, j = 0..L−1, with r_p(0) = R0[p][p] and
 r_p(m) = R_m[p][p], all normalized. Its right-hand side, for l = 2..L+1, is
 
    c(l) = round( r_p(l) · 2^10 − Σ_q B[p][q] R_{l−1}[q][p], 10 )
 
-a sum, in which B[p][q] is the rounded word, so the taps predict what the
-loaded matrix actually leaves. x_{l−2} gives the word a_l[p].
+a sum, in which B[p][q] is the rounded word. The taps thus predict what the
+loaded matrix leaves. x_{l−2} gives the word a_l[p].
 
 Aborts
 ------
 
-The solve aborts at the first of:
+The solve aborts at the first of these:
 
 * a pivot of zero or below;
 * a quotient with |n| ≥ 2^9 d;
@@ -149,57 +151,182 @@ The solve aborts at the first of:
 An abort ends the solve at once. ``finished`` and ``aborted`` are raised
 together and no word is sent.
 
-An all-zero capture gives pivots of δ, all right-hand sides zero and every
-word zero. A constant capture (the same error in every row, possibly
-different on each pair) does not abort. Its R0 has rank one, so δ decides the
-other directions. B becomes the projection onto the constant vector, scaled
-by about 4095/4096, which predicts the next error exactly, and the taps are
-then within a few LSBs of zero. The taps are not exactly zero because the
-lag sums of a capture of 4,096 rows have 4,096 − m terms.
+An all-zero capture gives pivots of δ and zero right-hand sides, so every
+word is zero. A constant capture (the same error in every row, possibly
+different on each pair) does not abort, but its words are not all zero. Its
+R0 has rank one, so δ decides the other directions, and B becomes about
+4095/4096 of the projection onto the constant vector, which predicts the next
+error exactly. The taps are small but not zero, because the lag sums of 4,096
+rows have 4,096 − m terms and δ dominates the Toeplitz matrices. In the unit
+bench they reach 34 LSBs, on a pair whose constant is small beside the
+others.
 
 Operation order
 ---------------
 
 1. Scan: read statistics 0 to 13 + 16L and form s.
 2. Factor R0 (n = 4).
-3. For p = 0..3: forward, divide and back steps with R1[p], giving B[p][0..3].
-4. For p = 0..3: factor the Toeplitz matrix of pair p (n = L), form
+3. For p = 0..3, forward, divide and back steps with R1[p], giving B[p][0..3].
+4. For p = 0..3, factor the Toeplitz matrix of pair p (n = L), form
    c(2..L+1), then forward, divide and back steps, giving a_2..a_{L+1}[p].
 5. ``finished``, then the words.
 
-The sign of a coefficient, the order of the terms in a sum and the order of
-the pairs do not change any word, because every sum is exact before its one
-rounding.
+Because every sum is exact before its single rounding, the order of the terms
+within a sum does not change any word.
 
 Datapath
 --------
 
 Operations run one at a time. An operation issues its initial value as one
-more product, x times −2^f, so the accumulator starts from zero and the
-initial value needs no path of its own. Each product takes two passes of a
-34-by-15-bit multiplier over the two 14-bit halves of the 28-bit operand.
+more product, x times −2^f, so the initial value needs no path of its own.
+Each product takes two passes over the two 14-bit halves of its 28-bit
+operand. The first pass of an initial value with f = 24 is skipped, since its
+low half is zero.
 
-===========  ===========================================================
+===========  ============================================================
 stage        work
-===========  ===========================================================
-issue        operand addresses, ``stat_index``
+===========  ============================================================
+issue        operand addresses and ``stat_index``
 read         register-file and word-file read
 operand      normalize ``stat_data`` by s, add δ, select the operands
-multiply     two 34 × 8 products
-product      add the two products
-accumulate   64-bit accumulator, minus the product shifted by 0 or 14
-write        round, range check, write the register file
-===========  ===========================================================
+multiply     radix-4 Booth rows of a 34 × 15 product, reduced to two rows
+accumulate   64-bit carry-save accumulator, minus the product at 0 or 14
+resolve      one carry-propagate add of the accumulator
+write        shift, range check, register-file write
+word         word rounding and check, word-file write (back steps only)
+===========  ============================================================
 
-The divider is a restoring divider that retires two quotient bits a cycle,
-34 bits in 17 cycles, with one cycle before for the magnitude and the range
-check and one after for the rounding and the sign.
+The accumulator keeps its sum in carry-save form and subtracts each product
+as two inverted rows, with the two missing ones placed in the free low bits of
+the carry rows. It starts each operation at 2^(f−1), so the final rounding is
+a plain shift. The only carry-propagate adds are in the resolve, divider,
+operand and word stages, and each is a Kogge-Stone prefix network
+(``axc_solver_adder``).
 
-Register file
--------------
+The divider is a radix-4 restoring divider. It compares the trial remainder
+with one, two and three pivots at once and retires two quotient bits a cycle,
+34 bits in 17 cycles, with a cycle before for the range check and the triple
+pivot and two after for the rounding and the sign.
 
 The register file holds the factor L (max(6, L(L−1)/2) entries), the pivots
-(max(4, L)) and one vector (max(4, L)) that carries the partial values during
-a factorization and the right-hand side, y and x during a solve. The 4×4
-factor is kept while the four rows of B are solved, and is then overwritten
-by each pair's Toeplitz factor. The word file holds 16 + 4L words.
+(max(4, L)) and one vector (max(4, L)), 34 bits each. The vector carries the
+partial values during a factorization and the right-hand side, y and x during
+a solve. The 4×4 factor is kept while the four rows of B are solved, and is
+then overwritten by each pair's Toeplitz factor. The word file holds 16 + 4L
+words and is read for the right-hand sides of the taps and for the stream.
+
+Results
+-------
+
+The cycle counts are from ``start`` to ``finished`` in the unit bench run
+``tests/unit/solver/run_bench.py --taps 2 3 4 5`` (seed 1). They do not depend
+on the data, except that an abort ends the solve early. The stream adds
+16 + 4L cycles.
+
+====  ===========  ==========
+L     cycles       at 889 ps
+====  ===========  ==========
+2     1,693        1.51 us
+3     2,273        2.02 us
+4     3,017        2.68 us
+5     3,933        3.50 us
+====  ===========  ==========
+
+Each of the 22 + 2L(L+1) divisions takes 23 cycles, during which nothing
+else runs. At L = 3 the 46 divisions take 1,058 of the 2,273 cycles, so
+running a division beside the next product-sum is the first thing to do if
+the solve must be faster.
+
+Synthesis at L = 3, with a behavioral clock gate:
+
+=============================================================  ===========  ============
+run                                                            cells        area
+=============================================================  ===========  ============
+Yosys generic synthesis, ``tests/unit/solver/synth.ys``        10,931       -
+OpenROAD-flow-scripts synthesis, ASAP7 LVT, platform defaults  13,660       1,751 um²
+the same with full-adder extraction off (``ADDER_MAP_FILE``)   14,280       1,865 um²
+=============================================================  ===========  ============
+
+1,706 of the cells are flip-flops, of which 476 are the register file and 336
+the word file.
+
+We placed the solver alone with OpenROAD-flow-scripts at the SS corner (LVT,
+889 ps clock, 180 ps on every input and output, 50% utilization, estimated
+parasitics, ideal clock, no uncertainty). With full-adder extraction off,
+every path met, with 97 ps of slack at worst (register-file write). With the
+platform's default extraction the prefix adders of the divider and of the
+operand stage are rebuilt as ripple chains of half and full adders, and the
+worst path missed by 261 ps (divider magnitude). The solver therefore needs
+the synthesis of its adders to be left to the prefix networks. These trial
+placements are not part of the repository's flow, and no routed timing,
+clock tree or hold repair was run.
+
+Verification
+------------
+
+The unit bench (``tests/unit/solver``) runs the RTL in Icarus with a
+behavioral clock gate and an engine stand-in that returns each statistic one
+cycle after its index. For every case it compares ``aborted`` and every
+streamed word with the model, checks that ``finished`` is one cycle long, that
+``word_valid`` stays inside ``busy`` and that the words come in index order,
+and counts the cycles. One case in seven gets a second ``start`` while busy,
+which must be ignored. A reset in the middle of a solve must clear every
+output, and the next two solves must still match.
+
+The cases at each L are:
+
+* statistics of synthetic captures: all zero, constant (same and different on
+  each pair, and full scale), random full-scale signs, uniform, near-singular
+  (the same series on all pairs), AR(1) with ρ = 0.9 on uncoupled pairs, noise
+  common to all pairs with r(l) = 0.8^l, with and without independent noise,
+  coupled pairs and random scales;
+* arbitrary statistics, sparse statistics with a few large entries, and
+  perturbed capture statistics, which reach every abort;
+* hand-made statistics at the rounding ties, the word limits, the quotient
+  limit, a zero and a negative pivot, and a back step beyond the ratio range.
+
+The bench also checks that the taps do not raise the residual of B alone on
+the capture that they were solved from by more than 2^−18 of the pair's power,
+a margin for the rounding of the taps to 12 bits. The check flags taps solved
+without the B correction on an AR(1) capture, and this is run every time. It
+also reports the largest difference of any word from a floating-point solve
+of the same normalized equations, with the same rounded B.
+
+=====  =====  ==========  =====================  ==============  ==========
+L      cases  mismatches  outcomes (none /       residual        float
+                          pivot / quotient /     misses          difference
+                          sum / ratio / word)                    (others)
+=====  =====  ==========  =====================  ==============  ==========
+2      573    0           233/134/96/6/2/102     0               14
+3      573    0           260/127/90/10/2/84     1               2
+4      573    0           272/127/87/10/2/75     0               3
+5      573    0           282/126/93/6/2/64      0               2
+=====  =====  ==========  =====================  ==============  ==========
+
+The residual miss at L = 3 is a constant capture with pair errors −7, −27,
+1456 and −4, for which s is 10. Pair 0's taps raise its residual from 49.7 to
+55.6 LSB² over the 4,096 rows, 2.9 × 10^−5 of its power. The cause is the
+shared scale. Every sum is rounded to a whole normalized LSB, which is 1,024
+raw LSBs here, while pair 0's own r(0) is only 196 normalized LSBs. The same
+cause gives the 14-LSB difference from the floating-point solve at L = 2, on
+a coupled capture with s = 10, and differences of up to 49 LSBs on constant
+captures. Words of a pair whose power is far below the strongest pair's are
+therefore coarse. Carrying fractional bits in the sums, or a shift of its own
+for each pair's taps, would remove this, and neither is done.
+
+We also ran twelve hand-made mutants of the RTL through the L = 3 bench.
+Eight were caught, two of them (the rounding constant of the accumulator and
+its carry injection) by a single case each. Four survive, and we believe that
+none of them can change a result:
+
+* accepting a back-step ratio of exactly −512, because any ratio of that size
+  fails the word check;
+* accepting a pivot of exactly zero, because every pivot is later a divisor
+  and a zero divisor always fails the quotient check;
+* dividing when |n| >> 9 equals d, because the divider then returns a
+  quotient of at least 2^33 and overflows (a sampled search over d below 2^18,
+  the largest that such an n allows, found no exception);
+* a Booth row of negative zero, which adds ~0 plus one and so adds nothing.
+
+Not checked here: the real clock gate cell, gate-level simulation, a solve
+inside the full block, and timing after clock-tree synthesis or routing.

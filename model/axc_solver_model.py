@@ -178,23 +178,3 @@ def _solve(stats, older_taps):
             words[16 + taps * p + l - 2] = to_word(taps_solution[l - 2])
     return words
 
-
-# STATISTICS OF A CAPTURE
-
-def capture_statistics(errors, older_taps):
-    """The engine's sums over rows of four signed errors, zero before row 0."""
-    taps = older_taps
-    stats = [0] * stat_count(taps)
-    for p in range(4):
-        for q in range(p, 4):
-            stats[r0_index(p, q)] = sum(row[p] * row[q] for row in errors)
-    for m in range(1, taps + 1):
-        for p in range(4):
-            for q in range(4):
-                stats[lag_index(m, p, q, taps)] = sum(
-                    errors[k][p] * errors[k - m][q] for k in range(m, len(errors)))
-    for p in range(4):
-        m = taps + 1
-        stats[lag_index(m, p, p, taps)] = sum(
-            errors[k][p] * errors[k - m][p] for k in range(m, len(errors)))
-    return stats

@@ -1,12 +1,13 @@
 // Fixed-point LDL^T solver that turns the covariance sums into coefficient words.
 module axc_solver #(
-    parameter int OLDER_TAPS = 3
+    parameter int OLDER_TAPS = 3,
+    parameter int STAT_INDEX_BITS = (OLDER_TAPS > 3) ? 7 : 6
 ) (
     input  logic        clk,
     input  logic        reset,
     input  logic        test_enable,
     input  logic        start,
-    output logic [5:0]  stat_index,
+    output logic [STAT_INDEX_BITS-1:0] stat_index,
     input  logic [35:0] stat_data,
     output logic        busy,
     output logic        finished,
@@ -231,7 +232,7 @@ module axc_solver #(
         end else begin
             issue_valid <= (state == ISSUE);
             if (state == SCAN) begin
-                stat_index <= scan_count[5:0];
+                stat_index <= STAT_INDEX_BITS'(scan_count);
             end
             if (state == ISSUE) begin
                 issue_first <= (term == 3'd0) && (pass == (kind != RIGHT_SIDE));
@@ -243,7 +244,7 @@ module axc_solver #(
                 word_address <= next_word_address;
                 issue_delta <= next_delta;
                 issue_short_shift <= next_short_shift;
-                stat_index <= next_stat_index[5:0];
+                stat_index <= STAT_INDEX_BITS'(next_stat_index);
             end
             if (state == DIVIDE_READ) begin
                 ratio_address <= 5'(VECTOR_BASE) + 5'((kind == BACK) ? row : column);

@@ -1,4 +1,4 @@
-// Kogge-Stone adder, written out so that synthesis keeps its logarithmic depth.
+// Kogge-Stone adder written out as a prefix network.
 module axc_solver_adder #(
     parameter int WIDTH = 32
 ) (
@@ -11,9 +11,8 @@ module axc_solver_adder #(
 
     localparam int LEVELS = $clog2(WIDTH);
 
-    // The carries are kept so that full-adder extraction cannot fold them into a ripple chain.
     logic [WIDTH-1:0] propagate_bit;
-    (* keep *) logic [WIDTH-1:0] generate_level [LEVELS + 1];
+    logic [WIDTH-1:0] generate_level [LEVELS + 1];
     logic [WIDTH-1:0] propagate_level [LEVELS + 1];
 
     assign propagate_bit = first ^ second;

@@ -15,7 +15,7 @@ ROOT = Path(__file__).resolve().parents[3]
 HERE = Path(__file__).resolve().parent
 RTL = ["axc_solver.sv", "axc_solver_adder.sv", "axc_solver_divider.sv", "axc_solver_multiplier.sv"]
 BENCH = [HERE / "axc_clock_gate.sv", HERE / "solver_bench.sv"]
-REPEATS = {"constant": 8, "coupled": 8, "random_scale": 40, "ar1_uncoupled": 4, "common_independent": 4}
+REPEATS = {"constant": 8, "constant_mixed": 8, "coupled": 8, "random_scale": 40, "ar1_uncoupled": 4, "common_independent": 4}
 
 
 # CASES
@@ -147,6 +147,8 @@ def run(older_taps, seed, work, rtl):
     expected = []
     reasons = collections.Counter()
     residual_misses = []
+    constant_tap = 0
+    float_difference = collections.Counter()
     with open(work / "cases.hex", "w") as hex_file:
         for index, (name, stats, *rest) in enumerate(cases):
             reason, words = model.solve_with_reason(stats, older_taps)
@@ -155,6 +157,13 @@ def run(older_taps, seed, work, rtl):
             errors = rest[0] if rest else None
             if errors is not None and reason is None and taps_raise_residual(errors, words, older_taps):
                 residual_misses.append((index, name))
+            if errors is not None and reason is None:
+                reference = scenarios.reference(stats, older_taps)
+                kind = "constant" if name.startswith("constant") else "other"
+                difference = max(abs(word - value) for word, value in zip(words, reference))
+                float_difference[kind] = max(float_difference[kind], difference)
+            if name.startswith("constant") and reason is None:
+                constant_tap = max([constant_tap] + [abs(word) for word in words[16:]])
             padded = words if reason is None else [0] * model.word_count(older_taps)
             for value in list(stats) + [int(reason is not None)] + padded:
                 hex_file.write("%09x\n" % (value & ((1 << 36) - 1)))
@@ -177,7 +186,7 @@ def run(older_taps, seed, work, rtl):
     summary = [line for line in lines if line.startswith("DONE")]
     if completed.returncode != 0 or not summary or len(results) != len(cases):
         print("L=%d: simulation incomplete (%d of %d cases)" % (older_taps, len(results), len(cases)))
-        return False
+        return False, False
     bad_cases = [index for index, result in results.items() if result[2] != "ok"]
     solved = [results[index][1] for index in results if not expected[index]]
 
@@ -186,9 +195,12 @@ def run(older_taps, seed, work, rtl):
     if solved:
         print("  cycles start to finished without abort: min %d max %d" % (min(solved), max(solved)))
     print("  taps raising the residual of B alone: %d %s" % (len(residual_misses), residual_misses[:8]))
+    print("  largest tap on constant captures: %d" % constant_tap)
+    print("  largest word difference from a floating-point solve: %d on constant captures, %d on others"
+          % (float_difference["constant"], float_difference["other"]))
     for line in failures[:20]:
         print("  " + line)
-    return not failures and not bad_cases and not residual_misses
+    return not failures and not bad_cases, not residual_misses
 
 
 def residual_check_fails_on_bad_taps(older_taps, seed):
@@ -209,12 +221,17 @@ def main():
     arguments.work = arguments.work.resolve()
     arguments.rtl = arguments.rtl.resolve()
 
-    passed = residual_check_fails_on_bad_taps(3, arguments.seed)
-    print("residual check flags uncorrected taps: %s" % ("yes" if passed else "NO"))
+    residual_passed = residual_check_fails_on_bad_taps(3, arguments.seed)
+    print("residual check flags uncorrected taps: %s" % ("yes" if residual_passed else "NO"))
+    exact_passed = True
     for taps in arguments.taps:
-        passed = run(taps, arguments.seed + taps, arguments.work / ("taps%d" % taps), arguments.rtl) and passed
-    print("PASS" if passed else "FAIL")
-    return 0 if passed else 1
+        exact, residual = run(taps, arguments.seed + taps, arguments.work / ("taps%d" % taps), arguments.rtl)
+        exact_passed = exact_passed and exact
+        residual_passed = residual_passed and residual
+    print("RTL against model: %s" % ("PASS" if exact_passed else "FAIL"))
+    print("residual of B alone not raised: %s" % ("PASS" if residual_passed else "FAIL"))
+    print("PASS" if exact_passed and residual_passed else "FAIL")
+    return 0 if exact_passed and residual_passed else 1
 
 
 if __name__ == "__main__":

@@ -31,6 +31,10 @@ def capture(name, generator):
     if name == "constant":
         levels = generator.integers(-2048, 2048, 4)
         return numpy.tile(levels, (ROWS, 1)).astype(numpy.int64)
+    if name == "constant_mixed":
+        levels = generator.integers(-2048, 2048, 4)
+        levels[generator.integers(0, 4)] = generator.integers(-16, 17)
+        return numpy.tile(levels, (ROWS, 1)).astype(numpy.int64)
     if name == "constant_same":
         level = generator.integers(-2048, 2048)
         return numpy.full((ROWS, 4), level, dtype=numpy.int64)
@@ -74,7 +78,7 @@ def capture(name, generator):
 
 
 CAPTURE_NAMES = [
-    "zero", "constant", "constant_same", "constant_full_scale", "full_scale", "uniform",
+    "zero", "constant", "constant_mixed", "constant_same", "constant_full_scale", "full_scale", "uniform",
     "near_singular", "ar1_uncoupled", "common", "common_independent", "coupled",
     "small", "random_scale",
 ]
@@ -105,7 +109,7 @@ def random_stats(generator, older_taps):
     return [int(generator.integers(-(1 << (bits - 1)), 1 << (bits - 1))) for _ in range(model.stat_count(older_taps))]
 
 
-# FLOATING-POINT REFERENCE
+# FLOATING-POINT SOLVE OF THE SAME EQUATIONS
 
 def reference(stats, older_taps):
     taps = older_taps
@@ -114,8 +118,9 @@ def reference(stats, older_taps):
     delta = model.DELTA
     matrix = numpy.array([[normal[model.r0_index(i, j)] for j in range(4)] for i in range(4)]) + delta * numpy.eye(4)
     lag = numpy.array([[normal[model.lag_index(1, p, q, taps)] for q in range(4)] for p in range(4)])
-    coupling = numpy.linalg.solve(matrix, lag.T).T
-    words = list(numpy.rint(coupling * 1024).reshape(-1))
+    coupling = numpy.rint(numpy.linalg.solve(matrix, lag.T).T * 1024)
+    words = list(coupling.reshape(-1))
+    coupling = coupling / 1024
     for p in range(4):
         own = [normal[model.own_lag_index(p, m, taps)] for m in range(taps + 2)]
         toeplitz = numpy.array([[own[abs(i - j)] for j in range(taps)] for i in range(taps)]) + delta * numpy.eye(taps)

@@ -11,7 +11,7 @@ module solver_bench;
     logic        clk = 1'b0;
     logic        reset = 1'b1;
     logic        start = 1'b0;
-    logic [5:0]  stat_index;
+    logic [(OLDER_TAPS > 3 ? 7 : 6) - 1:0] stat_index;
     logic [35:0] stat_data = '0;
     logic        busy;
     logic        finished;
@@ -155,7 +155,7 @@ module solver_bench;
         repeat (2) @(posedge clk);
         reset <= 1'b0;
         #1;
-        if (busy || finished || aborted || word_valid || stat_index != 6'd0) begin
+        if (busy || finished || aborted || word_valid || stat_index != '0) begin
             $display("FAIL outputs not cleared by reset");
             failures++;
         end
