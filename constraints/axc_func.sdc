@@ -1,0 +1,75 @@
+# CLOCKS
+
+create_clock -name clk -period 889 [get_ports clk]
+create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+set_clock_uncertainty -setup 27 [get_clocks {clk ring_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
+
+# OCV
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM has only a typical Liberty view, so its arcs carry 10 % instead of 5 %.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# MODE
+
+# Functional mode: the clock mux passes ring_clk to the ring slave.
+set_case_analysis 0 [get_ports test_mode]
+# The timer's clock network ignores constants, so clk would also reach the ring slave through the
+# mux and its flops would see two clocks. The mux's clk input is therefore cut in this mode.
+set_disable_timing -from B1 -to Y [get_cells ring_clock_mux.select]
+# Functional mode: flops take D, and clock gates follow their functional enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 10 [get_ports {dm_* ring_out_*}]
+
+# WEST AND EAST PORTS (clk)
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set west_inputs [get_ports {smp_* test_mode scan_en scan_in[*]}]
+set west_outputs [get_ports {fb_* scan_out[*]}]
+set east_outputs [get_ports dm_*]
+
+set_input_delay {*}$core_clock -max 360 $west_inputs
+set_input_delay {*}$core_clock -min 0 $west_inputs
+set_output_delay {*}$core_clock -max 360 $west_outputs
+set_output_delay {*}$core_clock -min 0 $west_outputs
+set_output_delay {*}$core_clock -max 450 $east_outputs
+set_output_delay {*}$core_clock -min 0 $east_outputs
+
+# RING PORTS (ring_clk)
+
+set ring_clock [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_clock -max 1600 [get_ports ring_in_*]
+set_input_delay {*}$ring_clock -min 0 [get_ports ring_in_*]
+set_output_delay {*}$ring_clock -max 1600 [get_ports ring_out_*]
+set_output_delay {*}$ring_clock -min 0 [get_ports ring_out_*]
+
+# RESETS
+
+# The reset pins are timed by the bound below alone. Their zero delay has no reference pin, so that
+# the bound counts from the pin and not from the mean clock arrival.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
+# Both resets assert asynchronously into axc_reset_sync and are released through its two stages,
+# so only the wire to the synchronizers is bounded and their removal check is dropped.
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] 889
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# CROSSINGS
+
+# clk and ring_clk are asynchronous. Every path between them passes a toggle synchronizer or is held
+# data qualified by one, so it keeps a bound of one core cycle and has no hold check.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 889
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 889
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

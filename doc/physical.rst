@@ -1,0 +1,176 @@
+Alien-crosstalk canceller: physical design
+==========================================
+
+The block is placed and routed flat in OpenROAD-flow-scripts on the ASAP7
+platform. The flow's design settings are in ``flow/config.mk`` and its hook
+scripts beside it, and the constraints of the two sign-off modes are in
+``constraints/``.
+
+Outline
+-------
+
+The outline is sized at floorplan time by ``flow/outline.tcl`` from the
+synthesized netlist, so it follows the RTL without a typed-in area. The
+script sums the standard-cell and macro areas as OpenROAD counts them (LEF
+width times height), adds the growth of every plain flop that becomes its
+scan twin (DFFHQNx1 to SDFHx1 adds 0.073 um²), and divides by the target
+utilization of 53 %:
+
+   core area = (cells + scan growth + macros) / 0.53
+
+The core is then made 7:1, long axis east-west. Its height is rounded up to
+whole pairs of rows (0.54 um), so that the rails end on the core edge, and
+its width to whole sites (0.054 um). The core sits 2.16 um inside the die on
+every side, which is a multiple of the site width, the row height and the M4
+pitch, so rows, rails and the macros' M4 pins all fall on the grid.
+
+Macro row
+---------
+
+The sixteen ``fakeram_256x64`` macros (16.72 x 42 um, all pins on the left
+edge on M4) stand in eight face-to-face pairs along the south edge, flush with
+the core so that no short rows are left under them. ``flow/macros.tcl`` finds
+them by master, orders them by name (bank pair j holds macro 2j in the west
+and 2j+1 in the east) and places them:
+
+* the west macro of a pair is mirrored (MY) and the east one is R0, so their
+  pin edges face a 12 um channel;
+* the 2 um row halo leaves 8 um of rows in each channel (336 um² over the
+  macro height) for the pair's stations, decode, clock gates and the hold
+  buffers of its 148 macro inputs;
+* pairs stand back to back with no gap, so the pair pitch is
+  2 x 16.72 + 12 = 45.44 um and the row is 363.52 um long;
+* the row starts 100 um into the core, which leaves the west zone to the
+  input and return registers, the prediction loop, the ring slave and the
+  control units. The band above the macros holds the covariance engine, the
+  solver and the ``dm_*`` stations, and the east zone what remains of the
+  width.
+
+The macro placer of the flow finds the macros fixed and leaves them.
+
+Pins
+----
+
+``flow/pins.tcl`` builds both edge orders from the port names and places
+every pin on an M4 track, spread evenly over the core height with 2 um kept
+clear at each corner. No pin is placed on the north or south edge.
+
+=====  ==============================================================
+edge   order from south to north
+=====  ==============================================================
+west   ``scan_in[i]`` and ``scan_out[i]`` by chain, ``scan_en``,
+       ``test_mode``; pairs 0 and 1 with ``smp_data``, ``fb_error`` and
+       ``fb_decision`` interleaved bit by bit; ``smp_valid``,
+       ``smp_frame``, ``rst_n``, ``clk``, ``fb_valid``; pairs 2 and 3;
+       ``ring_rst_n``, ``ring_clk``, ``ring_in_valid``, ``ring_in_data``
+east   ``dm_valid``, ``dm_frame``; pairs 0 to 3 with ``dm_soft`` and
+       ``dm_decision`` interleaved; ``ring_out_valid``, ``ring_out_data``
+=====  ==============================================================
+
+Power grid
+----------
+
+=====  ========  =========  ===========================================
+layer  width um  pitch um   use
+=====  ========  =========  ===========================================
+M1/M2  0.018     0.54       follow-pin rails
+M5     0.12      5.4        straps over core and macros, joined to the
+                            macros' M4 rails
+M6     0.288     5.4        straps
+M7     0.544     10.8       straps
+M8     1.6       21.6       straps, block supply pins
+M9     1.6       21.6       straps, block supply pins
+=====  ========  =========  ===========================================
+
+The vias from M6 up are given a cut pitch (0.078 um, and 0.114 um between
+M8 and M9), because the default arrays break the via spacing rules. The
+platform has no resistance for M8 and M9, so ``flow/rc.tcl`` sets them
+(8.4 and 8.9 mohm/um) for the power analysis. Signals are routed on M2 to M7.
+
+Taps are ``TAPCELL_ASAP7_75t_L``, every 20 um in alternate rows and at both
+ends of every row, well inside the 30 um rule.
+
+Scan
+----
+
+OpenROAD's ``scan_replace`` crashes on this platform, so after floorplanning
+``flow/scan_swap.tcl`` rebuilds every plain flop as its scan twin (DFFHQNx
+to SDFHx of the same strength and Vt) under its own name. The flops of the
+four reset synchronizers have an asynchronous reset and no twin, and stay out
+of scan. After global placement ``flow/scan_stitch.tcl`` stitches eight
+chains by location:
+
+* the clk flops are cut into eight bands of equal count from south to north;
+  each chain runs east along the lower half of its band and back west along
+  the upper half, so it starts and ends at the west edge;
+* the ring slave's flops (behind the clock mux) close the northern chain,
+  behind a lockup latch (``DLLx1``, clocked by the last clk flop's clock);
+* no chain ends on the first stage of an ``axc_sync``;
+* ``scan_in[i]`` and ``scan_out[i]`` are joined through a buffer at the pin,
+  and every SE pin is put on ``scan_en``.
+
+SDFH has only a QN output, so each flop inverts the shifted data. A chain
+with an odd number of flops returns its input inverted. The chain order and
+its polarity are written to ``scan_chains.txt`` in the results folder.
+
+Clock tree and repair
+---------------------
+
+``clk`` enters at mid-height on the west edge. The tree is built from
+BUFx12, BUFx8 and BUFx4 in LVT, with clock wires estimated on M5 (19 ohm/um)
+instead of the platform's average of 51 ohm/um.
+
+The tree builder takes clock gates for macro sinks and delays them to match
+the gated subtrees behind the other gates. With the SRAM gates left on the
+tree, the first trial clocked the SRAMs about 1,000 ps after the clock pin,
+400 ps after their stations, and hold repair ran out of buffers. So the
+sixteen SRAM clock gates are taken off the clock before the tree is built
+(``flow/cts_pre.tcl``). Afterwards (``flow/cts_post.tcl``) each is upsized to
+ICGx5 for the slew at the macro's clock pin and hung one level above the leaf
+net that clocks the nearest flop, so that the leaf buffer's delay makes up the
+gate's own and the SRAM is clocked with its station.
+
+The clock mux's ``clk`` input is held off the tree in the same way, since the
+tree builder delayed it with the clock gates and the ring slave was then
+clocked 450 ps after the core in ``shift``. Once the tree is built, the mux's
+delay and the ring tree behind it are measured from ``ring_clk``, and the
+input is put on the ``clk`` tree net that arrives that much ahead of the mean
+of the core flops.
+
+The port delays count from the tree's mean arrival, so the constraints are
+read again once the tree is built, and timing is repaired then at the slow
+and the fast corner (``CORNERS = slow fast``) with a hold margin of 15 ps.
+
+Constraints
+-----------
+
+Both modes are in ps and fF. In ``func`` the two clocks are asynchronous,
+and every path between them, and from the two reset pins, keeps a bound of
+889 ps with no hold check. The reset pins have a zero input delay with no
+reference pin, so that their bound counts from the pin. The clock mux's
+``clk`` arc is disabled in ``func`` as well as held by ``test_mode``, because
+the timer's clock network ignores constants and would give the ring slave's
+flops both clocks. In ``shift`` every clock runs at 5 ns, and the
+clock mux puts the ring slave on ``clk``. The flow reads
+``flow/axc_flow.sdc``, which is ``func`` with ``scan_en`` left free, so that
+the shift paths get hold repair; its setup paths are timed in ``shift``.
+
+Checks after global placement
+-----------------------------
+
+The flow stops after global placement (``flow/check_placed.tcl``) on an
+unconstrained or unclocked endpoint, on an object query in any of the
+constraint files that matches nothing, on a macro that is unplaced, outside
+the core, off the manufacturing grid or overlapping another, and on a supply
+net that fails ``check_power_grid`` or a supply pin that is on no supply net.
+
+``scripts/check_floorplan.py`` then holds the placed DEF and the flow's
+settings to the targets above: utilization within 3 points of 53 %, the
+aspect ratio, the macro pairs, their orientation, channel and order, row
+keep-outs around the macros, the pin edges and orders, the routing layers,
+and the eight chains from ``scan_in[i]`` to ``scan_out[i]``. It is seen to fail
+on ``tests/cases/floorplan_bad/axc_bad.def``, with the failures listed in
+``expected.txt`` beside it.
+
+Runs
+----

@@ -1,0 +1,83 @@
+AXC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export AXC_ROOT
+
+# DESIGN
+
+export PLATFORM = asap7
+export DESIGN_NAME = axc
+export DESIGN_NICKNAME = axc
+
+# rtl/files.f lists one source a line, relative to the repository root.
+AXC_FILE_LIST ?= $(AXC_ROOT)/rtl/files.f
+AXC_SOURCES ?= $(addprefix $(AXC_ROOT)/,$(filter-out +% -% //%,$(shell cat $(AXC_FILE_LIST) 2>/dev/null)))
+export VERILOG_FILES = $(AXC_SOURCES)
+export SYNTH_HDL_FRONTEND = slang
+
+export SDC_FILE = $(AXC_ROOT)/flow/axc_flow.sdc
+export AXC_FLOW_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS := $(shell sed -n 's/^create_clock -name clk -period \([0-9.]*\).*/\1/p' $(AXC_ROOT)/constraints/axc_func.sdc)
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# LIBRARIES AND CORNERS
+
+# LVT gives the flops and the clock tree; SLVT is left to the compressor trees.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(AXC_ROOT)/flow/rc.tcl
+
+# The platform assigns this list after the design's settings are read, so it is overridden here.
+# DFFHQx4 is barred because it has no scan twin, and the flops map to DFFHQN, which swaps to SDFH.
+# The platform's bar on SDF* is lifted so that repair can size the scan flops. Synthesis cannot map
+# to them, since their next state depends on more than one pin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+
+# SYNTHESIS
+
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# FLOORPLAN
+
+# Outline from the scan netlist's area, macro row and pins; see doc/physical.rst.
+export AXC_UTILIZATION = 0.53
+export AXC_ASPECT = 7
+export AXC_CORE_MARGIN = 2.16
+export AXC_ROW_START = 100
+export AXC_CHANNEL = 12
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PRE_FLOORPLAN_TCL = $(AXC_ROOT)/flow/outline.tcl
+export POST_FLOORPLAN_TCL = $(AXC_ROOT)/flow/scan_swap.tcl
+export IO_CONSTRAINTS = $(AXC_ROOT)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(AXC_ROOT)/flow/macros.tcl
+export TAPCELL_TCL = $(AXC_ROOT)/flow/taps.tcl
+export PDN_TCL = $(AXC_ROOT)/flow/pdn.tcl
+
+# PLACEMENT
+
+export PLACE_DENSITY = 0.60
+export AXC_SCAN_CHAINS = 8
+export POST_GLOBAL_PLACE_TCL = $(AXC_ROOT)/flow/global_place_post.tcl
+export AXC_CHECK_SDC = $(SDC_FILE) $(AXC_ROOT)/constraints/axc_func.sdc $(AXC_ROOT)/constraints/axc_shift.sdc
+export AXC_SYNC_FIRST ?= *.first_stage*
+
+# CLOCK TREE AND REPAIR
+
+export HOLD_SLACK_MARGIN = 15
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(AXC_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(AXC_ROOT)/flow/cts_post.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SKIP_REPORT_METRICS = 1
+
+# ROUTING
+
+# Signals stay on M2 to M7; M8 and M9 carry the power grid.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
