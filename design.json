@@ -41,8 +41,8 @@
     "plusargs": [
       "+test=workload",
       "+test=update +case=update_coupled",
-      "+test=update +case=update_zero,update_constant",
-      "+test=update +case=update_fullscale,update_common",
+      "+test=update +case=update_zero,update_constant,update_paced",
+      "+test=update +case=update_fullscale,update_common,update_abort",
       "+test=stream +case=stream_gaps",
       "+test=stream +case=stream_swap",
       "+test=registers",

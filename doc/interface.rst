@@ -189,8 +189,10 @@ Core reset alone (``rst_n``). The core goes into reset two ``clk`` cycles after
 ``rst_n`` falls and leaves it four cycles after it rises. In reset it ignores
 ``smp_valid``, drives ``fb_valid`` and ``dm_valid`` low, and clears every core
 register: coefficients, control, status, the update, the error history. The
-ring keeps forwarding flits. A request for this slave that arrives while the
-core is in reset gets an error response. A request that the core had not
+ring keeps forwarding flits. The ring side takes the core as in reset from
+the fall of ``rst_n`` until the third ``ring_clk`` edge after its rise, through
+its own synchronizer, and a request for this slave that arrives in that time
+gets an error response in place. A request that the core had not
 answered when its reset came gets an error response once the ring side is
 out of reset, and is never executed after the reset.
 

@@ -97,13 +97,20 @@ response, reads ``STATUS`` until ``BUSY`` is 1 without sending a vector, and
 then sends the vectors. The first of them is row 0. The active set is
 zero, so every prediction is zero. After ``STATUS.BUSY`` falls, the shadow
 words read over the ring must equal ``<case>.words``, and ``STATUS`` must show
-``DONE`` (``ABORTED`` for ``abort``).
+``DONE``. For ``abort``, ``STATUS`` must show ``ABORTED`` and the shadow words
+must keep the values that they had before the update.
 
 The update cases send vectors at 400 MBaud, with the gaps 1, 2, 2, 2, 2
 three times and then 2, which is 45 cycles for 16 vectors (2.8125 cycles a
 vector). They send 4,104 vectors, 8 past the capture, and flag every 200th
 vector from vector 0 on, which swaps nothing because nothing is armed before
 the load.
+
+``update_paced`` is the exception. Its gaps are drawn at random from 1 to 16
+cycles, 9.6 cycles a vector on average, which is slower than the walk's 6
+cycles a row at L = 2. The walk therefore keeps up with the capture, and its
+reads meet the capture writes at every offset in every macro. The 400 MBaud
+cases do that only near row 0, before the walk falls behind.
 
 At L = 3:
 
@@ -127,6 +134,10 @@ case                  vectors  cycles  content
                                        pair 0 one row late on pair 1, alternating on
                                        pair 2, random on pair 3
 ``update_common``     4,104    11,542  noise common to all pairs, r(l) = 0.8^l
+``update_abort``      4,104    11,542  errors uniform in [−50, 50] on pairs 1 to 3, and on
+                                       pair 0 2.5 times the previous error of pair 1, so
+                                       B[0][1] is about 2.5 and the solve aborts
+``update_paced``      4,104    39,226  coupled crosstalk at random gaps of 1 to 16 cycles
 ====================  =======  ======  ===================================================
 
 Each sample is y = a(x) + n, with x a random level index and n the process's
@@ -170,7 +181,8 @@ prediction sum exactly halfway between two soft values         12
 1024 y − S + 512 outside 22 bits                               2,466
 =============================================================  =====
 
-The solver model loads every update case (``DONE``). ``update_zero`` loads
+The solver model loads every update case (``DONE``) except ``update_abort``,
+which it aborts because B[0][1] lies outside the word format. ``update_zero`` loads
 all-zero words. ``update_constant`` loads B as the projection onto the
 constant error vector (B[0][0] = 0x077) and taps within 5 LSBs of zero, as the
 solver specification describes.
@@ -180,7 +192,8 @@ These cases leave the following untested:
 * In the update cases the active set is zero, so every captured error lies in
   [−128, 127]. Capture words beyond that and sums of 2^26 or more in magnitude are
   not reached.
-* No case aborts an update, drops it under ``OVERRIDE`` or swaps after a load.
+* No case drops an update under ``OVERRIDE``, and no case holds vectors after
+  a load. The testbench covers both with vectors of its own.
 
 Residual noise
 --------------
@@ -248,18 +261,24 @@ crosstalk has not been run.
 Testbench
 ---------
 
-The testbench ``tb/axc_tb.sv`` (top ``axc_tb``) drives ``axc`` only through its
-ports and checks every output against the interface specification and the
+The testbench ``tb/axc_tb.sv`` (top ``axc_tb``) drives ``axc`` only through
+its ports and checks every output against the interface specification and the
 test vectors. It was written from the two specification documents alone,
-without the RTL. It runs under Verilator 5 (``--binary --timing``) from the
-root of the repository, reads its cases from ``tests/cases/`` and writes no
-file. The design stands once, as ``dut``, with its parameters at their
+without the RTL. The checks added for the surviving mutants (see Mutants) came
+after reading the mutated RTL lines, to learn what each mutant changes at the
+ports. Each of them checks a rule of the specification, except that the
+release of the core reset on the ring side rests on the bench's reading of the
+plan (see Conventions). It runs under Verilator 5 (``--binary --timing``) from
+the root of the repository, reads its cases from ``tests/cases/`` and writes
+no file. The design stands once, as ``dut``, with its parameters at their
 defaults, and the bench reads L from the ``ID`` register.
 
 A run is chosen by ``+test=NAME``, with ``+case=A,B`` for the stream and
 update runs. ``+period_ns`` sets the ``clk`` period (0.889 ns in every run),
-and ``ring_clk`` runs at 4 ns, started 1.3 ns late so that the two clocks
-never share an edge. ``test_mode``, ``scan_en`` and ``scan_in`` stay low.
+and ``ring_clk`` runs at 4 ns, started 1.3 ns late. With the period rounded
+to whole picoseconds, an edge of ``ring_clk`` then meets one of ``clk`` twice in
+every 2,000 ``clk`` cycles. ``scan_en`` and ``scan_in`` stay low, and so does
+``test_mode`` except in the last part of the ``registers`` run.
 
 Each run ends with ``BENCH PASS``, or with ``BENCH FAIL`` after the first
 mismatch, which is printed with its time, cycle and the expected and seen
@@ -285,6 +304,15 @@ side has the same synchronizer and two registers (design plan, Clocks,
 resets and test), so we take it to leave reset in ring cycle 4 after
 ``ring_rst_n`` rises. That is the cycle in which the first vector, or the
 first flit, is offered after a reset.
+
+We read the core reset's crossing into the ring domain the same way. When
+``rst_n`` rises early in ring cycle 0, before the rising edge of ``ring_clk``,
+a request for this slave offered in ring cycle 3 must still be refused in
+place, and one offered in ring cycle 4 must be passed to the core. The
+interface says only that a request arriving while the core is in reset is
+refused. The core itself is out of reset by ring cycle 1, so this window is
+the bench's reading of the plan's synchronizers, not a figure of the
+interface.
 
 No output is judged before the first reset has been held for 32 ns, so a
 netlist may start from any state.
@@ -342,54 +370,63 @@ out.
 Runs
 ~~~~
 
-=======================================================  ===============================================================  ==================================
-plusargs                                                 what the run checks                                              rules (interface section)
-=======================================================  ===============================================================  ==================================
-``+test=workload``                                       ``stream_workload`` (2,000 vectors, one every two cycles) after  Sample stream, Coefficient sets
-                                                         the stream-case setup, with an update started and dropped by     and the swap, Update
-                                                         ``OVERRIDE`` so that the capture and walk run under it; every
-                                                         output, ``STATUS`` during the stream, ``SWAP_COUNT`` and
-                                                         ``ACTIVE`` after it; the throughput and latency figures
-``+test=update +case=update_coupled``                    the update-case protocol: outputs during the capture,            Update, Registers, Meeting
-                                                         ``START_UPDATE`` and ``CAPTURE_DATA`` refused during the         requests
-                                                         update, ``PHASE`` never going back, ``STATUS`` ``DONE`` and
-                                                         armed, ``UPDATE_CYCLES``, every shadow word against
-                                                         ``.words``, ``ACTIVE`` still zero, the swap at the next flag
-                                                         and ``ACTIVE`` equal to the words, 23 capture rows read back
-                                                         (every macro) against the errors; ``update_ns``
-``+test=update +case=update_zero,update_constant``       the same for two corner captures, each from its own reset        Update
-``+test=update +case=update_fullscale,update_common``    the same for two more corner captures                            Update
-``+test=stream +case=stream_gaps``                       gaps of 1 to 39 cycles, two-cycle bursts and flags that must     Sample stream, Coefficient sets
-                                                         not swap; ``SWAP_COUNT`` 1 and ``ACTIVE`` after the stream       and the swap
-``+test=stream +case=stream_swap``                       the swap boundary at the first flagged vector                    Coefficient sets and the swap
-``+test=registers``                                      every register read at once after reset (``SHADOW`` and          Registers, Ring flits, Meeting
-                                                         ``ACTIVE`` all zero); 28 unmapped addresses read and written;    requests
-                                                         writes to the read-only registers; ``CONTROL``,
-                                                         ``CAPTURE_ROW`` and ``SHADOW`` (sign extension, refusal with
-                                                         ``OVERRIDE`` clear); arming by ``ARM_SWAP`` and disarming by a
-                                                         shadow write and by setting ``OVERRIDE``; a forwarded write not
-                                                         executed; 64 forwarded flits of every kind and hop; the own
-                                                         response in the first free slot after 40 forwarded flits; a
-                                                         second request answered in place with an error
-``+test=meeting``                                        flags without an arm; a swap after ``ARM_SWAP``; flags on        Coefficient sets and the swap,
-                                                         every vector while the ring writes a new shadow set (no swap);   Meeting requests
-                                                         ``OVERRIDE`` disarming; an update under ``OVERRIDE`` with a
-                                                         swap armed (``DROPPED``, shadow words unchanged, still armed,
-                                                         then the swap); ``DROPPED`` cleared by the next start
-``+test=load``                                           requests aimed into an update's load (see below):                Coefficient sets and the swap,
-                                                         ``ARM_SWAP`` held, and ``OVERRIDE`` set during the load          Meeting requests
-``+test=core_reset``                                     ``rst_n`` alone in a stream, with an update running and a        Resets, Ring flits
-                                                         ``CONTROL`` write in flight (error, not replayed); forwarding
-                                                         and the in-place error during the reset; a vector in the first
-                                                         cycle out of reset; every core register cleared; a second
-                                                         reset with a capture read in flight (error); ``stream_gaps``
-                                                         again from its start, which needs a zero history and set
-``+test=ring_reset``                                     ``ring_rst_n`` alone during ``stream_workload`` with an update   Resets
-                                                         running; a request lost without response; flits dropped;
-                                                         ``ring_out_valid`` low; a request and a forwarded flit in the
-                                                         first ring cycles out of reset; the stream, the update and
-                                                         ``CONTROL`` unaffected
-=======================================================  ===============================================================  ==================================
+==================================================================  ===============================================================  ==================================
+plusargs                                                            what the run checks                                              rules (interface section)
+==================================================================  ===============================================================  ==================================
+``+test=workload``                                                  ``stream_workload`` (2,000 vectors, one every two cycles) after  Sample stream, Coefficient sets
+                                                                    the stream-case setup, with an update started and dropped by     and the swap, Update
+                                                                    ``OVERRIDE`` so that the capture and walk run under it; every
+                                                                    output, ``STATUS`` during the stream, ``SWAP_COUNT`` and
+                                                                    ``ACTIVE`` after it; the throughput and latency figures
+``+test=update +case=update_coupled``                               the update-case protocol after a random shadow set written with  Update, Registers, Meeting
+                                                                    ``OVERRIDE`` set: outputs during the capture, ``START_UPDATE``   requests
+                                                                    and ``CAPTURE_DATA`` refused during the update, ``PHASE`` never
+                                                                    going back, ``STATUS`` ``DONE`` and armed, ``UPDATE_CYCLES``,
+                                                                    every shadow word against ``.words``, ``ACTIVE`` still zero,
+                                                                    the swap at the next flag and ``ACTIVE`` equal to the words, 23
+                                                                    capture rows read back (every macro) against the errors;
+                                                                    ``update_ns``
+``+test=update +case=update_zero,update_constant,update_paced``     the same for two corner captures and for a capture at random     Update, Meeting requests
+                                                                    gaps, during which the walk keeps up with the capture, each
+                                                                    from its own reset
+``+test=update +case=update_fullscale,update_common,update_abort``  the same for two more corner captures, and an aborted update     Update, Coefficient sets and the
+                                                                    with a swap armed before it and the case's flags cleared:        swap
+                                                                    ``ABORTED`` and still armed, the shadow set unchanged, then
+                                                                    that set swapped in at the next flag
+``+test=stream +case=stream_gaps``                                  gaps of 1 to 39 cycles, two-cycle bursts and flags that must     Sample stream, Coefficient sets
+                                                                    not swap; ``SWAP_COUNT`` 1 and ``ACTIVE`` after the stream       and the swap
+``+test=stream +case=stream_swap``                                  the swap boundary at the first flagged vector                    Coefficient sets and the swap
+``+test=registers``                                                 every register read at once after reset (``SHADOW`` and          Registers, Ring flits, Meeting
+                                                                    ``ACTIVE`` all zero); 28 unmapped addresses read and written;    requests, Ports
+                                                                    writes to the read-only registers; ``CONTROL``, ``CAPTURE_ROW``
+                                                                    and ``SHADOW`` (sign extension, refusal with ``OVERRIDE``
+                                                                    clear); arming by ``ARM_SWAP`` and disarming by a shadow write
+                                                                    and by setting ``OVERRIDE``; a forwarded write not executed; 64
+                                                                    forwarded flits of every kind and hop; the own response in the
+                                                                    first free slot after 40 forwarded flits; a second request
+                                                                    answered in place with an error; the ring side on ``clk`` in
+                                                                    test mode (see below)
+``+test=meeting``                                                   flags without an arm; a swap after ``ARM_SWAP``; flags on every  Coefficient sets and the swap,
+                                                                    vector while the ring writes a new shadow set (no swap);         Meeting requests
+                                                                    ``OVERRIDE`` disarming; an update under ``OVERRIDE`` with a
+                                                                    swap armed (``DROPPED``, shadow words unchanged, still armed,
+                                                                    then the swap); ``DROPPED`` cleared by the next start
+``+test=load``                                                      requests aimed into an update's load (see below): ``ARM_SWAP``   Coefficient sets and the swap,
+                                                                    held, and ``OVERRIDE`` set during the load                       Meeting requests
+``+test=core_reset``                                                ``rst_n`` alone in a stream, with an update running and a        Resets, Ring flits
+                                                                    ``CONTROL`` write in flight (error, not replayed); forwarding
+                                                                    and the in-place error during the reset; a vector in the first
+                                                                    cycle out of reset; every core register cleared; a second reset
+                                                                    with a capture read in flight (error); ``stream_gaps`` again
+                                                                    from its start, which needs a zero history and set; two more
+                                                                    resets, with a request in ring cycle 3 after ``rst_n`` rises
+                                                                    refused in place and one in ring cycle 4 served
+``+test=ring_reset``                                                ``ring_rst_n`` alone during ``stream_workload`` with an update   Resets
+                                                                    running; a request lost without response; flits dropped;
+                                                                    ``ring_out_valid`` low; a request and a forwarded flit in the
+                                                                    first ring cycles out of reset; the stream, the update and
+                                                                    ``CONTROL`` unaffected
+==================================================================  ===============================================================  ==================================
 
 Requests during a load
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -419,6 +456,26 @@ The run reports where each request landed. In the run below they reached the
 core at about cycles 26,296 and 26,291, inside the load, which ends a few
 cycles before 26,308.
 
+Test mode
+~~~~~~~~~
+
+In test mode the ring side runs on ``clk`` (interface, Ports). The last part
+of the ``registers`` run checks that with ``scan_en`` low. It asserts
+``ring_rst_n``, stops ``ring_clk`` low and raises ``test_mode`` at a falling
+edge of ``clk``, so that the ring side's clock sees no glitch, and releases
+``ring_rst_n`` 8 ``clk`` cycles later. It then drives ``ring_in`` and samples
+``ring_out`` on ``clk``:
+
+* a response flit with hop 1 must come out one ``clk`` cycle later with hop 2;
+* reads of ``ID`` and ``CAPTURE_ROW`` and a write of ``CAPTURE_ROW`` must be
+  answered within 100 ``clk`` cycles, and nothing else may come out for 20
+  cycles after each response. Each took 11 cycles in the ``registers`` run.
+
+The switch back is made the same way under ``ring_rst_n``, and the value
+written in test mode must then read back over the ring on ``ring_clk``. The
+number of cycles before the ring side leaves reset in test mode is not
+judged.
+
 Figures
 ~~~~~~~
 
@@ -435,7 +492,7 @@ figure                        how it is measured                                
                               decisions depend on the errors of the first
 ``west_latency_cycles``       largest delay from ``smp_valid`` to ``fb_valid``        4           every run
 ``east_latency_cycles``       largest delay from ``smp_valid`` to ``dm_valid``        6           every run
-``update_ns``                 from the rising edge that starts the cycle of row 0     23,416.2    ``test=update,case=update_coupled``
+``update_ns``                 from the rising edge that starts the cycle of row 0     23,416.1    ``test=update,case=update_coupled``
                               to the rising ``ring_clk`` edge that presents the
                               first ``STATUS`` response with ``BUSY`` low
 ``update_register_cycles``    ``UPDATE_CYCLES`` read after the update                 26,303      ``test=update,case=update_coupled``
@@ -449,9 +506,11 @@ time. ``STATUS`` is read without a pause from the start of the update, and
 ``DONE`` cannot be set before the last shadow word. The bound therefore
 exceeds the true time by at most one read (7 ring cycles, 28 ns) and the
 path of the response to the pins. The run checks that ``UPDATE_CYCLES``
-times the clock period (23,383.4 ns here) does not exceed it. The other
-update cases give the same figures, since every case sends its rows at
-the same times.
+times the clock period (23,383.4 ns here) does not exceed it. Every case
+sent at the plan's rate sends its rows at the same times and gives the same
+figures. ``update_paced`` and ``update_abort`` are left out of them. In the
+runs below ``update_paced`` read 40,901 for ``UPDATE_CYCLES`` and
+``update_abort`` 25,019, each checked against its own time at the ports.
 
 Negative runs
 ~~~~~~~~~~~~~
@@ -484,33 +543,138 @@ a gap of 0 and a ``z`` digit in ``.in``        ``test=stream``,            line 
 a ``.coef`` line missing                       ``test=workload``           holds 23 words, the design has 24
 a case that does not exist                     ``test=stream``             cannot open the file
 ``+watchdog_ns=5000``                          ``test=update``             watchdog
+``update_abort.words`` holding a loaded set    ``test=update``             ``STATUS`` after the update reads 0020, expected 0090
+``update_common.words`` holding ``abort``      ``test=update``             ``STATUS`` after an aborted update reads 0090,
+                                                                           expected 00a0
+``+period_ns=3.3``, so that ``rst_n`` rises     ``test=core_reset``         ``rst_n`` rose 1.100 ns into its ring cycle, too late
+late in its ring cycle                                                     to count from it
 =============================================  ==========================  =====================================================
+
+The last three rows were run later, on the RTL at L = 2, with the bench binary
+of the sign-off bench check started from a scratch directory that held a
+damaged copy of ``tests/cases``. The checks of test mode, of the core reset's
+release on the ring side and of ``update_paced`` were seen to fail on the
+mutants that they were written for (see Mutants).
 
 Run times
 ~~~~~~~~~
 
-The eleven runs took 5.3 s together on the RTL (the three update runs and
-``load`` take 3.6 s of it), with a bench build of about two minutes on two
-threads. They also passed with every register and memory of the RTL started
-from random values (``--x-initial unique``, two seeds).
+The eleven runs took 8.1 s together on the RTL, run one after another from
+the bench binary of the sign-off bench check (8.5 s in that check's own
+figure). The update runs and ``load`` take 6.5 s of it. A repeat of the same
+runs on the shared host gave times up to a second apart for single runs.
+
+=================================================================  ======
+run                                                                 s
+=================================================================  ======
+``test=update,case=update_coupled``                                 0.73
+``test=update,case=update_zero,update_constant,update_paced``       2.47
+``test=update,case=update_fullscale,update_common,update_abort``    1.84
+``test=load``                                                       1.48
+the seven other runs                                                1.59
+=================================================================  ======
+
+The bench check, with its build on four threads, took about one minute. The
+runs also passed with every register and memory of the RTL started from
+random values (``+verilator+rand+reset+2``, seeds 2 and 3).
+
+Mutants
+~~~~~~~
+
+The sign-off mutant check (``--only coverage,mutants``) on the bench before
+the additions above left six survivors, and caught 26 of 30 mutants drawn
+over all modules and 18 of 20 in control logic. Three of the survivors now
+fail a run. The other three change nothing that a specified use can see at
+the ports, for the reasons below, and are left as they are.
+
+======  ==========================================================  ==================================================
+number  mutant                                                      answer
+======  ==========================================================  ==================================================
+15      capture: the readback return taken from the readback flag   survives, cannot be reached
+        alone, without the count of outstanding reads
+22      ring clock mux: ``test_mode`` stuck at 0 on the ``clk``     caught by ``test=registers`` (test mode)
+        input
+24      clock of the macro of rows 2560 to 2815 inverted at its     caught by ``update_paced``
+        clock gate
+30      solver: ``busy`` never falls after a solve                  changes only a clock-gate enable
+104     core reset into the ring domain: first synchronizer stage   caught by ``test=core_reset`` (ring cycle 3)
+        stuck at 1
+110     solver: the upper bound of the ratio check stuck true       changes only the cycle of some aborts
+======  ==========================================================  ==================================================
+
+Run again on the bench described here, the check caught 29 of 30 and 19 of
+20 (one more proved equivalent), with 15 and 110 as the only survivors.
+The RTL of other units had changed between the two runs, and mutant 30 was
+no longer in the second draw.
+
+Mutant 22 leaves the ring side without any clock in test mode. Mutant 104
+lets the ring side see the core leave reset one ring cycle early, so the
+request of ring cycle 3 is served. Mutant 24 makes the macro act half a
+cycle early, which shows only when another access to the same macro follows
+a read by one cycle. A readback is always alone, and at 400 MBaud the walk
+has fallen far behind the capture before row 2560, so only a capture that
+the walk keeps up with shows it.
+
+Mutant 15 matters only while a readback and walk reads are in flight
+together. ``CAPTURE_DATA`` is refused while ``STATUS.BUSY`` is set, which
+covers the whole walk, and the slave passes on one request at a time, so a
+readback has returned before ``START_UPDATE`` can reach the core. A ring
+reset drops a readback's response but not the read itself. In the
+``registers`` run, a read of ``CAPTURE_DATA`` from the macro farthest east
+took 4 ring cycles longer than a read of ``SHADOW``, while a ring reset held
+for its 16 ns minimum and the 4 ring cycles to leave it take longer than
+that before the next request can reach the core.
+
+Mutant 30 touches a signal that only enables the solver's clock gate,
+together with ``start`` and ``reset``. Held high after a solve, it clocks the
+idle solver. The idle solver waits for ``start`` with ``finished`` and
+``word_valid`` low, writes its accumulator and its register and word files
+only in solve states, and reloads the pipeline registers that follow their
+inputs, with their valid flags, before any of them is used. Only power
+changes.
+
+Mutant 110 lets a back-substituted ratio of 512 or more (2^33 in units of
+2^−24) pass the write stage. The word stage then aborts the solve one cycle
+later with the same result (``ABORTED``, no word written), because the
+rounded word is far outside [−2048, 2047]. The word check would wrongly pass
+a ratio only from about 2,046 on, where its 22-bit field wraps. No ratio
+gets there. Every quotient stays below 512 by the divider's range check,
+every element of L is at most about 256 because every pivot is at least
+δ = 256 and every normalized diagonal is below 2^24, and the first column of
+L is at most 128. Each back step therefore stays below 1,536. What remains
+is one cycle at the end of such an aborted solve, which moves
+``UPDATE_CYCLES`` and the fall of ``BUSY`` by one, and the interface fixes
+neither to the cycle.
+
+A ring write to ``SHADOW`` held during a load cannot be reached through the
+ports at L = 2 either. The load writes its 24 words in 24 cycles. The shadow
+write must find ``OVERRIDE`` set or it is refused, and ``OVERRIDE`` must not be
+set when the load starts or the result is dropped and nothing is loaded. A
+``CONTROL`` write must therefore set ``OVERRIDE`` inside the load and the
+shadow write must follow it within the same 24 cycles. The slave holds one
+request at a time, and a register access takes 7 ring cycles (31 ``clk``
+cycles). In pass 2 of the ``load`` run, the shadow write sent in the ring
+cycle after the ``CONTROL`` write's response reached the core 32 cycles after
+it (about cycles 26,291 and 26,323), after the load had ended.
 
 Not checked
 ~~~~~~~~~~~
 
-* A ring write to ``SHADOW`` held during a load. It needs ``OVERRIDE`` set
-  after the load has started and the shadow write to follow it within the
-  same 24 cycles, but the slave holds one request at a time and a register
-  access takes 7 ring cycles (31 clock cycles). In pass 2 the shadow write
-  reached the core at about cycle 26,323, after the load.
+* A ring write to ``SHADOW`` held during a load, which the ports cannot
+  reach (see Mutants).
 * The order of a capture write and a walk read in one cycle. It is internal
-  and shows only through correct update results.
-* An aborted update. No case aborts, so the bench's checks for ``ABORTED``
-  (no word written, arming unchanged) have not met the design.
+  and shows only through correct update results, which ``update_paced``
+  checks with the two meeting at every offset.
+* An aborted update with the swap disarmed before it. The abort is checked
+  only with a swap armed, which must stay armed.
 * ``UPDATE_CYCLES`` saturating at 65,535 and ``SWAP_COUNT`` wrapping at 2^16.
 * A request lost in a ring reset after the core had executed it. In the run
   the write had not reached the core (``CAPTURE_ROW`` read 0).
-* Scan and test mode, which the bench holds low. ``scan_out`` is not judged,
-  since it is tied low in the RTL but carries the chains after stitching.
+* Scan, which the bench holds low. ``scan_out`` is not judged, since it is
+  tied low in the RTL but carries the chains after stitching. Test mode is
+  checked only for the ring side on ``clk``, with ``scan_en`` low.
+* Two updates in a row without a reset between them. Every update case and
+  every pass of ``load`` starts from its own reset.
 * The data of a read refused with an error, which the interface leaves open.
 * Writes of ``CONTROL`` bits above bit 1 and of ``CAPTURE_ROW`` bits above bit
   11, whose read-back the interface does not give.

@@ -265,9 +265,10 @@ def stream_swap(older_taps):
     return stream, words, None
 
 
-def update_case(samples, older_taps):
+def update_case(samples, older_taps, gaps=None):
     stream = update_start(older_taps)
-    for k, (gap, row) in enumerate(zip(update_gaps(len(samples)), samples)):
+    gaps = gaps or update_gaps(len(samples))
+    for k, (gap, row) in enumerate(zip(gaps, samples)):
         stream.send(gap, k % FRAME_PERIOD == 0, row)
     status, words = update_finish(stream)
     return stream, None, (status, words)
@@ -311,6 +312,23 @@ def update_common(older_taps):
     return update_case(samples, older_taps)
 
 
+def update_abort(older_taps):
+    """Pair 0 repeats 2.5 times the previous error of pair 1, so B[0][1] leaves the word format."""
+    rng = np.random.default_rng(901)
+    noise = rng.integers(-50, 51, (UPDATE_VECTORS + 1, PAIRS)).astype(float)
+    noise[1:, 0] = np.rint(2.5 * noise[:-1, 1])
+    _, samples = symbols_and_samples(rng, noise[1:])
+    return update_case(samples, older_taps)
+
+
+def update_paced(older_taps):
+    """Coupled crosstalk with random gaps of 1 to 16 cycles, slower than the walk on average."""
+    rng = np.random.default_rng(1001)
+    _, samples = symbols_and_samples(rng, process_noise("coupled", 1002, UPDATE_VECTORS))
+    gaps = [int(gap) for gap in rng.integers(1, 17, UPDATE_VECTORS)]
+    return update_case(samples, older_taps, gaps)
+
+
 CASES = {
     "stream_workload": stream_workload,
     "stream_gaps": stream_gaps,
@@ -320,7 +338,11 @@ CASES = {
     "update_constant": update_constant,
     "update_fullscale": update_fullscale,
     "update_common": update_common,
+    "update_abort": update_abort,
+    "update_paced": update_paced,
 }
+
+ABORTING = {"update_abort"}
 
 
 # FILES
@@ -372,7 +394,7 @@ def main():
         note = ""
         if result is not None:
             note = result[0]
-            failed |= result[0] != "DONE"
+            failed |= result[0] != ("ABORTED" if name in ABORTING else "DONE")
         if name == "stream_gaps":
             note = ", ".join(f"{key} {value}" for key, value in corner_counts(stream).items())
         summary.append(f"{name:18s} {len(stream.inputs):6d} vectors {cycles:7d} cycles  {note}".rstrip())
@@ -383,7 +405,7 @@ def main():
     print(f"OLDER_TAPS = {older_taps}")
     print("\n".join(summary))
     if failed:
-        print("an update case did not load its words", file=sys.stderr)
+        print("an update case did not end as intended", file=sys.stderr)
         return 1
     return 0
 

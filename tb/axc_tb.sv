@@ -103,10 +103,17 @@ module axc_tb;
     end
   end
 
-  // The ring clock starts 1.3 ns late so that its edges never meet those of clk.
+  // The ring clock starts 1.3 ns late, and its edges then meet those of clk
+  // only twice in every 2,000 clk cycles. A stop holds it low on its own grid,
+  // so that it restarts in phase.
+  bit ring_clock_stop = 1'b0;
+
   initial begin
     #1.3;
-    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+    forever begin
+      #(RING_PERIOD / 2.0);
+      if (!ring_clock_stop || ring_clk) ring_clk = ~ring_clk;
+    end
   end
 
   // RUN CONTROL
@@ -1228,11 +1235,18 @@ module axc_tb;
     end
   endtask
 
+  // Every update case starts from a random shadow set written over the ring,
+  // which a load must replace and an abort must keep. Before an aborting case
+  // the swap is also armed and the case's flags are cleared, so that the arm
+  // must outlast the abort.
   task automatic run_update_case(string name);
     Setting expected;
+    Setting preload;
     Vector list[$];
     bit abort;
     bit usable;
+    bit at_plan_rate;
+    longint span;
     realtime first_time;
     realtime done_time;
     int cycles;
@@ -1245,9 +1259,22 @@ module axc_tb;
       fail($sformatf("case %s cannot run", name));
       end_run();
     end
+    span = 0;
+    for (int i = 1; i < CAPTURE_ROWS; i++) span += list[i].gap + 1;
+    at_plan_rate = span <= 11520;   // 400 MBaud, as the figures assume
+
+    // shadow set before the update
+    reg_write(ADDR_CONTROL, CANCEL_ENABLE | OVERRIDE);
+    preload = random_setting(600);
+    write_shadow(preload);
+    if (abort) begin
+      reg_write(ADDR_COMMAND, ARM_SWAP);
+      foreach (list[i]) list[i].frame = 1'b0;
+    end
+    reg_write(ADDR_CONTROL, CANCEL_ENABLE);
+    status_expect(abort ? SWAP_ARMED : 0, "before the update");
 
     // capture
-    reg_write(ADDR_CONTROL, CANCEL_ENABLE);
     current_setting = zero_setting(1'b1);
     start_update_and_wait_busy();
     foreach (list[i]) send_queue.push_back(list[i]);
@@ -1263,37 +1290,31 @@ module axc_tb;
     poll_until_idle(200000.0, done_time);
     wait_stream(200);
     if (done_time < 0.0) end_run();
-    if (abort) status_expect(ABORTED, "after an aborted update");
+    if (abort) status_expect(ABORTED | SWAP_ARMED, "after an aborted update");
     else status_expect(DONE | SWAP_ARMED, "after the update");
     reg_read(ADDR_UPDATE_CYCLES, cycles);
-    if (!abort) begin
+    note($sformatf("%s: first row at %0.3f ns, BUSY low presented at %0.3f ns, UPDATE_CYCLES %0d",
+                   name, first_time, done_time, cycles));
+    if (cycles == 0 || real'(cycles) * clk_period > done_time - first_time)
+      fail($sformatf("UPDATE_CYCLES %0d does not fit the %0.1f ns seen at the ports", cycles,
+                     done_time - first_time));
+    if (!abort && at_plan_rate) begin
       if (done_time - first_time > update_ns) update_ns = done_time - first_time;
       if (cycles > update_register_cycles) update_register_cycles = cycles;
-      note($sformatf("%s: first row at %0.3f ns, DONE presented at %0.3f ns, UPDATE_CYCLES %0d",
-                     name, first_time, done_time, cycles));
-      if (cycles == 0 || real'(cycles) * clk_period > done_time - first_time)
-        fail($sformatf("UPDATE_CYCLES %0d does not fit the %0.1f ns seen at the ports", cycles,
-                       done_time - first_time));
     end
 
     // words, then the swap at the next flag
-    if (abort) words_expect(ADDR_SHADOW, zero_setting(1'b1), "SHADOW");
+    if (abort) words_expect(ADDR_SHADOW, preload, "SHADOW after an abort");
     else words_expect(ADDR_SHADOW, expected, "SHADOW");
     words_expect(ADDR_ACTIVE, zero_setting(1'b1), "ACTIVE before the swap");
-    if (!abort) begin
-      expect_change(expected.copy(), 1'b1);
-      settle_change();
-    end
+    expect_change(abort ? preload.copy() : expected.copy(), 1'b1);
+    settle_change();
     send_random(24, 1, 1'b1, 1'b0);
     wait_stream(400);
-    if (!abort) begin
-      if (change_vector == null) fail("no swap after the load");
-      reg_expect(ADDR_SWAP_COUNT, 1, "SWAP_COUNT");
-      status_expect(DONE, "after the swap");
-      words_expect(ADDR_ACTIVE, expected, "ACTIVE");
-    end else begin
-      reg_expect(ADDR_SWAP_COUNT, 0, "SWAP_COUNT");
-    end
+    if (change_vector == null) fail("no swap at the first flag after the update");
+    reg_expect(ADDR_SWAP_COUNT, 1, "SWAP_COUNT");
+    status_expect(abort ? ABORTED : DONE, "after the swap");
+    words_expect(ADDR_ACTIVE, abort ? preload : expected, "ACTIVE");
 
     capture_readback(list);
     note($sformatf("%s: %0d vectors checked", name, checked_count));
@@ -1500,6 +1521,93 @@ module axc_tb;
       ring_quiet(10);
     end
     reg_expect(ADDR_CONTROL, OVERRIDE, "CONTROL after a refused second request");
+
+    ring_on_clk();
+  endtask
+
+  // TEST MODE
+  // With test_mode high the ring side runs on clk, so these flits are driven
+  // and sampled on clk while ring_clk is stopped.
+  task automatic clk_flit(input logic [31:0] request, input int limit, output logic [31:0] seen,
+                          output int delay);
+    delay = -1;
+    seen = '0;
+    @(negedge clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = request;
+    for (int i = 1; i <= limit; i++) begin
+      @(negedge clk);
+      ring_in_valid = 1'b0;
+      ring_in_data = next_noise();
+      if (ring_out_valid === 1'b1) begin
+        seen = ring_out_data;
+        delay = i;
+        return;
+      end
+    end
+  endtask
+
+  task automatic clk_access(input logic [31:0] request, input logic [31:0] expected);
+    logic [31:0] seen;
+    int delay;
+    clk_flit(request, 100, seen, delay);
+    if (delay < 0 || seen != expected)
+      fail($sformatf("test mode: request %s answered with %s, expected %s", show_flit(request),
+                     delay < 0 ? "nothing" : show_flit(seen), show_flit(expected)));
+    else
+      note($sformatf("test mode: %s answered after %0d clk cycles", show_flit(request), delay));
+    repeat (20) begin
+      @(negedge clk);
+      if (ring_out_valid !== 1'b0)
+        fail($sformatf("test mode: ring_out_valid %b after the response", ring_out_valid));
+    end
+  endtask
+
+  task automatic ring_on_clk();
+    logic [31:0] seen;
+    int delay;
+
+    // switch under ring reset, with ring_clk held low
+    ring_claim();
+    ring_reset_fall();
+    repeat (4) @(posedge ring_clk);
+    ring_clock_stop = 1'b1;
+    #(RING_PERIOD);
+    ring_watch = 1'b0;
+    @(negedge clk);
+    test_mode = 1'b1;
+    repeat (8) @(negedge clk);
+    ring_rst_n = 1'b1;
+    repeat (8) @(negedge clk);
+
+    // forwarding, a read, a write and its read-back
+    clk_flit(make_flit(READ_RESPONSE, 1'b0, 1, ADDR_ID, 'h1234), 4, seen, delay);
+    if (delay != 1 || seen != make_flit(READ_RESPONSE, 1'b0, 2, ADDR_ID, 'h1234))
+      fail($sformatf("test mode: forwarded flit came out as %s after %0d clk cycles",
+                     delay < 0 ? "nothing" : show_flit(seen), delay));
+    clk_access(make_flit(READ_REQUEST, 1'b0, 0, ADDR_ID, 0),
+               make_flit(READ_RESPONSE, 1'b0, 0, ADDR_ID, 'hac00 + taps));
+    clk_access(make_flit(WRITE_REQUEST, 1'b0, 0, ADDR_CAPTURE_ROW, 'h2a5),
+               make_flit(WRITE_RESPONSE, 1'b0, 0, ADDR_CAPTURE_ROW, 0));
+    clk_access(make_flit(READ_REQUEST, 1'b0, 0, ADDR_CAPTURE_ROW, 0),
+               make_flit(READ_RESPONSE, 1'b0, 0, ADDR_CAPTURE_ROW, 'h2a5));
+
+    // back to ring_clk, again under ring reset
+    @(negedge clk);
+    ring_rst_n = 1'b0;
+    ring_fall = ring_cycle;
+    ring_ready = NEVER;
+    repeat (8) @(negedge clk);
+    test_mode = 1'b0;
+    ring_clock_stop = 1'b0;
+    ring_watch = 1'b1;
+    repeat (8) @(posedge ring_clk);
+    ring_reset_rise();
+    repeat (16) @(posedge ring_clk);
+    ring_busy = 1'b0;
+    reg_expect(ADDR_CAPTURE_ROW, 'h2a5, "CAPTURE_ROW written in test mode");
+    reg_expect(ADDR_ID, 'hac00 + taps, "ID after test mode");
+    ring_quiet(10);
   endtask
 
   // ARMING, SWAPS AND A DROPPED UPDATE
@@ -1905,6 +2013,53 @@ module axc_tb;
     wait_stream(20 * list.size() + 100);
     stream_swap_expect();
     reg_expect(ADDR_SWAP_COUNT, 1, "SWAP_COUNT");
+    ring_quiet(20);
+
+    // release of the core reset as the ring side sees it
+    core_release_probe(3, 1'b1);
+    core_release_probe(4, 1'b0);
+  endtask
+
+  // The core's reset reaches the ring side through a synchronizer and two
+  // registers, as the ring reset does. rst_n rises early in ring cycle 0, so
+  // a request offered in ring cycle 3 is refused in place and one offered in
+  // ring cycle 4 is served.
+  task automatic core_release_probe(input int offset, input bit refused);
+    Flit request;
+    Flit out;
+    longint rise_cycle;
+    realtime ring_edge_time;
+
+    ring_claim();
+    core_reset_fall();
+    repeat (6) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_edge_time = $realtime;
+    core_rise_request = 1'b1;
+    wait (rst_n === 1'b1);
+    rise_cycle = ring_cycle;
+    if ($realtime - ring_edge_time > RING_PERIOD / 4.0)
+      fail($sformatf("rst_n rose %0.3f ns into its ring cycle, too late to count from it",
+                     $realtime - ring_edge_time));
+    request = flit_of(make_flit(READ_REQUEST, 1'b0, 0, ADDR_ID, 0), rise_cycle + offset);
+    ring_send_queue.push_back(request);
+    ring_await(out, 100);
+    if (out == null) begin
+      fail($sformatf("no response to the ID read of ring cycle %0d after rst_n rose", offset));
+    end else if (refused) begin
+      if (out.data[31:16] != make_flit(READ_RESPONSE, 1'b1, 0, ADDR_ID, 0) >> 16 ||
+          out.ring_cycle != request.ring_cycle + 1)
+        fail($sformatf("ID read of ring cycle %0d after rst_n rose: got %s in ring cycle %0d, expected an error response in %0d",
+                       request.ring_cycle - rise_cycle, show_flit(out.data),
+                       out.ring_cycle - rise_cycle, request.ring_cycle + 1 - rise_cycle));
+    end else if (out.data != make_flit(READ_RESPONSE, 1'b0, 0, ADDR_ID, 'hac00 + taps)) begin
+      fail($sformatf("ID read of ring cycle %0d after rst_n rose: got %s",
+                     request.ring_cycle - rise_cycle, show_flit(out.data)));
+    end
+    if (out != null)
+      note($sformatf("ID read of ring cycle %0d after rst_n rose answered in ring cycle %0d: %s",
+                     request.ring_cycle - rise_cycle, out.ring_cycle - rise_cycle, show_flit(out.data)));
+    ring_busy = 1'b0;
     ring_quiet(20);
   endtask
 
