@@ -1,0 +1,102 @@
+# Andesite-AXC: alien-crosstalk canceller
+
+`axc` is the alien-crosstalk canceller of one port of a quad-port 5GBASE-T
+PHY. It predicts the noise of each of the four pairs from the slicer errors of
+earlier symbols (a 4x4 cross-pair matrix on the previous symbol's errors and
+two older taps a pair), subtracts it, slices modulo 16 levels and forms the
+new error, at one vector every two cycles of a 1.125 GHz clock. A background
+update captures 4,096 error vectors in sixteen `fakeram_256x64` macros,
+accumulates their covariances, solves for new coefficients in fixed point and
+loads them into shadow registers, which become active at a frame strobe. A
+register ring gives control and readback. The block is flat, in ASAP7, in a
+strip of about 7:1 between the transmit datapath and the next port.
+
+![The placed block after global placement, run base](runs/base_global_place.png)
+
+*Run `base` after global placement: macros blue, flip-flops orange, other
+cells grey. The prediction loop is in the west zone, the macro row along the
+south edge, the engine, solver and east stations in the band above it.*
+
+**Status: not signed off.** The RTL passes its testbench, coverage and
+mutant checks, and the flow runs through the clock tree. Routing, the GDS and
+a whole sign-off run are still open (see Open items).
+
+## Targets and results
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock at SS 0.63 V 100 C | 889 ps | WNS −33 ps after the tree and repair (estimated parasitics) | `base`, CTS stage |
+| throughput | ≤ 2 cycles a vector | 2.000 | bench `test=workload` |
+| decision to next decision | 2 cycles | 2 | bench `test=workload` |
+| west input to `fb_*` | ≤ 6 cycles | 4 | bench `test=workload` |
+| west input to `dm_*` | ≤ 8 cycles | 6 | bench `test=workload` |
+| coefficient update | ≤ 36 us at three taps | 23.4 us at two taps (built); about 31 us at three taps (estimate from the walk rate) | bench `test=update` |
+| utilization at RTL freeze | 53 % | 53.2 % after global placement | `base` |
+| outline | about 7:1 | 506.9 x 73.4 um core, 6.90:1 | `base` |
+| SLVT share | ≤ 25 % of instances | 6.7 % after placement | `base` |
+| instances | about 50,000 | 60,613 synthesized cells, 64,739 placed instances | `base` |
+| signal layers | M1 to M7 | M2 to M7 set in the flow | `flow/config.mk` |
+| static IR drop | ≤ 2 % a rail | not yet measured | - |
+
+The figures of run `base` come from the flow's own reports at OLDER_TAPS = 2
+(`runs/`); the bench figures from `signoff run signoff/axc.toml --only
+lock,design,bench`.
+
+## Building and testing
+
+The test command, which CI runs, is
+
+    make ci
+
+It runs `signoff run signoff/axc.toml --only lock,design,bench,coverage,mutants`,
+the residual report of the reference model, the flow through global placement
+(which fails on an unconstrained endpoint, a constraint that matches nothing,
+an illegal macro or an unconnected supply), `signoff run --early` on the
+placed database, and `scripts/check_floorplan.py` on the placed design and,
+expecting failure, on a bad input. It closes with a count of passed and failed
+checks.
+
+Other targets:
+
+| target | what it does |
+|---|---|
+| `make vectors` | regenerates `tests/cases/` from the reference model |
+| `make residual` | residual noise with no canceller, the matrix alone, and the matrix and taps |
+| `make bench` | the sign-off bench check alone |
+| `make synth`, `floorplan`, `place-gp`, `place`, `cts`, `route`, `final` | the flow up to each stage, in `build/flow` |
+| `make views` | hand-off views from the final database |
+| `make signoff` | the whole flow, then `signoff run signoff/axc.toml` and the project's own checks |
+
+A stage runs again only when the content of its inputs changes
+(`scripts/by_content.py`).
+
+Tools: the `signoff` command (the project's sign-off), OpenROAD and
+OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Yosys, Verilator,
+Icarus Verilog, KLayout, and Python 3 with NumPy.
+
+## Repository
+
+| path | contents |
+|---|---|
+| `doc/` | plan, interface, solver, physical design, verification, design review |
+| `rtl/` | the RTL, one module per file |
+| `tb/` | the top-level testbench and the macro's simulation model |
+| `model/` | the bit-exact reference model, the vector generator and the residual report |
+| `tests/cases/` | vectors written by the model, and the floorplan check's bad input |
+| `tests/unit/` | unit benches of the predictor, memory side, solver and control |
+| `constraints/` | SDC of the modes `func` and `shift` |
+| `flow/` | flow settings and hook scripts |
+| `scripts/` | CI driver, content stamps, floorplan check |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `runs/` | the runs table, run records and layout pictures |
+
+## Open items
+
+- Routing, the GDS, the hand-off views and a whole `signoff run` have not been
+  run yet, so timing with extracted parasitics, power, IR drop, DRC and LVS are
+  open.
+- The compressor heaps of the prediction loop (`rtl/axc_predictor_heap_a.sv`,
+  `axc_predictor_heap_b.sv`, `axc_predictor_tap_heap.sv`) are generated by
+  `tests/unit/predictor/heap_gen.py` rather than written by hand.
+- The update time at three taps is an estimate from the walk rate; no run
+  of the built block at three taps has been made.
