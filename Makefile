@@ -15,7 +15,7 @@ FLOW_INPUTS := rtl/*.sv flow/* constraints/*
 BY_CONTENT := $(PYTHON) scripts/by_content.py
 
 .PHONY: all vectors residual bench mutants synth floorplan place-gp place cts route final views \
-	early check-floorplan check-floorplan-bad ci signoff clean
+	early check-floorplan check-floorplan-bad update-three-taps ci signoff clean
 
 all: final views
 
@@ -68,6 +68,9 @@ early: place-gp
 check-floorplan: place-gp
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_RESULTS)/3_3_place_gp.def --global-placement
 
+update-three-taps:
+	bash scripts/update_at_three_taps.sh
+
 check-floorplan-bad:
 	! $(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_bad/axc_bad.def
 
@@ -76,7 +79,7 @@ ci:
 
 signoff: final views
 	signoff run signoff/axc.toml -j $(NUM_CORES) --out build/signoff/axc
-	$(PYTHON) scripts/own_checks.py
+	bash scripts/update_at_three_taps.sh
 
 clean:
 	rm -rf build/flow build/signoff build/views

@@ -1,0 +1,22 @@
+Runs
+====
+
+Each row is one flow run of the whole block, at the slow corner (SS 0.63 V
+100 C) for setup and the fast corner for hold, with the clock at 889 ps, 27 ps
+of setup and 8 ps of hold uncertainty, and 5 % derates. Before routing the
+parasitics are the flow's estimates, so the slacks are the flow's and not
+sign-off's. Area is the standard-cell and macro area that OpenROAD reports.
+
+==========  ========  =======================  ==========  ==========  ========  ========  =====  ============
+run         taps (L)  stage                    WNS (ps)    TNS (ps)    hold      overflow  DRC    area (um²)
+==========  ========  =======================  ==========  ==========  ========  ========  =====  ============
+trial       3         synthesis                -           -           -         -         -      19,785
+base        2         placement                −53.5       −740        −12.2     -         -      19,964
+base        2         clock tree and repair    −33.2       −33.8       +3.7      -         -      -
+base        2         global route and repair  −11.9       −11.9       +7.1      0         -      -
+==========  ========  =======================  ==========  ==========  ========  ========  =====  ============
+
+Records:
+
+* ``trial.rst``: the first synthesis count, which set ``OLDER_TAPS`` to 2.
+* ``base.rst``: the first placement, clock tree and global route at two taps.
