@@ -150,7 +150,6 @@ module axc_cov_engine #(
   logic [3:0] slot;
   logic slot_last;
   logic last_row;
-  logic first_row;
 
   assign slot_last = slot == 4'(SLOTS - 1);
   assign pop = walk_busy && !buffer_empty && (!row_active || slot_last);
@@ -171,13 +170,6 @@ module axc_cov_engine #(
     end else if (row_active) begin
       slot <= slot + 4'd1;
     end
-  end
-
-  always_ff @(posedge engine_clk) begin
-    if (walk_start)
-      first_row <= 1'b1;
-    else if (row_active && slot_last)
-      first_row <= 1'b0;
   end
 
   // HISTORY
@@ -221,9 +213,6 @@ module axc_cov_engine #(
   logic select_valid;
   logic select_last;
   logic select_final;
-  logic select_first;
-  logic product_first;
-  logic high_first;
   logic product_valid;
   logic product_last;
   logic product_final;
@@ -237,15 +226,12 @@ module axc_cov_engine #(
     select_valid <= row_active;
     select_last <= slot_last;
     select_final <= row_active && slot_last && last_row;
-    select_first <= first_row;
     product_valid <= select_valid;
     product_last <= select_last;
     product_final <= select_final;
-    product_first <= select_first;
     high_valid <= product_valid;
     high_last <= product_last;
     high_final <= product_final;
-    high_first <= product_first;
   end
 
   for (genvar lane = 0; lane < 8; lane++) begin : mac
@@ -268,15 +254,23 @@ module axc_cov_engine #(
   end
 
   // ACCUMULATORS
+  // The clear reaches every sum bit, so walk_start is registered before it
+  // fans out. The first product arrives several cycles after the clear.
+  logic clear_sums;
+
+  always_ff @(posedge engine_clk) begin
+    if (reset)
+      clear_sums <= 1'b0;
+    else
+      clear_sums <= walk_start;
+  end
+
   // Sum i sits in lane i%8, and each lane rotates once for each of its products,
   // so the lane's adder always reads the lane head (sum i at position i when idle).
   // A sum is kept in a low and a high part. The high part adds its product and
   // the carries of the low part one cycle later and rotates one cycle later,
   // so neither stage holds a 36-bit carry chain. The low part is the narrower
   // because its stage also compresses the two product rows.
-  // The sums have no clear. Row 0 of a walk adds its products to zero instead
-  // of the lane head, which replaces every sum, and the solver reads them only
-  // after the walk.
   logic [LOW_BITS-1:0] sums_low [0:PRODUCTS-1];
   logic [HIGH_BITS-1:0] sums_high [0:PRODUCTS-1];
   logic low_enable [0:7];
@@ -290,7 +284,6 @@ module axc_cov_engine #(
   end
 
   // low part, and the high product rows added beside it
-  logic [LOW_BITS-1:0] low_head [0:7];
   logic [LOW_BITS-1:0] low_sum_row [0:7];
   logic [LOW_BITS:0] low_carry_row [0:7];
   logic [LOW_BITS:0] low_total [0:7];
@@ -299,9 +292,8 @@ module axc_cov_engine #(
   // Each add takes one carry in through an extra low bit that holds 1.
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      low_head[lane] = product_first ? '0 : sums_low[lane];
-      low_sum_row[lane] = low_head[lane] ^ product_sum[lane][LOW_BITS-1:0] ^ product_carry[lane][LOW_BITS-1:0];
-      low_carry_row[lane] = {(low_head[lane] & product_sum[lane][LOW_BITS-1:0]) | (low_head[lane] & product_carry[lane][LOW_BITS-1:0]) | (product_sum[lane][LOW_BITS-1:0] & product_carry[lane][LOW_BITS-1:0]), 1'b0};
+      low_sum_row[lane] = sums_low[lane] ^ product_sum[lane][LOW_BITS-1:0] ^ product_carry[lane][LOW_BITS-1:0];
+      low_carry_row[lane] = {(sums_low[lane] & product_sum[lane][LOW_BITS-1:0]) | (sums_low[lane] & product_carry[lane][LOW_BITS-1:0]) | (product_sum[lane][LOW_BITS-1:0] & product_carry[lane][LOW_BITS-1:0]), 1'b0};
       low_total[lane] = {1'b0, low_sum_row[lane]} + {1'b0, low_carry_row[lane][LOW_BITS-1:0]};
       high_rows_total[lane] = {product_sum[lane][35:LOW_BITS], 1'b1} + {product_carry[lane][35:LOW_BITS], low_carry_row[lane][LOW_BITS]};
     end
@@ -310,7 +302,6 @@ module axc_cov_engine #(
   // high part: head plus the delayed product and the last low carry
   logic [HIGH_BITS-1:0] high_product [0:7];
   logic high_carry [0:7];
-  logic [HIGH_BITS-1:0] high_head [0:7];
   logic [HIGH_BITS:0] high_total [0:7];
 
   always_ff @(posedge engine_clk) begin
@@ -322,24 +313,30 @@ module axc_cov_engine #(
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      high_head[lane] = high_first ? '0 : sums_high[lane];
-      high_total[lane] = {high_head[lane], 1'b1} + {high_product[lane], high_carry[lane]};
+      high_total[lane] = {sums_high[lane], 1'b1} + {high_product[lane], high_carry[lane]};
     end
   end
 
   always_ff @(posedge engine_clk) begin
-    for (int lane = 0; lane < 8; lane++) begin
-      for (int position = 0; position < SLOTS; position++) begin
-        if (8 * position + lane + 8 < PRODUCTS) begin
-          if (low_enable[lane])
-            sums_low[8*position+lane] <= sums_low[8*position+lane+8];
-          if (high_enable[lane])
-            sums_high[8*position+lane] <= sums_high[8*position+lane+8];
-        end else if (8 * position + lane < PRODUCTS) begin
-          if (low_enable[lane])
-            sums_low[8*position+lane] <= low_total[lane][LOW_BITS-1:0];
-          if (high_enable[lane])
-            sums_high[8*position+lane] <= high_total[lane][HIGH_BITS:1];
+    if (reset || clear_sums) begin
+      for (int index = 0; index < PRODUCTS; index++) begin
+        sums_low[index] <= '0;
+        sums_high[index] <= '0;
+      end
+    end else begin
+      for (int lane = 0; lane < 8; lane++) begin
+        for (int position = 0; position < SLOTS; position++) begin
+          if (8 * position + lane + 8 < PRODUCTS) begin
+            if (low_enable[lane])
+              sums_low[8*position+lane] <= sums_low[8*position+lane+8];
+            if (high_enable[lane])
+              sums_high[8*position+lane] <= sums_high[8*position+lane+8];
+          end else if (8 * position + lane < PRODUCTS) begin
+            if (low_enable[lane])
+              sums_low[8*position+lane] <= low_total[lane][LOW_BITS-1:0];
+            if (high_enable[lane])
+              sums_high[8*position+lane] <= high_total[lane][HIGH_BITS:1];
+          end
         end
       end
     end

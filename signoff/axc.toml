@@ -2,6 +2,14 @@ include = "signoff/axc.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+stage = "6_final"
+
+[files]
+synth = "build/flow/results/asap7/axc/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/axc/base/$stage.odb"
+gds = "build/flow/results/asap7/axc/base/6_final.gds"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.v"]
@@ -24,3 +32,30 @@ reason = "the chains are stitched by placement after global placement"
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset pin enters reset synchronizers with asynchronous assertion in both clock domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_slave.cross_request", "csr.cross_acknowledge"]
+reason = "request and acknowledge levels of the ring handshake, each through two flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring_slave.cross_write", "ring_slave.cross_address", "ring_slave.cross_wdata", "csr.cross_error", "csr.cross_rdata"]
+reason = "held request and response words, read only after the synchronized request or acknowledge level"
+
+[[crossing]]
+scheme = "other"
+from = ["core_reset_stage_in_ring"]
+to = ["scan_out"]
+reason = "chain 7 ends on a ring-side flop; scan_out is read only in shift, where test_mode puts that flop on clk"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a chain passes from the ring-side flops to the core flops, so shift holds on the skewed clock"

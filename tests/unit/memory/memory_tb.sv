@@ -130,6 +130,7 @@ module memory_tb;
   int walk_readbacks = 0;
   int seed = 1;
   int reset_after = 0;
+  int updates = 1;
   int readback_rows [0:11] = '{0, 4095, 255, 256, 511, 512, 3583, 3584, 1, 4094, 2048, 2047};
 
   function automatic logic [63:0] capture_word(input logic [47:0] vector);
@@ -310,6 +311,7 @@ module memory_tb;
     void'($value$plusargs("walk_readbacks=%d", walk_readbacks));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("reset_after=%d", reset_after));
+    void'($value$plusargs("updates=%d", updates));
     void'($urandom(seed));
     for (int index = 0; index < PRODUCTS; index++)
       expected[index] = 'x;
@@ -327,7 +329,7 @@ module memory_tb;
     @(posedge clk);
     if ($isunknown({capture_busy, rows_written, first_row_written, walk_read_valid, walk_read_ready,
                     walk_return_valid, readback_done, request_valid[0], request_write[0], return_valid[0],
-                    walk_busy, walk_done}))
+                    walk_busy, walk_done, stat_data}))
       fail("control output unknown after reset");
 
     // an update cut by a reset with reads and writes in flight
@@ -351,94 +353,104 @@ module memory_tb;
         fail("not idle after a reset in mid-update");
     end
 
-    // junk before the capture, with one vector in the start cycle
-    repeat (5)
-      send_vector(48'($urandom) << 16 ^ 48'($urandom));
-    error_valid <= 1'b1;
-    error_data <= 48'hbad0bad0bad0;
-    capture_start <= 1'b1;
-    walk_start <= 1'b1;
-    @(posedge clk);
-    start_cycle = cycle;
-    error_valid <= 1'b0;
-    capture_start <= 1'b0;
-    walk_start <= 1'b0;
-    @(posedge clk);
+    // Later updates run on the same rows without a reset between them, so the
+    // sums and the history must be cleared by walk_start alone.
+    for (int update = 0; update < updates; update++) begin
+      writes_seen = 0;
+      first_row_pulses = 0;
+      captured_count = 0;
+      done_pulses = 0;
 
-    // capture with the walk running behind
-    fork
-      begin
-        for (int row = 0; row < ROWS; row++)
-          send_vector(rows[row]);
-        repeat (20)
-          send_vector(48'($urandom) << 16 ^ 48'($urandom));
-      end
-      begin
-        // readbacks issued during the walk stress the arbiter order and the return routing
-        for (int count = 0; count < walk_readbacks; count++) begin
-          int row;
-          repeat (100 + $urandom % 300) @(posedge clk);
-          row = $urandom % int'(rows_written);
-          readback_check(row);
+      // junk before the capture, with one vector in the start cycle
+      repeat (5)
+        send_vector(48'($urandom) << 16 ^ 48'($urandom));
+      error_valid <= 1'b1;
+      error_data <= 48'hbad0bad0bad0;
+      capture_start <= 1'b1;
+      walk_start <= 1'b1;
+      @(posedge clk);
+      start_cycle = cycle;
+      error_valid <= 1'b0;
+      capture_start <= 1'b0;
+      walk_start <= 1'b0;
+      @(posedge clk);
+
+      // capture with the walk running behind
+      fork
+        begin
+          for (int row = 0; row < ROWS; row++)
+            send_vector(rows[row]);
+          repeat (20)
+            send_vector(48'($urandom) << 16 ^ 48'($urandom));
         end
+        begin
+          // readbacks issued during the walk stress the arbiter order and the return routing
+          for (int count = 0; count < walk_readbacks; count++) begin
+            int row;
+            repeat (100 + $urandom % 300) @(posedge clk);
+            row = $urandom % int'(rows_written);
+            readback_check(row);
+          end
+        end
+      join
+
+      repeat (200000) begin
+        if (done_pulses == 0)
+          @(posedge clk);
       end
-    join
+      @(posedge clk);
+      if (done_pulses != 1)
+        fail($sformatf("walk_done pulsed %0d times", done_pulses));
+      if (walk_busy)
+        fail("walk_busy after walk_done");
+      if (capture_busy || rows_written != 13'd4096 || writes_seen != ROWS || captured_count != ROWS)
+        fail($sformatf("capture ended with busy %0b, rows_written %0d, writes %0d", capture_busy, rows_written, writes_seen));
+      if (first_row_pulses != 1)
+        fail($sformatf("first_row_written pulsed %0d times", first_row_pulses));
+      // readbacks during the walk take bus cycles, so the bound holds without them
+      if (walk_readbacks == 0 && done_cycle - first_row_cycle + 1 > ROWS * SLOTS + WALK_OVERHEAD)
+        fail($sformatf("walk took %0d cycles from row 0, more than %0d", done_cycle - first_row_cycle + 1,
+                       ROWS * SLOTS + WALK_OVERHEAD));
 
-    repeat (200000) begin
-      if (done_pulses == 0)
+      // statistics
+      for (int index = 0; index < PRODUCTS; index++) begin
+        stat_index <= STAT_INDEX_BITS'(index);
         @(posedge clk);
-    end
-    @(posedge clk);
-    if (done_pulses != 1)
-      fail($sformatf("walk_done pulsed %0d times", done_pulses));
-    if (walk_busy)
-      fail("walk_busy after walk_done");
-    if (capture_busy || rows_written != 13'd4096 || writes_seen != ROWS || captured_count != ROWS)
-      fail($sformatf("capture ended with busy %0b, rows_written %0d, writes %0d", capture_busy, rows_written, writes_seen));
-    if (first_row_pulses != 1)
-      fail($sformatf("first_row_written pulsed %0d times", first_row_pulses));
-    if (done_cycle - first_row_cycle + 1 > ROWS * SLOTS + WALK_OVERHEAD)
-      fail($sformatf("walk took %0d cycles from row 0, more than %0d", done_cycle - first_row_cycle + 1,
-                     ROWS * SLOTS + WALK_OVERHEAD));
-
-    // statistics
-    for (int index = 0; index < PRODUCTS; index++) begin
-      stat_index <= STAT_INDEX_BITS'(index);
+        #1;
+        if (stat_data !== expected[index])
+          fail($sformatf("sum %0d is %h, expected %h", index, stat_data, expected[index]));
+      end
+      for (int index = PRODUCTS; index < (1 << STAT_INDEX_BITS); index++) begin
+        stat_index <= STAT_INDEX_BITS'(index);
+        @(posedge clk);
+        #1;
+        if (stat_data !== '0)
+          fail($sformatf("unused index %0d reads %h", index, stat_data));
+      end
       @(posedge clk);
-      #1;
-      if (stat_data !== expected[index])
-        fail($sformatf("sum %0d is %h, expected %h", index, stat_data, expected[index]));
-    end
-    for (int index = PRODUCTS; index < (1 << STAT_INDEX_BITS); index++) begin
-      stat_index <= STAT_INDEX_BITS'(index);
-      @(posedge clk);
-      #1;
-      if (stat_data !== '0)
-        fail($sformatf("unused index %0d reads %h", index, stat_data));
-    end
-    @(posedge clk);
 
-    // macro contents
-    for (int row = 0; row < ROWS; row++) begin
-      case (row[11:9])
-        0: word = row[8] ? bank[0].pair_unit.east_sram.macro.memory[row[7:0]] : bank[0].pair_unit.west_sram.macro.memory[row[7:0]];
-        1: word = row[8] ? bank[1].pair_unit.east_sram.macro.memory[row[7:0]] : bank[1].pair_unit.west_sram.macro.memory[row[7:0]];
-        2: word = row[8] ? bank[2].pair_unit.east_sram.macro.memory[row[7:0]] : bank[2].pair_unit.west_sram.macro.memory[row[7:0]];
-        3: word = row[8] ? bank[3].pair_unit.east_sram.macro.memory[row[7:0]] : bank[3].pair_unit.west_sram.macro.memory[row[7:0]];
-        4: word = row[8] ? bank[4].pair_unit.east_sram.macro.memory[row[7:0]] : bank[4].pair_unit.west_sram.macro.memory[row[7:0]];
-        5: word = row[8] ? bank[5].pair_unit.east_sram.macro.memory[row[7:0]] : bank[5].pair_unit.west_sram.macro.memory[row[7:0]];
-        6: word = row[8] ? bank[6].pair_unit.east_sram.macro.memory[row[7:0]] : bank[6].pair_unit.west_sram.macro.memory[row[7:0]];
-        default: word = row[8] ? bank[7].pair_unit.east_sram.macro.memory[row[7:0]] : bank[7].pair_unit.west_sram.macro.memory[row[7:0]];
-      endcase
-      if (word !== capture_word(rows[row]))
-        fail($sformatf("macro word of row %0d is %h", row, word));
-    end
+      // macro contents
+      for (int row = 0; row < ROWS; row++) begin
+        case (row[11:9])
+          0: word = row[8] ? bank[0].pair_unit.east_sram.macro.memory[row[7:0]] : bank[0].pair_unit.west_sram.macro.memory[row[7:0]];
+          1: word = row[8] ? bank[1].pair_unit.east_sram.macro.memory[row[7:0]] : bank[1].pair_unit.west_sram.macro.memory[row[7:0]];
+          2: word = row[8] ? bank[2].pair_unit.east_sram.macro.memory[row[7:0]] : bank[2].pair_unit.west_sram.macro.memory[row[7:0]];
+          3: word = row[8] ? bank[3].pair_unit.east_sram.macro.memory[row[7:0]] : bank[3].pair_unit.west_sram.macro.memory[row[7:0]];
+          4: word = row[8] ? bank[4].pair_unit.east_sram.macro.memory[row[7:0]] : bank[4].pair_unit.west_sram.macro.memory[row[7:0]];
+          5: word = row[8] ? bank[5].pair_unit.east_sram.macro.memory[row[7:0]] : bank[5].pair_unit.west_sram.macro.memory[row[7:0]];
+          6: word = row[8] ? bank[6].pair_unit.east_sram.macro.memory[row[7:0]] : bank[6].pair_unit.west_sram.macro.memory[row[7:0]];
+          default: word = row[8] ? bank[7].pair_unit.east_sram.macro.memory[row[7:0]] : bank[7].pair_unit.west_sram.macro.memory[row[7:0]];
+        endcase
+        if (word !== capture_word(rows[row]))
+          fail($sformatf("macro word of row %0d is %h", row, word));
+      end
 
-    // readback after the update, with pair and macro boundaries
-    foreach (readback_rows[index])
-      readback_check(readback_rows[index]);
-    for (int count = 0; count < 24; count++)
-      readback_check($urandom % 4096);
+      // readback after the update, with pair and macro boundaries
+      foreach (readback_rows[index])
+        readback_check(readback_rows[index]);
+      for (int count = 0; count < 24; count++)
+        readback_check($urandom % 4096);
+    end
 
     $display("memory_tb: walk %0d cycles from walk_start, %0d from the write of row 0, L=%0d, %0s pattern",
              done_cycle - start_cycle + 1, done_cycle - first_row_cycle + 1, OLDER_TAPS,

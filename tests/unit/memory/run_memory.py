@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Unit runs of the capture, the bank pairs and the covariance engine."""
-
 import argparse
 import random
 import re
@@ -23,16 +21,17 @@ SOURCES = [
 ]
 ROWS = 4096
 
-# name, older taps, full-rate pattern, readbacks during the walk, vectors before a reset, seed
+# name, older taps, full-rate pattern, readbacks during the walk, vectors before a reset, updates, seed
 CASES = [
-    ("taps2_baud400", 2, 0, 0, 0, 1),
-    ("taps3_baud400", 3, 0, 0, 0, 2),
-    ("taps3_full_rate", 3, 1, 0, 0, 3),
-    ("taps2_walk_readback", 2, 1, 40, 0, 4),
-    ("taps3_walk_readback", 3, 0, 40, 0, 5),
-    ("taps3_reset_midway", 3, 0, 0, 1500, 6),
-    ("taps4_baud400", 4, 0, 0, 0, 7),
-    ("taps5_baud400", 5, 0, 0, 0, 8),
+    ("taps2_baud400", 2, 0, 0, 0, 1, 1),
+    ("taps3_baud400", 3, 0, 0, 0, 1, 2),
+    ("taps3_full_rate", 3, 1, 0, 0, 1, 3),
+    ("taps2_walk_readback", 2, 1, 40, 0, 1, 4),
+    ("taps3_walk_readback", 3, 0, 40, 0, 1, 5),
+    ("taps3_reset_midway", 3, 0, 0, 1500, 1, 6),
+    ("taps2_two_updates", 2, 0, 0, 0, 2, 7),
+    ("taps4_baud400", 4, 0, 0, 0, 1, 8),
+    ("taps5_baud400", 5, 0, 0, 0, 1, 9),
 ]
 
 
@@ -95,7 +94,7 @@ def write_files(work, rows, sums):
             handle.write(f"{total & ((1 << 36) - 1):09x}\n")
 
 
-def run_case(name, taps, full_rate, walk_readbacks, reset_after, seed, build):
+def run_case(name, taps, full_rate, walk_readbacks, reset_after, updates, seed, build):
     work = build / name
     work.mkdir(parents=True, exist_ok=True)
     rows = make_rows(seed)
@@ -112,7 +111,7 @@ def run_case(name, taps, full_rate, walk_readbacks, reset_after, seed, build):
 
     simulate_command = ["vvp", "-n", str(binary), f"+rows={work / 'rows.hex'}",
                         f"+expected={work / 'expected.hex'}", f"+full={full_rate}",
-                        f"+walk_readbacks={walk_readbacks}", f"+reset_after={reset_after}", f"+seed={seed}"]
+                        f"+walk_readbacks={walk_readbacks}", f"+reset_after={reset_after}", f"+updates={updates}", f"+seed={seed}"]
     try:
         result = subprocess.run(simulate_command, capture_output=True, text=True, timeout=1200)
     except subprocess.TimeoutExpired:
@@ -156,7 +155,7 @@ def run_multiplier(build):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Unit runs of the capture, the bank pairs and the covariance engine")
     parser.add_argument("--build", type=Path, default=ROOT / "build/memory")
     parser.add_argument("--case", action="append", help="run only these cases")
     arguments = parser.parse_args()

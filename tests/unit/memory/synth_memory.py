@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Trial synthesis of the memory-side units: generic cells, ASAP7 cells and ideal-clock slack at SS."""
-
 import argparse
 import gzip
 import os
@@ -12,9 +10,6 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
 PERIOD_PS = 889
-# ABC recovers area up to its delay target with a model that leaves out wires,
-# so it is given less than the period to keep room for them.
-MAPPING_TARGET_PS = 600
 SOURCES = ["axc_capture.sv", "axc_bank_pair.sv", "axc_sram.sv", "axc_cov_engine.sv", "axc_cov_multiplier.sv"]
 
 # unit, parameters
@@ -33,8 +28,7 @@ LIBRARIES = [
 ]
 DONT_USE = ["*x1p*_ASAP7*", "*xp*_ASAP7*", "SDF*", "ICG*"]
 
-# Adders and the cell mapping follow the defaults of the flow's synthesis step.
-# Timing stand-in: the real wrapper holds a kit ICG, which is timed as a wire here.
+# The real wrapper holds a kit ICG, which is timed as a wire here.
 CLOCK_GATE = """module axc_clock_gate (input clk, input enable, input test_enable, output gated_clk);
   assign gated_clk = clk;
 endmodule
@@ -65,6 +59,7 @@ def run_unit(unit, parameters, work, libraries, macro_library, platform):
     dont_use = " ".join(f"-dont_use {cell}" for cell in DONT_USE)
     liberty = " ".join(f"-liberty {library}" for library in libraries)
     sequential = libraries[-1]
+    # Adders and the cell mapping follow the defaults of the flow's synthesis step.
     script = f"""
 read_liberty -lib {macro_library}
 read_verilog {directory / 'clock_gate.v'}
@@ -72,7 +67,7 @@ read_slang {settings} --top {unit} {' '.join(str(ROOT / 'rtl' / name) for name i
 synth -top {unit} -flatten -extra-map {platform.parent / 'common/lcu_kogge_stone.v'}
 tee -o {directory / 'generic.stat'} stat
 dfflibmap -liberty {sequential} {dont_use}
-abc -script {flow / 'scripts/abc_speed.script'} -constr {directory / 'abc.constr'} -D {MAPPING_TARGET_PS} {liberty} {dont_use}
+abc -script {flow / 'scripts/abc_speed.script'} -constr {directory / 'abc.constr'} -D {PERIOD_PS} {liberty} {dont_use}
 opt_clean
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 tee -o {directory / 'mapped.stat'} stat {liberty}
@@ -93,7 +88,8 @@ write_verilog -noattr {directory / 'mapped.v'}
         return tag, None, None, None, "no cell count in the statistics"
 
     # Units without macros get a quick placement and fanout repair, because
-    # the clears and enables of the sums drive thousands of pins.
+    # the enables of the sums drive thousands of pins. The mapper's buffers
+    # are removed first, as the flow does before placement.
     if unit == "axc_bank_pair":
         placement = ""
     else:
@@ -117,6 +113,7 @@ set_dont_use {{{' '.join(DONT_USE)}}}
 initialize_floorplan -utilization 50 -aspect_ratio 0.3 -core_space 1 -site asap7sc7p5t
 source {platform / 'openRoad/make_tracks.tcl'}
 place_pins -hor_layers M4 -ver_layers M5
+remove_buffers
 global_placement -density 0.6
 source {platform / 'setRC.tcl'}
 estimate_parasitics -placement
@@ -141,7 +138,7 @@ report_worst_slack -max -digits 1
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Trial synthesis of the memory-side units: generic cells, ASAP7 cells and ideal-clock slack at SS")
     parser.add_argument("--build", type=Path, default=ROOT / "build/memory/synth")
     arguments = parser.parse_args()
 
