@@ -36,7 +36,7 @@ First review
      - Every functional gate enable is forced on while its domain's reset is
        asserted.
      - ``+test=registers`` reads every register in the first cycles after
-       reset; the four-state Icarus run
+       reset; gate-level runs from random starts (sign-off ``gatesim``, not run yet)
    * - 3
      - A reset of one domain alone replays a completed ring request or
        executes one during the other domain's reset.
@@ -51,59 +51,63 @@ First review
      - serious
      - A load writes the whole set from one source, override is sampled at
        the load's start, and only a complete load or ``ARM_SWAP`` arms.
-     - ``+test=conflicts``
+     - ``+test=meeting`` and ``+test=load``
    * - 5
      - Stage A of the loop had 886 of 889 ps before routing at the slow
        corner.
      - serious
      - The last compressor levels move into stage B, each pair has its own
        error register, and the error needs only a 5-bit subtraction.
-     - placement runs in ``runs/``
+     - run ``base`` in ``runs/`` (stage A and B paths after placement and
+       the tree)
    * - 6
      - The older-tap sum was planned with three cycles, but 400 MBaud also
        brings gaps of two.
      - moderate
      - Two-cycle budget, with the lag-2 rows in the stage-A tree.
-     - ``+test=workload`` (every gap is two cycles) and ``+test=gaps``
+     - ``+test=workload`` (every gap is two cycles) and ``+test=stream
+       +case=stream_gaps``
    * - 7
      - The flagged symbol ran with the new matrix and the old taps.
      - moderate
      - The symbol after the flagged one is the first on the whole new set.
-     - ``+test=gaps`` with ``stream_swap`` (flag at vector 6)
+     - ``+test=stream +case=stream_swap`` (flag at vector 6)
    * - 8
      - With override set, only an update that may abort could arm a swap.
      - moderate
      - ``ARM_SWAP`` arms without an update, and a dropped result skips the
        abort checks.
-     - ``+test=conflicts``
+     - ``+test=meeting``
    * - 9
      - An all-zero or constant capture aborted on a zero pivot.
      - moderate
      - δ on every diagonal.
-     - ``+test=update_corners`` (``update_zero``, ``update_constant``,
-       ``update_fullscale``)
+     - ``+test=update`` with ``update_zero``, ``update_constant`` and
+       ``update_fullscale``
    * - 10
      - An 8 um pair channel could not hold the station, selects, hold buffers
        and gates.
      - moderate
      - 12 um channels.
-     - channel density in the first placed run
+     - run ``base`` (channels hold the pair stations; density not yet
+       reported)
    * - 11
      - SRAM power was half the Liberty figure.
      - moderate
      - The grid is planned for 3.0 mW a clocked macro, as Liberty gives.
-     - power and IR of the first full sign-off run
+     - power and IR of the first full sign-off run (not yet run)
    * - 12
      - The update time a tap was understated, since the walk rounds up to
        whole cycles a row.
      - moderate
      - The plan states the rounding; the walk overlaps the capture.
-     - ``FIGURE update_ns`` of ``+test=update``
+     - ``FIGURE update_ns`` of ``+test=update`` (23.4 us at two taps) and
+       ``scripts/update_at_three_taps.sh`` (31.2 us at three)
    * - 13
      - The instance count left out hold buffers and undercounted the loop.
      - moderate
      - The first synthesis count sets ``OLDER_TAPS``.
-     - the first synthesis record in ``runs/``
+     - run ``trial`` in ``runs/`` (67,969 cells at three taps, so two taps)
 
 Second reading
 --------------
@@ -127,7 +131,7 @@ Second reading
        (14 + 16L products a row), and the walk overlaps the capture so the
        update stays within 36 us.
      - ``model/residual.py`` (common noise, and its negative control
-       ``--drop-cross-lags``); ``+test=update_corners`` (``update_common``)
+       ``--drop-cross-lags``); ``+test=update`` with ``update_common``
    * - S2
      - A complete load arms a swap, then software sets override and starts
        writing; a strobe after five writes activates a mixed set.
@@ -135,19 +139,21 @@ Second reading
      - Setting override or any shadow write disarms until ``ARM_SWAP``; a
        load in progress finishes without arming; ring shadow writes wait for
        it.
-     - ``+test=conflicts``
+     - ``+test=meeting`` and ``+test=load``
    * - S3
      - Ring responses from two ports carry the same hop count, so the master
        cannot tell which port answered.
      - moderate
      - A slave sends its own responses with hop 0 and increments the hop of
        every response it forwards.
-     - ``+test=ring``
+     - ``+test=registers`` (hop of own and forwarded responses)
    * - S4
      - The reset synchronizer's output falls asynchronously into synchronous
        reset inputs, so a forwarded flit can leave with some bits cleared.
      - serious
      - Two ordinary flip-flops follow each reset synchronizer, and the second
        drives every synchronous reset and forced gate enable.
-     - ``+test=ring_reset`` (flits around the assertion); sign-off
-       ``crossings`` (the raw reset reaches only synchronizer chains)
+     - sign-off ``crossings`` on the placed database of run ``base``
+       (the raw resets reach only synchronizer chains); RTL simulation
+       cannot show the fault, and ``+test=ring_reset`` checks only that
+       flits are dropped once the reset has taken effect
