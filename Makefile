@@ -72,7 +72,9 @@ update-three-taps:
 	bash scripts/update_at_three_taps.sh
 
 check-floorplan-bad:
-	! $(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_bad/axc_bad.def
+	mkdir -p build/ci
+	! $(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_bad/axc_bad.def > build/ci/floorplan_bad.log
+	grep FAIL build/ci/floorplan_bad.log | diff - tests/cases/floorplan_bad/expected.txt
 
 ci:
 	$(PYTHON) scripts/ci.py

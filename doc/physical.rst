@@ -103,8 +103,10 @@ chains by location:
 * the clk flops are cut into eight bands of equal count from south to north;
   each chain runs east along the lower half of its band and back west along
   the upper half, so it starts and ends at the west edge;
-* the ring slave's flops (behind the clock mux) close the northern chain,
-  behind a lockup latch (``DLLx1``, clocked by the last clk flop's clock);
+* the ring slave's flops (behind the clock mux) are spliced into the
+  northern chain ahead of its last two flops, with a lockup latch (``DLLx1``,
+  clocked by the launching flop's clock) at each change of domain, so that
+  every chain ends on a core flop;
 * no chain ends on the first stage of an ``axc_sync``;
 * ``scan_in[i]`` and ``scan_out[i]`` are joined through a buffer at the pin,
   and every SE pin is put on ``scan_en``.
@@ -122,20 +124,24 @@ instead of the platform's average of 51 ohm/um.
 
 The tree builder takes clock gates for macro sinks and delays them to match
 the gated subtrees behind the other gates. With the SRAM gates left on the
-tree, the first trial clocked the SRAMs about 1,000 ps after the clock pin,
-400 ps after their stations, and hold repair ran out of buffers. So the
-sixteen SRAM clock gates are taken off the clock before the tree is built
-(``flow/cts_pre.tcl``). Afterwards (``flow/cts_post.tcl``) each is upsized to
+tree, a trial run on an earlier RTL (flow variant ``trial``) clocked the SRAMs
+about 1,000 ps after the clock pin, 400 ps after their stations, and hold
+repair stopped at 15,133 buffers (RSZ-0060). So the sixteen SRAM clock gates
+are taken off the clock before the tree is built (``flow/cts_pre.tcl``).
+Afterwards (``flow/cts_post.tcl``) each is upsized to
 ICGx5 for the slew at the macro's clock pin and hung one level above the leaf
 net that clocks the nearest flop, so that the leaf buffer's delay makes up the
 gate's own and the SRAM is clocked with its station.
 
 The clock mux's ``clk`` input is held off the tree in the same way, since the
-tree builder delayed it with the clock gates and the ring slave was then
-clocked 450 ps after the core in ``shift``. Once the tree is built, the mux's
-delay and the ring tree behind it are measured from ``ring_clk``, and the
-input is put on the ``clk`` tree net that arrives that much ahead of the mean
-of the core flops.
+tree builder delayed it with the clock gates, and in the same trial the ring
+slave was clocked 450 ps after the core in ``shift``. Once the tree is built,
+the mux's delay and the ring tree behind it are measured from ``ring_clk``,
+which gives the arrival that the mux's ``clk`` input needs. A BUFx12 beside
+the mux drives that input, so that a long wire from the tree does not slow its
+edge, and it is put on whichever of six candidate tree nets brings the input
+closest. Without the buffer, the ``base`` run missed hold in ``shift`` by
+133 ps on the paths into the ring slave.
 
 The port delays count from the tree's mean arrival, so the constraints are
 read again once the tree is built, and timing is repaired then at the slow
@@ -150,8 +156,8 @@ and every path between them, and from the two reset pins, keeps a bound of
 reference pin, so that their bound counts from the pin. The clock mux's
 ``clk`` arc is disabled in ``func`` as well as held by ``test_mode``, because
 the timer's clock network ignores constants and would give the ring slave's
-flops both clocks. In ``shift`` every clock runs at 5 ns, and the
-clock mux puts the ring slave on ``clk``. The flow reads
+flops both clocks. In ``shift`` the clock mux puts the ring slave on ``clk``,
+which runs at 5 ns, so ``ring_clk`` is not defined there. The flow reads
 ``flow/axc_flow.sdc``, which is ``func`` with ``scan_en`` left free, so that
 the shift paths get hold repair; its setup paths are timed in ``shift``.
 
@@ -163,6 +169,9 @@ unconstrained or unclocked endpoint, on an object query in any of the
 constraint files that matches nothing, on a macro that is unplaced, outside
 the core, off the manufacturing grid or overlapping another, and on a supply
 net that fails ``check_power_grid`` or a supply pin that is on no supply net.
+It was seen to stop on ``tests/cases/floorplan_bad/unmatched.sdc`` (given as
+``AXC_CHECK_SDC`` to a session that loads the placed database and sources the
+check), which names a port and a cell that the design lacks.
 
 ``scripts/check_floorplan.py`` then holds the placed DEF and the flow's
 settings to the targets above: utilization within 3 points of 53 %, the
@@ -174,3 +183,60 @@ on ``tests/cases/floorplan_bad/axc_bad.def``, with the failures listed in
 
 Runs
 ----
+
+The figures below are from flow variant ``base`` in ``build/flow``, run on
+``rtl/files.f`` as it stood at the time, with 6 threads. Setup is read at the
+slow corner and hold at both. The placement row is ``func`` read in a session
+of its own with ideal clocks, and the later rows are the flow's own figures
+(``flow/axc_flow.sdc``, propagated clocks), all with placement or global-route
+estimates of the parasitics.
+
+==============================  ============================================
+item                            result
+==============================  ============================================
+synthesized cells               60,613 (16 macros, 8,126 plain flops, 8 reset
+                                synchronizer flops, 19 clock gates), 13 % SLVT
+outline                         core 506.898 x 73.440 um (6.90:1), die
+                                511.218 x 77.760 um
+utilization at floorplan        53.0 % (outline script, scan netlist)
+utilization after global place  53.2 % with taps (``check_floorplan.py``)
+scan                            8 chains of 1,015 or 1,016 flops, one lockup
+checks after global placement   clean, and ``check_floorplan.py`` clean
+sign-off, early                 PARTIAL, with lock, placement (taps), sdc,
+                                constrained and exceptions passed
+runtime to global placement     synthesis 3.5 min, floorplan 1.5 min,
+                                global placement 6 min
+==============================  ============================================
+
+=========================  ========  ========  ========  ============================
+stage                      WNS ps    TNS ps    hold ps   notes
+=========================  ========  ========  ========  ============================
+placement (``func``)       −9.1      −22.8     −12.7     5 endpoints, covariance
+                                                         engine
+clock tree and repair      −11.9     −11.9     +7.1      7,084 hold buffers, the
+                                                         solver's clock gate enable
+global route and repair    +0.0      0         +15.0     509 more hold buffers, no
+                                                         overflow, 537 mm of wire
+=========================  ========  ========  ========  ============================
+
+The ``base`` run had the ring slave's flops at the end of the northern chain,
+behind one lockup. The splice was then run through global placement from the
+same floorplan (flow variant ``chains``): two lockups, the northern chain ends
+on a solver flop, and the placement checks and ``check_floorplan.py`` are
+clean. It has not been through the clock tree yet.
+
+Before the scan flops could be sized (``SDF*`` was still barred), the same
+RTL placed at WNS −53.5 ps, with an SDFHx1 driving 22 fF at the head of the
+worst path (165 ps from clock to output).
+
+Open items:
+
+* In ``shift`` the paths between the core and the ring slave are timed on one
+  clock, but the flow repairs hold in ``func``, where they are crossings with
+  no hold check. After global route their D pins missed hold by up to
+  11.5 ps (placement parasitics). Their SI pins are safe behind the lockup.
+* The register tree's mean insertion delay is 450 to 480 ps, with single
+  flops from 430 to 600 ps, which costs setup margin through the derates.
+* ``check_setup`` in ``shift`` lists ``ring_clk`` without an input delay
+  (it drives only the disabled mux input) and the registers behind clock
+  gates, whose test enable is held at 1 and which OpenSTA leaves untimed.

@@ -73,8 +73,9 @@ estimate_parasitics -placement
 # TEST CLOCK INPUT OF THE CLOCK MUX
 
 # In test mode the ring slave must be clocked with the core. The mux's delay and the ring tree behind
-# it are measured from ring_clk, and the mux's clk input goes on the clk tree net that arrives that
-# much ahead of the mean of the core flops.
+# it are measured from ring_clk, which gives the arrival that the mux's clk input needs. A buffer
+# beside the mux drives that input, so that a long wire from the tree does not slow its edge, and
+# the buffer goes on whichever of the nearest candidate tree nets brings the input closest.
 proc tree_nets {net} {
   set nets [list $net]
   for {set i 0} {$i < [llength $nets]} {incr i} {
@@ -102,10 +103,10 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-proc pin_of {inst name} {
-  set pin [get_pins -quiet [$inst getName]/$name]
+proc pin_of {iterm} {
+  set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   if {$pin eq ""} {
-    error "clock tree: no timing pin [$inst getName]/$name"
+    error "clock tree: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
   return $pin
 }
@@ -131,7 +132,7 @@ foreach input $::test_clock_inputs {
   set ring_input ""
   foreach iterm [$mux getITerms] {
     if {[$iterm getNet] ne "NULL" && [$iterm getNet] eq [[$block findBTerm ring_clk] getNet]} {
-      set ring_input [pin_of $mux [[$iterm getMTerm] getName]]
+      set ring_input [pin_of $iterm]
     }
   }
   if {$ring_input eq ""} {
@@ -139,18 +140,41 @@ foreach input $::test_clock_inputs {
   }
   set behind [expr {[mean_arrival $ring_flops] - [get_property $ring_input arrival_max_rise]}]
   set target [expr {[mean_arrival $core_flops] - $behind}]
-  set best ""
+
+  lassign [$mux getLocation] x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] test_clock_buffer]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block test_clock]
+  [$buffer findITerm Y] connect $net
+  $input connect $net
+  global_connect
+
+  # Six candidates are timed, taken by their driver's arrival with about 40 ps for the buffer.
+  set candidates {}
   foreach net $core_nets {
     set driver [driver_of $net]
-    if {$driver eq ""} continue
-    set arrival [get_property [pin_of [$driver getInst] [[$driver getMTerm] getName]] arrival_max_rise]
-    if {$best eq "" || abs($arrival - $target) < $best_error} {
-      set best $net
-      set best_error [expr {abs($arrival - $target)}]
+    if {$driver ne ""} {
+      set arrival [get_property [pin_of $driver] arrival_max_rise]
+      lappend candidates [list [expr {abs($arrival + 40 - $target)}] $net]
     }
   }
-  $input connect $best
-  puts [format "clock tree: %s on %s, %.0f ps from its target" [$mux getName] [$best getName] $best_error]
+  set best ""
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 5] {
+    set net [lindex $candidate 1]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    estimate_parasitics -placement
+    set error [expr {abs([get_property [pin_of $input] arrival_max_rise] - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $best
+  puts [format "clock tree: %s through test_clock_buffer on %s, %.0f ps from its target" \
+    [$mux getName] [$best getName] $best_error]
 }
 estimate_parasitics -placement
 

@@ -55,7 +55,8 @@ dict for {root insts} $domains {
 
 # Chains run in bands of equal count from south to north. Each goes east along the lower half of its
 # band and back west along the upper half, so it starts and ends at the west edge. Flops of other
-# domains (the ring slave) close the northern chain, behind a lockup latch.
+# domains (the ring slave) are spliced into the northern chain just ahead of its last two flops,
+# with a lockup latch at each change of domain, so that every chain ends on a core flop.
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -89,14 +90,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set half [expr {[llength $band] / 2}]
   set out [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
   set back [lsort -integer -decreasing -index 1 [lrange $band $half end]]
-  set flops {}
-  foreach entry [concat $out $back] {
-    lappend flops [lindex $entry 0]
-  }
+  set entries [concat $out $back]
   if {$chain == $chains - 1} {
-    foreach entry $tail {
-      lappend flops [lindex $entry 0]
-    }
+    set entries [concat [lrange $entries 0 end-2] $tail [lrange $entries end-1 end]]
+  }
+  set flops {}
+  foreach entry $entries {
+    lappend flops [lindex $entry 0]
   }
   lappend order $flops
 }

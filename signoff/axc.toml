@@ -49,13 +49,8 @@ scheme = "qualified"
 from = ["ring_slave.cross_write", "ring_slave.cross_address", "ring_slave.cross_wdata", "csr.cross_error", "csr.cross_rdata"]
 reason = "held request and response words, read only after the synchronized request or acknowledge level"
 
-[[crossing]]
-scheme = "other"
-from = ["core_reset_stage_in_ring"]
-to = ["scan_out"]
-reason = "chain 7 ends on a ring-side flop; scan_out is read only in shift, where test_mode puts that flop on clk"
 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches where a chain passes from the ring-side flops to the core flops, so shift holds on the skewed clock"
+reason = "two lockup latches where chain 7 enters and leaves the ring-side flops, so that shift holds across the two clock trees"
