@@ -18,14 +18,14 @@ cells grey. The prediction loop is in the west zone, the macro row along the
 south edge, the engine, solver and east stations in the band above it.*
 
 **Status: not signed off.** The RTL passes its testbench, coverage and
-mutant checks, and the flow runs through the clock tree. Routing, the GDS and
+mutant checks, and the flow runs through global routing with no overflow. Routing, the GDS and
 a whole sign-off run are still open (see Open items).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 889 ps | WNS −33 ps after the tree and repair (estimated parasitics) | `base`, CTS stage |
+| core clock at SS 0.63 V 100 C | 889 ps | WNS −9.1 ps after placement, +0.0 ps after global route and repair (estimated parasitics) | `base` |
 | throughput | ≤ 2 cycles a vector | 2.000 | bench `test=workload` |
 | decision to next decision | 2 cycles | 2 | bench `test=workload` |
 | west input to `fb_*` | ≤ 6 cycles | 4 | bench `test=workload` |
@@ -33,7 +33,7 @@ a whole sign-off run are still open (see Open items).
 | coefficient update | ≤ 36 us at three taps | 23.4 us at two taps (built); 31.2 us at three taps | bench `test=update`; `scripts/update_at_three_taps.sh` |
 | utilization at RTL freeze | 53 % | 53.2 % after global placement | `base` |
 | outline | about 7:1 | 506.9 x 73.4 um core, 6.90:1 | `base` |
-| SLVT share | ≤ 25 % of instances | 6.7 % after placement | `base` |
+| SLVT share | ≤ 25 % of instances | 6.3 % after global route | `base` |
 | instances | about 50,000 | 60,613 synthesized cells, 64,739 placed instances | `base` |
 | signal layers | M1 to M7 | M2 to M7 set in the flow | `flow/config.mk` |
 | static IR drop | ≤ 2 % a rail | not yet measured | - |
