@@ -283,3 +283,42 @@ ring slave drops incoming flits and drives ``ring_out_valid`` low.
 Scan has eight chains, stitched by placement, each starting and ending at the
 west edge. The scan ports stand in the RTL, with ``scan_out`` tied low until
 stitching. No chain ends on a synchronizer's first stage.
+
+Size
+----
+
+The first synthesis of the whole block at three taps gave 67,969 cells
+(run ``trial``). Each tap costs more than first estimated, because the engine
+accumulates the full 4x4 covariances at every lag (16 sums of 36 bits a tap)
+and the predictor's tap tree grows with it. Two taps come nearest the planned
+50,000 instances, so ``OLDER_TAPS`` is 2. At two taps synthesis gives 60,613
+cells and 64,739 instances after placement (run ``base``). The update then
+takes 23.4 us; at three taps it takes 31.2 us, within the 36 us bound.
+
+Floorplan
+---------
+
+The outline, macro row, pins, power grid and clock tree are derived in
+*Alien-crosstalk canceller: physical design*. In short:
+
+* the core is (standard cells of the scan netlist + macros) / 0.53, at 7:1,
+  which gave 506.9 x 73.4 um in run ``base``;
+* the sixteen macros stand in eight face-to-face pairs along the south edge,
+  the west macro of each pair mirrored, with a 12 um channel between their pin
+  edges for the pair's stations, gates and hold buffers, from about 100 um
+  into the core;
+* the prediction loop, the input and return registers, the ring slave and the
+  control sit in the west zone, and the engine, solver and ``dm_*`` stations in
+  the band above the macros;
+* pins are on the west and east edges only, the west edge interleaving each
+  pair's ``smp_data`` and ``fb_*`` bits with ``clk`` near mid-height.
+
+Timing budget of the loop
+-------------------------
+
+At the slow corner a stage has 889 ps less 27 ps of uncertainty, about 70 ps
+of scan-flop clock-to-output, 20 ps of setup, 18 ps for the scan mux, 5 %
+derate and about 15 ps of skew, which leaves roughly 700 ps of logic before
+routing. In a placement of the predictor alone, stage A had 562 ps of logic
+and stage B 614 ps, with 205 ps and 138 ps of slack. In the whole block (run
+``base``) no loop path is among the worst after placement.
