@@ -680,3 +680,16 @@ Not checked
   11, whose read-back the interface does not give.
 * The runs on netlists from random starts. No netlist of the whole block
   existed when this was written.
+
+Four-state run
+--------------
+
+``tests/xstate/run.sh`` simulates the whole block in Icarus from an unknown
+start: both resets are held for 20 ring cycles and released, and then for 400
+``clk`` cycles no control output (``fb_valid``, ``dm_valid``, ``dm_frame``,
+``ring_out_valid``) may be unknown. The kit cells are the behavioural
+stand-ins of the control unit bench, and the macros use the testbench's
+model. ``tests/xstate/run_bad.sh`` runs the same check on a copy of the RTL in
+which the east pipe's frame flags have lost their reset, and must see it fail.
+Both run in CI. The check is on the RTL only; gate-level runs from random
+starts are the sign-off command's ``gatesim``, which has not been run yet.

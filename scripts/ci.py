@@ -39,6 +39,8 @@ def main():
             "signoff", "run", "signoff/axc.toml", "--only", "lock,design,bench,coverage,mutants",
             "-j", "6", "--out", "build/signoff/ci_function"])
         results["residual"] = run("residual", [sys.executable, "model/residual.py"])
+        results["four-state run"] = run("xstate", ["bash", "tests/xstate/run.sh"])
+        results["four-state run on a bad input"] = run("xstate_bad", ["bash", "tests/xstate/run_bad.sh"])
 
     side = threading.Thread(target=function_checks)
     side.start()
