@@ -89,8 +89,8 @@ First review
        and gates.
      - moderate
      - 12 um channels.
-     - run ``base`` (channels hold the pair stations; density not yet
-       reported)
+     - run ``base``: ``scripts/channel_density.py`` on the globally placed
+       design gives 7 % to 26 % of each channel's 504 um² before hold repair
    * - 11
      - SRAM power was half the Liberty figure.
      - moderate

@@ -14,6 +14,14 @@ sized the core at 506.898 x 73.440 um (6.90:1, die 511.218 x 77.760 um) for
 ``scripts/check_floorplan.py`` read 53.2 % with taps and found the macros,
 pins, layers and the eight chains (1,015 or 1,016 flops each) as planned.
 
+Channel density after global placement (``scripts/channel_density.py``),
+before the hold buffers of the tree step::
+
+    pair     channel x (um)  rows um2  cells um2  density
+       0   118.88 to  130.88     504.0      132.5    26.3%
+       3   255.20 to  267.20     504.0       81.4    16.1%
+       7   436.96 to  448.96     504.0       33.8     6.7%
+
 Placement
 ---------
 
