@@ -79,7 +79,7 @@ Icarus Verilog, KLayout, and Python 3 with NumPy.
 
 | path | contents |
 |---|---|
-| `doc/` | plan, interface, solver, physical design, verification, design review |
+| `doc/` | plan, interface, solver, physical design, bus plan, verification, design review |
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the top-level testbench and the macro's simulation model |
 | `model/` | the bit-exact reference model, the vector generator and the residual report |
