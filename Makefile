@@ -15,7 +15,7 @@ FLOW_INPUTS := rtl/*.sv flow/* constraints/*
 BY_CONTENT := $(PYTHON) scripts/by_content.py
 
 .PHONY: all vectors residual bench mutants synth floorplan place-gp place cts route final views \
-	early check-floorplan check-floorplan-bad xstate update-three-taps ci signoff clean
+	early check-floorplan check-floorplan-bad scan-shift xstate update-three-taps ci signoff clean
 
 all: final views
 
@@ -68,6 +68,10 @@ early: place-gp
 check-floorplan: place-gp
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_RESULTS)/3_3_place_gp.def --global-placement
 
+scan-shift: place
+	bash tests/scan/run.sh $(FLOW_RESULTS)/3_place.odb
+	bash tests/scan/run_bad.sh $(FLOW_RESULTS)/3_place.odb
+
 xstate:
 	bash tests/xstate/run.sh
 	bash tests/xstate/run_bad.sh
@@ -87,6 +91,7 @@ signoff: final views
 	signoff run signoff/axc.toml -j $(NUM_CORES) --out build/signoff/axc
 	bash scripts/update_at_three_taps.sh
 	bash tests/xstate/run.sh
+	bash tests/scan/run.sh $(FLOW_RESULTS)/6_final.odb
 
 clean:
 	rm -rf build/flow build/signoff build/views

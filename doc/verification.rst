@@ -693,3 +693,73 @@ model. ``tests/xstate/run_bad.sh`` runs the same check on a copy of the RTL in
 which the east pipe's frame flags have lost their reset, and must see it fail.
 Both run in CI. The check is on the RTL only; gate-level runs from random
 starts are the sign-off command's ``gatesim``, which has not been run yet.
+
+Scan shift
+----------
+
+``tests/scan/run.sh`` writes the netlist of a placed or later database with
+OpenROAD, without taps, fills and decaps, and shifts a random pattern through
+all eight chains at once in Icarus. The database defaults to ``3_place.odb``
+of run ``base``, and another can be given as the argument. Chain lengths and
+polarity are read from ``scan_chains.txt`` in the same results folder (see
+*Alien-crosstalk canceller: physical design*, section Scan). The L and SL
+cells are renamed at run time onto the kit's RVT Verilog models, and the
+macros use the testbench's model.
+
+The bench holds ``test_mode``, ``scan_en``, ``rst_n`` and ``ring_rst_n`` high
+and ``ring_clk`` low, so the ring slave's flops can shift only if the test
+mode mux puts them on ``clk``, which runs at 5 ns. ``scan_in`` changes on the
+falling edge, where ``scan_out`` is also sampled. Each ``scan_out[i]`` must
+equal the bit that entered chain i as many cycles earlier as the chain has
+flops, inverted when that count is odd. Unknown values count as wrong. The
+run lasts the longest chain plus 32 cycles, so 32 or 33 bits leave each chain
+after passing through every one of its flops. The chain lengths in the report
+must also add up to the number of scan flops in the netlist. Chains cannot
+share a flop, so a pass means that every scan flop is on a chain.
+
+Every scan flop model is wrapped with a 10 ps clock-to-output delay. The
+netlist has no delays, and without them a flop behind a clock gate, the test
+mode mux or a clock tree could see its edge after its neighbour's output had
+already changed. Runs without the wrapper on ``3_place.odb`` and
+``4_cts.odb`` passed as well, so it is a guard and not the fix of a failure
+we saw.
+
+========================  ==========  =============  =======  =====  ========
+database (run ``base``)   chains      flops          bits     wrong  run time
+========================  ==========  =============  =======  =====  ========
+``3_place.odb``           0 to 5      1,016          32       0      2 min 34 s
+                          6 and 7     1,015, odd     33       0
+``5_1_grt.odb``           0 to 5      1,016          32       0      3 min 32 s
+                          6 and 7     1,015, odd     33       0
+========================  ==========  =============  =======  =====  ========
+
+The 8,126 scan flops in both netlists are all on the chains. Chain 7 carries
+the 80 ring slave flops and two reset stages of the ring domain, behind the
+one lockup latch. The eight flops of the reset synchronizers stay outside
+scan.
+
+``tests/scan/run_bad.sh`` repeats the run on a copy of the netlist that
+``tests/scan/break_chain.py`` has edited so that the middle flop of chain 3
+(``cov_engine.sums_high[0][17]``) takes its predecessor's SI net, which drops
+one flop from the chain. The run must fail on chain 3 alone. On
+``3_place.odb`` it gave 14 wrong bits of 32 on chain 3 and none elsewhere.
+
+Not checked:
+
+* Capture. ``scan_en`` is never low, so the D side of the scan mux and the
+  clock gates' functional enables are not exercised.
+* Timing. The shift paths and the lockup latch are left to static timing in
+  mode ``shift``.
+* The chain order. Only the length, the polarity and the total are compared
+  with the report, so a chain through the right number of flops in another
+  order would pass.
+* A toggling ``ring_clk`` in test mode.
+* The L and SL cells themselves. Their RVT twins stand in for them, which
+  assumes the same logic function.
+* Unloading. Only bits that the bench shifted in are compared, not values
+  that the flops held before.
+
+Icarus reports that it does not support ``ifnone`` on an edge-sensitive path
+in the models of the reset synchronizer flops. The runs ignore specify blocks,
+so this changes nothing. CI runs both scripts on the globally placed
+database, whose chains are already stitched.

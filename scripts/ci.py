@@ -59,9 +59,12 @@ def main():
             "-j", CORES, "--out", "build/signoff/ci_early"])
         results["floorplan check"] = run("floorplan", [
             sys.executable, "scripts/check_floorplan.py", f"{RESULTS}/3_3_place_gp.def", "--global-placement"])
+        results["scan shift"] = run("scan_shift", ["bash", "tests/scan/run.sh", f"{RESULTS}/3_3_place_gp.odb"])
+        results["scan shift on a bad input"] = run("scan_shift_bad", [
+            "bash", "tests/scan/run_bad.sh", f"{RESULTS}/3_3_place_gp.odb"])
     else:
-        results["signoff early"] = False
-        results["floorplan check"] = False
+        for name in ("signoff early", "floorplan check", "scan shift", "scan shift on a bad input"):
+            results[name] = False
 
     side.join()
     passed = sum(results.values())

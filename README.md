@@ -52,9 +52,11 @@ It runs `signoff run signoff/axc.toml --only lock,design,bench,coverage,mutants`
 the residual report of the reference model, the flow through global placement
 (which fails on an unconstrained endpoint, a constraint that matches nothing,
 an illegal macro or an unconnected supply), `signoff run --early` on the
-placed database, and `scripts/check_floorplan.py` on the placed design and,
-expecting failure, on a bad input. It closes with a count of passed and failed
-checks.
+placed database, `scripts/check_floorplan.py` on the placed design, the scan
+shift simulation of all eight chains on the placed netlist, and the
+four-state Icarus run; the floorplan check, the shift simulation and the
+four-state run are each also run on a bad input, where they must fail. It
+closes with a count of passed and failed checks.
 
 Other targets:
 
