@@ -15,6 +15,7 @@ base        2         placement, scan fixed    −53.5       −740        −12
 base        2         placement                −9.1        −22.8       −12.7     -         -      19,964
 base        2         clock tree and repair    −11.9       −11.9       +7.1      -         -      -
 base        2         global route and repair  +0.0        0           +15.0     0         -      -
+route1      2         detailed route           -           -           -         -         0      -
 ==========  ========  =======================  ==========  ==========  ========  ========  =====  ============
 
 In the first ``base`` placement row the scan flops were barred from resizing
@@ -28,3 +29,4 @@ Records:
 
 * ``trial.rst``: the first synthesis count, which set ``OLDER_TAPS`` to 2.
 * ``base.rst``: the first placement, clock tree and global route at two taps.
+* ``route1.rst``: the first detailed route, on a database of mixed inputs.
