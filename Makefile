@@ -57,8 +57,10 @@ final: route
 	$(BY_CONTENT) final $(FLOW_RESULTS)/6_final.gds -- $(FLOW_INPUTS) -- $(FLOW) finish
 
 views: final
-	$(BY_CONTENT) views build/views/axc.lef -- $(FLOW_RESULTS)/6_final.odb flow/views.tcl -- \
-		openroad -exit -no_splash -threads $(NUM_CORES) flow/views.tcl
+	for corner in slow fast; do \
+		AXC_ROOT=$(CURDIR) VIEWS_RESULTS=$(FLOW_RESULTS) VIEWS_OUT=$(CURDIR)/build/views VIEWS_CORNER=$$corner \
+			openroad -exit -no_splash -threads $(NUM_CORES) flow/views.tcl || exit 1; \
+	done
 
 # CHECKS
 
