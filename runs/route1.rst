@@ -21,6 +21,20 @@ Wire by layer: M4 130 mm, M6 53 mm, M5 8 mm, M7 0.2 mm, nothing on M8 or
 M9. The router warned that the platform has no antenna diode cell
 (GRT-0246).
 
-Not done on this database: extraction, timing after routing, the GDS and any
-sign-off check. The next route must start from a clean clock-tree database of
+The finishing stage then wrote ``6_final.odb``, and the sign-off layout
+checks were run on it (``signoff run signoff/axc.toml --only
+placement,macros,grid,routing,antenna``)::
+
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 35 s
+    PASS  grid         7 of 7 items passed, 60 s
+    PASS  macros       7 of 7 items passed, 291 s
+    PASS  routing      5 of 5 items passed, 507 s
+    figures: die_area_um2=39752 core_area_um2=37227 cell_area_um2=9385.1 wire_length_um=4.2685e+05
+
+``flow/views.tcl`` wrote the LEF abstract, the netlist, the slow Liberty
+model and the SPEF from it; the GDS had not been streamed when it ran.
+
+Not done on this database: timing after routing, the GDS checks (DRC, LVS),
+power, IR drop and the function and logic checks. The next route must start from a clean clock-tree database of
 the committed RTL in a flow variant of its own.

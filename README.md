@@ -95,9 +95,12 @@ Icarus Verilog, KLayout, and Python 3 with NumPy.
 
 ## Open items
 
-- Detailed routing, extraction, the GDS, the hand-off views and a whole
-  `signoff run` have not been completed, so timing with extracted parasitics,
-  gate-level simulation, equivalence, power, IR drop, DRC and LVS are open.
+- A first detailed route (run `route1`) ended with no router violations and
+  passed sign-off's placement, grid, macros and routing checks, but it was
+  made from a database of mixed inputs. A clean route of the committed RTL,
+  the GDS and a whole `signoff run` have not been completed, so timing with
+  extracted parasitics, gate-level simulation, equivalence, power, IR drop,
+  DRC and LVS are open.
   There is therefore no `signoff/pending` list yet: it is written from the
   first whole run.
 - `shift` hold on the paths between the core and the ring-side flops reads
