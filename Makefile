@@ -8,13 +8,24 @@ FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/axc/base
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
-FLOW_INPUTS := rtl/*.sv flow/* constraints/*
+# Each stage's inputs: the stamp of the stage before it and the hook scripts that it reads. The
+# first stage reads the RTL, the flow settings and the constraints, so a change there redoes all.
+STAMPS := build/stamps
+SYNTH_INPUTS := rtl/*.sv rtl/files.f flow/config.mk flow/rc.tcl flow/axc_flow.sdc constraints/*.sdc
+FLOORPLAN_INPUTS := $(STAMPS)/synth.sha256 flow/outline.tcl flow/scan_twin.tcl flow/scan_swap.tcl \
+	flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
+PLACE_GP_INPUTS := $(STAMPS)/floorplan.sha256 flow/global_place_post.tcl flow/scan_stitch.tcl flow/check_placed.tcl
+PLACE_INPUTS := $(STAMPS)/place-gp.sha256
+CTS_INPUTS := $(STAMPS)/place.sha256 flow/cts_pre.tcl flow/cts_post.tcl flow/shift_hold.tcl
+GRT_INPUTS := $(STAMPS)/cts.sha256
+ROUTE_INPUTS := $(STAMPS)/grt.sha256
+FINAL_INPUTS := $(STAMPS)/route.sha256
 
 # A stage runs again only when the content of its inputs changed, since a
 # checkout gives every file a new date.
 BY_CONTENT := $(PYTHON) scripts/by_content.py
 
-.PHONY: all vectors residual bench mutants synth floorplan place-gp place cts route final views \
+.PHONY: all vectors residual bench mutants synth floorplan place-gp place cts grt route final views \
 	early check-floorplan check-floorplan-bad scan-shift xstate update-three-taps ci signoff clean
 
 all: final views
@@ -35,28 +46,41 @@ mutants:
 
 # FLOW
 
+# The first stage clears its results, so that the flow's own date checks cannot skip it; the later
+# stages call the flow's do- steps, which run without looking back.
 synth:
-	$(BY_CONTENT) synth $(FLOW_RESULTS)/1_synth.odb -- $(FLOW_INPUTS) -- $(FLOW) synth
+	$(BY_CONTENT) synth $(FLOW_RESULTS)/1_synth.odb -- $(SYNTH_INPUTS) -- \
+		sh -c 'rm -f $(FLOW_RESULTS)/1_* && $(FLOW) synth'
 
 floorplan: synth
-	$(BY_CONTENT) floorplan $(FLOW_RESULTS)/2_floorplan.odb -- $(FLOW_INPUTS) -- $(FLOW) floorplan
+	$(BY_CONTENT) floorplan $(FLOW_RESULTS)/2_floorplan.odb -- $(FLOORPLAN_INPUTS) -- $(FLOW) do-floorplan
 
 place-gp: floorplan
-	$(BY_CONTENT) place-gp $(FLOW_RESULTS)/3_3_place_gp.odb -- $(FLOW_INPUTS) -- $(FLOW) $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(BY_CONTENT) place-gp $(FLOW_RESULTS)/3_3_place_gp.odb -- $(PLACE_GP_INPUTS) -- \
+		$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 place: place-gp
-	$(BY_CONTENT) place $(FLOW_RESULTS)/3_place.odb -- $(FLOW_INPUTS) -- $(FLOW) place
+	$(BY_CONTENT) place $(FLOW_RESULTS)/3_place.odb -- $(PLACE_INPUTS) -- \
+		$(FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+# The tree, then hold repair in shift mode in a session of its own (flow/shift_hold.tcl).
 cts: place
-	$(BY_CONTENT) cts $(FLOW_RESULTS)/4_cts.odb -- $(FLOW_INPUTS) -- $(FLOW) cts
+	$(BY_CONTENT) cts $(FLOW_RESULTS)/4_2_shift_hold.odb -- $(CTS_INPUTS) -- \
+		sh -c '$(FLOW) do-cts && $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold'
 
-route: cts
-	$(BY_CONTENT) route $(FLOW_RESULTS)/5_route.odb -- $(FLOW_INPUTS) -- $(FLOW) route
+grt: cts
+	$(BY_CONTENT) grt $(FLOW_RESULTS)/5_1_grt.odb -- $(GRT_INPUTS) -- $(FLOW) do-5_1_grt
+
+route: grt
+	$(BY_CONTENT) route $(FLOW_RESULTS)/5_route.odb -- $(ROUTE_INPUTS) -- \
+		$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: route
-	$(BY_CONTENT) final $(FLOW_RESULTS)/6_final.gds -- $(FLOW_INPUTS) -- $(FLOW) finish
+	$(BY_CONTENT) final $(FLOW_RESULTS)/6_final.gds -- $(FINAL_INPUTS) -- \
+		sh -c '$(FLOW) do-finish && $(FLOW) do-gds'
 
 views: final
+	rm -rf $(CURDIR)/build/views
 	for corner in slow fast; do \
 		AXC_ROOT=$(CURDIR) VIEWS_RESULTS=$(FLOW_RESULTS) VIEWS_OUT=$(CURDIR)/build/views VIEWS_CORNER=$$corner \
 			openroad -exit -no_splash -threads $(NUM_CORES) flow/views.tcl || exit 1; \
@@ -89,11 +113,10 @@ check-floorplan-bad:
 ci:
 	$(PYTHON) scripts/ci.py
 
+# The whole design from a clean checkout to the GDS and the views, then sign-off and the project's
+# own checks on the result (scripts/full_checks.py).
 signoff: final views
-	signoff run signoff/axc.toml -j $(NUM_CORES) --out build/signoff/axc
-	bash scripts/update_at_three_taps.sh
-	bash tests/xstate/run.sh
-	bash tests/scan/run.sh $(FLOW_RESULTS)/6_final.odb
+	$(PYTHON) scripts/full_checks.py
 
 clean:
 	rm -rf build/flow build/signoff build/views

@@ -147,6 +147,37 @@ The port delays count from the tree's mean arrival, so the constraints are
 read again once the tree is built, and timing is repaired then at the slow
 and the fast corner (``CORNERS = slow fast``) with a hold margin of 15 ps.
 
+Hold in ``shift`` is repaired in a step of its own after the tree
+(``flow/shift_hold.tcl``, run by ``make cts``). In ``func`` the paths between
+the core and the ring slave are crossings with no hold check, but in
+``shift`` the clock mux puts the ring slave on ``clk`` and they become
+synchronous; after the tree of run ``base`` their D pins missed hold by up to
+11.5 ps. The step loads the tree's database with ``constraints/axc_shift.sdc``
+alone, in an OpenROAD session of its own, repairs hold there with the same
+15 ps margin, legalizes and writes the database on which global routing
+starts. On the tree of run ``base`` it inserted 86 hold buffers and took the
+worst ``shift`` hold slack from −11.5 ps to +14.8 ps (placement estimates).
+The buffers lengthen paths that ``func`` bounds by a whole core cycle, so
+``func`` setup is not at risk there; global routing times ``func`` again.
+
+Clock report
+~~~~~~~~~~~~
+
+``scripts/clock_report.sh DATABASE [SPEF [CORNER]]`` (``flow/clock_report.tcl``)
+prints, in ``func`` at one corner, the insertion delay (minimum, mean,
+maximum) and skew of ``clk`` and ``ring_clk`` over all registers, over the
+port registers of each port group with their offset from the clock's mean,
+and each SRAM's clock arrival against the mean of its station, the registers
+that drive its inputs or take its outputs. It fails when a register or SRAM
+clock pin has no clock arrival, when a net of a clock network drives more than
+64 sinks (the tree is not built), or when an SRAM is clocked more than 50 ps
+ahead of its station (the macro's hold of about 50 ps is then met at the cost
+of the read path, and the SRAM launches early into its station). Sign-off
+judges the port registers against the mean arrival itself, so the report only
+prints them. CI runs it on the database after global placement, where there is
+no tree, and it must fail there on the ``clk`` port net; ``make signoff`` runs
+it on the final database with its SPEF at both corners.
+
 Constraints
 -----------
 
@@ -160,6 +191,19 @@ flops both clocks. In ``shift`` the clock mux puts the ring slave on ``clk``,
 which runs at 5 ns, so ``ring_clk`` is not defined there. The flow reads
 ``flow/axc_flow.sdc``, which is ``func`` with ``scan_en`` left free, so that
 the shift paths get hold repair; its setup paths are timed in ``shift``.
+
+Threshold flavors
+-----------------
+
+LVT gives the flops, the clock tree and most logic; SLVT is allowed to
+synthesis and repair for the compressor trees (``ASAP7_USE_VT = LVT SLVT``).
+The specification allows SLVT on at most 25 % of instances.
+``scripts/vt_share.py NETLIST`` counts the standard-cell instances of a flat
+netlist by flavor, leaves taps, fillers, decaps and the SRAMs out, and fails
+above 25 %, on a netlist with no standard cell, with more than one module, or
+with a cell whose flavor it cannot read. CI runs it on the synthesized netlist
+and on ``tests/cases/slvt_bad/axc_slvt.v`` (30 % SLVT), where it must fail;
+``make signoff`` runs it on the final netlist.
 
 Checks after global placement
 -----------------------------

@@ -51,6 +51,11 @@ def main():
         sys.executable, "scripts/check_floorplan.py", os.path.join(bad, "axc_bad.def")],
         expect_failure=True, says=expected)
 
+    vt_bad = os.path.join("tests", "cases", "slvt_bad")
+    results["SLVT share on a bad input"] = run("vt_share_bad", [
+        sys.executable, "scripts/vt_share.py", os.path.join(vt_bad, "axc_slvt.v")],
+        expect_failure=True, says=[line.strip() for line in open(os.path.join(vt_bad, "expected.txt"))])
+
     placed = run("flow_to_global_place", ["make", "place-gp", f"NUM_CORES={CORES}"])
     results["flow to global placement"] = placed
     if placed:
@@ -59,11 +64,18 @@ def main():
             "-j", CORES, "--out", "build/signoff/ci_early"])
         results["floorplan check"] = run("floorplan", [
             sys.executable, "scripts/check_floorplan.py", f"{RESULTS}/3_3_place_gp.def", "--global-placement"])
+        results["SLVT share of the synthesized netlist"] = run("vt_share", [
+            sys.executable, "scripts/vt_share.py", f"{RESULTS}/1_2_yosys.v"])
+        # Before the clock tree the port nets drive every register, so the clock report must fail.
+        results["clock report on a database without a tree"] = run("clock_report_bad", [
+            "bash", "scripts/clock_report.sh", f"{RESULTS}/3_3_place_gp.odb"],
+            expect_failure=True, says=["clock report: FAIL clk: net clk drives"])
         results["scan shift"] = run("scan_shift", ["bash", "tests/scan/run.sh", f"{RESULTS}/3_3_place_gp.odb"])
         results["scan shift on a bad input"] = run("scan_shift_bad", [
             "bash", "tests/scan/run_bad.sh", f"{RESULTS}/3_3_place_gp.odb"])
     else:
-        for name in ("signoff early", "floorplan check", "scan shift", "scan shift on a bad input"):
+        for name in ("signoff early", "floorplan check", "SLVT share of the synthesized netlist",
+                     "clock report on a database without a tree", "scan shift", "scan shift on a bad input"):
             results[name] = False
 
     side.join()

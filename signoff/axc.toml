@@ -32,6 +32,9 @@ reason = "the chains are stitched by placement after global placement"
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+# The specification's IR-drop target takes 1.5 mW for each active SRAM. All sixteen are counted as
+# active, which is more than the workload gives (the capture writes one pair at a time).
+macro_mw.fakeram_256x64 = 1.5
 
 [[crossing]]
 scheme = "reset"

@@ -1,0 +1,49 @@
+#!/usr/bin/env python3
+"""Sign-off of the built design and the project's own checks on it, with a closing count.
+
+Run by `make signoff` after the flow has written the GDS and the views. `signoff run` counts as
+passed when its verdict is SIGNOFF PASS or SIGNOFF OPEN (every miss on the pending list).
+"""
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from ci import run  # noqa: E402
+
+CORES = os.environ.get("NUM_CORES", "8")
+RESULTS = "build/flow/results/asap7/axc/base"
+OUT = "build/full"
+
+
+def main():
+    os.makedirs("build/ci", exist_ok=True)
+    results = {}
+    results["signoff run"] = run("full_signoff", [
+        "signoff", "run", "signoff/axc.toml", "-j", CORES, "--out", "build/signoff/axc"])
+    log = open("build/ci/full_signoff.log", errors="replace").read().strip().splitlines()
+    verdict = log[-1] if log else ""
+    print(f"      {verdict}")
+    if not verdict.startswith(("SIGNOFF PASS", "SIGNOFF OPEN")):
+        results["signoff run"] = False
+
+    results["floorplan and utilization after global placement"] = run("full_floorplan", [
+        sys.executable, "scripts/check_floorplan.py", f"{RESULTS}/3_3_place_gp.def", "--global-placement"])
+    results["SLVT share of the final netlist"] = run("full_vt_share", [
+        sys.executable, "scripts/vt_share.py", f"{RESULTS}/6_final.v"])
+    for corner in ("slow", "fast"):
+        results[f"clock report, {corner} corner"] = run(f"full_clock_report_{corner}", [
+            "bash", "scripts/clock_report.sh", f"{RESULTS}/6_final.odb", f"{RESULTS}/6_final.spef", corner])
+    results["scan shift on the final netlist"] = run("full_scan_shift", [
+        "bash", "tests/scan/run.sh", f"{RESULTS}/6_final.odb"])
+    results["four-state run"] = run("full_xstate", ["bash", "tests/xstate/run.sh"])
+    results["update at three taps"] = run("full_update_three_taps", ["bash", "scripts/update_at_three_taps.sh"])
+
+    passed = sum(results.values())
+    failed = len(results) - passed
+    print(f"signoff: {passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
