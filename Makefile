@@ -1,11 +1,15 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
+# Detailed routing takes most of the run and needs about 25 GB, so it runs alone on more threads.
+# Each stage's thread count is pinned, since results repeat exactly only at a fixed count.
+ROUTE_CORES ?= 14
 PYTHON ?= python3
 
 export TMPDIR := /tmp
 
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/axc/base
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/axc/eco
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 # Each stage's inputs: the stamp of the stage before it and the hook scripts that it reads. The
@@ -20,15 +24,16 @@ CTS_INPUTS := $(STAMPS)/place.sha256 flow/cts_pre.tcl flow/cts_post.tcl flow/shi
 GRT_INPUTS := $(STAMPS)/cts.sha256
 ROUTE_INPUTS := $(STAMPS)/grt.sha256
 FINAL_INPUTS := $(STAMPS)/route.sha256
+ECO_INPUTS := $(STAMPS)/final.sha256 flow/eco.tcl scripts/eco.sh
 
 # A stage runs again only when the content of its inputs changed, since a
 # checkout gives every file a new date.
 BY_CONTENT := $(PYTHON) scripts/by_content.py
 
-.PHONY: all vectors residual bench mutants synth floorplan place-gp place cts grt route final views \
+.PHONY: all vectors residual bench mutants synth floorplan place-gp place cts grt route final eco views \
 	early check-floorplan check-floorplan-bad scan-shift xstate update-three-taps ci signoff clean
 
-all: final views
+all: views
 
 # MODEL AND BENCH
 
@@ -73,16 +78,22 @@ grt: cts
 
 route: grt
 	$(BY_CONTENT) route $(FLOW_RESULTS)/5_route.odb -- $(ROUTE_INPUTS) -- \
-		$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+		$(FLOW) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: route
 	$(BY_CONTENT) final $(FLOW_RESULTS)/6_final.gds -- $(FINAL_INPUTS) -- \
 		sh -c '$(FLOW) do-finish && $(FLOW) do-gds'
 
-views: final
+# The last timing misses are repaired on the routed database in flow variant eco (scripts/eco.sh,
+# flow/eco.tcl), whose final database, GDS and views are the hand-off and what sign-off reads.
+eco: final
+	$(BY_CONTENT) eco $(ECO_RESULTS)/6_final.gds -- $(ECO_INPUTS) -- \
+		env ROUTE_CORES=$(ROUTE_CORES) bash scripts/eco.sh $(FLOW)
+
+views: eco
 	rm -rf $(CURDIR)/build/views
 	for corner in slow fast; do \
-		AXC_ROOT=$(CURDIR) VIEWS_RESULTS=$(FLOW_RESULTS) VIEWS_OUT=$(CURDIR)/build/views VIEWS_CORNER=$$corner \
+		AXC_ROOT=$(CURDIR) VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_OUT=$(CURDIR)/build/views VIEWS_CORNER=$$corner \
 			openroad -exit -no_splash -threads $(NUM_CORES) flow/views.tcl || exit 1; \
 	done
 
@@ -115,8 +126,8 @@ ci:
 
 # The whole design from a clean checkout to the GDS and the views, then sign-off and the project's
 # own checks on the result (scripts/full_checks.py).
-signoff: final views
+signoff: views
 	$(PYTHON) scripts/full_checks.py
 
 clean:
-	rm -rf build/flow build/signoff build/views
+	rm -rf build/flow build/signoff build/views build/stamps

@@ -19,15 +19,22 @@ foreach vt {LVT SLVT} {
 read_liberty $library_dir/fakeram_256x64.lib
 
 # DATABASE AND CONSTRAINTS
-read_db $results/5_1_grt.odb
-read_sdc $results/5_1_grt.sdc
+# AXC_BUS_STAGE=final reads the final database with the flow's extracted parasitics; the default is
+# the global-routed database with estimates.
+set final [expr {[info exists ::env(AXC_BUS_STAGE)] && $::env(AXC_BUS_STAGE) eq "final"}]
+set stage [expr {$final ? "6_final" : "5_1_grt"}]
+read_db $results/$stage.odb
+read_sdc $results/$stage.sdc
 source $root/flow/rc.tcl
 
 # PARASITICS
 # The global router's guides are saved in the database, and the estimator rebuilds its routes
 # from them. Placement estimates are used when asked for (AXC_BUS_PARASITICS=placement) or when
 # the database has no guides.
-if {[info exists ::env(AXC_BUS_PARASITICS)] && $::env(AXC_BUS_PARASITICS) eq "placement"} {
+if {$final} {
+  read_spef $results/6_final.spef
+  puts "parasitics: extracted, $results/6_final.spef"
+} elseif {[info exists ::env(AXC_BUS_PARASITICS)] && $::env(AXC_BUS_PARASITICS) eq "placement"} {
   estimate_parasitics -placement
   puts "parasitics: placement estimates"
 } elseif {[catch {estimate_parasitics -global_routing} message]} {
@@ -211,10 +218,37 @@ proc guide_layers {nets} {
   array set lengths {}
   set total 0.0
   foreach net [lsort -unique $nets] {
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      set layer [[$guide getLayer] getName]
-      set length [expr {max([$box dx], [$box dy]) / double($::dbu)}]
+    set boxes {}
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      # Routed: each step between two points of a path, on the layer that the decoder stands on.
+      set decoder [odb::dbWireDecoder]
+      $decoder begin $wire
+      set previous ""
+      while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} break
+        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+          set previous ""
+        }
+        if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+          set point [lrange [$decoder getPoint] 0 1]
+          if {$previous ne ""} {
+            lappend boxes [list [[$decoder getLayer] getName] \
+              [expr {abs([lindex $point 0] - [lindex $previous 0])}] [expr {abs([lindex $point 1] - [lindex $previous 1])}]]
+          }
+          set previous $point
+        }
+      }
+    } else {
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend boxes [list [[$guide getLayer] getName] [$box dx] [$box dy]]
+      }
+    }
+    foreach item $boxes {
+      lassign $item layer dx dy
+      set length [expr {max($dx, $dy) / double($::dbu)}]
       if {![info exists lengths($layer)]} {
         set lengths($layer) 0.0
       }
@@ -313,7 +347,8 @@ proc report_segment {bus from_label from to_label to} {
     [llength [lsort -unique [dict get $kinds repeater]]] [expr {[tcl::mathop::+ {*}$counts] / double($bits)}] \
     [tcl::mathfunc::max {*}$counts] [expr {[tcl::mathop::+ {*}$pitches] / $bits}] $longest \
     [llength [lsort -unique [dict get $kinds hold]]]]
-  puts "  guide layers: [guide_layers $nets]"
+  set kind [expr {$::final ? {routed} : {guide}}]
+  puts "  $kind layers: [guide_layers $nets]"
   if {[llength $worst]} {
     puts [format "  worst setup slack %.1f ps, %s -> %s" {*}$worst]
   }

@@ -13,6 +13,7 @@ from ci import run  # noqa: E402
 
 CORES = os.environ.get("NUM_CORES", "8")
 RESULTS = "build/flow/results/asap7/axc/base"
+FINAL = "build/flow/results/asap7/axc/eco"
 OUT = "build/full"
 
 
@@ -30,12 +31,12 @@ def main():
     results["floorplan and utilization after global placement"] = run("full_floorplan", [
         sys.executable, "scripts/check_floorplan.py", f"{RESULTS}/3_3_place_gp.def", "--global-placement"])
     results["SLVT share of the final netlist"] = run("full_vt_share", [
-        sys.executable, "scripts/vt_share.py", f"{RESULTS}/6_final.v"])
+        sys.executable, "scripts/vt_share.py", f"{FINAL}/6_final.v"])
     for corner in ("slow", "fast"):
         results[f"clock report, {corner} corner"] = run(f"full_clock_report_{corner}", [
-            "bash", "scripts/clock_report.sh", f"{RESULTS}/6_final.odb", f"{RESULTS}/6_final.spef", corner])
+            "bash", "scripts/clock_report.sh", f"{FINAL}/6_final.odb", f"{FINAL}/6_final.spef", corner])
     results["scan shift on the final netlist"] = run("full_scan_shift", [
-        "bash", "tests/scan/run.sh", f"{RESULTS}/6_final.odb"])
+        "bash", "tests/scan/run.sh", f"{FINAL}/6_final.odb"])
     results["four-state run"] = run("full_xstate", ["bash", "tests/xstate/run.sh"])
     results["update at three taps"] = run("full_update_three_taps", ["bash", "scripts/update_at_three_taps.sh"])
 

@@ -2,13 +2,16 @@ include = "signoff/axc.limits.toml"
 design = "design.json"
 patience = 3
 
+# The flow writes variant base up to the GDS; the timing ECO on its routed database writes variant
+# eco, which is the hand-off. The ECO reads base's parasitics with -D variant=base.
 [vars]
 stage = "6_final"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/axc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/axc/base/$stage.odb"
-gds = "build/flow/results/asap7/axc/base/6_final.gds"
+odb = "build/flow/results/asap7/axc/$variant/$stage.odb"
+gds = "build/flow/results/asap7/axc/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
