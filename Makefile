@@ -84,16 +84,17 @@ final: route
 	$(BY_CONTENT) final $(FLOW_RESULTS)/6_final.gds -- $(FINAL_INPUTS) -- \
 		sh -c '$(FLOW) do-finish && $(FLOW) do-gds'
 
-# The last timing misses are repaired on the routed database in flow variant eco (scripts/eco.sh,
-# flow/eco.tcl), whose final database, GDS and views are the hand-off and what sign-off reads.
+# A timing ECO on the routed database, in flow variant eco (scripts/eco.sh, flow/eco.tcl). It does
+# not converge yet (its detailed route ended with 55 spacing violations in run full1), so it stands
+# apart: the views and sign-off read variant base.
 eco: final
 	$(BY_CONTENT) eco $(ECO_RESULTS)/6_final.gds -- $(ECO_INPUTS) -- \
 		env ROUTE_CORES=$(ROUTE_CORES) bash scripts/eco.sh $(FLOW)
 
-views: eco
+views: final
 	rm -rf $(CURDIR)/build/views
 	for corner in slow fast; do \
-		AXC_ROOT=$(CURDIR) VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_OUT=$(CURDIR)/build/views VIEWS_CORNER=$$corner \
+		AXC_ROOT=$(CURDIR) VIEWS_RESULTS=$(FLOW_RESULTS) VIEWS_OUT=$(CURDIR)/build/views VIEWS_CORNER=$$corner \
 			openroad -exit -no_splash -threads $(NUM_CORES) flow/views.tcl || exit 1; \
 	done
 

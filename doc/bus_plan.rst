@@ -101,7 +101,7 @@ A misplaced request station lengthens the wires to its own macros (up to
 station to its west macro (+287 ps), not a leg between stations (+381 ps).
 Hold repair put 1,836 buffers on the legs between request stations and 2,422
 on the paths from the stations to the macros. The two sets overlap, and the
-larger is about a third of the block's 7,593 hold buffers. We have not yet
+larger is about a third of the block's 7,593 hold buffers. It is not yet
 found why these paths need so much hold repair.
 
 The two east stations and the output register are there, but only the first
@@ -119,19 +119,48 @@ no long bus in this placement. The ring pass-through has no station, as
 planned, and meets its 4 ns cycle with 1.8 ns to spare on 4.2 repeaters a
 bit, mostly on M4.
 
-What is not yet known
----------------------
+Routed buses, run ``full1``
+---------------------------
 
-* Routed slack. Run ``base`` has not been through detailed routing and
-  extraction, so the layers are those of the guides and every slack rests on
-  estimated parasitics.
-* How far the guide estimates can be trusted. On the same database this
-  session reads the block's worst setup slack as −56.5 ps (the solver's clock
-  gate enable, on no bus) with the guides and −13.4 ps with placement
-  estimates, where the flow reported +0.0 ps from its own routes. The bus
-  slacks of the two estimates lie within 30 ps of each other.
-* Hold on the buses. Only the slow corner was read, so hold slack and the
-  cause of the hold buffers on the request bus were not checked.
+The same report on the routed database of run ``full1`` (before its timing
+ECO), with the flow's extracted parasitics and the routed wires
+(``AXC_BUS_STAGE=final``), read in ``func`` at the slow corner. Layers are the
+share of each bus's routed wire length, vias left out, for the leg with the
+longest wires.
+
+============  ====  ==========  ========================  ======================  ===================  ========
+bus           bits  x (um)      routed layers             stations, median x      repeaters and pitch  routed
+                                                          (um)                                         slack
+                                                                                                       (ps)
+============  ====  ==========  ========================  ======================  ===================  ========
+request       62    91 to 442   M2 19 %, M3 12 %, M4 13   one a pair: 123, 167,   0.8 to 1.0 a bit     +386.5
+                                %, M6 52 %                213, 258, 264, 309,     a leg, 9 to 31 um
+                                                          354, 440
+return        65    401 to 110  M2 27 to 41 %, M6 6 to    one a pair              none between         +304.7
+                                51 %                                              stations (43 to 48
+                                                                                  um wires)
+``dm_*``      66    65 to 511   M4 34 %, M6 50 % (first   two stations and the    1.2 a bit in the     +176.6
+                                leg); M2 49 %, M4 22 %    output register: 349,   first leg, 75 um;
+                                (to the ports)            469, 471                1.0 to the ports
+coefficient   19    104 to 30   M2 to M4 (M4 60 %)        one: 72                 25 in the fanout     +333.4
+                                                                                  to 289 loads
+ring          33    108 to 511  M4 69 %, M6 23 %          none                    4.2 a bit, 77 um     +1,873.9
+============  ====  ==========  ========================  ======================  ===================  ========
+
+Every bus keeps more than 170 ps of routed setup slack; ``dm_*`` still has
+the least, on the leg from the output register to the ports, which carries
+the 450 ps output delay. Routing used M6 for about half of the long legs and
+nothing above it (M7 holds 0.2 mm of the block's 427 mm). In sign-off of the
+same database the only hold miss (−0.5 ps) is on one SRAM enable inside pair
+4, on none of these buses. The stations stand where the placer put them,
+as in run ``base`` (pairs 4 to 6 have almost none of their request stations in
+their channel).
+
+What is still open
+------------------
+
 * Whether the stations should be held in their channels. Fixing them there
   would shorten the wires to the macros, but would not change the setup
   picture above.
+* The cause of the hold buffers on the request bus (2,427 on the paths from
+  the stations to the macros in run ``full1``).

@@ -192,6 +192,51 @@ which runs at 5 ns, so ``ring_clk`` is not defined there. The flow reads
 ``flow/axc_flow.sdc``, which is ``func`` with ``scan_en`` left free, so that
 the shift paths get hold repair; its setup paths are timed in ``shift``.
 
+Routing, finish and the timing ECO
+----------------------------------
+
+Signals route on M2 to M7 (``MIN_ROUTING_LAYER``, ``MAX_ROUTING_LAYER``);
+M8 and M9 carry only the supply straps and pins. Detailed routing needs about
+25 GB and runs alone on 14 threads (``ROUTE_CORES``); two routing sessions
+side by side ran out of memory. The platform has no antenna diode cell and
+the kit no antenna rules. The finishing step writes ``6_final.odb`` before
+extraction, then the DEF, the netlist, the SPEF and the GDS.
+
+The last timing misses are repaired on the routed database (``make eco``,
+``scripts/eco.sh``, ``flow/eco.tcl``), in flow variant ``eco``:
+
+1. sign-off's own extraction of the routed database of variant ``base``
+   (``signoff run -D variant=base --only parasitics``) gives the SPEF, which
+   is read at both corners;
+2. in ``func`` (``flow/axc_flow.sdc``), setup is repaired with 2 ps of margin
+   and hold with 4 ps, by resizing, threshold swaps and buffers. Buffer
+   removal and gate cloning are left out: both crashed on a routed database
+   (the first asks the global router for routes of routed nets, which it
+   does not keep; the second marks a net dirty in a global router that holds
+   no routes);
+3. the changed cells are legalized; every net of a new, moved or resized
+   cell loses its wires, global routing (which skips routed nets) gives them
+   guides, and the detailed router, which keeps the remaining wires, routes
+   them;
+4. fill and supply connections are restored, and the flow's final report and
+   GDS steps write variant ``eco``'s ``6_final.*``, which sign-off, the views
+   and the project's checks read.
+
+A round costs a detailed-routing pass over the whole block (its first
+iteration visits every region), about as much memory as the full route.
+
+On run ``full1`` the round repaired the eight setup misses (−14.9 ps to
++4.1 ps, estimated) by resizing 10 cells and the hold miss with 11 buffers;
+21 cells were new or resized and 52 nets rerouted. The detailed router then
+stopped twice on a pin without access (DRT-1231, the scan enable pin of
+``bank[5].pair.return_out_data[59]``, a cell that the ECO had not touched);
+the script clears that cell's nets and routes again. The second route ended
+after 60 iterations with 55 violations (53 metal spacing, 2 shorts), all on
+clock nets (``clk``, the root of ``predictor.shadow_clock`` and others)
+against the M1 and M2 rails. So the ECO's database is not the hand-off, and
+``make signoff`` reads variant ``base``. Open: keep the clock nets' wires out
+of the rerouted set, or reroute them with their non-default rule.
+
 Threshold flavors
 -----------------
 

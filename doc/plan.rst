@@ -42,7 +42,7 @@ static IR drop                         at most 2 % per rail
 Number formats
 --------------
 
-We use these formats throughout. Every value is a two's-complement integer.
+These formats hold throughout. Every value is a two's-complement integer.
 
 ============================  ======  ============================================
 value                         bits    meaning of one LSB
@@ -312,6 +312,35 @@ The outline, macro row, pins, power grid and clock tree are derived in
   the band above the macros;
 * pins are on the west and east edges only, the west edge interleaving each
   pair's ``smp_data`` and ``fb_*`` bits with ``clk`` near mid-height.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit 0b649d9, the last change to ``rtl/``. It is the
+RTL of run ``full1``, which went through the whole flow and a whole sign-off
+run (*Alien-crosstalk canceller: physical design*, and the run records). That
+run called for no RTL change to meet a target: its misses are 14.9 ps of
+setup and 0.5 ps of hold on the routed database, and the register
+correspondence of sign-off's ``rtl`` check, which comes from how synthesis
+names the flops of unpacked arrays. Both stand on the pending list. Turning
+those arrays into packed ones would let the check pair the flops; that is the
+one RTL change left open, and it changes no function.
+
+The outline is the one that 53 % utilization gives for that RTL, computed by
+``flow/outline.tcl`` from the scan-inserted netlist of run ``full1``:
+
+==================================  ================
+standard cells of the netlist       7,900.3 um²
+scan twins (flops to SDFH)          + 592.4 um²
+sixteen ``fakeram_256x64``          11,235.8 um²
+total / 0.53                        37,223.4 um²
+core at 7:1, whole row pairs/sites  506.898 x 73.440 um (37,226.6 um², 6.90:1)
+die (2.16 um margin)                511.218 x 77.760 um
+==================================  ================
+
+The core is fixed from here for closure: ``AXC_CORE_SIZE`` in
+``flow/config.mk`` holds it, and ``flow/outline.tcl`` uses it and prints the
+core that the netlist alone would give beside it.
 
 Timing budget of the loop
 -------------------------

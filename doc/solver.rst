@@ -64,7 +64,7 @@ unrounded coefficients.
 Normalization
 -------------
 
-We read every statistic once and OR together their magnitudes, taking x for
+The solver reads every statistic once and OR together their magnitudes, taking x for
 x ≥ 0 and −x − 1 otherwise. If the result has b significant bits, the shift
 is s = max(0, b − 24), and every statistic is used as x >> s (arithmetic,
 rounded down). All normalized values then lie in [−2^24, 2^24). For a real
@@ -250,7 +250,7 @@ the same with full-adder extraction off (``ADDER_MAP_FILE``)   14,280       1,86
 1,706 of the cells are flip-flops, of which 476 are the register file and 336
 the word file.
 
-We placed the solver alone with OpenROAD-flow-scripts at the SS corner (LVT,
+The solver was placed alone with OpenROAD-flow-scripts at the SS corner (LVT,
 889 ps clock, 180 ps on every input and output, 50% utilization, estimated
 parasitics, ideal clock, no uncertainty). With full-adder extraction off,
 every path met, with 97 ps of slack at worst (register-file write). With the
@@ -314,9 +314,9 @@ captures. Words of a pair whose power is far below the strongest pair's are
 therefore coarse. Carrying fractional bits in the sums, or a shift of its own
 for each pair's taps, would remove this, and neither is done.
 
-We also ran twelve hand-made mutants of the RTL through the L = 3 bench.
+Twelve hand-made mutants of the RTL were run through the L = 3 bench.
 Eight were caught, two of them (the rounding constant of the accumulator and
-its carry injection) by a single case each. Four survive, and we believe that
+its carry injection) by a single case each. Four survive, and the reasoning below holds that
 none of them can change a result:
 
 * accepting a back-step ratio of exactly −512, because any ratio of that size

@@ -53,7 +53,7 @@ update's result is applied in one step after row 4095, so a case must not put
 a frame strobe between the last row and the end of the load. No case depends
 on either point.
 
-We compared ``statistics`` once with the solver model's own summation
+``statistics`` was compared once with the solver model's own summation
 (``capture_statistics``) on the 4,096 rows of ``update_coupled`` at L = 3,
 and every sum was equal. That comparison is not kept in a script.
 
@@ -301,11 +301,11 @@ Resets are counted the same way. Cycle 0 is the one in which ``rst_n`` (or
 ``ring_rst_n``) changes. From the interface, the core is in reset from cycle
 2 after ``rst_n`` falls and out of it in cycle 4 after it rises. The ring
 side has the same synchronizer and two registers (design plan, Clocks,
-resets and test), so we take it to leave reset in ring cycle 4 after
+resets and test), so it is taken to leave reset in ring cycle 4 after
 ``ring_rst_n`` rises. That is the cycle in which the first vector, or the
 first flit, is offered after a reset.
 
-We read the core reset's crossing into the ring domain the same way. When
+The core reset's crossing into the ring domain is read the same way. When
 ``rst_n`` rises early in ring cycle 0, before the rising edge of ``ring_clk``,
 a request for this slave offered in ring cycle 3 must still be refused in
 place, and one offered in ring cycle 4 must be passed to the core. The
@@ -678,8 +678,9 @@ Not checked
 * The data of a read refused with an error, which the interface leaves open.
 * Writes of ``CONTROL`` bits above bit 1 and of ``CAPTURE_ROW`` bits above bit
   11, whose read-back the interface does not give.
-* The runs on netlists from random starts. No netlist of the whole block
-  existed when this was written.
+* Nothing beyond sign-off's ``gatesim``, which runs every run of the bench on
+  the synthesized and the final netlist from three random starts and from all
+  ones (22 items, passed in run ``full1``).
 
 Four-state run
 --------------
@@ -692,7 +693,7 @@ stand-ins of the control unit bench, and the macros use the testbench's
 model. ``tests/xstate/run_bad.sh`` runs the same check on a copy of the RTL in
 which the east pipe's frame flags have lost their reset, and must see it fail.
 Both run in CI. The check is on the RTL only; gate-level runs from random
-starts are the sign-off command's ``gatesim``, which has not been run yet.
+starts are the sign-off command's ``gatesim``, which passed in run ``full1``.
 
 Scan shift
 ----------
@@ -721,17 +722,21 @@ Every scan flop model is wrapped with a 10 ps clock-to-output delay. The
 netlist has no delays, and without them a flop behind a clock gate, the test
 mode mux or a clock tree could see its edge after its neighbour's output had
 already changed. Runs without the wrapper on ``3_place.odb`` and
-``4_cts.odb`` passed as well, so it is a guard and not the fix of a failure
-we saw.
+``4_cts.odb`` passed as well, so it is a guard and not the fix of an observed
+failure.
 
 ========================  ==========  =============  =======  =====  ========
-database (run ``base``)   chains      flops          bits     wrong  run time
+database (run)            chains      flops          bits     wrong  run time
 ========================  ==========  =============  =======  =====  ========
-``3_place.odb``           0 to 5      1,016          32       0      2 min 34 s
+``3_place.odb``, base     0 to 5      1,016          32       0      2 min 34 s
                           6 and 7     1,015, odd     33       0
-``5_1_grt.odb``           0 to 5      1,016          32       0      3 min 32 s
+``5_1_grt.odb``, base     0 to 5      1,016          32       0      3 min 32 s
+                          6 and 7     1,015, odd     33       0
+``6_final.odb``, full1    0 to 5      1,016          32       0      about 4 min
                           6 and 7     1,015, odd     33       0
 ========================  ==========  =============  =======  =====  ========
+
+``make signoff`` runs it on the final database of variant ``eco``.
 
 The 8,126 scan flops in both netlists are all on the chains. Chain 7 carries
 the 80 ring slave flops and two reset stages of the ring domain, behind the

@@ -46,6 +46,8 @@ export ABC_AREA = 0
 
 # Outline from the scan netlist's area, macro row and pins; see doc/physical.rst.
 export AXC_UTILIZATION = 0.53
+# Frozen at the RTL freeze: the core that flow/outline.tcl computed from the scan netlist at 53 %.
+export AXC_CORE_SIZE = 506.898 73.440
 export AXC_ASPECT = 7
 export AXC_CORE_MARGIN = 2.16
 export AXC_ROW_START = 100

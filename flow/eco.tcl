@@ -60,7 +60,22 @@ if {$::env(ECO_SETUP)} {
 if {$::env(ECO_HOLD)} {
   repair_timing -hold -hold_margin 4 -verbose
 }
+# Only new and resized cells may move: the others are locked while the changed ones are legalized,
+# so that their neighbours keep their routed pin access.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Nets of new, moved or resized instances are routed again.
@@ -88,8 +103,42 @@ puts "eco $mode: $changed instances new, moved or resized; [dict size $touched] 
 # The detailed router keeps the wires that are left and routes the nets that lost theirs.
 global_route -end_incremental -allow_congestion
 
+# A pin that the router finds without access (DRT-1231) loses its nets' wires, and routing runs
+# again, at most three times.
 set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_${mode}_drc.rpt -droute_end_iter 64 -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_${mode}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    break
+  }
+  if {$attempt >= 3 || ![regexp {DRT-1231} $message]} {
+    error "eco $mode: detailed routing failed: $message"
+  }
+  set log [open $::env(LOG_DIR)/6_0_eco_${mode}.log]
+  set text [read $log]
+  close $log
+  set pins {}
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    lappend pins $pin
+  }
+  if {![llength $pins]} {
+    error "eco $mode: detailed routing stopped on a pin without access, and the log names none"
+  }
+  set cleared 0
+  foreach pin [lsort -unique $pins] {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  puts "eco $mode: routing stopped on pins without access; $cleared nets lose their wires, attempt [expr {$attempt + 1}]"
+  # Global routing gives guides to the nets without wires and skips the others.
+  global_route -allow_congestion
+}
 if {![design_is_routed]} {
   error "eco $mode: the design has unrouted nets"
 }

@@ -35,6 +35,14 @@ set core_area [expr {($cell_area + $scan_area + $macro_area) / $::env(AXC_UTILIZ
 set height [expr {sqrt($core_area / $::env(AXC_ASPECT))}]
 set height [expr {ceil($height / (2 * $row_height)) * 2 * $row_height}]
 set width [expr {ceil($core_area / $height / $site_width) * $site_width}]
+puts [format "Outline: the netlist at %.0f %% gives a core of %.3f x %.3f um" \
+  [expr {100.0 * $::env(AXC_UTILIZATION)}] $width $height]
+
+# Since the RTL freeze the core is fixed (AXC_CORE_SIZE), and the netlist's utilization follows.
+if {[info exists ::env(AXC_CORE_SIZE)] && $::env(AXC_CORE_SIZE) ne ""} {
+  lassign $::env(AXC_CORE_SIZE) width height
+  puts [format "Outline: frozen core %.3f x %.3f um" $width $height]
+}
 
 set margin $::env(AXC_CORE_MARGIN)
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]

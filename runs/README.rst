@@ -16,6 +16,10 @@ base        2         placement                −9.1        −22.8       −12
 base        2         clock tree and repair    −11.9       −11.9       +7.1      -         -      -
 base        2         global route and repair  +0.0        0           +15.0     0         -      -
 route1      2         detailed route           -           -           -         -         0      -
+full1       2         clock tree and repair    −1.1        −1.1        +8.7      -         -      -
+full1       2         global route and repair  +0.0        0           -         0         -      -
+full1       2         detailed route, signoff  −14.9       −53.0       −0.5      -         0      9,358
+full1 eco   2         timing ECO, not landed   +4.1 (est.) 0 (est.)    +4.1 (est.) -         55     -
 ==========  ========  =======================  ==========  ==========  ========  ========  =====  ============
 
 In the first ``base`` placement row the scan flops were barred from resizing
@@ -25,8 +29,18 @@ resized gave the second row. The global-route row is the flow's own figure;
 ``func`` read alone on the same database gives −2.7 ps (the solver's clock
 gate enable) and +10.7 ps of hold.
 
+The ``full1`` rows up to global route are the flow's own figures; the
+``signoff`` rows are sign-off's (extracted parasitics, ``func`` setup at SS
+and the worst hold over both modes at FF). Area there is sign-off's standard
+cell area without fill, decaps and taps. The ``full1 eco`` row is the ECO
+script's own estimate after its repair, and its DRC column the router's
+violations left at the end; that database is not the hand-off.
+
 Records:
 
 * ``trial.rst``: the first synthesis count, which set ``OLDER_TAPS`` to 2.
 * ``base.rst``: the first placement, clock tree and global route at two taps.
 * ``route1.rst``: the first detailed route, on a database of mixed inputs.
+* ``full1.rst``: the first full pass of the committed RTL to the GDS, the
+  timing ECO and a whole sign-off run; ``signoff.csv`` holds its recorded
+  figures and ``full1_layout.png`` its routed layout.

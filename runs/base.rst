@@ -35,8 +35,8 @@ register of pair 3 to pair 0's copy of the previous errors::
 
 The scan flop drove 22 fF with a 283 ps slew, because ``SDF*`` was on the
 flow's don't-use list (the platform bars scan cells from synthesis) and the
-resizer could not upsize it. Synthesis still maps every flop to DFFHQN, so we
-took ``SDF*`` off the list. The next placement missed by 9.1 ps on five
+resizer could not upsize it. Synthesis still maps every flop to DFFHQN, so
+``SDF*`` was taken off the list. The next placement missed by 9.1 ps on five
 endpoints, all in the covariance engine.
 
 Clock tree and global route

@@ -15,7 +15,7 @@ accumulates the full 4x4 covariances at every lag (16 accumulators of 36 bits
 a tap) and the predictor's tap tree grows by one row a pair. The unit
 syntheses gave the predictor 23,419 cells at three taps and 20,411 at two.
 
-We set ``OLDER_TAPS`` to 2. The next synthesis, run ``base``, gave 60,613
+``OLDER_TAPS`` was set to 2. The next synthesis, run ``base``, gave 60,613
 cells (18,908 um², of which 11,236 um² are macros), which is the nearest legal
 count to 50,000. The remaining excess over the planned size is mostly the
 predictor (about 20,000 cells, against 18,000 planned) and the solver (about

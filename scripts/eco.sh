@@ -11,8 +11,14 @@ base=build/flow/results/asap7/axc/base
 eco=build/flow/results/asap7/axc/eco
 cores=${ROUTE_CORES:-14}
 
-signoff run signoff/axc.toml -D variant=base --only parasitics -j 2 --out build/signoff/eco_parasitics
+# The extraction is kept while base's final database is the one it was made from.
 spef=build/signoff/eco_parasitics/parasitics/SS.spef
+digest=$(sha256sum "$base/6_final.odb" | cut -d' ' -f1)
+if [[ ! -s $spef || $(cat build/signoff/eco_parasitics.sha256 2>/dev/null) != "$digest" ]]; then
+    rm -f build/signoff/eco_parasitics.sha256
+    signoff run signoff/axc.toml --only parasitics -j 2 --out build/signoff/eco_parasitics
+    echo "$digest" > build/signoff/eco_parasitics.sha256
+fi
 [[ -s $spef ]] || { echo "eco: no extracted parasitics in $spef"; exit 1; }
 
 rm -rf "$eco" build/flow/logs/asap7/axc/eco build/flow/reports/asap7/axc/eco build/flow/objects/asap7/axc/eco

@@ -13,7 +13,7 @@ from ci import run  # noqa: E402
 
 CORES = os.environ.get("NUM_CORES", "8")
 RESULTS = "build/flow/results/asap7/axc/base"
-FINAL = "build/flow/results/asap7/axc/eco"
+FINAL = "build/flow/results/asap7/axc/base"
 OUT = "build/full"
 
 

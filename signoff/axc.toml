@@ -2,11 +2,11 @@ include = "signoff/axc.limits.toml"
 design = "design.json"
 patience = 3
 
-# The flow writes variant base up to the GDS; the timing ECO on its routed database writes variant
-# eco, which is the hand-off. The ECO reads base's parasitics with -D variant=base.
+# The flow writes variant base up to the GDS, which is the hand-off. The timing ECO (make eco)
+# writes variant eco and is judged with -D variant=eco.
 [vars]
 stage = "6_final"
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/flow/results/asap7/axc/base/1_2_yosys.v"

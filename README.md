@@ -52,11 +52,27 @@ It runs `signoff run signoff/axc.toml --only lock,design,bench,coverage,mutants`
 the residual report of the reference model, the flow through global placement
 (which fails on an unconstrained endpoint, a constraint that matches nothing,
 an illegal macro or an unconnected supply), `signoff run --early` on the
-placed database, `scripts/check_floorplan.py` on the placed design, the scan
-shift simulation of all eight chains on the placed netlist, and the
-four-state Icarus run; the floorplan check, the shift simulation and the
-four-state run are each also run on a bad input, where they must fail. It
-closes with a count of passed and failed checks.
+placed database, `scripts/check_floorplan.py` on the placed design, the SLVT
+share of the synthesized netlist, the scan shift simulation of all eight
+chains on the placed netlist, and the four-state Icarus run. The floorplan
+check, the SLVT share, the clock report, the shift simulation and the
+four-state run are each also run on a bad input, where they must fail (the
+clock report on the placed database, which has no clock tree yet). It closes
+with a count of passed and failed checks, in about 30 minutes.
+
+The whole design, from a clean checkout to the GDS and sign-off, is
+
+    make signoff
+
+which runs the flow (`build/flow`, variant `base`), the timing ECO on the
+routed database (variant `eco`), the hand-off views (`build/views`), then
+`signoff run signoff/axc.toml` and the project's own checks on the result
+(`scripts/full_checks.py`): the floorplan and utilization check, the SLVT
+share of the final netlist, the clock report at both corners, the scan shift
+simulation of the final netlist, the four-state run and the update run at
+three taps. It closes with a count; `signoff run` counts as passed at SIGNOFF
+PASS or SIGNOFF OPEN. It takes about three hours on this machine (detailed
+routing alone about 40 minutes on 14 threads and 25 GB).
 
 Other targets:
 
@@ -65,13 +81,28 @@ Other targets:
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make residual` | residual noise with no canceller, the matrix alone, and the matrix and taps |
 | `make bench` | the sign-off bench check alone |
-| `make synth`, `floorplan`, `place-gp`, `place`, `cts`, `route`, `final` | the flow up to each stage, in `build/flow` |
-| `make views` | hand-off views from the final database |
-| `make signoff` | the whole flow, then `signoff run signoff/axc.toml` and the project's own checks |
+| `make synth`, `floorplan`, `place-gp`, `place`, `cts`, `grt`, `route`, `final` | the flow up to each stage, in `build/flow`, variant `base` |
+| `make eco` | the timing ECO on the routed database (`scripts/eco.sh`, `flow/eco.tcl`), variant `eco` |
+| `make views` | hand-off views (LEF, netlist, SPEF, Liberty at both corners, SDCs, GDS) from the ECO's database |
+| `make signoff` | all of the above, then sign-off and the project's own checks |
 | `make update-three-taps` | the update run of the bench on the RTL built at three taps |
 
 A stage runs again only when the content of its inputs changes
-(`scripts/by_content.py`).
+(`scripts/by_content.py`): each stage's inputs are the stamp of the stage
+before it and its own hook scripts, and the first stage's are the RTL, the
+constraints and the flow settings. Every stage runs at a fixed thread count
+(`NUM_CORES` = 8, `ROUTE_CORES` = 14 for detailed routing and the ECO), since
+results repeat exactly only at a fixed count.
+
+Own checks (each seen to fail on a bad input):
+
+| check | script | bad input |
+|---|---|---|
+| utilization, outline, macros, pins, layers, chains after global placement | `scripts/check_floorplan.py` | `tests/cases/floorplan_bad/` |
+| SLVT share at most 25 % of instances | `scripts/vt_share.py` | `tests/cases/slvt_bad/` |
+| clock tree: every sink reached, no unbuilt net, no SRAM clocked over 50 ps ahead of its station; insertion delay and skew over the block, the port registers and the SRAMs | `scripts/clock_report.sh` (`flow/clock_report.tcl`) | the placed database, before the tree |
+| scan shift through all eight chains | `tests/scan/run.sh` | `tests/scan/run_bad.sh` (a broken chain) |
+| no control output unknown after reset (Icarus, four-state) | `tests/xstate/run.sh` | `tests/xstate/run_bad.sh` (a lost reset) |
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Yosys, Verilator,
@@ -89,7 +120,7 @@ Icarus Verilog, KLayout, and Python 3 with NumPy.
 | `tests/unit/` | unit benches of the predictor, memory side, solver and control |
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | flow settings and hook scripts |
-| `scripts/` | CI driver, content stamps, floorplan check |
+| `scripts/` | CI and sign-off drivers, content stamps, the ECO driver, own checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | the runs table, run records and layout pictures |
 
