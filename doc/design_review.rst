@@ -95,7 +95,11 @@ First review
      - SRAM power was half the Liberty figure.
      - moderate
      - The grid is planned for 3.0 mW a clocked macro, as Liberty gives.
-     - power and IR of the first full sign-off run (not yet run)
+     - run ``full1``: sign-off's power on the bench workload is 56.7 mW,
+       28.0 mW of it in the sixteen SRAMs (1.5 mW each counted as active,
+       as the IR-drop target states, over Liberty's own figure), and the
+       static IR drop is 1.02 % (7.2 mV). The grid was not run at 3.0 mW a
+       macro
    * - 12
      - The update time a tap was understated, since the walk rounds up to
        whole cycles a row.

@@ -11,36 +11,46 @@ loads them into shadow registers, which become active at a frame strobe. A
 register ring gives control and readback. The block is flat, in ASAP7, in a
 strip of about 7:1 between the transmit datapath and the next port.
 
-![The placed block after global placement, run base](runs/base_global_place.png)
+![The routed block, run full1](runs/full1_layout.png)
 
-*Run `base` after global placement: macros blue, flip-flops orange, other
-cells grey. The prediction loop is in the west zone, the macro row along the
-south edge, the engine, solver and east stations in the band above it.*
+*Run `full1`, the routed GDS: signal and clock wiring on M2 (blue), M3
+(green), M4 (red), M5 (purple), M6 (orange) and M7 (cyan, mostly the supply
+straps), with the sixteen macros outlined along the south edge. M1, M8 and M9
+are not drawn. `flow/routed_image.py` made the picture.*
 
-**Status: not signed off.** The RTL passes its testbench, coverage and
-mutant checks, and the flow runs through global routing with no overflow. Routing, the GDS and
-a whole sign-off run are still open (see Open items).
+**Status: not signed off; SIGNOFF OPEN (every miss on the pending list).** The
+RTL is frozen at commit 0b649d9 and the outline is fixed. Run `full1` took it
+from a clean build folder to the GDS, and a whole `signoff run` passed every
+check but two: `slack` (−14.9 ps of setup on eight endpoints of the
+statistics read, −0.5 ps of hold on one SRAM enable) and `rtl` (sign-off
+cannot pair the flops of the unpacked arrays that synthesis turned into
+memories). Both stand in `signoff/pending` with their figures and causes. A
+timing ECO on the routed database repaired the timing but its detailed
+route did not converge (55 spacing violations), so it is not the hand-off.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 889 ps | WNS −9.1 ps after placement, +0.0 ps after global route and repair (estimated parasitics) | `base` |
+| core clock at SS 0.63 V 100 C | 889 ps | setup −14.9 ps (8 of 17,461 endpoints), hold −0.5 ps (1 endpoint), sign-off with extracted parasitics; all other modes and corners met | `full1` |
+| ring clock | 4 ns | met (sign-off) | `full1` |
 | throughput | ≤ 2 cycles a vector | 2.000 | bench `test=workload` |
 | decision to next decision | 2 cycles | 2 | bench `test=workload` |
 | west input to `fb_*` | ≤ 6 cycles | 4 | bench `test=workload` |
 | west input to `dm_*` | ≤ 8 cycles | 6 | bench `test=workload` |
 | coefficient update | ≤ 36 us at three taps | 23.4 us at two taps (built); 31.2 us at three taps | bench `test=update`; `scripts/update_at_three_taps.sh` |
-| utilization at RTL freeze | 53 % | 53.2 % after global placement | `base` |
-| outline | about 7:1 | 506.9 x 73.4 um core, 6.90:1 | `base` |
-| SLVT share | ≤ 25 % of instances | 6.3 % after global route | `base` |
-| instances | about 50,000 | 60,613 synthesized cells, 64,739 placed instances | `base` |
-| signal layers | M1 to M7 | M2 to M7 set in the flow | `flow/config.mk` |
-| static IR drop | ≤ 2 % a rail | not yet measured | - |
+| utilization at RTL freeze | 53 % | 53.0 % of the scan netlist at floorplan (outline script); 53.2 % after global placement; 55.7 % routed (sign-off, with taps, fill left out) | `full1` |
+| outline | about 7:1 | core 506.898 x 73.440 um (6.90:1), die 511.218 x 77.760 um, frozen | `full1` |
+| SLVT share | ≤ 25 % of instances | 6.8 % of the final netlist (13.1 % synthesized) | `full1` |
+| instances | about 50,000 | 60,613 synthesized cells, 68,284 placed cells without fill and taps | `full1` |
+| signal layers | M1 to M7 | M2 to M7, nothing above M7 (sign-off routing) | `full1` |
+| static IR drop | ≤ 2 % a rail | 1.02 % (7.2 mV), at 56.7 mW with 1.5 mW an SRAM | `full1` |
+| DRC, LVS | no class beyond a stock block's | passed (84 of 416 windows sampled by the deck) | `full1` |
+| coverage | 90 % of lines and branches | 98.9 % lines, 98.5 % branches | CI, sign-off |
 
-The figures of run `base` come from the flow's own reports at OLDER_TAPS = 2
-(`runs/`); the bench figures from `signoff run signoff/axc.toml --only
-lock,design,bench`.
+Figures of run `full1` are sign-off's (`signoff run signoff/axc.toml`,
+recorded in `runs/signoff.csv`) unless the row says otherwise; the bench
+figures come from the same run's bench check. Run records are in `runs/`.
 
 ## Building and testing
 
@@ -71,7 +81,7 @@ routed database (variant `eco`), the hand-off views (`build/views`), then
 share of the final netlist, the clock report at both corners, the scan shift
 simulation of the final netlist, the four-state run and the update run at
 three taps. It closes with a count; `signoff run` counts as passed at SIGNOFF
-PASS or SIGNOFF OPEN. It takes about three hours on this machine (detailed
+PASS or SIGNOFF OPEN. It takes about two hours on this machine (detailed
 routing alone about 40 minutes on 14 threads and 25 GB).
 
 Other targets:
@@ -126,17 +136,31 @@ Icarus Verilog, KLayout, and Python 3 with NumPy.
 
 ## Open items
 
-- A first detailed route (run `route1`) ended with no router violations and
-  passed sign-off's placement, grid, macros and routing checks, but it was
-  made from a database of mixed inputs. A clean route of the committed RTL,
-  the GDS and a whole `signoff run` have not been completed, so timing with
-  extracted parasitics, gate-level simulation, equivalence, power, IR drop,
-  DRC and LVS are open.
-  There is therefore no `signoff/pending` list yet: it is written from the
-  first whole run.
-- `shift` hold on the paths between the core and the ring-side flops reads
-  −11.5 ps after the tree of run `base`, because the flow repairs hold in
-  `func` only.
+`signoff/pending` lists every check that fails in the last whole run, with
+its figure and cause:
+
+- `slack`, setup in `func` at SS: −14.9 ps on eight endpoints of the
+  statistics read (the solver's `stat_index` fans out across the covariance
+  engine through four buffers and launches from behind the solver's clock
+  gate).
+- `slack`, hold at FF in `func` and `shift`: −0.5 ps on one SRAM enable of
+  pair 4 (the SRAM's view is typical only, so the path is an estimate).
+- `rtl`: synthesis turns the unpacked arrays of the covariance engine, the
+  east pipe and the coefficient files into memories, widening some, and
+  sign-off cannot pair those flops with the RTL's registers, so 2,602
+  registers, 12 outputs and 256 SRAM inputs are not proved. `equiv` proves
+  the final netlist equal to the synthesized one and `gatesim` passes every
+  bench run on both netlists; synthesis without memory inference named the
+  flops by flat index and paired fewer (run `full2`). Packed arrays in the RTL
+  are the fix left; it changes no function.
+
+Other open items:
+
+- The timing ECO (`make eco`) repairs the two timing misses, but its detailed
+  route ends with 55 spacing violations on clock nets against the rails, so
+  it stands apart from `make signoff` (see the physical design notes).
+- The DRC deck ran on 84 of the die's 416 windows, as sign-off draws them;
+  other windows were not run.
 - The compressor heaps of the prediction loop (`rtl/axc_predictor_heap_a.sv`,
   `axc_predictor_heap_b.sv`, `axc_predictor_tap_heap.sv`) are generated by
   `tests/unit/predictor/heap_gen.py` rather than written by hand.
@@ -144,4 +168,9 @@ Icarus Verilog, KLayout, and Python 3 with NumPy.
   the verification notes argue that neither can change an output.
 - A ring write to a shadow word held during a load cannot be reached through
   the ports at two taps, so that rule is untested.
-- The RTL is not frozen yet, so the outline of run `base` is not final.
+- The request stations stand where the placer put them, several outside their
+  pair's channel, and the request bus carries about a third of the hold
+  buffers (bus plan).
+- The east port registers (`dm_*`) are clocked 14 ps after the tree's mean on
+  average, 65 ps apart among themselves (clock report, slow corner); sign-off's
+  port-register check passes.
