@@ -141,3 +141,25 @@ The project's own checks on the same database:
   +54.3 ps. Fast corner: ``clk`` 257.4 to 338.0 ps, SRAMs −2.1 to +35.8 ps.
 * Scan shift on the final netlist: all eight chains pass (32 or 33 bits a
   chain, none wrong).
+
+Sign-off stage of ``make signoff``
+----------------------------------
+
+``scripts/full_checks.py`` (the last step of ``make signoff``) was then run
+on the same build (``NUM_CORES=8``, 45 minutes; the flow's stages were not
+run again, since the freeze of the outline had changed their stamps but not
+their results)::
+
+    PASS  full_signoff (2263 s)
+          SIGNOFF OPEN axc (not signed off): 27 passed; open: rtl, slack; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  full_floorplan (3 s)
+    PASS  full_vt_share (0 s)
+    PASS  full_clock_report_slow (75 s)
+    PASS  full_clock_report_fast (81 s)
+    PASS  full_scan_shift (222 s)
+    PASS  full_xstate (2 s)
+    PASS  full_update_three_taps (61 s)
+    signoff: 8 passed, 0 failed
+
+Here ``record`` passed too: the run's main figures lie within 2 % of
+``runs/signoff.csv``.
