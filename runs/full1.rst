@@ -146,9 +146,9 @@ Sign-off stage of ``make signoff``
 ----------------------------------
 
 ``scripts/full_checks.py`` (the last step of ``make signoff``) was then run
-on the same build (``NUM_CORES=8``, 45 minutes; the flow's stages were not
-run again, since the freeze of the outline had changed their stamps but not
-their results)::
+by itself on the same build (``NUM_CORES=8``, 45 minutes). ``make signoff``
+itself was not run end to end: the outline freeze changed the first stage's
+inputs, so it would have redone every stage, with the same outline::
 
     PASS  full_signoff (2263 s)
           SIGNOFF OPEN axc (not signed off): 27 passed; open: rtl, slack; not applicable: frozen, antenna, rebuilt, levels, faults
