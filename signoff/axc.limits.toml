@@ -77,3 +77,10 @@ max = 8
 [[goal]]
 figure = "bench_update_ns"
 max = 36000
+
+# OUTLINE
+# Fixed at RTL freeze: the core that 53 % utilization gives to the scan netlist and the sixteen
+# macros, at about 7:1, is 506.898 x 73.440 um; with its margin the die is 511.218 x 77.760 um.
+[[goal]]
+figure = "die_area_um2"
+max = 39753
