@@ -9,7 +9,7 @@ stage = "6_final"
 variant = "base"
 
 [files]
-synth = "build/flow/results/asap7/axc/base/1_2_yosys.v"
+synth = "build/flow/results/asap7/axc/$variant/1_2_yosys.v"
 odb = "build/flow/results/asap7/axc/$variant/$stage.odb"
 gds = "build/flow/results/asap7/axc/$variant/6_final.gds"
 
