@@ -238,8 +238,9 @@ data only for its own rows and drives zeros otherwise. Reads are issued in
 row order, so returns arrive in order and never meet on the chain; a read to a
 pair west of the last one waits until that read has returned.
 
-Statistics. The engine presents the sums by index to the solver with one
-cycle of latency (``stat_index`` in, ``stat_data[35:0]`` out). Indices: R0 in
+Statistics. The engine presents the sums by index to the solver with two
+cycles of latency (``stat_index`` in, ``stat_data[35:0]`` out), since the
+engine registers the index beside the sums before the read select. Indices: R0 in
 the order (0,0) (0,1) (0,2) (0,3) (1,1) (1,2) (1,3) (2,2) (2,3) (3,3) at 0..9;
 R_m[p][q] at 10 + 16(m−1) + 4p + q; r_p(L+1) at 10 + 16L + p.
 

@@ -21,8 +21,8 @@ port              bits   dir   meaning
 ``test_enable``   1      in    test enable of the solver's clock gate
 ``start``         1      in    one-cycle pulse, ignored while ``busy``
 ``stat_index``    6 / 7  out   statistic requested from the engine
-``stat_data``     36     in    that statistic, one cycle after ``stat_index``
-``busy``          1      out   from the cycle after ``start`` to the last word
+``stat_data``     36     in    that statistic, two cycles after ``stat_index``
+``busy``          1      out   from two cycles after ``start`` to the last word
 ``finished``      1      out   one-cycle pulse at the end of the solve
 ``aborted``       1      out   with ``finished``, the solve aborted
 ``word_valid``    1      out   a coefficient word is on ``word_index`` and ``word_data``
@@ -36,9 +36,17 @@ the last statistic index is 13 + 16L. The width is the parameter
 
 Without an abort the words follow ``finished`` in index order, one a cycle,
 from the next cycle on. After an abort no word is sent and ``busy`` falls with
-``finished``. ``aborted`` holds its value until the next ``start``. Every
-register sits behind one ``axc_clock_gate`` enabled by ``busy``, ``start`` or
-``reset``, and resets to zero.
+``finished``. ``aborted`` holds its value until the next ``start``.
+
+Every register but two sits behind one ``axc_clock_gate`` and resets to zero.
+The gate sits high in the clock tree, so its enable is a single flop on the
+free clock, with no logic between it and the gate. That flop is set for the
+next cycle by ``start``, by a pending start, by ``reset``, and by ``busy``
+outside the closing cycle. The second free flop holds an accepted ``start``
+for one cycle, and the solve begins from it, so a solve starts one cycle after
+``start``. Reset opens the gate from its second cycle on. This is enough
+because the core reset synchronizer never gives a reset shorter than two
+cycles.
 
 Formats
 -------
@@ -188,6 +196,7 @@ stage        work
 ===========  ============================================================
 issue        operand addresses and ``stat_index``
 read         register-file and word-file read
+fetch        wait for ``stat_data``, which comes two cycles after ``stat_index``
 operand      normalize ``stat_data`` by s, add δ, select the operands
 multiply     radix-4 Booth rows of a 34 × 15 product, reduced to two rows
 accumulate   64-bit carry-save accumulator, minus the product at 0 or 14
@@ -226,14 +235,14 @@ on the data, except that an abort ends the solve early. The stream adds
 ====  ===========  ==========
 L     cycles       at 889 ps
 ====  ===========  ==========
-2     1,693        1.51 us
-3     2,273        2.02 us
-4     3,017        2.68 us
-5     3,933        3.50 us
+2     1,773        1.58 us
+3     2,377        2.11 us
+4     3,149        2.80 us
+5     4,097        3.64 us
 ====  ===========  ==========
 
 Each of the 22 + 2L(L+1) divisions takes 23 cycles, during which nothing
-else runs. At L = 3 the 46 divisions take 1,058 of the 2,273 cycles, so
+else runs. At L = 3 the 46 divisions take 1,058 of the 2,377 cycles, so
 running a division beside the next product-sum is the first thing to do if
 the solve must be faster.
 
@@ -242,13 +251,15 @@ Synthesis at L = 3, with a behavioral clock gate:
 =============================================================  ===========  ============
 run                                                            cells        area
 =============================================================  ===========  ============
-Yosys generic synthesis, ``tests/unit/solver/synth.ys``        10,931       -
+Yosys generic synthesis, ``tests/unit/solver/synth.ys``        11,119       -
 OpenROAD-flow-scripts synthesis, ASAP7 LVT, platform defaults  13,660       1,751 um²
 the same with full-adder extraction off (``ADDER_MAP_FILE``)   14,280       1,865 um²
 =============================================================  ===========  ============
 
-1,706 of the cells are flip-flops, of which 476 are the register file and 336
-the word file.
+In the generic synthesis 1,668 of the cells are flip-flops, of which 476 are
+the register file, 336 the word file and 83 the fetch stage. The two
+OpenROAD-flow-scripts rows and the trial placement below were run before the
+fetch stage and the registered gate enable were added, and were not repeated.
 
 The solver was placed alone with OpenROAD-flow-scripts at the SS corner (LVT,
 889 ps clock, 180 ps on every input and output, 50% utilization, estimated
@@ -265,10 +276,11 @@ Verification
 ------------
 
 The unit bench (``tests/unit/solver``) runs the RTL in Icarus with a
-behavioral clock gate and an engine stand-in that returns each statistic one
-cycle after its index. For every case it compares ``aborted`` and every
-streamed word with the model, checks that ``finished`` is one cycle long, that
-``word_valid`` stays inside ``busy`` and that the words come in index order,
+behavioral clock gate and an engine stand-in that returns each statistic two
+cycles after its index, as the engine does. For every case it checks that
+``busy`` rises two cycles after ``start`` and not one, compares ``aborted``
+and every streamed word with the model, checks that ``finished`` is one cycle
+long, that ``word_valid`` stays inside ``busy`` and that the words come in index order,
 and counts the cycles. One case in seven gets a second ``start`` while busy,
 which must be ignored. A reset in the middle of a solve must clear every
 output, and the next two solves must still match.

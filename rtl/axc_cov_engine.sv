@@ -64,11 +64,24 @@ module axc_cov_engine #(
   endfunction
 
   // CLOCK GATE
-  // Reset forces the gate on so that the gated registers see it.
+  // The gate enable is a single flop on the free clock, so it is computed a cycle ahead and
+  // the walk begins one cycle after walk_start. Reset opens the gate from its second cycle,
+  // and the synchronizer never gives a shorter reset.
+  logic walk_begin;
   logic engine_enable;
   logic engine_clk;
+  logic high_final;
 
-  assign engine_enable = walk_busy || walk_start || reset;
+  always_ff @(posedge clk) begin
+    if (reset)
+      walk_begin <= 1'b0;
+    else
+      walk_begin <= walk_start;
+  end
+
+  always_ff @(posedge clk) begin
+    engine_enable <= reset || walk_start || walk_begin || (walk_busy && !high_final);
+  end
 
   axc_clock_gate clock_gate (
     .clk(clk),
@@ -78,12 +91,10 @@ module axc_cov_engine #(
   );
 
   // WALK STATE
-  logic high_final;
-
   always_ff @(posedge engine_clk) begin
     if (reset)
       walk_busy <= 1'b0;
-    else if (walk_start)
+    else if (walk_begin)
       walk_busy <= 1'b1;
     else if (high_final)
       walk_busy <= 1'b0;
@@ -102,7 +113,7 @@ module axc_cov_engine #(
   assign read_issue = walk_read_valid && walk_read_ready;
 
   always_ff @(posedge engine_clk) begin
-    if (walk_start)
+    if (walk_begin)
       next_read_row <= '0;
     else if (read_issue)
       next_read_row <= next_read_row + 13'd1;
@@ -116,7 +127,7 @@ module axc_cov_engine #(
   end
 
   // RETURN BUFFER
-  logic [47:0] return_buffer [0:CREDITS-1];
+  logic [CREDITS-1:0][47:0] return_buffer;
   logic [47:0] return_row;
   logic [2:0] write_pointer;
   logic [2:0] read_pointer;
@@ -173,12 +184,11 @@ module axc_cov_engine #(
   end
 
   // HISTORY
-  logic [47:0] history [0:HISTORY-1];
+  logic [HISTORY-1:0][47:0] history;
 
   always_ff @(posedge engine_clk) begin
-    if (walk_start) begin
-      for (int row = 0; row < HISTORY; row++)
-        history[row] <= '0;
+    if (walk_begin) begin
+      history <= '0;
     end else if (pop) begin
       history[0] <= return_buffer[read_pointer[1:0]];
       for (int row = 1; row < HISTORY; row++)
@@ -204,12 +214,12 @@ module axc_cov_engine #(
   end
 
   // MAC PIPELINE
-  logic signed [11:0] operand_a [0:7];
-  logic signed [11:0] operand_b [0:7];
+  logic [7:0][11:0] operand_a;
+  logic [7:0][11:0] operand_b;
   logic [35:0] multiplier_sum [0:7];
   logic [35:0] multiplier_carry [0:7];
-  logic [35:0] product_sum [0:7];
-  logic [35:0] product_carry [0:7];
+  logic [7:0][35:0] product_sum;
+  logic [7:0][35:0] product_carry;
   logic select_valid;
   logic select_last;
   logic select_final;
@@ -220,7 +230,7 @@ module axc_cov_engine #(
   logic high_last;
 
   // The stage flags have no reset. They follow row_active, so they are clear
-  // three cycles into a reset, and they are clear again before the gate closes
+  // four cycles into a reset, and they are clear again before the gate closes
   // at the end of a walk.
   always_ff @(posedge engine_clk) begin
     select_valid <= row_active;
@@ -254,7 +264,7 @@ module axc_cov_engine #(
   end
 
   // ACCUMULATORS
-  // The clear reaches every sum bit, so walk_start is registered before it
+  // The clear reaches every sum bit, so walk_begin is registered again before it
   // fans out. The first product arrives several cycles after the clear.
   logic clear_sums;
 
@@ -262,7 +272,7 @@ module axc_cov_engine #(
     if (reset)
       clear_sums <= 1'b0;
     else
-      clear_sums <= walk_start;
+      clear_sums <= walk_begin;
   end
 
   // Sum i sits in lane i%8, and each lane rotates once for each of its products,
@@ -271,8 +281,8 @@ module axc_cov_engine #(
   // the carries of the low part one cycle later and rotates one cycle later,
   // so neither stage holds a 36-bit carry chain. The low part is the narrower
   // because its stage also compresses the two product rows.
-  logic [LOW_BITS-1:0] sums_low [0:PRODUCTS-1];
-  logic [HIGH_BITS-1:0] sums_high [0:PRODUCTS-1];
+  logic [PRODUCTS-1:0][LOW_BITS-1:0] sums_low;
+  logic [PRODUCTS-1:0][HIGH_BITS-1:0] sums_high;
   logic low_enable [0:7];
   logic high_enable [0:7];
 
@@ -300,8 +310,8 @@ module axc_cov_engine #(
   end
 
   // high part: head plus the delayed product and the last low carry
-  logic [HIGH_BITS-1:0] high_product [0:7];
-  logic high_carry [0:7];
+  logic [7:0][HIGH_BITS-1:0] high_product;
+  logic [7:0] high_carry;
   logic [HIGH_BITS:0] high_total [0:7];
 
   always_ff @(posedge engine_clk) begin
@@ -319,10 +329,8 @@ module axc_cov_engine #(
 
   always_ff @(posedge engine_clk) begin
     if (reset || clear_sums) begin
-      for (int index = 0; index < PRODUCTS; index++) begin
-        sums_low[index] <= '0;
-        sums_high[index] <= '0;
-      end
+      sums_low <= '0;
+      sums_high <= '0;
     end else begin
       for (int lane = 0; lane < 8; lane++) begin
         for (int position = 0; position < SLOTS; position++) begin
@@ -343,10 +351,18 @@ module axc_cov_engine #(
   end
 
   // STATISTICS PORT
-  // This register runs on the free clock because the solver reads it after the gate closes.
+  // These registers run on the free clock because the solver reads them after the gate closes.
+  // The select is registered here on the free clock because stat_index launches late, from
+  // behind the solver's gate, and fans out to every sum. A read therefore takes two cycles.
+  logic [STAT_INDEX_BITS-1:0] stat_select;
+
   always_ff @(posedge clk) begin
-    if (32'(stat_index) < PRODUCTS)
-      stat_data <= {sums_high[stat_index], sums_low[stat_index]};
+    stat_select <= stat_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (32'(stat_select) < PRODUCTS)
+      stat_data <= {sums_high[stat_select], sums_low[stat_select]};
     else
       stat_data <= '0;
   end

@@ -12,10 +12,10 @@ module axc_east_pipe (
   output logic [15:0] dm_decision
 );
 
-  logic        valid [3];
-  logic        frame [3];
-  logic [47:0] soft_value [3];
-  logic [15:0] decision [3];
+  logic [2:0]       valid;
+  logic [2:0]       frame;
+  logic [2:0][47:0] soft_value;
+  logic [2:0][15:0] decision;
 
   // Stage 0 and 1 are the stations, stage 2 the output register.
   always_ff @(posedge clk) begin

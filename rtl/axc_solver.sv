@@ -58,17 +58,35 @@ module axc_solver #(
     localparam logic [1:0] FROM_QUOTIENT = 2'd3;
     localparam logic [1:0] FROM_CONSTANT = 2'd3;
 
-    logic gated_clk;
+    // CLOCK GATE
+    // The gate enable is a single flop on the free clock, so it is computed a cycle ahead and
+    // a solve begins one cycle after start. Reset opens the gate from its second cycle, and the
+    // synchronizer never gives a shorter reset.
+    logic [3:0] state;
+    logic       start_pending;
+    logic       clock_enable;
+    logic       gated_clk;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            start_pending <= 1'b0;
+        end else begin
+            start_pending <= start && !busy;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        clock_enable <= reset || start || start_pending || (busy && state != CLOSE);
+    end
 
     axc_clock_gate clock_gate (
         .clk(clk),
-        .enable(busy | start | reset),
+        .enable(clock_enable),
         .test_enable(test_enable),
         .gated_clk(gated_clk)
     );
 
     // SEQUENCER STATE
-    logic [3:0] state;
     logic [1:0] kind;
     logic       matrix;          // 4x4 factor and rows of B, else the taps of one pair
     logic [1:0] pair;
@@ -78,15 +96,15 @@ module axc_solver #(
     logic       pass;
     logic [2:0] drain_count;
     logic [6:0] scan_count;
-    logic [1:0] scan_pipe;
+    logic [2:0] scan_pipe;
     logic [5:0] stream_count;
     logic [34:0] merged;
     logic [3:0] shift;
     logic       abort_flag;
 
     // STORAGE
-    logic signed [33:0] registers [ENTRIES];
-    logic signed [11:0] words [WORD_COUNT];
+    logic [ENTRIES-1:0][33:0]    registers;
+    logic [WORD_COUNT-1:0][11:0] words;
 
     // OPERATION DECODE
     function automatic logic [4:0] lower_address(input logic [2:0] i, input logic [2:0] j);
@@ -299,6 +317,45 @@ module axc_solver #(
         end
     end
 
+    // FETCH STAGE
+    // The statistic arrives two cycles after stat_index, so the read stage waits here for it.
+    logic               fetch_valid;
+    logic               fetch_first;
+    logic               fetch_pass;
+    logic [1:0]         fetch_ratio_source;
+    logic [1:0]         fetch_other_source;
+    logic               fetch_delta;
+    logic               fetch_short_shift;
+    logic signed [33:0] fetch_ratio;
+    logic signed [27:0] fetch_other;
+    logic signed [11:0] fetch_word;
+
+    always_ff @(posedge gated_clk) begin
+        if (reset) begin
+            fetch_valid <= 1'b0;
+            fetch_first <= 1'b0;
+            fetch_pass <= 1'b0;
+            fetch_ratio_source <= '0;
+            fetch_other_source <= '0;
+            fetch_delta <= 1'b0;
+            fetch_short_shift <= 1'b0;
+            fetch_ratio <= '0;
+            fetch_other <= '0;
+            fetch_word <= '0;
+        end else begin
+            fetch_valid <= read_valid;
+            fetch_first <= read_first;
+            fetch_pass <= read_pass;
+            fetch_ratio_source <= read_ratio_source;
+            fetch_other_source <= read_other_source;
+            fetch_delta <= read_delta;
+            fetch_short_shift <= read_short_shift;
+            fetch_ratio <= read_ratio;
+            fetch_other <= read_other;
+            fetch_word <= read_word;
+        end
+    end
+
     // OPERAND STAGE
     logic signed [35:0] shifted_stat;
     logic signed [24:0] normal_stat;
@@ -313,25 +370,25 @@ module axc_solver #(
     assign normal_stat = shifted_stat[24:0];
     axc_solver_adder #(.WIDTH(34)) delta_adder (
         .first(34'(normal_stat)),
-        .second(read_delta ? 34'(DELTA) : 34'd0),
+        .second(fetch_delta ? 34'(DELTA) : 34'd0),
         .carry_in(1'b0),
         .sum(loaded_stat),
         .carry_out()
     );
 
     always_comb begin
-        case (read_ratio_source)
-            FROM_WORD: ratio_operand = 34'(read_word);
+        case (fetch_ratio_source)
+            FROM_WORD: ratio_operand = 34'(fetch_word);
             FROM_STAT: ratio_operand = loaded_stat;
             FROM_QUOTIENT: ratio_operand = quotient;
-            default: ratio_operand = read_ratio;
+            default: ratio_operand = fetch_ratio;
         endcase
-        case (read_other_source)
+        case (fetch_other_source)
             FROM_STAT: other_operand = 28'(normal_stat);
-            FROM_CONSTANT: other_operand = read_short_shift ? -28'sd1024 : -28'sd16777216;
-            default: other_operand = read_other;
+            FROM_CONSTANT: other_operand = fetch_short_shift ? -28'sd1024 : -28'sd16777216;
+            default: other_operand = fetch_other;
         endcase
-        digit = read_pass ? 15'($signed(other_operand[27:14])) : {1'b0, other_operand[13:0]};
+        digit = fetch_pass ? 15'($signed(other_operand[27:14])) : {1'b0, other_operand[13:0]};
     end
 
     logic               operand_valid;
@@ -348,9 +405,9 @@ module axc_solver #(
             operand_ratio <= '0;
             operand_digit <= '0;
         end else begin
-            operand_valid <= read_valid;
-            operand_first <= read_first;
-            operand_pass <= read_pass;
+            operand_valid <= fetch_valid;
+            operand_first <= fetch_first;
+            operand_pass <= fetch_pass;
             operand_ratio <= ratio_operand;
             operand_digit <= digit;
         end
@@ -608,22 +665,18 @@ module axc_solver #(
             word_valid <= 1'b0;
             word_index <= '0;
             word_data <= '0;
-            for (int entry = 0; entry < ENTRIES; entry++) begin
-                registers[entry] <= '0;
-            end
-            for (int entry = 0; entry < WORD_COUNT; entry++) begin
-                words[entry] <= '0;
-            end
+            registers <= '0;
+            words <= '0;
         end else begin
             finished <= 1'b0;
-            scan_pipe <= {scan_pipe[0], state == SCAN};
-            if (scan_pipe[1]) begin
+            scan_pipe <= {scan_pipe[1:0], state == SCAN};
+            if (scan_pipe[2]) begin
                 merged <= merged | (stat_data[35] ? ~stat_data[34:0] : stat_data[34:0]);
             end
 
             case (state)
                 IDLE: begin
-                    if (start) begin
+                    if (start_pending) begin
                         busy <= 1'b1;
                         aborted <= 1'b0;
                         abort_flag <= 1'b0;
@@ -642,7 +695,7 @@ module axc_solver #(
                 SCAN: begin
                     scan_count <= scan_count + 7'd1;
                     if (int'(scan_count) == STAT_COUNT - 1) begin
-                        drain_count <= 3'd1;
+                        drain_count <= 3'd2;
                         state <= SCAN_WAIT;
                     end
                 end
@@ -693,7 +746,7 @@ module axc_solver #(
                     if (pass) begin
                         term <= term + 3'd1;
                         if (term == term_count) begin
-                            drain_count <= 3'd3;
+                            drain_count <= 3'd4;
                             state <= DRAIN;
                         end
                     end

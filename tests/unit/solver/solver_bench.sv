@@ -44,8 +44,11 @@ module solver_bench;
     always #5 clk = !clk;
 
     // ENGINE STAND-IN
+    logic [(OLDER_TAPS > 3 ? 7 : 6) - 1:0] stat_select = '0;
+
     always @(posedge clk) begin
-        stat_data <= cases[current * RECORD + int'(stat_index)];
+        stat_select <= stat_index;
+        stat_data <= cases[current * RECORD + int'(stat_select)];
         if (busy && int'(stat_index) >= STAT_COUNT) begin
             stray++;
         end
@@ -77,7 +80,13 @@ module solver_bench;
         start <= 1'b1;
         @(posedge clk);
         start <= 1'b0;
-        cycles = 1;
+        #1;
+        if (busy) begin
+            $display("FAIL case %0d busy raised with start", index);
+            failures++;
+        end
+        @(posedge clk);
+        cycles = 2;
         #1;
         if (!busy) begin
             $display("FAIL case %0d busy not raised", index);
