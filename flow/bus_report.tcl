@@ -7,43 +7,54 @@ if {[info exists ::env(AXC_BUS_RUN)]} {
 if {![info exists ::env(PLATFORM_DIR)]} {
   set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
 }
+set corner [expr {[info exists ::env(AXC_BUS_CORNER)] ? $::env(AXC_BUS_CORNER) : "slow"}]
 
-# SLOW CORNER
+# LIBRARIES
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 set library_dir $::env(PLATFORM_DIR)/lib/NLDM
+set suffix [dict get {slow SS fast FF} $corner]
 foreach vt {LVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [glob $library_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+    read_liberty [glob $library_dir/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_*.lib*]
   }
 }
 read_liberty $library_dir/fakeram_256x64.lib
 
-# DATABASE AND CONSTRAINTS
-# AXC_BUS_STAGE=final reads the final database with the flow's extracted parasitics; the default is
-# the global-routed database with estimates.
+# DATABASE
+# AXC_BUS_STAGE=final reads the final database in sign-off's functional mode, with the SPEF named
+# by AXC_BUS_SPEF (sign-off's extraction) or else the flow's own. The default is the global-routed
+# database with the flow's constraints and estimates.
 set final [expr {[info exists ::env(AXC_BUS_STAGE)] && $::env(AXC_BUS_STAGE) eq "final"}]
 set stage [expr {$final ? "6_final" : "5_1_grt"}]
 read_db $results/$stage.odb
-read_sdc $results/$stage.sdc
 source $root/flow/rc.tcl
 
-# PARASITICS
-# The global router's guides are saved in the database, and the estimator rebuilds its routes
-# from them. Placement estimates are used when asked for (AXC_BUS_PARASITICS=placement) or when
-# the database has no guides.
+# PARASITICS AND CONSTRAINTS
+# The SPEF is read ahead of the constraints, which take the port budgets from the mean clock
+# arrival. The global router's guides are saved in the database, and the estimator rebuilds its
+# routes from them. Placement estimates are used when asked for (AXC_BUS_PARASITICS=placement) or
+# when the database has no guides.
 if {$final} {
-  read_spef $results/6_final.spef
-  puts "parasitics: extracted, $results/6_final.spef"
-} elseif {[info exists ::env(AXC_BUS_PARASITICS)] && $::env(AXC_BUS_PARASITICS) eq "placement"} {
-  estimate_parasitics -placement
-  puts "parasitics: placement estimates"
-} elseif {[catch {estimate_parasitics -global_routing} message]} {
-  estimate_parasitics -placement
-  puts "parasitics: placement estimates, global routing unavailable ($message)"
+  set spef [expr {[info exists ::env(AXC_BUS_SPEF)] ? $::env(AXC_BUS_SPEF) : "$results/6_final.spef"}]
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $root/constraints/axc_func.sdc
+  puts "parasitics: extracted, $spef"
 } else {
-  puts "parasitics: global routing guides of $results/5_1_grt.odb"
+  read_sdc $results/$stage.sdc
+  if {[info exists ::env(AXC_BUS_PARASITICS)] && $::env(AXC_BUS_PARASITICS) eq "placement"} {
+    estimate_parasitics -placement
+    puts "parasitics: placement estimates"
+  } elseif {[catch {estimate_parasitics -global_routing} message]} {
+    estimate_parasitics -placement
+    puts "parasitics: placement estimates, global routing unavailable ($message)"
+  } else {
+    puts "parasitics: global routing guides of $results/5_1_grt.odb"
+  }
 }
+puts "corner: $corner"
 report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 puts "x figures are the minimum, median and maximum of the cell centers\n"
 
 # NAMES AND PLACES
@@ -140,9 +151,8 @@ proc trace_forward {sources sinks} {
         lappend queue [list $iterm {} {}]
       }
     }
-    while {[llength $queue]} {
-      set queue [lassign $queue item]
-      lassign $item iterm path nets
+    for {set next 0} {$next < [llength $queue]} {incr next} {
+      lassign [lindex $queue $next] iterm path nets
       set net [$iterm getNet]
       if {$net eq "NULL"} continue
       lappend nets $net
@@ -269,9 +279,27 @@ proc guide_layers {nets} {
   join $shares ", "
 }
 
-proc worst_path {from to} {
+# Paths end on data pins only: the scan input of a station's flop is checked too, but belongs to
+# its chain and not to the bus.
+proc data_pins {names} {
+  set pins {}
+  foreach name $names {
+    if {![dict exists $::instances $name]} {
+      lappend pins {*}[get_ports $name]
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] ni {SI SE CLK clk}} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+proc worst_path {from to {delay max}} {
   set worst {}
-  foreach path [find_timing_paths -from [timing_objects $from] -to [timing_objects $to] -path_delay max -group_path_count 1] {
+  foreach path [find_timing_paths -from [timing_objects $from] -to [data_pins $to] -path_delay $delay -group_path_count 1] {
     set slack [get_property $path slack]
     if {$worst eq "" || $slack < [lindex $worst 0]} {
       set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
@@ -290,7 +318,11 @@ proc repeater_kind {name} {
   expr {[string match hold* $name] ? "hold" : "repeater"}
 }
 
+set bus_sources [dict create]
 proc report_segment {bus from_label from to_label to} {
+  foreach name $from {
+    dict set ::bus_sources $name $bus
+  }
   set found [trace_forward $from $to]
   set loads [dict create]
   set kinds [dict create repeater {} hold {}]
@@ -341,6 +373,7 @@ proc report_segment {bus from_label from to_label to} {
   }
   set bits [dict size $found]
   set worst [worst_path $from $to]
+  set worst_hold [worst_path $from $to min]
   puts [format "  bits %d of %d registers, loads %d of %d" $bits [llength $from] [dict size $loads] [llength $to]]
   puts [format "  x %s -> %s um" [x_spread [dict keys $found]] [x_spread [dict keys $loads]]]
   puts [format "  repeaters %d, %.1f a bit (max %d), pitch %.1f um, longest wire %.1f um, hold buffers %d" \
@@ -348,33 +381,70 @@ proc report_segment {bus from_label from to_label to} {
     [tcl::mathfunc::max {*}$counts] [expr {[tcl::mathop::+ {*}$pitches] / $bits}] $longest \
     [llength [lsort -unique [dict get $kinds hold]]]]
   set kind [expr {$::final ? {routed} : {guide}}]
-  puts "  $kind layers: [guide_layers $nets]"
+  set layers [guide_layers $nets]
+  puts "  $kind layers: $layers"
   if {[llength $worst]} {
     puts [format "  worst setup slack %.1f ps, %s -> %s" {*}$worst]
   }
-  return $worst
+  if {[llength $worst_hold]} {
+    puts [format "  worst hold slack %.1f ps, %s -> %s" {*}$worst_hold]
+  }
+  table_row leg $bus "$from_label -> $to_label" bits $bits \
+    from_x [x_spread [dict keys $found]] to_x [x_spread [dict keys $loads]] \
+    repeaters_a_bit [format %.1f [expr {[tcl::mathop::+ {*}$counts] / double($bits)}]] \
+    pitch [format %.1f [expr {[tcl::mathop::+ {*}$pitches] / $bits}]] longest_wire [format %.1f $longest] \
+    hold_buffers [llength [lsort -unique [dict get $kinds hold]]] layers $layers \
+    setup [slack_of $worst] hold [slack_of $worst_hold] setup_path [lrange $worst 1 2] hold_path [lrange $worst_hold 1 2]
+  return [list $worst $worst_hold $nets]
+}
+
+# TABLE ROWS
+# One row a line, tab-separated key and value pairs, for scripts/bus_report.sh to merge the corners.
+set table [expr {[info exists ::env(AXC_BUS_TABLE)] ? [open $::env(AXC_BUS_TABLE) w] : ""}]
+proc table_row {kind bus item args} {
+  if {$::table eq ""} return
+  puts $::table [join [concat [list kind $kind bus $bus item $item corner $::corner] $args] "\t"]
+}
+
+proc slack_of {worst} {
+  expr {[llength $worst] ? [format %.1f [lindex $worst 0]] : ""}
 }
 
 # Legs are the station-to-station hops, and any local legs (such as stations to macros) follow.
 proc report_bus {bus stations {local {}}} {
   set worst {}
+  set worst_hold {}
+  set nets {}
   set legs {}
   foreach {from_label from} [lrange $stations 0 end-2] {to_label to} [lrange $stations 2 end] {
     lappend legs $from_label $from $to_label $to
   }
   foreach {from_label from to_label to} [concat $legs $local] {
-    set result [report_segment $bus $from_label $from $to_label $to]
-    if {[llength $result] && ($worst eq "" || [lindex $result 0] < [lindex $worst 0])} {
-      set worst $result
+    lassign [report_segment $bus $from_label $from $to_label $to] setup hold leg_nets
+    lappend nets {*}$leg_nets
+    if {[llength $setup] && ($worst eq "" || [lindex $setup 0] < [lindex $worst 0])} {
+      set worst $setup
+    }
+    if {[llength $hold] && ($worst_hold eq "" || [lindex $hold 0] < [lindex $worst_hold 0])} {
+      set worst_hold $hold
     }
   }
   puts "$bus stations:"
   foreach {label names} $stations {
     puts [format "  %-20s %4d  x %s um" $label [llength $names] [x_spread $names]]
+    table_row station $bus $label registers [llength $names] x [x_spread $names]
   }
+  set layers [guide_layers $nets]
+  puts "$bus layers over every leg: $layers"
   if {[llength $worst]} {
-    puts [format "%s worst setup slack %.1f ps\n" $bus [lindex $worst 0]]
+    puts [format "%s worst setup slack %.1f ps" $bus [lindex $worst 0]]
   }
+  if {[llength $worst_hold]} {
+    puts [format "%s worst hold slack %.1f ps" $bus [lindex $worst_hold 0]]
+  }
+  puts ""
+  table_row bus $bus all layers $layers setup [slack_of $worst] hold [slack_of $worst_hold] \
+    setup_path [lrange $worst 1 2] hold_path [lrange $worst_hold 1 2]
 }
 
 # MEMORY REQUEST BUS
@@ -391,7 +461,14 @@ set stations {}
 for {set pair 7} {$pair >= 0} {incr pair -1} {
   lappend stations "bank\[$pair\]" [members "^bank\\\[$pair\\\]\\.pair\\.return_out_"]
 }
-lappend stations "capture and engine" [members {^(capture|cov_engine)\.}]
+# The chain ends on the readback and engine registers that its last station reaches.
+set reached [dict create]
+dict for {source loads} [trace_forward [lindex $stations end] [members {^(capture|cov_engine)\.}]] {
+  dict for {name entry} $loads {
+    dict set reached $name 1
+  }
+}
+lappend stations "capture and engine" [lsort -dictionary [dict keys $reached]]
 report_bus return $stations [list macros $macros "all stations" [members {^bank\[\d\]\.pair\.return_out_}]]
 
 # DEMAPPER OUTPUTS
@@ -428,6 +505,120 @@ for {set pair 0} {$pair < 8} {incr pair} {
       }
     }
     append line [format " %s %d of %d," $kind $inside [llength $names]]
+    table_row channel $kind "bank\[$pair\]" left [format %.1f $left] right [format %.1f $right] \
+      inside $inside registers [llength $names] x [x_spread $names]
   }
   puts [string trimright $line ,]
 }
+
+# OTHER LONG CONNECTIONS
+# Every register, macro and input port is traced to the registers, macros and ports that it
+# reaches through logic. A group (the name with its indices starred) whose farthest load stands
+# more than a third of the core's width away is listed, and reported like a bus when no register
+# of it launches a leg of the buses above. Reset and scan enable fan out across the block and are listed too.
+set core_box [$block getCoreArea]
+set long [expr {[$core_box dx] / double($dbu) / 3.0}]
+proc group_of {name} {
+  regsub {\$_.*$} [regsub -all {\[\d+\]} $name {[*]}] {} group
+  return $group
+}
+
+proc reach {source} {
+  set queue {}
+  set reached {}
+  if {[dict exists $::instances $source]} {
+    foreach iterm [[dict get $::instances $source] getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
+      }
+    }
+  } else {
+    set net [[dict get $::ports $source] getNet]
+    if {$net ne "NULL"} {
+      lappend queue $net
+    }
+  }
+  set seen [dict create]
+  for {set next 0} {$next < [llength $queue]} {incr next} {
+    set net [lindex $queue $next]
+    if {[$net getSigType] ne "SIGNAL"} continue
+    foreach port [$net getBTerms] {
+      if {[$port getIoType] eq "OUTPUT"} {
+        lappend reached [string map {\\ {}} [$port getName]]
+      }
+    }
+    foreach sink [$net getITerms] {
+      if {[[$sink getMTerm] getIoType] ne "INPUT" || [[$sink getMTerm] getName] in {SI SE CLK}} continue
+      set inst [$sink getInst]
+      set name [string map {\\ {}} [$inst getName]]
+      if {[is_register [[$inst getMaster] getName]]} {
+        lappend reached $name
+        continue
+      }
+      if {[dict exists $seen $name]} continue
+      dict set seen $name 1
+      foreach output [$inst getITerms] {
+        if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getSigType] eq "SIGNAL" && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  lsort -unique $reached
+}
+
+set sources {}
+foreach name [dict keys $instances] {
+  set master [[[dict get $instances $name] getMaster] getName]
+  if {[is_register $master] && ![string match ICG* $master]} {
+    lappend sources $name
+  }
+}
+foreach name [dict keys $ports] {
+  if {[[dict get $ports $name] getIoType] eq "INPUT" && [[dict get $ports $name] getSigType] eq "SIGNAL"} {
+    lappend sources $name
+  }
+}
+set groups [dict create]
+foreach source $sources {
+  lassign [place_of $source] x0 y0
+  set far {}
+  set distance 0.0
+  foreach sink [reach $source] {
+    lassign [place_of $sink] x1 y1
+    set hop [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$hop > $long} {
+      lappend far $sink
+      set distance [expr {max($distance, $hop)}]
+    }
+  }
+  if {[llength $far]} {
+    set group [group_of $source]
+    dict lappend groups $group [list $source $distance $far]
+  }
+}
+
+puts [format "connections longer than %.1f um, by source group:" $long]
+dict for {group entries} $groups {
+  set names [lmap entry $entries {lindex $entry 0}]
+  set distance [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
+  set far [lsort -unique [concat {*}[lmap entry $entries {lindex $entry 2}]]]
+  set sink_groups [lsort -unique [lmap name $far {group_of $name}]]
+  set held 0
+  foreach name $names {
+    if {[dict exists $bus_sources $name]} {
+      set held 1
+    }
+  }
+  puts [format "  %-48s %4d bits, %5d loads in %3d groups, farthest %.1f um%s" $group [llength $names] \
+    [llength $far] [llength $sink_groups] $distance [expr {$held ? ", on a bus above" : ""}]]
+  table_row long $group "[llength $sink_groups] groups" bits [llength $names] loads [llength $far] \
+    farthest [format %.1f $distance] held $held sinks [lrange $sink_groups 0 3]
+  if {!$held && [llength $sink_groups] <= 4} {
+    report_bus $group [list $group $names [join $sink_groups ", "] $far]
+  }
+}
+if {$table ne ""} {
+  close $table
+}
+puts "bus report: done"

@@ -1,0 +1,293 @@
+Alien-crosstalk canceller: integration notes
+============================================
+
+``axc`` is a flat hard block in ASAP7, one instance for each of the four ports
+of the PHY. Its die is 511.218 x 77.760 um with the core 2.16 um inside it on
+every side. Signal pins are on M4 along the west and east edges only, the
+supply pins are straps on M8 and M9, and signals are routed on M2 to M7. The
+block is not signed off yet: sign-off of run ``full1`` left 14.9 ps of setup,
+0.5 ps of hold and the register correspondence of its ``rtl`` check open. These
+notes are written from that run and will be refreshed from the final run with
+the commands under `Refreshing the figures`_.
+
+Every figure below names the run it comes from. Unless stated otherwise the
+timing figures use sign-off's extraction of the routed database.
+
+Hand-off
+--------
+
+``make views`` writes the views from the final database, each corner in an
+OpenROAD session of its own (``flow/views.tcl``):
+
+=========================  =======================================================
+file                       contents
+=========================  =======================================================
+``axc.gds``                layout, top cell ``axc``
+``axc.lef``                abstract: outline, signal pins on M4, VDD and VSS on M8
+                           and M9, obstructions on every layer the block uses
+``axc.v``                  scan-inserted netlist, flat, taps and fill left out
+``axc_slow.lib``           timing model at SS 0.63 V 100 C, mode ``func``
+``axc_fast.lib``           timing model at FF, mode ``func``
+``axc_slow.spef``,         parasitics of the netlist (both from one extraction;
+``axc_fast.spef``          the corners differ by their Liberty)
+``axc_func_slow.sdc``,     constraints of each mode at each corner, as sign-off
+``axc_func_fast.sdc``,     reads them, with the port budgets resolved to a
+``axc_shift_slow.sdc``,    register clock pin (see `Port budgets`_)
+``axc_shift_fast.sdc``
+``axc_model_*.sdc``        the constraints that each timing model was written
+                           from (``func`` without driving cells)
+``log/``                   logs of the OpenSTA sessions that resolve the
+                           constraints
+=========================  =======================================================
+
+The timing models are written from constraints without ``set_driving_cell``,
+because the model would otherwise count the clock port's driver into every
+arc. The top must therefore give the block's inputs their real drivers. Only
+``func`` has a timing model. Shift is timed on the netlist with its SPEF and
+``axc_shift_*.sdc``. Note that the models list ``VDD`` and ``VSS`` as input
+pins of no capacitance, which the netlist does not have.
+
+``scripts/check_views.sh VIEWS_DIR`` reads the views back and fails on a
+missing or unreadable one: the netlist with its SPEF, mode constraints and
+timing model in OpenSTA for both modes at both corners, and the LEF and GDS in
+KLayout against the netlist's ports. On views written by ``flow/views.tcl``
+from the final database of run ``full1`` it printed (trimmed)::
+
+    views check: func slow: clocks clk ring_clk, worst setup slack -14.9 ps, worst hold slack 10.6 ps
+    views check: shift slow: clocks clk, worst setup slack 712.4 ps, worst hold slack 10.6 ps
+    views check: func fast: clocks clk ring_clk, worst setup slack 168.5 ps, worst hold slack -0.5 ps
+    views check: shift fast: clocks clk, worst setup slack 853.9 ps, worst hold slack -0.5 ps
+    views check: func slow: 493 unannotated drivers (493 without a load), 0 partially annotated
+    views check: func slow: timing model axc_slow with 271 pins, the netlist's ports and VDD, VSS
+    views check: LEF macro axc 511.218 x 77.760 um, 269 signal pins on M4, as the netlist's ports
+    views check: LEF supply M8: 8 horizontal straps of VDD and VSS, width [1.6] um, start-to-start [2.0, 19.6] um
+    views check: LEF supply M9: 48 vertical straps of VDD and VSS, width [1.6] um, start-to-start [2.0, 19.6] um
+    views check: GDS top cell axc 511.218 x 77.760 um, 174 cells, a label for every port
+    views check: PASS
+
+In ``func`` the slacks agree with sign-off's for that run within 0.5 ps, and
+its two timing misses stand on the pending list. The ``shift`` constraints
+have changed since that sign-off run (``scan_en`` is now left free), so
+``shift`` was not compared. The unannotated drivers are the clock tree's
+dummy loads, which drive no net. The check was seen to fail on copies of the
+views without ``axc_fast.spef``, with ``axc_slow.spef`` cut off halfway and
+with the LEF cut off inside a pin (``tests/cases/views_bad/run.sh``).
+
+Floorplan and abutment
+----------------------
+
+The block sits in its strip between the port's transmit datapath (north) and
+the next port's canceller (south), so the four instances stand in a column
+and abut on their north and south edges. No pin is on those edges, and the
+2.16 um margin of each die holds no cell, so two abutting instances keep
+4.32 um between their cores. An instance may be mirrored about the x axis
+(MX) to face its neighbour; its pin offsets in y then become 77.760 um less
+those in the tables below.
+
+The sixteen SRAMs stand along the south edge from 102.16 um to 465.68 um in x
+(*Alien-crosstalk canceller: physical design*, section Macro row), so the
+south edge of each instance carries the macros and the north edge the
+standard cells. The LEF obstructs every layer from M1 to M9 over the whole
+block, so the top routes no signal across it and joins only its pins.
+
+Pins
+----
+
+Pins are 0.192 x 0.024 um on M4, centred on an M4 track and 0.096 um inside
+the die edge, and spread evenly over the core's height with 2 um kept clear at
+each corner. The west edge carries the front end (``smp_*``, ``fb_*``), the
+clock and core reset, the scan and test pins and the ring input. The east
+edge carries the demapper (``dm_*``) and the ring output. Each pair's bits lie
+together, on the west edge with pairs 0 and 1 south of the clock and pairs 2
+and 3 north of it.
+
+``scripts/pin_order.sh DATABASE TABLE RUN`` reads every pin from a database,
+writes the tables below and fails when a pin's layer or place differs from
+the flow's pin plan (``flow/pins.tcl``) or when an edge's order differs from
+the plan's. It passed on the final database of run ``full1``, and was seen to
+fail on a copy with ``smp_data[5]`` moved north by one track
+(``tests/cases/pins_bad/run.sh``). Offsets are those of the pin's centre from
+the die's south-west corner. Position counts the pins of the edge from the
+south, starting at 1.
+
+.. include:: integration_pins.inc
+
+Port budgets
+------------
+
+The constraints give each port a delay outside the block, measured from the
+mean clock arrival at the block's registers. The top must meet these with its
+own paths, and the block meets the rest of the cycle:
+
+=====================================================  ============  ========================  =================  =============
+ports                                                  clock         outside, max (ps)         outside, min (ps)  drive or load
+=====================================================  ============  ========================  =================  =============
+``smp_*``, ``test_mode``, ``scan_en``, ``scan_in[*]``  ``clk``       360                       0                  BUFx2 driver
+``fb_*``, ``scan_out[*]``                              ``clk``       360                       0                  5 fF
+``dm_*``                                               ``clk``       450                       0                  10 fF
+``ring_in_*``                                          ``ring_clk``  1600                      0                  BUFx2 driver
+``ring_out_*``                                         ``ring_clk``  1600                      0                  10 fF
+``rst_n``, ``ring_rst_n``                              none          889 to the synchronizers  no check           BUFx2 driver
+=====================================================  ============  ========================  =================  =============
+
+Clock uncertainty is 27 ps for setup and 8 ps for hold, and every path carries
+a derate of ±5 % (±10 % on the SRAM's arcs). The resolved SDC files name the
+register whose clock arrival stands nearest the mean, at that corner, as the
+``-reference_pin`` of every port delay, so a flat timing run at the top needs
+no procedure of its own. In ``shift`` the ring ports are timed against
+``clk`` at 5 ns.
+
+Clocks
+------
+
+``clk`` (889 ps) enters at mid-height on the west edge and drives one tree of
+BUFx12, BUFx8 and BUFx4. ``ring_clk`` (4 ns, asynchronous to ``clk``) drives
+only the ring slave near the west edge. In test mode a clock mux puts the ring
+slave on ``clk``.
+
+The top balances its own registers that talk to the block against the
+block's mean insertion delay, from the clock pin to the registers' clock pins.
+The figures are from ``scripts/clock_report.sh`` on the final database of run
+``full1`` with sign-off's extraction, in ``func``:
+
+================================  ======================  ======================
+item                              SS 0.63 V 100 C         FF
+================================  ======================  ======================
+``clk``, 8,047 registers          419.9 / 454.9 / 515.6   257.4 / 281.9 / 338.0
+(min / mean / max, ps)
+``clk`` skew                      95.7 ps                 80.6 ps
+``smp_*`` registers, from mean    +0.7 ps                 −1.1 ps
+``fb_*`` registers, from mean     +2.6 ps                 +1.3 ps
+``dm_*`` registers, from mean     +14.4 ps                +17.0 ps
+``ring_clk``, 89 registers        167.1 / 171.6 / 183.3   95.3 / 99.5 / 107.5
+``ring_in_*``, ``ring_out_*``     −0.4 ps, +0.6 ps        −0.3 ps, +0.7 ps
+registers, from mean
+SRAMs from their stations         +0.0 to +54.3 ps        −2.1 to +35.8 ps
+================================  ======================  ======================
+
+All four instances are the same layout, so their trees match. The port
+budgets count from these means, so the top's registers that talk to a block
+should be clocked at the block's clock pin arrival plus the mean above.
+
+Resets
+------
+
+Each domain has its own reset pin, active low, asserted asynchronously and
+released synchronously (*Alien-crosstalk canceller: interface*, section
+Resets):
+
+==============  ============  ==========================================================
+pin             domain        behaviour in reset
+==============  ============  ==========================================================
+``rst_n``       ``clk``       core in reset from 2 ``clk`` cycles after the fall to 4
+                              cycles after the rise, the ring still forwarding flits
+``ring_rst_n``  ``ring_clk``  ring side drops flits and holds ``ring_out_valid`` low,
+                              the core still running
+==============  ============  ==========================================================
+
+Each pin must be held low for at least 16 ns. Both enter reset synchronizers
+with asynchronous assertion, so the top needs no synchronizer of its own and
+no timing relation between the pin and either clock. The constraints bound
+the wire from the pin to the synchronizers at 889 ps.
+
+Ring
+----
+
+The ring carries one 32-bit flit a ``ring_clk`` cycle from ``ring_out_*`` of
+one instance to ``ring_in_*`` of the next, and the master closes it. Each
+slave forwards a flit one ``ring_clk`` cycle after it arrives. A request's
+hop field counts the slaves that it must pass, and a response's hop counts the
+slaves that forwarded it, so with the ring wired from the master through the
+four instances in turn:
+
+=====================  ===========  ======================================
+slave on the ring      request hop  hop of its responses at the master
+=====================  ===========  ======================================
+first after master     0            3
+second                 1            2
+third                  2            1
+fourth                 3            0
+=====================  ===========  ======================================
+
+``ring_out_*`` leaves at the north end of the east edge and ``ring_in_*``
+enters at the north end of the west edge, so each hop between abutting
+instances crosses the length of the strip at the top, about 590 um. The
+constraints leave 1600 ps outside the block on each side of a hop for it. Inside the
+block the output leg met its 4 ns cycle with +1,873.5 ps of setup slack in run
+``full1`` (*Alien-crosstalk canceller: bus plan*).
+
+Test
+----
+
+Test mode is ``test_mode`` high with ``scan_en`` high for shift. Both must be
+low in functional mode. ``scan_en`` also opens every clock gate through its
+test enable. In test mode one clock, ``clk`` with a period of 5 ns, shifts
+all eight chains. Each chain starts and ends on the west edge. The chains are
+stitched by placement in eight bands from south to north, each running east
+along the lower half of its band and back west along the upper half. Chain 7
+also holds the ring slave's flops, with a lockup latch where it enters and
+leaves them. The scan flops (SDFH) have only an inverting output, so a chain
+with an odd number of flops returns its input inverted (chains 6 and 7 in run
+``full1``). The order of every chain, with its polarity, is in
+``scan_chains.txt`` in the flow's results folder. The table of chains under
+`Pins`_ is traced from the database by ``scripts/pin_order.sh``.
+
+The ``shift`` constraints hold ``test_mode`` high and leave ``scan_en`` free,
+so they time the shift paths, the scan enable itself and the capture paths,
+all at 5 ns. Capture at a faster clock is not constrained.
+
+Supplies
+--------
+
+VDD and VSS are straps 1.6 um wide, 24 a net on M9 (vertical) and four a net
+on M8 (horizontal). Straps of one net stand 21.6 um apart, with 2 um between a
+VDD and a VSS strap. The LEF gives all of them as the block's supply pins, and
+the top joins its grid to them.
+
+Sign-off's static IR drop of run ``full1``, with the supply held ideal on all
+24 M9 pin shapes of each net, is 1.02 % on VSS (7.17 mV) and 0.90 % on VDD
+(6.28 mV). Of the 2 % that the specification allows per rail, the block takes
+1.02 %, so the chip's grid down to the block's M9 straps may drop at most
+0.98 %. The block's figure takes 1.5 mW for each of the sixteen SRAMs, all
+counted as active.
+
+Power
+-----
+
+Sign-off gives 56.7 mW for one instance on the bench workload (mode ``func``,
+TT corner, run ``full1``): 28.0 mW in the SRAMs, 8.2 mW in the clock network
+and 2.2 mW of leakage. Four instances take about 227 mW. The activity comes
+from a simulation without cell delays, so glitch power is left out.
+
+Estimates
+---------
+
+The ``fakeram_256x64`` macro has only a typical Liberty view and an abstract
+layout, so these figures are estimates:
+
+* every slack on a path into or out of an SRAM, at every corner, including
+  the hold miss of −0.5 ps on one SRAM enable (the constraints derate the
+  macro's arcs by ±10 % instead of ±5 % for this);
+* the timing models' arcs that pass through an SRAM;
+* the SRAMs' share of the power (28.0 mW), which is what their Liberty and
+  the 1.5 mW a macro of the IR-drop target give;
+* the static IR drop, which takes that power;
+* DRC and LVS inside the macro outlines: the GDS holds an empty cell
+  ``fakeram_256x64`` for each macro, so the chip must merge the macro's own
+  layout there.
+
+Refreshing the figures
+----------------------
+
+Every figure of run ``full1`` above comes from one of these, and each can be
+rerun on the final database (``RESULTS`` below is its results folder and
+``PARASITICS`` sign-off's extraction of it):
+
+* views: ``make views``, then ``scripts/check_views.sh build/views``;
+* pin and chain tables: ``scripts/pin_order.sh RESULTS/6_final.odb
+  doc/integration_pins.inc RUN``;
+* clocks: ``scripts/clock_report.sh RESULTS/6_final.odb PARASITICS/SS.spef
+  slow``, and the same with ``FF.spef fast``;
+* bus figures: ``scripts/bus_report.sh RESULTS PARASITICS RUN build/bus
+  doc/bus_plan_tables.inc``;
+* IR drop and power: sign-off's ``ir`` and ``power`` checks of that run.
