@@ -40,9 +40,9 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=update +case=update_coupled",
+      "+test=update +case=update_coupled +again",
       "+test=update +case=update_zero,update_constant,update_paced",
-      "+test=update +case=update_fullscale,update_common,update_abort",
+      "+test=update +case=update_fullscale,update_common,update_abort,update_abort_mirror",
       "+test=stream +case=stream_gaps",
       "+test=stream +case=stream_swap",
       "+test=registers",

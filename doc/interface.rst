@@ -38,7 +38,8 @@ port                 bits   dir   meaning
 
 ``clk``, the west ports and the east ports are timed against ``clk``; the
 ring ports against ``ring_clk``. In functional mode ``test_mode`` and
-``scan_en`` are low.
+``scan_en`` are low. With ``test_mode`` high and ``scan_en`` low the ring side
+runs on ``clk`` and the core works as in functional mode.
 
 Sample stream
 -------------
@@ -100,6 +101,13 @@ step. At the end ``DONE``, ``ABORTED`` or ``DROPPED`` is set, and
 the last shadow word (or to the end of the solve when nothing was loaded),
 saturating at 65,535. ``START_UPDATE`` during an update is refused with an
 error response and changes nothing.
+
+The walk, the solve and the load take a number of cycles that does not depend
+on the captured errors, except that an abort ends the solve with the operation
+that failed (*Alien-crosstalk canceller: coefficient solver*, sections Aborts
+and Operation order). Two updates whose rows are written in the same cycles
+therefore give the same ``UPDATE_CYCLES`` when both load, and when both abort
+at the same solver operation.
 
 The capture memory can be read over the ring while no update runs. A
 readback request during an update is refused with an error response.

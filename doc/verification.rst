@@ -140,6 +140,15 @@ case                  vectors  cycles  content
 ``update_paced``      4,104    39,226  coupled crosstalk at random gaps of 1 to 16 cycles
 ====================  =======  ======  ===================================================
 
+``update_abort_mirror`` (4,104 vectors, 11,542 cycles) is ``update_abort`` with
+pair 0 at −2.5 times the previous error of pair 1, so that B[0][1] leaves the
+word format below −2 where ``update_abort`` leaves it above 2. It is written
+by ``tests/cases/make_abort_mirror.py``, not by ``make_vectors.py``, and must be
+written again whenever the other cases are. The script counts the operations
+of the solver model and fails unless both solves abort at the same operation.
+At L = 2 both abort at operation 26, the back step of B[0][1], with ratios of
++2.499 and −2.499.
+
 Each sample is y = a(x) + n, with x a random level index and n the process's
 noise rounded to an integer, wrapped to 12 bits as the precoded line wraps.
 
@@ -181,10 +190,10 @@ prediction sum exactly halfway between two soft values         12
 1024 y − S + 512 outside 22 bits                               2,466
 =============================================================  =====
 
-The solver model loads every update case (``DONE``) except ``update_abort``,
-which it aborts because B[0][1] lies outside the word format. ``update_zero`` loads
-all-zero words. ``update_constant`` loads B as the projection onto the
-constant error vector (B[0][0] = 0x077) and taps within 5 LSBs of zero, as the
+The solver model loads every update case (``DONE``) except ``update_abort``
+and ``update_abort_mirror``, which it aborts because B[0][1] lies outside the
+word format. ``update_zero`` loads all-zero words. ``update_constant`` loads
+B as the projection onto the constant error vector (B[0][0] = 0x077) and taps within 5 LSBs of zero, as the
 solver specification describes.
 
 These cases leave the following untested:
@@ -266,7 +275,8 @@ its ports and checks every output against the interface specification and the
 test vectors. It was written from the two specification documents alone,
 without the RTL. The checks added for the surviving mutants (see Mutants) came
 after reading the mutated RTL lines, to learn what each mutant changes at the
-ports. Each of them checks a rule of the specification, except that the
+ports, and pass 3 of the ``load`` run came after reading the load path of the
+update control. Each of them checks a rule of the specification, except that the
 release of the core reset on the ring side rests on the bench's reading of the
 plan (see Conventions). It runs under Verilator 5 (``--binary --timing``) from
 the root of the repository, reads its cases from ``tests/cases/`` and writes
@@ -370,63 +380,80 @@ out.
 Runs
 ~~~~
 
-==================================================================  ===============================================================  ==================================
-plusargs                                                            what the run checks                                              rules (interface section)
-==================================================================  ===============================================================  ==================================
-``+test=workload``                                                  ``stream_workload`` (2,000 vectors, one every two cycles) after  Sample stream, Coefficient sets
-                                                                    the stream-case setup, with an update started and dropped by     and the swap, Update
-                                                                    ``OVERRIDE`` so that the capture and walk run under it; every
-                                                                    output, ``STATUS`` during the stream, ``SWAP_COUNT`` and
-                                                                    ``ACTIVE`` after it; the throughput and latency figures
-``+test=update +case=update_coupled``                               the update-case protocol after a random shadow set written with  Update, Registers, Meeting
-                                                                    ``OVERRIDE`` set: outputs during the capture, ``START_UPDATE``   requests
-                                                                    and ``CAPTURE_DATA`` refused during the update, ``PHASE`` never
-                                                                    going back, ``STATUS`` ``DONE`` and armed, ``UPDATE_CYCLES``,
-                                                                    every shadow word against ``.words``, ``ACTIVE`` still zero,
-                                                                    the swap at the next flag and ``ACTIVE`` equal to the words, 23
-                                                                    capture rows read back (every macro) against the errors;
-                                                                    ``update_ns``
-``+test=update +case=update_zero,update_constant,update_paced``     the same for two corner captures and for a capture at random     Update, Meeting requests
-                                                                    gaps, during which the walk keeps up with the capture, each
-                                                                    from its own reset
-``+test=update +case=update_fullscale,update_common,update_abort``  the same for two more corner captures, and an aborted update     Update, Coefficient sets and the
-                                                                    with a swap armed before it and the case's flags cleared:        swap
-                                                                    ``ABORTED`` and still armed, the shadow set unchanged, then
-                                                                    that set swapped in at the next flag
-``+test=stream +case=stream_gaps``                                  gaps of 1 to 39 cycles, two-cycle bursts and flags that must     Sample stream, Coefficient sets
-                                                                    not swap; ``SWAP_COUNT`` 1 and ``ACTIVE`` after the stream       and the swap
-``+test=stream +case=stream_swap``                                  the swap boundary at the first flagged vector                    Coefficient sets and the swap
-``+test=registers``                                                 every register read at once after reset (``SHADOW`` and          Registers, Ring flits, Meeting
-                                                                    ``ACTIVE`` all zero); 28 unmapped addresses read and written;    requests, Ports
-                                                                    writes to the read-only registers; ``CONTROL``, ``CAPTURE_ROW``
-                                                                    and ``SHADOW`` (sign extension, refusal with ``OVERRIDE``
-                                                                    clear); arming by ``ARM_SWAP`` and disarming by a shadow write
-                                                                    and by setting ``OVERRIDE``; a forwarded write not executed; 64
-                                                                    forwarded flits of every kind and hop; the own response in the
-                                                                    first free slot after 40 forwarded flits; a second request
-                                                                    answered in place with an error; the ring side on ``clk`` in
-                                                                    test mode (see below)
-``+test=meeting``                                                   flags without an arm; a swap after ``ARM_SWAP``; flags on every  Coefficient sets and the swap,
-                                                                    vector while the ring writes a new shadow set (no swap);         Meeting requests
-                                                                    ``OVERRIDE`` disarming; an update under ``OVERRIDE`` with a
-                                                                    swap armed (``DROPPED``, shadow words unchanged, still armed,
-                                                                    then the swap); ``DROPPED`` cleared by the next start
-``+test=load``                                                      requests aimed into an update's load (see below): ``ARM_SWAP``   Coefficient sets and the swap,
-                                                                    held, and ``OVERRIDE`` set during the load                       Meeting requests
-``+test=core_reset``                                                ``rst_n`` alone in a stream, with an update running and a        Resets, Ring flits
-                                                                    ``CONTROL`` write in flight (error, not replayed); forwarding
-                                                                    and the in-place error during the reset; a vector in the first
-                                                                    cycle out of reset; every core register cleared; a second reset
-                                                                    with a capture read in flight (error); ``stream_gaps`` again
-                                                                    from its start, which needs a zero history and set; two more
-                                                                    resets, with a request in ring cycle 3 after ``rst_n`` rises
-                                                                    refused in place and one in ring cycle 4 served
-``+test=ring_reset``                                                ``ring_rst_n`` alone during ``stream_workload`` with an update   Resets
-                                                                    running; a request lost without response; flits dropped;
-                                                                    ``ring_out_valid`` low; a request and a forwarded flit in the
-                                                                    first ring cycles out of reset; the stream, the update and
-                                                                    ``CONTROL`` unaffected
-==================================================================  ===============================================================  ==================================
+=======================================================================================  ===============================================================  ==================================
+plusargs                                                                                 what the run checks                                              rules (interface section)
+=======================================================================================  ===============================================================  ==================================
+``+test=workload``                                                                       ``stream_workload`` (2,000 vectors, one every two cycles) after  Sample stream, Coefficient sets
+                                                                                         the stream-case setup, with an update started and dropped by     and the swap, Update
+                                                                                         ``OVERRIDE`` so that the capture and walk run under it; every
+                                                                                         output, ``STATUS`` during the stream, ``SWAP_COUNT`` and
+                                                                                         ``ACTIVE`` after it; the throughput and latency figures
+``+test=update +case=update_coupled +again``                                             the update-case protocol after a random shadow set written with  Update, Registers, Meeting
+                                                                                         ``OVERRIDE`` set: outputs during the capture, ``START_UPDATE``   requests
+                                                                                         and ``CAPTURE_DATA`` refused during the update, ``PHASE`` never
+                                                                                         going back, ``STATUS`` ``DONE`` and armed, ``UPDATE_CYCLES``,
+                                                                                         every shadow word against ``.words``, ``ACTIVE`` still zero,
+                                                                                         the swap at the next flag and ``ACTIVE`` equal to the words, 23
+                                                                                         capture rows read back (every macro) against the errors;
+                                                                                         ``update_ns``; then the same case again without a reset (see
+                                                                                         below)
+``+test=update +case=update_zero,update_constant,update_paced``                          the same for two corner captures and for a capture at random     Update, Meeting requests
+                                                                                         gaps, during which the walk keeps up with the capture, each
+                                                                                         from its own reset
+``+test=update +case=update_fullscale,update_common,update_abort,update_abort_mirror``   the same for two more corner captures, and two aborted updates   Update, Coefficient sets and the
+                                                                                         with a swap armed before them and the case's flags cleared:      swap
+                                                                                         ``ABORTED`` and still armed, the shadow set unchanged, then
+                                                                                         that set swapped in at the next flag; the mirror image of
+                                                                                         ``update_abort`` must give the same ``UPDATE_CYCLES`` as
+                                                                                         ``update_abort``
+``+test=stream +case=stream_gaps``                                                       gaps of 1 to 39 cycles, two-cycle bursts and flags that must     Sample stream, Coefficient sets
+                                                                                         not swap; ``SWAP_COUNT`` 1 and ``ACTIVE`` after the stream       and the swap
+``+test=stream +case=stream_swap``                                                       the swap boundary at the first flagged vector                    Coefficient sets and the swap
+``+test=registers``                                                                      every register read at once after reset (``SHADOW`` and          Registers, Ring flits, Meeting
+                                                                                         ``ACTIVE`` all zero); 28 unmapped addresses read and written;    requests, Ports
+                                                                                         writes to the read-only registers; ``CONTROL``, ``CAPTURE_ROW``
+                                                                                         and ``SHADOW`` (sign extension, refusal with ``OVERRIDE``
+                                                                                         clear); arming by ``ARM_SWAP`` and disarming by a shadow write
+                                                                                         and by setting ``OVERRIDE``; a forwarded write not executed; 64
+                                                                                         forwarded flits of every kind and hop; the own response in the
+                                                                                         first free slot after 40 forwarded flits; a second request
+                                                                                         answered in place with an error; the ring side on ``clk`` in
+                                                                                         test mode (see below)
+``+test=meeting``                                                                        flags without an arm; a swap after ``ARM_SWAP``; flags on every  Coefficient sets and the swap,
+                                                                                         vector while the ring writes a new shadow set (no swap);         Meeting requests
+                                                                                         ``OVERRIDE`` disarming; an update under ``OVERRIDE`` with a
+                                                                                         swap armed (``DROPPED``, shadow words unchanged, still armed,
+                                                                                         then the swap); ``DROPPED`` cleared by the next start
+``+test=load``                                                                           requests aimed into an update's load (see below): ``ARM_SWAP``   Coefficient sets and the swap,
+                                                                                         held, ``OVERRIDE`` set during the load, and, with the ring side  Meeting requests
+                                                                                         on ``clk``, a shadow write held until the load has ended
+``+test=core_reset``                                                                     ``rst_n`` alone in a stream, with an update running and a        Resets, Ring flits
+                                                                                         ``CONTROL`` write in flight (error, not replayed); forwarding
+                                                                                         and the in-place error during the reset; a vector in the first
+                                                                                         cycle out of reset; every core register cleared; a second reset
+                                                                                         with a capture read in flight (error); ``stream_gaps`` again
+                                                                                         from its start, which needs a zero history and set; two more
+                                                                                         resets, with a request in ring cycle 3 after ``rst_n`` rises
+                                                                                         refused in place and one in ring cycle 4 served
+``+test=ring_reset``                                                                     ``ring_rst_n`` alone during ``stream_workload`` with an update   Resets
+                                                                                         running; a request lost without response; flits dropped;
+                                                                                         ``ring_out_valid`` low; a request and a forwarded flit in the
+                                                                                         first ring cycles out of reset; the stream, the update and
+                                                                                         ``CONTROL`` unaffected
+=======================================================================================  ===============================================================  ==================================
+
+With ``+again`` every case of the run is run a second time straight after
+the first, without a reset, so that a second update must start after a
+finished one. The second pass writes ``CONTROL`` = 0 instead of 1, which keeps
+every prediction zero with the first pass's set active, so the case's errors,
+words and ``UPDATE_CYCLES`` still hold. ``ACTIVE`` before the swap must then
+hold the first pass's set, and ``SWAP_COUNT`` must read 2.
+
+In every update run, the cases sent at the plan's rate write their rows in
+the same cycles. All of them that load must then give the same
+``UPDATE_CYCLES``, and so must all of them that abort, since every aborting
+case fails at the same solver operation (interface, Update). In the bench
+check of Run times that was 26,383 for a load and 25,038 for an abort.
 
 Requests during a load
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -436,12 +463,12 @@ within a window of 21 ns at a known time. The ``load`` run finds that time
 from the design itself. It first measures how long a ``CONTROL`` write takes
 from ``ring_in`` to the first vector computed with ``CANCEL_ENABLE`` changed
 (six writes, 12 to 14 cycles in the run below). It then runs
-``update_coupled`` three times, each from a reset and with identical stimulus.
+``update_coupled`` four times, each from a reset and with identical stimulus.
 The case's vectors are sent with their flags cleared and are followed by
 random vectors, every one flagged, so that the swap that follows the load
 marks the load's end to within two cycles:
 
-* pass 0 finds the flagged vector at which the swap happens (26,308 cycles
+* pass 0 finds the flagged vector at which the swap happens (26,388 cycles
   after row 0);
 * pass 1 sends ``ARM_SWAP`` to reach the core in the middle of the load. It
   must be held, so the swap must happen at exactly the same vector as in pass
@@ -450,11 +477,50 @@ marks the load's end to within two cycles:
 * pass 2 sets ``OVERRIDE`` so that it reaches the core early in the load. The
   load must finish (``DONE``, not ``DROPPED``, every word written), must not
   arm, and no flag may swap. A shadow write sent right after it must take
-  effect, and ``ARM_SWAP`` then swaps the loaded set.
+  effect, and ``ARM_SWAP`` then swaps the loaded set;
+* pass 3 does what pass 2 does with the ring side on ``clk`` (see Test mode).
 
 The run reports where each request landed. In the run below they reached the
-core at about cycles 26,296 and 26,291, inside the load, which ends a few
-cycles before 26,308.
+core at about cycles 26,377 and 26,372, inside the load, which ends a few
+cycles before 26,388.
+
+The shadow write of pass 2 reached the core 32 cycles after the ``CONTROL``
+write (about cycle 26,404), after the load had ended. On ``ring_clk`` two
+requests for this slave reach the core at least one register access apart
+(7 ring cycles, about 31 ``clk`` cycles), because the slave holds one request
+at a time. The shadow write must find ``OVERRIDE`` set, or it is refused, and
+``OVERRIDE`` must not be set when the load starts, or nothing is loaded. A
+shadow write can therefore meet a load on ``ring_clk`` only when the load
+lasts more than about 31 cycles, which it does not at L = 2 or 3 (24 and 28
+cycles).
+
+Pass 3 therefore switches the ring side to ``clk`` (``test_mode`` high,
+``scan_en`` low) before ``START_UPDATE``, and drives and samples ``ring_in``
+and ``ring_out`` on ``clk``. There a request is answered after 11 cycles, and
+the second of two requests sent back to back after 13, because it waits for
+the first one's handshake to return. The pass measures the second time on a
+``CONTROL`` write and a write of the last shadow word outside any load. It
+then sends a ``CONTROL`` write that sets ``OVERRIDE`` at the estimated start
+of the load, 3 + 16 + 4L cycles before the swap of pass 0, and the same
+shadow write right after its response. The checks are these:
+
+* the shadow write's response comes later than outside a load, so it was held;
+* ``STATUS`` reads ``DONE`` alone after the update, so ``OVERRIDE`` came after
+  the load had started and the load did not arm;
+* every shadow word holds the load's value except the last one, which holds
+  the ring's value, so the held write took effect after the load's own write
+  of that word;
+* ``ACTIVE`` stays zero, and ``ARM_SWAP`` then swaps in the set as read.
+
+In the run below the shadow write was sent 13 cycles after the estimated
+start and answered after 18 cycles, against 13 outside a load. The pass
+switches back to ``ring_clk`` under ring reset, as the ``registers`` run does,
+before it reads the registers.
+
+The ``load`` run also passed on the block built at L = 3 the way
+``scripts/update_at_three_taps.sh`` builds it, with ``update_coupled``
+generated at L = 3. There the shadow write was answered after 22 cycles. That
+run is not part of the bench check.
 
 Test mode
 ~~~~~~~~~
@@ -472,7 +538,9 @@ edge of ``clk``, so that the ring side's clock sees no glitch, and releases
   cycles after each response. Each took 11 cycles in the ``registers`` run.
 
 The switch back is made the same way under ``ring_rst_n``, and the value
-written in test mode must then read back over the ring on ``ring_clk``. The
+written in test mode must then read back over the ring on ``ring_clk``. Pass 3
+of the ``load`` run switches the same way and runs a whole update with the ring
+side on ``clk`` (see Requests during a load). The
 number of cycles before the ring side leaves reset in test mode is not
 judged.
 
@@ -548,35 +616,57 @@ a case that does not exist                     ``test=stream``             canno
                                                                            expected 00a0
 ``+period_ns=3.3``, so that ``rst_n`` rises     ``test=core_reset``         ``rst_n`` rose 1.100 ns into its ring cycle, too late
 late in its ring cycle                                                     to count from it
+solver: a word below −2048 sets the abort but  ``test=update``,            ``update_abort_mirror``: ``UPDATE_CYCLES`` 26358,
+lets the solve go on to its end                ``case=update_abort,``      ``update_abort`` gave 25038 with its rows in the
+                                               ``update_abort_mirror``     same cycles
+update control: a ring shadow write accepted   ``test=load``               test mode: shadow write sent 13 cycles into the
+during a load (``ARM_SWAP`` still held)                                    load answered after 13 cycles, not held (13
+                                                                           outside a load)
+solver: ``busy`` not cleared at the end of a   ``test=update``,            the update did not end
+solve                                          ``case=update_coupled``,
+                                               ``again``
 =============================================  ==========================  =====================================================
 
-The last three rows were run later, on the RTL at L = 2, with the bench binary
-of the sign-off bench check started from a scratch directory that held a
-damaged copy of ``tests/cases``. The checks of test mode, of the core reset's
-release on the ring side and of ``update_paced`` were seen to fail on the
-mutants that they were written for (see Mutants).
+The last three rows were edits of a copy of the RTL at L = 2 in a build folder
+(the solver's ``WORD`` state going to ``NEXT`` instead of ``FINISH`` for a
+negative word, ``ring_load_accept`` true in the load phase for writes, and
+the solver's ``CLOSE`` state without its clear of ``busy``),
+built with Verilator as ``scripts/update_at_three_taps.sh`` builds the bench.
+An edit that let the load station see a held shadow write during the load,
+while the request was still answered after it, passed the ``load`` run. The
+write is then repeated once the load has ended, and the earlier copies lose
+to the solver's words, so that edit changes nothing at the ports.
+
+The three rows before those were run later than the first ones, on the RTL
+at L = 2, with the bench binary of the sign-off bench check started from a
+scratch directory that held a damaged copy of ``tests/cases``. The checks of
+test mode, of the core reset's release on the ring side and of
+``update_paced`` were seen to fail on the mutants that they were written for
+(see Mutants).
 
 Run times
 ~~~~~~~~~
 
-The eleven runs took 8.1 s together on the RTL, run one after another from
-the bench binary of the sign-off bench check (8.5 s in that check's own
-figure). The update runs and ``load`` take 6.5 s of it. A repeat of the same
-runs on the shared host gave times up to a second apart for single runs.
+The eleven runs took 8.2 s together in the sign-off bench check
+(``--only lock,design,bench -j 2``), by the wall times that the simulator
+printed for each run. The update runs and ``load`` take 7.0 s of it. A repeat
+of the same runs on the shared host gave times up to a second apart for
+single runs.
 
-=================================================================  ======
-run                                                                 s
-=================================================================  ======
-``test=update,case=update_coupled``                                 0.73
-``test=update,case=update_zero,update_constant,update_paced``       2.47
-``test=update,case=update_fullscale,update_common,update_abort``    1.84
-``test=load``                                                       1.48
-the seven other runs                                                1.59
-=================================================================  ======
+==========================================================================================  ======
+run                                                                                         s
+==========================================================================================  ======
+``test=update,case=update_coupled,again``                                                   1.15
+``test=update,case=update_zero,update_constant,update_paced``                               1.68
+``test=update,case=update_fullscale,update_common,update_abort,update_abort_mirror``        2.50
+``test=load``                                                                               1.67
+the seven other runs                                                                        1.17
+==========================================================================================  ======
 
-The bench check, with its build on four threads, took about one minute. The
-runs also passed with every register and memory of the RTL started from
-random values (``+verilator+rand+reset+2``, seeds 2 and 3).
+The bench check took 135 s, most of it the build on two threads. The
+eleven runs also passed with every register and memory of the RTL started
+from random values (``+verilator+rand+reset+2``, seeds 2 and 3), on a build
+of the bench made as ``scripts/update_at_three_taps.sh`` makes it.
 
 Mutants
 ~~~~~~~
@@ -599,13 +689,34 @@ number  mutant                                                      answer
 30      solver: ``busy`` never falls after a solve                  changes only a clock-gate enable
 104     core reset into the ring domain: first synchronizer stage   caught by ``test=core_reset`` (ring cycle 3)
         stuck at 1
-110     solver: the upper bound of the ratio check stuck true       changes only the cycle of some aborts
+110     solver: the upper bound of the ratio check stuck true       survives, cannot be reached (no capture gives a
+                                                                    ratio of 512)
 ======  ==========================================================  ==================================================
 
 Run again on the bench described here, the check caught 29 of 30 and 19 of
 20 (one more proved equivalent), with 15 and 110 as the only survivors.
 The RTL of other units had changed between the two runs, and mutant 30 was
 no longer in the second draw.
+
+The RTL has changed since (the solver among it), and the draw with it. On
+the RTL as it stood for the additions above, the check was run twice
+(``--only coverage,mutants -j 4``, about 9 minutes each):
+
+====================================  ===========  ===========  =======================
+bench                                 all          control      survivors
+====================================  ===========  ===========  =======================
+without the ``+again`` run            28 of 30     19 of 20     15, 27 (all), 109
+                                                                (control)
+with every addition above             29 of 30     19 of 20     15 (all), 108 (control)
+====================================  ===========  ===========  =======================
+
+Mutants 109 and 108 of these draws are mutant 110 of the earlier ones, the
+upper bound of the ratio check, and the numbers move with the bench. Mutant
+27 of the first draw (28 of the second) is new: the ``CLOSE`` arm of the
+solver never clears ``busy``, and the solver now ignores ``start`` while
+``busy`` is set, so a second update hangs in its solve. No run had started a
+second update without a reset in between. The ``+again`` run does, and
+caught it.
 
 Mutant 22 leaves the ring side without any clock in test mode. Mutant 104
 lets the ring side see the core leave reset one ring cycle early, so the
@@ -615,15 +726,21 @@ a read by one cycle. A readback is always alone, and at 400 MBaud the walk
 has fallen far behind the capture before row 2560, so only a capture that
 the walk keeps up with shows it.
 
-Mutant 15 matters only while a readback and walk reads are in flight
-together. ``CAPTURE_DATA`` is refused while ``STATUS.BUSY`` is set, which
-covers the whole walk, and the slave passes on one request at a time, so a
-readback has returned before ``START_UPDATE`` can reach the core. A ring
-reset drops a readback's response but not the read itself. In the
-``registers`` run, a read of ``CAPTURE_DATA`` from the macro farthest east
-took 4 ring cycles longer than a read of ``SHADOW``, while a ring reset held
-for its 16 ns minimum and the 4 ring cycles to leave it take longer than
-that before the next request can reach the core.
+Mutant 15 needs walk reads still outstanding when a readback is issued, and
+no input sequence gives that. The walk is held off while a readback waits or
+is in flight, so the walk reads would have to be issued first. Walk reads are
+issued only while ``STATUS.BUSY`` is set, and a ``CAPTURE_DATA`` request
+decoded while ``BUSY`` is set is refused, so the readback would have to be
+decoded before the update starts. The slave and the core domain hold one
+request at a time, so ``START_UPDATE`` can only be decoded after the readback
+has been answered. With no update running, nothing holds a readback back,
+and it is issued and returns within a few cycles. A ring reset drops the
+readback's response but not the read, and holding the ring reset for its
+16 ns minimum and leaving it take about 36 ``clk`` cycles, longer than the
+read. Test mode shortens a request to 11 cycles
+but does not change this order. The count of outstanding reads in the
+condition is therefore 1 whenever the readback flag is set, and the mutant
+changes nothing at the ports. No run was added for it.
 
 Mutant 30 touches a signal that only enables the solver's clock gate,
 together with ``start`` and ``reset``. Held high after a solve, it clocks the
@@ -634,34 +751,38 @@ inputs, with their valid flags, before any of them is used. Only power
 changes.
 
 Mutant 110 lets a back-substituted ratio of 512 or more (2^33 in units of
-2^−24) pass the write stage. The word stage then aborts the solve one cycle
-later with the same result (``ABORTED``, no word written), because the
-rounded word is far outside [−2048, 2047]. The word check would wrongly pass
-a ratio only from about 2,046 on, where its 22-bit field wraps. No ratio
-gets there. Every quotient stays below 512 by the divider's range check,
-every element of L is at most about 256 because every pivot is at least
-δ = 256 and every normalized diagonal is below 2^24, and the first column of
-L is at most 128. Each back step therefore stays below 1,536. What remains
-is one cycle at the end of such an aborted solve, which moves
-``UPDATE_CYCLES`` and the fall of ``BUSY`` by one, and the interface fixes
-neither to the cycle.
+2^−24) pass the write stage, and the word stage then aborts the solve one
+cycle later with the same result. No capture gives such a ratio. B solves
+the regularized least-squares problem of predicting a pair's errors from the
+previous errors of all pairs, with δ on the diagonal, and the taps solve the
+same problem for what B leaves, with the rows before row 0 and after row
+4,095 taken as zero. For such a problem every coefficient is at most
+\|f\| / (2 √δ), where \|f\|² is the target's sum of squares in normalized
+units. That sum is below 2^24, so every back-step ratio stays below 128, plus
+rounding. A search on the solver model (not kept in the repository) agreed:
+sparse captures built at that bound, with pair 1 at 8 on four rows and pair 0
+at 2,047 on the next row, reached 127.94, and 60 random sparse captures,
+each improved over 60 steps, reached no more. Only the word check can abort a
+back step of a real capture, so the order of the ratio and word checks
+cannot be seen at the ports. The bench checks what the ports can show: the
+``update_abort_mirror`` case aborts at the same operation as
+``update_abort`` on the other side of the word format, and both must give the
+same ``UPDATE_CYCLES`` (interface, Update).
 
-A ring write to ``SHADOW`` held during a load cannot be reached through the
-ports at L = 2 either. The load writes its 24 words in 24 cycles. The shadow
-write must find ``OVERRIDE`` set or it is refused, and ``OVERRIDE`` must not be
-set when the load starts or the result is dropped and nothing is loaded. A
-``CONTROL`` write must therefore set ``OVERRIDE`` inside the load and the
-shadow write must follow it within the same 24 cycles. The slave holds one
-request at a time, and a register access takes 7 ring cycles (31 ``clk``
-cycles). In pass 2 of the ``load`` run, the shadow write sent in the ring
-cycle after the ``CONTROL`` write's response reached the core 32 cycles after
-it (about cycles 26,291 and 26,323), after the load had ended.
+A ring write to ``SHADOW`` held during a load is reached only with the ring
+side on ``clk`` (see Requests during a load), and is now checked there by
+pass 3 of the ``load`` run.
 
 Not checked
 ~~~~~~~~~~~
 
-* A ring write to ``SHADOW`` held during a load, which the ports cannot
-  reach (see Mutants).
+* A ring write to ``SHADOW`` held during a load with the ring side on
+  ``ring_clk``, where the ports cannot reach it at L = 2 or 3. It is checked
+  with the ring side on ``clk`` only (see Requests during a load).
+* The order of the range check and the word check of a back step, and so the
+  cycle at which a ratio of 512 or more ends the solve. No capture gives such
+  a ratio (see Mutants).
+* An update dropped under ``OVERRIDE`` whose solve would have aborted.
 * The order of a capture write and a walk read in one cycle. It is internal
   and shows only through correct update results, which ``update_paced``
   checks with the two meeting at every offset.
@@ -672,9 +793,12 @@ Not checked
   the write had not reached the core (``CAPTURE_ROW`` read 0).
 * Scan, which the bench holds low. ``scan_out`` is not judged, since it is
   tied low in the RTL but carries the chains after stitching. Test mode is
-  checked only for the ring side on ``clk``, with ``scan_en`` low.
-* Two updates in a row without a reset between them. Every update case and
-  every pass of ``load`` starts from its own reset.
+  checked only with ``scan_en`` low: register accesses in the ``registers``
+  run and an update in pass 3 of the ``load`` run.
+* Two updates in a row without a reset between them, except for
+  ``update_coupled`` in the ``+again`` run, whose second pass has
+  ``CANCEL_ENABLE`` clear. Every other update case and every pass of ``load``
+  starts from its own reset.
 * The data of a read refused with an error, which the interface leaves open.
 * Writes of ``CONTROL`` bits above bit 1 and of ``CAPTURE_ROW`` bits above bit
   11, whose read-back the interface does not give.

@@ -1235,11 +1235,36 @@ module axc_tb;
     end
   endtask
 
+  // Cases sent at the plan's rate write their rows in the same cycles, so every
+  // one that loads must give the same UPDATE_CYCLES, and so must every one that
+  // aborts (all aborting cases fail at the same solver operation).
+  int plan_rate_cycles [2] = '{-1, -1};
+  string plan_rate_case [2];
+
+  function automatic void same_cycles_expect(string name, bit abort, int cycles);
+    if (plan_rate_cycles[abort] < 0) begin
+      plan_rate_cycles[abort] = cycles;
+      plan_rate_case[abort] = name;
+    end else if (cycles != plan_rate_cycles[abort]) begin
+      fail($sformatf("%s: UPDATE_CYCLES %0d, %s gave %0d with its rows in the same cycles", name,
+                     cycles, plan_rate_case[abort], plan_rate_cycles[abort]));
+    end
+  endfunction
+
   // Every update case starts from a random shadow set written over the ring,
   // which a load must replace and an abort must keep. Before an aborting case
   // the swap is also armed and the case's flags are cleared, so that the arm
   // must outlast the abort.
-  task automatic run_update_case(string name);
+  //
+  // With +again each case runs a second time straight after the first, without
+  // a reset, so that the solver must start again after a finished solve. The
+  // second pass clears CANCEL_ENABLE, which keeps every prediction zero with
+  // the first pass's set active, so the case's errors and words still hold.
+  Setting previous_active;
+  int previous_swaps;
+  int previous_result;
+
+  task automatic run_update_case(string name, bit again);
     Setting expected;
     Setting preload;
     Vector list[$];
@@ -1251,8 +1276,19 @@ module axc_tb;
     realtime done_time;
     int cycles;
 
-    reset_all();
-    read_taps();
+    if (!again) begin
+      reset_all();
+      read_taps();
+      previous_active = zero_setting(1'b1);
+      previous_swaps = 0;
+      previous_result = 0;
+    end else begin
+      send_queue.delete();
+      accepted_log.delete();
+      checked_count = 0;
+      model_reset();
+      note($sformatf("%s again, without a reset", name));
+    end
     usable = read_words(name, ".words", expected, abort);
     read_vectors(name, list);
     if (!(usable || abort) || list.size() < CAPTURE_ROWS) begin
@@ -1271,11 +1307,11 @@ module axc_tb;
       reg_write(ADDR_COMMAND, ARM_SWAP);
       foreach (list[i]) list[i].frame = 1'b0;
     end
-    reg_write(ADDR_CONTROL, CANCEL_ENABLE);
-    status_expect(abort ? SWAP_ARMED : 0, "before the update");
+    reg_write(ADDR_CONTROL, again ? 0 : CANCEL_ENABLE);
+    status_expect((abort ? SWAP_ARMED : 0) | previous_result, "before the update");
 
     // capture
-    current_setting = zero_setting(1'b1);
+    current_setting = zero_setting(!again);
     start_update_and_wait_busy();
     foreach (list[i]) send_queue.push_back(list[i]);
     while (accepted_log.size() == 0) @(posedge clk);
@@ -1298,6 +1334,7 @@ module axc_tb;
     if (cycles == 0 || real'(cycles) * clk_period > done_time - first_time)
       fail($sformatf("UPDATE_CYCLES %0d does not fit the %0.1f ns seen at the ports", cycles,
                      done_time - first_time));
+    if (at_plan_rate) same_cycles_expect(name, abort, cycles);
     if (!abort && at_plan_rate) begin
       if (done_time - first_time > update_ns) update_ns = done_time - first_time;
       if (cycles > update_register_cycles) update_register_cycles = cycles;
@@ -1306,15 +1343,19 @@ module axc_tb;
     // words, then the swap at the next flag
     if (abort) words_expect(ADDR_SHADOW, preload, "SHADOW after an abort");
     else words_expect(ADDR_SHADOW, expected, "SHADOW");
-    words_expect(ADDR_ACTIVE, zero_setting(1'b1), "ACTIVE before the swap");
-    expect_change(abort ? preload.copy() : expected.copy(), 1'b1);
+    words_expect(ADDR_ACTIVE, previous_active, "ACTIVE before the swap");
+    previous_active = abort ? preload.copy() : expected.copy();
+    previous_active.cancel = !again;
+    expect_change(previous_active.copy(), 1'b1);
     settle_change();
     send_random(24, 1, 1'b1, 1'b0);
     wait_stream(400);
     if (change_vector == null) fail("no swap at the first flag after the update");
-    reg_expect(ADDR_SWAP_COUNT, 1, "SWAP_COUNT");
-    status_expect(abort ? ABORTED : DONE, "after the swap");
-    words_expect(ADDR_ACTIVE, abort ? preload : expected, "ACTIVE");
+    previous_swaps++;
+    previous_result = abort ? ABORTED : DONE;
+    reg_expect(ADDR_SWAP_COUNT, previous_swaps, "SWAP_COUNT");
+    status_expect(previous_result, "after the swap");
+    words_expect(ADDR_ACTIVE, previous_active, "ACTIVE");
 
     capture_readback(list);
     note($sformatf("%s: %0d vectors checked", name, checked_count));
@@ -1563,11 +1604,9 @@ module axc_tb;
     end
   endtask
 
-  task automatic ring_on_clk();
-    logic [31:0] seen;
-    int delay;
-
-    // switch under ring reset, with ring_clk held low
+  // The switch is made under ring reset with ring_clk held low, so that the
+  // ring side's clock sees no glitch.
+  task automatic test_mode_enter();
     ring_claim();
     ring_reset_fall();
     repeat (4) @(posedge ring_clk);
@@ -1579,6 +1618,28 @@ module axc_tb;
     repeat (8) @(negedge clk);
     ring_rst_n = 1'b1;
     repeat (8) @(negedge clk);
+  endtask
+
+  task automatic test_mode_leave();
+    @(negedge clk);
+    ring_rst_n = 1'b0;
+    ring_fall = ring_cycle;
+    ring_ready = NEVER;
+    repeat (8) @(negedge clk);
+    test_mode = 1'b0;
+    ring_clock_stop = 1'b0;
+    ring_watch = 1'b1;
+    repeat (8) @(posedge ring_clk);
+    ring_reset_rise();
+    repeat (16) @(posedge ring_clk);
+    ring_busy = 1'b0;
+  endtask
+
+  task automatic ring_on_clk();
+    logic [31:0] seen;
+    int delay;
+
+    test_mode_enter();
 
     // forwarding, a read, a write and its read-back
     clk_flit(make_flit(READ_RESPONSE, 1'b0, 1, ADDR_ID, 'h1234), 4, seen, delay);
@@ -1592,19 +1653,7 @@ module axc_tb;
     clk_access(make_flit(READ_REQUEST, 1'b0, 0, ADDR_CAPTURE_ROW, 0),
                make_flit(READ_RESPONSE, 1'b0, 0, ADDR_CAPTURE_ROW, 'h2a5));
 
-    // back to ring_clk, again under ring reset
-    @(negedge clk);
-    ring_rst_n = 1'b0;
-    ring_fall = ring_cycle;
-    ring_ready = NEVER;
-    repeat (8) @(negedge clk);
-    test_mode = 1'b0;
-    ring_clock_stop = 1'b0;
-    ring_watch = 1'b1;
-    repeat (8) @(posedge ring_clk);
-    ring_reset_rise();
-    repeat (16) @(posedge ring_clk);
-    ring_busy = 1'b0;
+    test_mode_leave();
     reg_expect(ADDR_CAPTURE_ROW, 'h2a5, "CAPTURE_ROW written in test mode");
     reg_expect(ADDR_ID, 'hac00 + taps, "ID after test mode");
     ring_quiet(10);
@@ -1870,6 +1919,114 @@ module axc_tb;
     ring_quiet(20);
   endtask
 
+  // On ring_clk two requests reach the core about 31 cycles apart, more than a
+  // load lasts, so a shadow write after a CONTROL write that sets OVERRIDE
+  // inside the load always comes too late. With the ring side on clk (test
+  // mode, scan_en low) they are about 12 cycles apart, and the shadow write
+  // lands in the load. It must be held until the load ends, answered after
+  // that, and then written.
+  task automatic load_pass_on_clk(input Setting expected, ref Vector list[$]);
+    logic [31:0] seen;
+    logic [31:0] shadow_request;
+    int normal_delay;
+    int control_delay;
+    int shadow_delay;
+    int shadow_value;
+    longint first_cycle;
+    longint load_start;
+    longint control_sent;
+    longint shadow_sent;
+    Setting loaded;
+
+    reset_all();
+    read_taps();
+    data_state = 64'h2545_f491_4f6c_dd1d;
+    reg_write(ADDR_CONTROL, CANCEL_ENABLE);
+    current_setting = zero_setting(1'b1);
+    test_mode_enter();
+
+    // The second of two requests sent back to back waits for the handshake of
+    // the first to return, so the time of a shadow write outside a load is
+    // measured the same way.
+    clk_flit(make_flit(WRITE_REQUEST, 1'b0, 0, ADDR_CONTROL, CANCEL_ENABLE | OVERRIDE), 100, seen,
+             control_delay);
+    if (control_delay < 0 || seen != make_flit(WRITE_RESPONSE, 1'b0, 0, ADDR_CONTROL, 0))
+      fail($sformatf("test mode: CONTROL write answered with %s",
+                     control_delay < 0 ? "nothing" : show_flit(seen)));
+    clk_flit(make_flit(WRITE_REQUEST, 1'b0, 0, ADDR_SHADOW + words - 1, 0), 100, seen, normal_delay);
+    if (normal_delay < 0 || seen != make_flit(WRITE_RESPONSE, 1'b0, 0, ADDR_SHADOW + words - 1, 0))
+      fail($sformatf("test mode: shadow write outside a load answered with %s",
+                     normal_delay < 0 ? "nothing" : show_flit(seen)));
+    repeat (20) @(negedge clk);
+    clk_access(make_flit(WRITE_REQUEST, 1'b0, 0, ADDR_CONTROL, CANCEL_ENABLE),
+               make_flit(WRITE_RESPONSE, 1'b0, 0, ADDR_CONTROL, 0));
+
+    // the update
+    clk_access(make_flit(WRITE_REQUEST, 1'b0, 0, ADDR_COMMAND, START_UPDATE),
+               make_flit(WRITE_RESPONSE, 1'b0, 0, ADDR_COMMAND, 0));
+    clk_access(make_flit(READ_REQUEST, 1'b0, 0, ADDR_STATUS, 0),
+               make_flit(READ_RESPONSE, 1'b0, 0, ADDR_STATUS, BUSY | 2));
+    foreach (list[i]) begin
+      Vector v = new;
+      v.data = list[i].data;
+      v.gap = list[i].gap;
+      v.index = i;
+      v.reference = 1'b1;
+      v.reference_decision = list[i].reference_decision;
+      v.reference_error = list[i].reference_error;
+      v.reference_soft = list[i].reference_soft;
+      send_queue.push_back(v);
+    end
+    for (int i = 0; i < 20000; i++) begin
+      Vector v = random_vector(1'b1, 1);
+      v.index = list.size() + i;
+      send_queue.push_back(v);
+    end
+    while (accepted_log.size() == 0) @(posedge clk);
+    first_cycle = accepted_log[0].sent;
+
+    // OVERRIDE sent as the load starts, the shadow write right after its
+    // response. The swap of the first pass follows the last word by about 3
+    // cycles.
+    load_start = first_cycle + load_reference - 3 - words;
+    while (cycle < load_start) @(negedge clk);
+    control_sent = cycle + 1;
+    clk_flit(make_flit(WRITE_REQUEST, 1'b0, 0, ADDR_CONTROL, CANCEL_ENABLE | OVERRIDE), 100, seen,
+             control_delay);
+    if (control_delay < 0 || seen != make_flit(WRITE_RESPONSE, 1'b0, 0, ADDR_CONTROL, 0))
+      fail($sformatf("test mode: CONTROL write during the load answered with %s",
+                     control_delay < 0 ? "nothing" : show_flit(seen)));
+    shadow_value = (expected.word[words - 1] ^ 'h3c3) & 'hfff;
+    shadow_request = make_flit(WRITE_REQUEST, 1'b0, 0, ADDR_SHADOW + words - 1, shadow_value);
+    shadow_sent = cycle + 1;
+    clk_flit(shadow_request, 200, seen, shadow_delay);
+    note($sformatf("test mode: CONTROL sent %0d cycles after the estimated load start and answered after %0d cycles, SHADOW[%0d] sent %0d cycles after that start and answered after %0d cycles (%0d outside a load)",
+                   control_sent - load_start, control_delay, words - 1, shadow_sent - load_start,
+                   shadow_delay, normal_delay));
+    if (shadow_delay < 0 || seen != make_flit(WRITE_RESPONSE, 1'b0, 0, ADDR_SHADOW + words - 1, 0))
+      fail($sformatf("test mode: shadow write during the load answered with %s",
+                     shadow_delay < 0 ? "nothing" : show_flit(seen)));
+    else if (shadow_delay <= normal_delay)
+      fail($sformatf("test mode: shadow write sent %0d cycles into the load answered after %0d cycles, not held (%0d outside a load)",
+                     shadow_sent - load_start, shadow_delay, normal_delay));
+
+    // back on ring_clk: loaded, not armed, the ring's word on top
+    repeat (400) @(posedge clk);
+    send_queue.delete();
+    wait_stream(200);
+    test_mode_leave();
+    status_expect(DONE, "after the load with a shadow write held");
+    reg_expect(ADDR_SWAP_COUNT, 0, "SWAP_COUNT after a load under OVERRIDE");
+    loaded = expected.copy();
+    loaded.word[words - 1] = sext12(12'(shadow_value));
+    words_expect(ADDR_SHADOW, loaded, "SHADOW after a held write");
+    words_expect(ADDR_ACTIVE, zero_setting(1'b1), "ACTIVE");
+    reg_write(ADDR_COMMAND, ARM_SWAP);
+    swap_now(loaded, 16);
+    words_expect(ADDR_ACTIVE, loaded, "ACTIVE");
+    ring_quiet(20);
+  endtask
+
   task automatic test_load();
     Setting expected;
     Vector list[$];
@@ -1885,6 +2042,7 @@ module axc_tb;
     load_pass(0, expected, list, 0, 1'b0);
     load_pass(1, expected, list, -words / 2 - 2, 1'b0);
     load_pass(2, expected, list, -words + 6, 1'b1);
+    load_pass_on_clk(expected, list);
   endtask
 
   // RESETS IN TRAFFIC
@@ -2160,7 +2318,10 @@ module axc_tb;
 
   initial begin
     wait (selected == 3);
-    foreach (case_names[i]) run_update_case(case_names[i]);
+    foreach (case_names[i]) begin
+      run_update_case(case_names[i], 1'b0);
+      if ($test$plusargs("again")) run_update_case(case_names[i], 1'b1);
+    end
     end_run();
   end
 
@@ -2218,7 +2379,7 @@ module axc_tb;
           start = i + 1;
         end
     end
-    limit_ns = 100000.0 + 150000.0 * names.size();
+    limit_ns = 100000.0 + 150000.0 * names.size() * ($test$plusargs("again") ? 2 : 1);
     if (test_name == "load") limit_ns = 500000.0;
     if (test_name == "meeting") limit_ns = 250000.0;
     void'($value$plusargs("watchdog_ns=%f", limit_ns));
