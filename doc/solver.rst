@@ -156,8 +156,12 @@ The solve aborts at the first of these:
 * a sum, ratio or quotient outside its range;
 * a coefficient word outside [−2048, 2047].
 
-An abort ends the solve at once. ``finished`` and ``aborted`` are raised
-together and no word is sent.
+An abort ends the solve at once. A sum or ratio outside its range, or a
+pivot of zero or below, is found in the write stage of its operation, and a
+word outside its format in the word stage one cycle later. ``finished`` and ``aborted`` are raised
+together two cycles after the failing check, so a back step whose ratio is out
+of range ends the solve one cycle before a back step whose ratio fits but
+whose word does not. No word is sent.
 
 An all-zero capture gives pivots of δ and zero right-hand sides, so every
 word is zero. A constant capture (the same error in every row, possibly
@@ -295,7 +299,8 @@ The cases at each L are:
 * arbitrary statistics, sparse statistics with a few large entries, and
   perturbed capture statistics, which reach every abort;
 * hand-made statistics at the rounding ties, the word limits, the quotient
-  limit, a zero and a negative pivot, and a back step beyond the ratio range.
+  limit, a zero and a negative pivot, a back step beyond the ratio range, and a back
+  step on each side of the ratio bound, which must end one cycle apart.
 
 The bench also checks that the taps do not raise the residual of B alone on
 the capture that they were solved from by more than 2^−18 of the pair's power,
@@ -309,11 +314,14 @@ L      cases  mismatches  outcomes (none /       residual        float
                           pivot / quotient /     misses          difference
                           sum / ratio / word)                    (others)
 =====  =====  ==========  =====================  ==============  ==========
-2      573    0           233/134/96/6/2/102     0               14
-3      573    0           260/127/90/10/2/84     1               2
+2      575    0           233/134/96/6/3/103     0               14
+3      575    0           260/127/90/10/3/85     1               2
 4      573    0           272/127/87/10/2/75     0               3
 5      573    0           282/126/93/6/2/64      0               2
 =====  =====  ==========  =====================  ==============  ==========
+
+The rows for L = 4 and 5 were run before the two cases on the ratio bound
+were added, and have not been run since.
 
 The residual miss at L = 3 is a constant capture with pair errors −7, −27,
 1456 and −4, for which s is 10. Pair 0's taps raise its residual from 49.7 to

@@ -455,6 +455,45 @@ the same cycles. All of them that load must then give the same
 case fails at the same solver operation (interface, Update). In the bench
 check of Run times that was 26,383 for a load and 25,038 for an abort.
 
+Two behaviours cannot be reached at the ports (mutants 15 and 110, see
+Mutants), and two unit-bench runs check them on the unit alone. Sign-off's
+mutant check runs only the testbench runs above, not the unit benches, so
+both mutants stay counted as survivors there.
+
+=================================================================  ======================================================  ====
+command                                                            what the run checks                                     s
+=================================================================  ======================================================  ====
+``python3 tests/unit/solver/run_bench.py --hand-made --taps 2 3    the solver's hand-made statistics against the model     14
+--work build/solver_hand``                                         at L = 2 and 3, with a pair of cases at the ratio
+                                                                   bound (see below)
+``tests/unit/capture/run.sh``                                      readbacks issued while walk reads are in flight         2.1
+                                                                   (see below)
+=================================================================  ======================================================  ====
+
+In the solver run, the back step of B[0][0] gives a ratio of
+512.0000005 in one case, which is out of range, and 511.99996 in the other,
+which fits as a ratio but not as a word. Both abort at the same operation,
+and the first must end exactly one cycle before the second (*Alien-crosstalk
+canceller: coefficient solver*, section Aborts). They took 491 and 492
+cycles from ``start`` to ``finished`` at L = 2, and 507 and 508 at L = 3.
+
+The capture run drives ``axc_capture`` with the eight bank pairs behind it
+and the macro stand-in of the control unit bench. It captures 4,096 rows at
+one row every one to three cycles. A walk follows the capture, reading each
+written row in order with at most four reads outstanding, and readbacks are
+issued one at a time at random cycles, half of them to rows that the walk
+has not reached yet. Every walk return must carry its row's word, in order,
+and every readback must end in one ``readback_done`` with its row's word. A
+read on the request bus that neither the walk nor a pending readback
+explains fails the run, and so do fewer than 20 readbacks issued with two or
+more walk reads in flight. In the run 369 of the 636 readbacks were, with up
+to four walk reads in flight.
+
+The times are wall times of single runs on the shared host, the solver's
+including the build of its two bench binaries. The whole solver bench
+(``run_bench.py`` without ``--hand-made``) adds the capture statistics and
+takes about 3.5 minutes at L = 2 and 3.
+
 Requests during a load
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -740,7 +779,11 @@ readback's response but not the read, and holding the ring reset for its
 read. Test mode shortens a request to 11 cycles
 but does not change this order. The count of outstanding reads in the
 condition is therefore 1 whenever the readback flag is set, and the mutant
-changes nothing at the ports. No run was added for it.
+changes nothing at the ports. The capture unit-bench run issues such
+readbacks (see Runs). On a copy of the capture with this mutant, kept out of
+the repository, its first failure was a readback that took the data of the
+walk read ahead of it (cycle 24), and the walk later stalled with one return
+missing.
 
 Mutant 30 touches a signal that only enables the solver's clock gate,
 together with ``start`` and ``reset``. Held high after a solve, it clocks the
@@ -767,7 +810,10 @@ back step of a real capture, so the order of the ratio and word checks
 cannot be seen at the ports. The bench checks what the ports can show: the
 ``update_abort_mirror`` case aborts at the same operation as
 ``update_abort`` on the other side of the word format, and both must give the
-same ``UPDATE_CYCLES`` (interface, Update).
+same ``UPDATE_CYCLES`` (interface, Update). The solver unit-bench run
+checks the order itself with hand-made statistics (see Runs). On a copy of
+the solver with this mutant, kept out of the repository, both cases at the
+ratio bound took 492 cycles at L = 2 and 508 at L = 3, and the run failed.
 
 A ring write to ``SHADOW`` held during a load is reached only with the ring
 side on ``clk`` (see Requests during a load), and is now checked there by
@@ -779,9 +825,9 @@ Not checked
 * A ring write to ``SHADOW`` held during a load with the ring side on
   ``ring_clk``, where the ports cannot reach it at L = 2 or 3. It is checked
   with the ring side on ``clk`` only (see Requests during a load).
-* The order of the range check and the word check of a back step, and so the
-  cycle at which a ratio of 512 or more ends the solve. No capture gives such
-  a ratio (see Mutants).
+* The order of the range check and the word check of a back step at the
+  ports. No capture gives a ratio of 512 or more (see Mutants), and the order
+  is checked only in the solver unit-bench run.
 * An update dropped under ``OVERRIDE`` whose solve would have aborted.
 * The order of a capture write and a walk read in one cycle. It is internal
   and shows only through correct update results, which ``update_paced``

@@ -65,7 +65,32 @@ def edge_cases(older_taps):
     stats[model.r0_index(0, 0)] = (1 << 35) - 1
     stats[model.lag_index(1, 0, 0, older_taps)] = -(1 << 35)
     cases.append(("extreme", stats))
+    cases += ratio_bound_cases(older_taps)
     return cases
+
+
+def ratio_bound_stats(older_taps, lag):
+    stats = [0] * model.stat_count(older_taps)
+    stats[model.r0_index(0, 1)] = 51200
+    stats[model.r0_index(1, 1)] = (1 << 24) - model.DELTA
+    stats[model.lag_index(1, 0, 0, older_taps)] = 51200
+    stats[model.lag_index(1, 0, 1, older_taps)] = lag
+    return stats
+
+
+# With d0 = DELTA and L10 = 200, the back step of B[0][0] gives x0 = 200 - 200 x1,
+# and x1 = (lag - 10240000) / 6537216 is still a valid word. Near lag 41943 x0
+# crosses 512, so the two cases abort at the same operation, one on the ratio
+# range and one on the word.
+def ratio_bound_cases(older_taps):
+    previous = None
+    for lag in range(41900, 42000):
+        reason, _ = model.solve_with_reason(ratio_bound_stats(older_taps, lag), older_taps)
+        if previous == "ratio" and reason == "word":
+            return [("back_ratio_over", ratio_bound_stats(older_taps, lag - 1)),
+                    ("back_word_over", ratio_bound_stats(older_taps, lag))]
+        previous = reason
+    raise RuntimeError("no lag puts the back step of B[0][0] at the ratio bound")
 
 
 def sparse_stats(generator, older_taps):
@@ -141,9 +166,12 @@ def uncorrected_taps(stats, words, older_taps):
 
 # SIMULATION
 
-def run(older_taps, seed, work, rtl):
+def run(older_taps, seed, work, rtl, hand_made):
     work.mkdir(parents=True, exist_ok=True)
-    cases = build_cases(older_taps, seed)
+    if hand_made:
+        cases = [(name, stats, None) for name, stats in edge_cases(older_taps)]
+    else:
+        cases = build_cases(older_taps, seed)
     expected = []
     reasons = collections.Counter()
     residual_misses = []
@@ -190,17 +218,27 @@ def run(older_taps, seed, work, rtl):
     bad_cases = [index for index, result in results.items() if result[2] != "ok"]
     solved = [results[index][1] for index in results if not expected[index]]
 
+    # RATIO BOUND
+    # A ratio out of range is caught in the write stage and a word in the word
+    # stage one cycle later, so the ratio case must finish exactly one cycle first.
+    bound = {name: index for index, (name, *_) in enumerate(cases) if name.startswith("back_")}
+    ratio_cycles = results[bound["back_ratio_over"]]
+    word_cycles = results[bound["back_word_over"]]
+    bound_passed = ratio_cycles[0] == 1 and word_cycles[0] == 1 and word_cycles[1] - ratio_cycles[1] == 1
+
     print("L=%d: %d cases, %d failing, %s" % (older_taps, len(cases), len(bad_cases), summary[0]))
     print("  outcomes: %s" % ", ".join("%s %d" % item for item in sorted(reasons.items())))
     if solved:
         print("  cycles start to finished without abort: min %d max %d" % (min(solved), max(solved)))
+    print("  back step at the ratio bound: ratio out of range %d cycles, word out of range %d cycles, %s"
+          % (ratio_cycles[1], word_cycles[1], "ok" if bound_passed else "FAIL, expected one cycle apart"))
     print("  taps raising the residual of B alone: %d %s" % (len(residual_misses), residual_misses[:8]))
     print("  largest tap on constant captures: %d" % constant_tap)
     print("  largest word difference from a floating-point solve: %d on constant captures, %d on others"
           % (float_difference["constant"], float_difference["other"]))
     for line in failures[:20]:
         print("  " + line)
-    return not failures and not bad_cases, not residual_misses
+    return not failures and not bad_cases and bound_passed, not residual_misses
 
 
 def residual_check_fails_on_bad_taps(older_taps, seed):
@@ -217,6 +255,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "solver")
     parser.add_argument("--rtl", type=Path, default=ROOT / "rtl")
+    parser.add_argument("--hand-made", action="store_true", help="only the hand-made statistics")
     arguments = parser.parse_args()
     arguments.work = arguments.work.resolve()
     arguments.rtl = arguments.rtl.resolve()
@@ -225,7 +264,8 @@ def main():
     print("residual check flags uncorrected taps: %s" % ("yes" if residual_passed else "NO"))
     exact_passed = True
     for taps in arguments.taps:
-        exact, residual = run(taps, arguments.seed + taps, arguments.work / ("taps%d" % taps), arguments.rtl)
+        exact, residual = run(taps, arguments.seed + taps, arguments.work / ("taps%d" % taps), arguments.rtl,
+                              arguments.hand_made)
         exact_passed = exact_passed and exact
         residual_passed = residual_passed and residual
     print("RTL against model: %s" % ("PASS" if exact_passed else "FAIL"))

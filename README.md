@@ -127,7 +127,7 @@ Icarus Verilog, KLayout, and Python 3 with NumPy.
 | `tb/` | the top-level testbench and the macro's simulation model |
 | `model/` | the bit-exact reference model, the vector generator and the residual report |
 | `tests/cases/` | vectors written by the model, and the floorplan check's bad input |
-| `tests/unit/` | unit benches of the predictor, memory side, solver and control |
+| `tests/unit/` | unit benches of the predictor, memory side, solver, capture and control |
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | flow settings and hook scripts |
 | `scripts/` | CI and sign-off drivers, content stamps, the ECO driver, own checks |
