@@ -30,19 +30,19 @@ module axc_predictor #(
 
   localparam int WORDS = 16 + 4 * OLDER_TAPS;
 
-  logic        input_valid;
-  logic        stage_b_valid;
-  logic [47:0] sample;
-  logic        frame;
-  logic        shadow_clock;
-  logic [11:0] shadow [WORDS];
-  logic [11:0] active [WORDS];
-  logic        swap_take;
-  logic [71:0] select_next [4];
-  logic [12:0] negate_next [4];
-  logic [71:0] select [4];
-  logic [12:0] negate_sum [4];
-  logic [47:0] error_next;
+  logic                   input_valid;
+  logic                   stage_b_valid;
+  logic [47:0]            sample;
+  logic                   frame;
+  logic                   shadow_clock;
+  logic [WORDS-1:0][11:0] shadow;
+  logic [WORDS-1:0][11:0] active;
+  logic                   swap_take;
+  logic [3:0][71:0]       select_next;
+  logic [3:0][12:0]       negate_next;
+  logic [3:0][71:0]       select;
+  logic [3:0][12:0]       negate_sum;
+  logic [47:0]            error_next;
 
   // INPUT REGISTER
   always_ff @(posedge clk) begin
@@ -133,7 +133,7 @@ module axc_predictor #(
   // Decoded one cycle ahead of stage A with cancel_enable folded in, so that
   // cancel_enable applies to the vector accepted in the same cycle.
   for (genvar pair = 0; pair < 4; pair++) begin : matrix
-    logic [10:0] negate_word [4];
+    logic [3:0][10:0] negate_word;
 
     for (genvar q = 0; q < 4; q++) begin : products
       logic [5:0] one;

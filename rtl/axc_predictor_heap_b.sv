@@ -1,140 +1,15 @@
-// Stage B compression of one pair's prediction sum, written by tests/unit/predictor/heap_gen.py.
+// Stage B compression of one pair's prediction sum, three rows to two.
 module axc_predictor_heap_b (
-  input  logic [65:0] rows,
-  output logic [43:0] sums
+  input  logic [65:0] rows,     // three words of 22 bits
+  output logic [43:0] sums      // sum word low, carry word high
 );
 
-  logic node_0;
-  logic node_1;
-  logic node_2;
-  logic node_3;
-  logic node_4;
-  logic node_5;
-  logic node_6;
-  logic node_7;
-  logic node_8;
-  logic node_9;
-  logic node_10;
-  logic node_11;
-  logic node_12;
-  logic node_13;
-  logic node_14;
-  logic node_15;
-  logic node_16;
-  logic node_17;
-  logic node_18;
-  logic node_19;
-  logic node_20;
-  logic node_21;
-  logic node_22;
-  logic node_23;
-  logic node_24;
-  logic node_25;
-  logic node_26;
-  logic node_27;
-  logic node_28;
-  logic node_29;
-  logic node_30;
-  logic node_31;
-  logic node_32;
-  logic node_33;
-  logic node_34;
-  logic node_35;
-  logic node_36;
-  logic node_37;
-  logic node_38;
-  logic node_39;
-  logic node_40;
-  logic node_41;
-  logic node_42;
-
-  assign node_0 = rows[0] ^ rows[22];
-  assign node_1 = rows[0] & rows[22];
-  assign node_2 = rows[1] ^ rows[23] ^ rows[45];
-  assign node_3 = (rows[1] & rows[23]) | (rows[1] & rows[45]) | (rows[23] & rows[45]);
-  assign node_4 = rows[2] ^ rows[24] ^ rows[46];
-  assign node_5 = (rows[2] & rows[24]) | (rows[2] & rows[46]) | (rows[24] & rows[46]);
-  assign node_6 = rows[3] ^ rows[25] ^ rows[47];
-  assign node_7 = (rows[3] & rows[25]) | (rows[3] & rows[47]) | (rows[25] & rows[47]);
-  assign node_8 = rows[4] ^ rows[26] ^ rows[48];
-  assign node_9 = (rows[4] & rows[26]) | (rows[4] & rows[48]) | (rows[26] & rows[48]);
-  assign node_10 = rows[5] ^ rows[27] ^ rows[49];
-  assign node_11 = (rows[5] & rows[27]) | (rows[5] & rows[49]) | (rows[27] & rows[49]);
-  assign node_12 = rows[6] ^ rows[28] ^ rows[50];
-  assign node_13 = (rows[6] & rows[28]) | (rows[6] & rows[50]) | (rows[28] & rows[50]);
-  assign node_14 = rows[7] ^ rows[29] ^ rows[51];
-  assign node_15 = (rows[7] & rows[29]) | (rows[7] & rows[51]) | (rows[29] & rows[51]);
-  assign node_16 = rows[8] ^ rows[30] ^ rows[52];
-  assign node_17 = (rows[8] & rows[30]) | (rows[8] & rows[52]) | (rows[30] & rows[52]);
-  assign node_18 = rows[9] ^ rows[31] ^ rows[53];
-  assign node_19 = (rows[9] & rows[31]) | (rows[9] & rows[53]) | (rows[31] & rows[53]);
-  assign node_20 = rows[10] ^ rows[32] ^ rows[54];
-  assign node_21 = (rows[10] & rows[32]) | (rows[10] & rows[54]) | (rows[32] & rows[54]);
-  assign node_22 = rows[11] ^ rows[33] ^ rows[55];
-  assign node_23 = (rows[11] & rows[33]) | (rows[11] & rows[55]) | (rows[33] & rows[55]);
-  assign node_24 = rows[12] ^ rows[34] ^ rows[56];
-  assign node_25 = (rows[12] & rows[34]) | (rows[12] & rows[56]) | (rows[34] & rows[56]);
-  assign node_26 = rows[13] ^ rows[35] ^ rows[57];
-  assign node_27 = (rows[13] & rows[35]) | (rows[13] & rows[57]) | (rows[35] & rows[57]);
-  assign node_28 = rows[14] ^ rows[36] ^ rows[58];
-  assign node_29 = (rows[14] & rows[36]) | (rows[14] & rows[58]) | (rows[36] & rows[58]);
-  assign node_30 = rows[15] ^ rows[37] ^ rows[59];
-  assign node_31 = (rows[15] & rows[37]) | (rows[15] & rows[59]) | (rows[37] & rows[59]);
-  assign node_32 = rows[16] ^ rows[38] ^ rows[60];
-  assign node_33 = (rows[16] & rows[38]) | (rows[16] & rows[60]) | (rows[38] & rows[60]);
-  assign node_34 = rows[17] ^ rows[39] ^ rows[61];
-  assign node_35 = (rows[17] & rows[39]) | (rows[17] & rows[61]) | (rows[39] & rows[61]);
-  assign node_36 = rows[18] ^ rows[40] ^ rows[62];
-  assign node_37 = (rows[18] & rows[40]) | (rows[18] & rows[62]) | (rows[40] & rows[62]);
-  assign node_38 = rows[19] ^ rows[41] ^ rows[63];
-  assign node_39 = (rows[19] & rows[41]) | (rows[19] & rows[63]) | (rows[41] & rows[63]);
-  assign node_40 = rows[20] ^ rows[42] ^ rows[64];
-  assign node_41 = (rows[20] & rows[42]) | (rows[20] & rows[64]) | (rows[42] & rows[64]);
-  assign node_42 = rows[21] ^ rows[43] ^ rows[65];
-
-  assign sums[0] = rows[44];
-  assign sums[1] = node_1;
-  assign sums[2] = node_3;
-  assign sums[3] = node_5;
-  assign sums[4] = node_7;
-  assign sums[5] = node_9;
-  assign sums[6] = node_11;
-  assign sums[7] = node_13;
-  assign sums[8] = node_15;
-  assign sums[9] = node_17;
-  assign sums[10] = node_19;
-  assign sums[11] = node_21;
-  assign sums[12] = node_23;
-  assign sums[13] = node_25;
-  assign sums[14] = node_27;
-  assign sums[15] = node_29;
-  assign sums[16] = node_31;
-  assign sums[17] = node_33;
-  assign sums[18] = node_35;
-  assign sums[19] = node_37;
-  assign sums[20] = node_39;
-  assign sums[21] = node_41;
-  assign sums[22] = node_0;
-  assign sums[23] = node_2;
-  assign sums[24] = node_4;
-  assign sums[25] = node_6;
-  assign sums[26] = node_8;
-  assign sums[27] = node_10;
-  assign sums[28] = node_12;
-  assign sums[29] = node_14;
-  assign sums[30] = node_16;
-  assign sums[31] = node_18;
-  assign sums[32] = node_20;
-  assign sums[33] = node_22;
-  assign sums[34] = node_24;
-  assign sums[35] = node_26;
-  assign sums[36] = node_28;
-  assign sums[37] = node_30;
-  assign sums[38] = node_32;
-  assign sums[39] = node_34;
-  assign sums[40] = node_36;
-  assign sums[41] = node_38;
-  assign sums[42] = node_40;
-  assign sums[43] = node_42;
+  axc_predictor_csa last (
+    .a     (rows[0 +: 22]),
+    .b     (rows[22 +: 22]),
+    .c     (rows[44 +: 22]),
+    .sum   (sums[0 +: 22]),
+    .carry (sums[22 +: 22])
+  );
 
 endmodule

@@ -34,7 +34,7 @@ module axc_predictor_pair #(
   logic [3:0]               base;
   logic [3:0]               high_without_carry;
   logic [3:0]               high_with_carry;
-  logic [11:0]              history [OLDER_TAPS-1];
+  logic [OLDER_TAPS-2:0][11:0] history;
   logic [12*OLDER_TAPS-1:0] operands;
   logic [OLDER_TAPS*78-1:0] tap_partial;
   logic [OLDER_TAPS*6-1:0]  tap_negate;

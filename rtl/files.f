@@ -7,6 +7,8 @@ rtl/axc_bank_pair.sv
 rtl/axc_capture.sv
 rtl/axc_predictor_recode.sv
 rtl/axc_predictor_rows.sv
+rtl/axc_predictor_csa.sv
+rtl/axc_predictor_csa42.sv
 rtl/axc_predictor_heap_a.sv
 rtl/axc_predictor_heap_b.sv
 rtl/axc_predictor_tap_heap.sv

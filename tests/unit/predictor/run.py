@@ -1,15 +1,13 @@
 #!/usr/bin/env python3
 """Unit checks of axc_predictor and axc_east_pipe.
 
-Every step must pass for a zero exit: the generated heaps match their
-generator, the RTL lints, the bench passes every case against golden.py at
-each legal OLDER_TAPS, and the bench fails on a corrupted expectation and on
-every mutant of the RTL.
+Every step must pass for a zero exit: the RTL lints, the bench passes every
+case against golden.py at each legal OLDER_TAPS, and the bench fails on a
+corrupted expectation and on every mutant of the RTL.
 """
 
 import argparse
 import concurrent.futures
-import filecmp
 import os
 import pathlib
 import shutil
@@ -20,9 +18,9 @@ HERE = pathlib.Path(__file__).resolve().parent
 ROOT = HERE.parents[2]
 BUILD = ROOT / "build" / "predictor" / "unit"
 RTL = ["axc_predictor.sv", "axc_predictor_pair.sv", "axc_predictor_recode.sv",
-       "axc_predictor_rows.sv", "axc_predictor_heap_a.sv", "axc_predictor_heap_b.sv",
-       "axc_predictor_tap_heap.sv", "axc_east_pipe.sv"]
-GENERATED = ["axc_predictor_heap_a.sv", "axc_predictor_heap_b.sv", "axc_predictor_tap_heap.sv"]
+       "axc_predictor_rows.sv", "axc_predictor_csa.sv", "axc_predictor_csa42.sv",
+       "axc_predictor_heap_a.sv", "axc_predictor_heap_b.sv", "axc_predictor_tap_heap.sv",
+       "axc_east_pipe.sv"]
 
 # taps, seed, profile, cycles
 CASES = [
@@ -71,7 +69,7 @@ MUTANTS = [
     ("history kept through reset", "axc_predictor_pair.sv",
      "        history[lag] <= '0;\n", ""),
     ("rounding constant dropped", "axc_predictor_heap_a.sv",
-     "1'b1", "1'b0"),
+     "{sample, 10'h200}", "{sample, 10'h000}"),
     ("east output one station short", "axc_east_pipe.sv",
      "assign dm_valid = valid[2];", "assign dm_valid = valid[1];"),
 ]
@@ -125,15 +123,6 @@ def main():
     threads = arguments.threads
     BUILD.mkdir(parents=True, exist_ok=True)
     results = []
-
-    # GENERATED HEAPS
-    generated = BUILD / "generated"
-    generated.mkdir(exist_ok=True)
-    code = run([sys.executable, str(HERE / "heap_gen.py"), "--rtl", str(generated)],
-               BUILD / "heap_gen.log")
-    stale = [name for name in GENERATED
-             if code != 0 or not filecmp.cmp(generated / name, ROOT / "rtl" / name, shallow=False)]
-    results.append(("generated heaps match heap_gen.py", not stale, ", ".join(stale)))
 
     # GOLDEN AGAINST THE REFERENCE MODEL
     for taps in range(2, 6):
