@@ -182,5 +182,3 @@ after synthesis and about 30 % SLVT after placement.
 - The four-state run is short (4,000 cycles).
 - Placement is of the predictor alone, in a square, with an ideal clock and
   no routing.
-- Stage A and the tap trees are not proved equal to the generated trees they
-  replaced.
