@@ -41,6 +41,15 @@ def main():
         results["residual"] = run("residual", [sys.executable, "model/residual.py"])
         results["four-state run"] = run("xstate", ["bash", "tests/xstate/run.sh"])
         results["four-state run on a bad input"] = run("xstate_bad", ["bash", "tests/xstate/run_bad.sh"])
+        results["compressor trees against the generated ones"] = run("heaps", ["bash", "tests/equiv/heaps.sh"])
+        results["compressor trees on a bad input"] = run("heaps_bad", [
+            "bash", "tests/equiv/heaps.sh", "tests/cases/heap_wrong"],
+            expect_failure=True, says=["DISPROVED, sums", "HEAPS NOT PROVED: 1 of 8"])
+        results["solver abort cycles at the ratio bound"] = run("solver_hand_made", [
+            sys.executable, "tests/unit/solver/run_bench.py", "--hand-made", "--taps", "2", "3",
+            "--work", "build/ci/solver_hand_made"])
+        results["capture readback among walk reads"] = run("capture", [
+            "bash", "tests/unit/capture/run.sh", "rtl", "build/ci/capture"])
 
     side = threading.Thread(target=function_checks)
     side.start()
@@ -71,11 +80,16 @@ def main():
             "bash", "scripts/clock_report.sh", f"{RESULTS}/3_3_place_gp.odb"],
             expect_failure=True, says=["clock report: FAIL clk: net clk drives"])
         results["scan shift"] = run("scan_shift", ["bash", "tests/scan/run.sh", f"{RESULTS}/3_3_place_gp.odb"])
+        results["pin order against the pin plan"] = run("pin_order", [
+            "bash", "scripts/pin_order.sh", f"{RESULTS}/3_3_place_gp.odb", "build/ci/pins.inc", "ci"])
+        results["pin order on a moved pin"] = run("pin_order_bad", [
+            "bash", "tests/cases/pins_bad/run.sh", f"{RESULTS}/3_3_place_gp.odb"])
         results["scan shift on a bad input"] = run("scan_shift_bad", [
             "bash", "tests/scan/run_bad.sh", f"{RESULTS}/3_3_place_gp.odb"])
     else:
         for name in ("signoff early", "floorplan check", "SLVT share of the synthesized netlist",
-                     "clock report on a database without a tree", "scan shift", "scan shift on a bad input"):
+                     "clock report on a database without a tree", "scan shift", "scan shift on a bad input",
+                     "pin order against the pin plan", "pin order on a moved pin"):
             results[name] = False
 
     side.join()
