@@ -18,7 +18,8 @@ STAMPS := build/stamps
 SYNTH_INPUTS := rtl/*.sv rtl/files.f flow/config.mk flow/rc.tcl flow/axc_flow.sdc constraints/*.sdc
 FLOORPLAN_INPUTS := $(STAMPS)/synth.sha256 flow/outline.tcl flow/scan_twin.tcl flow/scan_swap.tcl \
 	flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
-PLACE_GP_INPUTS := $(STAMPS)/floorplan.sha256 flow/global_place_post.tcl flow/scan_stitch.tcl flow/check_placed.tcl
+PLACE_GP_INPUTS := $(STAMPS)/floorplan.sha256 flow/stations.tcl flow/global_place_post.tcl flow/scan_stitch.tcl \
+	flow/check_placed.tcl
 PLACE_INPUTS := $(STAMPS)/place-gp.sha256
 CTS_INPUTS := $(STAMPS)/place.sha256 flow/cts_pre.tcl flow/cts_post.tcl flow/shift_hold.tcl
 GRT_INPUTS := $(STAMPS)/cts.sha256
@@ -39,6 +40,7 @@ all: views
 
 vectors:
 	$(PYTHON) model/make_vectors.py
+	$(PYTHON) tests/cases/make_abort_mirror.py
 
 residual:
 	$(PYTHON) model/residual.py
@@ -84,19 +86,19 @@ final: route
 	$(BY_CONTENT) final $(FLOW_RESULTS)/6_final.gds -- $(FINAL_INPUTS) -- \
 		sh -c '$(FLOW) do-finish && $(FLOW) do-gds'
 
-# A timing ECO on the routed database, in flow variant eco (scripts/eco.sh, flow/eco.tcl). It does
-# not converge yet (its detailed route ended with 55 spacing violations in run full1), so it stands
-# apart: the views and sign-off read variant base.
+# The timing ECO on the routed database writes flow variant eco (scripts/eco.sh, flow/eco.tcl). With
+# no setup or hold miss it copies variant base unchanged, so the views and sign-off always read eco.
 eco: final
 	$(BY_CONTENT) eco $(ECO_RESULTS)/6_final.gds -- $(ECO_INPUTS) -- \
 		env ROUTE_CORES=$(ROUTE_CORES) bash scripts/eco.sh $(FLOW)
 
-views: final
+views: eco
 	rm -rf $(CURDIR)/build/views
 	for corner in slow fast; do \
-		AXC_ROOT=$(CURDIR) VIEWS_RESULTS=$(FLOW_RESULTS) VIEWS_OUT=$(CURDIR)/build/views VIEWS_CORNER=$$corner \
+		AXC_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_OUT=$(CURDIR)/build/views VIEWS_CORNER=$$corner \
 			openroad -exit -no_splash -threads $(NUM_CORES) flow/views.tcl || exit 1; \
 	done
+	bash scripts/check_views.sh build/views
 
 # CHECKS
 

@@ -19,8 +19,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # Test mode: the clock mux selects clk for the ring slave.
 set_case_analysis 1 [get_ports test_mode]
-# Shift: every scan flop takes SI, and every clock gate is open through its test enable.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its own transitions are timed at the shift clock: into the SE pin
+# of every scan flop and the test enable of every clock gate, with its port delay against clk.
+# Capture paths at 5 ns come with it.
 
 # DRIVERS AND LOADS
 

@@ -115,12 +115,70 @@ SDFH has only a QN output, so each flop inverts the shifted data. A chain
 with an odd number of flops returns its input inverted. The chain order and
 its polarity are written to ``scan_chains.txt`` in the results folder.
 
+Stations
+--------
+
+Each bank pair registers the request bus once in its channel and returns read
+data through a register there (see *Alien-crosstalk canceller: bus plan*).
+Left to wirelength, the placer put most of the request stations of pairs 4 to
+6 one channel west of their own (run ``full1``), which lengthened the wires to
+their macros. So before global placement ``flow/stations.tcl`` finds each
+pair's station flops by name (``bank[j].pair.request_out_*`` and
+``return_out_*``) and its two macros by master, packs the flops into the
+channel's rows from the top down in name order, and marks them FIRM, so that
+the global placer builds the rest of the block around them. After global
+placement ``flow/global_place_post.tcl`` sets them PLACED again, ahead of scan
+stitching, so that legalization and repair may move them.
+
+The 127 station flops of a pair take the top 7.2 um of the channel's 8 um by
+42 um of rows, and the rest is left to the decode, the clock gates and the
+hold buffers of the macro inputs. Exclusive fences over the channel and the
+rows above it were tried first: the global placer then left 15,266 cells over
+the macros (169 in run ``full1``) and the station flops in clumps outside the
+fences, and detailed placement did not finish in 8 minutes.
+
+``flow/station_report.tcl`` (``STATION_DB=... openroad -exit
+flow/station_report.tcl``) prints, for each pair, how many of its station
+flops stand between its macros and their median position.
+
 Clock tree and repair
 ---------------------
 
-``clk`` enters at mid-height on the west edge. The tree is built from
-BUFx12, BUFx8 and BUFx4 in LVT, with clock wires estimated on M5 (19 ohm/um)
-instead of the platform's average of 51 ohm/um.
+``clk`` enters at mid-height on the west edge. The tree builder is given a
+BUFx24 root and BUFx16f, BUFx12f and BUFx8 in LVT (``CTS_ARGS`` in
+``flow/config.mk``). On the placement of run ``full1``, with placement
+estimates at SS, that took the register tree from seven or eight buffers
+deep to six or seven, and its insertion and skew down (trials in flow
+variant ``h4t``, tree and SRAM gates only, no repair):
+
+======================================  ======================  ========
+tree builder settings                   ``clk`` insertion (ps)  skew (ps)
+                                        min / mean / max
+======================================  ======================  ========
+BUFx12, BUFx8, BUFx4 (run ``full1``)    460.4 / 490.0 / 574.4   114.0
+BUFx24 root; BUFx16f, BUFx12f, BUFx8    387.9 / 422.1 / 483.2   95.3
+the same, clusters of 20 within 40 um   387.5 / 428.2 / 506.6   119.1
+BUFx24 root; BUFx24, BUFx16f, BUFx12f   409.0 / 443.1 / 532.9   123.9
+BUFx24 root; BUFx16f, BUFx12f;          363.3 / 423.0 / 520.7   157.5
+clusters of 30 within 60 um, with or
+without ``-balance_levels``
+======================================  ======================  ========
+
+The gated trees (solver, covariance engine, shadow registers) come out within
+18 ps of the ungated one on the mean, and the spread is local: over the
+chosen tree, the means of 50 um bins along the strip lie between 409 and
+436 ps, while each bin spans 31 to 86 ps. So the skew is between neighbouring
+leaves and not along the long axis, and a trunk of our own along the strip
+(placed buffers, the sinks moved to its taps and the tree builder run on the
+tap nets) was not built.
+
+Clock wires are estimated as routed on M5 (19 ohm/um), not at the platform's
+average of 51 ohm/um. The routed clock of run ``full1`` (22.3 mm) has its
+leaf nets 49 % on M2, 20 % on M3 and 17 % on M4, and the rest of the tree 58 %
+on M4, 21 % on M5 and 18 % on M6. Still, placement estimates with M5 read
+the routed tree's insertion 35 ps above sign-off's extraction (mean 490.0
+against 454.9 ps) and its skew 18 ps above, and the length-weighted mean of
+those layers (32 ohm/um) read it 85 ps above, so M5 is kept.
 
 The tree builder takes clock gates for macro sinks and delays them to match
 the gated subtrees behind the other gates. With the SRAM gates left on the
@@ -128,10 +186,19 @@ tree, a trial run on an earlier RTL (flow variant ``trial``) clocked the SRAMs
 about 1,000 ps after the clock pin, 400 ps after their stations, and hold
 repair stopped at 15,133 buffers (RSZ-0060). So the sixteen SRAM clock gates
 are taken off the clock before the tree is built (``flow/cts_pre.tcl``).
-Afterwards (``flow/cts_post.tcl``) each is upsized to
-ICGx5 for the slew at the macro's clock pin and hung one level above the leaf
-net that clocks the nearest flop, so that the leaf buffer's delay makes up the
-gate's own and the SRAM is clocked with its station.
+Afterwards (``flow/cts_post.tcl``) each is upsized to ICGx5 for the slew at
+the macro's clock pin and hung on the register tree, and then moved to the
+tree net that brings its SRAM closest to the mean arrival of its station (the
+registers that drive its inputs or take its outputs). The candidates are the
+nets of the ungated tree with a pin within 80 um of the gate
+(``AXC_SRAM_CLOCK_REACH``); the gate's own delay is measured on its present
+net, three rounds are timed and the best net is kept. Hung one level above
+the leaf of the nearest flop, as before, the SRAMs of run ``full1`` were
+clocked up to 51.5 ps after their stations at the tree (54.3 ps routed),
+because the gate is slower than the leaf buffer that it stands in for (in
+sign-off's worst hold path at FF, 63 ps for the ICGx5 against 39 to 52 ps for
+a leaf buffer). Matched, they stood −23.0 to +27.0 ps from their stations
+after repair in run ``tree1`` (variant ``h4a``).
 
 The clock mux's ``clk`` input is held off the tree in the same way, since the
 tree builder delayed it with the clock gates, and in the same trial the ring
@@ -145,7 +212,33 @@ closest. Without the buffer, the ``base`` run missed hold in ``shift`` by
 
 The port delays count from the tree's mean arrival, so the constraints are
 read again once the tree is built, and timing is repaired then at the slow
-and the fast corner (``CORNERS = slow fast``) with a hold margin of 15 ps.
+and the fast corner (``CORNERS = slow fast``), with the margins below.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+The margins are set from the gap between the flow's last figures and
+sign-off's on run ``full1``, where the flow repaired with 0 ps of setup and
+15 ps of hold margin:
+
+=====  ====================================  ===================  ======  ======
+check  flow, global route and repair          sign-off, routed     gap     margin
+=====  ====================================  ===================  ======  ======
+setup  +0.02 ps                               −14.9 ps (SS)        14.9    20 ps
+hold   +15.0 ps (the margin, both corners)    −0.5 ps (FF)         15.5    16 ps
+=====  ====================================  ===================  ======  ======
+
+The setup margin (``SETUP_SLACK_MARGIN``) is the gap with 5 ps to spare, so
+that the routed block meets setup at sign-off without an ECO if the gap
+repeats. The hold margin (``HOLD_SLACK_MARGIN``) is the gap rounded up to the
+next picosecond and no more, because it is paid on every short path: on the
+placement of run ``full1`` with the tree above, a hold margin of 20 ps left
+6,563 endpoints to repair after the tree, and 16 ps left 4,714 (flow
+variants ``h4b`` and ``h4c``, see the run record *Run tree1*). The hold gap is
+not confined to the SRAM enable of the miss: a scan link from a request
+station into the covariance engine that the flow had left at 15 ps or more
+read +0.5 ps at sign-off. Both gaps arose between branches of the tree, and
+the new tree has about 14 % less insertion, so they are expected to shrink.
 
 Hold in ``shift`` is repaired in a step of its own after the tree
 (``flow/shift_hold.tcl``, run by ``make cts``). In ``func`` the paths between
@@ -154,7 +247,7 @@ the core and the ring slave are crossings with no hold check, but in
 synchronous; after the tree of run ``base`` their D pins missed hold by up to
 11.5 ps. The step loads the tree's database with ``constraints/axc_shift.sdc``
 alone, in an OpenROAD session of its own, repairs hold there with the same
-15 ps margin, legalizes and writes the database on which global routing
+margin, legalizes and writes the database on which global routing
 starts. On the tree of run ``base`` it inserted 86 hold buffers and took the
 worst ``shift`` hold slack from −11.5 ps to +14.8 ps (placement estimates).
 The buffers lengthen paths that ``func`` bounds by a whole core cycle, so
@@ -167,8 +260,9 @@ Clock report
 prints, in ``func`` at one corner, the insertion delay (minimum, mean,
 maximum) and skew of ``clk`` and ``ring_clk`` over all registers, over the
 port registers of each port group with their offset from the clock's mean,
-and each SRAM's clock arrival against the mean of its station, the registers
-that drive its inputs or take its outputs. It fails when a register or SRAM
+each SRAM's clock arrival against the mean of its station, the registers
+that drive its inputs or take its outputs, and the insertion delay over the
+SRAMs. It fails when a register or SRAM
 clock pin has no clock arrival, when a net of a clock network drives more than
 64 sinks (the tree is not built), or when an SRAM is clocked more than 50 ps
 ahead of its station (the macro's hold of about 50 ps is then met at the cost
@@ -177,6 +271,62 @@ judges the port registers against the mean arrival itself, so the report only
 prints them. CI runs it on the database after global placement, where there is
 no tree, and it must fail there on the ``clk`` port net; ``make signoff`` runs
 it on the final database with its SPEF at both corners.
+
+Hold buffers by class
+~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/hold_classes.sh DATABASE`` (``flow/hold_classes.tcl``) counts the
+hold buffers of a database (instances named ``hold*``) by the path that each
+one delays. It follows the buffer's output through combinational cells to the
+first registers, macros and ports, and takes the first class that fits:
+
+=================  ====================================================
+class              a buffer that reaches
+=================  ====================================================
+scan shift         the SI or SE pin of a flop
+SRAM inputs        an input of a macro
+crossings          a register with a startpoint in another clock domain
+                   (the domain being the port or the clock mux that the
+                   clock comes from)
+stations           a request or return station flop
+loop               a register that is among its own startpoints
+other              any other register or an output port
+=================  ====================================================
+
+It fails when no instance matches, when a buffer reaches no register, macro
+or port, and when the design has no macro or no station flop (the name
+patterns then no longer fit the netlist), so that a class is never counted
+as zero by mistake. It is seen to fail on
+``tests/cases/hold_classes_bad/axc_bad.v``, with the lines in
+``expected.txt`` beside it.
+
+Run ``full1`` (variant ``base``):
+
+==============  ==========  ===========  ==============
+class           clock tree  global       final
+                and repair  route        (routed)
+==============  ==========  ===========  ==============
+scan shift      4,683       5,040        5,040
+SRAM inputs     1,752       1,812        1,812
+loop            586         665          665
+stations        80          90           90
+crossings       51          51           51
+other           41          51           51
+all             7,193       7,709        7,709
+==============  ==========  ===========  ==============
+
+The scan links carry two thirds of them, and not for skew. On the
+global-routed database of run ``full1`` (``shift``, FF, placement estimates),
+the links with hold buffers have a median clock offset of +0.8 ps from launch to
+capture (10 % above +13.1 ps), against −0.0 ps for those without. A direct
+QN to SI link is short of the 8 ps uncertainty and the 15 ps margin by a few
+picoseconds at any skew, so that class follows the margin. The SRAM inputs
+need the macro's own 50 ps of hold.
+
+With the new tree, the SRAM gates matched to their stations and the stations
+in their channels (run ``tree1``, variant ``h4a``, after the tree), the SRAM
+inputs took 723 buffers, but the scan links 7,379 and the loops 1,063, for
+9,484 in all; the run record gives each step apart.
 
 Constraints
 -----------
@@ -188,9 +338,38 @@ reference pin, so that their bound counts from the pin. The clock mux's
 ``clk`` arc is disabled in ``func`` as well as held by ``test_mode``, because
 the timer's clock network ignores constants and would give the ring slave's
 flops both clocks. In ``shift`` the clock mux puts the ring slave on ``clk``,
-which runs at 5 ns, so ``ring_clk`` is not defined there. The flow reads
-``flow/axc_flow.sdc``, which is ``func`` with ``scan_en`` left free, so that
-the shift paths get hold repair; its setup paths are timed in ``shift``.
+which runs at 5 ns, so ``ring_clk`` is not defined there.
+
+``scan_en`` is held at 0 in ``func`` but left free in ``shift``, with its
+port delay against ``clk`` (0 to 360 ps). Its own transition is then timed
+into the SE pin of every scan flop and the test enable of every clock gate,
+for setup at 5 ns and for hold at the fast corner. Sign-off's hold endpoints
+in ``shift`` grow by exactly those 8,145 pins (17,461 to 25,606 on run
+``full1``), since it already timed the D pins and the registers behind the
+clock gates there.
+
+The flow reads ``flow/axc_flow.sdc``, which is ``func`` with ``scan_en`` free,
+so that its hold is repaired, and with its setup bounded by the shift period
+(``set_max_delay 5000``) instead of the core cycle. The shift hold step after
+the tree reads ``constraints/axc_shift.sdc`` and so repairs the same
+``scan_en`` paths into the ring slave that sign-off times in ``shift``.
+
+The ``scan_en`` paths of run ``full1`` in ``shift``, from OpenSTA on the final
+database with sign-off's extraction, one corner a session (worst slack in ps):
+
+======  =====  ================  ==============
+corner  check  8,126 scan flops  19 clock gates
+======  =====  ================  ==============
+slow    setup  +712.0            +3,630.8
+slow    hold   +51.9             +339.5
+fast    setup  +2,228.2          +4,056.0
+fast    hold   +21.5             +191.6
+======  =====  ================  ==============
+
+The worst setup path in ``shift`` is now ``scan_en`` itself. The net runs
+through 105 buffers in series (5 hold buffers at the pin, then the slew and
+wire repair's chain along the strip), 3.8 ns at the slow corner, so it keeps
+0.7 ns of the 5 ns period.
 
 Routing, finish and the timing ECO
 ----------------------------------
@@ -203,39 +382,46 @@ the kit no antenna rules. The finishing step writes ``6_final.odb`` before
 extraction, then the DEF, the netlist, the SPEF and the GDS.
 
 The last timing misses are repaired on the routed database (``make eco``,
-``scripts/eco.sh``, ``flow/eco.tcl``), in flow variant ``eco``:
+``scripts/eco.sh``, ``flow/eco.tcl``), in flow variant ``eco``, which the
+views and sign-off read:
 
 1. sign-off's own extraction of the routed database of variant ``base``
-   (``signoff run -D variant=base --only parasitics``) gives the SPEF, which
-   is read at both corners;
-2. in ``func`` (``flow/axc_flow.sdc``), setup is repaired with 2 ps of margin
-   and hold with 4 ps, by resizing, threshold swaps and buffers. Buffer
-   removal and gate cloning are left out: both crashed on a routed database
-   (the first asks the global router for routes of routed nets, which it
-   does not keep; the second marks a net dirty in a global router that holds
-   no routes);
-3. the changed cells are legalized; every net of a new, moved or resized
-   cell loses its wires, global routing (which skips routed nets) gives them
-   guides, and the detailed router, which keeps the remaining wires, routes
-   them;
-4. fill and supply connections are restored, and the flow's final report and
-   GDS steps write variant ``eco``'s ``6_final.*``, which sign-off, the views
-   and the project's checks read.
+   (``signoff run -D variant=base --only parasitics``) gives the SPEF, its
+   slow corner's file read at the slow corner and its fast corner's at the
+   fast one;
+2. with no setup or hold miss in ``func`` (``flow/axc_flow.sdc``) the stage
+   says so and copies the final files of ``base`` unchanged;
+3. otherwise setup is repaired with 2 ps of margin and hold with 4 ps, by
+   resizing, threshold swaps and buffers, and every new, resized or moved
+   cell is listed in the log. Buffer removal and gate cloning are left out:
+   both crashed on a routed database (the first asks the global router for
+   routes of routed nets, which it does not keep; the second marks a net
+   dirty in a global router that holds no routes);
+4. the changed cells are legalized with every other cell locked, clock
+   buffers and gates included; every net of a changed cell loses its wires,
+   global routing (with the platform's layer settings, clocks on M4 to M7)
+   gives them guides, and the detailed router, which keeps the remaining
+   wires, routes them;
+5. the stage fails if the router leaves any violation; fill and supply
+   connections are then restored, and the flow's final report and GDS steps
+   write ``6_final.*``.
 
-A round costs a detailed-routing pass over the whole block (its first
-iteration visits every region), about as much memory as the full route.
+The 23 clock trunk nets with a non-default rule from the tree builder
+(double spacing) lose that rule for the detailed route and get it back
+afterwards. The router reads their routed pin access without the taper to the
+default rule, so it saw double spacing broken wherever a trunk reaches a pin
+next to a rail, ripped those trunks up and could not route them again. On run
+``full1`` that left 55 violations, every one between a trunk net (``clk``,
+``clknet_0_*``, ``predictor.shadow_clock``) and the M1 or M2 rails, and pin
+access vias of trunks that stayed in place came back without their taper. The
+trunks' own wires already keep double spacing, so under the default rule they
+are clean and the router leaves them alone.
 
-On run ``full1`` the round repaired the eight setup misses (−14.9 ps to
-+4.1 ps, estimated) by resizing 10 cells and the hold miss with 11 buffers;
-21 cells were new or resized and 52 nets rerouted. The detailed router then
-stopped twice on a pin without access (DRT-1231, the scan enable pin of
-``bank[5].pair.return_out_data[59]``, a cell that the ECO had not touched);
-the script clears that cell's nets and routes again. The second route ended
-after 60 iterations with 55 violations (53 metal spacing, 2 shorts), all on
-clock nets (``clk``, the root of ``predictor.shadow_clock`` and others)
-against the M1 and M2 rails. So the ECO's database is not the hand-off, and
-``make signoff`` reads variant ``base``. Open: keep the clock nets' wires out
-of the rerouted set, or reroute them with their non-default rule.
+A pin that the router finds without access (DRT-1231), even on a cell that
+the repair left alone, stops it; the script then clears that cell's nets and
+routes again, at most three times. A round costs a detailed-routing pass over
+the whole block (its first iterations visit every region) and about as much
+memory as the full route.
 
 Threshold flavors
 -----------------

@@ -216,6 +216,13 @@ foreach item $sram_pins {
 }
 puts [format "clock report: %d SRAMs, from their stations: earliest %+.1f ps, latest %+.1f ps" \
   [llength $sram_pins] $worst_ahead $worst_behind]
+set sram_values {}
+foreach item $sram_pins {
+  lappend sram_values [lindex $item 1]
+}
+if {[llength $sram_values]} {
+  puts [lindex [summary "SRAMs" $sram_values] end]
+}
 
 # VERDICT
 foreach failure $failures {

@@ -64,6 +64,9 @@ export PDN_TCL = $(AXC_ROOT)/flow/pdn.tcl
 # PLACEMENT
 
 export PLACE_DENSITY = 0.60
+# Station flops are packed into their pair's channel and held there through global placement.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(AXC_ROOT)/flow/stations.tcl
+export AXC_MACRO_HALO = $(MACRO_ROWS_HALO_X)
 export AXC_SCAN_CHAINS = 8
 export POST_GLOBAL_PLACE_TCL = $(AXC_ROOT)/flow/global_place_post.tcl
 export AXC_CHECK_SDC = $(SDC_FILE) $(AXC_ROOT)/constraints/axc_func.sdc $(AXC_ROOT)/constraints/axc_shift.sdc
@@ -71,11 +74,17 @@ export AXC_SYNC_FIRST ?= *.first_stage*
 
 # CLOCK TREE AND REPAIR
 
-export HOLD_SLACK_MARGIN = 15
+# Margins from the gap between the flow's last slack and sign-off's on run full1; see doc/physical.rst.
+export HOLD_SLACK_MARGIN = 16
+export SETUP_SLACK_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(AXC_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(AXC_ROOT)/flow/cts_post.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# SRAM clock gates go on the tree net that clocks the SRAM with its station, within this reach (um).
+export AXC_SRAM_CLOCK_LEAD = 0
+export AXC_SRAM_CLOCK_REACH = 80
+export CTS_BUF_LIST = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_L -buf_list "$(CTS_BUF_LIST)"
 export SKIP_REPORT_METRICS = 1
 
 # ROUTING

@@ -70,6 +70,174 @@ source $::env(AXC_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# SRAM CLOCKS AGAINST THEIR STATIONS
+
+proc pin_of {iterm} {
+  set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if {$pin eq ""} {
+    error "clock tree: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $pin
+}
+
+# Each gate is moved to the tree net whose arrival brings the SRAM's clock pin nearest the mean of its
+# station (the registers that drive its inputs or take its outputs), less AXC_SRAM_CLOCK_LEAD. The
+# gate's own delay and wire are measured on its present net, and candidates are taken within
+# AXC_SRAM_CLOCK_REACH um of a pin of the net, so that the wire to the gate stays short. Three
+# rounds are timed and the best net is kept.
+proc arrival_of {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq "" || $value eq "INF" || abs($value) > 1e6} {
+    error "clock tree: no arrival at [get_full_name $pin]"
+  }
+  return $value
+}
+
+proc station_mean {macro} {
+  set key [$macro getName]
+  if {![dict exists $::station_pins $key]} {
+    dict set ::station_pins $key [station_clock_pins $macro]
+  }
+  set sum 0.0
+  set count 0
+  foreach pin [dict get $::station_pins $key] {
+    set sum [expr {$sum + [arrival_of $pin]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+proc station_clock_pins {macro} {
+  set cell [get_cells [$macro getName]]
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq "clk"} continue
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    } else {
+      lappend outputs $pin
+    }
+  }
+  set registers {}
+  foreach pin [concat [sta::get_fanin -to $inputs -startpoints_only -flat] \
+                 [sta::get_fanout -from $outputs -endpoints_only -flat]] {
+    set register [get_cells -quiet -of_objects $pin]
+    if {$register eq "" || [get_full_name $register] eq [get_full_name $cell]} continue
+    dict set registers [get_full_name $register] $register
+  }
+  set pins {}
+  foreach name [dict keys $registers] {
+    if {[dict exists $::register_clock $name]} {
+      lappend pins [dict get $::register_clock $name]
+    }
+  }
+  if {![llength $pins]} {
+    error "clock tree: no station registers for [$macro getName]"
+  }
+  return $pins
+}
+# Hook scripts are sourced inside a procedure, so the tables that the procedures share are global.
+set ::station_pins {}
+set ::register_clock {}
+foreach pin [sta::all_registers -clock_pins] {
+  dict set ::register_clock [get_full_name [get_cells -of_objects $pin]] $pin
+}
+
+proc location_of {inst} {
+  lassign [$inst getLocation] x y
+  return [list $x $y]
+}
+
+# distance from a point to the nearest pin of a net
+proc distance_to {net x y} {
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    lassign [location_of [$iterm getInst]] pin_x pin_y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  return $nearest
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {$::env(AXC_SRAM_CLOCK_REACH) * $dbu}]
+set lead $::env(AXC_SRAM_CLOCK_LEAD)
+set sram_gates {}
+foreach gate $::sram_clock_gates {
+  set macro ""
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set macro [$iterm getInst]
+    }
+  }
+  if {$macro eq ""} {
+    error "clock tree: [$gate getName] clocks no macro"
+  }
+  lappend sram_gates [list $gate $macro]
+}
+
+set tree_drivers {}
+foreach net [dict keys $tree] {
+  set driver [driver_of $net]
+  if {$driver ne ""} {
+    dict set tree_drivers $net $driver
+  }
+}
+
+set best_of {}
+for {set round 0} {$round < 3} {incr round} {
+  set arrivals {}
+  dict for {net driver} $tree_drivers {
+    dict set arrivals $net [arrival_of [pin_of $driver]]
+  }
+  foreach item $sram_gates {
+    lassign $item gate macro
+    set net [[$gate findITerm CLK] getNet]
+    set clock [arrival_of [pin_of [$macro findITerm clk]]]
+    set target [expr {[station_mean $macro] - $lead}]
+    set error [expr {$clock - $target}]
+    set key [$gate getName]
+    if {![dict exists $best_of $key] || abs($error) < abs([lindex [dict get $best_of $key] 1])} {
+      dict set best_of $key [list $net $error]
+    }
+    # delay from the driver of the present net to the SRAM pin
+    set behind [expr {$clock - [dict get $arrivals $net]}]
+    lassign [location_of $gate] gate_x gate_y
+    set best ""
+    dict for {candidate driver} $tree_drivers {
+      if {[distance_to $candidate $gate_x $gate_y] > $reach} continue
+      set miss [expr {abs([dict get $arrivals $candidate] + $behind - $target)}]
+      if {$best eq "" || $miss < $best_miss} {
+        set best $candidate
+        set best_miss $miss
+      }
+    }
+    if {$best ne "" && $best ne $net} {
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $best
+    }
+  }
+  estimate_parasitics -placement
+}
+foreach item $sram_gates {
+  lassign $item gate macro
+  set key [$gate getName]
+  set target [expr {[station_mean $macro] - $lead}]
+  set error [expr {[arrival_of [pin_of [$macro findITerm clk]]] - $target}]
+  lassign [dict get $best_of $key] net best_error
+  if {abs($best_error) < abs($error)} {
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $net
+    set error $best_error
+  }
+  puts [format "clock tree: %s on %s, %+.1f ps from its station less %s ps" \
+    [$macro getName] [[[$gate findITerm CLK] getNet] getName] $error $lead]
+}
+estimate_parasitics -placement
+
 # TEST CLOCK INPUT OF THE CLOCK MUX
 
 # In test mode the ring slave must be clocked with the core. The mux's delay and the ring tree behind
@@ -101,14 +269,6 @@ proc mean_arrival {pins} {
     set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
   }
   return [expr {$sum / [llength $pins]}]
-}
-
-proc pin_of {iterm} {
-  set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  if {$pin eq ""} {
-    error "clock tree: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return $pin
 }
 
 set core_nets [tree_nets [[$block findBTerm clk] getNet]]

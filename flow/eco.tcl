@@ -1,21 +1,14 @@
 # TIMING ECO ON THE ROUTED DATABASE
 #
-# One round in one mode: the routed database is read with sign-off's extracted parasitics at both
-# corners, timing is repaired, the changed cells are legalized, the nets whose pins changed or
-# moved lose their wires, and global and detailed routing reroute them incrementally; fill and
-# supply connections are then restored. Run through the flow's `run` target (flow environment).
-#
-# Environment:
-#   ECO_IN      routed database (fillers included)
-#   ECO_OUT     database to write
-#   ECO_MODE    func or shift: the constraints read (flow/axc_flow.sdc or constraints/axc_shift.sdc)
-#   ECO_SPEF    SPEF of ECO_IN from sign-off's extraction
-#   ECO_SETUP   1 to repair setup
-#   ECO_HOLD    1 to repair hold
+# Run through the flow's `run` target, with ECO_IN (routed database, fillers included), ECO_OUT,
+# ECO_STATUS (file that receives "repaired" or "unchanged"), ECO_MODE (func or shift), ECO_SETUP
+# and ECO_HOLD (1 to repair), and sign-off's extraction of ECO_IN at each corner in ECO_SPEF_SLOW
+# and ECO_SPEF_FAST.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
+# LOAD
 set mode $::env(ECO_MODE)
 set sdc [dict get [list func $::env(AXC_ROOT)/flow/axc_flow.sdc shift $::env(AXC_ROOT)/constraints/axc_shift.sdc] $mode]
 
@@ -24,12 +17,10 @@ set ::clock_tree_built 1
 read_sdc $sdc
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
-# The nets keep their extracted parasitics; those that the repair changes are estimated from
-# placement. (The global router skips routed nets, so estimates from global routes stopped the
-# repair with RSZ-0074, and estimating from placement before reading the SPEF gave EST-0104.)
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+# Nets that the repair changes are estimated from placement. Estimates from global routes stopped
+# the repair with RSZ-0074, since the global router skips routed nets.
 est::set_parasitics_src placement
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -41,27 +32,44 @@ proc report_state {when} {
 }
 report_state "before"
 
-# Placement and master of every instance, to find what the repair touched.
+proc write_status {word} {
+  set file [open $::env(ECO_STATUS) w]
+  puts $file $word
+  close $file
+}
+
+# NOTHING TO REPAIR
+set setup_miss [expr {$::env(ECO_SETUP) && [sta::worst_slack_cmd max] < 0}]
+set hold_miss [expr {$::env(ECO_HOLD) && [sta::worst_slack_cmd min] < 0}]
+if {!$setup_miss && !$hold_miss} {
+  puts "eco $mode: no setup or hold miss, nothing to repair; the database passes through unchanged"
+  write_status unchanged
+  exit
+}
+
+# REPAIR
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# The global router is started so that it follows the nets that the repair changes; it routes no
-# net here, since it skips the routed ones. Buffer removal and gate cloning are left out: both
-# crashed in this session (a Steiner tree from global routes, and a dirty net of the global router).
+# The global router only follows the nets that the repair changes: it skips the routed ones.
+# Buffer removal and gate cloning crashed on a routed database, so both are left out.
 remove_fillers
+source $::env(FASTROUTE_TCL)
 global_route
 global_route -start_incremental
-if {$::env(ECO_SETUP)} {
+if {$setup_miss} {
   repair_timing -setup -setup_margin 2 -skip_buffer_removal -skip_gate_cloning -skip_last_gasp -verbose
 }
-if {$::env(ECO_HOLD)} {
+if {$hold_miss} {
   repair_timing -hold -hold_margin 4 -verbose
 }
-# Only new and resized cells may move: the others are locked while the changed ones are legalized,
-# so that their neighbours keep their routed pin access.
+
+# LEGALIZE
+# Unchanged cells are locked, clock buffers and gates among them, so only new and resized cells
+# move and every other cell keeps its routed pin access.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -78,14 +86,24 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets of new, moved or resized instances are routed again.
+# CHANGES
 set touched {}
-set changed 0
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  incr changed
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before $name]} {
+    lappend changed "new      $name $master"
+  } else {
+    lassign [dict get $before $name] location old_master
+    if {$old_master ne $master} {
+      lappend changed "resized  $name $old_master -> $master"
+    } elseif {$location ne [$inst getLocation]} {
+      lappend changed "moved    $name $master"
+    } else {
+      continue
+    }
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -93,27 +111,47 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach line $changed {
+  puts "eco $mode: $line"
+}
+puts "eco $mode: [llength $changed] instances new, resized or moved; [dict size $touched] nets to route again"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco $mode: $changed instances new, moved or resized; [dict size $touched] nets to route again"
-# The detailed router keeps the wires that are left and routes the nets that lost theirs.
 global_route -end_incremental -allow_congestion
 
-# A pin that the router finds without access (DRT-1231) loses its nets' wires, and routing runs
-# again, at most three times.
-set_propagated_clock [all_clocks]
+# ROUTE
+# The clock trunks lose their non-default rules while the router runs and get them back after.
+# The router reads their routed pin access without the taper to the default rule, so it finds
+# double spacing broken at every trunk pin next to a rail, rips the trunks up and cannot route
+# them again (run full1: 55 markers, all between trunk nets and the M1 or M2 rails). Their wires
+# are already at double spacing, so under the default rule they are clean and stay in place.
+set trunks {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend trunks $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+puts "eco $mode: [expr {[llength $trunks] / 2}] nets routed without their non-default rule"
+
+# A pin that the router finds without access (DRT-1231), even on a cell that the repair left
+# alone, stops it. That cell's nets lose their wires too and routing starts again, up to three
+# times.
+set drc_report $::env(REPORTS_DIR)/eco_${mode}_drc.rpt
+file delete $drc_report
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_${mode}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
     break
   }
   if {$attempt >= 3 || ![regexp {DRT-1231} $message]} {
     error "eco $mode: detailed routing failed: $message"
   }
-  set log [open $::env(LOG_DIR)/6_0_eco_${mode}.log]
+  set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
   set text [read $log]
   close $log
   set pins {}
@@ -125,8 +163,14 @@ for {set attempt 1} {1} {incr attempt} {
   }
   set cleared 0
   foreach pin [lsort -unique $pins] {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} continue
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco $mode: no instance for pin $pin"
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -135,18 +179,28 @@ for {set attempt 1} {1} {incr attempt} {
       }
     }
   }
-  puts "eco $mode: routing stopped on pins without access; $cleared nets lose their wires, attempt [expr {$attempt + 1}]"
-  # Global routing gives guides to the nets without wires and skips the others.
+  puts "eco $mode: routing stopped on pins without access ([join [lsort -unique $pins]]); $cleared nets lose their wires, attempt [expr {$attempt + 1}]"
   global_route -allow_congestion
+}
+
+set markers [detailed_route_num_drvs]
+puts "eco $mode: the router ends with $markers violations"
+if {$markers != 0} {
+  error "eco $mode: $markers routing violations remain, see $drc_report"
 }
 if {![design_is_routed]} {
   error "eco $mode: the design has unrouted nets"
 }
 
+foreach {net rule} $trunks {
+  $net setNonDefaultRule $rule
+}
+
+# FINISH
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-estimate_parasitics -global_routing
-report_state "after (global-route estimates on the changed nets)"
+report_state "after (placement estimates on the changed nets, extraction on the rest)"
 orfs_write_db $::env(ECO_OUT)
+write_status repaired

@@ -1,3 +1,16 @@
+# STATIONS FREED
+
+# flow/stations.tcl held the station flops in their channels through global placement. They are
+# freed here, so that legalization and repair may move them.
+set freed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] isSequential]} {
+    $inst setPlacementStatus PLACED
+    incr freed
+  }
+}
+puts "stations: $freed flops freed"
+
 source $::env(AXC_ROOT)/flow/scan_stitch.tcl
 
 # Cells added since the grid was built (port, repair and scan buffers) take their supplies here.

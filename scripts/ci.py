@@ -65,6 +65,11 @@ def main():
         sys.executable, "scripts/vt_share.py", os.path.join(vt_bad, "axc_slvt.v")],
         expect_failure=True, says=[line.strip() for line in open(os.path.join(vt_bad, "expected.txt"))])
 
+    hold_bad = os.path.join("tests", "cases", "hold_classes_bad")
+    results["hold classes on a bad input"] = run("hold_classes_bad", [
+        "bash", "scripts/hold_classes.sh", os.path.join(hold_bad, "axc_bad.v")],
+        expect_failure=True, says=[line.strip() for line in open(os.path.join(hold_bad, "expected.txt"))])
+
     placed = run("flow_to_global_place", ["make", "place-gp", f"NUM_CORES={CORES}"])
     results["flow to global placement"] = placed
     if placed:

@@ -13,7 +13,7 @@ from ci import run  # noqa: E402
 
 CORES = os.environ.get("NUM_CORES", "8")
 RESULTS = "build/flow/results/asap7/axc/base"
-FINAL = "build/flow/results/asap7/axc/base"
+FINAL = "build/flow/results/asap7/axc/eco"
 OUT = "build/full"
 
 
@@ -21,7 +21,7 @@ def main():
     os.makedirs("build/ci", exist_ok=True)
     results = {}
     results["signoff run"] = run("full_signoff", [
-        "signoff", "run", "signoff/axc.toml", "-j", CORES, "--out", "build/signoff/axc"])
+        "signoff", "run", "signoff/axc.toml", "--record", "-j", CORES, "--out", "build/signoff/axc"])
     log = open("build/ci/full_signoff.log", errors="replace").read().strip().splitlines()
     verdict = log[-1] if log else ""
     print(f"      {verdict}")
@@ -37,6 +37,11 @@ def main():
             "bash", "scripts/clock_report.sh", f"{FINAL}/6_final.odb", f"{FINAL}/6_final.spef", corner])
     results["scan shift on the final netlist"] = run("full_scan_shift", [
         "bash", "tests/scan/run.sh", f"{FINAL}/6_final.odb"])
+    results["hold buffers by path class"] = run("full_hold_classes", [
+        "bash", "scripts/hold_classes.sh", f"{FINAL}/6_final.odb"])
+    results["pin order against the pin plan"] = run("full_pin_order", [
+        "bash", "scripts/pin_order.sh", f"{FINAL}/6_final.odb", "build/full/pins.inc", "final"])
+    results["views read back on bad inputs"] = run("full_views_bad", ["bash", "tests/cases/views_bad/run.sh", "build/views"])
     results["four-state run"] = run("full_xstate", ["bash", "tests/xstate/run.sh"])
     results["update at three taps"] = run("full_update_three_taps", ["bash", "scripts/update_at_three_taps.sh"])
 

@@ -2,11 +2,11 @@ include = "signoff/axc.limits.toml"
 design = "design.json"
 patience = 3
 
-# The flow writes variant base up to the GDS, which is the hand-off. The timing ECO (make eco)
-# writes variant eco and is judged with -D variant=eco.
+# The flow writes variant base up to the GDS. The timing ECO on the routed database writes variant
+# eco, which copies base unchanged when nothing misses, so eco is the hand-off.
 [vars]
 stage = "6_final"
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/axc/$variant/1_2_yosys.v"
