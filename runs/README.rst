@@ -20,6 +20,8 @@ full1       2         clock tree and repair    −1.1        −1.1        +8.7 
 full1       2         global route and repair  +0.0        0           -         0         -      -
 full1       2         detailed route, signoff  −14.9       −53.0       −0.5      -         0      9,358
 full1 eco   2         timing ECO, not landed   +4.1 (est.) 0 (est.)    +4.1 (est.) -         55     -
+tree1 h4a   2         clock tree and repair    +0.0        0           +16.1     -         -      -
+tree1 h4c   2         clock tree and repair    +0.0        0           +5.2      -         -      -
 ==========  ========  =======================  ==========  ==========  ========  ========  =====  ============
 
 In the first ``base`` placement row the scan flops were barred from resizing
@@ -44,3 +46,5 @@ Records:
 * ``full1.rst``: the first full pass of the committed RTL to the GDS, the
   timing ECO and a whole sign-off run; ``signoff.csv`` holds its recorded
   figures and ``full1_layout.png`` its routed layout.
+* ``tree1.rst``: the new tree, the SRAM gates matched to their stations, the
+  stations packed in their channels, and the hold buffers by path class.
