@@ -64,11 +64,14 @@ the residual report of the reference model, the flow through global placement
 an illegal macro or an unconnected supply), `signoff run --early` on the
 placed database, `scripts/check_floorplan.py` on the placed design, the SLVT
 share of the synthesized netlist, the scan shift simulation of all eight
-chains on the placed netlist, and the four-state Icarus run. The floorplan
-check, the SLVT share, the clock report, the shift simulation and the
-four-state run are each also run on a bad input, where they must fail (the
-clock report on the placed database, which has no clock tree yet). It closes
-with a count of passed and failed checks, in about 30 minutes.
+chains on the placed netlist, the pin order against the pin plan, the
+four-state Icarus run, the equivalence proof of the compressor trees, and the
+two unit-bench runs on the solver's abort cycle and the capture's readback.
+The floorplan check, the SLVT share, the clock report, the hold classes, the
+pin order, the tree proof, the shift simulation and the four-state run are
+each also run on a bad input, where they must fail (the clock report on the
+placed database, which has no clock tree yet). It closes with a count of
+passed and failed checks.
 
 The whole design, from a clean checkout to the GDS and sign-off, is
 
@@ -76,12 +79,13 @@ The whole design, from a clean checkout to the GDS and sign-off, is
 
 which runs the flow (`build/flow`, variant `base`), the timing ECO on the
 routed database (variant `eco`), the hand-off views (`build/views`), then
-`signoff run signoff/axc.toml` and the project's own checks on the result
-(`scripts/full_checks.py`): the floorplan and utilization check, the SLVT
-share of the final netlist, the clock report at both corners, the scan shift
+`signoff run signoff/axc.toml --record` and the project's own checks on the
+result (`scripts/full_checks.py`): the floorplan and utilization check, the
+SLVT share of the final netlist, the clock report at both corners, the hold
+classes, the pin order, the views' read-back on bad inputs, the scan shift
 simulation of the final netlist, the four-state run and the update run at
 three taps. It closes with a count; `signoff run` counts as passed at SIGNOFF
-PASS or SIGNOFF OPEN. It takes about two hours on this machine (detailed
+PASS or SIGNOFF OPEN, and only SIGNOFF PASS is signed off. It takes about two hours on this machine (detailed
 routing alone about 40 minutes on 14 threads and 25 GB).
 
 Other targets:
@@ -113,6 +117,12 @@ Own checks (each seen to fail on a bad input):
 | clock tree: every sink reached, no unbuilt net, no SRAM clocked over 50 ps ahead of its station; insertion delay and skew over the block, the port registers and the SRAMs | `scripts/clock_report.sh` (`flow/clock_report.tcl`) | the placed database, before the tree |
 | scan shift through all eight chains | `tests/scan/run.sh` | `tests/scan/run_bad.sh` (a broken chain) |
 | no control output unknown after reset (Icarus, four-state) | `tests/xstate/run.sh` | `tests/xstate/run_bad.sh` (a lost reset) |
+| hold buffers by path class (SRAM inputs, stations, scan shift, loop, crossings); fails on a buffer that reaches nothing or on names that no longer fit | `scripts/hold_classes.sh` (`flow/hold_classes.tcl`) | `tests/cases/hold_classes_bad/` |
+| every pin on its edge, layer and offset as the pin plan gives | `scripts/pin_order.sh` (`flow/pin_order.tcl`) | `tests/cases/pins_bad/run.sh` (a moved pin) |
+| hand-off views read back: netlist, SPEF, SDC and Liberty in OpenSTA in both modes at both corners, LEF and GDS in KLayout | `scripts/check_views.sh` | `tests/cases/views_bad/run.sh` (a missing SPEF, a cut SPEF, a truncated LEF) |
+| hand-written compressor trees equal to the generated ones of commit 8fc6c8b (column-sum rewriting of the extracted adders; ABC `cec` for the blocks) | `tests/equiv/heaps.sh` | `tests/cases/heap_wrong/` |
+| solver abort one cycle apart on each side of the ratio bound (unit bench) | `tests/unit/solver/run_bench.py --hand-made` | the ratio-bound mutant, seen once |
+| capture readback among walk reads in flight (unit bench) | `tests/unit/capture/run.sh` | the readback-flag mutant, seen once |
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Yosys, Verilator,
@@ -122,11 +132,12 @@ Icarus Verilog, KLayout, and Python 3 with NumPy.
 
 | path | contents |
 |---|---|
-| `doc/` | plan, interface, solver, physical design, bus plan, verification, design review |
+| `doc/` | plan, interface, solver, physical design, bus plan, integration notes, verification, design review |
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the top-level testbench and the macro's simulation model |
 | `model/` | the bit-exact reference model, the vector generator and the residual report |
-| `tests/cases/` | vectors written by the model, and the floorplan check's bad input |
+| `tests/cases/` | vectors written by the model, and the own checks' bad inputs |
+| `tests/equiv/` | equivalence proof of the compressor trees |
 | `tests/unit/` | unit benches of the predictor, memory side, solver, capture and control |
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | flow settings and hook scripts |
