@@ -391,7 +391,7 @@ views and sign-off read:
    fast one;
 2. with no setup or hold miss in ``func`` (``flow/axc_flow.sdc``) the stage
    says so and copies the final files of ``base`` unchanged;
-3. otherwise setup is repaired with 2 ps of margin and hold with 4 ps, by
+3. otherwise setup is repaired with 10 ps of margin and hold with 4 ps, by
    resizing, threshold swaps and buffers, and every new, resized or moved
    cell is listed in the log. Buffer removal and gate cloning are left out:
    both crashed on a routed database (the first asks the global router for
@@ -416,6 +416,13 @@ next to a rail, ripped those trunks up and could not route them again. On run
 access vias of trunks that stayed in place came back without their taper. The
 trunks' own wires already keep double spacing, so under the default rule they
 are clean and the router leaves them alone.
+
+On run ``full1``'s database (run ``eco2``, with 2 ps of setup margin then)
+the round resized 10 cells and inserted 11 hold buffers, and the router
+converged to no violation in three iterations. Sign-off then read hold at
++4.1 ps but setup at −1.7 ps on two endpoints (``smp_valid`` to
+``predictor.active[2][79]``), against +4.1 ps in the round's own estimate,
+which is why the setup margin is now 10 ps.
 
 A pin that the router finds without access (DRT-1231), even on a cell that
 the repair left alone, stops it; the script then clears that cell's nets and

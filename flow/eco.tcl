@@ -60,8 +60,10 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route
 global_route -start_incremental
+# The changed nets are only estimated here: in run eco2 a margin of 2 ps left two endpoints at
+# -1.7 ps in sign-off's extraction of the result, so setup gets 10 ps.
 if {$setup_miss} {
-  repair_timing -setup -setup_margin 2 -skip_buffer_removal -skip_gate_cloning -skip_last_gasp -verbose
+  repair_timing -setup -setup_margin 10 -skip_buffer_removal -skip_gate_cloning -skip_last_gasp -verbose
 }
 if {$hold_miss} {
   repair_timing -hold -hold_margin 4 -verbose
