@@ -511,14 +511,9 @@ Before the scan flops could be sized (``SDF*`` was still barred), the same
 RTL placed at WNS −53.5 ps, with an SDFHx1 driving 22 fF at the head of the
 worst path (165 ps from clock to output).
 
-Open items:
-
-* In ``shift`` the paths between the core and the ring slave are timed on one
-  clock, but the flow repairs hold in ``func``, where they are crossings with
-  no hold check. After global route their D pins missed hold by up to
-  11.5 ps (placement parasitics). Their SI pins are safe behind the lockup.
-* The register tree's mean insertion delay is 450 to 480 ps, with single
-  flops from 430 to 600 ps, which costs setup margin through the derates.
-* ``check_setup`` in ``shift`` lists ``ring_clk`` without an input delay
-  (it drives only the disabled mux input) and the registers behind clock
-  gates, whose test enable is held at 1 and which OpenSTA leaves untimed.
+These items of the first runs have since been closed: hold in ``shift`` is
+repaired in a session of its own after the tree (``flow/shift_hold.tcl``),
+the new tree brings the mean insertion to about 422 ps (run ``tree1``), and
+with ``scan_en`` free in ``shift`` the registers behind the clock gates are
+timed there. ``check_setup`` in ``shift`` still lists ``ring_clk`` without an
+input delay, since it drives only the disabled mux input.
