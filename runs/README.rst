@@ -22,6 +22,7 @@ full1       2         detailed route, signoff  −14.9       −53.0       −0.
 full1 eco   2         timing ECO, not landed   +4.1 (est.) 0 (est.)    +4.1 (est.) -         55     -
 tree1 h4a   2         clock tree and repair    +0.0        0           +16.1     -         -      -
 tree1 h4c   2         clock tree and repair    +0.0        0           +5.2      -         -      -
+eco2        2         timing ECO, signoff      −1.7        −2.7        +4.1      -         0      -
 ==========  ========  =======================  ==========  ==========  ========  ========  =====  ============
 
 In the first ``base`` placement row the scan flops were barred from resizing
@@ -48,3 +49,5 @@ Records:
   figures and ``full1_layout.png`` its routed layout.
 * ``tree1.rst``: the new tree, the SRAM gates matched to their stations, the
   stations packed in their channels, and the hold buffers by path class.
+* ``eco2.rst``: the timing ECO on ``full1``'s database, which routed clean
+  once the clock trunks were routed without their non-default rule.
