@@ -51,3 +51,5 @@ Records:
   stations packed in their channels, and the hold buffers by path class.
 * ``eco2.rst``: the timing ECO on ``full1``'s database, which routed clean
   once the clock trunks were routed without their non-default rule.
+* ``heaps1.rst``: the hand-written compressor trees at placement, with the
+  decision loop's slack before and after.
