@@ -200,14 +200,19 @@ module axc_cov_engine #(
   logic signed [11:0] select_a [0:7];
   logic signed [11:0] select_b [0:7];
 
+  // Icarus takes a variable part-select only on a one-dimensional vector.
+  logic [HISTORY*48-1:0] history_words;
+
+  assign history_words = history;
+
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       select_a[lane] = '0;
       select_b[lane] = '0;
       for (int step = 0; step < SLOTS; step++) begin
         if (slot == 4'(step) && 8 * step + lane < PRODUCTS) begin
-          select_a[lane] = history[0][12*first_pair(8*step+lane) +: 12];
-          select_b[lane] = history[lag(8*step+lane)][12*second_pair(8*step+lane) +: 12];
+          select_a[lane] = history_words[12*first_pair(8*step+lane) +: 12];
+          select_b[lane] = history_words[48*lag(8*step+lane) + 12*second_pair(8*step+lane) +: 12];
         end
       end
     end
@@ -300,13 +305,11 @@ module axc_cov_engine #(
   logic [HIGH_BITS:0] high_rows_total [0:7];
 
   // Each add takes one carry in through an extra low bit that holds 1.
-  always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      low_sum_row[lane] = sums_low[lane] ^ product_sum[lane][LOW_BITS-1:0] ^ product_carry[lane][LOW_BITS-1:0];
-      low_carry_row[lane] = {(sums_low[lane] & product_sum[lane][LOW_BITS-1:0]) | (sums_low[lane] & product_carry[lane][LOW_BITS-1:0]) | (product_sum[lane][LOW_BITS-1:0] & product_carry[lane][LOW_BITS-1:0]), 1'b0};
-      low_total[lane] = {1'b0, low_sum_row[lane]} + {1'b0, low_carry_row[lane][LOW_BITS-1:0]};
-      high_rows_total[lane] = {product_sum[lane][35:LOW_BITS], 1'b1} + {product_carry[lane][35:LOW_BITS], low_carry_row[lane][LOW_BITS]};
-    end
+  for (genvar lane = 0; lane < 8; lane++) begin : low_lane
+    assign low_sum_row[lane] = sums_low[lane] ^ product_sum[lane][LOW_BITS-1:0] ^ product_carry[lane][LOW_BITS-1:0];
+    assign low_carry_row[lane] = {(sums_low[lane] & product_sum[lane][LOW_BITS-1:0]) | (sums_low[lane] & product_carry[lane][LOW_BITS-1:0]) | (product_sum[lane][LOW_BITS-1:0] & product_carry[lane][LOW_BITS-1:0]), 1'b0};
+    assign low_total[lane] = {1'b0, low_sum_row[lane]} + {1'b0, low_carry_row[lane][LOW_BITS-1:0]};
+    assign high_rows_total[lane] = {product_sum[lane][35:LOW_BITS], 1'b1} + {product_carry[lane][35:LOW_BITS], low_carry_row[lane][LOW_BITS]};
   end
 
   // high part: head plus the delayed product and the last low carry
