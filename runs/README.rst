@@ -23,6 +23,10 @@ full1 eco   2         timing ECO, not landed   +4.1 (est.) 0 (est.)    +4.1 (est
 tree1 h4a   2         clock tree and repair    +0.0        0           +16.1     -         -      -
 tree1 h4c   2         clock tree and repair    +0.0        0           +5.2      -         -      -
 eco2        2         timing ECO, signoff      −1.7        −2.7        +4.1      -         0      -
+full3       2         clock tree and repair    +0.0        0           +16.0     -         -      -
+full3       2         global route and repair  +0.0        0           +16.0     0         -      -
+full3       2         detailed route           -           -           -         -         0      -
+full3 eco   2         timing ECO               +12.1       0           +5.1 (est.) -       0      -
 ==========  ========  =======================  ==========  ==========  ========  ========  =====  ============
 
 In the first ``base`` placement row the scan flops were barred from resizing
@@ -53,3 +57,6 @@ Records:
   once the clock trunks were routed without their non-default rule.
 * ``heaps1.rst``: the hand-written compressor trees at placement, with the
   decision loop's slack before and after.
+* ``full3.rst``: the release candidate, ``make signoff`` end to end from a
+  clean checkout of commit 1a4b60b; ``full3_layout.png`` is its routed
+  layout.
