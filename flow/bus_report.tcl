@@ -115,7 +115,9 @@ proc timing_objects {names} {
 proc east_stage {stage} {
   set names {}
   foreach name [members {^east_pipe\.}] {
-    regexp {^east_pipe\.(\w+)\[0\]\[(\d+)\]} $name -> field index
+    if {![regexp {^east_pipe\.(valid|frame|soft_value|decision)(?:\[0\])?\[(\d+)\]} $name -> field index]} {
+      continue
+    }
     set width [dict get {valid 1 frame 1 soft_value 48 decision 16} $field]
     if {$index / $width == $stage} {
       lappend names $name
