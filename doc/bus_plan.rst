@@ -31,19 +31,20 @@ ring          33          ring slave (west zone) to the   none; one ``ring_clk``
 ============  ==========  ==============================  ===========================================
 
 The plan fixes no routing layer for any bus. Every bus met its cycle with at
-least 180 ps of routed setup slack in run ``full1`` with the router free to
+least 230 ps of routed setup slack in run ``full3`` with the router free to
 use M2 to M7, so no layer needs to be reserved. The plan fixes the position of
 the request and return stations (each in its own pair's channel), but not of
 the ``dm_*`` and coefficient stations, which only have to stand in the band
-above the macros. The flow of run ``full1`` did not hold the pair stations
-in their channels, so they stand where the placer put them (see
-`Pair channels`_).
+above the macros. ``flow/stations.tcl`` finds each pair's station registers
+and macros by name, packs the registers into the rows of the pair's channel
+before global placement and holds them there until the placer has built the
+rest around them (see `Pair channels`_).
 
-Routed buses, run ``full1``
+Routed buses, run ``full3``
 ---------------------------
 
 The tables below are written by ``scripts/bus_report.sh`` from the final
-database of run ``full1`` (flow variant ``base``, before the timing ECO) with
+database of run ``full3`` (flow variant ``eco``, the hand-off) with
 sign-off's extraction of it. The script runs ``flow/bus_report.tcl`` once at
 the slow corner (setup) and once at the fast corner (hold), each in an
 OpenROAD session of its own in sign-off's ``func`` mode, and merges them
@@ -75,53 +76,38 @@ The columns are read as follows:
 How the plan came out
 ---------------------
 
-Every planned bus keeps more than 180 ps of routed setup slack at the slow
-corner. ``dm_*`` has the least, on the leg from the output register to the
-ports, which carries the 450 ps output delay. Routing put about half of the
-long legs on M6 and most of the rest on M2 to M4. M5 holds at most 11 % of a
-leg and M7 less than 5 %.
+Every planned bus keeps at least 230 ps of routed setup slack at the slow
+corner (return +234.6 ps, ``dm_*`` +236.0 ps, coefficient +285.6 ps, request
++396.6 ps) and at least 5 ps of hold at the fast corner. Routing put the
+``dm_*`` legs mostly on M6 (61 %) and the request and return legs on M2 to M6
+with M6 at about a fifth. M7 holds less than 5 % of any leg.
 
-The only hold miss of the block in run ``full1`` (−0.5 ps at FF) is on the
-request bus, on the leg from pair 4's station to its east SRAM's enable
-(``bank[4].pair.request_out_row[9]`` to ``ce_in``). The SRAM has only a
-typical view, so that figure is an estimate.
-
-The request stations stand where wire length alone put them, and several
-stand one channel or more west of their own pair (pairs 4 to 6 have almost
-none of their request registers in their channel). A misplaced station
-lengthens the wires to its own macros, up to 130 um, and hold repair put
-2,427 buffers on the paths from the stations to the macros, about a third of
-the block's hold buffers. The return stations of pairs 6 and 7 also stand
-outside their channels.
-
-Only the first ``dm_*`` station is spread along the strip. The second station
-and the output register both sit at the east end, so the first two legs carry
-wires of up to 146 um.
+Every pair's 62 request and 65 return registers stand in their own channel
+(the pair channel table), against 1 to 3 of 62 in pairs 4 to 6 in run
+``full1``. The request bus to the macros has +54.0 ps of hold at the slow
+corner and +8.6 ps at the fast one, and no hold miss of the block is on a
+bus in this run.
 
 The coefficient load is no long bus in this placement: the solver's word
-registers were placed in the west zone (x 94 to 104 um) next to the update
-control and the predictor, so the whole load spans 74 um.
+registers were placed in the west zone next to the update control and the
+predictor, so the whole load spans 24 to 114 um.
 
 The placement makes other connections longer than a third of the core. Most
 are inside the covariance engine and the solver, which spread along the band
-above the macros from x 46 to 420 um. Two are in the predictor, whose stage A
-registers (x 53 to 79 um) and ``stage_b_valid`` reach one soft-value register
-that the placer put at x 239 um. They are listed in the last table and
-reported like buses in the first. The tightest are
-``cov_engine.high_product`` to ``cov_engine.sums_high`` (+16.9 ps of setup at
-SS), ``solver.total`` to ``solver.words`` (+32.3 ps), ``solver.word_address``
-(+66.9 ps) and the prediction loop's ``stage_a`` to ``soft_value``
-(+73.0 ps). The core reset register (``reset``) also reaches 1,680 registers
-up to 335 um away, through a buffer tree. It is a broadcast, not a bus, and
-its paths are in sign-off's timing.
+above the macros. They are listed in the last table and reported like buses
+in the first. The tightest is the statistics select of the covariance engine
+(``cov_engine.stat_select``, +11.9 ps of setup at SS), the register that the
+engine now keeps beside its sums, followed by ``cov_engine.stat_data``
+(+34.7 ps), ``cov_engine.operand_b`` (+38.8 ps) and ``cov_engine.sums_low``
+(+50.7 ps). The core reset register (``reset``) also reaches registers along
+the whole strip through a buffer tree. It is a broadcast, not a bus, and its
+paths are in sign-off's timing.
 
 Open items
 ----------
 
-* The pair stations of run ``full1`` are not in their channels. The final run
-  must show them there, in the pair channel table.
-* The hold buffers on the request bus between the stations and the macros
-  (2,427 in run ``full1``) are not yet explained.
 * The covariance engine's long internal connections have the least setup
-  margin of any long connection (+16.9 ps), and none of them is registered
-  on its way.
+  margin of any long connection (+11.9 ps on the statistics select), and
+  none of them is registered on its way.
+* The packed station rows lengthen the wiring of the whole block (585 mm at
+  global route, against 537 mm in run ``full1``).
