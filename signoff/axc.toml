@@ -46,6 +46,12 @@ modes = ["func"]
 reason = "each reset pin enters reset synchronizers with asynchronous assertion in both clock domains"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in test mode both reset pins still enter their reset synchronizers with asynchronous assertion, and with scan_en free in shift the synchronizers' functional inputs are timed there as well"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["ring_slave.cross_request", "csr.cross_acknowledge"]
 reason = "request and acknowledge levels of the ring handshake, each through two flip-flops"
