@@ -48,5 +48,6 @@ repaired)
     exit 1
     ;;
 esac
-cp "$base/1_2_yosys.v" "$eco/"
+# Sign-off reads the variant's own synthesized netlist, and the scan checks its chain list.
+cp "$base/1_2_yosys.v" "$base/scan_chains.txt" "$eco/"
 echo "eco: variant $variant is $(cat "$status")"
