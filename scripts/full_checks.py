@@ -19,6 +19,7 @@ OUT = "build/full"
 
 def main():
     os.makedirs("build/ci", exist_ok=True)
+    os.makedirs(OUT, exist_ok=True)
     results = {}
     results["signoff run"] = run("full_signoff", [
         "signoff", "run", "signoff/axc.toml", "--record", "-j", CORES, "--out", "build/signoff/axc"])
@@ -40,7 +41,7 @@ def main():
     results["hold buffers by path class"] = run("full_hold_classes", [
         "bash", "scripts/hold_classes.sh", f"{FINAL}/6_final.odb"])
     results["pin order against the pin plan"] = run("full_pin_order", [
-        "bash", "scripts/pin_order.sh", f"{FINAL}/6_final.odb", "build/full/pins.inc", "final"])
+        "bash", "scripts/pin_order.sh", f"{FINAL}/6_final.odb", os.path.join(OUT, "pins.inc"), "final"])
     results["views read back on bad inputs"] = run("full_views_bad", ["bash", "tests/cases/views_bad/run.sh", "build/views"])
     results["four-state run"] = run("full_xstate", ["bash", "tests/xstate/run.sh"])
     results["update at three taps"] = run("full_update_three_taps", ["bash", "scripts/update_at_three_taps.sh"])
