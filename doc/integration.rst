@@ -5,10 +5,11 @@ Alien-crosstalk canceller: integration notes
 of the PHY. Its die is 511.218 x 77.760 um with the core 2.16 um inside it on
 every side. Signal pins are on M4 along the west and east edges only, the
 supply pins are straps on M8 and M9, and signals are routed on M2 to M7. The
-block is not signed off yet: sign-off of run ``full1`` left 14.9 ps of setup,
-0.5 ps of hold and the register correspondence of its ``rtl`` check open. These
-notes are written from that run and will be refreshed from the final run with
-the commands under `Refreshing the figures`_.
+block is not signed off: the whole sign-off of run ``full3`` met timing in
+every mode and corner and paired every register with the RTL, but left clock
+slew on 6 clock pins and signal slew on up to 44 pins open (see the README's
+open items). These notes are written from that run, and the commands under
+`Refreshing the figures`_ bring them to a later one.
 
 Every figure below names the run it comes from. Unless stated otherwise the
 timing figures use sign-off's extraction of the routed database.
@@ -51,18 +52,18 @@ pins of no capacitance, which the netlist does not have.
 missing or unreadable one: the netlist with its SPEF, mode constraints and
 timing model in OpenSTA for both modes at both corners, and the LEF and GDS in
 KLayout against the netlist's ports. On views written by ``flow/views.tcl``
-from the final database of run ``full1`` it printed (trimmed)::
+from the final database of run ``full3`` it printed (trimmed)::
 
-    views check: func slow: clocks clk ring_clk, worst setup slack -14.9 ps, worst hold slack 10.6 ps
-    views check: shift slow: clocks clk, worst setup slack 712.4 ps, worst hold slack 10.6 ps
-    views check: func fast: clocks clk ring_clk, worst setup slack 168.5 ps, worst hold slack -0.5 ps
-    views check: shift fast: clocks clk, worst setup slack 853.9 ps, worst hold slack -0.5 ps
-    views check: func slow: 493 unannotated drivers (493 without a load), 0 partially annotated
+    views check: func slow: clocks clk ring_clk, worst setup slack 11.9 ps, worst hold slack 27.1 ps
+    views check: shift slow: clocks clk, worst setup slack 616.1 ps, worst hold slack 17.4 ps
+    views check: func fast: clocks clk ring_clk, worst setup slack 192.1 ps, worst hold slack 5.1 ps
+    views check: shift fast: clocks clk, worst setup slack 853.1 ps, worst hold slack 5.1 ps
+    views check: func slow: 300 unannotated drivers (300 without a load), 0 partially annotated
     views check: func slow: timing model axc_slow with 271 pins, the netlist's ports and VDD, VSS
     views check: LEF macro axc 511.218 x 77.760 um, 269 signal pins on M4, as the netlist's ports
     views check: LEF supply M8: 8 horizontal straps of VDD and VSS, width [1.6] um, start-to-start [2.0, 19.6] um
     views check: LEF supply M9: 48 vertical straps of VDD and VSS, width [1.6] um, start-to-start [2.0, 19.6] um
-    views check: GDS top cell axc 511.218 x 77.760 um, 174 cells, a label for every port
+    views check: GDS top cell axc 511.218 x 77.760 um, 185 cells, a label for every port
     views check: PASS
 
 In ``func`` the slacks agree with sign-off's for that run within 0.5 ps, and
@@ -104,7 +105,7 @@ and 3 north of it.
 ``scripts/pin_order.sh DATABASE TABLE RUN`` reads every pin from a database,
 writes the tables below and fails when a pin's layer or place differs from
 the flow's pin plan (``flow/pins.tcl``) or when an edge's order differs from
-the plan's. It passed on the final database of run ``full1``, and was seen to
+the plan's. It passed on the final database of run ``full3``, and was seen to
 fail on a copy with ``smp_data[5]`` moved north by one track
 (``tests/cases/pins_bad/run.sh``). Offsets are those of the pin's centre from
 the die's south-west corner. Position counts the pins of the edge from the
@@ -140,29 +141,29 @@ no procedure of its own. In ``shift`` the ring ports are timed against
 Clocks
 ------
 
-``clk`` (889 ps) enters at mid-height on the west edge and drives one tree of
-BUFx12, BUFx8 and BUFx4. ``ring_clk`` (4 ns, asynchronous to ``clk``) drives
+``clk`` (889 ps) enters at mid-height on the west edge and drives one tree
+with a BUFx24 root and BUFx16f, BUFx12f and BUFx8 below it. ``ring_clk`` (4 ns, asynchronous to ``clk``) drives
 only the ring slave near the west edge. In test mode a clock mux puts the ring
 slave on ``clk``.
 
 The top balances its own registers that talk to the block against the
 block's mean insertion delay, from the clock pin to the registers' clock pins.
 The figures are from ``scripts/clock_report.sh`` on the final database of run
-``full1`` with sign-off's extraction, in ``func``:
+``full3`` with sign-off's extraction, in ``func``:
 
 ================================  ======================  ======================
 item                              SS 0.63 V 100 C         FF
 ================================  ======================  ======================
-``clk``, 8,047 registers          419.9 / 454.9 / 515.6   257.4 / 281.9 / 338.0
+``clk``, 7,915 registers          391.4 / 425.7 / 510.0   253.2 / 285.2 / 360.6
 (min / mean / max, ps)
-``clk`` skew                      95.7 ps                 80.6 ps
-``smp_*`` registers, from mean    +0.7 ps                 −1.1 ps
-``fb_*`` registers, from mean     +2.6 ps                 +1.3 ps
-``dm_*`` registers, from mean     +14.4 ps                +17.0 ps
-``ring_clk``, 89 registers        167.1 / 171.6 / 183.3   95.3 / 99.5 / 107.5
-``ring_in_*``, ``ring_out_*``     −0.4 ps, +0.6 ps        −0.3 ps, +0.7 ps
+``clk`` skew                      118.6 ps                107.4 ps
+``smp_*`` registers, from mean    −3.5 ps                 +3.5 ps
+``fb_*`` registers, from mean     −2.8 ps                 +4.5 ps
+``dm_*`` registers, from mean     −1.9 ps                 +0.0 ps
+``ring_clk``, 89 registers        161.5 / 165.3 / 176.5   96.3 / 99.6 / 108.4
+``ring_in_*``, ``ring_out_*``     −0.5 ps, −0.8 ps        −0.4 ps, −0.6 ps
 registers, from mean
-SRAMs from their stations         +0.0 to +54.3 ps        −2.1 to +35.8 ps
+SRAMs from their stations         −17.9 to +49.1 ps       −19.8 to +36.8 ps
 ================================  ======================  ======================
 
 All four instances are the same layout, so their trees match. The port
@@ -213,8 +214,8 @@ fourth                 3            0
 enters at the north end of the west edge, so each hop between abutting
 instances crosses the length of the strip at the top, about 590 um. The
 constraints leave 1600 ps outside the block on each side of a hop for it. Inside the
-block the output leg met its 4 ns cycle with +1,873.5 ps of setup slack in run
-``full1`` (*Alien-crosstalk canceller: bus plan*).
+block the output leg met its 4 ns cycle with +1,884.3 ps of setup slack in run
+``full3`` (*Alien-crosstalk canceller: bus plan*).
 
 Test
 ----
@@ -227,8 +228,8 @@ stitched by placement in eight bands from south to north, each running east
 along the lower half of its band and back west along the upper half. Chain 7
 also holds the ring slave's flops, with a lockup latch where it enters and
 leaves them. The scan flops (SDFH) have only an inverting output, so a chain
-with an odd number of flops returns its input inverted (chains 6 and 7 in run
-``full1``). The order of every chain, with its polarity, is in
+with an odd number of flops returns its input inverted (chains 2 to 7 in run
+``full3``). The order of every chain, with its polarity, is in
 ``scan_chains.txt`` in the flow's results folder. The table of chains under
 `Pins`_ is traced from the database by ``scripts/pin_order.sh``.
 
@@ -244,19 +245,18 @@ on M8 (horizontal). Straps of one net stand 21.6 um apart, with 2 um between a
 VDD and a VSS strap. The LEF gives all of them as the block's supply pins, and
 the top joins its grid to them.
 
-Sign-off's static IR drop of run ``full1``, with the supply held ideal on all
-24 M9 pin shapes of each net, is 1.02 % on VSS (7.17 mV) and 0.90 % on VDD
-(6.28 mV). Of the 2 % that the specification allows per rail, the block takes
-1.02 %, so the chip's grid down to the block's M9 straps may drop at most
-0.98 %. The block's figure takes 1.5 mW for each of the sixteen SRAMs, all
+Sign-off's static IR drop of run ``full3``, with the supply held ideal on all
+24 M9 pin shapes of each net, is 1.30 % (9.1 mV) on the worse rail. Of the 2 %
+that the specification allows per rail, the block takes 1.30 %, so the chip's
+grid down to the block's M9 straps may drop at most 0.70 %. The block's figure takes 1.5 mW for each of the sixteen SRAMs, all
 counted as active.
 
 Power
 -----
 
-Sign-off gives 56.7 mW for one instance on the bench workload (mode ``func``,
-TT corner, run ``full1``): 28.0 mW in the SRAMs, 8.2 mW in the clock network
-and 2.2 mW of leakage. Four instances take about 227 mW. The activity comes
+Sign-off gives 56.2 mW for one instance on the bench workload (mode ``func``,
+TT corner, run ``full3``): 28.0 mW in the SRAMs, 7.3 mW in the clock network
+and 2.2 mW of leakage. Four instances take about 225 mW. The activity comes
 from a simulation without cell delays, so glitch power is left out.
 
 Estimates
@@ -279,7 +279,7 @@ layout, so these figures are estimates:
 Refreshing the figures
 ----------------------
 
-Every figure of run ``full1`` above comes from one of these, and each can be
+Every figure of run ``full3`` above comes from one of these, and each can be
 rerun on the final database (``RESULTS`` below is its results folder and
 ``PARASITICS`` sign-off's extraction of it):
 

@@ -78,3 +78,102 @@ The router went from 10 violations to 4, 1 and 0 in four iterations (about
     eco func: after (placement estimates on the changed nets, extraction on the rest)
     worst slack max 12.1
     worst slack min 5.1
+
+Views
+-----
+
+``make views`` wrote the views from variant ``eco`` and read them back
+(``scripts/check_views.sh``)::
+
+    views check: func slow: clocks clk ring_clk, worst setup slack 11.9 ps, worst hold slack 27.1 ps
+    views check: shift slow: clocks clk, worst setup slack 616.1 ps, worst hold slack 17.4 ps
+    views check: func fast: clocks clk ring_clk, worst setup slack 192.1 ps, worst hold slack 5.1 ps
+    views check: shift fast: clocks clk, worst setup slack 853.1 ps, worst hold slack 5.1 ps
+    views check: PASS
+
+Sign-off
+--------
+
+The whole ``signoff run signoff/axc.toml --record`` of ``make signoff``
+(32 min) ended::
+
+    FAIL  crossings    6 of 7 items passed
+      fail unlisted/shift: 8 crossings with no [[crossing]] entry: ring_rst_n (asynchronous)
+           to ring_reset_sync.synced_reset_n (clk), rst_n (asynchronous) to core_reset_sync.synced_reset_n (clk)
+    FAIL  electrical   9 of 13 items passed
+      fail slew/func/SS: 13 pins over; worst place6243/A 0.3362 ns (at most 0.32)
+      fail slew/func/FF: 44 pins over; worst _085059_/B 0.335 ns (at most 0.32)
+    PASS  slack        42 of 42 items passed
+    FAIL  clocks       11 of 13 items passed
+      fail slew/func/TT: 110.16 ps (at most 60), solver.scan_pipe[2]$_SDFF_PP0_/CLK; 6 of 8004 pins over
+    PASS  rtl          6 of 6 items passed
+    SIGNOFF FAIL axc (not signed off): 25 passed; failed: crossings, clocks, electrical;
+           not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+(``electrical`` and ``clocks`` fail alike in ``shift``.) Both earlier misses
+are gone: ``slack`` passes in every mode and corner (setup +11.9 ps at SS,
+hold +5.1 ps at FF), and ``rtl`` pairs every register, output and SRAM input.
+Main figures: power 56.2 mW on the bench workload (28.0 mW in the SRAMs,
+7.3 mW in the clock network), static IR drop 1.30 % (9.1 mV), 473 mm of
+signal wire, no router violation, DRC without violation (44,999 markers in
+rules that stock blocks break too), LVS clean, coverage 98.9 % of lines and
+98.7 % of branches, mutants 96.7 % and 95 %, 69,215 placed cells, 56.0 %
+utilization, clock skew 109 ps and port-register skew 78 ps at SS.
+
+The three failures:
+
+* ``crossings``: with ``scan_en`` free in ``shift``, the reset pins reach
+  their synchronizers' functional inputs there too, and the reset entry was
+  for ``func`` only. A reset entry for ``shift`` now stands in
+  ``signoff/axc.toml`` with its reason.
+* ``clocks``: the six flops sit on ``net8807``, which a BUFx16f
+  (``wire8820``) drives from a leaf of the solver's gated clock. The flow's
+  wire repair after the tree put it there (and ``wire8819`` on ``clk``
+  itself); no repair of clock slew follows it.
+* ``electrical``: a few long nets read up to 16 ps over the 0.32 ns limit in
+  the extraction. The flow repairs slew on estimates, and the ECO stage only
+  repairs setup and hold.
+
+The last two are on ``signoff/pending`` with these causes. A fix needs
+another pass of the flow (slew margin in repair, no wire buffers on clock
+nets) or a slew round in the ECO stage, which did not fit in this run.
+
+Own checks
+----------
+
+``scripts/full_checks.py`` passed the floorplan check, the SLVT share
+(9.4 % of the final netlist), the clock reports at both corners and the hold
+classes. Two checks stopped on the script, not on the design: the scan shift
+check found no chain list in variant ``eco`` (``scripts/eco.sh`` now copies
+it) and the pin order check had no output folder (``scripts/full_checks.py``
+now makes it). Both were then run by hand on the same build (below).
+
+Clock at SS with sign-off's extraction (``scripts/clock_report.sh``):
+
+==============================  ======================  ======================
+figure                          ``full1``               ``full3``
+==============================  ======================  ======================
+``clk`` registers, min / mean   419.9 / 454.9 / 515.6   391.4 / 425.7 / 510.0
+/ max (ps)
+``clk`` skew                    95.7 ps                 118.6 ps
+``dm_*`` registers from mean    +14.4 ps                −1.9 ps
+SRAMs from their stations       +0.0 to +54.3 ps        −17.9 to +49.1 ps
+==============================  ======================  ======================
+
+Hold buffers by class (``scripts/hold_classes.sh`` on the final databases):
+
+=============  =========  =========
+class          ``full1``  ``full3``
+=============  =========  =========
+SRAM inputs    1,812      1,172
+stations       90         172
+scan shift     5,040      5,530
+loop           665        839
+crossings      51         65
+other          51         120
+all            7,709      7,898
+=============  =========  =========
+
+The SRAM-input class fell by a third with the stations in their channels;
+the scan-shift and loop classes grew with the hold margin (16 ps, against
+15) and the wider skew, so the total did not fall.

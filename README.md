@@ -11,46 +11,55 @@ loads them into shadow registers, which become active at a frame strobe. A
 register ring gives control and readback. The block is flat, in ASAP7, in a
 strip of about 7:1 between the transmit datapath and the next port.
 
-![The routed block, run full1](runs/full1_layout.png)
+![The routed block, run full3](runs/full3_layout.png)
 
-*Run `full1`, the routed GDS: signal and clock wiring on M2 (blue), M3
-(green), M4 (red), M5 (purple), M6 (orange) and M7 (cyan, mostly the supply
-straps), with the sixteen macros outlined along the south edge. M1, M8 and M9
-are not drawn. `flow/routed_image.py` made the picture.*
+*Run `full3`, the routed GDS after the timing ECO: signal and clock wiring on
+M2 (blue), M3 (green), M4 (red), M5 (purple), M6 (orange) and M7 (cyan, mostly
+the supply straps), with the sixteen macros outlined along the south edge. M1,
+M8 and M9 are not drawn. `flow/routed_image.py` made the picture.*
 
-**Status: not signed off; SIGNOFF OPEN (every miss on the pending list).** The
-RTL is frozen at commit 0b649d9 and the outline is fixed. Run `full1` took it
-from a clean build folder to the GDS, and a whole `signoff run` passed every
-check but two: `slack` (−14.9 ps of setup on eight endpoints of the
-statistics read, −0.5 ps of hold on one SRAM enable) and `rtl` (sign-off
-cannot pair the flops of the unpacked arrays that synthesis turned into
-memories). Both stand in `signoff/pending` with their figures and causes. A
-timing ECO on the routed database repaired the timing but its detailed
-route did not converge (55 spacing violations), so it is not the hand-off.
+**Status: not signed off.** The RTL was changed after the first freeze to
+clear the first sign-off's misses (statistics read registered in the engine,
+clock-gate enables from one flop, packed arrays, hand-written compressor
+trees), and the outline stayed frozen. Run `full3`, one `make signoff` from a
+clean checkout of commit 1a4b60b with an empty build folder, took it to the
+GDS through the timing ECO stage (four hold buffers, routed clean) and ended
+with SIGNOFF FAIL: 25 checks passed, `slack` and `rtl` among them, and three
+failed. `crossings` failed on the reset crossings of `shift`, which had no
+entry once `scan_en` was left free there, and now has one. `clocks` (slew of
+110 ps at TT on 6 clock pins behind a wire buffer on the solver's gated
+clock, against 60 ps) and `electrical` (13 pins at SS and 44 at FF, up to
+16 ps over the 0.32 ns slew limit) stand in `signoff/pending` with their
+causes. @RERUN@ The release run (`signoff run --release`) on that build
+@RELEASE@
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 889 ps | setup −14.9 ps (8 of 17,461 endpoints), hold −0.5 ps (1 endpoint), sign-off with extracted parasitics; all other modes and corners met | `full1` |
-| ring clock | 4 ns | met (sign-off) | `full1` |
-| throughput | ≤ 2 cycles a vector | 2.000 | bench `test=workload` |
-| decision to next decision | 2 cycles | 2 | bench `test=workload` |
-| west input to `fb_*` | ≤ 6 cycles | 4 | bench `test=workload` |
-| west input to `dm_*` | ≤ 8 cycles | 6 | bench `test=workload` |
-| coefficient update | ≤ 36 us at three taps | 23.4 us at two taps (built); 31.2 us at three taps | bench `test=update`; `scripts/update_at_three_taps.sh` |
-| utilization at RTL freeze | 53 % | 53.0 % of the scan netlist at floorplan (outline script); 53.2 % after global placement; 55.7 % routed (sign-off, with taps, fill left out) | `full1` |
-| outline | about 7:1 | core 506.898 x 73.440 um (6.90:1), die 511.218 x 77.760 um, frozen | `full1` |
-| SLVT share | ≤ 25 % of instances | 6.8 % of the final netlist (13.1 % synthesized) | `full1` |
-| instances | about 50,000 | 60,613 synthesized cells, 68,284 placed cells without fill and taps | `full1` |
-| signal layers | M1 to M7 | M2 to M7, nothing above M7 (sign-off routing) | `full1` |
-| static IR drop | ≤ 2 % a rail | 1.02 % (7.2 mV), at 56.7 mW with 1.5 mW an SRAM | `full1` |
-| DRC, LVS | no class beyond a stock block's | passed (84 of 416 windows sampled by the deck) | `full1` |
-| coverage | 90 % of lines and branches | 98.9 % lines, 98.5 % branches | CI, sign-off |
+| core clock at SS 0.63 V 100 C | 889 ps | setup +11.9 ps, hold +5.1 ps (FF), every mode and corner met, sign-off with extracted parasitics | `full3` |
+| ring clock | 4 ns | met (sign-off) | `full3` |
+| throughput | ≤ 2 cycles a vector | 2.000 | bench `test=workload`, `full3` |
+| decision to next decision | 2 cycles | 2 | bench `test=workload`, `full3` |
+| west input to `fb_*` | ≤ 6 cycles | 4 | bench `test=workload`, `full3` |
+| west input to `dm_*` | ≤ 8 cycles | 6 | bench `test=workload`, `full3` |
+| coefficient update | ≤ 36 us at three taps | 23.5 us at two taps (built); 31.3 us at three taps | bench `test=update`, `full3`; `scripts/update_at_three_taps.sh` |
+| utilization at RTL freeze | 53 % | 53.0 % of the frozen RTL's scan netlist (outline script, `full1`); the netlist of `full3` reads 53.3 % on the same core; 56.0 % routed (sign-off, with taps, fill left out) | `full1`, `full3` |
+| outline | about 7:1 | core 506.898 x 73.440 um (6.90:1), die 511.218 x 77.760 um (39,752 um², goal at most 39,753), frozen | `full3` |
+| SLVT share | ≤ 25 % of instances | 9.4 % of the final netlist (15.7 % synthesized) | `full3` |
+| instances | about 50,000 | 61,807 synthesized cells and 16 macros, 69,215 placed cells without fill and taps | `full3` |
+| signal layers | M1 to M7 | M2 to M7, nothing above M7 (sign-off routing) | `full3` |
+| static IR drop | ≤ 2 % a rail | 1.30 % (9.1 mV), at 56.2 mW with 1.5 mW an SRAM | `full3` |
+| clock slew | ≤ 60 ps | 110.2 ps at TT on 6 of 8,004 clock pins (pending) | `full3` |
+| signal slew | ≤ 0.32 ns | 0.336 ns at SS on 13 pins, 0.335 ns at FF on 44 (pending) | `full3` |
+| DRC, LVS | no class beyond a stock block's | passed (no violation; 44,999 markers in rules that stock blocks break too, in the windows the deck drew) | `full3` |
+| coverage | 90 % of lines and branches | 98.9 % lines, 98.7 % branches | `full3`, CI |
+| mutants | 85 % of 30, 70 % of 20 in control | 96.7 %, 95 % | `full3`, CI |
 
-Figures of run `full1` are sign-off's (`signoff run signoff/axc.toml`,
-recorded in `runs/signoff.csv`) unless the row says otherwise; the bench
-figures come from the same run's bench check. Run records are in `runs/`.
+Figures of run `full3` (commit 1a4b60b, `make signoff` from a clean checkout)
+are sign-off's (`signoff run signoff/axc.toml --record`, recorded in
+`runs/signoff.csv`) unless the row says otherwise; the bench figures come
+from the same run's bench check. Run records are in `runs/`.
 
 ## Building and testing
 
@@ -150,38 +159,34 @@ Icarus Verilog, KLayout, and Python 3 with NumPy.
 `signoff/pending` lists every check that fails in the last whole run, with
 its figure and cause:
 
-- `slack`, setup in `func` at SS: −14.9 ps on eight endpoints of the
-  statistics read (the solver's `stat_index` fans out across the covariance
-  engine through four buffers and launches from behind the solver's clock
-  gate).
-- `slack`, hold at FF in `func` and `shift`: −0.5 ps on one SRAM enable of
-  pair 4 (the SRAM's view is typical only, so the path is an estimate).
-- `rtl`: synthesis turns the unpacked arrays of the covariance engine, the
-  east pipe and the coefficient files into memories, widening some, and
-  sign-off cannot pair those flops with the RTL's registers, so 2,602
-  registers, 12 outputs and 256 SRAM inputs are not proved. `equiv` proves
-  the final netlist equal to the synthesized one and `gatesim` passes every
-  bench run on both netlists; synthesis without memory inference named the
-  flops by flat index and paired fewer (run `full2`). Packed arrays in the RTL
-  are the fix left; it changes no function.
+- `electrical`, slew in `func` and `shift`: 13 pins at SS (worst 0.336 ns)
+  and 44 at FF (worst 0.335 ns) over the 0.32 ns limit, run `full3`. The
+  flow repairs slew with estimated parasitics, and the timing ECO repairs
+  only setup and hold.
+- `clocks`, clock slew at TT in `func` and `shift`: 110.2 ps on 6 of 8,004
+  clock pins, against 60 ps, run `full3`. The flow's wire repair put buffers
+  on clock nets (one on a leaf of the solver's gated clock, which drives these
+  flops), and no clock slew repair runs after it.
 
 Other open items:
 
-- The timing ECO (`make eco`) repairs the two timing misses, but its detailed
-  route ends with 55 spacing violations on clock nets against the rails, so
-  it stands apart from `make signoff` (see the physical design notes).
-- The DRC deck ran on 84 of the die's 416 windows, as sign-off draws them;
-  other windows were not run.
-- The compressor heaps of the prediction loop (`rtl/axc_predictor_heap_a.sv`,
-  `axc_predictor_heap_b.sv`, `axc_predictor_tap_heap.sv`) are generated by
-  `tests/unit/predictor/heap_gen.py` rather than written by hand.
-- Two mutants survive (`capture.return_is_readback`, `solver.ratio_fits`);
-  the verification notes argue that neither can change an output.
-- A ring write to a shadow word held during a load cannot be reached through
-  the ports at two taps, so that rule is untested.
-- The request stations stand where the placer put them, several outside their
-  pair's channel, and the request bus carries about a third of the hold
-  buffers (bus plan).
-- The east port registers (`dm_*`) are clocked 14 ps after the tree's mean on
-  average, 65 ps apart among themselves (clock report, slow corner); sign-off's
-  port-register check passes.
+- The hold buffers did not fall with the new tree: the scan-shift class grew
+  with the hold margin, and the skew after repair (109 ps at SS in sign-off,
+  run `full3`) is above run `full1`'s 96 ps, although the mean insertion fell
+  by 29 ps and the SRAM-input class fell by half (run `tree1`).
+- The ECO stage repairs in `func` only; `shift` relies on the flow's hold
+  step in that mode.
+- The DRC deck ran on the windows that sign-off draws; other windows were
+  not run.
+- Two mutants survive sign-off's draw (`capture.return_is_readback`,
+  `solver.ratio_fits`). The verification notes argue that neither can change
+  an output of the block, and each is killed in a unit bench.
+- A ring write to a shadow word held during a load is checked with the ring
+  side on `clk` (test mode) only, since on `ring_clk` the ports cannot reach
+  it at two or three taps.
+- Stage B of the prediction loop reads its two carry-save words only through
+  their sum, so proving the sums equal proves the trees; that step is argued
+  from the RTL and not proved.
+- `make signoff` of run `full3` stopped its scan shift check on a chain list
+  that the ECO stage did not copy; `scripts/eco.sh` copies it now, and the
+  check was run by hand on that build.
