@@ -30,8 +30,7 @@ entry once `scan_en` was left free there, and now has one. `clocks` (slew of
 110 ps at TT on 6 clock pins behind a wire buffer on the solver's gated
 clock, against 60 ps) and `electrical` (13 pins at SS and 44 at FF, up to
 16 ps over the 0.32 ns slew limit) stand in `signoff/pending` with their
-causes. @RERUN@ The release run (`signoff run --release`) on that build
-@RELEASE@
+causes.
 
 ## Targets and results
 
