@@ -27,6 +27,7 @@ full3       2         clock tree and repair    +0.0        0           +16.0    
 full3       2         global route and repair  +0.0        0           +16.0     0         -      -
 full3       2         detailed route           -           -           -         -         0      -
 full3 eco   2         timing ECO               +12.1       0           +5.1 (est.) -       0      -
+full3       2         ECO'd route, signoff     +11.9       0           +5.1      -         0      9,454
 ==========  ========  =======================  ==========  ==========  ========  ========  =====  ============
 
 In the first ``base`` placement row the scan flops were barred from resizing
