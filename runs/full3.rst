@@ -146,7 +146,13 @@ Own checks
 classes. Two checks stopped on the script, not on the design: the scan shift
 check found no chain list in variant ``eco`` (``scripts/eco.sh`` now copies
 it) and the pin order check had no output folder (``scripts/full_checks.py``
-now makes it). Both were then run by hand on the same build (below).
+now makes it). Both were then run by hand on the same build: the pin order
+check passed (269 pins, west 170, east 99), and so did the scan shift of all
+eight chains through the final netlist (7,994 scan flops; chains 0 and 1 of
+1,000 flops, 2 to 7 of 999, which invert). The views' bad-input check, the
+four-state run and the update at three taps (31,296 ns) passed in
+``make signoff``, which closed with ``signoff: 8 passed, 3 failed`` after
+3 h 57 min (exit 2).
 
 Clock at SS with sign-off's extraction (``scripts/clock_report.sh``):
 
