@@ -317,7 +317,7 @@ The outline, macro row, pins, power grid and clock tree are derived in
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at commit 0b649d9, the last change to ``rtl/``. It is the
+The RTL was first frozen at commit 0b649d9. It is the
 RTL of run ``full1``, which went through the whole flow and a whole sign-off
 run (*Alien-crosstalk canceller: physical design*, and the run records). That
 run called for no RTL change to meet a target: its misses are 14.9 ps of
@@ -342,6 +342,16 @@ die (2.16 um margin)                511.218 x 77.760 um
 The core is fixed from here for closure: ``AXC_CORE_SIZE`` in
 ``flow/config.mk`` holds it, and ``flow/outline.tcl`` uses it and prints the
 core that the netlist alone would give beside it.
+
+After the freeze the RTL was changed once, for the misses that sign-off of
+run ``full1`` reported. The engine registers the statistics select beside its
+sums (read latency two cycles), the solver and engine clock gates take their
+enables from one flop, every register array is packed so that sign-off can
+pair its flops, and the prediction loop's compressor trees are written by
+hand (proved equal to the generated ones by ``tests/equiv/heaps.sh``). No
+function changed beyond the statistics read's latency, and the outline stayed
+as above. The changed netlist reads 53.3 % on the frozen core (run
+``full3``, where the outline script gives 509.868 x 73.440 um for it alone).
 
 Timing budget of the loop
 -------------------------
