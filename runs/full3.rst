@@ -183,3 +183,25 @@ all            7,709      7,898
 The SRAM-input class fell by a third with the stations in their channels;
 the scan-shift and loop classes grew with the hold margin (16 ps, against
 15) and the wider skew, so the total did not fall.
+
+Sign-off again, and the release run
+-----------------------------------
+
+With the ``shift`` reset entry and the two slew misses on the pending list,
+a second whole ``signoff run signoff/axc.toml --record`` on the same build
+(commit 6ee2bd9's configuration, 38 min beside the release run) gave::
+
+    PASS  crossings    8 of 8 items passed
+    OPEN  electrical   9 of 13 items passed
+    OPEN  clocks       11 of 13 items passed
+    SIGNOFF OPEN axc (not signed off): 26 passed; open: clocks, electrical
+
+and wrote ``runs/signoff.csv``. ``signoff run signoff/axc.toml --release`` on
+the same build, run beside it, gave::
+
+    PASS  record       23 of 23 items passed
+    SIGNOFF FAIL axc (not signed off): 27 passed; failed: clocks, electrical
+
+So the release candidate is not signed off. What was not run: a second pass
+of the flow with a slew fix, and the DRC deck outside the windows that
+sign-off draws.

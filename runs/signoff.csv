@@ -2,21 +2,21 @@ name,figure,value
 axc,bench_cycles_per_vector,2
 axc,bench_decision_loop_cycles,2
 axc,bench_east_latency_cycles,6
-axc,bench_update_ns,23416.1
-axc,bench_update_register_cycles,26303
+axc,bench_update_ns,23480.1
+axc,bench_update_register_cycles,26383
 axc,bench_west_latency_cycles,4
 axc,bench_workload_end_ns,4903.3
 axc,bench_workload_start_ns,1011.2
-axc,cell_area_um2,9358.35
+axc,cell_area_um2,9454.37
 axc,core_area_um2,37226.6
 axc,die_area_um2,39752.3
 axc,excepted_endpoints,130
-axc,exceptions,13
-axc,hold_slack_ns,-0.000535
+axc,exceptions,12
+axc,hold_slack_ns,0.0051
 axc,max_delays_ns,0.889
 axc,period_ns,0.889
-axc,power_mw,56.6584
-axc,setup_slack_ns,-0.01494
-axc,synth_cells,60597
-axc,timed_endpoints,35282
-axc,wire_length_um,427146
+axc,power_mw,56.2023
+axc,setup_slack_ns,0.01187
+axc,synth_cells,61807
+axc,timed_endpoints,42767
+axc,wire_length_um,473482

@@ -30,7 +30,9 @@ entry once `scan_en` was left free there, and now has one. `clocks` (slew of
 110 ps at TT on 6 clock pins behind a wire buffer on the solver's gated
 clock, against 60 ps) and `electrical` (13 pins at SS and 44 at FF, up to
 16 ps over the 0.32 ns slew limit) stand in `signoff/pending` with their
-causes.
+causes. A second whole `signoff run --record` on the same build, with the
+`shift` reset entry and those two rows, gave SIGNOFF OPEN (26 passed; open:
+`clocks`, `electrical`).
 
 ## Targets and results
 
@@ -152,6 +154,17 @@ Icarus Verilog, KLayout, and Python 3 with NumPy.
 | `scripts/` | CI and sign-off drivers, content stamps, the ECO driver, own checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | the runs table, run records and layout pictures |
+
+## Release
+
+Release 1.0 is commit 1a4b60b, built by run `full3` (`make signoff` from a
+clean checkout, end to end) and judged on that build with the sign-off
+configuration of the later commits, which add the `shift` reset entry and
+the pending rows. `signoff run signoff/axc.toml --release` gave SIGNOFF FAIL
+(27 passed; failed: `clocks`, `electrical`), so **release 1.0 is not signed
+off**. The two misses are the slew figures under Open items; the figures of
+the targets table are this build's, compared line by line with the recorded
+`runs/signoff.csv`, which the release run's `record` check passed (23 of 23).
 
 ## Open items
 
