@@ -95,8 +95,9 @@ SLVT share of the final netlist, the clock report at both corners, the hold
 classes, the pin order, the views' read-back on bad inputs, the scan shift
 simulation of the final netlist, the four-state run and the update run at
 three taps. It closes with a count; `signoff run` counts as passed at SIGNOFF
-PASS or SIGNOFF OPEN, and only SIGNOFF PASS is signed off. It takes about two hours on this machine (detailed
-routing alone about 40 minutes on 14 threads and 25 GB).
+PASS or SIGNOFF OPEN, and only SIGNOFF PASS is signed off. It took 3 h 57 min on this machine in run `full3`
+(detailed routing 78 min on 14 threads and 28 GB, the ECO's route about
+25 min, the sign-off run 32 min).
 
 Other targets:
 
