@@ -1,12 +1,28 @@
-# TIMING ECO ON THE ROUTED DATABASE
+# TIMING AND SLEW ECO ON THE ROUTED DATABASE
 #
 # Run through the flow's `run` target, with ECO_IN (routed database, fillers included), ECO_OUT,
 # ECO_STATUS (file that receives "repaired" or "unchanged"), ECO_MODE (func or shift), ECO_SETUP
-# and ECO_HOLD (1 to repair), and sign-off's extraction of ECO_IN at each corner in ECO_SPEF_SLOW
-# and ECO_SPEF_FAST.
+# and ECO_HOLD (1 to repair), ECO_SLEW (1 to repair data and clock slew), and sign-off's
+# extraction of ECO_IN at each corner in ECO_SPEF_SLOW, ECO_SPEF_FAST and ECO_SPEF_TYP.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# LIBRARIES
+# The flow's slow and fast corners, and the typical one, at which sign-off limits the slew at
+# clock pins. The typical files are the slow ones' typical twins in the platform's folder.
+define_corners slow fast typ
+foreach corner {slow fast} {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+foreach lib $::env(SLOW_LIB_FILES) {
+  set typ [string map {_SS_ _TT_} $lib]
+  if {![file exists $typ]} {
+    error "eco: no typical library for $lib"
+  }
+  read_liberty -corner typ $typ
+}
 
 # LOAD
 set mode $::env(ECO_MODE)
@@ -19,16 +35,52 @@ source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
+read_spef -corner typ $::env(ECO_SPEF_TYP)
 # Nets that the repair changes are estimated from placement. Estimates from global routes stopped
 # the repair with RSZ-0074, since the global router skips routed nets.
 est::set_parasitics_src placement
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Sign-off's limit on the slew at a clock pin of a register or SRAM, at the typical corner, in the
+# library's unit (ps), and the target that the clock round repairs to: the new wires are only
+# estimated here, so it keeps 10 ps from the limit.
+set clock_slew_limit 60.0
+set clock_slew_target 50.0
+
+# Clock pins of registers and SRAMs whose slew at the typical corner exceeds LIMIT.
+proc clock_slew_pins {limit} {
+  array set keys {-scenes typ}
+  set scenes [sta::parse_scenes_or_all keys]
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set worst 0.0
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set slew [$vertex slew_scenes_string $edge $scenes max 0 3]
+        if {![string is double -strict $slew]} {
+          error "eco: unreadable slew '$slew' at [get_full_name $pin]"
+        }
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    if {$worst > $limit} {
+      lappend pins [list $pin $worst]
+    }
+  }
+  return $pins
+}
 
 proc report_state {when} {
   puts "eco $::mode: $when"
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -digits 1
+  puts "eco $::mode: [sta::max_slew_violation_count] pins over their slew limit, [sta::max_capacitance_violation_count] over their capacitance limit"
+  set clock_pins [clock_slew_pins $::clock_slew_limit]
+  puts "eco $::mode: [llength $clock_pins] clock pins over $::clock_slew_limit ps of slew at the typical corner"
+  foreach item [lsort -real -decreasing -index 1 $clock_pins] {
+    puts "eco $::mode:   [get_full_name [lindex $item 0]] [format %.1f [lindex $item 1]] ps"
+  }
 }
 report_state "before"
 
@@ -41,8 +93,11 @@ proc write_status {word} {
 # NOTHING TO REPAIR
 set setup_miss [expr {$::env(ECO_SETUP) && [sta::worst_slack_cmd max] < 0}]
 set hold_miss [expr {$::env(ECO_HOLD) && [sta::worst_slack_cmd min] < 0}]
-if {!$setup_miss && !$hold_miss} {
-  puts "eco $mode: no setup or hold miss, nothing to repair; the database passes through unchanged"
+set slew_miss [expr {$::env(ECO_SLEW) && ([sta::max_slew_violation_count] > 0
+  || [sta::max_capacitance_violation_count] > 0)}]
+set clock_miss [expr {$::env(ECO_SLEW) && [llength [clock_slew_pins $clock_slew_limit]] > 0}]
+if {!$setup_miss && !$hold_miss && !$slew_miss && !$clock_miss} {
+  puts "eco $mode: no setup, hold, slew or clock slew miss, nothing to repair; the database passes through unchanged"
   write_status unchanged
   exit
 }
@@ -60,8 +115,73 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route
 global_route -start_incremental
+
+# CLOCK SLEW
+# The tree builder's clusters can hold a register far from the rest (run full3: a leaf of the
+# solver's gated clock reached solver.scan_pipe[2] 150 um away, 110 ps at the typical corner). The
+# leaf wire is split: the far registers of a leaf, on each side of its driver, get a buffer of
+# their own halfway between the driver and their centroid. Only a leaf's far sinks move, so the
+# rest of the tree keeps its arrival; the setup and hold rounds below see the new one.
+if {$clock_miss} {
+  set by_net {}
+  foreach item [clock_slew_pins $clock_slew_target] {
+    set pin [lindex $item 0]
+    set net [get_nets -of_objects $pin]
+    dict lappend by_net [get_full_name $net] $pin
+  }
+  set count 0
+  dict for {net_name pins} $by_net {
+    set net [get_nets $net_name]
+    set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+    if {$driver eq ""} {
+      error "eco $mode: clock net $net_name has no driving pin"
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set driver_box [[sta::sta_to_db_inst [$driver instance]] getBBox]
+    set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2.0 / $dbu}]
+    set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2.0 / $dbu}]
+    set sides {}
+    foreach pin $pins {
+      set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      dict lappend sides [expr {$x < $driver_x ? "west" : "east"}] [list $pin $x $y]
+    }
+    dict for {side items} $sides {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach item $items {
+        set sum_x [expr {$sum_x + [lindex $item 1]}]
+        set sum_y [expr {$sum_y + [lindex $item 2]}]
+      }
+      set n [llength $items]
+      set x [expr {($driver_x + $sum_x / $n) / 2.0}]
+      set y [expr {($driver_y + $sum_y / $n) / 2.0}]
+      set name eco_clock_buffer_$count
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $net -load_pins [lmap item $items {lindex $item 0}] \
+        -location [list $x $y] -buffer_name $name -net_name eco_clock_net_$count
+      puts "eco $mode: clock net $net_name: $name at ([format %.1f $x], [format %.1f $y]) drives [join [lmap item $items {get_full_name [lindex $item 0]}]]"
+      incr count
+    }
+  }
+  puts "eco $mode: $count clock buffers inserted"
+}
+
+# DATA SLEW AND CAPACITANCE
+# The flow's repair reads estimated parasitics, against which sign-off's extraction read up to
+# 5 % more slew on a few long nets (run full3: 0.336 ns against the 0.32 ns limit). Here every
+# unchanged net has the extraction, and the repair keeps 10 % from each limit, twice that gap.
+# The repair also estimates the nets that the clock round changed, so the clock pins are read
+# again after it.
+if {$slew_miss || $clock_miss} {
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  puts "eco $mode: after the slew round, [sta::max_slew_violation_count] pins over their slew limit, [llength [clock_slew_pins $clock_slew_target]] clock pins over $clock_slew_target ps at the typical corner"
+}
+
 # The changed nets are only estimated here: in run eco2 a margin of 2 ps left two endpoints at
 # -1.7 ps in sign-off's extraction of the result, so setup gets 10 ps.
+set setup_miss [expr {$::env(ECO_SETUP) && [sta::worst_slack_cmd max] < 10}]
+set hold_miss [expr {$::env(ECO_HOLD) && [sta::worst_slack_cmd min] < 4}]
 if {$setup_miss} {
   repair_timing -setup -setup_margin 10 -skip_buffer_removal -skip_gate_cloning -skip_last_gasp -verbose
 }
