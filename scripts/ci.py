@@ -45,6 +45,10 @@ def main():
         results["compressor trees on a bad input"] = run("heaps_bad", [
             "bash", "tests/equiv/heaps.sh", "tests/cases/heap_wrong"],
             expect_failure=True, says=["DISPROVED, sums", "HEAPS NOT PROVED: 1 of 8"])
+        results["stage B reads the trees through their sum"] = run("stage_b", ["bash", "tests/equiv/stage_b.sh"])
+        results["stage B on a bad input"] = run("stage_b_bad", [
+            "bash", "tests/equiv/stage_b.sh", "tests/cases/stage_b_wrong"],
+            expect_failure=True, says=["DISPROVED, error_next", "STAGE B NOT PROVED: 4 of 8"])
         results["solver abort cycles at the ratio bound"] = run("solver_hand_made", [
             sys.executable, "tests/unit/solver/run_bench.py", "--hand-made", "--taps", "2", "3",
             "--work", "build/ci/solver_hand_made"])

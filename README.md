@@ -132,6 +132,7 @@ Own checks (each seen to fail on a bad input):
 | every pin on its edge, layer and offset as the pin plan gives | `scripts/pin_order.sh` (`flow/pin_order.tcl`) | `tests/cases/pins_bad/run.sh` (a moved pin) |
 | hand-off views read back: netlist, SPEF, SDC and Liberty in OpenSTA in both modes at both corners, LEF and GDS in KLayout | `scripts/check_views.sh` | `tests/cases/views_bad/run.sh` (a missing SPEF, a cut SPEF, a truncated LEF) |
 | hand-written compressor trees equal to the generated ones of commit 8fc6c8b (column-sum rewriting of the extracted adders; ABC `cec` for the blocks) | `tests/equiv/heaps.sh` | `tests/cases/heap_wrong/` |
+| stage B and the older-tap sum read the trees' carry-save words only through their sum, so the trees' proof covers the loop (one cycle of the pair with every register cut, ABC `cec`, at 2 to 5 older taps) | `tests/equiv/stage_b.sh` | `tests/cases/stage_b_wrong/` |
 | solver abort one cycle apart on each side of the ratio bound (unit bench) | `tests/unit/solver/run_bench.py --hand-made` | the ratio-bound mutant, seen once |
 | capture readback among walk reads in flight (unit bench) | `tests/unit/capture/run.sh` | the readback-flag mutant, seen once |
 
@@ -148,7 +149,7 @@ Icarus Verilog, KLayout, and Python 3 with NumPy.
 | `tb/` | the top-level testbench and the macro's simulation model |
 | `model/` | the bit-exact reference model, the vector generator and the residual report |
 | `tests/cases/` | vectors written by the model, and the own checks' bad inputs |
-| `tests/equiv/` | equivalence proof of the compressor trees |
+| `tests/equiv/` | equivalence proofs of the compressor trees and of stage B |
 | `tests/unit/` | unit benches of the predictor, memory side, solver, capture and control |
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | flow settings and hook scripts |
@@ -197,9 +198,6 @@ Other open items:
 - A ring write to a shadow word held during a load is checked with the ring
   side on `clk` (test mode) only, since on `ring_clk` the ports cannot reach
   it at two or three taps.
-- Stage B of the prediction loop reads its two carry-save words only through
-  their sum, so proving the sums equal proves the trees; that step is argued
-  from the RTL and not proved.
 - `make signoff` of run `full3` stopped its scan shift check on a chain list
   that the ECO stage did not copy; `scripts/eco.sh` copies it now, and the
   check was run by hand on that build.
