@@ -29,13 +29,16 @@ set mode $::env(ECO_MODE)
 set sdc [dict get [list func $::env(AXC_ROOT)/flow/axc_flow.sdc shift $::env(AXC_ROOT)/constraints/axc_shift.sdc] $mode]
 
 read_db $::env(ECO_IN)
-set ::clock_tree_built 1
-read_sdc $sdc
 source $::env(LAYER_PARASITICS_FILE)
-set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 read_spef -corner typ $::env(ECO_SPEF_TYP)
+# The SDC places its port delays at the register whose clock arrives nearest the mean, so it is
+# read after the parasitics. Read before them, it chose a register that the extraction puts 68 ps
+# after the mean, and the round saw a setup miss of -19.3 ps that sign-off did not (run eco5).
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 # Nets that the repair changes are estimated from placement. Estimates from global routes stopped
 # the repair with RSZ-0074, since the global router skips routed nets.
 est::set_parasitics_src placement
@@ -118,53 +121,113 @@ global_route -start_incremental
 
 # CLOCK SLEW
 # The tree builder's clusters can hold a register far from the rest (run full3: a leaf of the
-# solver's gated clock reached solver.scan_pipe[2] 150 um away, 110 ps at the typical corner). The
-# leaf wire is split: the far registers of a leaf, on each side of its driver, get a buffer of
-# their own halfway between the driver and their centroid. Only a leaf's far sinks move, so the
-# rest of the tree keeps its arrival; the setup and hold rounds below see the new one.
+# solver's gated clock reached solver.scan_pipe[2] 150 um away, 110 ps at the typical corner). Such
+# a register moves to another leaf of the same gate or root, within 40 um of it, whose driver
+# switches nearest in time to its own leaf's; its arrival then falls by the long wire's delay and
+# stays near the mean, which the port registers need (a buffer in series put
+# east_pipe.decision[3] 56 ps after the mean in run eco4, against 44 ps allowed). With no such
+# leaf, the far registers of a leaf, on each side of its driver, get a buffer halfway between the
+# driver and their centroid. The setup and hold rounds below see the new arrivals.
+proc center {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# The first driver above a clock net that is not a buffer: a clock gate, a mux or the port.
+proc clock_source {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return "port [$net getName]"
+    }
+    set inst [$driver getInst]
+    if {![regexp {^BUFx} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+set clock_nets_touched {}
 if {$clock_miss} {
-  set by_net {}
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach pin [all_registers -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set name [$net getName]
+    if {[dict exists $leaves $name]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUFx} [[[$driver getInst] getMaster] getName]]} continue
+    set sta_net [get_nets -of_objects $pin]
+    set driver_pin [get_pins -of_objects $sta_net -filter "direction==output"]
+    dict set leaves $name [list [clock_source $net] [center [$driver getInst]] \
+      [get_property $driver_pin arrival_max_rise] $sta_net]
+  }
+
+  set buffered {}
+  set moved 0
   foreach item [clock_slew_pins $clock_slew_target] {
     set pin [lindex $item 0]
-    set net [get_nets -of_objects $pin]
-    dict lappend by_net [get_full_name $net] $pin
+    set pin_name [get_full_name $pin]
+    set old [[[sta::sta_to_db_pin $pin] getNet] getName]
+    lassign [center [sta::sta_to_db_inst [$pin instance]]] x y
+    if {![dict exists $leaves $old]} {
+      error "eco $mode: $pin_name is on clock net $old, which no buffer drives"
+    }
+    lassign [dict get $leaves $old] source - arrival
+    set best ""
+    set best_gap 0.0
+    dict for {name leaf} $leaves {
+      lassign $leaf other_source location other_arrival
+      if {$name eq $old || $other_source ne $source} continue
+      lassign $location driver_x driver_y
+      if {abs($driver_x - $x) + abs($driver_y - $y) > 40.0} continue
+      set gap [expr {abs($other_arrival - $arrival)}]
+      if {$best eq "" || $gap < $best_gap} {
+        set best $name
+        set best_gap $gap
+      }
+    }
+    if {$best eq ""} {
+      dict lappend buffered $old [list $pin $x $y]
+      continue
+    }
+    if {![disconnect_pin [lindex [dict get $leaves $old] 3] $pin]
+        || ![connect_pin [lindex [dict get $leaves $best] 3] $pin]} {
+      error "eco $mode: $pin_name could not be moved from $old to $best"
+    }
+    lappend clock_nets_touched $old $best
+    incr moved
+    puts "eco $mode: $pin_name ([format %.1f [lindex $item 1]] ps) moves from $old to $best, whose driver is [format %.1f $best_gap] ps apart"
   }
+
   set count 0
-  dict for {net_name pins} $by_net {
-    set net [get_nets $net_name]
-    set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
-    if {$driver eq ""} {
-      error "eco $mode: clock net $net_name has no driving pin"
-    }
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set driver_box [[sta::sta_to_db_inst [$driver instance]] getBBox]
-    set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2.0 / $dbu}]
-    set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2.0 / $dbu}]
+  dict for {net_name items} $buffered {
+    lassign [lindex [dict get $leaves $net_name] 1] driver_x driver_y
     set sides {}
-    foreach pin $pins {
-      set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-      dict lappend sides [expr {$x < $driver_x ? "west" : "east"}] [list $pin $x $y]
+    foreach item $items {
+      dict lappend sides [expr {[lindex $item 1] < $driver_x ? "west" : "east"}] $item
     }
-    dict for {side items} $sides {
+    dict for {side group} $sides {
       set sum_x 0.0
       set sum_y 0.0
-      foreach item $items {
+      foreach item $group {
         set sum_x [expr {$sum_x + [lindex $item 1]}]
         set sum_y [expr {$sum_y + [lindex $item 2]}]
       }
-      set n [llength $items]
+      set n [llength $group]
       set x [expr {($driver_x + $sum_x / $n) / 2.0}]
       set y [expr {($driver_y + $sum_y / $n) / 2.0}]
       set name eco_clock_buffer_$count
-      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $net -load_pins [lmap item $items {lindex $item 0}] \
-        -location [list $x $y] -buffer_name $name -net_name eco_clock_net_$count
-      puts "eco $mode: clock net $net_name: $name at ([format %.1f $x], [format %.1f $y]) drives [join [lmap item $items {get_full_name [lindex $item 0]}]]"
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [lindex [dict get $leaves $net_name] 3] \
+        -load_pins [lmap item $group {lindex $item 0}] -location [list $x $y] -buffer_name $name \
+        -net_name eco_clock_net_$count
+      puts "eco $mode: clock net $net_name: $name at ([format %.1f $x], [format %.1f $y]) drives [join [lmap item $group {get_full_name [lindex $item 0]}]]"
       incr count
     }
   }
-  puts "eco $mode: $count clock buffers inserted"
+  puts "eco $mode: $moved clock pins moved to another leaf, $count clock buffers inserted"
 }
 
 # DATA SLEW AND CAPACITANCE
@@ -235,6 +298,9 @@ foreach inst [$block getInsts] {
 }
 foreach line $changed {
   puts "eco $mode: $line"
+}
+foreach name [lsort -unique $clock_nets_touched] {
+  dict set touched $name [$block findNet $name]
 }
 puts "eco $mode: [llength $changed] instances new, resized or moved; [dict size $touched] nets to route again"
 dict for {name net} $touched {
