@@ -381,30 +381,62 @@ side by side ran out of memory. The platform has no antenna diode cell and
 the kit no antenna rules. The finishing step writes ``6_final.odb`` before
 extraction, then the DEF, the netlist, the SPEF and the GDS.
 
-The last timing misses are repaired on the routed database (``make eco``,
-``scripts/eco.sh``, ``flow/eco.tcl``), in flow variant ``eco``, which the
-views and sign-off read:
+The last timing, slew and clock-slew misses are repaired on the routed
+database (``make eco``, ``scripts/eco.sh``, ``flow/eco.tcl``), in flow variant
+``eco``, which the views and sign-off read. The stage runs two rounds of the
+same script: one in ``func`` (``flow/axc_flow.sdc``) on the routed database of
+variant ``base``, then one in ``shift`` (``constraints/axc_shift.sdc``) on the
+first round's result, since hold on the scan paths is timed only in shift mode
+and the first round's clock edits move the arrival at a few scan flops. Each
+round:
 
-1. sign-off's own extraction of the routed database of variant ``base``
-   (``signoff run -D variant=base --only parasitics``) gives the SPEF, its
-   slow corner's file read at the slow corner and its fast corner's at the
-   fast one;
-2. with no setup or hold miss in ``func`` (``flow/axc_flow.sdc``) the stage
-   says so and copies the final files of ``base`` unchanged;
-3. otherwise setup is repaired with 10 ps of margin and hold with 4 ps, by
-   resizing, threshold swaps and buffers, and every new, resized or moved
-   cell is listed in the log. Buffer removal and gate cloning are left out:
-   both crashed on a routed database (the first asks the global router for
-   routes of routed nets, which it does not keep; the second marks a net
-   dirty in a global router that holds no routes);
-4. the changed cells are legalized with every other cell locked, clock
-   buffers and gates included; every net of a changed cell loses its wires,
-   global routing (with the platform's layer settings, clocks on M4 to M7)
-   gives them guides, and the detailed router, which keeps the remaining
-   wires, routes them;
-5. the stage fails if the router leaves any violation; fill and supply
-   connections are then restored, and the flow's final report and GDS steps
-   write ``6_final.*``.
+1. reads sign-off's own extraction of the database that it starts from
+   (``signoff run -D variant=... --only parasitics``), each corner's SPEF at
+   its corner: slow, fast, and typical, at which sign-off limits the slew at
+   clock pins (the typical Liberty files are the slow ones' twins in the
+   platform's folder). The SDC is read after the SPEF, because its port
+   delays refer to the register whose clock arrives nearest the mean. Read
+   before the SPEF, it picked a register that the extraction puts 68 ps after
+   the mean, and the round saw a setup miss of −19.3 ps on the ``smp_*``
+   inputs that sign-off did not (run ``eco5``);
+2. with no setup or hold miss, no pin over its slew or capacitance limit, and
+   no register or SRAM clock pin over sign-off's 60 ps at the typical corner,
+   says so and passes the database through unchanged;
+3. otherwise moves the far sinks of the clock tree's leaves. The tree
+   builder's clusters can hold a register far from the rest: on run ``full3``
+   a leaf of the solver's gated clock reached ``solver.scan_pipe[2]`` 150 um
+   away, 110 ps at the typical corner. The builder clusters the registers by
+   its buffers' load limit and gives the clusters no diameter (CTS-0090), so a
+   cluster can reach across the strip. Every register clock pin over 50 ps at
+   the typical corner (the limit less 10 ps, since the new wires are only
+   estimated) moves to another leaf of the same clock gate or root whose
+   driver lies within 40 um of it, the one whose driver switches nearest in
+   time to its own leaf's. Its arrival then falls by the long wire's delay and
+   stays near the mean, which the port registers need. Only where no such
+   leaf exists do the far sinks of a leaf, on each side of its driver, get a
+   ``BUFx12f`` halfway between the driver and their centroid. That buffer in
+   series was the first form of this step (run ``eco4``), and it put
+   ``east_pipe.decision[3]``, a port register, 56 ps after the mean arrival,
+   where sign-off allows 44 ps;
+4. repairs slew and capacitance (``repair_design``) with 10 % margin. The
+   flow's own repair reads estimated parasitics, against which sign-off's
+   extraction of run ``full3`` read up to 5 % more slew on a few long nets
+   (0.336 ns against the 0.32 ns limit); here every unchanged net has the
+   extraction, so the margin covers only the new nets, at twice that gap;
+5. repairs setup with 10 ps of margin and hold with 4 ps, by resizing,
+   threshold swaps and buffers, and lists every new, resized or moved cell in
+   the log. Buffer removal and gate cloning are left out: both crashed on a
+   routed database (the first asks the global router for routes of routed
+   nets, which it does not keep; the second marks a net dirty in a global
+   router that holds no routes);
+6. legalizes the changed cells with every other cell locked, clock buffers and
+   gates included; every net of a changed cell, and every clock net that
+   gained or lost a sink, loses its wires, global routing
+   (with the platform's layer settings, clocks on M4 to M7) gives them guides,
+   and the detailed router, which keeps the remaining wires, routes them;
+7. fails if the router leaves any violation; fill and supply connections are
+   then restored, and the flow's final report and GDS steps write
+   ``6_final.*``.
 
 The 23 clock trunk nets with a non-default rule from the tree builder
 (double spacing) lose that rule for the detailed route and get it back
