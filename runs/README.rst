@@ -28,6 +28,8 @@ full3       2         global route and repair  +0.0        0           +16.0    
 full3       2         detailed route           -           -           -         -         0      -
 full3 eco   2         timing ECO               +12.1       0           +5.1 (est.) -       0      -
 full3       2         ECO'd route, signoff     +11.9       0           +5.1      -         0      9,454
+eco4        2         ECO trial, 4 checks      +19.5       0           +5.1      -         0      -
+eco6        2         ECO trial, 4 checks      +19.1       0           +3.7      -         0      -
 ==========  ========  =======================  ==========  ==========  ========  ========  =====  ============
 
 In the first ``base`` placement row the scan flops were barred from resizing
@@ -42,7 +44,10 @@ The ``full1`` rows up to global route are the flow's own figures; the
 and the worst hold over both modes at FF). Area there is sign-off's standard
 cell area without fill, decaps and taps. The ``full1 eco`` row is the ECO
 script's own estimate after its repair, and its DRC column the router's
-violations left at the end; that database is not the hand-off.
+violations left at the end; that database is not the hand-off. The ``eco4`` and ``eco6`` rows are
+sign-off's, from a run of four of its checks only (``parasitics``,
+``slack``, ``clocks`` and ``electrical``), on trial variants of ``full3``'s
+routed database.
 
 Records:
 
@@ -61,3 +66,6 @@ Records:
 * ``full3.rst``: the release candidate, ``make signoff`` end to end from a
   clean checkout of commit 1a4b60b; ``full3_layout.png`` is its routed
   layout.
+* ``eco4.rst``: runs ``eco4`` to ``eco6``, the ECO stage on ``full3``'s
+  routed database repairing clock-pin and data slew as well; ``eco5`` was
+  stopped on a miss that sign-off did not see and has no row.
