@@ -30,6 +30,10 @@ full3 eco   2         timing ECO               +12.1       0           +5.1 (est
 full3       2         ECO'd route, signoff     +11.9       0           +5.1      -         0      9,454
 eco4        2         ECO trial, 4 checks      +19.5       0           +5.1      -         0      -
 eco6        2         ECO trial, 4 checks      +19.1       0           +3.7      -         0      -
+full4       2         global route and repair  +0.0        0           +16.0     0         -      -
+full4       2         detailed route           -           -           -         -         0      -
+full4 eco   2         timing ECO               +17.4       0           +4.7 (est.) -       0      -
+full4       2         ECO'd route, signoff     +19.1       0           +3.7      -         0      9,457
 ==========  ========  =======================  ==========  ==========  ========  ========  =====  ============
 
 In the first ``base`` placement row the scan flops were barred from resizing
@@ -56,7 +60,7 @@ Records:
 * ``route1.rst``: the first detailed route, on a database of mixed inputs.
 * ``full1.rst``: the first full pass of the committed RTL to the GDS, the
   timing ECO and a whole sign-off run; ``signoff.csv`` holds its recorded
-  figures and ``full1_layout.png`` its routed layout.
+  figures then and ``full1_layout.png`` its routed layout.
 * ``tree1.rst``: the new tree, the SRAM gates matched to their stations, the
   stations packed in their channels, and the hold buffers by path class.
 * ``eco2.rst``: the timing ECO on ``full1``'s database, which routed clean
@@ -69,3 +73,6 @@ Records:
 * ``eco4.rst``: runs ``eco4`` to ``eco6``, the ECO stage on ``full3``'s
   routed database repairing clock-pin and data slew as well; ``eco5`` was
   stopped on a miss that sign-off did not see and has no row.
+* ``full4.rst``: ``make signoff`` end to end from a clean checkout of
+  commit 21f1f0f, SIGNOFF PASS; ``full4_layout.png`` is its routed layout
+  and ``signoff.csv`` holds its recorded figures.
