@@ -11,53 +11,48 @@ loads them into shadow registers, which become active at a frame strobe. A
 register ring gives control and readback. The block is flat, in ASAP7, in a
 strip of about 7:1 between the transmit datapath and the next port.
 
-![The routed block, run full3](runs/full3_layout.png)
+![The routed block, run full4](runs/full4_layout.png)
 
-*Run `full3`, the routed GDS after the timing ECO: signal and clock wiring on
+*Run `full4`, the routed GDS after the timing ECO: signal and clock wiring on
 M2 (blue), M3 (green), M4 (red), M5 (purple), M6 (orange) and M7 (cyan, mostly
 the supply straps), with the sixteen macros outlined along the south edge. M1,
 M8 and M9 are not drawn. `flow/routed_image.py` made the picture.*
 
-**Status: not signed off.** The RTL was changed after the first freeze to
+**Status: signed off.** Run `full4`, one `make signoff` from a clean checkout
+of commit 21f1f0f with an empty build folder, run end to end as one command,
+ended with SIGNOFF PASS (`signoff run signoff/axc.toml --record`: 28 checks
+passed; not applicable: `frozen`, `antenna`, `rebuilt`, `levels`, `faults`,
+`record`) and the project's own checks `signoff: 11 passed, 0 failed`.
+`signoff/pending` is empty. The RTL was changed after the first freeze to
 clear the first sign-off's misses (statistics read registered in the engine,
 clock-gate enables from one flop, packed arrays, hand-written compressor
-trees), and the outline stayed frozen. Run `full3`, one `make signoff` from a
-clean checkout of commit 1a4b60b with an empty build folder, took it to the
-GDS through the timing ECO stage (four hold buffers, routed clean) and ended
-with SIGNOFF FAIL: 25 checks passed, `slack` and `rtl` among them, and three
-failed. `crossings` failed on the reset crossings of `shift`, which had no
-entry once `scan_en` was left free there, and now has one. `clocks` (slew of
-110 ps at TT on 6 clock pins behind a wire buffer on the solver's gated
-clock, against 60 ps) and `electrical` (13 pins at SS and 44 at FF, up to
-16 ps over the 0.32 ns slew limit) stand in `signoff/pending` with their
-causes. A second whole `signoff run --record` on the same build, with the
-`shift` reset entry and those two rows, gave SIGNOFF OPEN (26 passed; open:
-`clocks`, `electrical`).
+trees), and the outline stayed frozen. The release judgement is under
+[Release](#release).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 889 ps | setup +11.9 ps, hold +5.1 ps (FF), every mode and corner met, sign-off with extracted parasitics | `full3` |
-| ring clock | 4 ns | met (sign-off) | `full3` |
-| throughput | ≤ 2 cycles a vector | 2.000 | bench `test=workload`, `full3` |
-| decision to next decision | 2 cycles | 2 | bench `test=workload`, `full3` |
-| west input to `fb_*` | ≤ 6 cycles | 4 | bench `test=workload`, `full3` |
-| west input to `dm_*` | ≤ 8 cycles | 6 | bench `test=workload`, `full3` |
-| coefficient update | ≤ 36 us at three taps | 23.5 us at two taps (built); 31.3 us at three taps | bench `test=update`, `full3`; `scripts/update_at_three_taps.sh` |
-| utilization at RTL freeze | 53 % | 53.0 % of the frozen RTL's scan netlist (outline script, `full1`); the netlist of `full3` reads 53.3 % on the same core; 56.0 % routed (sign-off, with taps, fill left out) | `full1`, `full3` |
-| outline | about 7:1 | core 506.898 x 73.440 um (6.90:1), die 511.218 x 77.760 um (39,752 um², goal at most 39,753), frozen | `full3` |
-| SLVT share | ≤ 25 % of instances | 9.4 % of the final netlist (15.7 % synthesized) | `full3` |
-| instances | about 50,000 | 61,807 synthesized cells and 16 macros, 69,215 placed cells without fill and taps | `full3` |
-| signal layers | M1 to M7 | M2 to M7, nothing above M7 (sign-off routing) | `full3` |
-| static IR drop | ≤ 2 % a rail | 1.30 % (9.1 mV), at 56.2 mW with 1.5 mW an SRAM | `full3` |
-| clock slew | ≤ 60 ps | 110.2 ps at TT on 6 of 8,004 clock pins (pending) | `full3` |
-| signal slew | ≤ 0.32 ns | 0.336 ns at SS on 13 pins, 0.335 ns at FF on 44 (pending) | `full3` |
-| DRC, LVS | no class beyond a stock block's | passed (no violation; 44,999 markers in rules that stock blocks break too, in the windows the deck drew) | `full3` |
-| coverage | 90 % of lines and branches | 98.9 % lines, 98.7 % branches | `full3`, CI |
-| mutants | 85 % of 30, 70 % of 20 in control | 96.7 %, 95 % | `full3`, CI |
+| core clock at SS 0.63 V 100 C | 889 ps | setup +19.1 ps (SS), hold +3.7 ps (FF), every mode and corner met, sign-off with extracted parasitics | `full4` |
+| ring clock | 4 ns | met (sign-off) | `full4` |
+| throughput | ≤ 2 cycles a vector | 2.000 | bench `test=workload`, `full4` |
+| decision to next decision | 2 cycles | 2 | bench `test=workload`, `full4` |
+| west input to `fb_*` | ≤ 6 cycles | 4 | bench `test=workload`, `full4` |
+| west input to `dm_*` | ≤ 8 cycles | 6 | bench `test=workload`, `full4` |
+| coefficient update | ≤ 36 us at three taps | 23.5 us at two taps (built); 31.3 us at three taps | bench `test=update`, `full4`; `scripts/update_at_three_taps.sh`, `full4` |
+| utilization at RTL freeze | 53 % | 53.0 % of the frozen RTL's scan netlist (outline script, `full1`); the netlist of the current RTL reads 53.3 % on the same core (`full3`); 56.0 % routed (sign-off, with taps, fill left out, `full4`) | `full1`, `full3`, `full4` |
+| outline | about 7:1 | core 506.898 x 73.440 um (6.90:1), die 511.218 x 77.760 um (39,752 um², goal at most 39,753), frozen | `full4` |
+| SLVT share | ≤ 25 % of instances | 9.4 % of the final netlist's 69,225 instances (15.7 % synthesized) | `full4` |
+| instances | about 50,000 | 61,807 synthesized cells and 16 macros, 69,225 placed cells without fill and taps | `full4` |
+| signal layers | M1 to M7 | M2 to M7, nothing above M7 (sign-off routing) | `full4` |
+| static IR drop | ≤ 2 % a rail | 1.30 % (9.1 mV), at 56.2 mW with 1.5 mW an SRAM | `full4` |
+| clock slew | ≤ 60 ps | 51.2 ps at TT, worst of 8,004 register and SRAM clock pins (the clock gates' own clock pins are not judged; see Open items) | `full4` |
+| signal slew | ≤ 0.32 ns | 0.276 ns, worst at SS and FF, none over | `full4` |
+| DRC, LVS | no class beyond a stock block's | passed (no violation; 44,997 markers in rules that stock blocks break too, in the windows the deck drew) | `full4` |
+| coverage | 90 % of lines and branches | 98.9 % lines, 98.7 % branches | `full4`, CI |
+| mutants | 85 % of 30, 70 % of 20 in control | 96.7 %, 95 % | `full4`, CI |
 
-Figures of run `full3` (commit 1a4b60b, `make signoff` from a clean checkout)
+Figures of run `full4` (commit 21f1f0f, `make signoff` from a clean checkout)
 are sign-off's (`signoff run signoff/axc.toml --record`, recorded in
 `runs/signoff.csv`) unless the row says otherwise; the bench figures come
 from the same run's bench check. Run records are in `runs/`.
@@ -95,9 +90,9 @@ SLVT share of the final netlist, the clock report at both corners, the hold
 classes, the pin order, the views' read-back on bad inputs, the scan shift
 simulation of the final netlist, the four-state run and the update run at
 three taps. It closes with a count; `signoff run` counts as passed at SIGNOFF
-PASS or SIGNOFF OPEN, and only SIGNOFF PASS is signed off. It took 3 h 57 min on this machine in run `full3`
-(detailed routing 78 min on 14 threads and 28 GB, the ECO's route about
-25 min, the sign-off run 32 min).
+PASS or SIGNOFF OPEN, and only SIGNOFF PASS is signed off. It took 3 h 25 min on this machine in run
+`full4` (detailed routing 51 min on 14 threads and 28.5 GB, the sign-off run
+27 min).
 
 Other targets:
 
@@ -168,33 +163,38 @@ off**. The two misses are the slew figures under Open items; the figures of
 the targets table are this build's, compared line by line with the recorded
 `runs/signoff.csv`, which the release run's `record` check passed (23 of 23).
 
+The build of run `full4` (commit 21f1f0f, SIGNOFF PASS) has not been judged
+with `--release`: its build folder was lost with the machine before that
+run ended, so no release after 1.0 has been judged yet.
+
 ## Open items
 
-`signoff/pending` is empty: the ECO stage of the current commit repairs the
-two misses of run `full3`, and a whole `make signoff` of this commit is the
-run that shows it.
+`signoff/pending` is empty, and every check passed in run `full4`.
 
 - `electrical` and `clocks` failed in run `full3` (data slew up to 0.336 ns
   on 57 pins against 0.32 ns; clock-pin slew up to 110.2 ps at TT on 6 pins
-  against 60 ps). The ECO stage now repairs data slew with 10 % margin and
-  moves far clock sinks to a nearby leaf of the same gate; on `full3`'s
-  routed database (trial `eco6`, four of sign-off's checks only) every item
-  of `slack`, `clocks` and `electrical` passed (0.276 ns, 51.2 ps, `clk`
-  port skew 31.2 ps, setup +19.1 ps, hold +3.7 ps).
-
-Other open items:
-
+  against 60 ps). The ECO stage repairs data slew with 10 % margin and moves
+  far clock sinks to a nearby leaf of the same gate; in run `full4` it moved
+  11 clock pins and both checks passed (0.276 ns; 51.2 ps).
+- Hold at sign-off is +3.7 ps (`func`, FF, run `full4`). Flat timing of a
+  chip top with blocks of this kind has read hold inside a block 4 to 6 ps
+  worse than the block alone, so the top's flat timing run must be read for
+  hold inside this block; the block keeps no margin for it beyond the 8 ps
+  hold uncertainty of the constraints.
 - The clock pins of clock gates are not held to 60 ps by sign-off and not
   repaired: at TT, 13 gates read over 60 ps in run `full3`, the worst 140 ps
-  (`bank[0].pair.west_sram.clock_gate.gate/CLK`).
+  (`bank[0].pair.west_sram.clock_gate.gate/CLK`); they were not read in run
+  `full4`.
 - The tree builder clusters registers with no diameter (CTS-0090), which is
   what leaves far sinks on a leaf; the tree step was not changed, and the
   ECO stage repairs the result. Its buffer fallback, for a far pin with no
   leaf within 40 um, ran only in its first form (trial `eco4`).
-- The hold buffers did not fall with the new tree: the scan-shift class grew
-  with the hold margin, and the skew after repair (109 ps at SS in sign-off,
-  run `full3`) is above run `full1`'s 96 ps, although the mean insertion fell
-  by 29 ps and the SRAM-input class fell by half (run `tree1`).
+- The hold buffers did not fall with the new tree: 7,900 in run `full4`
+  against 7,709 in run `full1` (`scripts/hold_classes.sh`). The scan-shift
+  class (5,040 to 5,532) grew with the hold margin, and the skew after repair
+  (101.5 ps at SS in sign-off, run `full4`) is above run `full1`'s 96 ps,
+  although the mean insertion fell by 29 ps and the SRAM-input class fell
+  from 1,812 to 1,172.
 - The DRC deck ran on the windows that sign-off draws; other windows were
   not run.
 - Two mutants survive sign-off's draw (`capture.return_is_readback`,
