@@ -5,10 +5,9 @@ Alien-crosstalk canceller: integration notes
 of the PHY. Its die is 511.218 x 77.760 um with the core 2.16 um inside it on
 every side. Signal pins are on M4 along the west and east edges only, the
 supply pins are straps on M8 and M9, and signals are routed on M2 to M7. The
-block is not signed off: the whole sign-off of run ``full3`` met timing in
-every mode and corner and paired every register with the RTL, but left clock
-slew on 6 clock pins and signal slew on up to 44 pins open (see the README's
-open items). These notes are written from that run, and the commands under
+block is signed off: ``make signoff`` from a clean checkout gave SIGNOFF PASS
+in runs ``full4`` and ``full5``, which built the same flow inputs to the same
+figures. These notes are written from run ``full5``, and the commands under
 `Refreshing the figures`_ bring them to a later one.
 
 Every figure below names the run it comes from. Unless stated otherwise the
@@ -52,12 +51,12 @@ pins of no capacitance, which the netlist does not have.
 missing or unreadable one: the netlist with its SPEF, mode constraints and
 timing model in OpenSTA for both modes at both corners, and the LEF and GDS in
 KLayout against the netlist's ports. On views written by ``flow/views.tcl``
-from the final database of run ``full3`` it printed (trimmed)::
+from the final database of run ``full5`` it printed (trimmed)::
 
-    views check: func slow: clocks clk ring_clk, worst setup slack 11.9 ps, worst hold slack 27.1 ps
-    views check: shift slow: clocks clk, worst setup slack 616.1 ps, worst hold slack 17.4 ps
-    views check: func fast: clocks clk ring_clk, worst setup slack 192.1 ps, worst hold slack 5.1 ps
-    views check: shift fast: clocks clk, worst setup slack 853.1 ps, worst hold slack 5.1 ps
+    views check: func slow: clocks clk ring_clk, worst setup slack 19.1 ps, worst hold slack 22.7 ps
+    views check: shift slow: clocks clk, worst setup slack 616.7 ps, worst hold slack 17.9 ps
+    views check: func fast: clocks clk ring_clk, worst setup slack 192.5 ps, worst hold slack 3.7 ps
+    views check: shift fast: clocks clk, worst setup slack 853.1 ps, worst hold slack 4.1 ps
     views check: func slow: 300 unannotated drivers (300 without a load), 0 partially annotated
     views check: func slow: timing model axc_slow with 271 pins, the netlist's ports and VDD, VSS
     views check: LEF macro axc 511.218 x 77.760 um, 269 signal pins on M4, as the netlist's ports
@@ -66,10 +65,9 @@ from the final database of run ``full3`` it printed (trimmed)::
     views check: GDS top cell axc 511.218 x 77.760 um, 185 cells, a label for every port
     views check: PASS
 
-In ``func`` the slacks agree with sign-off's for that run within 0.5 ps, and
-its two timing misses stand on the pending list. The ``shift`` constraints
-have changed since that sign-off run (``scan_en`` is now left free), so
-``shift`` was not compared. The unannotated drivers are the clock tree's
+In ``func`` the worst slacks equal sign-off's for that run (setup +19.1 ps at
+SS, hold +3.7 ps at FF). Sign-off's worst ``shift`` hold is +4.5 ps against
+the views' +4.1 ps; the two were not traced path by path. The unannotated drivers are the clock tree's
 dummy loads, which drive no net. The check was seen to fail on copies of the
 views without ``axc_fast.spef``, with ``axc_slow.spef`` cut off halfway and
 with the LEF cut off inside a pin (``tests/cases/views_bad/run.sh``).
@@ -105,7 +103,7 @@ and 3 north of it.
 ``scripts/pin_order.sh DATABASE TABLE RUN`` reads every pin from a database,
 writes the tables below and fails when a pin's layer or place differs from
 the flow's pin plan (``flow/pins.tcl``) or when an edge's order differs from
-the plan's. It passed on the final database of run ``full3``, and was seen to
+the plan's. It passed on the final database of run ``full5``, and was seen to
 fail on a copy with ``smp_data[5]`` moved north by one track
 (``tests/cases/pins_bad/run.sh``). Offsets are those of the pin's centre from
 the die's south-west corner. Position counts the pins of the edge from the
@@ -149,26 +147,34 @@ slave on ``clk``.
 The top balances its own registers that talk to the block against the
 block's mean insertion delay, from the clock pin to the registers' clock pins.
 The figures are from ``scripts/clock_report.sh`` on the final database of run
-``full3`` with sign-off's extraction, in ``func``:
+``full5`` with sign-off's extraction, in ``func``:
 
 ================================  ======================  ======================
 item                              SS 0.63 V 100 C         FF
 ================================  ======================  ======================
-``clk``, 7,915 registers          391.4 / 425.7 / 510.0   253.2 / 285.2 / 360.6
+``clk``, 7,915 registers          391.4 / 425.7 / 502.1   253.2 / 285.1 / 354.5
 (min / mean / max, ps)
-``clk`` skew                      118.6 ps                107.4 ps
-``smp_*`` registers, from mean    −3.5 ps                 +3.5 ps
-``fb_*`` registers, from mean     −2.8 ps                 +4.5 ps
-``dm_*`` registers, from mean     −1.9 ps                 +0.0 ps
+``clk`` skew                      110.7 ps                101.3 ps
+``smp_*`` registers, from mean    −3.4 ps                 +3.5 ps
+``fb_*`` registers, from mean     −3.2 ps                 +4.0 ps
+``dm_*`` registers, from mean     −1.8 ps                 +0.2 ps
 ``ring_clk``, 89 registers        161.5 / 165.3 / 176.5   96.3 / 99.6 / 108.4
 ``ring_in_*``, ``ring_out_*``     −0.5 ps, −0.8 ps        −0.4 ps, −0.6 ps
 registers, from mean
-SRAMs from their stations         −17.9 to +49.1 ps       −19.8 to +36.8 ps
+SRAMs from their stations         −17.9 to +49.2 ps       −19.9 to +36.8 ps
 ================================  ======================  ======================
 
 All four instances are the same layout, so their trees match. The port
 budgets count from these means, so the top's registers that talk to a block
 should be clocked at the block's clock pin arrival plus the mean above.
+
+Hold inside the block has +3.7 ps at sign-off (``func``, FF, run ``full5``),
+on the path from ``scan_in[7]`` to the first flop of chain 7, and +4.5 ps in
+``shift``. Flat timing at the top can read hold inside an instance a few
+picoseconds worse than the block alone, since the clock and the inputs arrive
+with the top's own slews, and beyond the constraints' 8 ps of hold
+uncertainty the block keeps no margin for that. The top's flat timing run
+must therefore be read for hold inside each instance.
 
 Resets
 ------
@@ -214,8 +220,8 @@ fourth                 3            0
 enters at the north end of the west edge, so each hop between abutting
 instances crosses the length of the strip at the top, about 590 um. The
 constraints leave 1600 ps outside the block on each side of a hop for it. Inside the
-block the output leg met its 4 ns cycle with +1,884.3 ps of setup slack in run
-``full3`` (*Alien-crosstalk canceller: bus plan*).
+block the output leg met its 4 ns cycle with +1,883.9 ps of setup slack in run
+``full5`` (*Alien-crosstalk canceller: bus plan*).
 
 Test
 ----
@@ -229,7 +235,7 @@ along the lower half of its band and back west along the upper half. Chain 7
 also holds the ring slave's flops, with a lockup latch where it enters and
 leaves them. The scan flops (SDFH) have only an inverting output, so a chain
 with an odd number of flops returns its input inverted (chains 2 to 7 in run
-``full3``). The order of every chain, with its polarity, is in
+``full5``). The order of every chain, with its polarity, is in
 ``scan_chains.txt`` in the flow's results folder. The table of chains under
 `Pins`_ is traced from the database by ``scripts/pin_order.sh``.
 
@@ -245,7 +251,7 @@ on M8 (horizontal). Straps of one net stand 21.6 um apart, with 2 um between a
 VDD and a VSS strap. The LEF gives all of them as the block's supply pins, and
 the top joins its grid to them.
 
-Sign-off's static IR drop of run ``full3``, with the supply held ideal on all
+Sign-off's static IR drop of run ``full5``, with the supply held ideal on all
 24 M9 pin shapes of each net, is 1.30 % (9.1 mV) on the worse rail. Of the 2 %
 that the specification allows per rail, the block takes 1.30 %, so the chip's
 grid down to the block's M9 straps may drop at most 0.70 %. The block's figure takes 1.5 mW for each of the sixteen SRAMs, all
@@ -255,7 +261,7 @@ Power
 -----
 
 Sign-off gives 56.2 mW for one instance on the bench workload (mode ``func``,
-TT corner, run ``full3``): 28.0 mW in the SRAMs, 7.3 mW in the clock network
+TT corner, run ``full5``): 28.0 mW in the SRAMs, 7.3 mW in the clock network
 and 2.2 mW of leakage. Four instances take about 225 mW. The activity comes
 from a simulation without cell delays, so glitch power is left out.
 
@@ -265,9 +271,8 @@ Estimates
 The ``fakeram_256x64`` macro has only a typical Liberty view and an abstract
 layout, so these figures are estimates:
 
-* every slack on a path into or out of an SRAM, at every corner, including
-  the hold miss of −0.5 ps on one SRAM enable (the constraints derate the
-  macro's arcs by ±10 % instead of ±5 % for this);
+* every slack on a path into or out of an SRAM, at every corner (the
+  constraints derate the macro's arcs by ±10 % instead of ±5 % for this);
 * the timing models' arcs that pass through an SRAM;
 * the SRAMs' share of the power (28.0 mW), which is what their Liberty and
   the 1.5 mW a macro of the IR-drop target give;
@@ -279,7 +284,7 @@ layout, so these figures are estimates:
 Refreshing the figures
 ----------------------
 
-Every figure of run ``full3`` above comes from one of these, and each can be
+Every figure of run ``full5`` above comes from one of these, and each can be
 rerun on the final database (``RESULTS`` below is its results folder and
 ``PARASITICS`` sign-off's extraction of it):
 

@@ -34,6 +34,10 @@ full4       2         global route and repair  +0.0        0           +16.0    
 full4       2         detailed route           -           -           -         -         0      -
 full4 eco   2         timing ECO               +17.4       0           +4.7 (est.) -       0      -
 full4       2         ECO'd route, signoff     +19.1       0           +3.7      -         0      9,457
+full5       2         global route and repair  +0.0        0           +16.0     0         -      -
+full5       2         detailed route           -           -           -         -         0      -
+full5 eco   2         timing ECO               +17.4       0           +4.7 (est.) -       0      -
+full5       2         ECO'd route, signoff     +19.1       0           +3.7      -         0      9,457
 ==========  ========  =======================  ==========  ==========  ========  ========  =====  ============
 
 In the first ``base`` placement row the scan flops were barred from resizing
@@ -76,3 +80,6 @@ Records:
 * ``full4.rst``: ``make signoff`` end to end from a clean checkout of
   commit 21f1f0f, SIGNOFF PASS; ``full4_layout.png`` is its routed layout
   and ``signoff.csv`` holds its recorded figures.
+* ``full5.rst``: the same flow inputs built again by ``make signoff`` from a
+  clean checkout of commit 37d6709, with the same figures, and the release
+  run on that build, SIGNOFF PASS with ``--release``.

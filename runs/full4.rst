@@ -104,7 +104,9 @@ final netlist, the hold classes, the pin order (269 pins), the views'
 bad-input check, the four-state run and the update at three taps
 (31,296 ns).
 
-Clock at SS with sign-off's extraction (``scripts/clock_report.sh``): the
+Clock at SS with the flow's extraction of the final database
+(``scripts/clock_report.sh`` in ``make signoff``; run ``full5`` read the same
+figures with sign-off's extraction): the
 ``clk`` registers arrive at 391.4 / 425.7 / 502.1 ps (minimum, mean,
 maximum; skew 110.7 ps, against 118.6 ps in ``full3``, since the far sinks
 moved), and the SRAMs from −17.9 to +49.2 ps of their stations.

@@ -26,8 +26,10 @@ passed; not applicable: `frozen`, `antenna`, `rebuilt`, `levels`, `faults`,
 `signoff/pending` is empty. The RTL was changed after the first freeze to
 clear the first sign-off's misses (statistics read registered in the engine,
 clock-gate enables from one flop, packed arrays, hand-written compressor
-trees), and the outline stayed frozen. The release judgement is under
-[Release](#release).
+trees), and the outline stayed frozen. Run `full5` built the same flow
+inputs again from a clean checkout of commit 37d6709 with the same figures,
+and `signoff run signoff/axc.toml --release` on that build gave SIGNOFF PASS
+(see [Release](#release)).
 
 ## Targets and results
 
@@ -90,9 +92,9 @@ SLVT share of the final netlist, the clock report at both corners, the hold
 classes, the pin order, the views' read-back on bad inputs, the scan shift
 simulation of the final netlist, the four-state run and the update run at
 three taps. It closes with a count; `signoff run` counts as passed at SIGNOFF
-PASS or SIGNOFF OPEN, and only SIGNOFF PASS is signed off. It took 3 h 25 min on this machine in run
-`full4` (detailed routing 51 min on 14 threads and 28.5 GB, the sign-off run
-27 min).
+PASS or SIGNOFF OPEN, and only SIGNOFF PASS is signed off. It took 1 h 44 min on this machine in run
+`full5` (detailed routing 25 min on 14 threads and 28.4 GB, the sign-off run
+15 min), and 3 h 25 min in run `full4` (detailed routing 51 min).
 
 Other targets:
 
@@ -130,6 +132,7 @@ Own checks (each seen to fail on a bad input):
 | stage B and the older-tap sum read the trees' carry-save words only through their sum, so the trees' proof covers the loop (one cycle of the pair with every register cut, ABC `cec`, at 2 to 5 older taps) | `tests/equiv/stage_b.sh` | `tests/cases/stage_b_wrong/` |
 | solver abort one cycle apart on each side of the ratio bound (unit bench) | `tests/unit/solver/run_bench.py --hand-made` | the ratio-bound mutant, seen once |
 | capture readback among walk reads in flight (unit bench) | `tests/unit/capture/run.sh` | the readback-flag mutant, seen once |
+| slew at the clock gates' clock pins at TT, a report (sign-off judges only register and SRAM clock pins); fails when it cannot read the design or a gate's clock net has no parasitics; run by hand, not by `make signoff` | `scripts/gate_clock_slew.sh` (`flow/gate_clock_slew.tcl`) | an extraction without one gate's clock net, run by hand on run `full5` |
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Yosys, Verilator,
@@ -163,9 +166,15 @@ off**. The two misses are the slew figures under Open items; the figures of
 the targets table are this build's, compared line by line with the recorded
 `runs/signoff.csv`, which the release run's `record` check passed (23 of 23).
 
-The build of run `full4` (commit 21f1f0f, SIGNOFF PASS) has not been judged
-with `--release`: its build folder was lost with the machine before that
-run ended, so no release after 1.0 has been judged yet.
+Release 1.1 is commit 37d6709, whose flow inputs are those of commit
+21f1f0f (the later commits change only run records and documents). Run
+`full5` built it with `make signoff` from a clean checkout, end to end
+(SIGNOFF PASS, own checks 11 passed), and `signoff run signoff/axc.toml
+--release` on that build gave **SIGNOFF PASS** (29 passed, `record` 23 of
+23; not applicable: `frozen`, `antenna`, `rebuilt`, `levels`, `faults`), so
+**release 1.1 is signed off**. Run `full4` had built commit 21f1f0f to the
+same figures; its build was lost with its machine before its release run
+ended. The hand-off views are those of `make views` (`build/views`).
 
 ## Open items
 
@@ -176,15 +185,22 @@ run ended, so no release after 1.0 has been judged yet.
   against 60 ps). The ECO stage repairs data slew with 10 % margin and moves
   far clock sinks to a nearby leaf of the same gate; in run `full4` it moved
   11 clock pins and both checks passed (0.276 ns; 51.2 ps).
-- Hold at sign-off is +3.7 ps (`func`, FF, run `full4`). Flat timing of a
-  chip top with blocks of this kind has read hold inside a block 4 to 6 ps
-  worse than the block alone, so the top's flat timing run must be read for
-  hold inside this block; the block keeps no margin for it beyond the 8 ps
-  hold uncertainty of the constraints.
+- Hold at sign-off is +3.7 ps (`func`, FF, runs `full4` and `full5`).
+  Flat timing at the top can read hold inside an instance a few picoseconds
+  worse than the block alone, and the block keeps no margin for that beyond
+  the constraints' 8 ps of hold uncertainty, so the top's flat timing run
+  must be read for hold inside each instance (integration notes, section
+  Clocks).
 - The clock pins of clock gates are not held to 60 ps by sign-off and not
-  repaired: at TT, 13 gates read over 60 ps in run `full3`, the worst 140 ps
-  (`bank[0].pair.west_sram.clock_gate.gate/CLK`); they were not read in run
-  `full4`.
+  repaired: at TT, 13 of the 19 gates read over 60 ps, the worst 140.6 ps
+  (`bank[0].pair.east_sram.clock_gate.gate/CLK`), in run `full5`
+  (`scripts/gate_clock_slew.sh` on the final database with sign-off's
+  extraction, run by hand; not part of `make signoff`). Eleven of them are
+  SRAM gates, and ten of those hang on nets of the register tree's third or
+  fourth level (`clknet_3_*`, `clknet_4_*`), chosen so that each SRAM is
+  clocked with its station. The nets of the three worst drive 8 to 16 leaf
+  buffers and gates spread over 58 to 180 um, so a gate far from the driver
+  sees the slew of the whole wire.
 - The tree builder clusters registers with no diameter (CTS-0090), which is
   what leaves far sinks on a leaf; the tree step was not changed, and the
   ECO stage repairs the result. Its buffer fallback, for a far pin with no
