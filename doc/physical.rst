@@ -399,9 +399,14 @@ round:
    before the SPEF, it picked a register that the extraction puts 68 ps after
    the mean, and the round saw a setup miss of −19.3 ps on the ``smp_*``
    inputs that sign-off did not (run ``eco5``);
-2. with no setup or hold miss, no pin over its slew or capacitance limit, and
-   no register or SRAM clock pin over sign-off's 60 ps at the typical corner,
-   says so and passes the database through unchanged;
+2. with no setup miss, no hold slack under 6 ps, no pin over its slew or
+   capacitance limit, and no register or SRAM clock pin over sign-off's
+   60 ps at the typical corner, says so and passes the database through
+   unchanged. The 6 ps of hold are kept above sign-off's bar of zero for the
+   chip: its flat timing reads the block with the top's own clock and input
+   slews, which can take a few picoseconds of hold inside the block, and a
+   hard block cannot be repaired from the top. No chip top exists here, so
+   the figure is not derived from a measurement;
 3. otherwise moves the far sinks of the clock tree's leaves. The tree
    builder's clusters can hold a register far from the rest: on run ``full3``
    a leaf of the solver's gated clock reached ``solver.scan_pipe[2]`` 150 um
@@ -423,9 +428,11 @@ round:
    extraction of run ``full3`` read up to 5 % more slew on a few long nets
    (0.336 ns against the 0.32 ns limit); here every unchanged net has the
    extraction, so the margin covers only the new nets, at twice that gap;
-5. repairs setup with 10 ps of margin and hold with 4 ps, by resizing,
+5. repairs setup with 10 ps of margin and hold to 10 ps, by resizing,
    threshold swaps and buffers, and lists every new, resized or moved cell in
-   the log. Buffer removal and gate cloning are left out: both crashed on a
+   the log. The hold target lies 4 ps above the 6 ps kept, since the changed
+   nets are only estimated here: in run ``full4`` sign-off read the round's
+   hold estimate of +4.7 ps as +3.7 ps, when the round repaired to 4 ps. Buffer removal and gate cloning are left out: both crashed on a
    routed database (the first asks the global router for routes of routed
    nets, which it does not keep; the second marks a net dirty in a global
    router that holds no routes);

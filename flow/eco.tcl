@@ -93,14 +93,23 @@ proc write_status {word} {
   close $file
 }
 
+# HOLD KEPT FOR THE CHIP
+# Sign-off's hold bar is 0. The block keeps hold_keep ps above it, because the chip's flat timing
+# reads the block with the top's own clock and input slews, which can take a few picoseconds of
+# hold inside the block, and a hard block cannot be repaired from the top. A round repairs hold to
+# hold_target: the changed nets are only estimated, and in run full4 sign-off read the round's
+# +4.7 ps as +3.7 ps.
+set hold_keep 6.0
+set hold_target 10.0
+
 # NOTHING TO REPAIR
 set setup_miss [expr {$::env(ECO_SETUP) && [sta::worst_slack_cmd max] < 0}]
-set hold_miss [expr {$::env(ECO_HOLD) && [sta::worst_slack_cmd min] < 0}]
+set hold_miss [expr {$::env(ECO_HOLD) && [sta::worst_slack_cmd min] < $hold_keep}]
 set slew_miss [expr {$::env(ECO_SLEW) && ([sta::max_slew_violation_count] > 0
   || [sta::max_capacitance_violation_count] > 0)}]
 set clock_miss [expr {$::env(ECO_SLEW) && [llength [clock_slew_pins $clock_slew_limit]] > 0}]
 if {!$setup_miss && !$hold_miss && !$slew_miss && !$clock_miss} {
-  puts "eco $mode: no setup, hold, slew or clock slew miss, nothing to repair; the database passes through unchanged"
+  puts "eco $mode: no setup miss, no hold slack under $hold_keep ps, no slew or clock slew miss, nothing to repair; the database passes through unchanged"
   write_status unchanged
   exit
 }
@@ -244,12 +253,12 @@ if {$slew_miss || $clock_miss} {
 # The changed nets are only estimated here: in run eco2 a margin of 2 ps left two endpoints at
 # -1.7 ps in sign-off's extraction of the result, so setup gets 10 ps.
 set setup_miss [expr {$::env(ECO_SETUP) && [sta::worst_slack_cmd max] < 10}]
-set hold_miss [expr {$::env(ECO_HOLD) && [sta::worst_slack_cmd min] < 4}]
+set hold_miss [expr {$::env(ECO_HOLD) && [sta::worst_slack_cmd min] < $hold_target}]
 if {$setup_miss} {
   repair_timing -setup -setup_margin 10 -skip_buffer_removal -skip_gate_cloning -skip_last_gasp -verbose
 }
 if {$hold_miss} {
-  repair_timing -hold -hold_margin 4 -verbose
+  repair_timing -hold -hold_margin $hold_target -verbose
 }
 
 # LEGALIZE
