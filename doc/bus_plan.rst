@@ -31,7 +31,7 @@ ring          33          ring slave (west zone) to the   none; one ``ring_clk``
 ============  ==========  ==============================  ===========================================
 
 The plan fixes no routing layer for any bus. Every bus met its cycle with at
-least 230 ps of routed setup slack in run ``full5`` with the router free to
+least 230 ps of routed setup slack in run ``full6`` with the router free to
 use M2 to M7, so no layer needs to be reserved. The plan fixes the position of
 the request and return stations (each in its own pair's channel), but not of
 the ``dm_*`` and coefficient stations, which only have to stand in the band
@@ -40,11 +40,11 @@ and macros by name, packs the registers into the rows of the pair's channel
 before global placement and holds them there until the placer has built the
 rest around them (see `Pair channels`_).
 
-Routed buses, run ``full5``
+Routed buses, run ``full6``
 ---------------------------
 
 The tables below are written by ``scripts/bus_report.sh`` from the final
-database of run ``full5`` (flow variant ``eco``, the hand-off) with
+database of run ``full6`` (flow variant ``eco``, the hand-off) with
 sign-off's extraction of it. The script runs ``flow/bus_report.tcl`` once at
 the slow corner (setup) and once at the fast corner (hold), each in an
 OpenROAD session of its own in sign-off's ``func`` mode, and merges them
@@ -77,14 +77,14 @@ How the plan came out
 ---------------------
 
 Every planned bus keeps at least 230 ps of routed setup slack at the slow
-corner (return +234.6 ps, ``dm_*`` +234.5 ps, coefficient +285.6 ps, request
-+396.6 ps) and at least 5 ps of hold at the fast corner. Routing put the
+corner (return +234.6 ps, ``dm_*`` +233.9 ps, coefficient +285.6 ps, request
++396.6 ps) and at least 9 ps of hold at the fast corner. Routing put the
 ``dm_*`` legs mostly on M6 (62 %) and the request and return legs on M2 to M6
 with M6 at about a fifth. M7 holds less than 5 % of any leg.
 
 Every pair's 62 request and 65 return registers stand in their own channel
 (the pair channel table), against 1 to 3 of 62 in pairs 4 to 6 in run
-``full1``. The request bus to the macros has +8.6 ps of hold at the fast
+``full1``. The request bus to the macros has +9.3 ps of hold at the fast
 corner (and had +54.0 ps at the slow one in run ``full3``, which this table
 does not give), and no hold miss of the block is on a bus in this run.
 
@@ -108,7 +108,7 @@ Open items
 
 * The covariance engine's long internal connections have the least setup
   margin of any long connection (+20.6 ps on the statistics select, run
-  ``full5``), and
+  ``full6``), and
   none of them is registered on its way.
 * The packed station rows lengthen the wiring of the whole block (585 mm at
   global route, against 537 mm in run ``full1``).

@@ -7,8 +7,13 @@ every side. Signal pins are on M4 along the west and east edges only, the
 supply pins are straps on M8 and M9, and signals are routed on M2 to M7. The
 block is signed off: ``make signoff`` from a clean checkout gave SIGNOFF PASS
 in runs ``full4`` and ``full5``, which built the same flow inputs to the same
-figures. These notes are written from run ``full5``, and the commands under
-`Refreshing the figures`_ bring them to a later one.
+figures, and run ``full6`` gave it again after the timing ECO kept 6 ps of
+hold for the chip. These notes are written from runs ``full5`` and
+``full6``: the views, the hold figures, the ring slack and the pin, chain
+and bus tables from ``full6``, the clock table from ``full5`` (the clock
+report of ``make signoff`` in ``full6`` gave it within 0.1 ps), and the IR
+drop and power from ``full5`` (equal in ``full6`` to the digits given). The
+commands under `Refreshing the figures`_ bring them to a later run.
 
 Every figure below names the run it comes from. Unless stated otherwise the
 timing figures use sign-off's extraction of the routed database.
@@ -51,12 +56,12 @@ pins of no capacitance, which the netlist does not have.
 missing or unreadable one: the netlist with its SPEF, mode constraints and
 timing model in OpenSTA for both modes at both corners, and the LEF and GDS in
 KLayout against the netlist's ports. On views written by ``flow/views.tcl``
-from the final database of run ``full5`` it printed (trimmed)::
+from the final database of run ``full6`` it printed (trimmed)::
 
-    views check: func slow: clocks clk ring_clk, worst setup slack 19.1 ps, worst hold slack 22.7 ps
+    views check: func slow: clocks clk ring_clk, worst setup slack 19.1 ps, worst hold slack 22.4 ps
     views check: shift slow: clocks clk, worst setup slack 616.7 ps, worst hold slack 17.9 ps
-    views check: func fast: clocks clk ring_clk, worst setup slack 192.5 ps, worst hold slack 3.7 ps
-    views check: shift fast: clocks clk, worst setup slack 853.1 ps, worst hold slack 4.1 ps
+    views check: func fast: clocks clk ring_clk, worst setup slack 193.3 ps, worst hold slack 9.3 ps
+    views check: shift fast: clocks clk, worst setup slack 853.1 ps, worst hold slack 9.3 ps
     views check: func slow: 300 unannotated drivers (300 without a load), 0 partially annotated
     views check: func slow: timing model axc_slow with 271 pins, the netlist's ports and VDD, VSS
     views check: LEF macro axc 511.218 x 77.760 um, 269 signal pins on M4, as the netlist's ports
@@ -65,9 +70,10 @@ from the final database of run ``full5`` it printed (trimmed)::
     views check: GDS top cell axc 511.218 x 77.760 um, 185 cells, a label for every port
     views check: PASS
 
-In ``func`` the worst slacks equal sign-off's for that run (setup +19.1 ps at
-SS, hold +3.7 ps at FF). Sign-off's worst ``shift`` hold is +4.5 ps against
-the views' +4.1 ps; the two were not traced path by path. The unannotated drivers are the clock tree's
+Sign-off's figures for that run are setup +19.7 ps at SS and hold +9.3 ps at
+FF in ``func``, and hold +9.1 ps at FF in ``shift``; the views' SPEF is the
+flow's extraction, not sign-off's, and the differences (up to 0.6 ps) were
+not traced path by path. The unannotated drivers are the clock tree's
 dummy loads, which drive no net. The check was seen to fail on copies of the
 views without ``axc_fast.spef``, with ``axc_slow.spef`` cut off halfway and
 with the LEF cut off inside a pin (``tests/cases/views_bad/run.sh``).
@@ -103,7 +109,7 @@ and 3 north of it.
 ``scripts/pin_order.sh DATABASE TABLE RUN`` reads every pin from a database,
 writes the tables below and fails when a pin's layer or place differs from
 the flow's pin plan (``flow/pins.tcl``) or when an edge's order differs from
-the plan's. It passed on the final database of run ``full5``, and was seen to
+the plan's. It passed on the final database of run ``full6``, and was seen to
 fail on a copy with ``smp_data[5]`` moved north by one track
 (``tests/cases/pins_bad/run.sh``). Offsets are those of the pin's centre from
 the die's south-west corner. Position counts the pins of the edge from the
@@ -168,13 +174,15 @@ All four instances are the same layout, so their trees match. The port
 budgets count from these means, so the top's registers that talk to a block
 should be clocked at the block's clock pin arrival plus the mean above.
 
-Hold inside the block has +3.7 ps at sign-off (``func``, FF, run ``full5``),
-on the path from ``scan_in[7]`` to the first flop of chain 7, and +4.5 ps in
-``shift``. Flat timing at the top can read hold inside an instance a few
-picoseconds worse than the block alone, since the clock and the inputs arrive
-with the top's own slews, and beyond the constraints' 8 ps of hold
-uncertainty the block keeps no margin for that. The top's flat timing run
-must therefore be read for hold inside each instance.
+Hold inside the block has +9.3 ps at sign-off in ``func`` (FF, run
+``full6``, on an SRAM's write-data input) and +9.1 ps in ``shift`` (FF, from
+``ring_in_data[20]``). Flat timing at the top can read hold inside an
+instance a few picoseconds worse than the block alone, since the clock and
+the inputs arrive with the top's own slews. The timing ECO keeps 6 ps of
+hold above zero for that (*Alien-crosstalk canceller: physical design*,
+section Routing, finish and the timing ECO), a figure that no chip-level run
+has measured, so the top's flat timing run must still be read for hold
+inside each instance.
 
 Resets
 ------
@@ -220,8 +228,8 @@ fourth                 3            0
 enters at the north end of the west edge, so each hop between abutting
 instances crosses the length of the strip at the top, about 590 um. The
 constraints leave 1600 ps outside the block on each side of a hop for it. Inside the
-block the output leg met its 4 ns cycle with +1,883.9 ps of setup slack in run
-``full5`` (*Alien-crosstalk canceller: bus plan*).
+block the output leg met its 4 ns cycle with +1,884.0 ps of setup slack in run
+``full6`` (*Alien-crosstalk canceller: bus plan*).
 
 Test
 ----
@@ -235,7 +243,7 @@ along the lower half of its band and back west along the upper half. Chain 7
 also holds the ring slave's flops, with a lockup latch where it enters and
 leaves them. The scan flops (SDFH) have only an inverting output, so a chain
 with an odd number of flops returns its input inverted (chains 2 to 7 in run
-``full5``). The order of every chain, with its polarity, is in
+``full6``). The order of every chain, with its polarity, is in
 ``scan_chains.txt`` in the flow's results folder. The table of chains under
 `Pins`_ is traced from the database by ``scripts/pin_order.sh``.
 
@@ -284,7 +292,7 @@ layout, so these figures are estimates:
 Refreshing the figures
 ----------------------
 
-Every figure of run ``full5`` above comes from one of these, and each can be
+Every figure above comes from one of these, and each can be
 rerun on the final database (``RESULTS`` below is its results folder and
 ``PARASITICS`` sign-off's extraction of it):
 

@@ -38,6 +38,9 @@ full5       2         global route and repair  +0.0        0           +16.0    
 full5       2         detailed route           -           -           -         -         0      -
 full5 eco   2         timing ECO               +17.4       0           +4.7 (est.) -       0      -
 full5       2         ECO'd route, signoff     +19.1       0           +3.7      -         0      9,457
+eco7        2         ECO trial, 5 checks      +19.7       0           +9.1      -         0      9,460
+full6 eco   2         timing ECO               +17.4       0           +10.0 (est.) -      0      -
+full6       2         ECO'd route, signoff     +19.7       0           +9.1      -         0      9,460
 ==========  ========  =======================  ==========  ==========  ========  ========  =====  ============
 
 In the first ``base`` placement row the scan flops were barred from resizing
@@ -80,6 +83,12 @@ Records:
 * ``full4.rst``: ``make signoff`` end to end from a clean checkout of
   commit 21f1f0f, SIGNOFF PASS; ``full4_layout.png`` is its routed layout
   and ``signoff.csv`` holds its recorded figures.
+* ``eco7.rst``: the ECO stage keeping 6 ps of hold for the chip, tried on
+  ``full5``'s routed database.
+* ``full6.rst``: ``make signoff`` with that change on ``full5``'s build
+  folder (stages up to the routed database kept by content), SIGNOFF PASS,
+  and its release run; ``full6_layout.png`` is its routed layout and
+  ``signoff.csv`` holds its recorded figures.
 * ``full5.rst``: the same flow inputs built again by ``make signoff`` from a
   clean checkout of commit 37d6709, with the same figures, and the release
   run on that build, SIGNOFF PASS with ``--release``.

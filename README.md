@@ -11,9 +11,9 @@ loads them into shadow registers, which become active at a frame strobe. A
 register ring gives control and readback. The block is flat, in ASAP7, in a
 strip of about 7:1 between the transmit datapath and the next port.
 
-![The routed block, run full4](runs/full4_layout.png)
+![The routed block, run full6](runs/full6_layout.png)
 
-*Run `full4`, the routed GDS after the timing ECO: signal and clock wiring on
+*Run `full6`, the routed GDS after the timing ECO: signal and clock wiring on
 M2 (blue), M3 (green), M4 (red), M5 (purple), M6 (orange) and M7 (cyan, mostly
 the supply straps), with the sixteen macros outlined along the south edge. M1,
 M8 and M9 are not drawn. `flow/routed_image.py` made the picture.*
@@ -22,40 +22,42 @@ M8 and M9 are not drawn. `flow/routed_image.py` made the picture.*
 of commit 21f1f0f with an empty build folder, run end to end as one command,
 ended with SIGNOFF PASS (`signoff run signoff/axc.toml --record`: 28 checks
 passed; not applicable: `frozen`, `antenna`, `rebuilt`, `levels`, `faults`,
-`record`) and the project's own checks `signoff: 11 passed, 0 failed`.
-`signoff/pending` is empty. The RTL was changed after the first freeze to
-clear the first sign-off's misses (statistics read registered in the engine,
-clock-gate enables from one flop, packed arrays, hand-written compressor
-trees), and the outline stayed frozen. Run `full5` built the same flow
-inputs again from a clean checkout of commit 37d6709 with the same figures,
-and `signoff run signoff/axc.toml --release` on that build gave SIGNOFF PASS
-(see [Release](#release)).
+`record`) and the project's own checks `signoff: 11 passed, 0 failed`; run
+`full5` repeated it from a clean checkout of commit 37d6709 with the same
+figures. The ECO stage then kept 6 ps of hold above sign-off's bar for the
+chip's flat timing (commit f0fb288), and run `full6`, `make signoff` on
+`full5`'s build folder with the stages up to the routed database kept by
+content, gave SIGNOFF PASS again, with hold +9.1 ps. `signoff/pending` is
+empty. The RTL was changed after the first freeze to clear the first
+sign-off's misses (statistics read registered in the engine, clock-gate
+enables from one flop, packed arrays, hand-written compressor trees), and the
+outline stayed frozen. The release judgement is under [Release](#release).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 889 ps | setup +19.1 ps (SS), hold +3.7 ps (FF), every mode and corner met, sign-off with extracted parasitics | `full4` |
-| ring clock | 4 ns | met (sign-off) | `full4` |
-| throughput | ≤ 2 cycles a vector | 2.000 | bench `test=workload`, `full4` |
-| decision to next decision | 2 cycles | 2 | bench `test=workload`, `full4` |
-| west input to `fb_*` | ≤ 6 cycles | 4 | bench `test=workload`, `full4` |
-| west input to `dm_*` | ≤ 8 cycles | 6 | bench `test=workload`, `full4` |
-| coefficient update | ≤ 36 us at three taps | 23.5 us at two taps (built); 31.3 us at three taps | bench `test=update`, `full4`; `scripts/update_at_three_taps.sh`, `full4` |
-| utilization at RTL freeze | 53 % | 53.0 % of the frozen RTL's scan netlist (outline script, `full1`); the netlist of the current RTL reads 53.3 % on the same core (`full3`); 56.0 % routed (sign-off, with taps, fill left out, `full4`) | `full1`, `full3`, `full4` |
-| outline | about 7:1 | core 506.898 x 73.440 um (6.90:1), die 511.218 x 77.760 um (39,752 um², goal at most 39,753), frozen | `full4` |
-| SLVT share | ≤ 25 % of instances | 9.4 % of the final netlist's 69,225 instances (15.7 % synthesized) | `full4` |
-| instances | about 50,000 | 61,807 synthesized cells and 16 macros, 69,225 placed cells without fill and taps | `full4` |
-| signal layers | M1 to M7 | M2 to M7, nothing above M7 (sign-off routing) | `full4` |
-| static IR drop | ≤ 2 % a rail | 1.30 % (9.1 mV), at 56.2 mW with 1.5 mW an SRAM | `full4` |
-| clock slew | ≤ 60 ps | 51.2 ps at TT, worst of 8,004 register and SRAM clock pins (the clock gates' own clock pins are not judged; see Open items) | `full4` |
-| signal slew | ≤ 0.32 ns | 0.276 ns, worst at SS and FF, none over | `full4` |
-| DRC, LVS | no class beyond a stock block's | passed (no violation; 44,997 markers in rules that stock blocks break too, in the windows the deck drew) | `full4` |
-| coverage | 90 % of lines and branches | 98.9 % lines, 98.7 % branches | `full4`, CI |
-| mutants | 85 % of 30, 70 % of 20 in control | 96.7 %, 95 % | `full4`, CI |
+| core clock at SS 0.63 V 100 C | 889 ps | setup +19.7 ps (SS), hold +9.1 ps (FF, `shift`; +9.3 ps in `func`), every mode and corner met, sign-off with extracted parasitics | `full6` |
+| ring clock | 4 ns | met (sign-off) | `full6` |
+| throughput | ≤ 2 cycles a vector | 2.000 | bench `test=workload`, `full6` |
+| decision to next decision | 2 cycles | 2 | bench `test=workload`, `full6` |
+| west input to `fb_*` | ≤ 6 cycles | 4 | bench `test=workload`, `full6` |
+| west input to `dm_*` | ≤ 8 cycles | 6 | bench `test=workload`, `full6` |
+| coefficient update | ≤ 36 us at three taps | 23.5 us at two taps (built); 31.3 us at three taps | bench `test=update`, `full6`; `scripts/update_at_three_taps.sh`, `full6` |
+| utilization at RTL freeze | 53 % | 53.0 % of the frozen RTL's scan netlist (outline script, `full1`); the netlist of the current RTL reads 53.3 % on the same core (`full3`); 56.0 % routed (sign-off, with taps, fill left out, `full6`) | `full1`, `full3`, `full6` |
+| outline | about 7:1 | core 506.898 x 73.440 um (6.90:1), die 511.218 x 77.760 um (39,752 um², goal at most 39,753), frozen | `full6` |
+| SLVT share | ≤ 25 % of instances | 9.4 % of the final netlist's 69,269 instances (15.7 % synthesized) | `full6` |
+| instances | about 50,000 | 61,807 synthesized cells and 16 macros, 69,269 placed cells without fill and taps | `full6` |
+| signal layers | M1 to M7 | M2 to M7, nothing above M7 (sign-off routing) | `full6` |
+| static IR drop | ≤ 2 % a rail | 1.30 % (9.1 mV), at 56.2 mW with 1.5 mW an SRAM | `full6` |
+| clock slew | ≤ 60 ps | 56.0 ps at TT, worst of 8,004 register and SRAM clock pins (the clock gates' own clock pins are not judged; see Open items) | `full6` |
+| signal slew | ≤ 0.32 ns | 0.276 ns, worst at SS and FF, none over | `full6` |
+| DRC, LVS | no class beyond a stock block's | passed (no violation; 45,015 markers in rules that stock blocks break too, in the 84 of 416 windows the deck drew) | `full6` |
+| coverage | 90 % of lines and branches | 98.9 % lines, 98.7 % branches | `full6`, CI |
+| mutants | 85 % of 30, 70 % of 20 in control | 96.7 %, 95 % | `full6`, CI |
 
-Figures of run `full4` (commit 21f1f0f, `make signoff` from a clean checkout)
-are sign-off's (`signoff run signoff/axc.toml --record`, recorded in
+Figures of run `full6` (commit f0fb288, `make signoff` on run `full5`'s build
+folder, see its record) are sign-off's (`signoff run signoff/axc.toml --record`, recorded in
 `runs/signoff.csv`) unless the row says otherwise; the bench figures come
 from the same run's bench check. Run records are in `runs/`.
 
@@ -92,9 +94,11 @@ SLVT share of the final netlist, the clock report at both corners, the hold
 classes, the pin order, the views' read-back on bad inputs, the scan shift
 simulation of the final netlist, the four-state run and the update run at
 three taps. It closes with a count; `signoff run` counts as passed at SIGNOFF
-PASS or SIGNOFF OPEN, and only SIGNOFF PASS is signed off. It took 1 h 44 min on this machine in run
-`full5` (detailed routing 25 min on 14 threads and 28.4 GB, the sign-off run
-15 min), and 3 h 25 min in run `full4` (detailed routing 51 min).
+PASS or SIGNOFF OPEN, and only SIGNOFF PASS is signed off. From an empty build folder it took 1 h 44 min
+on this machine in run `full5` (detailed routing 25 min on 14 threads and
+28.4 GB, the sign-off run 15 min), and 3 h 25 min in run `full4` (detailed
+routing 51 min). With the routed database kept, the ECO and everything after
+it took 57 min in run `full6`.
 
 Other targets:
 
@@ -157,14 +161,17 @@ Icarus Verilog, KLayout, and Python 3 with NumPy.
 
 ## Release
 
-Release 1.0 is commit 1a4b60b, built by run `full3` (`make signoff` from a
-clean checkout, end to end) and judged on that build with the sign-off
-configuration of the later commits, which add the `shift` reset entry and
-the pending rows. `signoff run signoff/axc.toml --release` gave SIGNOFF FAIL
-(27 passed; failed: `clocks`, `electrical`), so **release 1.0 is not signed
-off**. The two misses are the slew figures under Open items; the figures of
-the targets table are this build's, compared line by line with the recorded
-`runs/signoff.csv`, which the release run's `record` check passed (23 of 23).
+Release 1.2 is commit aa56e3a, whose flow inputs are those of commit f0fb288
+(the ECO's hold change; the later commit adds the recorded figures and run
+records). Run `full6` built it with `make signoff` on run `full5`'s build
+folder, where the stages up to the routed database were kept because their
+inputs' content had not changed, and the ECO, views, sign-off and own checks
+ran again (SIGNOFF PASS, own checks 11 passed). `signoff run
+signoff/axc.toml --release` on that build gave **SIGNOFF PASS** (29 passed,
+`record` 23 of 23; not applicable: `frozen`, `antenna`, `rebuilt`,
+`levels`, `faults`), so **release 1.2 is signed off**. It was not built from
+an empty build folder; release 1.1 was, and the flow up to the routed
+database is the same in both.
 
 Release 1.1 is commit 37d6709, whose flow inputs are those of commit
 21f1f0f (the later commits change only run records and documents). Run
@@ -176,21 +183,29 @@ Release 1.1 is commit 37d6709, whose flow inputs are those of commit
 same figures; its build was lost with its machine before its release run
 ended. The hand-off views are those of `make views` (`build/views`).
 
+Release 1.0 is commit 1a4b60b, built by run `full3` (`make signoff` from a
+clean checkout, end to end) and judged on that build with the sign-off
+configuration of the later commits, which add the `shift` reset entry and
+the pending rows. `signoff run signoff/axc.toml --release` gave SIGNOFF FAIL
+(27 passed; failed: `clocks`, `electrical`), so **release 1.0 is not signed
+off**. The two misses are the slew figures under Open items; the figures of
+the targets table are this build's, compared line by line with the recorded
+`runs/signoff.csv`, which the release run's `record` check passed (23 of 23).
+
 ## Open items
 
-`signoff/pending` is empty, and every check passed in run `full4`.
+`signoff/pending` is empty, and every check passed in runs `full4`, `full5` and `full6`.
 
 - `electrical` and `clocks` failed in run `full3` (data slew up to 0.336 ns
   on 57 pins against 0.32 ns; clock-pin slew up to 110.2 ps at TT on 6 pins
   against 60 ps). The ECO stage repairs data slew with 10 % margin and moves
   far clock sinks to a nearby leaf of the same gate; in run `full4` it moved
   11 clock pins and both checks passed (0.276 ns; 51.2 ps).
-- Hold at sign-off is +3.7 ps (`func`, FF, runs `full4` and `full5`).
-  Flat timing at the top can read hold inside an instance a few picoseconds
-  worse than the block alone, and the block keeps no margin for that beyond
-  the constraints' 8 ps of hold uncertainty, so the top's flat timing run
-  must be read for hold inside each instance (integration notes, section
-  Clocks).
+- The ECO stage keeps 6 ps of hold above sign-off's bar for the chip's flat
+  timing (+9.1 ps in run `full6`). The 6 ps are not derived from a
+  measurement, since no chip top exists here, so the top's flat timing run
+  must still be read for hold inside each instance (integration notes,
+  section Clocks).
 - The clock pins of clock gates are not held to 60 ps by sign-off and not
   repaired: at TT, 13 of the 19 gates read over 60 ps, the worst 140.6 ps
   (`bank[0].pair.east_sram.clock_gate.gate/CLK`), in run `full5`
@@ -205,12 +220,12 @@ ended. The hand-off views are those of `make views` (`build/views`).
   what leaves far sinks on a leaf; the tree step was not changed, and the
   ECO stage repairs the result. Its buffer fallback, for a far pin with no
   leaf within 40 um, ran only in its first form (trial `eco4`).
-- The hold buffers did not fall with the new tree: 7,900 in run `full4`
-  against 7,709 in run `full1` (`scripts/hold_classes.sh`). The scan-shift
-  class (5,040 to 5,532) grew with the hold margin, and the skew after repair
+- The hold buffers did not fall with the new tree: 7,944 in run `full6`
+  (7,900 in `full4`) against 7,709 in run `full1` (`scripts/hold_classes.sh`).
+  The scan-shift class (5,040 to 5,548) grew with the hold margin, and the skew after repair
   (101.5 ps at SS in sign-off, run `full4`) is above run `full1`'s 96 ps,
   although the mean insertion fell by 29 ps and the SRAM-input class fell
-  from 1,812 to 1,172.
+  from 1,812 to 1,174.
 - The DRC deck ran on the windows that sign-off draws; other windows were
   not run.
 - Two mutants survive sign-off's draw (`capture.return_is_readback`,
