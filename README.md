@@ -196,6 +196,15 @@ the targets table are this build's, compared line by line with the recorded
 
 `signoff/pending` is empty, and every check passed in runs `full4`, `full5` and `full6`.
 
+- No `make signoff` from an empty build folder has run since the ECO's hold
+  change (commit f0fb288): run `full6` kept `full5`'s stages up to the
+  routed database by content. Those stages' inputs did not change, and runs
+  `full4` and `full5` repeated them exactly, but the end-to-end run of the
+  current commit from a clean checkout has not been made.
+- The worst clock-pin slew at TT rose from 51.2 ps (`full5`) to 56.0 ps
+  (`full6`, `east_pipe.dm_soft[29]`) with the ECO's hold buffers, under the
+  60 ps limit; the cause was not traced.
+
 - `electrical` and `clocks` failed in run `full3` (data slew up to 0.336 ns
   on 57 pins against 0.32 ns; clock-pin slew up to 110.2 ps at TT on 6 pins
   against 60 ps). The ECO stage repairs data slew with 10 % margin and moves
@@ -208,7 +217,7 @@ the targets table are this build's, compared line by line with the recorded
   section Clocks).
 - The clock pins of clock gates are not held to 60 ps by sign-off and not
   repaired: at TT, 13 of the 19 gates read over 60 ps, the worst 140.6 ps
-  (`bank[0].pair.east_sram.clock_gate.gate/CLK`), in run `full5`
+  (`bank[0].pair.east_sram.clock_gate.gate/CLK`), in runs `full5` and `full6`
   (`scripts/gate_clock_slew.sh` on the final database with sign-off's
   extraction, run by hand; not part of `make signoff`). Eleven of them are
   SRAM gates, and ten of those hang on nets of the register tree's third or
