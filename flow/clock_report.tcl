@@ -1,22 +1,8 @@
-# CLOCK TREE REPORT
-#
-# Insertion delay and skew of clk and ring_clk at every register and SRAM clock pin, at the port
-# registers of each port group, and at the SRAMs, in the functional mode at one corner.
-# It fails when
-#   * a register or SRAM clock pin has no clock arrival (a sink that the tree does not reach);
-#   * a net of the clock network drives more than CLOCK_MAX_FANOUT sinks (the tree is not built:
-#     before clock tree synthesis the port net drives every register);
-#   * an SRAM is clocked more than CLOCK_SRAM_BAND ps ahead of the mean of its station, the registers
-#     that drive its inputs or take its outputs (a late SRAM clock costs hold buffers and read-path
-#     setup, which sign-off's timing judges; it is printed here).
-# Sign-off judges port registers against the mean arrival itself; this report only prints them.
-#
-# Environment: CLOCK_DB (database), CLOCK_SPEF (optional; placement estimates without it),
-# CLOCK_CORNER (slow or fast, default slow), AXC_ROOT, FLOW_HOME.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
 set max_fanout [expr {[info exists ::env(CLOCK_MAX_FANOUT)] ? $::env(CLOCK_MAX_FANOUT) : 64}]
-set sram_band [expr {[info exists ::env(CLOCK_SRAM_BAND)] ? $::env(CLOCK_SRAM_BAND) : 50.0}]
+set sram_ahead [expr {[info exists ::env(CLOCK_SRAM_AHEAD)] ? $::env(CLOCK_SRAM_AHEAD) : 50.0}]
+set sram_behind [expr {[info exists ::env(CLOCK_SRAM_BEHIND)] ? $::env(CLOCK_SRAM_BEHIND) : 25.0}]
 set failures {}
 
 # LIBRARIES, DATABASE, CONSTRAINTS
@@ -43,7 +29,29 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 }
 puts "clock report: $::env(CLOCK_DB), $corner corner, func, $parasitics"
 
+# CLOCK NETS WITHOUT PARASITICS
+# A net that the SPEF misses is timed without its wire, which reads early and passes, so it fails.
+set unannotated {}
+if {$parasitics ne "placement estimates"} {
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> count]} {
+    error "clock report: parasitic annotation report not understood"
+  }
+  puts "clock report: $count drivers without parasitics in the SPEF"
+  foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && $net ne "NULL"} {
+      dict set unannotated [string map {\\ ""} [get_full_name $net]] 1
+    }
+  }
+}
+
 # CLOCK NETWORK FANOUT
+# Before the tree is built the port net drives every register, so a wide net fails the report.
 set block [ord::get_db_block]
 foreach port {clk ring_clk} {
   set queue [list [[$block findBTerm $port] getNet]]
@@ -54,6 +62,10 @@ foreach port {clk ring_clk} {
     set queue [lrange $queue 1 end]
     if {[dict exists $seen $net]} continue
     dict set seen $net 1
+    set plain [string map {\\ ""} [$net getName]]
+    if {[dict exists $unannotated $plain]} {
+      lappend failures "$port: net $plain has no parasitics in the SPEF"
+    }
     set sinks 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
@@ -136,6 +148,7 @@ foreach name {clk ring_clk} {
 }
 
 # PORT REGISTERS
+# Sign-off judges the port registers against the mean arrival itself, so they are only printed here.
 proc registers_of {pins} {
   set found {}
   foreach pin $pins {
@@ -174,11 +187,17 @@ foreach {label ports direction} {
 }
 
 # SRAMS AGAINST THEIR STATIONS
-# A station is the set of registers that drive the SRAM's inputs or take its outputs.
-set worst_ahead 0.0
-set worst_behind 0.0
+# The station of an SRAM is the set of registers that drive its inputs or take its outputs. The
+# specification allows an SRAM clock from 50 ps ahead of the station's mean to 25 ps behind it: an
+# early SRAM launches its read data early into the station, and a late one costs hold buffers on
+# its inputs and setup on its read path.
+if {![llength $sram_pins]} {
+  lappend failures "no SRAM clock pin found"
+}
+set offsets {}
 foreach item $sram_pins {
   lassign $item inst value cell
+  set macro [get_full_name $cell]
   set inputs {}
   set outputs {}
   foreach pin [get_pins -of_objects $cell] {
@@ -196,26 +215,32 @@ foreach item $sram_pins {
   set sum 0.0
   set n 0
   foreach name $station {
-    if {![dict exists $clock_of $name] || $name eq [get_full_name $cell]} continue
+    if {![dict exists $clock_of $name] || $name eq $macro} continue
     lassign [dict get $clock_of $name] clock v
     set sum [expr {$sum + $v}]
     incr n
   }
   if {!$n} {
-    lappend failures "[$inst getName]: no register drives or reads it"
+    lappend failures "$macro: no register drives or reads it"
     continue
   }
   set offset [expr {$value - $sum / $n}]
-  puts [format "clock report: SRAM %-36s %6.1f ps, %+6.1f ps from its %d station registers" \
-    [$inst getName] $value $offset $n]
-  set worst_ahead [expr {min($worst_ahead, $offset)}]
-  set worst_behind [expr {max($worst_behind, $offset)}]
-  if {-$offset > $sram_band} {
-    lappend failures [format "%s clocked %.1f ps ahead of its station (at most %.0f ps)" [$inst getName] [expr {-$offset}] $sram_band]
+  set verdict ""
+  if {-$offset > $sram_ahead} {
+    set verdict "  outside the window"
+    lappend failures [format "%s clocked %.1f ps ahead of its station (at most %.0f ps)" $macro [expr {-$offset}] $sram_ahead]
+  } elseif {$offset > $sram_behind} {
+    set verdict "  outside the window"
+    lappend failures [format "%s clocked %.1f ps behind its station (at most %.0f ps)" $macro $offset $sram_behind]
   }
+  puts [format "clock report: SRAM %-36s %6.1f ps, %+6.1f ps from its %d station registers%s" \
+    $macro $value $offset $n $verdict]
+  lappend offsets $offset
 }
-puts [format "clock report: %d SRAMs, from their stations: earliest %+.1f ps, latest %+.1f ps" \
-  [llength $sram_pins] $worst_ahead $worst_behind]
+if {[llength $offsets]} {
+  puts [format "clock report: %d SRAMs, from their stations: earliest %+.1f ps, latest %+.1f ps (window -%.0f to +%.0f ps)" \
+    [llength $sram_pins] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $sram_ahead $sram_behind]
+}
 set sram_values {}
 foreach item $sram_pins {
   lappend sram_values [lindex $item 1]

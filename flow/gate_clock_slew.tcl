@@ -1,16 +1,6 @@
-# CLOCK SLEW AT THE CLOCK GATES
-#
-# Slew at the clock pin of every integrated clock gate (ICG cells), at the typical corner in the
-# functional mode, with the extraction of the routed database. Sign-off limits the slew at the
-# clock pins of registers and SRAMs to 60 ps at the typical corner and does not judge these pins,
-# so this script reports them: every gate over GATE_SLEW_LIMIT ps, the worst and the count.
-# It is a report, not a bar: it fails only when it cannot read the design, when no gate is found,
-# when a gate's clock net has no parasitics from the SPEF, or when a slew cannot be read.
-#
-# Environment: GATE_DB (database), GATE_SPEF (extraction at the typical corner), AXC_ROOT,
-# FLOW_HOME, GATE_SLEW_LIMIT (ps, default 60).
 set platform $::env(FLOW_HOME)/platforms/asap7
 set limit [expr {[info exists ::env(GATE_SLEW_LIMIT)] ? $::env(GATE_SLEW_LIMIT) : 60.0}]
+set failures {}
 
 # LIBRARIES, DATABASE, PARASITICS, CONSTRAINTS
 source $platform/liberty_suppressions.tcl
@@ -48,6 +38,8 @@ foreach line [split $annotation "\n"] {
 }
 
 # GATES
+# The specification holds the clock pin of every clock gate to 60 ps at the typical corner, as it
+# does the register and SRAM clock pins. Sign-off judges only the latter, so the gates are judged here.
 set gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -82,10 +74,26 @@ foreach gate $gates {
   lappend rows [list [get_full_name $pin] $worst [get_full_name $net]]
 }
 set rows [lsort -real -decreasing -index 1 $rows]
-set over [lmap row $rows {expr {[lindex $row 1] > $limit ? $row : [continue]}}]
-foreach row $over {
-  puts [format "gate clock slew:   %s %.1f ps (net %s)" {*}$row]
+set over 0
+foreach row $rows {
+  lassign $row pin slew net
+  set verdict ""
+  if {$slew > $limit} {
+    incr over
+    set verdict "  over"
+    lappend failures [format "%s %.1f ps (at most %.0f ps)" $pin $slew $limit]
+  }
+  puts [format "gate clock slew:   %-48s %6.1f ps  net %s%s" $pin $slew $net $verdict]
 }
 puts [format "gate clock slew: %d clock gates, %d over %.0f ps, worst %.1f ps at %s" \
-  [llength $rows] [llength $over] $limit [lindex $rows 0 1] [lindex $rows 0 0]]
-puts "gate clock slew: DONE"
+  [llength $rows] $over $limit [lindex $rows 0 1] [lindex $rows 0 0]]
+
+# VERDICT
+foreach failure $failures {
+  puts "gate clock slew: FAIL $failure"
+}
+if {[llength $failures]} {
+  puts [format "gate clock slew: FAIL %d of %d clock gates over %.0f ps" [llength $failures] [llength $rows] $limit]
+  exit 1
+}
+puts "gate clock slew: PASS"

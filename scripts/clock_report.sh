@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# Clock tree report (flow/clock_report.tcl) of a database, with its SPEF when one is given.
-# It passes only when the report ends with its PASS line, so a crash or an error in the script fails.
-# Usage: clock_report.sh DATABASE [SPEF [CORNER]]
 set -uo pipefail
 cd "$(dirname "$0")/.."
-[[ -f ${1:-} ]] || { echo "clock report: FAIL no database ${1:-}"; exit 1; }
+[[ -f ${1:-} ]] || { echo "clock report: FAIL no database ${1:-} (usage: clock_report.sh DATABASE [SPEF [slow|fast]])"; exit 1; }
+[[ -z ${2:-} || -f $2 ]] || { echo "clock report: FAIL no SPEF $2"; exit 1; }
+
+# The verdict is the last line, so a crash or a Tcl error fails as well.
 log=$(mktemp)
 CLOCK_DB=$1 CLOCK_SPEF=${2:-} CLOCK_CORNER=${3:-slow} AXC_ROOT=$PWD FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} \
     openroad -exit -no_splash -threads "${NUM_CORES:-4}" flow/clock_report.tcl > "$log" 2>&1

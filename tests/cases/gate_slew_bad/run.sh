@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/../../.."
+build=$(realpath -m "${1:-}")
+database=$build/flow/results/asap7/axc/eco/6_final.odb
+spef=$build/signoff/axc/parasitics/TT.spef
+[[ -f $database && -f $spef ]] || { echo "gate_slew_bad: FAIL no final database or TT.spef in ${1:-} (usage: run.sh BUILD)"; exit 1; }
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+pin=bank[3].pair.east_sram.clock_gate.gate/CLK
+pattern=${pin//[/\\[}
+pattern=${pattern//]/\\]}
+pattern=${pattern//./\\.}
+
+# BAD COPIES
+# The net that drives the gate's clock pin, at four times its resistance and capacitance, and
+# left out.
+python3 tests/cases/clock_window_bad/slow_net.py "$spef" "$work/slow.spef" "$pin" --factor 4 \
+    || { echo "gate_slew_bad: FAIL the slow copy could not be written"; exit 1; }
+dropped=$(python3 tests/cases/clock_window_bad/slow_net.py "$spef" "$work/missing_net.spef" "$pin" --drop) \
+    || { echo "gate_slew_bad: FAIL the copy without the net could not be written"; exit 1; }
+echo "$dropped"
+net=${dropped#* net }
+net=${net% on *}
+
+# CHECKS
+for case in slow missing_net; do
+    if bash scripts/gate_clock_slew.sh "$database" "$work/$case.spef" > "$work/$case.log" 2>&1; then
+        cat "$work/$case.log"
+        echo "gate_slew_bad: FAIL the check passed $case"
+        exit 1
+    fi
+done
+grep 'FAIL\|^Error' "$work/slow.log" | sed 's/^/slow: /'
+grep 'FAIL\|^Error' "$work/missing_net.log" | sed 's/^/missing_net: /'
+grep -qE "^gate clock slew: FAIL $pattern [0-9.]+ ps \(at most 60 ps\)" "$work/slow.log" \
+    || { echo "gate_slew_bad: FAIL slow: not the expected failure"; exit 1; }
+grep -qF "gate clock slew: net $net of $pin has no parasitics" "$work/missing_net.log" \
+    || { echo "gate_slew_bad: FAIL missing_net: not the expected failure"; exit 1; }
+echo "gate_slew_bad: PASS (the check failed on both bad copies)"
