@@ -21,7 +21,8 @@ FLOORPLAN_INPUTS := $(STAMPS)/synth.sha256 flow/outline.tcl flow/scan_twin.tcl f
 PLACE_GP_INPUTS := $(STAMPS)/floorplan.sha256 flow/stations.tcl flow/global_place_post.tcl flow/scan_stitch.tcl \
 	flow/check_placed.tcl
 PLACE_INPUTS := $(STAMPS)/place-gp.sha256
-CTS_INPUTS := $(STAMPS)/place.sha256 flow/cts_pre.tcl flow/cts_post.tcl flow/shift_hold.tcl
+CTS_INPUTS := $(STAMPS)/place.sha256 flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/scan_order.tcl \
+	flow/scan_links.tcl flow/shift_hold.tcl
 GRT_INPUTS := $(STAMPS)/cts.sha256
 ROUTE_INPUTS := $(STAMPS)/grt.sha256
 FINAL_INPUTS := $(STAMPS)/route.sha256

@@ -115,6 +115,21 @@ SDFH has only a QN output, so each flop inverts the shifted data. A chain
 with an odd number of flops returns its input inverted. The chain order and
 its polarity are written to ``scan_chains.txt`` in the results folder.
 
+Stitched by location before the tree exists, about half of the links ran
+between flops on different clock leaves (3,940 of 7,970 in run ``full6``),
+where the capture flop is often clocked later than the launch flop. Once the
+tree is built, ``flow/scan_order.tcl`` (sourced from ``flow/cts_post.tcl``)
+reorders every run of core flops between the chain's ends and its lockup
+latches. The leaves keep the order in which the chain first met them, and
+within a leaf the flops go from the latest clock arrival to the earliest, so
+that a link inside a leaf never captures later than it launches. The first
+and last flop of each run stay where they are, so the ports, the lockup
+latches, the lengths and the rule on synchronizers are unchanged, and
+``scan_chains.txt`` is written again with the new order. Buffers that
+placement repair had put on a QN net are bypassed, and any left without loads
+are removed. On the placement of run ``full6`` this left 7,484 of the 7,984
+flop-to-flop links inside one leaf (run record *Run tree2*).
+
 Stations
 --------
 
@@ -240,15 +255,54 @@ station into the covariance engine that the flow had left at 15 ps or more
 read +0.5 ps at sign-off. Both gaps arose between branches of the tree, and
 the new tree has about 14 % less insertion, so they are expected to shrink.
 
+The scan links (QN to SI) repair to a margin of their own,
+``AXC_SCAN_HOLD_MARGIN`` = 12.5 ps. On run ``full6`` the gap between the
+flow's hold estimate after global route and sign-off's extraction at FF in
+``shift`` was small for links inside one leaf and wider for links between
+leaves, whose two clock pins sit on different branches (run record *Run full6
+hold gap*):
+
+=========================================  =====  ========  ========  ========
+links (not touched by the ECO)             count  gap p95   gap p99   p99.9
+=========================================  =====  ========  ========  ========
+inside one leaf                            4,026  2.5 ps    6.1 ps    10.0 ps
+inside one leaf, estimate under 26 ps      2,422  -         2.4 ps    3.0 ps
+between leaves                             3,930  5.8 ps    10.5 ps   16.8 ps
+between leaves, estimate under 26 ps       2,421  -         6.8 ps    11.3 ps
+=========================================  =====  ========  ========  ========
+
+The largest gaps sit on long links whose estimate lies far above any margin,
+so the margin is set from the links that it decides, those whose estimate is
+under 26 ps: the 99th percentile of their in-leaf gap (2.4 ps) plus the
+10 ps to which the ECO repairs hold, rounded up. Inside a leaf an unbuffered
+link read a median of 14.7 ps at sign-off, so the 16 ps margin had buffered
+nearly every one that it decided. A link whose gap exceeds 2.5 ps can reach
+sign-off between 6 and 10 ps, where the ECO repairs it, so the class is
+counted on the final database after both ECO rounds. Scan order by leaf
+(section Scan) leaves few links between leaves, whose wider gap would call
+for about 17 ps.
+
+The other classes keep 16 ps. Their 99th-percentile gaps on ``full6`` plus
+10 ps are no lower (loop 21.0 ps, stations 27.4 ps, crossings 16.9 ps, other
+23.5 ps), and the SRAM inputs keep 16 ps whatever their gap, because their
+slack rests on the macro's typical-only Liberty. So that the functional
+margin does not buffer the scan links as well, ``flow/cts_post.tcl`` sets
+their hold check false before it repairs (the flow's constraints leave
+``scan_en`` free, which makes the links functional paths there). The
+exception stays in the flow's database constraints and reaches the repair
+after global route; sign-off times the links in both modes with its own
+constraints.
+
 Hold in ``shift`` is repaired in a step of its own after the tree
 (``flow/shift_hold.tcl``, run by ``make cts``). In ``func`` the paths between
 the core and the ring slave are crossings with no hold check, but in
 ``shift`` the clock mux puts the ring slave on ``clk`` and they become
 synchronous; after the tree of run ``base`` their D pins missed hold by up to
 11.5 ps. The step loads the tree's database with ``constraints/axc_shift.sdc``
-alone, in an OpenROAD session of its own, repairs hold there with the same
-margin, legalizes and writes the database on which global routing
-starts. On the tree of run ``base`` it inserted 86 hold buffers and took the
+alone, in an OpenROAD session of its own, repairs hold there first to the
+scan links' margin on every endpoint and then, with the links set false, to
+the flow's margin on the rest, legalizes and writes the database on which
+global routing starts. On the tree of run ``base`` it inserted 86 hold buffers and took the
 worst ``shift`` hold slack from −11.5 ps to +14.8 ps (placement estimates).
 The buffers lengthen paths that ``func`` bounds by a whole core cycle, so
 ``func`` setup is not at risk there; global routing times ``func`` again.
@@ -260,17 +314,102 @@ Clock report
 prints, in ``func`` at one corner, the insertion delay (minimum, mean,
 maximum) and skew of ``clk`` and ``ring_clk`` over all registers, over the
 port registers of each port group with their offset from the clock's mean,
-each SRAM's clock arrival against the mean of its station, the registers
-that drive its inputs or take its outputs, and the insertion delay over the
-SRAMs. It fails when a register or SRAM
-clock pin has no clock arrival, when a net of a clock network drives more than
-64 sinks (the tree is not built), or when an SRAM is clocked more than 50 ps
-ahead of its station (the macro's hold of about 50 ps is then met at the cost
-of the read path, and the SRAM launches early into its station). Sign-off
-judges the port registers against the mean arrival itself, so the report only
-prints them. CI runs it on the database after global placement, where there is
-no tree, and it must fail there on the ``clk`` port net; ``make signoff`` runs
-it on the final database with its SPEF at both corners.
+and over the SRAMs. For each SRAM it prints the clock arrival and its offset
+from the mean of its station, the registers that drive its inputs or take its
+outputs. The offset is the SRAM's arrival less that mean, so a positive
+offset is behind the station. The report fails when
+
+* a register or SRAM clock pin has no clock arrival;
+* a net of a clock network drives more than 64 sinks, so the tree is not
+  built;
+* a net of a clock network has no parasitics in the SPEF that was given;
+* no SRAM is found, or an SRAM has no station;
+* an SRAM is clocked more than 50 ps ahead of its station or more than 25 ps
+  behind it (``CLOCK_SRAM_AHEAD`` and ``CLOCK_SRAM_BEHIND``).
+
+The window is the specification's. Ahead of its station, the SRAM meets the
+macro's hold of about 50 ps at the cost of the read path and launches early
+into its station. Behind it, the SRAM costs hold buffers on its inputs and
+setup on its read path. A clock net missing from the SPEF is timed without
+its wire, which reads early, so it fails rather than pass the window.
+
+Sign-off judges the port registers against the mean arrival itself, so the
+report only prints them. CI runs it on the database after global placement,
+where there is no tree, and it must fail there on the ``clk`` port net.
+``make signoff`` runs it on the final database with sign-off's extraction,
+``SS.spef`` at the slow corner and ``FF.spef`` at the fast one, which the
+sign-off run before it writes. A missing SPEF fails the report.
+
+On the build of run ``full6`` (release 1.2), with sign-off's extraction, the
+report fails at both corners:
+
+======  ========  ========  ==================================================
+corner  earliest  latest    SRAMs over 25 ps behind
+======  ========  ========  ==================================================
+SS      −17.9 ps  +49.2 ps  ``bank[6].pair.west_sram`` +49.2 ps,
+                            ``bank[1].pair.east_sram`` +29.3 ps
+FF      −19.9 ps  +36.8 ps  ``bank[6].pair.west_sram`` +36.8 ps
+======  ========  ========  ==================================================
+
+``tests/cases/clock_window_bad/run.sh BUILD`` runs the report at the slow
+corner on two copies of sign-off's ``SS.spef`` of a build folder, written by
+``slow_net.py`` beside it. In the first, the clock net of
+``bank[0].pair.east_sram.macro`` has forty times its resistance and
+capacitance, and the report must fail on that SRAM behind its station. In the
+second, the net is left out, and the report must fail on its missing
+parasitics. On the build of run ``full6`` the first copy read that SRAM at
++130.5 ps, and the second at +8.2 ps against +10.3 ps with the net, which the
+window alone would have passed. ``make signoff`` runs it on its own build.
+
+Clock gate slew
+~~~~~~~~~~~~~~~
+
+``scripts/gate_clock_slew.sh DATABASE TT_SPEF`` (``flow/gate_clock_slew.tcl``)
+reads the slew at the clock pin of every clock gate (ICG cells), the worse of
+rise and fall, in ``func`` at the typical corner with the given extraction.
+The specification holds every clock pin to 60 ps at TT, the clock gates'
+included. Sign-off judges only the register and SRAM clock pins, so we judge
+the 19 gates here. The check prints every gate with its slew and net, and
+fails when
+
+* a gate's clock pin is over 60 ps (``GATE_SLEW_LIMIT``);
+* the net at a gate's clock pin has no parasitics in the SPEF;
+* no clock gate is found, a gate has no ``CLK`` pin, or a slew cannot be read.
+
+``make signoff`` runs it on the final database with sign-off's ``TT.spef``
+from the sign-off run before it. A missing SPEF fails the check.
+
+On the build of run ``full6`` (release 1.2), with sign-off's extraction, 13 of
+the 19 gates are over 60 ps and the check fails:
+
+==============================================  ==========  ===========================
+clock pin                                       slew (ps)   net
+==============================================  ==========  ===========================
+``bank[0].pair.east_sram.clock_gate.gate/CLK``  140.6       ``clknet_4_6_0_clk_regs``
+``bank[0].pair.west_sram.clock_gate.gate/CLK``  140.2       ``clknet_4_6_0_clk_regs``
+``bank[1].pair.west_sram.clock_gate.gate/CLK``  112.0       ``clknet_4_12_0_clk_regs``
+``bank[2].pair.west_sram.clock_gate.gate/CLK``  103.8       ``clknet_4_13_0_clk_regs``
+``bank[2].pair.east_sram.clock_gate.gate/CLK``  103.6       ``clknet_4_13_0_clk_regs``
+``bank[6].pair.west_sram.clock_gate.gate/CLK``  92.5        ``clknet_4_15_0_clk_regs``
+``bank[5].pair.east_sram.clock_gate.gate/CLK``  70.7        ``clknet_4_8_0_clk_regs``
+``bank[1].pair.east_sram.clock_gate.gate/CLK``  64.3        ``clknet_leaf_128_clk_regs``
+``bank[4].pair.east_sram.clock_gate.gate/CLK``  62.7        ``clknet_3_5_0_clk_regs``
+``bank[7].pair.east_sram.clock_gate.gate/CLK``  61.7        ``clknet_4_8_0_clk_regs``
+``cov_engine.clock_gate.gate/CLK``              61.7        ``clknet_1_1_0_clk``
+``solver.clock_gate.gate/CLK``                  61.5        ``clknet_1_0_0_clk``
+``bank[7].pair.west_sram.clock_gate.gate/CLK``  61.0        ``clknet_4_8_0_clk_regs``
+==============================================  ==========  ===========================
+
+The other six read 18.7 to 48.0 ps.
+
+``tests/cases/gate_slew_bad/run.sh BUILD`` runs the check on two copies of
+sign-off's ``TT.spef`` of a build folder, written by the same ``slow_net.py``.
+In the first, the net at ``bank[3].pair.east_sram.clock_gate.gate/CLK`` has
+four times its resistance and capacitance, and the check must fail on that
+gate. In the second, the net is left out, and the check must fail on its
+missing parasitics. On the build of run ``full6`` the gate read 154.7 ps in
+the first copy against 30.0 ps in sign-off's extraction. ``make signoff``
+runs it on its own build.
 
 Hold buffers by class
 ~~~~~~~~~~~~~~~~~~~~~

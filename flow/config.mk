@@ -76,13 +76,21 @@ export AXC_SYNC_FIRST ?= *.first_stage*
 
 # Margins from the gap between the flow's last slack and sign-off's on run full1; see doc/physical.rst.
 export HOLD_SLACK_MARGIN = 16
+# The QN-to-SI links' own margin: the 99th percentile of their gap inside one leaf plus the ECO's 10 ps.
+export AXC_SCAN_HOLD_MARGIN = 12.5
 export SETUP_SLACK_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(AXC_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(AXC_ROOT)/flow/cts_post.tcl
 # SRAM clock gates go on the tree net that clocks the SRAM with its station, within this reach (um).
-export AXC_SRAM_CLOCK_LEAD = 0
-export AXC_SRAM_CLOCK_REACH = 80
+export AXC_SRAM_CLOCK_LEAD = 12
+export AXC_SRAM_CLOCK_REACH = 200
+export AXC_SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+# Leaves of the clk tree are moved until their registers' mean lies within this window (ps) of the
+# tree's mean, on tree nets within this reach (um), or behind a delay buffer.
+export AXC_CLOCK_WINDOW = 20
+export AXC_CLOCK_REACH = 60
+export AXC_CLOCK_DELAY_CELL = BUFx4f_ASAP7_75t_L
 export CTS_BUF_LIST = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_L -buf_list "$(CTS_BUF_LIST)"
 export SKIP_REPORT_METRICS = 1

@@ -30,9 +30,12 @@ while {[llength $queue]} {
   }
 }
 
-# Each gate hangs on the net one level above the leaf that clocks the nearest flop, so that the gate's
-# own delay is made up by the leaf buffer and the SRAM is clocked with its station. The gate is
+# Each gate gets a buffer of its own beside it, so that no tree net with leaf buffers on it slows the
+# gate's clock edge (up to 140.6 ps of slew at TT in run full6). The buffer starts on the net one
+# level above the leaf that clocks the nearest flop and is moved by arrival below. The gate is
 # upsized to keep the slew at the macro's clock pin low.
+set ::sram_clock_feeds {}
+set feed_count 0
 foreach gate $::sram_clock_gates {
   set master [[$gate getMaster] getName]
   regsub {^ICGx[0-9p]+(DC)?_} $master ICGx5_ stronger
@@ -58,8 +61,18 @@ foreach gate $::sram_clock_gates {
   if {[dict exists $parent $best]} {
     set best [dict get $parent $best]
   }
-  [$gate findITerm CLK] connect $best
+  set feed [odb::dbInst_create $block [[ord::get_db] findMaster $::env(AXC_SRAM_CLOCK_BUFFER)] sram_clock_buffer_$feed_count]
+  $feed setLocation $gate_x $gate_y
+  $feed setPlacementStatus PLACED
+  set feed_net [odb::dbNet_create $block sram_clock_$feed_count]
+  $feed_net setSigType CLOCK
+  [$feed findITerm Y] connect $feed_net
+  [$gate findITerm CLK] connect $feed_net
+  [$feed findITerm A] connect $best
+  dict set ::sram_clock_feeds [$gate getName] $feed
+  incr feed_count
 }
+global_connect
 puts "clock tree: [llength $::sram_clock_gates] SRAM clock gates hung on the register tree"
 
 # PORT BUDGETS
@@ -69,6 +82,7 @@ set ::clock_tree_built 1
 source $::env(AXC_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source $::env(AXC_ROOT)/flow/clock_balance.tcl
 
 # SRAM CLOCKS AGAINST THEIR STATIONS
 
@@ -162,6 +176,22 @@ proc distance_to {net x y} {
   return $nearest
 }
 
+# nearest input pin of a net to a point, with its distance
+proc nearest_input {net x y} {
+  set best ""
+  set best_distance 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [location_of [$iterm getInst]] pin_x pin_y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $iterm
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {$::env(AXC_SRAM_CLOCK_REACH) * $dbu}]
 set lead $::env(AXC_SRAM_CLOCK_LEAD)
@@ -179,23 +209,28 @@ foreach gate $::sram_clock_gates {
   lappend sram_gates [list $gate $macro]
 }
 
+# Leaf nets are left out, so that every gate is fed from above the leaf buffers.
 set tree_drivers {}
 foreach net [dict keys $tree] {
   set driver [driver_of $net]
-  if {$driver ne ""} {
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      set leaf 1
+    }
+  }
+  if {$driver ne "" && !$leaf} {
     dict set tree_drivers $net $driver
   }
 }
 
 set best_of {}
 for {set round 0} {$round < 3} {incr round} {
-  set arrivals {}
-  dict for {net driver} $tree_drivers {
-    dict set arrivals $net [arrival_of [pin_of $driver]]
-  }
   foreach item $sram_gates {
     lassign $item gate macro
-    set net [[$gate findITerm CLK] getNet]
+    set feed [[dict get $::sram_clock_feeds [$gate getName]] findITerm A]
+    set net [$feed getNet]
     set clock [arrival_of [pin_of [$macro findITerm clk]]]
     set target [expr {[station_mean $macro] - $lead}]
     set error [expr {$clock - $target}]
@@ -203,21 +238,23 @@ for {set round 0} {$round < 3} {incr round} {
     if {![dict exists $best_of $key] || abs($error) < abs([lindex [dict get $best_of $key] 1])} {
       dict set best_of $key [list $net $error]
     }
-    # delay from the driver of the present net to the SRAM pin
-    set behind [expr {$clock - [dict get $arrivals $net]}]
+    # A candidate is judged by the arrival at its pin nearest the gate, plus the delay from the
+    # buffer's input to the SRAM pin as it stands.
+    set behind [expr {$clock - [arrival_of [pin_of $feed]]}]
     lassign [location_of $gate] gate_x gate_y
     set best ""
     dict for {candidate driver} $tree_drivers {
-      if {[distance_to $candidate $gate_x $gate_y] > $reach} continue
-      set miss [expr {abs([dict get $arrivals $candidate] + $behind - $target)}]
+      lassign [nearest_input $candidate $gate_x $gate_y] pin distance
+      if {$pin eq "" || $distance > $reach} continue
+      set miss [expr {abs([arrival_of [pin_of $pin]] + $behind - $target)}]
       if {$best eq "" || $miss < $best_miss} {
         set best $candidate
         set best_miss $miss
       }
     }
     if {$best ne "" && $best ne $net} {
-      [$gate findITerm CLK] disconnect
-      [$gate findITerm CLK] connect $best
+      $feed disconnect
+      $feed connect $best
     }
   }
   estimate_parasitics -placement
@@ -228,14 +265,91 @@ foreach item $sram_gates {
   set target [expr {[station_mean $macro] - $lead}]
   set error [expr {[arrival_of [pin_of [$macro findITerm clk]]] - $target}]
   lassign [dict get $best_of $key] net best_error
+  set feed [[dict get $::sram_clock_feeds $key] findITerm A]
   if {abs($best_error) < abs($error)} {
-    [$gate findITerm CLK] disconnect
-    [$gate findITerm CLK] connect $net
+    $feed disconnect
+    $feed connect $net
     set error $best_error
   }
-  puts [format "clock tree: %s on %s, %+.1f ps from its station less %s ps" \
-    [$macro getName] [[[$gate findITerm CLK] getNet] getName] $error $lead]
+  puts [format "clock tree: %s fed from %s, %+.1f ps from its station less %s ps" \
+    [$macro getName] [[$feed getNet] getName] $error $lead]
 }
+estimate_parasitics -placement
+
+# The estimate misses the wire to a far net, so an SRAM still more than 20 ps late is tried on the
+# four nets with the best estimates in turn, each timed, and the best kept. Early ones get delay
+# buffers below.
+foreach item $sram_gates {
+  lassign $item gate macro
+  set feed [[dict get $::sram_clock_feeds [$gate getName]] findITerm A]
+  set target [expr {[station_mean $macro] - $lead}]
+  set clock [arrival_of [pin_of [$macro findITerm clk]]]
+  if {$clock - $target <= 20.0} continue
+  set behind [expr {$clock - [arrival_of [pin_of $feed]]}]
+  lassign [location_of $gate] gate_x gate_y
+  set estimates {}
+  dict for {candidate driver} $tree_drivers {
+    lassign [nearest_input $candidate $gate_x $gate_y] pin distance
+    if {$pin eq "" || $distance > $reach} continue
+    lappend estimates [list [expr {abs([arrival_of [pin_of $pin]] + $behind - $target)}] $candidate]
+  }
+  set best [$feed getNet]
+  set best_miss [expr {abs($clock - $target)}]
+  foreach estimate [lrange [lsort -real -index 0 $estimates] 0 3] {
+    set candidate [lindex $estimate 1]
+    $feed disconnect
+    $feed connect $candidate
+    estimate_parasitics -placement
+    set miss [expr {abs([arrival_of [pin_of [$macro findITerm clk]]] - [station_mean $macro] + $lead)}]
+    if {$miss < $best_miss} {
+      set best $candidate
+      set best_miss $miss
+    }
+  }
+  $feed disconnect
+  $feed connect $best
+  estimate_parasitics -placement
+}
+
+# An SRAM still clocked well ahead of its station gets delay buffers in front of its gate's buffer,
+# one a round, since the tree nets within reach differ by a whole level.
+set sram_delays 0
+for {set round 0} {$round < 3} {incr round} {
+  set added 0
+  foreach item $sram_gates {
+    lassign $item gate macro
+    set error [expr {[arrival_of [pin_of [$macro findITerm clk]]] - [station_mean $macro] + $lead}]
+    if {$error >= -$::env(AXC_CLOCK_WINDOW)} continue
+    set feed [[dict get $::sram_clock_feeds [$gate getName]] findITerm A]
+    lassign [location_of $gate] x y
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::env(AXC_CLOCK_DELAY_CELL)] sram_clock_delay_$sram_delays]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set net [odb::dbNet_create $block sram_clock_delay_${sram_delays}_y]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect [$feed getNet]
+    $feed disconnect
+    [$cell findITerm Y] connect $net
+    $feed connect $net
+    incr sram_delays
+    incr added
+  }
+  if {!$added} break
+  global_connect
+  estimate_parasitics -placement
+}
+foreach item $sram_gates {
+  lassign $item gate macro
+  puts [format "clock tree: %s %+.1f ps from its station less %s ps" [$macro getName] \
+    [expr {[arrival_of [pin_of [$macro findITerm clk]]] - [station_mean $macro] + $lead}] $lead]
+}
+puts "clock tree: $sram_delays delay buffers ahead of SRAM clock gates"
+
+source $::env(AXC_ROOT)/flow/scan_order.tcl
+
+# The port budgets follow the balanced tree, so the constraints are read once more.
+source $::env(AXC_FLOW_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TEST CLOCK INPUT OF THE CLOCK MUX
@@ -340,6 +454,12 @@ estimate_parasitics -placement
 
 # REPAIR
 
+# The QN-to-SI links are repaired in shift mode to their own margin by flow/shift_hold.tcl. Here
+# and after global routing, where the functional constraints leave scan_en free, their hold check
+# is set false so that the functional margin does not buffer them as well. The exception lives in
+# the flow's constraints only, and sign-off times the links in both modes.
+source $::env(AXC_ROOT)/flow/scan_links.tcl
+set_false_path -hold -to [scan_link_pins]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -23,6 +23,11 @@ puts "shift hold: before repair"
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# The scan links take a margin of their own, measured for them alone (doc/physical.rst), and every
+# other path then the flow's margin.
+repair_timing -hold -hold_margin $::env(AXC_SCAN_HOLD_MARGIN) -verbose
+source $::env(AXC_ROOT)/flow/scan_links.tcl
+set_false_path -hold -to [scan_link_pins]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose

@@ -14,6 +14,7 @@ from ci import run  # noqa: E402
 CORES = os.environ.get("NUM_CORES", "8")
 RESULTS = "build/flow/results/asap7/axc/base"
 FINAL = "build/flow/results/asap7/axc/eco"
+PARASITICS = "build/signoff/axc/parasitics"
 OUT = "build/full"
 
 
@@ -33,9 +34,21 @@ def main():
         sys.executable, "scripts/check_floorplan.py", f"{RESULTS}/3_3_place_gp.def", "--global-placement"])
     results["SLVT share of the final netlist"] = run("full_vt_share", [
         sys.executable, "scripts/vt_share.py", f"{FINAL}/6_final.v"])
-    for corner in ("slow", "fast"):
+
+    # Clocks are judged on sign-off's extraction, which the sign-off run above writes.
+    for corner, spef in (("slow", "SS.spef"), ("fast", "FF.spef")):
         results[f"clock report, {corner} corner"] = run(f"full_clock_report_{corner}", [
-            "bash", "scripts/clock_report.sh", f"{FINAL}/6_final.odb", f"{FINAL}/6_final.spef", corner])
+            "bash", "scripts/clock_report.sh", f"{FINAL}/6_final.odb", f"{PARASITICS}/{spef}", corner])
+    results["clock report on bad copies"] = run("full_clock_window_bad", [
+        "bash", "tests/cases/clock_window_bad/run.sh", "build"])
+    results["slew at the clock gates, typical corner"] = run("full_gate_clock_slew", [
+        "bash", "scripts/gate_clock_slew.sh", f"{FINAL}/6_final.odb", f"{PARASITICS}/TT.spef"])
+    results["clock gate slew on bad copies"] = run("full_gate_slew_bad", [
+        "bash", "tests/cases/gate_slew_bad/run.sh", "build"])
+
+    results["power by group on the bench workload"] = run("full_power_groups", [
+        "bash", "scripts/power_groups.sh", f"{FINAL}/6_final.odb", "build/signoff/axc/power/instances.tsv",
+        "build/signoff/axc/report.json"])
     results["scan shift on the final netlist"] = run("full_scan_shift", [
         "bash", "tests/scan/run.sh", f"{FINAL}/6_final.odb"])
     results["hold buffers by path class"] = run("full_hold_classes", [
