@@ -201,19 +201,55 @@ tree, a trial run on an earlier RTL (flow variant ``trial``) clocked the SRAMs
 about 1,000 ps after the clock pin, 400 ps after their stations, and hold
 repair stopped at 15,133 buffers (RSZ-0060). So the sixteen SRAM clock gates
 are taken off the clock before the tree is built (``flow/cts_pre.tcl``).
-Afterwards (``flow/cts_post.tcl``) each is upsized to ICGx5 for the slew at
-the macro's clock pin and hung on the register tree, and then moved to the
-tree net that brings its SRAM closest to the mean arrival of its station (the
-registers that drive its inputs or take its outputs). The candidates are the
-nets of the ungated tree with a pin within 80 um of the gate
-(``AXC_SRAM_CLOCK_REACH``); the gate's own delay is measured on its present
-net, three rounds are timed and the best net is kept. Hung one level above
-the leaf of the nearest flop, as before, the SRAMs of run ``full1`` were
-clocked up to 51.5 ps after their stations at the tree (54.3 ps routed),
-because the gate is slower than the leaf buffer that it stands in for (in
-sign-off's worst hold path at FF, 63 ps for the ICGx5 against 39 to 52 ps for
-a leaf buffer). Matched, they stood −23.0 to +27.0 ps from their stations
-after repair in run ``tree1`` (variant ``h4a``).
+
+Afterwards (``flow/cts_post.tcl``) each gate is upsized to ICGx5 for the slew
+at the macro's clock pin and given a BUFx12f of its own beside it
+(``sram_clock_buffer_*``, ``AXC_SRAM_CLOCK_BUFFER``). Until release 1.2 the
+gates hung directly on third- and fourth-level tree nets that also drive leaf
+buffers, over 58 to 180 um of wire, and 13 of the 19 gates saw more than
+60 ps of slew at their clock pin at TT (140.6 ps at worst, run ``full6``).
+The buffer's input is then moved by arrival, among the nets of the ungated
+tree above the leaves with a pin within 200 um of the gate
+(``AXC_SRAM_CLOCK_REACH``), so that the SRAM is clocked 12 ps ahead of the
+mean arrival of its station (``AXC_SRAM_CLOCK_LEAD``; the station is the
+registers that drive its inputs or take its outputs). The gate and its
+buffer take about 25 ps more than a leaf buffer, so the feed comes from one
+or two levels above the station's leaves. Three rounds are estimated from the
+arrival at each candidate's pin nearest the gate; an SRAM still more than
+20 ps late is then tried on its four best candidates in turn, each timed; one
+more than 20 ps early gets a BUFx4f delay buffer ahead of its gate's buffer
+(up to three). The lead sets the SRAMs in the middle of the window that the
+clock report allows (50 ps ahead to 25 ps behind, section Clock report): a
+late SRAM costs hold buffers on its inputs, whose hold of 50 ps rests on the
+macro's typical-only Liberty, and an early one costs setup on them.
+
+Leaf balance
+~~~~~~~~~~~~
+
+On run ``full6``'s routed database the flops on one leaf agree within 3.5 ps
+(median), while the leaf means span 108.5 ps at SS. The tree builder's
+long-wire repair had put a buffer on two fourth-level branches and not on
+their siblings, which made 355 registers about 50 ps late, and the
+fourth-level buffers stand near the two ends of the strip, so the leaves in
+its middle (x from 115 to 215 um) hang on long wires. Once the SRAM gates
+are fed, ``flow/clock_balance.tcl`` takes out the long-wire buffers that
+stand below a tree buffer (those on the port's own net stay, since without
+them the whole tree arrives 100 ps later) and balances the ``clk`` tree in
+two passes, first the buffers that drive leaf buffers alone and then the leaf
+buffers. A buffer whose registers' mean lies more than 20 ps from the tree's
+mean (``AXC_CLOCK_WINDOW``) moves to the net of the same clock gate, within
+60 um (``AXC_CLOCK_REACH``), whose arrival brings it closest to the mean; only
+nets that drive leaf buffers alone take a mover, because a leaf hung on a
+trunk slowed every subtree below it. An early buffer with no later net in
+reach gets a BUFx4f delay buffer in front (``AXC_CLOCK_DELAY_CELL``). After
+each round, moves that left their own buffer further from the mean are taken
+back, and a round that widens the spread or moves the mean by more than 5 ps
+is taken back whole and ends the pass. On ``full6``'s placement this took the
+skew at placement from 140.9 to 85.3 ps at SS and from 123.7 to 78.5 ps at
+FF, with the mean 5.8 ps and 2.0 ps later (trial t9, run record *Run
+tree2*, which also lists the attempts that did worse). The SRAM gates'
+buffers are matched to their stations after the balance, since it moves the
+stations' leaves.
 
 The clock mux's ``clk`` input is held off the tree in the same way, since the
 tree builder delayed it with the clock gates, and in the same trial the ring

@@ -1,5 +1,5 @@
 Run tree2: leaf balance, SRAM gates with their own buffers, scan order by leaf
-==========================================================================
+==============================================================================
 
 Trials of the clock tree step on the placement of run ``full6`` (its
 ``3_place.odb``, which ``make place`` rebuilt byte for byte from the
@@ -21,8 +21,11 @@ siblings (``wire8821`` and ``wire8822``); two solver flops sit below a third
 (``wire8820``, 471.0 ps). The gated trees add their own offsets: the solver's
 registers span 392.0 to 471.0 ps, the covariance engine's 414.9 to 448.0 ps
 and the shadow registers' 406.0 to 412.6 ps. The tree's fourth-level nets
-themselves arrive up to 50 ps apart, and the late ones cover the middle of
-the strip (x from 115 to 215 um).
+themselves arrive up to 50 ps apart. Their buffers stand in three groups,
+at x from 52 to 79 um, 292 to 303 um and 397 to 400 um, and none between
+80 and 290 um, so the ungated leaves in the middle of the strip hang on
+fourth-level wires up to 120 um long, and the third-level nets, whose pins
+are the fourth-level buffers, are out of reach of those leaves.
 
 Trials
 ------
@@ -44,8 +47,8 @@ t5     leaves moved to nets that drive leaf          402.4 to 500.8,
                                                      rounds
 t7     as t5, late leaves also on trunks             161.2, round taken
                                                      back
-t8     as t5, long-wire buffers below the tree       413.5 to 504.6, 91.1
-       buffers taken out
+t8     as t5, long-wire buffers below the tree       413.5 to 504.6,
+       buffers taken out                             91.1
 t9     as t8, then a pass on the buffers that        413.2 / 446.1 /     267.1 / 290.0 /
        drive leaf buffers                            498.5, 85.3         345.5, 78.5
 t10    t9 on a tree built with ``-balance_levels``   same as t9
@@ -54,6 +57,13 @@ t11    t9, late leaves upsized to BUFx24             412.6 / 447.3 /     263.4 /
 t13    t9, with leaves over 10 ps of spread split    413.2 to 520.4,
                                                      107.2 after one
                                                      round
+t16    t9, buffers that drive leaf buffers alone     402.4 to 536.2
+       moved to the centre of their loads first      before balancing,
+                                                     no change
+t18    t9, a late leaf with no net in reach fed      413.2 to 498.5,
+       through a BUFx4f from the level above         85.3, no feed made
+t19    t18 with a reach of 90 um                     412.6 to 498.5,
+                                                     85.9
 =====  ============================================  ==================  ==================
 
 Without the long-wire repair (t2, t3) the port's own net, from the pin on the
@@ -62,7 +72,8 @@ later. Hanging a leaf on a trunk (t4, t7) slows every subtree below that
 trunk, so the spread widened and the balance step only ever moves a leaf to
 a net that drives leaf buffers alone. Upsizing late leaves (t11) loaded their
 parents and slowed their siblings. Splitting wide leaves (t13) did not reach
-the latest registers, whose parents arrive late. The committed step is t9's:
+the latest registers, whose parents arrive late, and the fourth-level buffers
+already stand at the centre of their loads (t16). The committed step is t9's:
 take out the long-wire buffers below the tree buffers, balance the
 leaf-driving buffers, then the leaves, each round taken back where it widens
 the spread. The trial figures are placement estimates, which read the routed
