@@ -337,47 +337,39 @@ foreach net [$block getNets] {
 puts "eco $mode: [expr {[llength $trunks] / 2}] nets routed without their non-default rule"
 
 # A pin that the router finds without access (DRT-1231), even on a cell that the repair left
-# alone, stops it. That cell's nets lose their wires too and routing starts again, up to three
-# times.
+# alone, stops it. Clearing that cell's nets and routing again did not converge in run full7 (a
+# second pin failed, and the third attempt ended at 846 markers), so every signal wire but the
+# clock trunks' is taken up once and the whole block is routed globally and in detail again,
+# which gives every pin fresh access.
 set drc_report $::env(REPORTS_DIR)/eco_${mode}_drc.rpt
 file delete $drc_report
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
-    break
-  }
-  if {$attempt >= 3 || ![regexp {DRT-1231} $message]} {
+if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
+  if {![regexp {DRT-1231} $message]} {
     error "eco $mode: detailed routing failed: $message"
   }
   set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
   set text [read $log]
   close $log
-  set pins {}
-  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-    lappend pins $pin
-  }
+  set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $text]]
   if {![llength $pins]} {
     error "eco $mode: detailed routing stopped on a pin without access, and the log names none"
   }
-  set cleared 0
-  foreach pin [lsort -unique $pins] {
-    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $name]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco $mode: no instance for pin $pin"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
+  set kept {}
+  foreach {net rule} $trunks {
+    dict set kept $net 1
   }
-  puts "eco $mode: routing stopped on pins without access ([join [lsort -unique $pins]]); $cleared nets lose their wires, attempt [expr {$attempt + 1}]"
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $kept $net] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  puts "eco $mode: routing stopped on pins without access ([join $pins {, }]); $cleared nets lose their wires and the block is routed again"
   global_route -allow_congestion
+  file delete $drc_report
+  if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
+    error "eco $mode: detailed routing failed again: $message"
+  }
 }
 
 set markers [detailed_route_num_drvs]
