@@ -84,8 +84,10 @@ export PRE_CTS_TCL = $(AXC_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(AXC_ROOT)/flow/cts_post.tcl
 # SRAM clock gates go on the tree net that clocks the SRAM with its station, within this reach (um).
 export AXC_SRAM_CLOCK_LEAD = 12
-export AXC_SRAM_CLOCK_REACH = 200
+export AXC_SRAM_CLOCK_REACH = 80
+export AXC_SRAM_CLOCK_DELAY = 20
 export AXC_SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export AXC_CLOCK_GATE_DRIVER = BUFx24_ASAP7_75t_L
 # Leaves of the clk tree are moved until their registers' mean lies within this window (ps) of the
 # tree's mean, on tree nets within this reach (um), or behind a delay buffer.
 export AXC_CLOCK_WINDOW = 20

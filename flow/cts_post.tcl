@@ -82,6 +82,32 @@ set ::clock_tree_built 1
 source $::env(AXC_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# FUNCTIONAL CLOCK GATES
+# A tree buffer that drives one of the gated trees' clock gates alone can stand up to 94 um from
+# the gate, which gave the covariance engine's gate 62.8 ps of slew at TT (run full7). Moved
+# beside the gate, it put the wire on its input and the engine's registers 23 ps later, so it is
+# upsized in place instead.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $::sram_clock_gates $inst] >= 0} continue
+  set net [[$inst findITerm CLK] getNet]
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set alone 1
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal] || $load eq $inst} continue
+    foreach pin [$load getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        set alone 0
+      }
+    }
+  }
+  if {!$alone} continue
+  [$driver getInst] swapMaster [[ord::get_db] findMaster $::env(AXC_CLOCK_GATE_DRIVER)]
+  puts "clock tree: [[$driver getInst] getName] upsized for [$inst getName]"
+}
+estimate_parasitics -placement
+
 source $::env(AXC_ROOT)/flow/clock_balance.tcl
 
 # SRAM CLOCKS AGAINST THEIR STATIONS
@@ -94,11 +120,10 @@ proc pin_of {iterm} {
   return $pin
 }
 
-# Each gate is moved to the tree net whose arrival brings the SRAM's clock pin nearest the mean of its
-# station (the registers that drive its inputs or take its outputs), less AXC_SRAM_CLOCK_LEAD. The
-# gate's own delay and wire are measured on its present net, and candidates are taken within
-# AXC_SRAM_CLOCK_REACH um of a pin of the net, so that the wire to the gate stays short. Three
-# rounds are timed and the best net is kept.
+# Each gate's buffer is moved to the tree net, with up to three delay buffers, that brings the SRAM's
+# clock pin nearest the mean of its station (the registers that drive its inputs or take its
+# outputs), less AXC_SRAM_CLOCK_LEAD. Candidates are taken within AXC_SRAM_CLOCK_REACH um of a pin
+# of the net, so that the wire to the chain stays short.
 proc arrival_of {pin} {
   set value [get_property $pin arrival_max_rise]
   if {$value eq "" || $value eq "INF" || abs($value) > 1e6} {
@@ -209,139 +234,153 @@ foreach gate $::sram_clock_gates {
   lappend sram_gates [list $gate $macro]
 }
 
-# Leaf nets are left out, so that every gate is fed from above the leaf buffers.
+# The balance changed the tree, so its nets are walked again. Leaf nets are left out, so that
+# every gate is fed from above the leaf buffers, and so are the gates' own nets.
+set tree {}
+set queue [list [[$block findBTerm clk] getNet]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  dict set tree $net 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ![dict exists $tree $output]} {
+        lappend queue $output
+      }
+    }
+  }
+}
 set tree_drivers {}
 foreach net [dict keys $tree] {
   set driver [driver_of $net]
   set leaf 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+    if {[$iterm isInputSignal] && ([$master isSequential] && ![$master isBlock] || [string match ICG* [$master getName]])} {
       set leaf 1
     }
+  }
+  if {$driver ne "" && [string match sram_clock_* [[$driver getInst] getName]]} {
+    set leaf 1
   }
   if {$driver ne "" && !$leaf} {
     dict set tree_drivers $net $driver
   }
 }
 
-set best_of {}
-for {set round 0} {$round < 3} {incr round} {
-  foreach item $sram_gates {
-    lassign $item gate macro
-    set feed [[dict get $::sram_clock_feeds [$gate getName]] findITerm A]
-    set net [$feed getNet]
-    set clock [arrival_of [pin_of [$macro findITerm clk]]]
-    set target [expr {[station_mean $macro] - $lead}]
-    set error [expr {$clock - $target}]
-    set key [$gate getName]
-    if {![dict exists $best_of $key] || abs($error) < abs([lindex [dict get $best_of $key] 1])} {
-      dict set best_of $key [list $net $error]
-    }
-    # A candidate is judged by the arrival at its pin nearest the gate, plus the delay from the
-    # buffer's input to the SRAM pin as it stands.
-    set behind [expr {$clock - [arrival_of [pin_of $feed]]}]
-    lassign [location_of $gate] gate_x gate_y
-    set best ""
-    dict for {candidate driver} $tree_drivers {
-      lassign [nearest_input $candidate $gate_x $gate_y] pin distance
-      if {$pin eq "" || $distance > $reach} continue
-      set miss [expr {abs([arrival_of [pin_of $pin]] + $behind - $target)}]
-      if {$best eq "" || $miss < $best_miss} {
-        set best $candidate
-        set best_miss $miss
-      }
-    }
-    if {$best ne "" && $best ne $net} {
-      $feed disconnect
-      $feed connect $best
-    }
+# A candidate is judged by the arrival at its pin nearest the gate, plus the delay from the
+# buffer's input to the SRAM pin as it stands, plus up to three delay buffers ahead of the
+# gate's buffer. In the middle of the strip the tree nets near a gate arrive either too late or a
+# whole level too early, and a far net read up to 40 ps later in sign-off's extraction than in the
+# estimate (run full7), so the reach stays short and an early net is delayed instead.
+proc sram_delay_chain {block feed net count serial} {
+  lassign [location_of [$feed getInst]] x y
+  set created {}
+  for {set i 0} {$i < $count} {incr i} {
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::env(AXC_CLOCK_DELAY_CELL)] sram_clock_delay_${serial}_$i]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set output [odb::dbNet_create $block sram_clock_delay_${serial}_${i}_y]
+    $output setSigType CLOCK
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $output
+    lappend created $cell $output
+    set net $output
   }
-  estimate_parasitics -placement
+  $feed disconnect
+  $feed connect $net
+  global_connect
+  return $created
 }
-foreach item $sram_gates {
-  lassign $item gate macro
-  set key [$gate getName]
-  set target [expr {[station_mean $macro] - $lead}]
-  set error [expr {[arrival_of [pin_of [$macro findITerm clk]]] - $target}]
-  lassign [dict get $best_of $key] net best_error
-  set feed [[dict get $::sram_clock_feeds $key] findITerm A]
-  if {abs($best_error) < abs($error)} {
-    $feed disconnect
-    $feed connect $net
-    set error $best_error
-  }
-  puts [format "clock tree: %s fed from %s, %+.1f ps from its station less %s ps" \
-    [$macro getName] [[$feed getNet] getName] $error $lead]
-}
-estimate_parasitics -placement
 
-# The estimate misses the wire to a far net, so an SRAM still more than 20 ps late is tried on the
-# four nets with the best estimates in turn, each timed, and the best kept. Early ones get delay
-# buffers below.
+proc sram_undo_chain {feed net created} {
+  $feed disconnect
+  $feed connect $net
+  foreach {cell output} $created {
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+  }
+}
+
+proc sram_error {macro lead} {
+  return [expr {[arrival_of [pin_of [$macro findITerm clk]]] - [station_mean $macro] + $lead}]
+}
+
+# The estimate does not see the wire to the chain or the chain's own load, so each SRAM more than
+# 8 ps off is tried on its four best estimates in turn, each timed, and the best is kept.
+set feed_delay $::env(AXC_SRAM_CLOCK_DELAY)
+set sram_delays 0
+set serial 0
 foreach item $sram_gates {
   lassign $item gate macro
   set feed [[dict get $::sram_clock_feeds [$gate getName]] findITerm A]
   set target [expr {[station_mean $macro] - $lead}]
-  set clock [arrival_of [pin_of [$macro findITerm clk]]]
-  if {$clock - $target <= 20.0} continue
-  set behind [expr {$clock - [arrival_of [pin_of $feed]]}]
+  set behind [expr {[arrival_of [pin_of [$macro findITerm clk]]] - [arrival_of [pin_of $feed]]}]
   lassign [location_of $gate] gate_x gate_y
   set estimates {}
   dict for {candidate driver} $tree_drivers {
     lassign [nearest_input $candidate $gate_x $gate_y] pin distance
     if {$pin eq "" || $distance > $reach} continue
-    lappend estimates [list [expr {abs([arrival_of [pin_of $pin]] + $behind - $target)}] $candidate]
-  }
-  set best [$feed getNet]
-  set best_miss [expr {abs($clock - $target)}]
-  foreach estimate [lrange [lsort -real -index 0 $estimates] 0 3] {
-    set candidate [lindex $estimate 1]
-    $feed disconnect
-    $feed connect $candidate
-    estimate_parasitics -placement
-    set miss [expr {abs([arrival_of [pin_of [$macro findITerm clk]]] - [station_mean $macro] + $lead)}]
-    if {$miss < $best_miss} {
-      set best $candidate
-      set best_miss $miss
+    set arrival [arrival_of [pin_of $pin]]
+    for {set count 0} {$count <= 3} {incr count} {
+      lappend estimates [list [expr {abs($arrival + $count * $feed_delay + $behind - $target)}] $candidate $count]
     }
   }
-  $feed disconnect
-  $feed connect $best
-  estimate_parasitics -placement
-}
-
-# An SRAM still clocked well ahead of its station gets delay buffers in front of its gate's buffer,
-# one a round, since the tree nets within reach differ by a whole level.
-set sram_delays 0
-for {set round 0} {$round < 3} {incr round} {
-  set added 0
-  foreach item $sram_gates {
-    lassign $item gate macro
-    set error [expr {[arrival_of [pin_of [$macro findITerm clk]]] - [station_mean $macro] + $lead}]
-    if {$error >= -$::env(AXC_CLOCK_WINDOW)} continue
-    set feed [[dict get $::sram_clock_feeds [$gate getName]] findITerm A]
-    lassign [location_of $gate] x y
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::env(AXC_CLOCK_DELAY_CELL)] sram_clock_delay_$sram_delays]
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    set net [odb::dbNet_create $block sram_clock_delay_${sram_delays}_y]
-    $net setSigType CLOCK
-    [$cell findITerm A] connect [$feed getNet]
-    $feed disconnect
-    [$cell findITerm Y] connect $net
-    $feed connect $net
-    incr sram_delays
-    incr added
+  set estimates [lsort -real -index 0 $estimates]
+  if {![llength $estimates]} {
+    error "clock tree: no tree net within reach of [$gate getName]"
   }
-  if {!$added} break
-  global_connect
+  set start [$feed getNet]
+  lassign [lindex $estimates 0] miss net count
+  set created [sram_delay_chain $block $feed $net $count $serial]
+  incr serial
+  estimate_parasitics -placement
+  set error [sram_error $macro $lead]
+  if {abs($error) > 8.0} {
+    sram_undo_chain $feed $start $created
+    set best [list [$start getName] $start 0]
+    estimate_parasitics -placement
+    set best_error [sram_error $macro $lead]
+    foreach estimate [lrange $estimates 0 3] {
+      lassign $estimate miss net count
+      set created [sram_delay_chain $block $feed $net $count $serial]
+      incr serial
+      estimate_parasitics -placement
+      set error [sram_error $macro $lead]
+      if {abs($error) < abs($best_error)} {
+        set best [list [$net getName] $net $count]
+        set best_error $error
+      }
+      sram_undo_chain $feed $start $created
+    }
+    lassign $best name net count
+    set created [sram_delay_chain $block $feed $net $count $serial]
+    incr serial
+    estimate_parasitics -placement
+  }
+  incr sram_delays [expr {[llength $created] / 2}]
+}
+# An SRAM still more than one delay buffer early gets one more.
+set added 0
+foreach item $sram_gates {
+  lassign $item gate macro
+  if {[sram_error $macro $lead] >= -$feed_delay} continue
+  set feed [[dict get $::sram_clock_feeds [$gate getName]] findITerm A]
+  sram_delay_chain $block $feed [$feed getNet] 1 $serial
+  incr serial
+  incr sram_delays
+  incr added
+}
+if {$added} {
   estimate_parasitics -placement
 }
 foreach item $sram_gates {
   lassign $item gate macro
-  puts [format "clock tree: %s %+.1f ps from its station less %s ps" [$macro getName] \
-    [expr {[arrival_of [pin_of [$macro findITerm clk]]] - [station_mean $macro] + $lead}] $lead]
+  set feed [[dict get $::sram_clock_feeds [$gate getName]] findITerm A]
+  puts [format "clock tree: %s %+.1f ps from its station less %s ps, fed through %s" [$macro getName] \
+    [sram_error $macro $lead] $lead [[$feed getNet] getName]]
 }
 puts "clock tree: $sram_delays delay buffers ahead of SRAM clock gates"
 
