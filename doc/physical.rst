@@ -209,19 +209,32 @@ gates hung directly on third- and fourth-level tree nets that also drive leaf
 buffers, over 58 to 180 um of wire, and 13 of the 19 gates saw more than
 60 ps of slew at their clock pin at TT (140.6 ps at worst, run ``full6``).
 The buffer's input is then moved by arrival, among the nets of the ungated
-tree above the leaves with a pin within 200 um of the gate
-(``AXC_SRAM_CLOCK_REACH``), so that the SRAM is clocked 12 ps ahead of the
-mean arrival of its station (``AXC_SRAM_CLOCK_LEAD``; the station is the
-registers that drive its inputs or take its outputs). The gate and its
-buffer take about 25 ps more than a leaf buffer, so the feed comes from one
-or two levels above the station's leaves. Three rounds are estimated from the
-arrival at each candidate's pin nearest the gate; an SRAM still more than
-20 ps late is then tried on its four best candidates in turn, each timed; one
-more than 20 ps early gets a BUFx4f delay buffer ahead of its gate's buffer
-(up to three). The lead sets the SRAMs in the middle of the window that the
-clock report allows (50 ps ahead to 25 ps behind, section Clock report): a
-late SRAM costs hold buffers on its inputs, whose hold of 50 ps rests on the
-macro's typical-only Liberty, and an early one costs setup on them.
+tree above the leaves with a pin within 80 um of the gate
+(``AXC_SRAM_CLOCK_REACH``), with up to three BUFx4f delay buffers between
+(``AXC_SRAM_CLOCK_DELAY``, 20 ps each in the estimate), so that the SRAM is
+clocked 12 ps ahead of the mean arrival of its station
+(``AXC_SRAM_CLOCK_LEAD``; the station is the registers that drive its
+inputs or take its outputs). The gate and its buffer take about 25 ps more
+than a leaf buffer, so the feed comes from one or two levels above the
+station's leaves, and in the middle of the strip the nets in reach arrive
+either too late or a level too early, hence the delay buffers. The choice is
+estimated from the arrival at each candidate's pin nearest the gate; an SRAM
+still more than 8 ps off is tried on its four best estimates in turn, each
+timed, and one still early by more than a delay buffer gets one more. Run
+``full7`` allowed 200 um and no delay buffers: a feed from a far net read
+40 ps later in sign-off's extraction than in the estimate and put
+``bank[2].pair.east_sram.macro`` 39.3 ps behind its station. The lead sets
+the SRAMs in the middle of the window that the clock report allows (50 ps
+ahead to 25 ps behind, section Clock report): a late SRAM costs hold buffers
+on its inputs, whose hold of 50 ps rests on the macro's typical-only Liberty,
+and an early one costs setup on them.
+
+The functional gates (solver, covariance engine, shadow registers) stay where
+the tree builder put them. A tree buffer that drives one of them alone is
+upsized to BUFx24 (``AXC_CLOCK_GATE_DRIVER``): in run ``full7`` the engine's
+gate hung 94 um from a BUFx16f and read 62.8 ps of slew at TT. Moving that
+buffer beside the gate put the wire on its input and, in the estimate, the
+engine's 2,807 registers 23 ps later.
 
 Leaf balance
 ~~~~~~~~~~~~

@@ -41,6 +41,11 @@ full5       2         ECO'd route, signoff     +19.1       0           +3.7     
 eco7        2         ECO trial, 5 checks      +19.7       0           +9.1      -         0      9,460
 full6 eco   2         timing ECO               +17.4       0           +10.0 (est.) -      0      -
 full6       2         ECO'd route, signoff     +19.7       0           +9.1      -         0      9,460
+full7       2         clock tree and repair    +0.0        0           +15.9     -         -      -
+full7       2         global route and repair  +0.0        0           +16.0     0         -      -
+full7       2         routed, extracted        +1.4        0           −18.3     -         0      -
+full7 eco   2         timing ECO, stopped      -           -           -         -         846    -
+FULL8ROWS
 ==========  ========  =======================  ==========  ==========  ========  ========  =====  ============
 
 In the first ``base`` placement row the scan flops were barred from resizing
@@ -92,3 +97,11 @@ Records:
 * ``full5.rst``: the same flow inputs built again by ``make signoff`` from a
   clean checkout of commit 37d6709, with the same figures, and the release
   run on that build, SIGNOFF PASS with ``--release``.
+* ``release12.rst``: release 1.2's figures measured again from ``full6``'s
+  build, the table that release 1.3 is set against.
+* ``full6_gap.rst``: the hold gap between the flow's estimate after global
+  route and sign-off's extraction, by class, on ``full6``.
+* ``tree2.rst``: trials of the tree step on ``full6``'s placement (leaf
+  balance, SRAM gates on buffers of their own, scan order by leaf).
+* ``full7.rst``: the new tree routed, its hold gap, and an ECO that stopped
+  at 846 routing markers.
