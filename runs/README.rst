@@ -45,7 +45,6 @@ full7       2         clock tree and repair    +0.0        0           +15.9    
 full7       2         global route and repair  +0.0        0           +16.0     0         -      -
 full7       2         routed, extracted        +1.4        0           −18.3     -         0      -
 full7 eco   2         timing ECO, stopped      -           -           -         -         846    -
-FULL8ROWS
 ==========  ========  =======================  ==========  ==========  ========  ========  =====  ============
 
 In the first ``base`` placement row the scan flops were barred from resizing
