@@ -256,7 +256,7 @@ nets that drive leaf buffers alone take a mover, because a leaf hung on a
 trunk slowed every subtree below it. An early buffer with no later net in
 reach gets a BUFx4f delay buffer in front (``AXC_CLOCK_DELAY_CELL``). After
 each round, moves that left their own buffer further from the mean are taken
-back, and a round that widens the spread or moves the mean by more than 5 ps
+back, and a round that widens the spread or moves the mean by more than 8 ps
 is taken back whole and ends the pass. On ``full6``'s placement this took the
 skew at placement from 140.9 to 85.3 ps at SS and from 123.7 to 78.5 ps at
 FF, with the mean 5.8 ps and 2.0 ps later (trial t9, run record *Run

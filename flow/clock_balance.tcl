@@ -282,8 +282,10 @@ proc balance_pass {height target window reach delay_cell} {
       $height $round $moves $taken $low $high [expr {$high - $low}] $mean]
     if {$moves == $taken} break
 
-    # A round that widens the spread or pulls the mean away is taken back, and the pass ends.
-    if {$high - $low > $spread || abs($mean - $target) > 5.0} {
+    # A round that widens the spread or pulls the mean more than 8 ps away is taken back, and the
+    # pass ends. The delay buffers lift the early leaves while the late ones stay, so a good first
+    # round moves the mean by 4 to 5 ps (trial t9, run full7).
+    if {$high - $low > $spread || abs($mean - $target) > 8.0} {
       foreach move $kept {
         balance_undo $move
       }
