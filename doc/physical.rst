@@ -231,10 +231,14 @@ and an early one costs setup on them.
 
 The functional gates (solver, covariance engine, shadow registers) stay where
 the tree builder put them. A tree buffer that drives one of them alone is
-upsized to BUFx24 (``AXC_CLOCK_GATE_DRIVER``): in run ``full7`` the engine's
-gate hung 94 um from a BUFx16f and read 62.8 ps of slew at TT. Moving that
-buffer beside the gate put the wire on its input and, in the estimate, the
-engine's 2,807 registers 23 ps later.
+upsized to BUFx24 (``AXC_CLOCK_GATE_DRIVER``) and moved halfway to its gate.
+In run ``full7`` the engine's gate hung 94 um from a BUFx16f and read 62.8 ps
+of slew at TT, and upsized in place the buffer gave 65.3 ps (run ``full8``).
+Moved beside the gate, it put the wire on its input and, in the estimate,
+the engine's 2,807 registers 23 ps later; moved halfway it split the wire
+(30.3 ps estimated, the registers 5.5 ps later, trial t25 in run record *Run
+tree2*). The balance then removes any delay buffer that a later move left
+without loads.
 
 Leaf balance
 ~~~~~~~~~~~~

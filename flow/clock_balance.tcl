@@ -315,6 +315,37 @@ set ::balance_delays 0
 set ::balance_serial 0
 balance_pass 1 $target $balance_window $balance_reach $balance_delay_cell
 balance_pass 0 $target $balance_window $balance_reach $balance_delay_cell
+# A leaf moved again after it got a delay buffer leaves that buffer driving nothing (run full8:
+# clock_delay_37 on a net without loads, which the extraction then leaves out).
+set unloaded 0
+set again 1
+while {$again} {
+  set again 0
+  foreach inst [$::balance_block getInsts] {
+    if {![string match clock_delay_* [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    set loads 0
+    if {$output ne "NULL"} {
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+    }
+    if {$loads} continue
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    incr unloaded
+    incr ::balance_delays -1
+    set again 1
+  }
+}
+if {$unloaded} {
+  estimate_parasitics -placement
+}
+puts "clock balance: $unloaded delay buffers left without loads removed"
 set delays $::balance_delays
 puts "clock balance: $delays delay buffers"
 set outside {}

@@ -84,9 +84,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 # FUNCTIONAL CLOCK GATES
 # A tree buffer that drives one of the gated trees' clock gates alone can stand up to 94 um from
-# the gate, which gave the covariance engine's gate 62.8 ps of slew at TT (run full7). Moved
-# beside the gate, it put the wire on its input and the engine's registers 23 ps later, so it is
-# upsized in place instead.
+# the gate, which gave the covariance engine's gate 62.8 ps of slew at TT (run full7), and 65.3 ps
+# with the buffer upsized in place (run full8). Moved beside the gate, it put the wire on its
+# input and the engine's registers 23 ps later in the estimate. It is upsized and moved halfway,
+# which split the wire (30.3 ps estimated, 5.5 ps later, trial t25).
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $::sram_clock_gates $inst] >= 0} continue
   set net [[$inst findITerm CLK] getNet]
@@ -104,7 +105,10 @@ foreach inst [$block getInsts] {
   }
   if {!$alone} continue
   [$driver getInst] swapMaster [[ord::get_db] findMaster $::env(AXC_CLOCK_GATE_DRIVER)]
-  puts "clock tree: [[$driver getInst] getName] upsized for [$inst getName]"
+  lassign [$inst getLocation] gate_x gate_y
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  [$driver getInst] setLocation [expr {($gate_x + $driver_x) / 2}] [expr {($gate_y + $driver_y) / 2}]
+  puts "clock tree: [[$driver getInst] getName] upsized and moved halfway to [$inst getName]"
 }
 estimate_parasitics -placement
 
