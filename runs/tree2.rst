@@ -92,6 +92,37 @@ SRAM still more than 20 ps late timed in turn (t12, with the target 12 ps
 ahead of the station), they stood −18.3 to +27.2 ps from their stations at
 placement, with bank 2's west SRAM the latest.
 
+Later trials on the same placement, with the committed steps of runs
+``full8`` and ``full9``:
+
+=====  ==========================================================  ==================
+trial  change                                                      result
+=====  ==========================================================  ==================
+t20    the buffer of a functional gate moved beside its gate       mean 448.5 ps
+                                                                   before the
+                                                                   balance (+8.2)
+t21    that buffer upsized to BUFx24 in place                      mean 441.4 ps
+                                                                   (+1.1)
+t22    SRAM feeds within 80 um through up to three BUFx4f, each    −42.5 to +1.8 ps
+       SRAM over 8 ps off tried on its four best estimates         from the stations
+t23    t22 with a round taken back only past 8 ps of mean drift    78.1 ps skew,
+                                                                   mean 445.7 ps
+t24    t23, delay buffers left without loads removed               one removed
+t25    t24, the functional gate's buffer also moved halfway        77.5 ps skew,
+                                                                   mean 449.4 ps,
+                                                                   engine's gate
+                                                                   30.3 ps (53.1 in
+                                                                   t24)
+=====  ==========================================================  ==================
+
+With the gate's buffer upsized (t21) the balance's first round moved the mean
+by 5.0 ps, past the 5 ps guard then in force, so the whole balance was taken
+back (run ``full8``'s first start); t23 raised the guard to 8 ps. In t22 the
+balance had been taken back in the same way, so its SRAM figures are on an
+unbalanced tree. The slews in this table are placement estimates at the slow
+and fast corners together; the extraction of run ``full8`` read 65.3 ps at the
+engine's gate where t24's estimate read 53.1 ps.
+
 Scan order
 ----------
 
