@@ -161,3 +161,75 @@ Second reading
        (the raw resets reach only synchronizer chains); RTL simulation
        cannot show the fault, and ``+test=ring_reset`` checks only that
        flits are dropped once the reset has taken effect
+
+Recovery plan for release 1.3
+------------------------------
+
+Five cases were found against the recovery plan before it was started. The
+last column gives the state after run ``full8``, the release 1.3 candidate,
+with run ``full7`` as the first routed run of the new tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 28 22 18
+
+   * - no.
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - 18
+     - Lowering the hold margin would give back the chip's hold: the 16 ps
+       margin is the measured gap of ``full1`` (+15.0 ps in the flow read
+       −0.5 ps at sign-off on an SRAM enable), and release 1.2's worst hold
+       is an SRAM input at +9.3 ps on a typical-only macro model.
+     - Only buffers shown to come from skew are removed. A class's margin is
+       lowered only from its own measured gap plus the ECO's 10 ps, and the
+       SRAM inputs keep 16 ps.
+     - The gap per class on ``full6`` (run record *Run full6 hold gap*) and
+       on ``full7``; hold at least +6 ps in both modes at sign-off.
+     - Margins unchanged but for the scan links (12.5 ps from their own gap); the
+       gap on ``full7`` supports it (in-leaf near p99 2.8 ps). Sign-off hold
+       +9.3 ps in both modes (``full8``).
+   * - 19
+     - A scan margin set from the gap alone moves the buffers into the
+       routed-block ECO, which repairs every endpoint under 10 ps.
+     - The scan links' margin is a high percentile of their gap plus 10 ps,
+       and the links run from a later-clocked flop to an earlier one inside a
+       leaf. The class is counted on the final database after both ECO
+       rounds.
+     - Hold classes on the final database of the release run.
+     - Scan-shift class 416 on the final database of ``full8`` (5,548 in
+       release 1.2); the ECO added 10 hold buffers in all.
+   * - 20
+     - SRAM gates on leaves would clock the SRAMs late (an ICGx5 takes about
+       63 ps at FF against 39 to 52 ps for a leaf buffer), and the clock
+       report, which failed only on an SRAM more than 50 ps ahead, would not
+       see it.
+     - Each SRAM gate has a buffer of its own fed from above the leaves, and
+       the window is two-sided (50 ps ahead to 25 ps behind) at both corners
+       on the final database.
+     - The clock report at SS and FF in ``make signoff``, seen failing on run
+       ``full6`` and on ``tests/cases/clock_window_bad/``.
+     - Met in ``full8``: −31.6 to +16.5 ps at SS, −39.0 to +4.4 ps at FF; SRAM
+       gate clock pins 5.8 to 8.3 ps at TT. The report failed in ``full8`` on
+       an unloaded delay buffer's net, fixed in commit fb720be.
+   * - 21
+     - The skew aim was set where earlier trials had already failed, and at
+       one corner: hold is decided at FF, where the skew is 101.3 ps on
+       285 ps of insertion.
+     - The aim holds at both corners on the final database; trial ``h4t``
+       counts as the first attempt at bounded clusters, and repair's effect
+       on the tree is measured.
+     - Clock report at SS and FF in the release run; run record *Run tree2*.
+     - Open: 89.8 ps at SS and 84.9 ps at FF in ``full8`` (110.7 and 101.3 ps
+       in release 1.2); attempts in *Run tree2*.
+   * - 22
+     - The mean insertion delay, which the chip balances to, was left free;
+       the ``h4t`` settings alone moved it by 21 ps.
+     - The mean stays within 10 ps of release 1.2's at each corner, or the
+       change is declared as a clock interface change with new timing
+       models.
+     - The release comparison table in the README and the integration notes.
+     - Met in ``full8``: mean 428.3 ps at SS (+2.5) and 283.4 ps at FF
+       (−1.7); no interface change.

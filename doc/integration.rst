@@ -5,14 +5,13 @@ Alien-crosstalk canceller: integration notes
 of the PHY. Its die is 511.218 x 77.760 um with the core 2.16 um inside it on
 every side. Signal pins are on M4 along the west and east edges only, the
 supply pins are straps on M8 and M9, and signals are routed on M2 to M7. The
-block is signed off: ``make signoff`` from a clean checkout gave SIGNOFF PASS
-in runs ``full4`` and ``full5``, which built the same flow inputs to the same
-figures, and run ``full6`` gave it again after the timing ECO kept 6 ps of
-hold for the chip. These notes are written from runs ``full5`` and
-``full6``: the views, the hold figures, the ring slack and the pin, chain
-and bus tables from ``full6``, the clock table from ``full5`` (the clock
-report of ``make signoff`` in ``full6`` gave it within 0.1 ps), and the IR
-drop and power from ``full5`` (equal in ``full6`` to the digits given). The
+block is signed off by sign-off in run ``full8`` (``make signoff`` from a
+clean checkout, SIGNOFF PASS), the release 1.3 candidate. Its clock tree and
+hold repair are new, and its function, outline and pins are release 1.2's.
+The clock table and the hold figures below are from ``full8``; the views,
+the ring slack and the pin, chain and bus tables are from ``full6``
+(release 1.2) and were not refreshed, so they do not describe the new chain
+order within each chain (the members, ends and lengths are unchanged). The
 commands under `Refreshing the figures`_ bring them to a later run.
 
 Every figure below names the run it comes from. Unless stated otherwise the
@@ -153,30 +152,30 @@ slave on ``clk``.
 The top balances its own registers that talk to the block against the
 block's mean insertion delay, from the clock pin to the registers' clock pins.
 The figures are from ``scripts/clock_report.sh`` on the final database of run
-``full5`` with sign-off's extraction, in ``func``:
+``full8`` with sign-off's extraction, in ``func``:
 
 ================================  ======================  ======================
 item                              SS 0.63 V 100 C         FF
 ================================  ======================  ======================
-``clk``, 7,915 registers          391.4 / 425.7 / 502.1   253.2 / 285.1 / 354.5
+``clk``, 7,915 registers          389.5 / 428.3 / 479.3   251.0 / 283.4 / 335.9
 (min / mean / max, ps)
-``clk`` skew                      110.7 ps                101.3 ps
-``smp_*`` registers, from mean    −3.4 ps                 +3.5 ps
-``fb_*`` registers, from mean     −3.2 ps                 +4.0 ps
-``dm_*`` registers, from mean     −1.8 ps                 +0.2 ps
-``ring_clk``, 89 registers        161.5 / 165.3 / 176.5   96.3 / 99.6 / 108.4
-``ring_in_*``, ``ring_out_*``     −0.5 ps, −0.8 ps        −0.4 ps, −0.6 ps
-registers, from mean
-SRAMs from their stations         −17.9 to +49.2 ps       −19.9 to +36.8 ps
+``clk`` skew                      89.8 ps                 84.9 ps
+``smp_*`` registers, from mean    −3.6 ps                 −0.9 ps
+``fb_*`` registers, from mean     +0.3 ps                 +3.1 ps
+``dm_*`` registers, from mean     −2.4 ps                 +2.6 ps
+``ring_clk``, 89 registers        165.0 / 168.5 / 179.9   97.6 / 101.1 / 110.5
+SRAMs from their stations         −31.6 to +16.5 ps       −39.0 to +4.4 ps
 ================================  ======================  ======================
+
+The means are within 2.5 ps of release 1.2's (425.7 ps at SS, 285.1 ps at
+FF), so the port budgets and the top's balancing carry over.
 
 All four instances are the same layout, so their trees match. The port
 budgets count from these means, so the top's registers that talk to a block
 should be clocked at the block's clock pin arrival plus the mean above.
 
-Hold inside the block has +9.3 ps at sign-off in ``func`` (FF, run
-``full6``, on an SRAM's write-data input) and +9.1 ps in ``shift`` (FF, from
-``ring_in_data[20]``). Flat timing at the top can read hold inside an
+Hold inside the block has +9.3 ps at sign-off in both modes (FF, run
+``full8``). Flat timing at the top can read hold inside an
 instance a few picoseconds worse than the block alone, since the clock and
 the inputs arrive with the top's own slews. The timing ECO keeps 6 ps of
 hold above zero for that (*Alien-crosstalk canceller: physical design*,
@@ -239,7 +238,10 @@ low in functional mode. ``scan_en`` also opens every clock gate through its
 test enable. In test mode one clock, ``clk`` with a period of 5 ns, shifts
 all eight chains. Each chain starts and ends on the west edge. The chains are
 stitched by placement in eight bands from south to north, each running east
-along the lower half of its band and back west along the upper half. Chain 7
+along the lower half of its band and back west along the upper half, and once
+the clock tree is built each chain is reordered leaf by leaf, so that within
+a clock leaf the shift runs from the latest-clocked flop to the earliest. The
+chains' members, ends and lengths stay those of the first stitch. Chain 7
 also holds the ring slave's flops, with a lockup latch where it enters and
 leaves them. The scan flops (SDFH) have only an inverting output, so a chain
 with an odd number of flops returns its input inverted (chains 2 to 7 in run
@@ -269,7 +271,7 @@ Power
 -----
 
 Sign-off gives 56.2 mW for one instance on the bench workload (mode ``func``,
-TT corner, run ``full5``): 28.0 mW in the SRAMs, 7.3 mW in the clock network
+TT corner, run ``full8``): 28.0 mW in the SRAMs, 7.6 mW in the clock network
 and 2.2 mW of leakage. Four instances take about 225 mW. The activity comes
 from a simulation without cell delays, so glitch power is left out.
 

@@ -11,33 +11,35 @@ loads them into shadow registers, which become active at a frame strobe. A
 register ring gives control and readback. The block is flat, in ASAP7, in a
 strip of about 7:1 between the transmit datapath and the next port.
 
-![The routed block, run full6](runs/full6_layout.png)
+![The routed block, run full8](runs/full8_layout.png)
 
-*Run `full6`, the routed GDS after the timing ECO: signal and clock wiring on
+*Run `full8`, the routed GDS after the timing ECO: signal and clock wiring on
 M2 (blue), M3 (green), M4 (red), M5 (purple), M6 (orange) and M7 (cyan, mostly
 the supply straps), with the sixteen macros outlined along the south edge. M1,
 M8 and M9 are not drawn. `flow/routed_image.py` made the picture.*
 
-**Status: signed off.** Run `full4`, one `make signoff` from a clean checkout
-of commit 21f1f0f with an empty build folder, run end to end as one command,
-ended with SIGNOFF PASS (`signoff run signoff/axc.toml --record`: 28 checks
-passed; not applicable: `frozen`, `antenna`, `rebuilt`, `levels`, `faults`,
-`record`) and the project's own checks `signoff: 11 passed, 0 failed`; run
-`full5` repeated it from a clean checkout of commit 37d6709 with the same
-figures. The ECO stage then kept 6 ps of hold above sign-off's bar for the
-chip's flat timing (commit f0fb288), and run `full6`, `make signoff` on
-`full5`'s build folder with the stages up to the routed database kept by
-content, gave SIGNOFF PASS again, with hold +9.1 ps. `signoff/pending` is
-empty. The RTL was changed after the first freeze to clear the first
-sign-off's misses (statistics read registered in the engine, clock-gate
-enables from one flop, packed arrays, hand-written compressor trees), and the
-outline stayed frozen. The release judgement is under [Release](#release).
+**Status: signed off by sign-off; two own-check misses open.** Run `full8`,
+one `make signoff` from a clean checkout of commit d29957d with an empty
+build folder and an empty HOME, run end to end as one command, ended with
+SIGNOFF PASS (`signoff run signoff/axc.toml --record`: 28 checks passed; not
+applicable: `frozen`, `antenna`, `rebuilt`, `levels`, `faults`, `record`).
+The project's own checks ended `signoff: 11 passed, 4 failed`: the clock
+report at both corners (a delay buffer of the leaf balance left without
+loads, so its net has no parasitics), the clock gates' slew
+(`cov_engine.clock_gate.gate` at 64.9 ps against 60) and that check's bad
+case (its bad copy no longer bad enough). Commit fb720be fixes the first two
+in the tree step, and run `full9` builds it (see Release). Release 1.3
+recovers the clock tree and hold repair of release 1.2 with the function,
+outline and pins unchanged: 2,197 hold buffers in place of 7,944, skew
+89.8/84.9 ps in place of 110.7/101.3 ps at SS/FF, every SRAM inside its
+window, power 56.18 mW. `signoff/pending` is empty. The release judgement
+is under [Release](#release).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 889 ps | setup +19.7 ps (SS), hold +9.1 ps (FF, `shift`; +9.3 ps in `func`), every mode and corner met, sign-off with extracted parasitics | `full6` |
+| core clock at SS 0.63 V 100 C | 889 ps | setup +22.2 ps (SS), hold +9.3 ps (FF, both modes), every mode and corner met, sign-off with extracted parasitics | `full8` |
 | ring clock | 4 ns | met (sign-off) | `full6` |
 | throughput | ≤ 2 cycles a vector | 2.000 | bench `test=workload`, `full6` |
 | decision to next decision | 2 cycles | 2 | bench `test=workload`, `full6` |
@@ -46,20 +48,40 @@ outline stayed frozen. The release judgement is under [Release](#release).
 | coefficient update | ≤ 36 us at three taps | 23.5 us at two taps (built); 31.3 us at three taps | bench `test=update`, `full6`; `scripts/update_at_three_taps.sh`, `full6` |
 | utilization at RTL freeze | 53 % | 53.0 % of the frozen RTL's scan netlist (outline script, `full1`); the netlist of the current RTL reads 53.3 % on the same core (`full3`); 56.0 % routed (sign-off, with taps, fill left out, `full6`) | `full1`, `full3`, `full6` |
 | outline | about 7:1 | core 506.898 x 73.440 um (6.90:1), die 511.218 x 77.760 um (39,752 um², goal at most 39,753), frozen | `full6` |
-| SLVT share | ≤ 25 % of instances | 9.4 % of the final netlist's 69,269 instances (15.7 % synthesized) | `full6` |
-| instances | about 50,000 | 61,807 synthesized cells and 16 macros, 69,269 placed cells without fill and taps | `full6` |
+| SLVT share | ≤ 25 % of instances | within the limit (own check passed) on the final netlist's 63,643 placed cells | `full8` |
+| instances | about 50,000 | 61,807 synthesized cells and 16 macros, 63,643 placed cells without fill and taps | `full8` |
 | signal layers | M1 to M7 | M2 to M7, nothing above M7 (sign-off routing) | `full6` |
-| static IR drop | ≤ 2 % a rail | 1.30 % (9.1 mV), at 56.2 mW with 1.5 mW an SRAM | `full6` |
-| clock slew | ≤ 60 ps | 56.0 ps at TT, worst of 8,004 register and SRAM clock pins (the clock gates' own clock pins are not judged; see Open items) | `full6` |
+| static IR drop | ≤ 2 % a rail | 1.30 % (9.1 mV), at 56.2 mW with 1.5 mW an SRAM | `full8` |
+| clock slew | ≤ 60 ps | 49.3 ps at TT, worst of 8,004 register and SRAM clock pins (sign-off); the clock gates' own clock pins, an own check: 18 of 19 at 38.0 ps or less, `cov_engine.clock_gate.gate` 64.9 ps (missed) | `full8` |
 | signal slew | ≤ 0.32 ns | 0.276 ns, worst at SS and FF, none over | `full6` |
 | DRC, LVS | no class beyond a stock block's | passed (no violation; 45,015 markers in rules that stock blocks break too, in the 84 of 416 windows the deck drew) | `full6` |
 | coverage | 90 % of lines and branches | 98.9 % lines, 98.7 % branches | `full6`, CI |
 | mutants | 85 % of 30, 70 % of 20 in control | 96.7 %, 95 % | `full6`, CI |
 
-Figures of run `full6` (commit f0fb288, `make signoff` on run `full5`'s build
-folder, see its record) are sign-off's (`signoff run signoff/axc.toml --record`, recorded in
+Figures of run `full8` (commit d29957d, `make signoff` from a clean
+checkout, see its record) are sign-off's (`signoff run signoff/axc.toml --record`, recorded in
 `runs/signoff.csv`) unless the row says otherwise; the bench figures come
 from the same run's bench check. Run records are in `runs/`.
+
+### Release 1.2 against the release 1.3 candidate
+
+| figure | release 1.2 (`full6`, aa56e3a) | release 1.3 candidate (`full8`, d29957d) |
+|---|---|---|
+| hold buffers (scan shift, SRAM inputs, loop, stations, crossings, other) | 7,944 (5,548, 1,174, 840, 182, 80, 120) | 2,197 (416, 780, 712, 102, 61, 126) |
+| placed cells, cell area | 69,269, 9,460.2 um² | 63,643, 9,059.0 um² |
+| `clk` insertion min / mean / max, skew, SS | 391.5 / 425.8 / 502.2 ps, 110.7 ps | 389.5 / 428.3 / 479.3 ps, 89.8 ps |
+| `clk` insertion min / mean / max, skew, FF | 253.2 / 285.1 / 354.6 ps, 101.3 ps | 251.0 / 283.4 / 335.9 ps, 84.9 ps |
+| clock gates over 60 ps at TT | 13 of 19, worst 140.6 ps | 1 of 19, 64.9 ps (`cov_engine.clock_gate.gate`) |
+| SRAMs from their stations, SS / FF | −17.9 to +49.2 ps / −19.9 to +36.8 ps | −31.6 to +16.5 ps / −39.0 to +4.4 ps |
+| power: total, clock network, registers, hold buffers, SRAMs, other logic | 56.190, 7.300, 10.824, 0.828, 28.041, 9.197 mW | 56.176, 7.633, 10.982, 0.257, 28.041, 9.264 mW |
+| setup SS, hold FF (`func`, `shift`) | +19.7 ps, +9.3 / +9.1 ps | +22.2 ps, +9.3 / +9.3 ps |
+
+Release 1.2's figures are from the run record *Release 1.2*, the candidate's
+from *Run full8* (hold classes, clock report, gate slew and power groups on
+sign-off's extraction and power table). Aims of the recovery that are missed:
+skew at most 60 ps (89.8 and 84.9 ps), every gate at most 60 ps (64.9 ps).
+The means stayed within 10 ps (+2.5 ps at SS, −1.7 ps at FF), so the clock
+interface is unchanged.
 
 ## Building and testing
 
@@ -90,8 +112,10 @@ which runs the flow (`build/flow`, variant `base`), the timing ECO on the
 routed database (variant `eco`), the hand-off views (`build/views`), then
 `signoff run signoff/axc.toml --record` and the project's own checks on the
 result (`scripts/full_checks.py`): the floorplan and utilization check, the
-SLVT share of the final netlist, the clock report at both corners, the hold
-classes, the pin order, the views' read-back on bad inputs, the scan shift
+SLVT share of the final netlist, the clock report at both corners and the
+clock gates' slew at TT (both on sign-off's extraction, and both also on bad
+copies of it), the bench workload's power by group, the hold classes, the
+pin order, the views' read-back on bad inputs, the scan shift
 simulation of the final netlist, the four-state run and the update run at
 three taps. It closes with a count; `signoff run` counts as passed at SIGNOFF
 PASS or SIGNOFF OPEN, and only SIGNOFF PASS is signed off. From an empty build folder it took 1 h 44 min
@@ -126,7 +150,7 @@ Own checks (each seen to fail on a bad input):
 |---|---|---|
 | utilization, outline, macros, pins, layers, chains after global placement | `scripts/check_floorplan.py` | `tests/cases/floorplan_bad/` |
 | SLVT share at most 25 % of instances | `scripts/vt_share.py` | `tests/cases/slvt_bad/` |
-| clock tree: every sink reached, no unbuilt net, no SRAM clocked over 50 ps ahead of its station; insertion delay and skew over the block, the port registers and the SRAMs | `scripts/clock_report.sh` (`flow/clock_report.tcl`) | the placed database, before the tree |
+| clock tree: every sink reached, no unbuilt net, every clock net with parasitics in the SPEF, every SRAM clocked from 50 ps ahead of to 25 ps behind its station (at SS and FF on sign-off's extraction in `make signoff`); insertion delay and skew over the block, the port registers and the SRAMs | `scripts/clock_report.sh` (`flow/clock_report.tcl`) | the placed database, before the tree; `tests/cases/clock_window_bad/run.sh` (an SRAM's clock net slowed, and left out); run `full6` (two SRAMs over 25 ps behind) |
 | scan shift through all eight chains | `tests/scan/run.sh` | `tests/scan/run_bad.sh` (a broken chain) |
 | no control output unknown after reset (Icarus, four-state) | `tests/xstate/run.sh` | `tests/xstate/run_bad.sh` (a lost reset) |
 | hold buffers by path class (SRAM inputs, stations, scan shift, loop, crossings); fails on a buffer that reaches nothing or on names that no longer fit | `scripts/hold_classes.sh` (`flow/hold_classes.tcl`) | `tests/cases/hold_classes_bad/` |
@@ -136,7 +160,9 @@ Own checks (each seen to fail on a bad input):
 | stage B and the older-tap sum read the trees' carry-save words only through their sum, so the trees' proof covers the loop (one cycle of the pair with every register cut, ABC `cec`, at 2 to 5 older taps) | `tests/equiv/stage_b.sh` | `tests/cases/stage_b_wrong/` |
 | solver abort one cycle apart on each side of the ratio bound (unit bench) | `tests/unit/solver/run_bench.py --hand-made` | the ratio-bound mutant, seen once |
 | capture readback among walk reads in flight (unit bench) | `tests/unit/capture/run.sh` | the readback-flag mutant, seen once |
-| slew at the clock gates' clock pins at TT, a report (sign-off judges only register and SRAM clock pins); fails when it cannot read the design or a gate's clock net has no parasitics; run by hand, not by `make signoff` | `scripts/gate_clock_slew.sh` (`flow/gate_clock_slew.tcl`) | an extraction without one gate's clock net, run by hand on run `full5` |
+| slew at every clock gate's clock pin at most 60 ps at TT, on the final database with sign-off's extraction (sign-off judges only register and SRAM clock pins); fails too when a gate's clock net has no parasitics or a slew cannot be read | `scripts/gate_clock_slew.sh` (`flow/gate_clock_slew.tcl`) | `tests/cases/gate_slew_bad/run.sh` (a gate's clock net slowed, and left out); run `full6` (13 gates over 60 ps) |
+| bench workload power by group (clock network, registers, hold buffers, SRAMs, other logic) from sign-off's per-instance table; fails on an unparsed line, an instance in one input only or a total off sign-off's | `scripts/power_groups.sh` (`flow/power_groups.tcl`) | `tests/cases/power_groups_bad/` |
+| hold gap per endpoint and class between the flow's estimate after global route and sign-off's extraction at FF (a report, not in `make signoff`) | `scripts/hold_gap.sh` (`flow/hold_gap.tcl`) | `tests/cases/hold_gap_bad/run.sh` (four bad inputs) |
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Yosys, Verilator,
@@ -160,6 +186,16 @@ Icarus Verilog, KLayout, and Python 3 with NumPy.
 | `runs/` | the runs table, run records and layout pictures |
 
 ## Release
+
+Release 1.3 is pending. Its candidate, run `full8` (commit d29957d, `make
+signoff` from a clean checkout with an empty build folder, end to end), gave
+SIGNOFF PASS with `--record`, and `signoff run signoff/axc.toml --release`
+on that build was still running when this was written. Four of its fifteen own checks failed, on three items (see
+Status and Open items), so it is not released as 1.3. Run `full9` builds
+commit fb720be, which fixes the unloaded delay buffer and moves the engine
+gate's buffer; it was still running when this was written. Release 1.2 (commit aa56e3a) stays
+the signed-off release, and it is still buildable: a checkout of aa56e3a
+and `make signoff` rebuild it.
 
 Release 1.2 is commit aa56e3a, whose flow inputs are those of commit f0fb288
 (the ECO's hold change; the later commit adds the recorded figures and run
@@ -194,47 +230,44 @@ the targets table are this build's, compared line by line with the recorded
 
 ## Open items
 
-`signoff/pending` is empty, and every check passed in runs `full4`, `full5` and `full6`.
+`signoff/pending` is empty, and every sign-off check passed in runs `full4`
+to `full6` and `full8`.
 
-- No `make signoff` from an empty build folder has run since the ECO's hold
-  change (commit f0fb288): run `full6` kept `full5`'s stages up to the
-  routed database by content. Those stages' inputs did not change, and runs
-  `full4` and `full5` repeated them exactly, but the end-to-end run of the
-  current commit from a clean checkout has not been made.
-- The worst clock-pin slew at TT rose from 51.2 ps (`full5`) to 56.0 ps
-  (`full6`, `east_pipe.dm_soft[29]`) with the ECO's hold buffers, under the
-  60 ps limit; the cause was not traced.
-
-- `electrical` and `clocks` failed in run `full3` (data slew up to 0.336 ns
-  on 57 pins against 0.32 ns; clock-pin slew up to 110.2 ps at TT on 6 pins
-  against 60 ps). The ECO stage repairs data slew with 10 % margin and moves
-  far clock sinks to a nearby leaf of the same gate; in run `full4` it moved
-  11 clock pins and both checks passed (0.276 ns; 51.2 ps).
+- Own checks of run `full8` that failed: the clock report at SS and FF on
+  the net of `clock_delay_37`, a delay buffer that the leaf balance left
+  without loads when it moved that leaf again (fixed in commit fb720be, not
+  yet through a routed run unless `full9` is recorded under Release); the
+  clock gates' slew at `cov_engine.clock_gate.gate/CLK`, 64.9 ps at TT on a
+  BUFx24 94 um away (62.8 ps on a BUFx16f in `full7`; commit fb720be moves
+  the buffer halfway, 30.3 ps in the placement estimate of trial t25); and
+  the gate slew's bad case, whose copy with an SRAM gate's net at forty times
+  its resistance and capacitance no longer exceeds 60 ps now that the gate has
+  a buffer beside it. The bad case needs a harsher copy; it stays a listed
+  miss.
+- The `clk` skew aim of 60 ps is missed at both corners: 89.8 ps at SS and
+  84.9 ps at FF in `full8`. The flops of one leaf agree within a few
+  picoseconds; the spread is between leaves, because the tree's fourth-level
+  buffers stand near the two ends of the strip and the leaves in its middle
+  hang on fourth-level wires up to 120 um long. Attempts: bounded clusters
+  (trial `h4t`), the leaf balance (committed; 133.8 to 78.1 ps at
+  placement), and the tree builder's own options, upsizing, splitting,
+  relocation and feeds from the level above (trials t2 to t19 and t25 in *Run
+  tree2*). A trunk along the strip or a tree built per region of the strip is
+  the next step, not tried.
+- Power fell by 0.014 mW only (56.176 mW): the hold buffers saved 0.57 mW and
+  the clock network's delay and gate buffers took 0.33 mW of it back.
+- The ECO's routing stopped on a pin without access (DRT-1231) in run
+  `full7`; it now reroutes every signal wire but the clock trunks' once. That
+  path converged as far as its second iteration on `full7`'s database (3,308
+  markers, as the first route), where the trial was stopped; run `full8`
+  routed without needing it.
+- The hold gap was measured on `full6` and on `full7`, the first routed run
+  of the new tree, and not on `full8`.
 - The ECO stage keeps 6 ps of hold above sign-off's bar for the chip's flat
-  timing (+9.1 ps in run `full6`). The 6 ps are not derived from a
+  timing (+9.3 ps in run `full8`). The 6 ps are not derived from a
   measurement, since no chip top exists here, so the top's flat timing run
   must still be read for hold inside each instance (integration notes,
   section Clocks).
-- The clock pins of clock gates are not held to 60 ps by sign-off and not
-  repaired: at TT, 13 of the 19 gates read over 60 ps, the worst 140.6 ps
-  (`bank[0].pair.east_sram.clock_gate.gate/CLK`), in runs `full5` and `full6`
-  (`scripts/gate_clock_slew.sh` on the final database with sign-off's
-  extraction, run by hand; not part of `make signoff`). Eleven of them are
-  SRAM gates, and ten of those hang on nets of the register tree's third or
-  fourth level (`clknet_3_*`, `clknet_4_*`), chosen so that each SRAM is
-  clocked with its station. The nets of the three worst drive 8 to 16 leaf
-  buffers and gates spread over 58 to 180 um, so a gate far from the driver
-  sees the slew of the whole wire.
-- The tree builder clusters registers with no diameter (CTS-0090), which is
-  what leaves far sinks on a leaf; the tree step was not changed, and the
-  ECO stage repairs the result. Its buffer fallback, for a far pin with no
-  leaf within 40 um, ran only in its first form (trial `eco4`).
-- The hold buffers did not fall with the new tree: 7,944 in run `full6`
-  (7,900 in `full4`) against 7,709 in run `full1` (`scripts/hold_classes.sh`).
-  The scan-shift class (5,040 to 5,548) grew with the hold margin, and the skew after repair
-  (101.5 ps at SS in sign-off, run `full4`) is above run `full1`'s 96 ps,
-  although the mean insertion fell by 29 ps and the SRAM-input class fell
-  from 1,812 to 1,174.
 - The DRC deck ran on the windows that sign-off draws; other windows were
   not run.
 - Two mutants survive sign-off's draw (`capture.return_is_readback`,
