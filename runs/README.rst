@@ -45,6 +45,10 @@ full7       2         clock tree and repair    +0.0        0           +15.9    
 full7       2         global route and repair  +0.0        0           +16.0     0         -      -
 full7       2         routed, extracted        +1.4        0           −18.3     -         0      -
 full7 eco   2         timing ECO, stopped      -           -           -         -         846    -
+full8       2         clock tree and repair    +0.0        0           +15.4     -         -      -
+full8       2         global route and repair  +0.0        0           +16.0     0         -      -
+full8       2         detailed route           -           -           -         -         0      -
+full8       2         ECO'd route, signoff     +22.2       0           +9.3      -         0      9,059
 ==========  ========  =======================  ==========  ==========  ========  ========  =====  ============
 
 In the first ``base`` placement row the scan flops were barred from resizing
@@ -104,3 +108,7 @@ Records:
   balance, SRAM gates on buffers of their own, scan order by leaf).
 * ``full7.rst``: the new tree routed, its hold gap, and an ECO that stopped
   at 846 routing markers.
+* ``full8.rst``: the release 1.3 candidate, ``make signoff`` end to end from a
+  clean checkout of commit d29957d, SIGNOFF PASS with four own checks
+  failed; ``full8_layout.png`` is its routed layout and ``signoff.csv`` holds
+  its recorded figures.
