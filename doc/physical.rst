@@ -457,12 +457,16 @@ The other six read 18.7 to 48.0 ps.
 
 ``tests/cases/gate_slew_bad/run.sh BUILD`` runs the check on two copies of
 sign-off's ``TT.spef`` of a build folder, written by the same ``slow_net.py``.
-In the first, the net at ``bank[3].pair.east_sram.clock_gate.gate/CLK`` has
-four times its resistance and capacitance, and the check must fail on that
-gate. In the second, the net is left out, and the check must fail on its
-missing parasitics. On the build of run ``full6`` the gate read 154.7 ps in
-the first copy against 30.0 ps in sign-off's extraction. ``make signoff``
-runs it on its own build.
+In the first, the net at ``solver.clock_gate.gate/CLK`` has four times its
+resistance and capacitance, and the check must fail on that gate. In the
+second, the net is left out, and the check must fail on its missing
+parasitics. On the build of run ``full8`` the gate read 404.0 ps in the first
+copy against 38.0 ps in sign-off's extraction. Until run ``full8`` the case
+slowed ``bank[3].pair.east_sram.clock_gate.gate/CLK`` (154.7 ps against
+30.0 ps on ``full6``), but with the SRAM gates on buffers of their own that
+net is a few micrometres long, and even forty times its resistance and
+capacitance left the gate under 60 ps, so the case failed in ``full8``.
+``make signoff`` runs it on its own build.
 
 Hold buffers by class
 ~~~~~~~~~~~~~~~~~~~~~

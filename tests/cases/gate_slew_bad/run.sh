@@ -7,7 +7,7 @@ spef=$build/signoff/axc/parasitics/TT.spef
 [[ -f $database && -f $spef ]] || { echo "gate_slew_bad: FAIL no final database or TT.spef in ${1:-} (usage: run.sh BUILD)"; exit 1; }
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
-pin=bank[3].pair.east_sram.clock_gate.gate/CLK
+pin=solver.clock_gate.gate/CLK
 pattern=${pin//[/\\[}
 pattern=${pattern//]/\\]}
 pattern=${pattern//./\\.}
