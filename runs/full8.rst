@@ -86,5 +86,10 @@ Not done
 --------
 
 The hold gap was not measured again on this run (it was on ``full7``, the
-first routed run of the new tree). The release run on this build is in the
-README's release section.
+first routed run of the new tree).
+
+``signoff run signoff/axc.toml --release -j 6`` on this build: **SIGNOFF
+PASS**, 29 passed, ``record`` 23 of 23 (not applicable: ``frozen``,
+``antenna``, ``rebuilt``, ``levels``, ``faults``). The gate slew's bad case
+was changed afterwards (commit 324bfba) to slow the solver gate's net, and on
+this build it then failed both bad copies as it should.

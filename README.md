@@ -190,7 +190,8 @@ Icarus Verilog, KLayout, and Python 3 with NumPy.
 Release 1.3 is pending. Its candidate, run `full8` (commit d29957d, `make
 signoff` from a clean checkout with an empty build folder, end to end), gave
 SIGNOFF PASS with `--record`, and `signoff run signoff/axc.toml --release`
-on that build was still running when this was written. Four of its fifteen own checks failed, on three items (see
+on that build gave **SIGNOFF PASS** (29 passed, `record` 23 of 23; not
+applicable: `frozen`, `antenna`, `rebuilt`, `levels`, `faults`). Four of its fifteen own checks failed, on three items (see
 Status and Open items), so it is not released as 1.3. Run `full9` builds
 commit fb720be, which fixes the unloaded delay buffer and moves the engine
 gate's buffer; it was still running when this was written. Release 1.2 (commit aa56e3a) stays
