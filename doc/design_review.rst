@@ -166,8 +166,8 @@ Recovery plan for release 1.3
 ------------------------------
 
 Five cases were found against the recovery plan before it was started. The
-last column gives the state after run ``full8``, the release 1.3 candidate,
-with run ``full7`` as the first routed run of the new tree.
+last column gives the state at release 1.3 (run ``full9``, with the candidate
+run ``full8`` and run ``full7``, the first routed run of the new tree).
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +190,7 @@ with run ``full7`` as the first routed run of the new tree.
        on ``full7``; hold at least +6 ps in both modes at sign-off.
      - Margins unchanged but for the scan links (12.5 ps from their own gap); the
        gap on ``full7`` supports it (in-leaf near p99 2.8 ps). Sign-off hold
-       +9.3 ps in both modes (``full8``).
+       +10.3 ps in ``func`` and +8.3 ps in ``shift`` (``full9``).
    * - 19
      - A scan margin set from the gap alone moves the buffers into the
        routed-block ECO, which repairs every endpoint under 10 ps.
@@ -199,8 +199,8 @@ with run ``full7`` as the first routed run of the new tree.
        leaf. The class is counted on the final database after both ECO
        rounds.
      - Hold classes on the final database of the release run.
-     - Scan-shift class 416 on the final database of ``full8`` (5,548 in
-       release 1.2); the ECO added 10 hold buffers in all.
+     - Scan-shift class 393 on the final database of ``full9`` (5,548 in
+       release 1.2); the ECO added 48 hold buffers in all.
    * - 20
      - SRAM gates on leaves would clock the SRAMs late (an ICGx5 takes about
        63 ps at FF against 39 to 52 ps for a leaf buffer), and the clock
@@ -211,9 +211,9 @@ with run ``full7`` as the first routed run of the new tree.
        on the final database.
      - The clock report at SS and FF in ``make signoff``, seen failing on run
        ``full6`` and on ``tests/cases/clock_window_bad/``.
-     - Met in ``full8``: −31.6 to +16.5 ps at SS, −39.0 to +4.4 ps at FF; SRAM
-       gate clock pins 5.8 to 8.3 ps at TT. The report failed in ``full8`` on
-       an unloaded delay buffer's net, fixed in commit fb720be.
+     - Met in ``full9``: −30.1 to +12.3 ps at SS, −24.4 to −2.0 ps at FF, and
+       the report passes. In ``full8`` it failed on an unloaded delay buffer's
+       net, fixed in commit fb720be.
    * - 21
      - The skew aim was set where earlier trials had already failed, and at
        one corner: hold is decided at FF, where the skew is 101.3 ps on
@@ -222,8 +222,9 @@ with run ``full7`` as the first routed run of the new tree.
        counts as the first attempt at bounded clusters, and repair's effect
        on the tree is measured.
      - Clock report at SS and FF in the release run; run record *Run tree2*.
-     - Open: 89.8 ps at SS and 84.9 ps at FF in ``full8`` (110.7 and 101.3 ps
-       in release 1.2); attempts in *Run tree2*.
+     - Open: 103.7 ps at SS and 95.3 ps at FF in ``full9`` (89.8 and 84.9 ps
+       in ``full8``, 110.7 and 101.3 ps in release 1.2); attempts in *Run
+       tree2*.
    * - 22
      - The mean insertion delay, which the chip balances to, was left free;
        the ``h4t`` settings alone moved it by 21 ps.
@@ -231,5 +232,5 @@ with run ``full7`` as the first routed run of the new tree.
        change is declared as a clock interface change with new timing
        models.
      - The release comparison table in the README and the integration notes.
-     - Met in ``full8``: mean 428.3 ps at SS (+2.5) and 283.4 ps at FF
-       (−1.7); no interface change.
+     - Met in ``full9``: mean 431.8 ps at SS (+6.0) and 285.1 ps at FF
+       (+0.0); no interface change.

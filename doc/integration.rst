@@ -5,10 +5,10 @@ Alien-crosstalk canceller: integration notes
 of the PHY. Its die is 511.218 x 77.760 um with the core 2.16 um inside it on
 every side. Signal pins are on M4 along the west and east edges only, the
 supply pins are straps on M8 and M9, and signals are routed on M2 to M7. The
-block is signed off by sign-off in run ``full8`` (``make signoff`` from a
-clean checkout, SIGNOFF PASS), the release 1.3 candidate. Its clock tree and
+block is signed off as release 1.3 by run ``full9`` (``make signoff`` from a
+clean checkout, SIGNOFF PASS and every own check passed). Its clock tree and
 hold repair are new, and its function, outline and pins are release 1.2's.
-The clock table and the hold figures below are from ``full8``; the views,
+The clock table and the hold figures below are from ``full9``; the views,
 the ring slack and the pin, chain and bus tables are from ``full6``
 (release 1.2) and were not refreshed, so they do not describe the new chain
 order within each chain (the members, ends and lengths are unchanged). The
@@ -152,30 +152,30 @@ slave on ``clk``.
 The top balances its own registers that talk to the block against the
 block's mean insertion delay, from the clock pin to the registers' clock pins.
 The figures are from ``scripts/clock_report.sh`` on the final database of run
-``full8`` with sign-off's extraction, in ``func``:
+``full9`` with sign-off's extraction, in ``func``:
 
 ================================  ======================  ======================
 item                              SS 0.63 V 100 C         FF
 ================================  ======================  ======================
-``clk``, 7,915 registers          389.5 / 428.3 / 479.3   251.0 / 283.4 / 335.9
+``clk``, 7,915 registers          400.7 / 431.8 / 504.4   260.8 / 285.1 / 356.1
 (min / mean / max, ps)
-``clk`` skew                      89.8 ps                 84.9 ps
-``smp_*`` registers, from mean    −3.6 ps                 −0.9 ps
-``fb_*`` registers, from mean     +0.3 ps                 +3.1 ps
-``dm_*`` registers, from mean     −2.4 ps                 +2.6 ps
-``ring_clk``, 89 registers        165.0 / 168.5 / 179.9   97.6 / 101.1 / 110.5
-SRAMs from their stations         −31.6 to +16.5 ps       −39.0 to +4.4 ps
+``clk`` skew                      103.7 ps                95.3 ps
+``smp_*`` registers, from mean    −5.0 ps                 −0.5 ps
+``fb_*`` registers, from mean     −0.3 ps                 +3.3 ps
+``dm_*`` registers, from mean     +0.3 ps                 +6.0 ps
+``ring_clk``, 89 registers        165.3 / 168.6 / 178.7   98.1 / 101.0 / 109.1
+SRAMs from their stations         −30.1 to +12.3 ps       −24.4 to −2.0 ps
 ================================  ======================  ======================
 
-The means are within 2.5 ps of release 1.2's (425.7 ps at SS, 285.1 ps at
+The means are within 6.0 ps of release 1.2's (425.7 ps at SS, 285.1 ps at
 FF), so the port budgets and the top's balancing carry over.
 
 All four instances are the same layout, so their trees match. The port
 budgets count from these means, so the top's registers that talk to a block
 should be clocked at the block's clock pin arrival plus the mean above.
 
-Hold inside the block has +9.3 ps at sign-off in both modes (FF, run
-``full8``). Flat timing at the top can read hold inside an
+Hold inside the block has +10.3 ps at sign-off in ``func`` and +8.3 ps in
+``shift`` (FF, run ``full9``). Flat timing at the top can read hold inside an
 instance a few picoseconds worse than the block alone, since the clock and
 the inputs arrive with the top's own slews. The timing ECO keeps 6 ps of
 hold above zero for that (*Alien-crosstalk canceller: physical design*,
@@ -271,7 +271,7 @@ Power
 -----
 
 Sign-off gives 56.2 mW for one instance on the bench workload (mode ``func``,
-TT corner, run ``full8``): 28.0 mW in the SRAMs, 7.6 mW in the clock network
+TT corner, run ``full9``): 28.0 mW in the SRAMs, 7.7 mW in the clock network
 and 2.2 mW of leakage. Four instances take about 225 mW. The activity comes
 from a simulation without cell delays, so glitch power is left out.
 

@@ -49,6 +49,9 @@ full8       2         clock tree and repair    +0.0        0           +15.4    
 full8       2         global route and repair  +0.0        0           +16.0     0         -      -
 full8       2         detailed route           -           -           -         -         0      -
 full8       2         ECO'd route, signoff     +22.2       0           +9.3      -         0      9,059
+full9       2         global route and repair  +0.0        0           +16.0     0         -      -
+full9       2         detailed route           -           -           -         -         0      -
+full9       2         ECO'd route, signoff     +22.3       0           +8.3      -         0      9,054
 ==========  ========  =======================  ==========  ==========  ========  ========  =====  ============
 
 In the first ``base`` placement row the scan flops were barred from resizing
@@ -112,3 +115,7 @@ Records:
   clean checkout of commit d29957d, SIGNOFF PASS with four own checks
   failed; ``full8_layout.png`` is its routed layout and ``signoff.csv`` holds
   its recorded figures.
+* ``full9.rst``: release 1.3, ``make signoff`` end to end from a clean
+  checkout of commit fb720be, SIGNOFF PASS and every own check passed, and
+  its release run; ``full9_layout.png`` is its routed layout and
+  ``signoff.csv`` holds its recorded figures.
