@@ -77,3 +77,10 @@ What was met and what was not
   buffers saved 0.58 mW and the clock network took 0.38 mW of it back, with
   the registers 0.15 mW and the other logic 0.08 mW.
 * The hold gap was not measured again on this run.
+
+Release run
+-----------
+
+``signoff run signoff/axc.toml --release -j 6`` on this build: **SIGNOFF
+PASS**, 29 passed, ``record`` 23 of 23 (not applicable: ``frozen``,
+``antenna``, ``rebuilt``, ``levels``, ``faults``).

@@ -189,7 +189,9 @@ Release 1.3 is commit fb720be, built by run `full9` with `make signoff` from
 a clean checkout with an empty build folder, end to end (SIGNOFF PASS, own
 checks 15 passed; the checkout was brought to 324bfba during the run, which
 changes only the gate slew's bad case among the files that the run reads).
-`signoff run signoff/axc.toml --release` on that build was still running when this was written. The
+`signoff run signoff/axc.toml --release` on that build gave **SIGNOFF PASS**
+(29 passed, `record` 23 of 23; not applicable: `frozen`, `antenna`,
+`rebuilt`, `levels`, `faults`), so **release 1.3 is signed off**. The
 earlier candidate, run `full8` (commit d29957d), gave SIGNOFF PASS and SIGNOFF
 PASS with `--release` (29 passed), but four own checks failed (an unloaded
 delay buffer's net in the clock report, the engine's gate at 64.9 ps, and the
