@@ -8,11 +8,10 @@ supply pins are straps on M8 and M9, and signals are routed on M2 to M7. The
 block is signed off as release 1.3 by run ``full9`` (``make signoff`` from a
 clean checkout, SIGNOFF PASS and every own check passed). Its clock tree and
 hold repair are new, and its function, outline and pins are release 1.2's.
-The clock table and the hold figures below are from ``full9``; the views,
-the ring slack and the pin, chain and bus tables are from ``full6``
-(release 1.2) and were not refreshed, so they do not describe the new chain
-order within each chain (the members, ends and lengths are unchanged). The
-commands under `Refreshing the figures`_ bring them to a later run.
+The views, the clock table, the hold figures, the ring slack and the pin,
+chain and bus tables below are from ``full9``, read from that run's build by
+the commands under `Refreshing the figures`_. The supply figures are from
+earlier runs, as named there.
 
 Every figure below names the run it comes from. Unless stated otherwise the
 timing figures use sign-off's extraction of the routed database.
@@ -55,24 +54,24 @@ pins of no capacitance, which the netlist does not have.
 missing or unreadable one: the netlist with its SPEF, mode constraints and
 timing model in OpenSTA for both modes at both corners, and the LEF and GDS in
 KLayout against the netlist's ports. On views written by ``flow/views.tcl``
-from the final database of run ``full6`` it printed (trimmed)::
+from the final database of run ``full9`` it printed (trimmed)::
 
-    views check: func slow: clocks clk ring_clk, worst setup slack 19.1 ps, worst hold slack 22.4 ps
-    views check: shift slow: clocks clk, worst setup slack 616.7 ps, worst hold slack 17.9 ps
-    views check: func fast: clocks clk ring_clk, worst setup slack 193.3 ps, worst hold slack 9.3 ps
-    views check: shift fast: clocks clk, worst setup slack 853.1 ps, worst hold slack 9.3 ps
+    views check: func slow: clocks clk ring_clk, worst setup slack 22.3 ps, worst hold slack 25.6 ps
+    views check: shift slow: clocks clk, worst setup slack 637.1 ps, worst hold slack 19.6 ps
+    views check: func fast: clocks clk ring_clk, worst setup slack 203.8 ps, worst hold slack 10.3 ps
+    views check: shift fast: clocks clk, worst setup slack 852.3 ps, worst hold slack 8.3 ps
     views check: func slow: 300 unannotated drivers (300 without a load), 0 partially annotated
     views check: func slow: timing model axc_slow with 271 pins, the netlist's ports and VDD, VSS
     views check: LEF macro axc 511.218 x 77.760 um, 269 signal pins on M4, as the netlist's ports
     views check: LEF supply M8: 8 horizontal straps of VDD and VSS, width [1.6] um, start-to-start [2.0, 19.6] um
     views check: LEF supply M9: 48 vertical straps of VDD and VSS, width [1.6] um, start-to-start [2.0, 19.6] um
-    views check: GDS top cell axc 511.218 x 77.760 um, 185 cells, a label for every port
+    views check: GDS top cell axc 511.218 x 77.760 um, 183 cells, a label for every port
     views check: PASS
 
-Sign-off's figures for that run are setup +19.7 ps at SS and hold +9.3 ps at
-FF in ``func``, and hold +9.1 ps at FF in ``shift``; the views' SPEF is the
-flow's extraction, not sign-off's, and the differences (up to 0.6 ps) were
-not traced path by path. The unannotated drivers are the clock tree's
+Sign-off's figures for that run are setup +22.3 ps at SS and hold +10.3 ps
+at FF in ``func``, and hold +8.3 ps at FF in ``shift``, the same as the
+views give, although the views' SPEF is the flow's extraction and not
+sign-off's. The unannotated drivers are the clock tree's
 dummy loads, which drive no net. The check was seen to fail on copies of the
 views without ``axc_fast.spef``, with ``axc_slow.spef`` cut off halfway and
 with the LEF cut off inside a pin (``tests/cases/views_bad/run.sh``).
@@ -108,7 +107,7 @@ and 3 north of it.
 ``scripts/pin_order.sh DATABASE TABLE RUN`` reads every pin from a database,
 writes the tables below and fails when a pin's layer or place differs from
 the flow's pin plan (``flow/pins.tcl``) or when an edge's order differs from
-the plan's. It passed on the final database of run ``full6``, and was seen to
+the plan's. It passed on the final database of run ``full9``, and was seen to
 fail on a copy with ``smp_data[5]`` moved north by one track
 (``tests/cases/pins_bad/run.sh``). Offsets are those of the pin's centre from
 the die's south-west corner. Position counts the pins of the edge from the
@@ -227,8 +226,8 @@ fourth                 3            0
 enters at the north end of the west edge, so each hop between abutting
 instances crosses the length of the strip at the top, about 590 um. The
 constraints leave 1600 ps outside the block on each side of a hop for it. Inside the
-block the output leg met its 4 ns cycle with +1,884.0 ps of setup slack in run
-``full6`` (*Alien-crosstalk canceller: bus plan*).
+block the output leg met its 4 ns cycle with +1,809.2 ps of setup slack in run
+``full9`` (*Alien-crosstalk canceller: bus plan*).
 
 Test
 ----
@@ -245,7 +244,7 @@ chains' members, ends and lengths stay those of the first stitch. Chain 7
 also holds the ring slave's flops, with a lockup latch where it enters and
 leaves them. The scan flops (SDFH) have only an inverting output, so a chain
 with an odd number of flops returns its input inverted (chains 2 to 7 in run
-``full6``). The order of every chain, with its polarity, is in
+``full9``). The order of every chain, with its polarity, is in
 ``scan_chains.txt`` in the flow's results folder. The table of chains under
 `Pins`_ is traced from the database by ``scripts/pin_order.sh``.
 

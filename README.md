@@ -261,10 +261,6 @@ to `full6`, `full8` and `full9`.
   and `full9` routed without needing it.
 - The hold gap was measured on `full6` and on `full7`, the first routed run
   of the new tree, and not on `full8` or `full9`.
-- The integration notes' views, ring slack and pin, chain and bus tables are
-  still release 1.2's (run `full6`); the chain order within each chain
-  changed in release 1.3 (members, ends and lengths did not), and the order
-  is in `scan_chains.txt` of the build.
 - The ECO stage keeps 6 ps of hold above sign-off's bar for the chip's flat
   timing (+8.3 ps in run `full9`). The 6 ps are not derived from a
   measurement, since no chip top exists here, so the top's flat timing run
