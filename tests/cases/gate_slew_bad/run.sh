@@ -7,7 +7,15 @@ spef=$build/signoff/axc/parasitics/TT.spef
 [[ -f $database && -f $spef ]] || { echo "gate_slew_bad: FAIL no final database or TT.spef in ${1:-} (usage: run.sh BUILD)"; exit 1; }
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
-pin=solver.clock_gate.gate/CLK
+
+# GATE ON THE LONGEST NET
+# The gate is found by query, since the tree decides which gate hangs on the longest wire.
+bash scripts/gate_clock_slew.sh "$database" "$spef" > "$work/good.log" 2>&1 \
+    || { tail -5 "$work/good.log"; echo "gate_slew_bad: FAIL the check failed on the good copy"; exit 1; }
+longest=$(python3 tests/cases/gate_slew_bad/longest_net.py "$work/good.log" "$spef") \
+    || { echo "$longest"; echo "gate_slew_bad: FAIL no gate found"; exit 1; }
+pin=${longest%% *}
+echo "gate_slew_bad: longest clock gate net: $longest pF"
 pattern=${pin//[/\\[}
 pattern=${pattern//]/\\]}
 pattern=${pattern//./\\.}

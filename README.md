@@ -158,7 +158,7 @@ Own checks (each seen to fail on a bad input):
 | stage B and the older-tap sum read the trees' carry-save words only through their sum, so the trees' proof covers the loop (one cycle of the pair with every register cut, ABC `cec`, at 2 to 5 older taps) | `tests/equiv/stage_b.sh` | `tests/cases/stage_b_wrong/` |
 | solver abort one cycle apart on each side of the ratio bound (unit bench) | `tests/unit/solver/run_bench.py --hand-made` | the ratio-bound mutant, seen once |
 | capture readback among walk reads in flight (unit bench) | `tests/unit/capture/run.sh` | the readback-flag mutant, seen once |
-| slew at every clock gate's clock pin at most 60 ps at TT, on the final database with sign-off's extraction (sign-off judges only register and SRAM clock pins); fails too when a gate's clock net has no parasitics or a slew cannot be read | `scripts/gate_clock_slew.sh` (`flow/gate_clock_slew.tcl`) | `tests/cases/gate_slew_bad/run.sh` (a gate's clock net slowed, and left out); run `full6` (13 gates over 60 ps) |
+| slew at every clock gate's clock pin at most 60 ps at TT, on the final database with sign-off's extraction (sign-off judges only register and SRAM clock pins); fails too when a gate's clock net has no parasitics or a slew cannot be read | `scripts/gate_clock_slew.sh` (`flow/gate_clock_slew.tcl`) | `tests/cases/gate_slew_bad/run.sh` (the net of the gate whose clock net carries the most capacitance, found by query, slowed and left out); run `full6` (13 gates over 60 ps) |
 | bench workload power by group (clock network, registers, hold buffers, SRAMs, other logic) from sign-off's per-instance table; fails on an unparsed line, an instance in one input only or a total off sign-off's | `scripts/power_groups.sh` (`flow/power_groups.tcl`) | `tests/cases/power_groups_bad/` |
 | hold gap per endpoint and class between the flow's estimate after global route and sign-off's extraction at FF (a report, not in `make signoff`) | `scripts/hold_gap.sh` (`flow/hold_gap.tcl`) | `tests/cases/hold_gap_bad/run.sh` (four bad inputs) |
 
