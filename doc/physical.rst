@@ -309,7 +309,7 @@ read +0.5 ps at sign-off. Both gaps arose between branches of the tree, and
 the new tree has about 14 % less insertion, so they are expected to shrink.
 
 The scan links (QN to SI) repair to a margin of their own,
-``AXC_SCAN_HOLD_MARGIN`` = 12.5 ps. On run ``full6`` the gap between the
+``AXC_SCAN_HOLD_MARGIN`` = 13 ps. On run ``full6`` the gap between the
 flow's hold estimate after global route and sign-off's extraction at FF in
 ``shift`` was small for links inside one leaf and wider for links between
 leaves, whose two clock pins sit on different branches (run record *Run full6
@@ -327,7 +327,10 @@ between leaves, estimate under 26 ps       2,421  -         6.8 ps    11.3 ps
 The largest gaps sit on long links whose estimate lies far above any margin,
 so the margin is set from the links that it decides, those whose estimate is
 under 26 ps: the 99th percentile of their in-leaf gap (2.4 ps) plus the
-10 ps to which the ECO repairs hold, rounded up. Inside a leaf an unbuffered
+10 ps to which the ECO repairs hold, rounded up to the next half
+picosecond, which gave 12.5 ps for release 1.3. Measured again on run
+``full9`` (run record *Run full9 hold gap*), the same percentile is 2.7 ps,
+so the margin is 13 ps from release 1.4 on. Inside a leaf an unbuffered
 link read a median of 14.7 ps at sign-off, so the 16 ps margin had buffered
 nearly every one that it decided. A link whose gap exceeds 2.5 ps can reach
 sign-off between 6 and 10 ps, where the ECO repairs it, so the class is

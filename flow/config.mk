@@ -77,7 +77,7 @@ export AXC_SYNC_FIRST ?= *.first_stage*
 # Margins from the gap between the flow's last slack and sign-off's on run full1; see doc/physical.rst.
 export HOLD_SLACK_MARGIN = 16
 # The QN-to-SI links' own margin: the 99th percentile of their gap inside one leaf plus the ECO's 10 ps.
-export AXC_SCAN_HOLD_MARGIN = 12.5
+export AXC_SCAN_HOLD_MARGIN = 13
 export SETUP_SLACK_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(AXC_ROOT)/flow/cts_pre.tcl

@@ -119,3 +119,7 @@ Records:
   checkout of commit fb720be, SIGNOFF PASS and every own check passed, and
   its release run; ``full9_layout.png`` is its routed layout and
   ``signoff.csv`` holds its recorded figures.
+* ``full9_gap.rst``: the hold gap measured again on ``full9``, which set the
+  scan links' margin to 13 ps.
+* ``full9_port_skew.rst``: sign-off's port skew items of ``full6``,
+  ``full8`` and ``full9``, by mode.

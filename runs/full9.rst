@@ -44,7 +44,7 @@ power, bench workload                   56.190 mW                 56.176 mW     
 setup, SS                               +19.7 ps                  +22.2 ps                +22.3 ps
 hold, FF, ``func`` / ``shift``          +9.3 / +9.1 ps            +9.3 / +9.3 ps          +10.3 / +8.3 ps
 clock-pin slew at TT (sign-off)         56.0 ps                   49.3 ps                 45.8 ps
-port skew (sign-off)                    31.2 ps                   49.4 ps                 69.1 ps
+port skew (sign-off figure)             70.6 ps                   49.4 ps                 69.1 ps
 wire length                             473,282 um                484,230 um              484,032 um
 static IR drop                          1.30 %                    1.30 %                  1.30 %
 ======================================  ========================  ======================  ======================

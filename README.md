@@ -252,15 +252,17 @@ to `full6`, `full8` and `full9`.
   buffers of the balance, 16 SRAM gate buffers and the delay buffers ahead of
   them) took 0.38 mW back, the registers 0.15 mW and the other logic
   0.08 mW.
-- Port skew at sign-off rose from 31.2 ps (`full6`) to 69.1 ps (`full9`),
-  within sign-off's limit; its cause was not traced.
+- Port skew: the recorded figure (69.1 ps in `full9`) is sign-off's `shift`
+  item, in which every scan flop is a port register, so it is the tree's
+  latest register against the mean (70.6 ps in `full6`); the `func` item
+  stayed near 30 ps (*Port skew at sign-off*). It falls only with the skew.
 - The ECO's routing stopped on a pin without access (DRT-1231) in run
   `full7`; it now reroutes every signal wire but the clock trunks' once. That
   path converged as far as its second iteration on `full7`'s database (3,308
   markers, as the first route), where the trial was stopped; runs `full8`
   and `full9` routed without needing it.
-- The hold gap was measured on `full6` and on `full7`, the first routed run
-  of the new tree, and not on `full8` or `full9`.
+- The hold gap was measured on `full6`, `full7` and `full9` (*Run full9 hold
+  gap*); on `full9` it set the scan links' margin to 13 ps for release 1.4.
 - The ECO stage keeps 6 ps of hold above sign-off's bar for the chip's flat
   timing (+8.3 ps in run `full9`). The 6 ps are not derived from a
   measurement, since no chip top exists here, so the top's flat timing run
