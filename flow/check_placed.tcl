@@ -4,9 +4,40 @@ set dbu [$block getDbUnitsPerMicron]
 
 # TIMING SETUP
 
-if {![check_setup -verbose]} {
-  lappend failures "check_setup reports unconstrained or unclocked timing"
+if {![check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -unconstrained_endpoints \
+      -loops -generated_clocks]} {
+  lappend failures "check_setup reports unconstrained timing"
 }
+
+# A spare flop is clocked from its own module's tie until an ECO uses it, so check_setup lists it as
+# unclocked. Exactly those pins are taken out of the list, and any other unclocked register fails.
+source $::env(AXC_ROOT)/flow/spare_module.tcl
+close [file tempfile unclocked_file]
+check_setup -verbose -no_clock > $unclocked_file
+set channel [open $unclocked_file]
+set lines [split [string trim [read $channel]] "\n"]
+close $channel
+file delete $unclocked_file
+set listed 0
+if {[llength $lines]} {
+  if {![regexp {^Warning: There (?:are|is) (\d+) unclocked register/latch pins?\.$} [lindex $lines 0] -> listed]} {
+    lappend failures "check_setup -no_clock: [lindex $lines 0]"
+  }
+  set lines [lrange $lines 1 end]
+}
+if {[llength $lines] != $listed} {
+  lappend failures "check_setup -no_clock gives $listed unclocked pins but lists [llength $lines]"
+}
+set spare_flops 0
+foreach line $lines {
+  set pin [string trim $line]
+  if {[regexp {^(.*)/CLK$} $pin -> name] && [spare_tied_clock $block $name]} {
+    incr spare_flops
+  } else {
+    lappend failures "unclocked register pin $pin"
+  }
+}
+puts "placement check: $spare_flops spare flops clocked from their own tie"
 
 # SDC PATTERNS
 

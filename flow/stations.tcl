@@ -71,3 +71,5 @@ foreach pair [lsort -integer [dict keys $stations]] {
     [llength [dict get $stations $pair]] [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] \
     [expr {double($y) / $dbu}] [expr {double($top) / $dbu}]]
 }
+
+source $::env(AXC_ROOT)/flow/spares.tcl
