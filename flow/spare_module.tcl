@@ -2,8 +2,8 @@
 
 # Cells of one module from west to east, by the name that follows spare_<index>_. The tie drives
 # every input of its own module, and every output is left open.
-set spare_tie {tielo TIELOx1_ASAP7_75t_L}
-set spare_mix {
+set ::spare_tie {tielo TIELOx1_ASAP7_75t_L}
+set ::spare_mix {
   nand2 NAND2x1_ASAP7_75t_L
   nor2 NOR2x1_ASAP7_75t_L
   aoi21 AOI21x1_ASAP7_75t_L
@@ -16,8 +16,8 @@ set spare_mix {
   flop_0 DFFHQNx1_ASAP7_75t_L
   flop_1 DFFHQNx1_ASAP7_75t_L
 }
-set spare_reach 25.0     ;# um, from any row to a module
-set spare_grid_reach 12.5 ;# um, that the grid is built for
+set ::spare_reach 25.0     ;# um, from any row to a module
+set ::spare_grid_reach 12.5 ;# um, that the grid is built for
 
 proc spare_masters {} {
   set masters {}

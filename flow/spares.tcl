@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
 
 # Each area gets the smallest grid of nx by ny cells whose half diagonal is within the grid reach, and
 # a module goes to the legal spot nearest each cell centre.
-set reach [expr {$spare_grid_reach * $dbu}]
+set reach [expr {$::spare_grid_reach * $dbu}]
 set width [spare_width]
 set index 0
 foreach extent [lsort -integer -index 0 [dict keys $areas]] {
