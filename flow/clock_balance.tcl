@@ -7,6 +7,7 @@
 # it brings it closest to the mean. An early leaf with no later net in reach gets a delay buffer in
 # front. Sourced from flow/cts_post.tcl with propagated clocks and placement parasitics.
 set ::balance_block [ord::get_db_block]
+source $::env(AXC_ROOT)/flow/spare_module.tcl
 set balance_window $::env(AXC_CLOCK_WINDOW)
 set balance_reach [expr {$::env(AXC_CLOCK_REACH) * [$::balance_block getDbUnitsPerMicron]}]
 set balance_delay_cell $::env(AXC_CLOCK_DELAY_CELL)
@@ -91,7 +92,12 @@ proc register_spread {} {
   foreach pin [sta::all_registers -clock_pins] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {![is_register $inst]} continue
-    if {[get_name [lindex [get_property $pin clocks] 0]] ne "clk"} continue
+    set clocks [get_property $pin clocks]
+    if {![llength $clocks]} {
+      if {[spare_tied_clock $::balance_block [$inst getName]]} continue
+      error "clock balance: [get_full_name $pin] has no clock"
+    }
+    if {[get_name [lindex $clocks 0]] ne "clk"} continue
     set value [get_property $pin arrival_max_rise]
     set sum [expr {$sum + $value}]
     incr count
