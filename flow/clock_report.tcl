@@ -116,10 +116,17 @@ set clock_of {}
 set arrivals {clk {} ring_clk {}}
 set sram_pins {}
 set unclocked 0
+set spare_flops 0
+source $::env(AXC_ROOT)/flow/spare_module.tcl
 foreach pin [sta::all_registers -clock_pins] {
   set clocks [get_property $pin clocks]
   set value [arrival $pin]
   if {![llength $clocks] || $value eq ""} {
+    # A spare flop waits on its own module's tie until an ECO clocks it.
+    if {[spare_tied_clock $block [get_full_name [get_cells -of_objects $pin]]]} {
+      incr spare_flops
+      continue
+    }
     incr unclocked
     if {$unclocked <= 5} {
       lappend failures "[get_full_name $pin] has no clock arrival"
@@ -139,6 +146,7 @@ foreach pin [sta::all_registers -clock_pins] {
 if {$unclocked > 5} {
   lappend failures "[expr {$unclocked - 5}] more clock pins without a clock arrival"
 }
+puts "clock report: $spare_flops spare flops on their own tie left out"
 
 set means {}
 foreach name {clk ring_clk} {
