@@ -39,7 +39,8 @@ proc spare_width {} {
   return $width
 }
 
-# Builds module index with its south-west corner at x y (DBU) and returns its instances.
+# Builds module index with its south-west corner at x y (DBU) and returns its instances. The supply
+# pins are connected here, because global_connect passes over dont_touch cells.
 proc spare_module {block index x y orient status} {
   set tie_role [lindex $::spare_tie 0]
   set net [odb::dbNet_create $block "spare_${index}_tie_low"]
@@ -50,7 +51,14 @@ proc spare_module {block index x y orient status} {
     $inst setLocation $x $y
     $inst setPlacementStatus $status
     foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] in {POWER GROUND}} continue
+      set type [$mterm getSigType]
+      if {$type in {POWER GROUND}} {
+        set supply [$block findNet [dict get {POWER VDD GROUND VSS} $type]]
+        if {$supply ne "NULL"} {
+          [$inst findITerm [$mterm getName]] connect $supply
+        }
+        continue
+      }
       if {($role eq $tie_role) == ([$mterm getIoType] eq "OUTPUT")} {
         [$inst findITerm [$mterm getName]] connect $net
       }

@@ -13,13 +13,22 @@ foreach row [$block getRows] {
   dict lappend areas [list [$box xMin] [$box xMax]] [list [$box yMin] [$row getOrient]]
 }
 
-# FIXED CELLS BY ROW
+# FIXED CELLS AND BLOCKAGES BY ROW
 
 set taken {}
 foreach inst [$block getInsts] {
   if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < [$box yMax] && [$box yMin] < [$row_box yMax]} {
+      dict lappend taken [$row_box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
 }
 
 # GRID BY AREA
