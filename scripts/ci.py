@@ -95,10 +95,17 @@ def main():
             "bash", "tests/cases/pins_bad/run.sh", f"{RESULTS}/3_3_place_gp.odb"])
         results["scan shift on a bad input"] = run("scan_shift_bad", [
             "bash", "tests/scan/run_bad.sh", f"{RESULTS}/3_3_place_gp.odb"])
+        results["spare modules"] = run("spare_check", [
+            "bash", "scripts/spare_check.sh", f"{RESULTS}/3_3_place_gp.odb"])
+        results["spare modules on bad copies"] = run("spare_check_bad", [
+            "bash", "tests/cases/spares_bad/run.sh", f"{RESULTS}/3_3_place_gp.odb"])
+        results["placement check on an unclocked register"] = run("unclocked_placed_bad", [
+            "bash", "tests/cases/unclocked_bad/placed.sh", f"{RESULTS}/3_3_place_gp.odb"])
     else:
         for name in ("signoff early", "floorplan check", "SLVT share of the synthesized netlist",
                      "clock report on a database without a tree", "scan shift", "scan shift on a bad input",
-                     "pin order against the pin plan", "pin order on a moved pin"):
+                     "pin order against the pin plan", "pin order on a moved pin", "spare modules",
+                     "spare modules on bad copies", "placement check on an unclocked register"):
             results[name] = False
 
     side.join()

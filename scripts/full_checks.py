@@ -41,6 +41,8 @@ def main():
             "bash", "scripts/clock_report.sh", f"{FINAL}/6_final.odb", f"{PARASITICS}/{spef}", corner])
     results["clock report on bad copies"] = run("full_clock_window_bad", [
         "bash", "tests/cases/clock_window_bad/run.sh", "build"])
+    results["clock report on an unclocked register"] = run("full_unclocked_bad", [
+        "bash", "tests/cases/unclocked_bad/tree.sh", "build"])
     results["slew at the clock gates, typical corner"] = run("full_gate_clock_slew", [
         "bash", "scripts/gate_clock_slew.sh", f"{FINAL}/6_final.odb", f"{PARASITICS}/TT.spef"])
     results["clock gate slew on bad copies"] = run("full_gate_slew_bad", [
@@ -51,6 +53,8 @@ def main():
         "build/signoff/axc/report.json"])
     results["scan shift on the final netlist"] = run("full_scan_shift", [
         "bash", "tests/scan/run.sh", f"{FINAL}/6_final.odb"])
+    results["spare modules on the final database"] = run("full_spare_check", [
+        "bash", "scripts/spare_check.sh", f"{FINAL}/6_final.odb"])
     results["hold buffers by path class"] = run("full_hold_classes", [
         "bash", "scripts/hold_classes.sh", f"{FINAL}/6_final.odb"])
     results["pin order against the pin plan"] = run("full_pin_order", [
