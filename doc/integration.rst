@@ -252,6 +252,75 @@ The ``shift`` constraints hold ``test_mode`` high and leave ``scan_en`` free,
 so they time the shift paths, the scan enable itself and the capture paths,
 all at 5 ns. Capture at a faster clock is not constrained.
 
+Spare cells
+-----------
+
+The block holds 91 spare modules for metal-only ECOs, placed before global
+placement and locked, so every row lies within 25 um of one (the grid is
+built for 12.5 um). Each module holds 14 cells in one row, 5.562 um wide and
+1.502 um² in all, 136.7 um² over the block. Its pitch is about 19.5 um
+east-west in the band above the macros and in the west zone, two rows of
+modules deep in the band. Each pair channel holds two modules, one in each
+half of its height, below the station flops. The derivation is in
+*Alien-crosstalk canceller: physical design*, section *Spare cells*.
+
+=====================  ========================  ===================
+instance               master                    use
+=====================  ========================  ===================
+``spare_N_tielo``      TIELOx1_ASAP7_75t_L       ties every input
+``spare_N_nand2``      NAND2x1_ASAP7_75t_L
+``spare_N_nor2``       NOR2x1_ASAP7_75t_L
+``spare_N_aoi21``      AOI21x1_ASAP7_75t_L
+``spare_N_oai21``      OAI21x1_ASAP7_75t_L
+``spare_N_xor2``       XOR2x1_ASAP7_75t_L
+``spare_N_inv``        INVx1_ASAP7_75t_L
+``spare_N_buf``        BUFx2_ASAP7_75t_L
+``spare_N_mux_ao22``   AO22x1_ASAP7_75t_L        mux with ``mux_inv``
+``spare_N_mux_inv``    INVx1_ASAP7_75t_L         inverts the select
+``spare_N_flop_0``     DFFHQNx1_ASAP7_75t_L      not in a chain
+``spare_N_flop_1``     DFFHQNx1_ASAP7_75t_L      not in a chain
+=====================  ========================  ===================
+
+N runs from 0 to 90. The tie net of module N is ``spare_N_tie_low``, and it
+drives every input of the module, the flops' ``CLK`` and ``D`` included. All
+outputs are open. The modules are numbered by area (the west zone first, then
+the band above the macros, the pair channels from west to east and the east
+zone) and within an area by row of the grid, then from west to east. The
+nearest modules to a point are found in the database, for example:
+
+::
+
+   foreach inst [[ord::get_db_block] getInsts] {
+     if {[string match spare_*_tielo [$inst getName]]} {
+       puts "[$inst getName] [$inst getLocation]"
+     }
+   }
+
+The cells are LOCKED, and the gates, the tie and the tie net are
+``dont_touch``. An ECO that uses a cell must clear ``dont_touch`` on it and on
+its module's tie net before it disconnects a pin from the tie (odb refuses the
+edit otherwise), and a used flop needs a clock from the tree and its data. The
+flops are plain DFFHQNx1 and join no scan chain, so a register built from
+them is not scanned. ``scripts/spare_check.sh DATABASE`` checks the modules:
+each module with its full mix, every input on the tie of its own module, no
+output connected, no scan flop, and every row within 25 um of a module. On
+the placed database (global placement on run ``full9``'s floorplan) it prints:
+
+::
+
+   spare check: TIELOx1_ASAP7_75t_L      91
+   spare check: NAND2x1_ASAP7_75t_L      91
+   spare check: NOR2x1_ASAP7_75t_L       91
+   spare check: AOI21x1_ASAP7_75t_L      91
+   spare check: OAI21x1_ASAP7_75t_L      91
+   spare check: XOR2x1_ASAP7_75t_L       91
+   spare check: INVx1_ASAP7_75t_L       182
+   spare check: BUFx2_ASAP7_75t_L        91
+   spare check: AO22x1_ASAP7_75t_L       91
+   spare check: DFFHQNx1_ASAP7_75t_L    182
+   spare check: 91 modules, 1739 rows within 25.0 um of a module
+   spare check: PASS
+
 Supplies
 --------
 

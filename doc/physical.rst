@@ -156,6 +156,90 @@ fences, and detailed placement did not finish in 8 minutes.
 flow/station_report.tcl``) prints, for each pair, how many of its station
 flops stand between its macros and their median position.
 
+Spare cells
+-----------
+
+Spare cells let a metal-only ECO rebuild a few gates and one or two
+registers in the metal and via layers, with the cells and their places
+unchanged. They come in modules of a fixed mix, which ``flow/spares.tcl``
+places before global placement. It is sourced at the end of
+``flow/stations.tcl``, after the scan swap and the station packing, so the
+spare flops stay DFFHQNx1 and join no chain, and the placer builds the block
+around them.
+
+A module stands in one row, its cells abutted from west to east in the
+order below. All are LVT, like the flops and most of the logic. The library
+has no mux, so an AO22x1 with an INVx1 on the select stands in for one.
+
+===================  ========================  =====  ==========
+cell                 master                    count  width (um)
+===================  ========================  =====  ==========
+``tielo``            TIELOx1_ASAP7_75t_L       1      0.162
+``nand2``            NAND2x1_ASAP7_75t_L       1      0.324
+``nor2``             NOR2x1_ASAP7_75t_L        1      0.324
+``aoi21``            AOI21x1_ASAP7_75t_L       1      0.432
+``oai21``            OAI21x1_ASAP7_75t_L       1      0.432
+``xor2``             XOR2x1_ASAP7_75t_L        1      0.648
+``inv``              INVx1_ASAP7_75t_L         1      0.162
+``buf``              BUFx2_ASAP7_75t_L         1      0.270
+``mux_ao22``         AO22x1_ASAP7_75t_L        1      0.486
+``mux_inv``          INVx1_ASAP7_75t_L         1      0.162
+``flop_0, flop_1``   DFFHQNx1_ASAP7_75t_L      2      2 x 1.080
+module                                         14     5.562
+===================  ========================  =====  ==========
+
+The tie drives every input of its own module, the flops' clock and data
+included, and every other output is left open. A module therefore takes
+1.502 um² and adds no clock load until an ECO uses its flops. None of the
+masters matches ``DONT_USE_CELLS``, which in any case does not apply to
+cells created in the database.
+
+The budget is 1.5 % of release 1.3's cell area of 9,053.6 um², or 135.8 um².
+Every row must lie within 25 um of a module's centre. A grid of cells of
+width w and height h covers its area when half the cell diagonal,
+sqrt((w/2)² + (h/2)²), is within the reach. A plain square grid at the
+reach's pitch (35 um) lands in only three of the eight pair channels, whose
+bottom rows are 37 to 44 um from any other row. So the rows are taken as
+areas of equal extent (the band above the macros, the zones west and east of
+the macro row and each pair channel), and each area gets the smallest grid
+of nx by ny cells that covers it. A module goes to the legal spot nearest
+each cell centre.
+
+=====================  ================  ===============  ===============
+area                   size (um)         grid at 25 um    grid at 12.5 um
+=====================  ================  ===============  ===============
+band above the macros  506.898 x 29.430  13 x 1           26 x 2
+west zone              97.956 x 44.010   5 x 1            5 x 3
+east zone              41.364 x 44.010   2 x 1            4 x 2
+each pair channel      7.938 x 44.010    1 x 1            1 x 2
+modules                                  28               91
+=====================  ================  ===============  ===============
+
+The 25 um reach alone needs 28 modules, 42 um². We spend the rest of the
+budget in two ways. Each module has a second flop, so one module serves a
+change of two registers, and the grid is built for half the reach
+(12.5 um), which gives 91 modules and 136.7 um² (0.37 % of the core, the
+core being frozen). The pitch is then about 19.5 um east-west in the band
+and the west zone and 10.3 um in the east zone, and each channel holds two
+modules, one in each half of its height. The rule that the spare check
+applies is the 25 um reach, so the extra modules are margin.
+
+The modules are LOCKED, so that global and detailed placement leave them and
+``flow/global_place_post.tcl``, which frees the FIRM station flops, passes
+them by. The gates and the tie of each module and its tie net are
+``dont_touch``, which keeps them out of repair, resizing and buffer removal.
+The flops are not, because the tree builder stops on a ``dont_touch``
+register (ODB-0370). Their clock is a constant, so the tree leaves them
+alone. Because odb enforces ``dont_touch`` on every edit, an ECO must clear
+it on a module's cells and tie net before reconnecting them.
+
+A spare flop has no clock, so every script that lists registers leaves out
+exactly the flops whose clock pin is on the tie of their own module, and
+still fails on any other unclocked register. The placement check takes them
+out of ``check_setup -no_clock``'s list, and the clock report and the tree
+step's balance skip them. The scan stitch, ``scripts/check_floorplan.py`` and
+the scan shift read only scan flops, so they never meet the spares.
+
 Clock tree and repair
 ---------------------
 
@@ -689,6 +773,23 @@ net that fails ``check_power_grid`` or a supply pin that is on no supply net.
 It was seen to stop on ``tests/cases/floorplan_bad/unmatched.sdc`` (given as
 ``AXC_CHECK_SDC`` to a session that loads the placed database and sources the
 check), which names a port and a cell that the design lacks.
+
+Since the spare flops have no clock, the check takes out of
+``check_setup -no_clock``'s list exactly the flops whose clock pin is on the
+tie of their own spare module, and fails on every other pin in it.
+``tests/cases/unclocked_bad/placed.sh`` cuts the clock of one scan flop in a
+copy of the placed database and expects the check to fail on that pin alone.
+``tests/cases/unclocked_bad/tree.sh`` does the same for the clock report on
+the final database with three spare modules added, at SS on sign-off's
+extraction.
+
+``scripts/spare_check.sh`` reads the placed database in CI and the final one
+in ``make signoff``. It fails on a module without its full mix, an input that
+is not on the tie of its own module, a connected output, a spare scan flop
+or a row with no module within 25 um of it, and prints the count of every
+master. ``tests/cases/spares_bad/run.sh`` makes two bad copies of the
+database that it is given, one with a module's XOR2x1 removed and one with
+the modules of pair 3's channel removed, and expects each to fail.
 
 ``scripts/check_floorplan.py`` then holds the placed DEF and the flow's
 settings to the targets above: utilization within 3 points of 53 %, the

@@ -89,18 +89,20 @@ The test command, which CI runs, is
 
 It runs `signoff run signoff/axc.toml --only lock,design,bench,coverage,mutants`,
 the residual report of the reference model, the flow through global placement
-(which fails on an unconstrained endpoint, a constraint that matches nothing,
-an illegal macro or an unconnected supply), `signoff run --early` on the
-placed database, `scripts/check_floorplan.py` on the placed design, the SLVT
-share of the synthesized netlist, the scan shift simulation of all eight
-chains on the placed netlist, the pin order against the pin plan, the
+(which fails on an unconstrained endpoint, a register without a clock other
+than a spare flop, a constraint that matches nothing, an illegal macro or an
+unconnected supply), `signoff run --early` on the placed database,
+`scripts/check_floorplan.py` on the placed design, the SLVT share of the
+synthesized netlist, the scan shift simulation of all eight chains on the
+placed netlist, the pin order against the pin plan, the spare check, the
 four-state Icarus run, the equivalence proof of the compressor trees, and the
 two unit-bench runs on the solver's abort cycle and the capture's readback.
 The floorplan check, the SLVT share, the clock report, the hold classes, the
-pin order, the tree proof, the shift simulation and the four-state run are
-each also run on a bad input, where they must fail (the clock report on the
-placed database, which has no clock tree yet). It closes with a count of
-passed and failed checks.
+pin order, the spare check, the placement check's clock test, the tree
+proof, the shift simulation and the four-state run are each also run on a
+bad input, where they must fail (the clock report on the placed database,
+which has no clock tree yet). It closes with a count of passed and failed
+checks, 24 in all.
 
 The whole design, from a clean checkout to the GDS and sign-off, is
 
@@ -112,7 +114,8 @@ routed database (variant `eco`), the hand-off views (`build/views`), then
 result (`scripts/full_checks.py`): the floorplan and utilization check, the
 SLVT share of the final netlist, the clock report at both corners and the
 clock gates' slew at TT (both on sign-off's extraction, and both also on bad
-copies of it), the bench workload's power by group, the hold classes, the
+copies of it, and the clock report on a copy with an unclocked register),
+the spare check, the bench workload's power by group, the hold classes, the
 pin order, the views' read-back on bad inputs, the scan shift
 simulation of the final netlist, the four-state run and the update run at
 three taps. It closes with a count; `signoff run` counts as passed at SIGNOFF
@@ -160,6 +163,8 @@ Own checks (each seen to fail on a bad input):
 | capture readback among walk reads in flight (unit bench) | `tests/unit/capture/run.sh` | the readback-flag mutant, seen once |
 | slew at every clock gate's clock pin at most 60 ps at TT, on the final database with sign-off's extraction (sign-off judges only register and SRAM clock pins); fails too when a gate's clock net has no parasitics or a slew cannot be read | `scripts/gate_clock_slew.sh` (`flow/gate_clock_slew.tcl`) | `tests/cases/gate_slew_bad/run.sh` (a gate's clock net slowed, and left out); run `full6` (13 gates over 60 ps) |
 | bench workload power by group (clock network, registers, hold buffers, SRAMs, other logic) from sign-off's per-instance table; fails on an unparsed line, an instance in one input only or a total off sign-off's | `scripts/power_groups.sh` (`flow/power_groups.tcl`) | `tests/cases/power_groups_bad/` |
+| spare modules: each with its full mix, every input on its own module's tie, no output connected, no spare scan flop, every row within 25 um of a module; prints the count of each master | `scripts/spare_check.sh` (`flow/spare_check.tcl`) | `tests/cases/spares_bad/run.sh` (a module without its XOR2x1, a pair channel without its modules) |
+| no register without a clock but the spare flops on their own tie, in the placement check and the clock report | `flow/check_placed.tcl`, `scripts/clock_report.sh` | `tests/cases/unclocked_bad/placed.sh` (placed database), `tests/cases/unclocked_bad/tree.sh` (final database with spares; in `make signoff`) |
 | hold gap per endpoint and class between the flow's estimate after global route and sign-off's extraction at FF (a report, not in `make signoff`) | `scripts/hold_gap.sh` (`flow/hold_gap.tcl`) | `tests/cases/hold_gap_bad/run.sh` (four bad inputs) |
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD and
