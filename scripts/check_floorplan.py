@@ -405,6 +405,35 @@ def check_chains(design, settings, west, report):
         report.fail("chains: %d scan flops are on no chain (first %s)" % (len(missing), sorted(missing)[0]))
 
 
+def check_clocks(design, report):
+    """Every register's clock pin is on a net that a tie does not drive. A spare flop waits on the tie
+    of its own module until an ECO uses it, so exactly those are left out."""
+    components = design["components"]
+    pin_net = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            pin_net[(inst, pin)] = net
+    spare_flops = 0
+    unclocked = []
+    for name, (master, _) in sorted(components.items()):
+        if not re.match(r"(SDF|DFF|DLL|DHL)", master):
+            continue
+        net = pin_net.get((name, "CLK"))
+        ties = [inst for inst, _ in design["nets"].get(net, []) if components.get(inst, ("",))[0].startswith("TIE")]
+        if net and not ties:
+            continue
+        module = re.match(r"(spare_\d+)_", name)
+        if module and ties == [module.group(1) + "_tielo"]:
+            spare_flops += 1
+        else:
+            unclocked.append(name)
+    for name in unclocked[:5]:
+        report.fail("clocks: %s has %s" % (name, "its clock on a tie" if pin_net.get((name, "CLK")) else "no clock net"))
+    if len(unclocked) > 5:
+        report.fail("clocks: %d more registers without a clock" % (len(unclocked) - 5))
+    report.info("clocks: %d spare flops on their own tie left out" % spare_flops)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed DEF written by the flow")
@@ -439,6 +468,7 @@ def main():
     else:
         west = {}
     check_layers(design, settings, report)
+    check_clocks(design, report)
     if args.unstitched:
         report.info("chains: not checked, the DEF is from before stitching")
     else:

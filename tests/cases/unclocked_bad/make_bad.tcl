@@ -21,3 +21,6 @@ set name [lindex [lsort $flops] 0]
 [[$block findInst $name] findITerm CLK] disconnect
 puts "unclocked bad: clock of $name cut"
 write_db $::env(UNCLOCKED_BAD)
+if {[info exists ::env(UNCLOCKED_DEF)]} {
+  write_def $::env(UNCLOCKED_DEF)
+}

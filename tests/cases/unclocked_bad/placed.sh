@@ -7,7 +7,7 @@ work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 export AXC_ROOT=$PWD FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
-UNCLOCKED_GOOD=$(realpath "$1") UNCLOCKED_BAD=$work/bad.odb UNCLOCKED_SPARES=0 \
+UNCLOCKED_GOOD=$(realpath "$1") UNCLOCKED_BAD=$work/bad.odb UNCLOCKED_DEF=$work/bad.def UNCLOCKED_SPARES=0 \
     openroad -exit -no_splash -threads 1 tests/cases/unclocked_bad/make_bad.tcl > "$work/make.log" 2>&1
 cut=$(sed -n 's/^unclocked bad: clock of \(.*\) cut$/\1/p' "$work/make.log")
 [[ -n $cut && -f $work/bad.odb ]] || { cat "$work/make.log"; echo "unclocked bad: FAIL no bad copy"; exit 1; }
@@ -30,4 +30,15 @@ grep -q "placement checks: 2 failures" "$work/check.log" \
     || { echo "unclocked bad: FAIL other failures than the cut clock"; exit 1; }
 grep -q "^placement check: [1-9][0-9]* spare flops clocked from their own tie$" "$work/check.log" \
     || { echo "unclocked bad: FAIL no spare flops left out"; exit 1; }
-echo "unclocked bad: PASS (the placement check failed on the cut clock)"
+
+# The floorplan check must fail on the same flop alone.
+if python3 scripts/check_floorplan.py "$work/bad.def" --global-placement > "$work/floorplan.log" 2>&1; then
+    echo "unclocked bad: FAIL the floorplan check passed"
+    exit 1
+fi
+grep 'FAIL\|clocks:' "$work/floorplan.log"
+grep -qxF "FAIL  clocks: $cut has no clock net" "$work/floorplan.log" \
+    || { echo "unclocked bad: FAIL the floorplan check did not fail on the cut clock"; exit 1; }
+[[ $(grep -c FAIL "$work/floorplan.log") -eq 1 ]] \
+    || { echo "unclocked bad: FAIL the floorplan check failed on more than the cut clock"; exit 1; }
+echo "unclocked bad: PASS (the placement and floorplan checks failed on the cut clock)"
