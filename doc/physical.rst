@@ -236,9 +236,10 @@ it on a module's cells and tie net before reconnecting them.
 A spare flop has no clock, so every script that lists registers leaves out
 exactly the flops whose clock pin is on the tie of their own module, and
 still fails on any other unclocked register. The placement check takes them
-out of ``check_setup -no_clock``'s list, and the clock report and the tree
-step's balance skip them. The scan stitch, ``scripts/check_floorplan.py`` and
-the scan shift read only scan flops, so they never meet the spares.
+out of ``check_setup -no_clock``'s list, and ``scripts/check_floorplan.py``,
+the clock report and the tree step's balance skip them. The scan stitch, the
+chain order after the tree and the scan shift read only scan flops, so they
+never meet the spares.
 
 Clock tree and repair
 ---------------------
@@ -777,8 +778,11 @@ check), which names a port and a cell that the design lacks.
 Since the spare flops have no clock, the check takes out of
 ``check_setup -no_clock``'s list exactly the flops whose clock pin is on the
 tie of their own spare module, and fails on every other pin in it.
+``scripts/check_floorplan.py`` does the same on the DEF, where a spare flop's
+clock net is the one that its own module's tie drives.
 ``tests/cases/unclocked_bad/placed.sh`` cuts the clock of one scan flop in a
-copy of the placed database and expects the check to fail on that pin alone.
+copy of the placed database and expects both checks to fail on that flop,
+the placement check also on its data pins, which are then unconstrained.
 ``tests/cases/unclocked_bad/tree.sh`` does the same for the clock report on
 the final database with three spare modules added, at SS on sign-off's
 extraction.
