@@ -233,6 +233,35 @@ register (ODB-0370). Their clock is a constant, so the tree leaves them
 alone. Because odb enforces ``dont_touch`` on every edit, an ECO must clear
 it on a module's cells and tie net before reconnecting them.
 
+Sign-off was run on a copy of run ``full9``'s final database with the 91
+modules added by ``flow/spares.tcl`` (their places overlapping the placed
+cells, and their tie nets unrouted). Its checks of the netlist and the cells
+passed with no entry in ``signoff/axc.toml``:
+
+============  ==============================================================
+check         result with the spares
+============  ==============================================================
+size          passed, 56,633 cells as in run ``full9``, since cells that
+              drive nothing are not counted
+structure     passed, with no constant output, unread input or undriven net
+equiv, rtl    passed, the same 8,019 and 8,333 registers proved as in
+              run ``full9``
+gatesim       passed, 22 of 22 items
+crossings     passed, no register with a clock pin that can switch
+constrained   passed, no register clock pin without a clock
+clocks        passed, 8,020 clock pins in the tree as in run ``full9``
+electrical    passed
+slack         passed, the same worst setup and hold slack
+power         passed, the spares' leakage 1.2 uW of 2.23 mW
+placement     failed on the overlaps of the copy alone
+parasitics    failed on the 91 unrouted tie nets of the copy alone
+============  ==============================================================
+
+On the detailed placement built with the spares (``3_place.odb``), sign-off's
+placement check passed, 4 of 4. Routing, antenna, DRC, LVS, IR drop and the
+record were not run with the spares. The cell area rises by 1.5 %, inside the
+record's 2 %, so the record should be renewed after the next full run.
+
 A spare flop has no clock, so every script that lists registers leaves out
 exactly the flops whose clock pin is on the tie of their own module, and
 still fails on any other unclocked register. The placement check takes them
