@@ -102,7 +102,7 @@ pin order, the spare check, the placement check's clock test, the tree
 proof, the shift simulation and the four-state run are each also run on a
 bad input, where they must fail (the clock report on the placed database,
 which has no clock tree yet). It closes with a count of passed and failed
-checks, 24 in all.
+checks, 25 in all.
 
 The whole design, from a clean checkout to the GDS and sign-off, is
 
