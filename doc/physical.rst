@@ -268,7 +268,8 @@ still fails on any other unclocked register. The placement check takes them
 out of ``check_setup -no_clock``'s list, and ``scripts/check_floorplan.py``,
 the clock report and the tree step's balance skip them. The scan stitch, the
 chain order after the tree and the scan shift read only scan flops, so they
-never meet the spares.
+never meet the spares, and the stitch stops on a scan flop whose clock is
+open or tied (``tests/cases/unclocked_bad/stitch.sh``).
 
 Clock tree and repair
 ---------------------

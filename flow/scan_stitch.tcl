@@ -43,6 +43,15 @@ foreach inst [$block getInsts] {
     dict lappend domains [clock_root [$inst findITerm CLK]] $inst
   }
 }
+# A scan flop whose clock is open or tied cannot shift. The spare flops are plain DFFHQNx1, so they
+# never get here.
+dict for {root insts} $domains {
+  set tie [$block findInst $root]
+  if {$root eq "undriven" || ($tie ne "NULL" && [string match TIE* [[$tie getMaster] getName]])} {
+    error "scan stitch: [llength $insts] scan flops without a clock, first [[lindex $insts 0] getName]"
+  }
+}
+
 set main ""
 dict for {root insts} $domains {
   puts "scan stitch: [llength $insts] flops clocked from $root"

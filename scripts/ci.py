@@ -101,11 +101,14 @@ def main():
             "bash", "tests/cases/spares_bad/run.sh", f"{RESULTS}/3_3_place_gp.odb"])
         results["placement check on an unclocked register"] = run("unclocked_placed_bad", [
             "bash", "tests/cases/unclocked_bad/placed.sh", f"{RESULTS}/3_3_place_gp.odb"])
+        results["scan stitch on an unclocked register"] = run("unclocked_stitch_bad", [
+            "bash", "tests/cases/unclocked_bad/stitch.sh", f"{RESULTS}/3_2_place_iop.odb"])
     else:
         for name in ("signoff early", "floorplan check", "SLVT share of the synthesized netlist",
                      "clock report on a database without a tree", "scan shift", "scan shift on a bad input",
                      "pin order against the pin plan", "pin order on a moved pin", "spare modules",
-                     "spare modules on bad copies", "placement check on an unclocked register"):
+                     "spare modules on bad copies", "placement check on an unclocked register",
+                     "scan stitch on an unclocked register"):
             results[name] = False
 
     side.join()

@@ -102,7 +102,7 @@ pin order, the spare check, the placement check's clock test, the tree
 proof, the shift simulation and the four-state run are each also run on a
 bad input, where they must fail (the clock report on the placed database,
 which has no clock tree yet). It closes with a count of passed and failed
-checks, 25 in all.
+checks, 26 in all.
 
 The whole design, from a clean checkout to the GDS and sign-off, is
 
@@ -164,7 +164,7 @@ Own checks (each seen to fail on a bad input):
 | slew at every clock gate's clock pin at most 60 ps at TT, on the final database with sign-off's extraction (sign-off judges only register and SRAM clock pins); fails too when a gate's clock net has no parasitics or a slew cannot be read | `scripts/gate_clock_slew.sh` (`flow/gate_clock_slew.tcl`) | `tests/cases/gate_slew_bad/run.sh` (a gate's clock net slowed, and left out); run `full6` (13 gates over 60 ps) |
 | bench workload power by group (clock network, registers, hold buffers, SRAMs, other logic) from sign-off's per-instance table; fails on an unparsed line, an instance in one input only or a total off sign-off's | `scripts/power_groups.sh` (`flow/power_groups.tcl`) | `tests/cases/power_groups_bad/` |
 | spare modules: each with its full mix, every input on its own module's tie, no output connected, no spare scan flop, every row within 25 um of a module; prints the count of each master | `scripts/spare_check.sh` (`flow/spare_check.tcl`) | `tests/cases/spares_bad/run.sh` (a module without its XOR2x1, a pair channel without its modules) |
-| no register without a clock but the spare flops on their own tie, in the placement check, the floorplan check and the clock report | `flow/check_placed.tcl`, `scripts/check_floorplan.py`, `scripts/clock_report.sh` | `tests/cases/unclocked_bad/placed.sh` (placed database, a scan flop's clock cut), `tests/cases/unclocked_bad/tree.sh` (the same on the final database with spares; in `make signoff`) |
+| no register without a clock but the spare flops on their own tie, in the placement check, the floorplan check and the clock report; no scan flop without a clock in the scan stitch | `flow/check_placed.tcl`, `scripts/check_floorplan.py`, `scripts/clock_report.sh`, `flow/scan_stitch.tcl` | `tests/cases/unclocked_bad/placed.sh` (placed database, a scan flop's clock cut), `tests/cases/unclocked_bad/stitch.sh` (the same before stitching), `tests/cases/unclocked_bad/tree.sh` (the same on the final database with spares; in `make signoff`) |
 | hold gap per endpoint and class between the flow's estimate after global route and sign-off's extraction at FF (a report, not in `make signoff`) | `scripts/hold_gap.sh` (`flow/hold_gap.tcl`) | `tests/cases/hold_gap_bad/run.sh` (four bad inputs) |
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD and
