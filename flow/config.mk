@@ -93,6 +93,12 @@ export AXC_CLOCK_GATE_DRIVER = BUFx24_ASAP7_75t_L
 export AXC_CLOCK_WINDOW = 20
 export AXC_CLOCK_REACH = 60
 export AXC_CLOCK_DELAY_CELL = BUFx4f_ASAP7_75t_L
+# Own trunk of clk: taps along the strip, each with a delay stage ahead of its ungated registers and
+# a copy of every clock gate that has at least AXC_CLOCK_GATE_MIN registers in its region.
+export AXC_CLOCK_TAPS ?= 8
+export AXC_CLOCK_TRUNK_CELL ?= BUFx16f_ASAP7_75t_L
+export AXC_CLOCK_MATCH_CELLS ?= BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export AXC_CLOCK_GATE_MIN ?= 16
 export CTS_BUF_LIST = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_L -buf_list "$(CTS_BUF_LIST)"
 export SKIP_REPORT_METRICS = 1

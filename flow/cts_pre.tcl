@@ -31,3 +31,5 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
   }
 }
 puts "clock tree: [llength $::test_clock_inputs] clock mux inputs held off the tree"
+
+source $::env(AXC_ROOT)/flow/clock_trunk.tcl

@@ -1,0 +1,221 @@
+# CLOCK TRUNK OF CLK
+
+# The tree builder left the middle of the strip on fourth-level wires up to 120 um long (run
+# full9). The top of the clk tree is placed here instead: a trunk from the west pin to the middle of
+# the strip and a binary tree along it to one tap in the middle of each region. Every path from the
+# pin to a tap has the same length and the same buffers. The tree builder then builds a local tree
+# on each region's nets only (-clk_nets).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set tap_count $::env(AXC_CLOCK_TAPS)
+set pitch [expr {([$core xMax] - [$core xMin]) / double($tap_count)}]
+set trunk_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set trunk_master [[ord::get_db] findMaster $::env(AXC_CLOCK_TRUNK_CELL)]
+if {$tap_count < 2 || $tap_count & ($tap_count - 1)} {
+  error "clock trunk: AXC_CLOCK_TAPS must be a power of two, not $tap_count"
+}
+
+proc clock_stage {block master name x y input {output_name ""}} {
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block [expr {$output_name eq "" ? $name : $output_name}]]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
+proc trunk_stage {block master name x y input} {
+  set output [clock_stage $block $master $name $x $y $input]
+  lappend ::trunk_nets $output
+  return $output
+}
+
+proc tap_of {inst} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 - [$::trunk_core xMin]}]
+  set tap [expr {int($x / $::trunk_pitch)}]
+  return [expr {min(max($tap, 0), $::trunk_taps - 1)}]
+}
+set ::trunk_core $core
+set ::trunk_pitch $pitch
+set ::trunk_taps $tap_count
+
+# SINKS OF THE PORT NET
+set port_net [[$block findBTerm clk] getNet]
+set registers {}
+set gates {}
+foreach iterm [$port_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[string match ICG* [$master getName]]} {
+    lappend gates $inst
+  } elseif {[$master isSequential]} {
+    lappend registers $iterm
+  } else {
+    error "clock trunk: unexpected clock sink [$inst getName]/[[$iterm getMTerm] getName]"
+  }
+}
+
+# TRUNK FROM THE PIN TO THE MIDDLE
+# Repeaters stand one tap pitch apart, which is also the length of the longest branch below.
+set ::trunk_nets {}
+set pin_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set net [trunk_stage $block $trunk_master clock_trunk_root [$core xMin] [$pin_box yMin] $port_net]
+set middle [expr {$tap_count / 2}]
+for {set step 1} {$step < $middle} {incr step} {
+  set net [trunk_stage $block $trunk_master clock_trunk_$step [expr {[$core xMin] + $step * $pitch}] $trunk_y $net]
+}
+set net [trunk_stage $block $trunk_master clock_trunk_$middle [expr {[$core xMin] + $middle * $pitch}] $trunk_y $net]
+
+# BINARY TREE ALONG THE STRIP
+# A node over n taps stands at their middle and drives two branches of n/4 pitches each. A branch
+# longer than one pitch gets a repeater every pitch, so every segment is one or half a pitch long.
+set nodes [list [list $net [expr {[$core xMin] + $middle * $pitch}] $tap_count b]]
+set tap_nets {}
+while {[llength $nodes]} {
+  lassign [lindex $nodes 0] net x span name
+  set nodes [lrange $nodes 1 end]
+  if {$span == 1} {
+    set tap [expr {int(($x - [$core xMin]) / $pitch)}]
+    dict set tap_nets $tap [trunk_stage $block $trunk_master clock_tap_$tap $x $trunk_y $net]
+    continue
+  }
+  set branch [expr {$span * $pitch / 4.0}]
+  foreach side {0 1} sign {-1 1} {
+    set child_net $net
+    set repeaters [expr {int(ceil($branch / $pitch - 1e-6)) - 1}]
+    for {set step 1} {$step <= $repeaters} {incr step} {
+      set child_net [trunk_stage $block $trunk_master clock_trunk_${name}${side}_$step \
+        [expr {$x + $sign * $step * $pitch}] $trunk_y $child_net]
+    }
+    set child_x [expr {$x + $sign * $branch}]
+    if {$span > 2} {
+      set child_net [trunk_stage $block $trunk_master clock_trunk_${name}${side} $child_x $trunk_y $child_net]
+    }
+    lappend nodes [list $child_net $child_x [expr {$span / 2}] ${name}${side}]
+  }
+}
+
+# The trunk's nets are routed wide and spaced, double width and spacing.
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $::trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts [format "clock trunk: %d taps at a pitch of %.2f um, %d trunk buffers" $tap_count \
+  [expr {$pitch / $dbu}] [llength $::trunk_nets]]
+
+# UNGATED REGISTERS
+# Each tap drives its region's ungated registers through a delay stage that stands in for the
+# clock gate on the gated branches beside it.
+set clock_nets {}
+set match_cells $::env(AXC_CLOCK_MATCH_CELLS)
+if {![llength $match_cells]} {
+  error "clock trunk: AXC_CLOCK_MATCH_CELLS is empty"
+}
+dict for {tap tap_net} $tap_nets {
+  set net $tap_net
+  set x [expr {[$core xMin] + ($tap + 0.5) * $pitch}]
+  set last [expr {[llength $match_cells] - 1}]
+  foreach cell $match_cells stage [lsearch -all $match_cells *] {
+    set output [expr {$stage == $last ? "clock_region_$tap" : ""}]
+    set net [clock_stage $block [[ord::get_db] findMaster $cell] clock_match_${tap}_$stage $x $trunk_y $net $output]
+  }
+  dict set region_nets $tap $net
+  lappend clock_nets [$net getName]
+}
+foreach iterm $registers {
+  set tap [tap_of [$iterm getInst]]
+  $iterm disconnect
+  $iterm connect [dict get $region_nets $tap]
+}
+
+# CLOCK GATES BY REGION
+# A gate whose registers reach several regions gets a copy in each region with at least
+# AXC_CLOCK_GATE_MIN of them, on that region's tap, with the same enable and test enable. The
+# registers of a smaller share join the nearest copy.
+set gate_minimum $::env(AXC_CLOCK_GATE_MIN)
+set ::trunk_gates {}
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set counts {}
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set tap [tap_of [$iterm getInst]]
+    dict incr counts $tap
+    dict lappend loads $tap $iterm
+  }
+  set kept {}
+  set home ""
+  dict for {tap count} $counts {
+    if {$count >= $gate_minimum} {
+      lappend kept $tap
+    }
+    if {$home eq "" || $count > [dict get $counts $home]} {
+      set home $tap
+    }
+  }
+  if {![llength $kept]} {
+    set kept [list $home]
+  }
+  set base_name [$gate getName]
+  set base_net [$output getName]
+  foreach tap $kept {
+    set x [expr {int([$core xMin] + ($tap + 0.5) * $pitch)}]
+    if {$tap == $home} {
+      set copy $gate
+      set copy_net $output
+      [$gate findITerm CLK] disconnect
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] ${base_name}_r$tap]
+      set copy_net [odb::dbNet_create $block ${base_net}_r$tap]
+      $copy_net setSigType CLOCK
+      foreach pin {ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$copy findITerm GCLK] connect $copy_net
+    }
+    $copy setLocation $x [expr {int($trunk_y)}]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm CLK] connect [dict get $tap_nets $tap]
+    dict set copy_nets $tap $copy_net
+    lappend clock_nets [$copy_net getName]
+    lappend ::trunk_gates $copy
+  }
+  dict for {tap pins} $loads {
+    set nearest ""
+    foreach candidate $kept {
+      if {$nearest eq "" || abs($candidate - $tap) < abs($nearest - $tap)} {
+        set nearest $candidate
+      }
+    }
+    foreach iterm $pins {
+      if {[$iterm getNet] eq [dict get $copy_nets $nearest]} continue
+      $iterm disconnect
+      $iterm connect [dict get $copy_nets $nearest]
+    }
+  }
+  puts "clock trunk: $base_name on taps [lsort -integer $kept] ([join [lmap {t c} $counts {format %s:%s $t $c}] { }])"
+  unset copy_nets
+}
+
+# RING SLAVE
+# The clock mux's output carries the ring slave's registers, so it needs a tree of its own.
+foreach iterm [[[$block findBTerm ring_clk] getNet] getITerms] {
+  if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend clock_nets [[$output getNet] getName]
+      }
+    }
+  }
+}
+global_connect
+
+# The builder builds only below the nets that it is given, so the trunk is not buffered again.
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$clock_nets}"
+puts "clock trunk: tree builder on [llength $clock_nets] nets"
