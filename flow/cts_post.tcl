@@ -34,6 +34,25 @@ while {[llength $queue]} {
 # gate's clock edge (up to 140.6 ps of slew at TT in run full6). The buffer starts on the net one
 # level above the leaf that clocks the nearest flop and is moved by arrival below. The gate is
 # upsized to keep the slew at the macro's clock pin low.
+# Below the clock trunk (flow/clock_trunk.tcl) the feeds come from the nearest tap, because a feed
+# on a net of a region's local tree loaded its delay stage and made the region's registers late.
+proc nearest_tap {gate} {
+  lassign [$gate getLocation] gate_x gate_y
+  set best ""
+  for {set tap 0} {[info exists ::env(AXC_CLOCK_TAPS)] && $tap < $::env(AXC_CLOCK_TAPS)} {incr tap} {
+    set net [[ord::get_db_block] findNet clock_tap_$tap]
+    if {$net eq "NULL"} continue
+    set driver [[driver_of $net] getInst]
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 set ::sram_clock_feeds {}
 set feed_count 0
 foreach gate $::sram_clock_gates {
@@ -60,6 +79,10 @@ foreach gate $::sram_clock_gates {
   }
   if {[dict exists $parent $best]} {
     set best [dict get $parent $best]
+  }
+  set tap [nearest_tap $gate]
+  if {$tap ne ""} {
+    set best $tap
   }
   set feed [odb::dbInst_create $block [[ord::get_db] findMaster $::env(AXC_SRAM_CLOCK_BUFFER)] sram_clock_buffer_$feed_count]
   $feed setLocation $gate_x $gate_y
@@ -112,6 +135,7 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
+source $::env(AXC_ROOT)/flow/clock_match.tcl
 source $::env(AXC_ROOT)/flow/clock_balance.tcl
 
 # SRAM CLOCKS AGAINST THEIR STATIONS
@@ -279,14 +303,14 @@ foreach net [dict keys $tree] {
 # gate's buffer. In the middle of the strip the tree nets near a gate arrive either too late or a
 # whole level too early, and a far net read up to 40 ps later in sign-off's extraction than in the
 # estimate (run full7), so the reach stays short and an early net is delayed instead.
-proc sram_delay_chain {block feed net count serial} {
+proc sram_delay_chain {block feed net count serial {prefix sram_clock_delay}} {
   lassign [location_of [$feed getInst]] x y
   set created {}
   for {set i 0} {$i < $count} {incr i} {
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::env(AXC_CLOCK_DELAY_CELL)] sram_clock_delay_${serial}_$i]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::env(AXC_CLOCK_DELAY_CELL)] ${prefix}_${serial}_$i]
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
-    set output [odb::dbNet_create $block sram_clock_delay_${serial}_${i}_y]
+    set output [odb::dbNet_create $block ${prefix}_${serial}_${i}_y]
     $output setSigType CLOCK
     [$cell findITerm A] connect $net
     [$cell findITerm Y] connect $output
@@ -324,11 +348,18 @@ foreach item $sram_gates {
   set behind [expr {[arrival_of [pin_of [$macro findITerm clk]]] - [arrival_of [pin_of $feed]]}]
   lassign [location_of $gate] gate_x gate_y
   set estimates {}
-  dict for {candidate driver} $tree_drivers {
+  set candidates $tree_drivers
+  set most_delays 3
+  set tap [nearest_tap $gate]
+  if {$tap ne ""} {
+    set candidates [dict create $tap [driver_of $tap]]
+    set most_delays $::env(AXC_SRAM_CLOCK_TAP_DELAYS)
+  }
+  dict for {candidate driver} $candidates {
     lassign [nearest_input $candidate $gate_x $gate_y] pin distance
     if {$pin eq "" || $distance > $reach} continue
     set arrival [arrival_of [pin_of $pin]]
-    for {set count 0} {$count <= 3} {incr count} {
+    for {set count 0} {$count <= $most_delays} {incr count} {
       lappend estimates [list [expr {abs($arrival + $count * $feed_delay + $behind - $target)}] $candidate $count]
     }
   }
@@ -466,6 +497,36 @@ foreach input $::test_clock_inputs {
   [$buffer findITerm Y] connect $net
   $input connect $net
   global_connect
+
+  # Below the clock trunk the buffer hangs on the nearest tap, behind the number of delay buffers
+  # that brings the input closest, since a trunk net with the wire to the mux on it made two taps
+  # late.
+  set tap [nearest_tap $mux]
+  if {$tap ne ""} {
+    set feed [$buffer findITerm A]
+    $feed connect $tap
+    estimate_parasitics -placement
+    set early [expr {$target - [get_property [pin_of $input] arrival_max_rise]}]
+    set guess [expr {min(max(int(round($early / $feed_delay)), 0), $::env(AXC_SRAM_CLOCK_TAP_DELAYS))}]
+    set best ""
+    foreach count [list [expr {$guess - 1}] $guess [expr {$guess + 1}]] {
+      if {$count < 0} continue
+      set created [sram_delay_chain $block $feed $tap $count $serial test_clock_delay]
+      incr serial
+      estimate_parasitics -placement
+      set error [expr {abs([get_property [pin_of $input] arrival_max_rise] - $target)}]
+      if {$best eq "" || $error < $best_error} {
+        set best $count
+        set best_error $error
+      }
+      sram_undo_chain $feed $tap $created
+    }
+    sram_delay_chain $block $feed $tap $best $serial test_clock_delay
+    incr serial
+    puts [format "clock tree: %s through test_clock_buffer on %s and %d delay buffers, %.0f ps from its target" \
+      [$mux getName] [$tap getName] $best $best_error]
+    continue
+  }
 
   # Six candidates are timed, taken by their driver's arrival with about 40 ps for the buffer.
   set candidates {}
