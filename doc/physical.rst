@@ -159,7 +159,9 @@ flops stand between its macros and their median position.
 Clock tree and repair
 ---------------------
 
-``clk`` enters at mid-height on the west edge. The tree builder is given a
+``clk`` enters at mid-height on the west edge. The top of its tree is a trunk
+of our own, placed before the tree builder runs (section Clock trunk), and
+the tree builder builds only the local trees below its taps. It is given a
 BUFx24 root and BUFx16f, BUFx12f and BUFx8 in LVT (``CTS_ARGS`` in
 ``flow/config.mk``). On the placement of run ``full1``, with placement
 estimates at SS, that took the register tree from seven or eight buffers
@@ -183,9 +185,10 @@ The gated trees (solver, covariance engine, shadow registers) come out within
 18 ps of the ungated one on the mean, and the spread is local: over the
 chosen tree, the means of 50 um bins along the strip lie between 409 and
 436 ps, while each bin spans 31 to 86 ps. So the skew is between neighbouring
-leaves and not along the long axis, and a trunk of our own along the strip
-(placed buffers, the sinks moved to its taps and the tree builder run on the
-tap nets) was not built.
+leaves and not along the long axis. Later trials on the placement of run
+``full6`` traced it to the builder's fourth-level buffers, which stood in three
+groups and left the middle of the strip on wires up to 120 um long (run
+record *Run tree2*), which led to the trunk.
 
 Clock wires are estimated as routed on M5 (19 ohm/um), not at the platform's
 average of 51 ohm/um. The routed clock of run ``full1`` (22.3 mm) has its
@@ -238,7 +241,95 @@ Moved beside the gate, it put the wire on its input and, in the estimate,
 the engine's 2,807 registers 23 ps later; moved halfway it split the wire
 (30.3 ps estimated, the registers 5.5 ps later, trial t25 in run record *Run
 tree2*). The balance then removes any delay buffer that a later move left
-without loads.
+without loads. Below the clock trunk the gates and their copies stand at
+their taps, each tap net drives several of them, and this step finds no
+buffer to move (trial t3, run record *Run trunk1*).
+
+Clock trunk
+~~~~~~~~~~~
+
+``flow/clock_trunk.tcl`` (sourced at the end of ``flow/cts_pre.tcl``) places
+the top of the ``clk`` tree. A trunk runs from the pin to the middle of the
+strip, and a binary tree along the strip ends in eight taps, one in the
+middle of each region of 63.36 um. Every path from the pin to a tap has the
+same length, the same number of buffers and the same segment lengths. Each
+tap drives, for its region, the ungated registers through a delay stage and a
+copy of every clock gate that has registers there. The tree builder is then
+run on those nets alone (``-clk_nets``, added to ``CTS_ARGS`` by the hook),
+together with the clock mux's output, so that it neither buffers the trunk
+again nor leaves a gate's net without a tree.
+
+We derive the sizes as follows.
+
+- Tap count and pitch. The farthest register from its tap lies half a pitch
+  along the strip and half the core height (36.7 um) across it. At eight taps
+  the pitch (63.36 um) is close to the core height, the regions are about
+  square and the reach is 68 um, against the 120 um wires of the builder's
+  tree. Four taps would reach 100 um. Sixteen would reach 52 um, since the
+  height then dominates, for twice the trunk and twice the gate copies.
+- Trunk length. The farthest tap stands 7.5 pitches (475 um) from the pin, so
+  every tap's path is that long: four pitches to the middle, then branches of
+  two, one and half a pitch.
+- Repeaters. A buffer stands every pitch, so no segment is longer than
+  63.36 um. Its wire delay is then small beside the buffer's, 0.5 r c L²
+  = 6.7 ps on M5 (19.3 ohm/um, 0.172 fF/um) and 4.1 ps on M6. Nine buffers
+  lead from the pin to a tap, 21 in all.
+- Buffers. BUFx16f in SLVT (``AXC_CLOCK_TRUNK_CELL``). In LVT the taps were
+  reached at 293 to 299 ps at SS (33 ps a stage); in SLVT at 251 to 257 ps
+  (28.5 ps a stage). The 21 cells do not move the SLVT share.
+- Layers. The trunk runs along the strip, so its long segments belong on M6,
+  the upper horizontal signal layer (11.9 ohm/um, M4 has 20.3). Its nets get a
+  rule of double width and double spacing (``create_ndr``, ``assign_ndr``).
+  The placement estimate takes every clock wire on M5.
+- Nets below a tap. The builder's depth follows the count of registers on a
+  net, and before the split the 1,226 ungated registers of region 0 arrived
+  80 ps after the 54 of the solver in region 5. A region's registers of one
+  gate, or its ungated registers, are halved across their longer extent until
+  no net has more than 400 (``AXC_CLOCK_NET_SINKS``).
+- Gate copies. A gate gets a copy (``cov_engine.clock_gate.gate_r3``, with the
+  same ENA, SE and master) in each region with at least 100 of its registers
+  (``AXC_CLOCK_GATE_MIN``), and one more for every further net of 400. The
+  registers of a smaller share join the nearest copy. The covariance engine's
+  gate has 10 copies on taps 2 to 7, the solver's 4 on taps 1, 2 and 4, and
+  the shadow registers' gate stays alone on tap 0.
+- Delay stage. An ICGx2 on a tap, driving one builder buffer, takes about
+  23 ps at SS. One BUFx4f stands in for it ahead of the ungated registers
+  (``AXC_CLOCK_MATCH_CELLS``), since two took 38 to 43 ps.
+
+The tree builder does not balance the nets below the taps against each
+other, so ``flow/clock_match.tcl`` (from ``flow/cts_post.tcl``, before the leaf
+balance) measures each branch below a tap by the mean arrival of its
+registers and puts delay buffers (BUFx4f, 20 ps each in the estimate) ahead
+of its gate or delay stage, up to the latest branch. It runs twice, because
+the added buffers load the taps. The SRAM gates' buffers and the clock mux's
+buffer are fed from the nearest tap through delay buffers (up to eight,
+``AXC_SRAM_CLOCK_TAP_DELAYS``), since a feed on a net of a local tree loaded
+its delay stage and made the region's registers up to 48 ps late.
+
+On the placement of run ``full9``, with placement estimates and no repair
+(run record *Run trunk1*, trial t3):
+
+===================================  =========================  =========================
+figure                               tree builder (committed)   trunk
+===================================  =========================  =========================
+``clk`` registers, SS, min / mean /  423.0 / 452.7 / 519.8,     419.6 / 439.0 / 451.9,
+max, skew (ps)                       96.8                       32.4
+``clk`` registers, FF                268.5 / 293.8 / 360.4,     275.5 / 287.6 / 302.4,
+                                     91.8                       26.9
+branch means from the block's mean,  27.7 ps                    12.8 ps (SS), 6.6 ps (FF)
+worst by region and gate
+SRAMs from their stations, SS        −28.4 to +18.6 ps          −18.9 to −3.3 ps
+SRAMs from their stations, FF        −23.0 to +3.7 ps           −20.2 to −8.4 ps
+worst clock gate slew, TT            51.8 ps                    28.7 ps
+===================================  =========================  =========================
+
+Placement estimates read the builder's routed tree 14.5 ps later on the mean
+and 30 ps wider in skew than sign-off's extraction (run record *Run tree2*).
+If the trunk's routed tree widens as much, its skew at SS lands at about
+62 ps, at the aim, and it has not been routed. The enable of the covariance
+engine's gate now runs to copies up to 350 um away. Unbuffered at placement it
+meets setup at SS with 13.6 ps to spare (copy ``gate_r6_1``), because the
+delay match puts the copies' clocks 300 to 330 ps after the pin.
 
 Leaf balance
 ~~~~~~~~~~~~
