@@ -275,15 +275,15 @@ We derive the sizes as follows.
   = 6.7 ps on M5 (19.3 ohm/um, 0.172 fF/um) and 4.1 ps on M6. Nine buffers
   lead from the pin to a tap, 21 in all.
 - Buffers. BUFx16f in SLVT (``AXC_CLOCK_TRUNK_CELL``). In LVT the taps were
-  reached at 293 to 299 ps at SS (33 ps a stage); in SLVT at 251 to 257 ps
-  (28.5 ps a stage). The 21 cells do not move the SLVT share.
+  reached at 293 to 299 ps at SS (33 ps a stage, trial t1 of run record *Run
+  trunk1*), in SLVT at 251 to 257 ps (28.5 ps a stage, trial t2). The 21 cells do not move the SLVT share.
 - Layers. The trunk runs along the strip, so its long segments belong on M6,
   the upper horizontal signal layer (11.9 ohm/um, M4 has 20.3). Its nets get a
   rule of double width and double spacing (``create_ndr``, ``assign_ndr``).
   The placement estimate takes every clock wire on M5.
 - Nets below a tap. The builder's depth follows the count of registers on a
   net, and before the split the 1,226 ungated registers of region 0 arrived
-  80 ps after the 54 of the solver in region 5. A region's registers of one
+  80 ps after the 54 of the solver in region 5 (trial t1). A region's registers of one
   gate, or its ungated registers, are halved across their longer extent until
   no net has more than 400 (``AXC_CLOCK_NET_SINKS``).
 - Gate copies. A gate gets a copy (``cov_engine.clock_gate.gate_r3``, with the
@@ -294,7 +294,7 @@ We derive the sizes as follows.
   the shadow registers' gate stays alone on tap 0.
 - Delay stage. An ICGx2 on a tap, driving one builder buffer, takes about
   23 ps at SS. One BUFx4f stands in for it ahead of the ungated registers
-  (``AXC_CLOCK_MATCH_CELLS``), since two took 38 to 43 ps.
+  (``AXC_CLOCK_MATCH_CELLS``), since two took 38 to 43 ps (trial t1).
 
 The tree builder does not balance the nets below the taps against each
 other, so ``flow/clock_match.tcl`` (from ``flow/cts_post.tcl``, before the leaf
@@ -304,7 +304,7 @@ of its gate or delay stage, up to the latest branch. It runs twice, because
 the added buffers load the taps. The SRAM gates' buffers and the clock mux's
 buffer are fed from the nearest tap through delay buffers (up to eight,
 ``AXC_SRAM_CLOCK_TAP_DELAYS``), since a feed on a net of a local tree loaded
-its delay stage and made the region's registers up to 48 ps late.
+its delay stage and made the region's registers up to 48 ps late (trial t2).
 
 On the placement of run ``full9``, with placement estimates and no repair
 (run record *Run trunk1*, trial t3):

@@ -39,6 +39,25 @@ proc tap_of {inst} {
   set tap [expr {int($x / $::trunk_pitch)}]
   return [expr {min(max($tap, 0), $::trunk_taps - 1)}]
 }
+# Sinks are halved across their longer extent until no part exceeds the limit.
+proc split_sinks {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $iterm $x $y]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+            [split_sinks [lrange $sorted $half end] $limit]]
+}
+
 set ::trunk_core $core
 set ::trunk_pitch $pitch
 set ::trunk_taps $tap_count
@@ -110,27 +129,36 @@ puts [format "clock trunk: %d taps at a pitch of %.2f um, %d trunk buffers" $tap
 
 # UNGATED REGISTERS
 # Each tap drives its region's ungated registers through a delay stage that stands in for the
-# clock gate on the gated branches beside it.
+# clock gate on the gated branches beside it. A region is split so that no net below a tap has
+# more than AXC_CLOCK_NET_SINKS registers, because the tree builder's depth follows the count.
 set clock_nets {}
+set net_limit $::env(AXC_CLOCK_NET_SINKS)
 set match_cells $::env(AXC_CLOCK_MATCH_CELLS)
 if {![llength $match_cells]} {
   error "clock trunk: AXC_CLOCK_MATCH_CELLS is empty"
 }
-dict for {tap tap_net} $tap_nets {
-  set net $tap_net
-  set x [expr {[$core xMin] + ($tap + 0.5) * $pitch}]
-  set last [expr {[llength $match_cells] - 1}]
-  foreach cell $match_cells stage [lsearch -all $match_cells *] {
-    set output [expr {$stage == $last ? "clock_region_$tap" : ""}]
-    set net [clock_stage $block [[ord::get_db] findMaster $cell] clock_match_${tap}_$stage $x $trunk_y $net $output]
-  }
-  dict set region_nets $tap $net
-  lappend clock_nets [$net getName]
-}
+set region_registers {}
 foreach iterm $registers {
-  set tap [tap_of [$iterm getInst]]
-  $iterm disconnect
-  $iterm connect [dict get $region_nets $tap]
+  dict lappend region_registers [tap_of [$iterm getInst]] $iterm
+}
+dict for {tap pins} $region_registers {
+  set x [expr {[$core xMin] + ($tap + 0.5) * $pitch}]
+  set part 0
+  foreach part_pins [split_sinks $pins $net_limit] {
+    set net [dict get $tap_nets $tap]
+    set last [expr {[llength $match_cells] - 1}]
+    foreach cell $match_cells stage [lsearch -all $match_cells *] {
+      set output [expr {$stage == $last ? "clock_region_${tap}_$part" : ""}]
+      set net [clock_stage $block [[ord::get_db] findMaster $cell] clock_match_${tap}_${part}_$stage \
+        $x $trunk_y $net $output]
+    }
+    foreach iterm $part_pins {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend clock_nets [$net getName]
+    incr part
+  }
 }
 
 # CLOCK GATES BY REGION
@@ -164,28 +192,7 @@ foreach gate $gates {
   }
   set base_name [$gate getName]
   set base_net [$output getName]
-  foreach tap $kept {
-    set x [expr {int([$core xMin] + ($tap + 0.5) * $pitch)}]
-    if {$tap == $home} {
-      set copy $gate
-      set copy_net $output
-      [$gate findITerm CLK] disconnect
-    } else {
-      set copy [odb::dbInst_create $block [$gate getMaster] ${base_name}_r$tap]
-      set copy_net [odb::dbNet_create $block ${base_net}_r$tap]
-      $copy_net setSigType CLOCK
-      foreach pin {ENA SE} {
-        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-      }
-      [$copy findITerm GCLK] connect $copy_net
-    }
-    $copy setLocation $x [expr {int($trunk_y)}]
-    $copy setPlacementStatus PLACED
-    [$copy findITerm CLK] connect [dict get $tap_nets $tap]
-    dict set copy_nets $tap $copy_net
-    lappend clock_nets [$copy_net getName]
-    lappend ::trunk_gates $copy
-  }
+  set shares {}
   dict for {tap pins} $loads {
     set nearest ""
     foreach candidate $kept {
@@ -193,14 +200,43 @@ foreach gate $gates {
         set nearest $candidate
       }
     }
-    foreach iterm $pins {
-      if {[$iterm getNet] eq [dict get $copy_nets $nearest]} continue
-      $iterm disconnect
-      $iterm connect [dict get $copy_nets $nearest]
+    dict lappend shares $nearest {*}$pins
+  }
+  [$gate findITerm CLK] disconnect
+  set copies 0
+  foreach tap $kept {
+    set x [expr {int([$core xMin] + ($tap + 0.5) * $pitch)}]
+    set part 0
+    foreach part_pins [split_sinks [dict get $shares $tap] $net_limit] {
+      set suffix [expr {$part ? "_r${tap}_$part" : "_r$tap"}]
+      if {$tap == $home && $part == 0} {
+        set copy $gate
+        set copy_net $output
+      } else {
+        set copy [odb::dbInst_create $block [$gate getMaster] $base_name$suffix]
+        set copy_net [odb::dbNet_create $block $base_net$suffix]
+        $copy_net setSigType CLOCK
+        foreach pin {ENA SE} {
+          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$copy findITerm GCLK] connect $copy_net
+        incr copies
+      }
+      $copy setLocation $x [expr {int($trunk_y)}]
+      $copy setPlacementStatus PLACED
+      [$copy findITerm CLK] connect [dict get $tap_nets $tap]
+      foreach iterm $part_pins {
+        if {[$iterm getNet] eq $copy_net} continue
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      lappend clock_nets [$copy_net getName]
+      lappend ::trunk_gates $copy
+      incr part
     }
   }
-  puts "clock trunk: $base_name on taps [lsort -integer $kept] ([join [lmap {t c} $counts {format %s:%s $t $c}] { }])"
-  unset copy_nets
+  puts "clock trunk: $base_name on taps [lsort -integer $kept], $copies copies\
+    ([join [lmap {t c} $counts {format %s:%s $t $c}] { }])"
 }
 
 # RING SLAVE
