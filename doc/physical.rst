@@ -288,10 +288,13 @@ We derive the sizes as follows.
   no net has more than 400 (``AXC_CLOCK_NET_SINKS``).
 - Gate copies. A gate gets a copy (``cov_engine.clock_gate.gate_r3``, with the
   same ENA, SE and master) in each region with at least 100 of its registers
-  (``AXC_CLOCK_GATE_MIN``), and one more for every further net of 400. The
-  registers of a smaller share join the nearest copy. The covariance engine's
-  gate has 10 copies on taps 2 to 7, the solver's 4 on taps 1, 2 and 4, and
-  the shadow registers' gate stays alone on tap 0.
+  (``AXC_CLOCK_GATE_MIN`` = 40), and one more for every further net of 400.
+  The registers of a smaller share join the nearest copy. The covariance
+  engine's gate has 10 copies on taps 2 to 7, the solver's 6 on taps 1 to 5,
+  and the shadow registers' gate stays alone on tap 0. With a minimum of 100
+  the solver's 69 registers in region 3 and 56 in region 5 joined the copy of
+  region 4, whose net then spanned x from 192 to 351 um and 29.5 ps at SS
+  (trial t4).
 - Delay stage. An ICGx2 on a tap, driving one builder buffer, takes about
   23 ps at SS. One BUFx4f stands in for it ahead of the ungated registers
   (``AXC_CLOCK_MATCH_CELLS``), since two took 38 to 43 ps (trial t1).
@@ -307,29 +310,33 @@ buffer are fed from the nearest tap through delay buffers (up to eight,
 its delay stage and made the region's registers up to 48 ps late (trial t2).
 
 On the placement of run ``full9``, with placement estimates and no repair
-(run record *Run trunk1*, trial t3):
+(run record *Run trunk1*, trial t5, against the committed tree step on the
+same placement):
 
 ===================================  =========================  =========================
 figure                               tree builder (committed)   trunk
 ===================================  =========================  =========================
-``clk`` registers, SS, min / mean /  423.0 / 452.7 / 519.8,     419.6 / 439.0 / 451.9,
-max, skew (ps)                       96.8                       32.4
-``clk`` registers, FF                268.5 / 293.8 / 360.4,     275.5 / 287.6 / 302.4,
-                                     91.8                       26.9
-branch means from the block's mean,  27.7 ps                    12.8 ps (SS), 6.6 ps (FF)
-worst by region and gate
-SRAMs from their stations, SS        −28.4 to +18.6 ps          −18.9 to −3.3 ps
-SRAMs from their stations, FF        −23.0 to +3.7 ps           −20.2 to −8.4 ps
-worst clock gate slew, TT            51.8 ps                    28.7 ps
+``clk`` registers, SS, min / mean /  423.0 / 452.7 / 519.8,     417.7 / 426.5 / 439.1,
+max, skew (ps)                       96.8                       21.4
+``clk`` registers, FF                268.5 / 293.8 / 360.4,     273.9 / 280.4 / 291.0,
+                                     91.8                       17.1
+branch means from the block's mean,  27.7 ps (SS), 26.2 ps      6.6 ps (SS), 4.4 ps (FF)
+worst by region and gate             (FF)
+SRAMs from their stations, SS        −28.4 to +18.6 ps          −20.0 to −4.3 ps
+SRAMs from their stations, FF        −23.0 to +3.7 ps           −20.2 to −9.8 ps
+worst clock gate slew, TT            51.8 ps                    8.9 ps
+hold buffers of the tree step, with  1,939 (run ``full9``)      1,103 (trial t5r)
+repair and shift hold
 ===================================  =========================  =========================
 
 Placement estimates read the builder's routed tree 14.5 ps later on the mean
 and 30 ps wider in skew than sign-off's extraction (run record *Run tree2*).
-If the trunk's routed tree widens as much, its skew at SS lands at about
-62 ps, at the aim, and it has not been routed. The enable of the covariance
-engine's gate now runs to copies up to 350 um away. Unbuffered at placement it
-meets setup at SS with 13.6 ps to spare (copy ``gate_r6_1``), because the
-delay match puts the copies' clocks 300 to 330 ps after the pin.
+If the trunk's routed tree widens as much, its skew lands at about 51 ps at
+SS and 47 ps at FF, within the 60 ps aim. It has not been routed. The enable
+of the covariance engine's gate now runs to copies up to 350 um apart.
+Unbuffered at placement it meets setup at SS with 13.6 ps to spare (copy
+``gate_r6_1``), because the delay match puts the copies' clocks 300 to 330 ps
+after the pin, and the flow's repair met setup with its 20 ps margin.
 
 Leaf balance
 ~~~~~~~~~~~~
@@ -344,8 +351,9 @@ are fed, ``flow/clock_balance.tcl`` takes out the long-wire buffers that
 stand below a tree buffer (those on the port's own net stay, since without
 them the whole tree arrives 100 ps later) and balances the ``clk`` tree in
 two passes, first the buffers that drive leaf buffers alone and then the leaf
-buffers. A buffer whose registers' mean lies more than 20 ps from the tree's
-mean (``AXC_CLOCK_WINDOW``) moves to the net of the same clock gate, within
+buffers. A buffer whose registers' mean lies more than 10 ps from the tree's
+mean (``AXC_CLOCK_WINDOW``; 20 ps before the clock trunk, whose branches all
+came within 13 ps of the mean) moves to the net of the same clock gate, within
 60 um (``AXC_CLOCK_REACH``), whose arrival brings it closest to the mean; only
 nets that drive leaf buffers alone take a mover, because a leaf hung on a
 trunk slowed every subtree below it. An early buffer with no later net in

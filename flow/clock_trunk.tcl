@@ -1,10 +1,7 @@
 # CLOCK TRUNK OF CLK
 
-# The tree builder left the middle of the strip on fourth-level wires up to 120 um long (run
-# full9). The top of the clk tree is placed here instead: a trunk from the west pin to the middle of
-# the strip and a binary tree along it to one tap in the middle of each region. Every path from the
-# pin to a tap has the same length and the same buffers. The tree builder then builds a local tree
-# on each region's nets only (-clk_nets).
+# The tree builder's own top left the middle of the strip on wires up to 120 um long (run full9),
+# so the trunk and its taps are placed here and the builder only builds below them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -119,7 +116,7 @@ while {[llength $nodes]} {
   }
 }
 
-# The trunk's nets are routed wide and spaced, double width and spacing.
+# Double width and spacing on the trunk's nets
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $::trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
@@ -163,8 +160,8 @@ dict for {tap pins} $region_registers {
 
 # CLOCK GATES BY REGION
 # A gate whose registers reach several regions gets a copy in each region with at least
-# AXC_CLOCK_GATE_MIN of them, on that region's tap, with the same enable and test enable. The
-# registers of a smaller share join the nearest copy.
+# AXC_CLOCK_GATE_MIN of them, and one more for each further net of AXC_CLOCK_NET_SINKS, on that
+# region's tap with the same enable and test enable. A smaller share joins the nearest copy.
 set gate_minimum $::env(AXC_CLOCK_GATE_MIN)
 set ::trunk_gates {}
 foreach gate $gates {

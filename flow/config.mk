@@ -91,8 +91,9 @@ export AXC_SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export AXC_SRAM_CLOCK_TAP_DELAYS = 8
 export AXC_CLOCK_GATE_DRIVER = BUFx24_ASAP7_75t_L
 # Leaves of the clk tree are moved until their registers' mean lies within this window (ps) of the
-# tree's mean, on tree nets within this reach (um), or behind a delay buffer.
-export AXC_CLOCK_WINDOW = 20
+# tree's mean, on tree nets within this reach (um), or behind a delay buffer. Below the clock trunk
+# every branch already lies within 13 ps of the mean, so the window is narrowed to the leaves.
+export AXC_CLOCK_WINDOW = 10
 export AXC_CLOCK_REACH = 60
 export AXC_CLOCK_DELAY_CELL = BUFx4f_ASAP7_75t_L
 # Own trunk of clk: taps along the strip, each with a delay stage ahead of its ungated registers and
@@ -100,7 +101,7 @@ export AXC_CLOCK_DELAY_CELL = BUFx4f_ASAP7_75t_L
 export AXC_CLOCK_TAPS ?= 8
 export AXC_CLOCK_TRUNK_CELL ?= BUFx16f_ASAP7_75t_SL
 export AXC_CLOCK_MATCH_CELLS ?= BUFx4f_ASAP7_75t_L
-export AXC_CLOCK_GATE_MIN ?= 100
+export AXC_CLOCK_GATE_MIN ?= 40
 export AXC_CLOCK_NET_SINKS ?= 400
 export CTS_BUF_LIST = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_L -buf_list "$(CTS_BUF_LIST)"

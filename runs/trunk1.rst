@@ -43,6 +43,7 @@ t2    t1 with the trunk in SLVT, one BUFx4f, copies only where a region has
 t3    t2 with the SRAM gates' buffers and the clock mux's buffer fed from
       the nearest tap
 t4    t3 with the leaf balance's window narrowed from 20 to 10 ps
+t5    t4 with a gate copy in every region with 40 of its registers
 ===== =========================================================
 
 ====== ====================== ====================== ======== ================= ============== ======== =======
@@ -58,6 +59,10 @@ t2     412.6 / 437.4 / 487.8, 271.5 / 286.2 / 312.9, 47.8 /   −37.7 to +10.4 /
        75.2                   41.4                   21.1     −31.2 to +1.3
 t3     419.6 / 439.0 / 451.9, 275.5 / 287.6 / 302.4, 12.8 /   −18.9 to −3.3 /   +13.6          28.7     677
        32.4                   26.9                   6.6      −20.2 to −8.4
+t4     424.8 / 440.4 / 454.3, 280.5 / 288.3 / 301.0, 11.2 /   −17.0 to −3.4 /   +10.0          28.7     697
+       29.5                   20.5                   10.1     −20.2 to −8.4
+t5     417.7 / 426.5 / 439.1, 273.9 / 280.4 / 291.0, 6.6 /    −20.0 to −4.3 /   +13.6          8.9      436
+       21.4                   17.1                   4.4      −20.2 to −9.8
 ====== ====================== ====================== ======== ================= ============== ======== =======
 
 The branch offset is the worst mean of one region's ungated registers, or of
@@ -96,25 +101,52 @@ then lies within 12.8 ps of the mean at SS and 6.6 ps at FF:
 The delay match put 60 BUFx4f ahead of 30 of the 31 branches (one to four
 each), and the SRAM feeds 65 more. The widest clock net has 30 sinks.
 
-Repair on t3
-------------
+t4 let the leaf balance act below the branches. It moved 39 leaves and put
+32 delay buffers ahead of early ones, which took the skew to 29.5 ps at SS and
+20.5 ps at FF. Its widest branch was now the solver's copy on tap 4, 29.5 ps
+at SS: with a minimum of 100 registers, the solver's 69 in region 3 and 56 in
+region 5 had joined that copy, whose registers then spanned x from 192 to
+351 um, the long wires that the trunk was built to avoid. t5 gives those
+shares copies of their own (40 registers at least). Every branch then lies
+within 6.6 ps of the mean at SS and 4.4 ps at FF, and the mean is 26.2 ps
+earlier than the baseline's at SS and 13.4 ps at FF:
 
-t3 was run once more through the whole of ``flow/cts_post.tcl`` with its
-repair (trial t3r), and ``flow/shift_hold.tcl`` on its result. The baseline's
-figures are those of run ``full9``'s own tree step on the same placement
-(its logs ``4_1_cts.log`` and ``4_2_shift_hold.log``):
+.. code-block:: text
 
-==============================  ======================  ======================
-figure                          ``full9`` tree step      t3r
-==============================  ======================  ======================
-hold endpoints to repair        947                      504
-hold buffers, functional        1,472                    846
-shift hold before repair        −64.1 ps, 209 endpoints  −52.9 ps, 216 endpoints
-hold buffers, shift             467                      305
-hold buffers, tree step         1,939                    1,151
-setup after repair              WNS 0, TNS 0             WNS 0, TNS 0
-worst hold after repair         +15.9 ps                 +15.5 ps (func), +15.7 ps (shift)
-==============================  ======================  ======================
+   clock match: round 1, branches 364.2 to 415.1 ps, 14 delay buffers
+   clock match: round 2, branches 405.2 to 426.4 ps, 29 delay buffers
+   clock report: clk, all registers    7915 pins  min  417.7  mean  426.5  max  439.1  skew   21.4 ps
+   clock report: clk, all registers    7915 pins  min  273.9  mean  280.4  max  291.0  skew   17.1 ps
+
+In t5 the clock mux's buffer, on tap 0 with no delay buffer, puts the mux's
+``clk`` input 26 ps from its target (10 ps in the baseline), because the
+whole tree arrives earlier than the path from tap 0 through the mux and the
+ring tree. The ring slave is then late in ``shift``, which the shift hold
+step repairs.
+
+Repair on t3 and t5
+-------------------
+
+t3 and t5 were run once more through the whole of ``flow/cts_post.tcl`` with
+its repair (trials t3r and t5r), and ``flow/shift_hold.tcl`` on each result.
+The baseline's figures are those of run ``full9``'s own tree step on the same
+placement (its logs ``4_1_cts.log`` and ``4_2_shift_hold.log``):
+
+==============================  =================  =================  =================
+figure                          ``full9`` tree     t3r                t5r
+                                step
+==============================  =================  =================  =================
+setup endpoints to repair       81                 97                 69
+hold endpoints to repair        947                504                474
+hold buffers, functional        1,472              846                771
+shift hold before repair        −64.1 ps, 209      −52.9 ps, 216      −48.2 ps, 230
+                                endpoints          endpoints          endpoints
+hold buffers, shift             467                305                332
+hold buffers, tree step         1,939              1,151              1,103
+setup after repair              WNS 0, TNS 0       WNS 0, TNS 0       WNS 0, TNS 0
+worst hold after repair, func   +15.9 ps           +15.5 ps           +15.4 ps
+worst hold after repair, shift  +16.0 ps           +15.7 ps           +16.0 ps
+==============================  =================  =================  =================
 
 Release 1.3's 2,092 hold buffers also count those added after global
 routing and in the ECO, which did not run here.
@@ -124,12 +156,13 @@ Not done
 
 - The trunk has not been routed. Placement estimates read the builder's
   routed tree of run ``full6`` 30 ps wider in skew than sign-off's extraction,
-  and at that gap t3's skew at SS (32.4 ps) would reach about 62 ps.
+  and at that gap t5's skew (21.4 ps at SS, 17.1 ps at FF) would reach about
+  51 and 47 ps. Whether the gap is the same for the trunk is not known.
 - The trunk's layer (M6) is not enforced on the router, which takes the
   double width and spacing rule only. The estimate takes every clock wire on
   M5.
 - The enable of the covariance engine's gate runs to copies up to 350 um
-  apart. At placement its worst setup at SS is +13.6 ps (``gate_r6_1``);
+  apart. At placement its worst setup at SS is +13.6 ps (``gate_r6_1``, t5);
   the repair met setup at the flow's 20 ps margin, but the routed slack is
   not known.
 - The copies change the netlist; sign-off's equivalence check did not run.
