@@ -22,7 +22,7 @@ PLACE_GP_INPUTS := $(STAMPS)/floorplan.sha256 flow/stations.tcl flow/global_plac
 	flow/check_placed.tcl
 PLACE_INPUTS := $(STAMPS)/place-gp.sha256
 CTS_INPUTS := $(STAMPS)/place.sha256 flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/scan_order.tcl \
-	flow/scan_links.tcl flow/shift_hold.tcl
+	flow/scan_links.tcl flow/shift_hold.tcl flow/clock_trunk.tcl flow/clock_match.tcl
 GRT_INPUTS := $(STAMPS)/cts.sha256
 ROUTE_INPUTS := $(STAMPS)/grt.sha256
 FINAL_INPUTS := $(STAMPS)/route.sha256
