@@ -276,19 +276,20 @@ We derive the sizes as follows.
   lead from the pin to a tap, 21 in all.
 - Buffers. BUFx16f in SLVT (``AXC_CLOCK_TRUNK_CELL``). In LVT the taps were
   reached at 293 to 299 ps at SS (33 ps a stage, trial t1 of run record *Run
-  trunk1*), in SLVT at 251 to 257 ps (28.5 ps a stage, trial t2). The 21 cells do not move the SLVT share.
+  trunk1*), in SLVT at 251 to 257 ps (28.5 ps a stage, trial t2). The 21
+  cells do not move the SLVT share.
 - Layers. The trunk runs along the strip, so its long segments belong on M6,
   the upper horizontal signal layer (11.9 ohm/um, M4 has 20.3). Its nets get a
   rule of double width and double spacing (``create_ndr``, ``assign_ndr``).
   The placement estimate takes every clock wire on M5.
 - Nets below a tap. The builder's depth follows the count of registers on a
   net, and before the split the 1,226 ungated registers of region 0 arrived
-  80 ps after the 54 of the solver in region 5 (trial t1). A region's registers of one
-  gate, or its ungated registers, are halved across their longer extent until
-  no net has more than 400 (``AXC_CLOCK_NET_SINKS``).
+  80 ps after the 54 of the solver in region 5 (trial t1). A region's
+  registers of one gate, or its ungated registers, are halved across their
+  longer extent until no net has more than 400 (``AXC_CLOCK_NET_SINKS``).
 - Gate copies. A gate gets a copy (``cov_engine.clock_gate.gate_r3``, with the
-  same ENA, SE and master) in each region with at least 100 of its registers
-  (``AXC_CLOCK_GATE_MIN`` = 40), and one more for every further net of 400.
+  same ENA, SE and master) in each region with at least 40 of its registers
+  (``AXC_CLOCK_GATE_MIN``), and one more for every further net of 400.
   The registers of a smaller share join the nearest copy. The covariance
   engine's gate has 10 copies on taps 2 to 7, the solver's 6 on taps 1 to 5,
   and the shadow registers' gate stays alone on tap 0. With a minimum of 100
@@ -335,7 +336,7 @@ If the trunk's routed tree widens as much, its skew lands at about 51 ps at
 SS and 47 ps at FF, within the 60 ps aim. It has not been routed. The enable
 of the covariance engine's gate now runs to copies up to 350 um apart.
 Unbuffered at placement it meets setup at SS with 13.6 ps to spare (copy
-``gate_r6_1``), because the delay match puts the copies' clocks 300 to 330 ps
+``gate_r6_1``), because the delay match puts the copies' clocks 302 to 341 ps
 after the pin, and the flow's repair met setup with its 20 ps margin.
 
 Leaf balance
