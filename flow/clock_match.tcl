@@ -47,7 +47,11 @@ for {set tap 0} {$tap < $::env(AXC_CLOCK_TAPS)} {incr tap} {
     set inst [$iterm getInst]
     set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
     if {![string match ICG* [[$inst getMaster] getName]] && ![string match clock_match_* [$inst getName]]} continue
-    lappend branches [list $iterm [[$inst findITerm $output] getNet]]
+    set net [[$inst findITerm $output] getNet]
+    if {[match_mean $net] eq ""} {
+      error "clock match: no registers below [$net getName]"
+    }
+    lappend branches [list $iterm $net]
   }
 }
 
@@ -78,13 +82,12 @@ foreach round {1 2} {
     lassign $branch iterm net
     set mean [match_mean $net]
     lappend means $mean
-    if {$mean ne "" && ($target eq "" || $mean > $target)} {
+    if {$target eq "" || $mean > $target} {
       set target $mean
     }
   }
   set inserted 0
   foreach branch $branches mean $means {
-    if {$mean eq ""} continue
     lassign $branch iterm net
     set count [expr {int(round(($target - $mean) / $match_step))}]
     if {$count <= 0} continue
@@ -94,14 +97,13 @@ foreach round {1 2} {
     incr inserted $count
   }
   puts [format "clock match: round %d, branches %.1f to %.1f ps, %d delay buffers" $round \
-    [tcl::mathfunc::min {*}[lsearch -all -inline -not $means ""]] $target $inserted]
+    [tcl::mathfunc::min {*}$means] $target $inserted]
   global_connect
   estimate_parasitics -placement
 }
 foreach branch $branches {
   lassign $branch iterm net
   set mean [match_mean $net]
-  if {$mean eq ""} continue
   puts [format "clock match:   %-44s %6.1f ps, %d delay buffers" [$net getName] $mean \
     [expr {[dict exists $added [$net getName]] ? [dict get $added [$net getName]] : 0}]]
 }

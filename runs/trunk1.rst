@@ -148,6 +148,15 @@ worst hold after repair, func   +15.9 ps           +15.5 ps           +15.4 ps
 worst hold after repair, shift  +16.0 ps           +15.7 ps           +16.0 ps
 ==============================  =================  =================  =================
 
+The flow's own tree step (``cts.tcl`` with the hooks, ``do-cts``) was then
+run from the branch, with no setting overridden, on the same placement. It
+repeated t5r's figures exactly (the same delay match rounds and leaf
+balance, 474 hold endpoints, 771 hold buffers, worst hold +15.42 ps).
+After it, ``flow/clock_match.tcl`` was changed to stop on a branch without
+registers instead of skipping it. All 33 branches had registers in that run,
+the script ran through on t5's tree, and it stopped as intended on a copy of
+that tree with an extra gate on tap 0 that clocked nothing.
+
 Release 1.3's 2,092 hold buffers also count those added after global
 routing and in the ECO, which did not run here.
 
@@ -165,6 +174,9 @@ Not done
   apart. At placement its worst setup at SS is +13.6 ps (``gate_r6_1``, t5);
   the repair met setup at the flow's 20 ps margin, but the routed slack is
   not known.
-- The copies change the netlist; sign-off's equivalence check did not run.
+- The copies change the netlist. Sign-off's equivalence check did not run.
+- Global routing, its repair, detailed routing, the ECO and sign-off did
+  not run on the trunk, and neither did the power report (the trunk adds 21
+  buffers, the delay match about 43 and the SRAM feeds about 49).
 - The delay match adds buffers in steps of one BUFx4f (about 20 ps), so a
   branch can stay up to half a step from the latest one.
