@@ -121,5 +121,7 @@ Records:
   ``signoff.csv`` holds its recorded figures.
 * ``full9_gap.rst``: the hold gap measured again on ``full9``, which set the
   scan links' margin to 13 ps.
+* ``trunk1.rst``: trials of a clock trunk of our own along the strip on
+  ``full9``'s placement (t1 to t5 against the committed tree step).
 * ``full9_port_skew.rst``: sign-off's port skew items of ``full6``,
   ``full8`` and ``full9``, by mode.

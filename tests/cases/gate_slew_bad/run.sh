@@ -21,9 +21,17 @@ pattern=${pattern//]/\\]}
 pattern=${pattern//./\\.}
 
 # BAD COPIES
-# The net that drives the gate's clock pin, at four times its resistance and capacitance, and
-# left out.
-python3 tests/cases/clock_window_bad/slow_net.py "$spef" "$work/slow.spef" "$pin" --factor 4 \
+# The net that drives the gate's clock pin stretched, and left out. A gate beside its driver sits on
+# a net of a micron or less, which stays under the limit at forty times its RC, so the net's
+# resistance and capacitance are scaled as if it ran 200 um, as far as the farthest gate of
+# release 1.2, and at least four times.
+length=$(GATE_SLEW_DB=$database GATE_SLEW_NET=$(echo "$longest" | cut -d' ' -f2) \
+    openroad -exit -no_splash -threads 1 tests/cases/gate_slew_bad/net_length.tcl 2>&1 | grep '^gate_slew_bad: net half-perimeter') \
+    || { echo "gate_slew_bad: FAIL the net's length could not be read"; exit 1; }
+echo "$length"
+factor=$(echo "$length" | awk '{ length_um = $4; if (length_um <= 0) exit 1; factor = 200 / length_um; printf "%.1f", (factor < 4 ? 4 : factor) }') \
+    || { echo "gate_slew_bad: FAIL the net has no length"; exit 1; }
+python3 tests/cases/clock_window_bad/slow_net.py "$spef" "$work/slow.spef" "$pin" --factor "$factor" \
     || { echo "gate_slew_bad: FAIL the slow copy could not be written"; exit 1; }
 dropped=$(python3 tests/cases/clock_window_bad/slow_net.py "$spef" "$work/missing_net.spef" "$pin" --drop) \
     || { echo "gate_slew_bad: FAIL the copy without the net could not be written"; exit 1; }

@@ -161,7 +161,7 @@ Own checks (each seen to fail on a bad input):
 | stage B and the older-tap sum read the trees' carry-save words only through their sum, so the trees' proof covers the loop (one cycle of the pair with every register cut, ABC `cec`, at 2 to 5 older taps) | `tests/equiv/stage_b.sh` | `tests/cases/stage_b_wrong/` |
 | solver abort one cycle apart on each side of the ratio bound (unit bench) | `tests/unit/solver/run_bench.py --hand-made` | the ratio-bound mutant, seen once |
 | capture readback among walk reads in flight (unit bench) | `tests/unit/capture/run.sh` | the readback-flag mutant, seen once |
-| slew at every clock gate's clock pin at most 60 ps at TT, on the final database with sign-off's extraction (sign-off judges only register and SRAM clock pins); fails too when a gate's clock net has no parasitics or a slew cannot be read | `scripts/gate_clock_slew.sh` (`flow/gate_clock_slew.tcl`) | `tests/cases/gate_slew_bad/run.sh` (the net of the gate whose clock net carries the most capacitance, found by query, slowed and left out); run `full6` (13 gates over 60 ps) |
+| slew at every clock gate's clock pin at most 60 ps at TT, on the final database with sign-off's extraction (sign-off judges only register and SRAM clock pins); fails too when a gate's clock net has no parasitics or a slew cannot be read | `scripts/gate_clock_slew.sh` (`flow/gate_clock_slew.tcl`) | `tests/cases/gate_slew_bad/run.sh` (the net of the gate whose clock net carries the most capacitance, found by query, stretched to 200 um of RC and left out); run `full6` (13 gates over 60 ps) |
 | bench workload power by group (clock network, registers, hold buffers, SRAMs, other logic) from sign-off's per-instance table; fails on an unparsed line, an instance in one input only or a total off sign-off's | `scripts/power_groups.sh` (`flow/power_groups.tcl`) | `tests/cases/power_groups_bad/` |
 | spare modules: each with its full mix, every input on its own module's tie, no output connected, no spare scan flop, every row within 25 um of a module; prints the count of each master | `scripts/spare_check.sh` (`flow/spare_check.tcl`) | `tests/cases/spares_bad/run.sh` (a module without its XOR2x1, a pair channel without its modules) |
 | no register without a clock but the spare flops on their own tie, in the placement check, the floorplan check and the clock report; no scan flop without a clock in the scan stitch | `flow/check_placed.tcl`, `scripts/check_floorplan.py`, `scripts/clock_report.sh`, `flow/scan_stitch.tcl` | `tests/cases/unclocked_bad/placed.sh` (placed database, a scan flop's clock cut), `tests/cases/unclocked_bad/stitch.sh` (the same before stitching), `tests/cases/unclocked_bad/tree.sh` (the same on the final database with spares; in `make signoff`) |
