@@ -395,8 +395,11 @@ We derive the sizes as follows.
   cells do not move the SLVT share.
 - Layers. The trunk runs along the strip, so its long segments belong on M6,
   the upper horizontal signal layer (11.9 ohm/um, M4 has 20.3). Its nets get a
-  rule of double width and double spacing (``create_ndr``, ``assign_ndr``).
-  The placement estimate takes every clock wire on M5.
+  rule of double spacing (``create_ndr``, ``assign_ndr``), as the tree
+  builder gives its own root nets. A rule of double width as well left 78
+  rectangle-only markers (``Rect Only``) on M4 and M5 at the trunk's vias
+  after 20 iterations of detailed routing in run ``full10``, which was
+  stopped there. The placement estimate takes every clock wire on M5.
 - Nets below a tap. The builder's depth follows the count of registers on a
   net, and before the split the 1,226 ungated registers of region 0 arrived
   80 ps after the 54 of the solver in region 5 (trial t1). A region's

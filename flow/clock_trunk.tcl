@@ -116,8 +116,9 @@ while {[llength $nodes]} {
   }
 }
 
-# Double width and spacing on the trunk's nets
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Double spacing on the trunk's nets. Double width left shapes at the vias on M4 and M5 that break
+# the rectangle-only rule, which the router could not clear.
+create_ndr -name clock_trunk -spacing *2
 foreach net $::trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
