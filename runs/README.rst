@@ -52,6 +52,9 @@ full8       2         ECO'd route, signoff     +22.2       0           +9.3     
 full9       2         global route and repair  +0.0        0           +16.0     0         -      -
 full9       2         detailed route           -           -           -         -         0      -
 full9       2         ECO'd route, signoff     +22.3       0           +8.3      -         0      9,054
+full10      2         clock tree and repair    -           0           +15.1     -         -      -
+full10      2         global route and repair  -           -           -         0         -      -
+full10      2         detailed route, stopped  -           -           -         -         78     -
 ==========  ========  =======================  ==========  ==========  ========  ========  =====  ============
 
 In the first ``base`` placement row the scan flops were barred from resizing
@@ -121,6 +124,8 @@ Records:
   ``signoff.csv`` holds its recorded figures.
 * ``full9_gap.rst``: the hold gap measured again on ``full9``, which set the
   scan links' margin to 13 ps.
+* ``full10.rst``: the first full run with spares and the clock trunk,
+  stopped in detailed routing on rectangle-only markers at the trunk's vias.
 * ``trunk1.rst``: trials of a clock trunk of our own along the strip on
   ``full9``'s placement (t1 to t5 against the committed tree step).
 * ``full9_port_skew.rst``: sign-off's port skew items of ``full6``,
