@@ -151,20 +151,10 @@ slave on ``clk``.
 The top balances its own registers that talk to the block against the
 block's mean insertion delay, from the clock pin to the registers' clock pins.
 The figures are from ``scripts/clock_report.sh`` on the final database of run
-``full9`` with sign-off's extraction, in ``func``:
+``full9`` with sign-off's extraction, in ``func``, tabled by
+``scripts/clock_table.py``:
 
-================================  ======================  ======================
-item                              SS 0.63 V 100 C         FF
-================================  ======================  ======================
-``clk``, 7,915 registers          400.7 / 431.8 / 504.4   260.8 / 285.1 / 356.1
-(min / mean / max, ps)
-``clk`` skew                      103.7 ps                95.3 ps
-``smp_*`` registers, from mean    −5.0 ps                 −0.5 ps
-``fb_*`` registers, from mean     −0.3 ps                 +3.3 ps
-``dm_*`` registers, from mean     +0.3 ps                 +6.0 ps
-``ring_clk``, 89 registers        165.3 / 168.6 / 178.7   98.1 / 101.0 / 109.1
-SRAMs from their stations         −30.1 to +12.3 ps       −24.4 to −2.0 ps
-================================  ======================  ======================
+.. include:: integration_clocks.inc
 
 The means are within 6.0 ps of release 1.2's (425.7 ps at SS, 285.1 ps at
 FF), so the port budgets and the top's balancing carry over.
@@ -370,7 +360,8 @@ rerun on the final database (``RESULTS`` below is its results folder and
 * pin and chain tables: ``scripts/pin_order.sh RESULTS/6_final.odb
   doc/integration_pins.inc RUN``;
 * clocks: ``scripts/clock_report.sh RESULTS/6_final.odb PARASITICS/SS.spef
-  slow``, and the same with ``FF.spef fast``;
+  slow``, and the same with ``FF.spef fast``, then ``scripts/clock_table.py
+  SLOW_LOG FAST_LOG RUN > doc/integration_clocks.inc``;
 * bus figures: ``scripts/bus_report.sh RESULTS PARASITICS RUN build/bus
   doc/bus_plan_tables.inc``;
 * IR drop and power: sign-off's ``ir`` and ``power`` checks of that run.
