@@ -13,8 +13,10 @@ if {$tap_count < 2 || $tap_count & ($tap_count - 1)} {
   error "clock trunk: AXC_CLOCK_TAPS must be a power of two, not $tap_count"
 }
 
+# A buffer never shares its output net's name: the SPEF reader takes a node of net clock_tap_7 for a
+# pin of instance clock_tap_7, and the net is then only partly annotated.
 proc clock_stage {block master name x y input {output_name ""}} {
-  set buffer [odb::dbInst_create $block $master $name]
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
   set output [odb::dbNet_create $block [expr {$output_name eq "" ? $name : $output_name}]]
