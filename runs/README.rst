@@ -55,6 +55,10 @@ full9       2         ECO'd route, signoff     +22.3       0           +8.3     
 full10      2         clock tree and repair    -           0           +15.1     -         -      -
 full10      2         global route and repair  -           -           -         0         -      -
 full10      2         detailed route, stopped  -           -           -         -         78     -
+full11      2         clock tree and repair    -           0           +15.7     -         -      -
+full11      2         global route and repair  -           -           -         0         -      -
+full11      2         detailed route           -           -           -         -         0      -
+full11      2         ECO's extraction, failed -           -           -         -         -      -
 ==========  ========  =======================  ==========  ==========  ========  ========  =====  ============
 
 In the first ``base`` placement row the scan flops were barred from resizing
@@ -126,6 +130,8 @@ Records:
   scan links' margin to 13 ps.
 * ``full10.rst``: the first full run with spares and the clock trunk,
   stopped in detailed routing on rectangle-only markers at the trunk's vias.
+* ``full11.rst``: the same with the trunk on double spacing, routed clean,
+  stopped at the ECO's extraction on nets named like their drivers.
 * ``trunk1.rst``: trials of a clock trunk of our own along the strip on
   ``full9``'s placement (t1 to t5 against the committed tree step).
 * ``full9_port_skew.rst``: sign-off's port skew items of ``full6``,
