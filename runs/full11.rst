@@ -27,7 +27,39 @@ the buffer that drives it, and the timer's SPEF reader took the net's nodes
 annotated. The trunk's buffers now carry the suffix ``_buffer`` (commit
 d72244c), and run ``full12`` started from a clean checkout of that commit.
 
+Sign-off on the routed database, without the ECO
+------------------------------------------------
+
 To learn early what the rest of sign-off makes of the new tree, the routed
 database of this run, with the 21 buffers renamed by odb and nothing else
-changed, was given to ``signoff run`` as a variant of its own, without the
-ECO (see run ``full12``'s record for what it showed).
+changed, was given to ``signoff run signoff/axc.toml -D variant=probe`` (a
+scratch variant holding that database, its GDS and the synthesized
+netlist), without the ECO. It gave SIGNOFF FAIL with 26 checks passed,
+``equiv``, ``structure``, ``lvs``, ``clocks``, ``gatesim`` and ``power``
+among them (the gate copies and the spares need no entry), and three
+failed:
+
+* ``electrical``: 19 pins over the 0.32 ns slew limit at SS, on a NAND2x1
+  driving 86 um and a BUFx10 driving 100 loads; the ECO's slew round
+  repairs such pins (31 pins in run ``full9``);
+* ``slack``: one hold miss of 4.8 ps at SS, from ``scan_in[7]`` to the first
+  flop of its chain, which the ECO's hold round repairs;
+* ``record``: power 57.428 mW against the recorded 56.227 mW, and wire
+  length 462,260 um against 484,030 um, both beyond 2 %.
+
+The clock report on the same database with sign-off's extraction:
+
+.. code-block:: text
+
+   clock report: clk, all registers   7915 pins  min  427.3  mean  443.4  max  467.8  skew   40.5 ps   (SS)
+   clock report: clk, all registers   7915 pins  min  294.3  mean  308.4  max  329.2  skew   34.9 ps   (FF)
+   clock report: 16 SRAMs, from their stations: earliest -21.5 ps, latest -2.9 ps (SS)
+   clock report: 16 SRAMs, from their stations: earliest -20.6 ps, latest -8.6 ps (FF)
+
+So the skew met its aim of 60 ps at both corners, routed, but the mean
+came out 11.6 ps later than release 1.3's at SS and 23.3 ps at FF, where
+the placement estimate had read it earlier (trial t5 of *Run trunk1*). The
+power table by group puts the rise in the clock network (9.106 mW against
+7.680 mW): the tree builder, run on 34 branch nets, gave each its own root
+and fan-out buffers (104 BUFx24 and 314 leaf BUFx16f, against 16 and 248 in
+run ``full9``).
