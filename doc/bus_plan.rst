@@ -31,7 +31,7 @@ ring          33          ring slave (west zone) to the   none; one ``ring_clk``
 ============  ==========  ==============================  ===========================================
 
 The plan fixes no routing layer for any bus. Every bus met its cycle with at
-least 180 ps of routed setup slack in run ``full9`` with the router free to
+least 250 ps of routed setup slack in run ``full12`` with the router free to
 use M2 to M7, so no layer needs to be reserved. The plan fixes the position of
 the request and return stations (each in its own pair's channel), but not of
 the ``dm_*`` and coefficient stations, which only have to stand in the band
@@ -40,11 +40,11 @@ and macros by name, packs the registers into the rows of the pair's channel
 before global placement and holds them there until the placer has built the
 rest around them (see `Pair channels`_).
 
-Routed buses, run ``full9``
----------------------------
+Routed buses, run ``full12``
+----------------------------
 
 The tables below are written by ``scripts/bus_report.sh`` from the final
-database of run ``full9`` (flow variant ``eco``, the hand-off) with
+database of run ``full12`` (flow variant ``eco``, the hand-off) with
 sign-off's extraction of it. The script runs ``flow/bus_report.tcl`` once at
 the slow corner (setup) and once at the fast corner (hold), each in an
 OpenROAD session of its own in sign-off's ``func`` mode, and merges them
@@ -76,15 +76,15 @@ The columns are read as follows:
 How the plan came out
 ---------------------
 
-Every planned bus keeps at least 180 ps of routed setup slack at the slow
-corner (return +183.4 ps, ``dm_*`` +246.6 ps, coefficient +298.4 ps, request
-+433.1 ps) and at least 10 ps of hold at the fast corner. Routing put the
+Every planned bus keeps at least 250 ps of routed setup slack at the slow
+corner (``dm_*`` +250.7 ps, return +255.5 ps, coefficient +279.2 ps, request
++498.1 ps) and at least 10 ps of hold at the fast corner. Routing put the
 ``dm_*`` legs mostly on M6 (62 %) and the request and return legs on M2 to M6
 with M6 at about a fifth. M7 holds less than 5 % of any leg.
 
 Every pair's 62 request and 65 return registers stand in their own channel
 (the pair channel table), against 1 to 3 of 62 in pairs 4 to 6 in run
-``full1``. The request bus to the macros has +11.4 ps of hold at the fast
+``full1``. The request bus to the macros has +10.8 ps of hold at the fast
 corner (and had +54.0 ps at the slow one in run ``full3``, which this table
 does not give), and no hold miss of the block is on a bus in this run.
 
@@ -95,12 +95,11 @@ predictor, so the whole load spans 24 to 114 um.
 The placement makes other connections longer than a third of the core. Most
 are inside the covariance engine and the solver, which spread along the band
 above the macros. They are listed in the last table and reported like buses
-in the first. The tightest is the statistics select of the covariance engine
-(``cov_engine.stat_data``, +23.1 ps of setup at SS), followed by
-``cov_engine.operand_b`` (+36.9 ps), ``cov_engine.sums_low`` (+66.3 ps),
-``solver.total`` (+67.9 ps) and ``cov_engine.product_carry`` (+68.6 ps). The
-statistics select (``cov_engine.stat_select``), the register that the engine
-keeps beside its sums, has +73.0 ps. The core reset register (``reset``) also reaches registers along
+in the first. The tightest is the stage A words of the predictor's slicers
+(``predictor.pairs[*].slicer.stage_a``, +37.8 ps of setup at SS), followed
+by ``cov_engine.sums_low`` (+41.0 ps), ``solver.total`` (+44.0 ps) and the
+statistics select (``cov_engine.stat_select``, +55.7 ps), the register that
+the engine keeps beside its sums. The core reset register (``reset``) also reaches registers along
 the whole strip through a buffer tree. It is a broadcast, not a bus, and its
 paths are in sign-off's timing.
 
@@ -108,8 +107,8 @@ Open items
 ----------
 
 * The covariance engine's long internal connections have the least setup
-  margin of any long connection (+23.1 ps on the statistics data, run
-  ``full9``), and
+  margin of any long connection (+37.8 ps on the predictor's stage A
+  words, run ``full12``), and
   none of them is registered on its way.
 * The packed station rows lengthen the wiring of the whole block (585 mm at
   global route, against 537 mm in run ``full1``).

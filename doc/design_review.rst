@@ -234,3 +234,74 @@ run ``full8`` and run ``full7``, the first routed run of the new tree).
      - The release comparison table in the README and the integration notes.
      - Met in ``full9``: mean 431.8 ps at SS (+6.0) and 285.1 ps at FF
        (+0.0); no interface change.
+
+Plan for release 1.4
+--------------------
+
+Five cases were found against the plan for release 1.4 before it was
+started. The last column gives the state in run ``full12``, the release run,
+with runs ``full10`` and ``full11``, which stopped before sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 28 22 18
+
+   * - no.
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - 23
+     - A spare register with a tied clock breaks every script that lists
+       registers: ``check_setup`` reports it unclocked, the tree step's
+       balance stops on its empty clock, the clock report finds no arrival,
+       the scan stitch would chain it behind a lockup latch on the tie net,
+       and ``dont_touch`` on a register stops the tree builder.
+     - The spares are placed after the scan swap as DFFHQNx1;
+       ``dont_touch`` goes on the spare gates and ties only; each script
+       skips exactly the ``spare_*`` flops on their own module's tie and
+       still fails on any other unclocked register.
+     - CI and the tree step with the spares in; a copy with a scan flop's
+       clock cut fails the placement check, the floorplan check and the
+       scan stitch in CI, and the clock report on the final database.
+     - Met: CI passes with the spares (26 checks), the tree step ran with them
+       in ``full12``, and the bad copies fail each check named (the clock
+       report in ``full12``'s own checks).
+   * - 24
+     - Under an own trunk the tree builder leaves gated branches unbalanced
+       and nets it is not given without a tree.
+     - Every tap net, gate output and the mux output are listed to the
+       builder; gates are copied into each region with 40 of their
+       registers and fed from the tap; every branch below a tap is
+       delay-matched; the trials print each region's means.
+     - The region tables of run record *Run trunk1*; the clock report on
+       ``clk`` and ``ring_clk`` at SS and FF.
+     - Met for skew: 40.0 ps at SS and 36.1 ps at FF in ``full12``, both
+       clock reports pass on ``clk`` and ``ring_clk``. Missed for the mean:
+       13.4 ps later at SS and 24.8 ps at FF than release 1.3, declared as
+       an interface change.
+   * - 25
+     - The spare mix names a cell that the kit lacks (no two-input mux).
+     - The mux is an AO22x1 with an INVx1 on the select; every master and
+       count is named in the notes and the check.
+     - The spare check, seen failing on a module without its XOR2x1.
+     - Met: the check passes in CI on the placed database and names the
+       count of each of the 10 masters; it fails on the bad copy.
+   * - 26
+     - The spare budget was misstated, and a plain grid misses most pair
+       channels.
+     - The budget is about 136 um²; each channel gets its own modules; the
+       notes derive count, mix and pitch and spend the area beyond the
+       reach on a second flop a module and a grid for half the reach.
+     - The spare check's distance test, seen failing with one channel's
+       modules removed.
+     - Met: 91 modules, 136.7 um², every row within 25 um of a module; the
+       bad copy fails on row ``ROW_0_8``.
+   * - 27
+     - The gate slew's bad case stops failing once the solver's gate moves.
+     - The case finds its gate by query (the gate whose clock net carries
+       the most capacitance) and stretches that net to 200 um of RC.
+     - The case on the first routed database of the new tree.
+     - Met: on ``full12`` the case picked
+       ``solver.clock_gate.gate_r1_1`` on ``clock_tap_1`` and failed at
+       303.7 ps; on ``full9``'s build it picked the solver's gate.

@@ -5,13 +5,14 @@ Alien-crosstalk canceller: integration notes
 of the PHY. Its die is 511.218 x 77.760 um with the core 2.16 um inside it on
 every side. Signal pins are on M4 along the west and east edges only, the
 supply pins are straps on M8 and M9, and signals are routed on M2 to M7. The
-block is signed off as release 1.3 by run ``full9`` (``make signoff`` from a
-clean checkout, SIGNOFF PASS and every own check passed). Its clock tree and
-hold repair are new, and its function, outline and pins are release 1.2's.
+block is release 1.4, built by run ``full12`` (``make signoff`` from a
+clean checkout, SIGNOFF PASS and every own check passed). Its clock trunk
+along the strip and its spare cells are new, and its function, outline and
+pins are those of the earlier releases. The mean clock insertion is later
+than release 1.3's (see `Clocks`_), which the top must take into account.
 The views, the clock table, the hold figures, the ring slack and the pin,
-chain and bus tables below are from ``full9``, read from that run's build by
-the commands under `Refreshing the figures`_. The supply figures are from
-earlier runs, as named there.
+chain and bus tables below are from ``full12``, read from that run's build by
+the commands under `Refreshing the figures`_.
 
 Every figure below names the run it comes from. Unless stated otherwise the
 timing figures use sign-off's extraction of the routed database.
@@ -54,13 +55,13 @@ pins of no capacitance, which the netlist does not have.
 missing or unreadable one: the netlist with its SPEF, mode constraints and
 timing model in OpenSTA for both modes at both corners, and the LEF and GDS in
 KLayout against the netlist's ports. On views written by ``flow/views.tcl``
-from the final database of run ``full9`` it printed (trimmed)::
+from the final database of run ``full12`` it printed (trimmed)::
 
-    views check: func slow: clocks clk ring_clk, worst setup slack 22.3 ps, worst hold slack 25.6 ps
-    views check: shift slow: clocks clk, worst setup slack 637.1 ps, worst hold slack 19.6 ps
-    views check: func fast: clocks clk ring_clk, worst setup slack 203.8 ps, worst hold slack 10.3 ps
-    views check: shift fast: clocks clk, worst setup slack 852.3 ps, worst hold slack 8.3 ps
-    views check: func slow: 300 unannotated drivers (300 without a load), 0 partially annotated
+    views check: func slow: clocks clk ring_clk, worst setup slack 10.2 ps, worst hold slack 27.5 ps
+    views check: shift slow: clocks clk, worst setup slack 740.4 ps, worst hold slack 27.5 ps
+    views check: func fast: clocks clk ring_clk, worst setup slack 195.0 ps, worst hold slack 10.0 ps
+    views check: shift fast: clocks clk, worst setup slack 854.3 ps, worst hold slack 8.1 ps
+    views check: func slow: 1417 unannotated drivers (1417 without a load), 0 partially annotated
     views check: func slow: timing model axc_slow with 271 pins, the netlist's ports and VDD, VSS
     views check: LEF macro axc 511.218 x 77.760 um, 269 signal pins on M4, as the netlist's ports
     views check: LEF supply M8: 8 horizontal straps of VDD and VSS, width [1.6] um, start-to-start [2.0, 19.6] um
@@ -68,11 +69,11 @@ from the final database of run ``full9`` it printed (trimmed)::
     views check: GDS top cell axc 511.218 x 77.760 um, 183 cells, a label for every port
     views check: PASS
 
-Sign-off's figures for that run are setup +22.3 ps at SS and hold +10.3 ps
-at FF in ``func``, and hold +8.3 ps at FF in ``shift``, the same as the
-views give, although the views' SPEF is the flow's extraction and not
-sign-off's. The unannotated drivers are the clock tree's
-dummy loads, which drive no net. The check was seen to fail on copies of the
+Sign-off's figures for that run are setup +10.2 ps at SS and hold +10.0 ps
+at FF in ``func``, and hold +8.2 ps at FF in ``shift``, within 0.1 ps of
+what the views give, although the views' SPEF is the flow's extraction and
+not sign-off's. The unannotated drivers are the clock tree's
+dummy loads and the spare cells' open outputs, which drive no net. The check was seen to fail on copies of the
 views without ``axc_fast.spef``, with ``axc_slow.spef`` cut off halfway and
 with the LEF cut off inside a pin (``tests/cases/views_bad/run.sh``).
 
@@ -107,7 +108,7 @@ and 3 north of it.
 ``scripts/pin_order.sh DATABASE TABLE RUN`` reads every pin from a database,
 writes the tables below and fails when a pin's layer or place differs from
 the flow's pin plan (``flow/pins.tcl``) or when an edge's order differs from
-the plan's. It passed on the final database of run ``full9``, and was seen to
+the plan's. It passed on the final database of run ``full12``, and was seen to
 fail on a copy with ``smp_data[5]`` moved north by one track
 (``tests/cases/pins_bad/run.sh``). Offsets are those of the pin's centre from
 the die's south-west corner. Position counts the pins of the edge from the
@@ -143,28 +144,35 @@ no procedure of its own. In ``shift`` the ring ports are timed against
 Clocks
 ------
 
-``clk`` (889 ps) enters at mid-height on the west edge and drives one tree
-with a BUFx24 root and BUFx16f, BUFx12f and BUFx8 below it. ``ring_clk`` (4 ns, asynchronous to ``clk``) drives
+``clk`` (889 ps) enters at mid-height on the west edge and drives a trunk of
+21 BUFx16f buffers to eight taps along the strip, 63.36 um apart. Each tap
+drives delay-matched branches (its region's ungated registers, a copy of
+each clock gate with registers there, and the SRAM gates and the clock mux
+nearest to it), and a tree of BUFx24, BUFx16f, BUFx12f and BUFx8 below each
+branch (*Alien-crosstalk canceller: physical design*, section Clock trunk). ``ring_clk`` (4 ns, asynchronous to ``clk``) drives
 only the ring slave near the west edge. In test mode a clock mux puts the ring
 slave on ``clk``.
 
 The top balances its own registers that talk to the block against the
 block's mean insertion delay, from the clock pin to the registers' clock pins.
 The figures are from ``scripts/clock_report.sh`` on the final database of run
-``full9`` with sign-off's extraction, in ``func``, tabled by
+``full12`` with sign-off's extraction, in ``func``, tabled by
 ``scripts/clock_table.py``:
 
 .. include:: integration_clocks.inc
 
-The means are within 6.0 ps of release 1.2's (425.7 ps at SS, 285.1 ps at
-FF), so the port budgets and the top's balancing carry over.
+The means are 13.4 ps later than release 1.3's at SS (431.8 ps) and 24.8 ps
+later at FF (285.1 ps), so this is a change of the clock interface. The
+port budgets count from the mean and the views carry the new arrivals, but
+a top that balances its own registers against the block must take the new
+means.
 
 All four instances are the same layout, so their trees match. The port
 budgets count from these means, so the top's registers that talk to a block
 should be clocked at the block's clock pin arrival plus the mean above.
 
-Hold inside the block has +10.3 ps at sign-off in ``func`` and +8.3 ps in
-``shift`` (FF, run ``full9``). Flat timing at the top can read hold inside an
+Hold inside the block has +10.0 ps at sign-off in ``func`` and +8.2 ps in
+``shift`` (FF, run ``full12``). Flat timing at the top can read hold inside an
 instance a few picoseconds worse than the block alone, since the clock and
 the inputs arrive with the top's own slews. The timing ECO keeps 6 ps of
 hold above zero for that (*Alien-crosstalk canceller: physical design*,
@@ -216,8 +224,8 @@ fourth                 3            0
 enters at the north end of the west edge, so each hop between abutting
 instances crosses the length of the strip at the top, about 590 um. The
 constraints leave 1600 ps outside the block on each side of a hop for it. Inside the
-block the output leg met its 4 ns cycle with +1,809.2 ps of setup slack in run
-``full9`` (*Alien-crosstalk canceller: bus plan*).
+block the output leg met its 4 ns cycle with +1,825.3 ps of setup slack in run
+``full12`` (*Alien-crosstalk canceller: bus plan*).
 
 Test
 ----
@@ -234,7 +242,7 @@ chains' members, ends and lengths stay those of the first stitch. Chain 7
 also holds the ring slave's flops, with a lockup latch where it enters and
 leaves them. The scan flops (SDFH) have only an inverting output, so a chain
 with an odd number of flops returns its input inverted (chains 2 to 7 in run
-``full9``). The order of every chain, with its polarity, is in
+``full12``). The order of every chain, with its polarity, is in
 ``scan_chains.txt`` in the flow's results folder. The table of chains under
 `Pins`_ is traced from the database by ``scripts/pin_order.sh``.
 
@@ -319,18 +327,18 @@ on M8 (horizontal). Straps of one net stand 21.6 um apart, with 2 um between a
 VDD and a VSS strap. The LEF gives all of them as the block's supply pins, and
 the top joins its grid to them.
 
-Sign-off's static IR drop of run ``full5``, with the supply held ideal on all
-24 M9 pin shapes of each net, is 1.30 % (9.1 mV) on the worse rail. Of the 2 %
-that the specification allows per rail, the block takes 1.30 %, so the chip's
-grid down to the block's M9 straps may drop at most 0.70 %. The block's figure takes 1.5 mW for each of the sixteen SRAMs, all
+Sign-off's static IR drop of run ``full12``, with the supply held ideal on
+all 24 M9 pin shapes of each net, is 1.43 % (10.0 mV) on the worse rail. Of
+the 2 % that the specification allows per rail, the block takes 1.43 %, so
+the chip's grid down to the block's M9 straps may drop at most 0.57 %. The block's figure takes 1.5 mW for each of the sixteen SRAMs, all
 counted as active.
 
 Power
 -----
 
-Sign-off gives 56.2 mW for one instance on the bench workload (mode ``func``,
-TT corner, run ``full9``): 28.0 mW in the SRAMs, 7.7 mW in the clock network
-and 2.2 mW of leakage. Four instances take about 225 mW. The activity comes
+Sign-off gives 57.4 mW for one instance on the bench workload (mode ``func``,
+TT corner, run ``full12``): 28.0 mW in the SRAMs, 9.1 mW in the clock network
+and 2.2 mW of leakage. Four instances take about 230 mW. The activity comes
 from a simulation without cell delays, so glitch power is left out.
 
 Estimates

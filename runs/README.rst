@@ -59,6 +59,10 @@ full11      2         clock tree and repair    -           0           +15.7    
 full11      2         global route and repair  -           -           -         0         -      -
 full11      2         detailed route           -           -           -         -         0      -
 full11      2         ECO's extraction, failed -           -           -         -         -      -
+full12      2         clock tree and repair    -           0           +15.7     -         -      -
+full12      2         global route and repair  -           -           -         0         -      -
+full12      2         detailed route           -           -           -         -         0      -
+full12      2         ECO'd route, signoff     +10.2       0           +8.2      -         0      9,201
 ==========  ========  =======================  ==========  ==========  ========  ========  =====  ============
 
 In the first ``base`` placement row the scan flops were barred from resizing
@@ -132,6 +136,10 @@ Records:
   stopped in detailed routing on rectangle-only markers at the trunk's vias.
 * ``full11.rst``: the same with the trunk on double spacing, routed clean,
   stopped at the ECO's extraction on nets named like their drivers.
+* ``full12.rst``: release 1.4, ``make signoff`` end to end from a clean
+  checkout of commit d72244c, SIGNOFF PASS and every own check passed;
+  ``full12_layout.png`` is its routed layout, ``full12_clock.png`` its clock
+  distribution, and ``signoff.csv`` holds its recorded figures.
 * ``trunk1.rst``: trials of a clock trunk of our own along the strip on
   ``full9``'s placement (t1 to t5 against the committed tree step).
 * ``full9_port_skew.rst``: sign-off's port skew items of ``full6``,
