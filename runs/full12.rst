@@ -77,6 +77,22 @@ rose by 1.20 mW, all of it in the clock network (the tree builder's roots
 and fan-out buffers on 34 branch nets, the gate copies and the SLVT trunk).
 Setup at SS has +10.2 ps, inside the solver, against +22.3 ps.
 
+Hold gap
+--------
+
+``scripts/hold_gap.sh`` on this run's global-route and final databases
+(sign-off's FF extraction, 4 threads) ended with ``hold gap: PASS``, and
+``scripts/scan_link_gap.py`` on its table gave::
+
+    scan link gap: inside one leaf                              7118    2.3    4.8    9.7
+    scan link gap: inside one leaf, estimate under bound        5096    1.6    2.3    3.8
+    scan link gap: between leaves                                855    5.1   10.7   20.6
+    scan link gap: between leaves, estimate under bound          648    3.6    7.7   10.0
+
+The in-leaf 99th percentile of the decided links is 2.3 ps, which with the
+ECO's 10 ps gives 12.5 ps, against 12.7 ps on ``full9`` (*Run full9 hold
+gap*). The scan links' margin stays at 13 ps, the larger of the two.
+
 The layout picture is ``full12_layout.png`` and the clock distribution
 ``full12_clock.png`` (``scripts/clock_image.sh``).
 
