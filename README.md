@@ -11,33 +11,39 @@ loads them into shadow registers, which become active at a frame strobe. A
 register ring gives control and readback. The block is flat, in ASAP7, in a
 strip of about 7:1 between the transmit datapath and the next port.
 
-![The routed block, run full9](runs/full9_layout.png)
+![The routed block, run full12](runs/full12_layout.png)
 
-*Run `full9`, the routed GDS after the timing ECO: signal and clock wiring on
+*Run `full12`, the routed GDS after the timing ECO: signal and clock wiring on
 M2 (blue), M3 (green), M4 (red), M5 (purple), M6 (orange) and M7 (cyan, mostly
 the supply straps), with the sixteen macros outlined along the south edge. M1,
 M8 and M9 are not drawn. `flow/routed_image.py` made the picture.*
 
-**Status: signed off, release 1.3.** Run `full9`, one `make signoff` from a
-clean checkout of commit fb720be with an empty build folder and an empty
-HOME, run end to end as one command, ended with SIGNOFF PASS (`signoff run
-signoff/axc.toml --record`: 28 checks passed; not applicable: `frozen`,
-`antenna`, `rebuilt`, `levels`, `faults`, `record`) and the project's own
-checks `signoff: 15 passed, 0 failed`. While it ran, the checkout was
-brought to commit 324bfba, which changes no flow input, only the gate slew's
-bad case that the own checks read at the end (run record *Run full9*).
-Release 1.3 recovers the clock tree and hold repair of release 1.2 with the
-function, outline and pins unchanged: 2,092 hold buffers in place of 7,944,
-every clock gate and every SRAM window within its limit, the mean insertion
-within 6 ps. The skew aim (60 ps) and the power aim (below 56.19 mW) are
-missed; see Open items. `signoff/pending` is empty. The release judgement is
-under [Release](#release).
+![The clk network, run full12](runs/full12_clock.png)
+
+*Run `full12`, the `clk` network: the trunk from the west pin to the eight
+taps in colour by depth, the trees below the branches in black, leaf nets in
+grey. `scripts/clock_image.sh` made the picture.*
+
+**Status: signed off, release 1.4.** Run `full12`, one `make signoff` from a
+clean checkout of commit d72244c with an empty build folder and an empty
+HOME, run end to end as one command on a checkout that did not change while
+it ran, ended with SIGNOFF PASS (`signoff run signoff/axc.toml --record`: 28
+checks passed; not applicable: `frozen`, `antenna`, `rebuilt`, `levels`,
+`faults`, `record`) and the project's own checks all passed, the spare check
+among them (run record *Run full12*). Release 1.4 adds 91 spare-cell modules
+for metal-only ECOs and a clock trunk of our own along the strip, with the
+RTL, function, outline, pins and targets unchanged: `clk` skew 40.0 ps at SS
+and 36.1 ps at FF (103.7 and 95.3 ps in release 1.3), 1,240 hold buffers in
+place of 2,092. The mean insertion came out 13.4 ps later at SS and 24.8 ps
+at FF, a change of the clock interface, and power rose to 57.43 mW; see Open
+items. `signoff/pending` is empty. The release judgement is under
+[Release](#release).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 889 ps | setup +22.3 ps (SS), hold +8.3 ps (FF, `shift`; +10.3 ps in `func`), every mode and corner met, sign-off with extracted parasitics | `full9` |
+| core clock at SS 0.63 V 100 C | 889 ps | setup +10.2 ps (SS), hold +8.2 ps (FF, `shift`; +10.0 ps in `func`), every mode and corner met, sign-off with extracted parasitics | `full12` |
 | ring clock | 4 ns | met (sign-off) | `full6` |
 | throughput | ≤ 2 cycles a vector | 2.000 | bench `test=workload`, `full6` |
 | decision to next decision | 2 cycles | 2 | bench `test=workload`, `full6` |
@@ -46,40 +52,45 @@ under [Release](#release).
 | coefficient update | ≤ 36 us at three taps | 23.5 us at two taps (built); 31.3 us at three taps | bench `test=update`, `full6`; `scripts/update_at_three_taps.sh`, `full6` |
 | utilization at RTL freeze | 53 % | 53.0 % of the frozen RTL's scan netlist (outline script, `full1`); the netlist of the current RTL reads 53.3 % on the same core (`full3`); 56.0 % routed (sign-off, with taps, fill left out, `full6`) | `full1`, `full3`, `full6` |
 | outline | about 7:1 | core 506.898 x 73.440 um (6.90:1), die 511.218 x 77.760 um (39,752 um², goal at most 39,753), frozen | `full6` |
-| SLVT share | ≤ 25 % of instances | within the limit (own check passed) on the final netlist's 63,551 placed cells | `full9` |
-| instances | about 50,000 | 61,807 synthesized cells and 16 macros, 63,551 placed cells without fill and taps | `full9` |
+| SLVT share | ≤ 25 % of instances | 10.4 % of the final netlist's 64,027 placed cells (own check) | `full12` |
+| instances | about 50,000 | 61,807 synthesized cells and 16 macros, 64,027 placed cells without fill and taps (1,274 of them spare cells) | `full12` |
 | signal layers | M1 to M7 | M2 to M7, nothing above M7 (sign-off routing) | `full6` |
-| static IR drop | ≤ 2 % a rail | 1.30 % (9.1 mV), at 56.2 mW with 1.5 mW an SRAM | `full9` |
-| clock slew | ≤ 60 ps | 45.8 ps at TT, worst of 8,004 register and SRAM clock pins (sign-off); the 19 clock gates' own clock pins, an own check: 55.9 ps at worst | `full9` |
+| static IR drop | ≤ 2 % a rail | 1.43 % (10.0 mV), at 57.4 mW with 1.5 mW an SRAM | `full12` |
+| clock slew | ≤ 60 ps | 35.4 ps at TT, worst of 8,004 register and SRAM clock pins (sign-off); the 35 clock gates' own clock pins, an own check: 36.3 ps at worst | `full12` |
 | signal slew | ≤ 0.32 ns | 0.276 ns, worst at SS and FF, none over | `full6` |
 | DRC, LVS | no class beyond a stock block's | passed (no violation; 45,015 markers in rules that stock blocks break too, in the 84 of 416 windows the deck drew) | `full6` |
 | coverage | 90 % of lines and branches | 98.9 % lines, 98.7 % branches | `full6`, CI |
 | mutants | 85 % of 30, 70 % of 20 in control | 96.7 %, 95 % | `full6`, CI |
 
-Figures of run `full9` (commit fb720be, `make signoff` from a clean
+Figures of run `full12` (commit d72244c, `make signoff` from a clean
 checkout, see its record) are sign-off's (`signoff run signoff/axc.toml --record`, recorded in
 `runs/signoff.csv`) unless the row says otherwise; the bench figures come
 from the same run's bench check. Run records are in `runs/`.
 
-### Release 1.2 against release 1.3
+### Release 1.3 against release 1.4
 
-| figure | release 1.2 (`full6`, aa56e3a) | release 1.3 (`full9`, fb720be) |
+| figure | release 1.3 (`full9`, fb720be) | release 1.4 (`full12`, d72244c) |
 |---|---|---|
-| hold buffers (scan shift, SRAM inputs, loop, stations, crossings, other) | 7,944 (5,548, 1,174, 840, 182, 80, 120) | 2,092 (393, 836, 635, 85, 55, 88) |
-| placed cells, cell area | 69,269, 9,460.2 um² | 63,551, 9,053.6 um² |
-| `clk` insertion min / mean / max, skew, SS | 391.5 / 425.8 / 502.2 ps, 110.7 ps | 400.7 / 431.8 / 504.4 ps, 103.7 ps |
-| `clk` insertion min / mean / max, skew, FF | 253.2 / 285.1 / 354.6 ps, 101.3 ps | 260.8 / 285.1 / 356.1 ps, 95.3 ps |
-| worst clock gate clock-pin slew at TT | 140.6 ps, 13 of 19 over 60 ps | 55.9 ps, none over |
-| SRAMs from their stations, SS / FF | −17.9 to +49.2 ps / −19.9 to +36.8 ps | −30.1 to +12.3 ps / −24.4 to −2.0 ps |
-| power: total, clock network, registers, hold buffers, SRAMs, other logic | 56.190, 7.300, 10.824, 0.828, 28.041, 9.197 mW | 56.226, 7.680, 10.978, 0.251, 28.041, 9.276 mW |
-| setup SS, hold FF (`func`, `shift`) | +19.7 ps, +9.3 / +9.1 ps | +22.3 ps, +10.3 / +8.3 ps |
+| spare cells | none | 91 modules of 14 cells (1,274 cells, 136.7 um²), every row within 25 um of a module |
+| placed cells, cell area, utilization (sign-off) | 63,551, 9,053.6 um², 54.9 % | 64,027, 9,200.5 um², 55.3 % |
+| `clk` insertion min / mean / max, skew, SS | 400.7 / 431.8 / 504.4 ps, 103.7 ps | 429.9 / 445.2 / 469.9 ps, 40.0 ps |
+| `clk` insertion min / mean / max, skew, FF | 260.8 / 285.1 / 356.1 ps, 95.3 ps | 295.0 / 309.9 / 331.0 ps, 36.1 ps |
+| worst clock gate clock-pin slew at TT | 55.9 ps of 19 gates | 36.3 ps of 35 gates (16 copies by region) |
+| SRAMs from their stations, SS / FF | −30.1 to +12.3 ps / −24.4 to −2.0 ps | −21.5 to −2.9 ps / −20.6 to −8.6 ps |
+| hold buffers (scan shift, SRAM inputs, loop, stations, crossings, other) | 2,092 (393, 836, 635, 85, 55, 88) | 1,240 (279, 516, 367, 31, 27, 20) |
+| port skew at SS (sign-off, `func` / `shift`) | 30.3 / 69.1 ps | 10.2 / 24.3 ps |
+| power: total, clock network, registers, hold buffers, SRAMs, other logic | 56.226, 7.680, 10.978, 0.251, 28.041, 9.276 mW | 57.430, 9.108, 10.881, 0.184, 28.041, 9.215 mW |
+| setup SS, hold FF (`func`, `shift`) | +22.3 ps, +10.3 / +8.3 ps | +10.2 ps, +10.0 / +8.2 ps |
 
-Release 1.2's figures are from the run record *Release 1.2*, release 1.3's
-from *Run full9* (hold classes, clock report, gate slew and power groups on
-sign-off's extraction and power table), which also has the candidate run
-`full8`. The means stayed within 10 ps (+6.0 ps at SS, +0.0 ps at FF), so the
-clock interface is unchanged. Missed aims: skew at most 60 ps (103.7 and
-95.3 ps; `full8` had 89.8 and 84.9 ps) and power below 56.19 mW (56.226 mW).
+Both columns are from the runs' own checks (clock report, gate slew, hold
+classes, power groups, spare check) on sign-off's extraction and power
+table, and from sign-off's figures. Met aims: skew at most 60 ps at both
+corners, every gate and SRAM in its window, fewer hold buffers. Missed aims:
+the mean insertion, 13.4 ps later at SS and 24.8 ps at FF (aim: within
+10 ps or lower), which is a change of the clock interface that the views and
+the integration notes carry; and power below 56.19 mW (57.430 mW), where the
+clock network took 1.43 mW more. Release 1.2 against release 1.3 is in the
+run record *Run full9*.
 
 ## Building and testing
 
@@ -190,6 +201,19 @@ Icarus Verilog, KLayout, and Python 3 with NumPy.
 
 ## Release
 
+Release 1.4 is commit d72244c, built by run `full12` with `make signoff` from
+a clean checkout of that commit with an empty build folder and an empty
+HOME, end to end (SIGNOFF PASS, every own check passed), on a checkout that
+did not change while it ran; sign-off's `--record` rewrote
+`runs/signoff.csv` there, which the later commits carry. `signoff run
+signoff/axc.toml --release` on that build gave **SIGNOFF PASS** (29 passed,
+`record` 23 of 23; not applicable: `frozen`, `antenna`, `rebuilt`, `levels`,
+`faults`), so **release
+1.4 is signed off**. Runs `full10` and `full11` built earlier commits of
+release 1.4 and stopped before sign-off (run records). Release 1.3 (commit
+fb720be) is still buildable: a checkout of fb720be and `make signoff`
+rebuild it.
+
 Release 1.3 is commit fb720be, built by run `full9` with `make signoff` from
 a clean checkout with an empty build folder, end to end (SIGNOFF PASS, own
 checks 15 passed; the checkout was brought to 324bfba during the run, which
@@ -237,39 +261,44 @@ the targets table are this build's, compared line by line with the recorded
 ## Open items
 
 `signoff/pending` is empty, and every sign-off check passed in runs `full4`
-to `full6`, `full8` and `full9`.
+to `full6`, `full8`, `full9` and `full12`.
 
-- The `clk` skew aim of 60 ps is missed at both corners: 103.7 ps at SS and
-  95.3 ps at FF in release 1.3 (`full9`), 89.8 and 84.9 ps in the candidate
-  `full8`, 110.7 and 101.3 ps in release 1.2. The flops of one leaf agree
-  within a few picoseconds; the spread is between leaves, because the tree's
-  fourth-level buffers stand near the two ends of the strip and the leaves in
-  its middle hang on fourth-level wires up to 120 um long. Attempts: bounded
-  clusters (trial `h4t`), the leaf balance (committed; 133.8 to 78.1 ps at
-  placement), and the tree builder's own options, upsizing, splitting,
-  relocation and feeds from the level above (trials t2 to t25 in *Run
-  tree2*). Routed, the skew moves by 10 to 14 ps with small changes upstream
-  (the engine gate's buffer moved halfway between `full8` and `full9`). A
-  trunk along the strip, or a tree built for each region of the strip, is the
-  next step and was not tried.
-- Power is 56.226 mW, 0.036 mW above release 1.2's, so the aim to go below it
-  is missed: the hold buffers saved 0.58 mW, and the clock network (93 delay
-  buffers of the balance, 16 SRAM gate buffers and the delay buffers ahead of
-  them) took 0.38 mW back, the registers 0.15 mW and the other logic
-  0.08 mW.
-- Port skew: the recorded figure (69.1 ps in `full9`) is sign-off's `shift`
-  item, in which every scan flop is a port register, so it is the tree's
-  latest register against the mean (70.6 ps in `full6`); the `func` item
-  stayed near 30 ps (*Port skew at sign-off*). It falls only with the skew.
+- The mean `clk` insertion of release 1.4 is 445.2 ps at SS and 309.9 ps at
+  FF, 13.4 and 24.8 ps later than release 1.3's, so the aim (within 10 ps or
+  lower) is missed and the clock interface changed. The trunk's placement
+  estimate read it earlier (426.5 and 280.4 ps in trial t5 of *Run trunk1*);
+  routed, the trunk from the pin to each tap runs about 475 um, and its nets
+  carry a rule of double spacing only (double width broke the rule that
+  shapes be rectangles, run `full10`). The cause of the difference between
+  estimate and routed trunk was not traced stage by stage.
+- Power is 57.430 mW, above release 1.2's 56.19 mW, so the aim is missed.
+  The clock network took 9.108 mW against 7.680 mW in release 1.3: the tree
+  builder, run on 34 branch nets below the taps, gave each its own root and
+  fan-out buffers (104 BUFx24 and 314 leaf BUFx16f, against 16 and 248), and
+  the 16 gate copies and 21 SLVT trunk buffers add to it. The hold buffers
+  saved 0.07 mW and the other logic 0.06 mW. Smaller roots for the branch
+  trees were not tried.
+- Setup at SS has +10.2 ps (release 1.3: +22.3 ps), inside the solver's
+  multiplier (`solver.operand_digit[9]` to `solver.multiply_sum[22]`). It
+  meets sign-off and the flow's derived margin was met before routing, but
+  the path was not traced.
+- The ECO reroutes the nets that it changes without their non-default rule
+  (89 nets in run `full12`, among them clock nets), as before; their spacing
+  was not checked apart from sign-off's DRC.
+- Port skew: sign-off's recorded figure is its `shift` item, in which every
+  scan flop is a port register, so it follows the tree's latest register
+  (69.1 ps in `full9`, 24.3 ps in `full12`; *Port skew at sign-off*).
 - The ECO's routing stopped on a pin without access (DRT-1231) in run
   `full7`; it now reroutes every signal wire but the clock trunks' once. That
   path converged as far as its second iteration on `full7`'s database (3,308
   markers, as the first route), where the trial was stopped; runs `full8`
   and `full9` routed without needing it.
-- The hold gap was measured on `full6`, `full7` and `full9` (*Run full9 hold
-  gap*); on `full9` it set the scan links' margin to 13 ps for release 1.4.
+- The hold gap was measured on `full6`, `full7`, `full9` and `full12`
+  (*Run full9 hold gap*, *Run full12*); on `full9` it set the scan links'
+  margin to 13 ps for release 1.4; on `full12` the same percentile is 2.3 ps
+  (12.5 ps), so 13 ps stands as the larger of the two measurements.
 - The ECO stage keeps 6 ps of hold above sign-off's bar for the chip's flat
-  timing (+8.3 ps in run `full9`). The 6 ps are not derived from a
+  timing (+8.2 ps in run `full12`). The 6 ps are not derived from a
   measurement, since no chip top exists here, so the top's flat timing run
   must still be read for hold inside each instance (integration notes,
   section Clocks).
