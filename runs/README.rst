@@ -63,6 +63,7 @@ full12      2         clock tree and repair    -           0           +15.7    
 full12      2         global route and repair  -           -           -         0         -      -
 full12      2         detailed route           -           -           -         -         0      -
 full12      2         ECO'd route, signoff     +10.2       0           +8.2      -         0      9,201
+power1      2         clock tree and repair    -           0           +14.7     -         -      -
 ==========  ========  =======================  ==========  ==========  ========  ========  =====  ============
 
 In the first ``base`` placement row the scan flops were barred from resizing
@@ -144,3 +145,5 @@ Records:
   ``full9``'s placement (t1 to t5 against the committed tree step).
 * ``full9_port_skew.rst``: sign-off's port skew items of ``full6``,
   ``full8`` and ``full9``, by mode.
+* ``power1.rst``: a trial of the tree step on ``full13``'s placement with
+  BUFx12f in place of BUFx24 as the branch trees' roots.
