@@ -3,23 +3,10 @@
 # arrival of the registers below each tap, at one corner, with placement estimates or with a SPEF.
 # Comparing a database's estimates with its extraction shows at which stage the routed trunk gains
 # delay. On a routed database it also prints each trunk net's wire length by layer.
-set platform $::env(FLOW_HOME)/platforms/asap7
+source $::env(AXC_ROOT)/flow/session.tcl
 set corner $::env(TRACE_CORNER)
-set suffix [dict get {slow SS fast FF} $corner]
+axc_session $corner $::env(TRACE_DB)
 
-source $platform/liberty_suppressions.tcl
-foreach group {AO INVBUF OA SEQ SIMPLE} {
-  foreach vt {L SL} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${suffix}_nldm_*.lib*]
-  }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_db $::env(TRACE_DB)
-set ::env(PLATFORM_DIR) $platform
-source $::env(AXC_ROOT)/flow/rc.tcl
-set ::clock_tree_built 1
-read_sdc $::env(AXC_ROOT)/constraints/axc_func.sdc
-set_propagated_clock [all_clocks]
 # TRACE_NDR (for example "-width *2 -spacing *2") puts another rule on the trunk and tap nets
 # before the estimate, to show what the rule's width does to the estimated arrivals.
 if {[info exists ::env(TRACE_NDR)] && $::env(TRACE_NDR) ne ""} {
