@@ -279,7 +279,9 @@ with runs ``full10`` and ``full11``, which stopped before sign-off.
      - Met for skew: 40.0 ps at SS and 36.1 ps at FF in ``full12``, both
        clock reports pass on ``clk`` and ``ring_clk``. Missed for the mean:
        13.4 ps later at SS and 24.8 ps at FF than release 1.3, declared as
-       an interface change.
+       an interface change; run ``full13`` traced it to the trunk's
+       single-width wires on the balanced 475 um path (run record *Run
+       full13*).
    * - 25
      - The spare mix names a cell that the kit lacks (no two-input mux).
      - The mux is an AO22x1 with an INVx1 on the select; every master and

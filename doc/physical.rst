@@ -392,7 +392,12 @@ We derive the sizes as follows.
 - Buffers. BUFx16f in SLVT (``AXC_CLOCK_TRUNK_CELL``). In LVT the taps were
   reached at 293 to 299 ps at SS (33 ps a stage, trial t1 of run record *Run
   trunk1*), in SLVT at 251 to 257 ps (28.5 ps a stage, trial t2). The 21
-  cells do not move the SLVT share.
+  cells do not move the SLVT share. Those trials carried a rule of double
+  width, which the placement estimate reads as half the wire's resistance.
+  With the committed rule of double spacing alone, the release's tree step
+  reads its taps at 313 to 322 ps at SS, 33 to 42 ps a stage, and sign-off's
+  extraction of the routed trunk at 291 to 308 ps (run record *Run
+  full13*).
 - Layers. The trunk runs along the strip, so its long segments belong on M6,
   the upper horizontal signal layer (11.9 ohm/um, M4 has 20.3). Its nets get a
   rule of double spacing (``create_ndr``, ``assign_ndr``), as the tree
@@ -447,6 +452,13 @@ worst clock gate slew, TT            51.8 ps                    8.9 ps
 hold buffers of the tree step, with  1,939 (run ``full9``)      1,103 (trial t5r)
 repair and shift hold
 ===================================  =========================  =========================
+
+These are trial t5's estimates, with double width on the trunk. With the
+committed double spacing the same tree step reads the ``clk`` mean at
+465.7 ps at SS and 321.2 ps at FF, and the double width put back into the
+estimate gives 423.9 and 279.0 ps (run record *Run full13*), so the rule's
+width, not the tree, makes the 42 ps. Routed and extracted, release 1.4's
+mean is 445.2 and 309.9 ps.
 
 Placement estimates read the builder's routed tree 14.5 ps later on the mean
 and 30 ps wider in skew than sign-off's extraction (run record *Run tree2*).

@@ -63,6 +63,9 @@ full12      2         clock tree and repair    -           0           +15.7    
 full12      2         global route and repair  -           -           -         0         -      -
 full12      2         detailed route           -           -           -         -         0      -
 full12      2         ECO'd route, signoff     +10.2       0           +8.2      -         0      9,201
+full13      2         clock tree and repair    -           0           +15.7     -         -      -
+full13      2         detailed route           -           -           -         -         0      -
+full13      2         ECO'd route, signoff     +10.2       0           +8.2      -         0      9,201
 power1      2         clock tree and repair    -           0           +14.7     -         -      -
 ==========  ========  =======================  ==========  ==========  ========  ========  =====  ============
 
@@ -145,5 +148,8 @@ Records:
   ``full9``'s placement (t1 to t5 against the committed tree step).
 * ``full9_port_skew.rst``: sign-off's port skew items of ``full6``,
   ``full8`` and ``full9``, by mode.
+* ``full13.rst``: release 1.4 built again by ``make signoff`` from a clean
+  checkout of commit d72244c on a new machine, with the same figures, its
+  release run, and the trunk's delay and the worst setup path traced.
 * ``power1.rst``: a trial of the tree step on ``full13``'s placement with
   BUFx12f in place of BUFx24 as the branch trees' roots.

@@ -209,7 +209,12 @@ did not change while it ran; sign-off's `--record` rewrote
 signoff/axc.toml --release` on that build gave **SIGNOFF PASS** (29 passed,
 `record` 23 of 23; not applicable: `frozen`, `antenna`, `rebuilt`, `levels`,
 `faults`), so **release
-1.4 is signed off**. Runs `full10` and `full11` built earlier commits of
+1.4 is signed off**. Run `full13` built the same commit again the same way
+on a machine that replaced `full12`'s (4 h 32 min): SIGNOFF PASS with
+`--record` (28 passed), every own check passed, the recorded
+`runs/signoff.csv` byte for byte `full12`'s, and `--release` on that build
+gave SIGNOFF PASS (29 passed, `record` 23 of 23; run record *Run full13*).
+Runs `full10` and `full11` built earlier commits of
 release 1.4 and stopped before sign-off (run records). Release 1.3 (commit
 fb720be) is still buildable: a checkout of fb720be and `make signoff`
 rebuild it.
@@ -265,23 +270,34 @@ to `full6`, `full8`, `full9` and `full12`.
 
 - The mean `clk` insertion of release 1.4 is 445.2 ps at SS and 309.9 ps at
   FF, 13.4 and 24.8 ps later than release 1.3's, so the aim (within 10 ps or
-  lower) is missed and the clock interface changed. The trunk's placement
-  estimate read it earlier (426.5 and 280.4 ps in trial t5 of *Run trunk1*);
-  routed, the trunk from the pin to each tap runs about 475 um, and its nets
-  carry a rule of double spacing only (double width broke the rule that
-  shapes be rectangles, run `full10`). The cause of the difference between
-  estimate and routed trunk was not traced stage by stage.
+  lower) is missed and the clock interface changed. Run `full13` traced it
+  stage by stage (run record *Run full13*): the trunk's trials (426.5 and
+  280.4 ps in trial t5 of *Run trunk1*) were estimated with a rule of double
+  width, which the estimate reads as half the wire's resistance; the release
+  carries double spacing only, and its own tree step reads 465.7 and
+  321.2 ps (423.9 and 279.0 ps with double width put back). The routed trunk
+  is 14 to 22 ps faster than that estimate, and below the taps the two
+  agree, so the mean is the balanced trunk's: every tap waits for the
+  farthest tap's 475 um path, mostly on M4 with single-width wires. Wider
+  wires on the upper layers, the trunk held to M6 and M7, and smaller roots
+  below the taps were not tried on a routed run.
 - Power is 57.430 mW, above release 1.2's 56.19 mW, so the aim is missed.
   The clock network took 9.108 mW against 7.680 mW in release 1.3: the tree
-  builder, run on 34 branch nets below the taps, gave each its own root and
-  fan-out buffers (104 BUFx24 and 314 leaf BUFx16f, against 16 and 248), and
-  the 16 gate copies and 21 SLVT trunk buffers add to it. The hold buffers
-  saved 0.07 mW and the other logic 0.06 mW. Smaller roots for the branch
-  trees were not tried.
-- Setup at SS has +10.2 ps (release 1.3: +22.3 ps), inside the solver's
-  multiplier (`solver.operand_digit[9]` to `solver.multiply_sum[22]`). It
-  meets sign-off and the flow's derived margin was met before routing, but
-  the path was not traced.
+  builder, run on 34 branch nets below the taps, starts each with its root
+  buffer (148 BUFx24 in the tree step), and the 16 gate copies and 21 SLVT
+  trunk buffers add to it. The hold buffers saved 0.07 mW and the other logic
+  0.06 mW. BUFx12f roots, tried at the tree step in run `power1` (run record
+  *Run power1*), cut the clock group's estimated power by 0.77 mW with skew
+  and mean a little smaller and 112 more hold buffers; that would leave
+  about 56.7 mW, still above the aim. It was not routed and is not in the
+  flow.
+- Setup at SS has +10.2 ps (release 1.3: +22.3 ps), from
+  `solver.operand_digit[9]` in region 3 to `solver.multiply_sum[22]` in
+  region 5 (run record *Run full13*): 255 ps of fan-out buffers on the digit
+  and 11 logic stages, launched behind tap 3, the latest tap, and captured
+  behind tap 5, so the clock paths part at the middle of the strip and the
+  taps' spread and the derates cost it 47.5 ps. It meets sign-off and the
+  flow's derived margin was met before routing.
 - The ECO reroutes the nets that it changes without their non-default rule
   (89 nets in run `full12`, among them clock nets), as before; their spacing
   was not checked apart from sign-off's DRC.
