@@ -34,7 +34,8 @@ ECO_INPUTS := $(STAMPS)/final.sha256 flow/eco.tcl scripts/eco.sh
 BY_CONTENT := $(PYTHON) scripts/by_content.py
 
 .PHONY: all vectors residual bench mutants synth floorplan place-gp place cts grt route final eco views \
-	early check-floorplan check-floorplan-bad scan-shift xstate update-three-taps ci signoff clean
+	early check-floorplan check-floorplan-bad scan-shift xstate update-three-taps ci signoff clean \
+	eco-source eco-synth eco-bench
 
 all: views
 
@@ -101,6 +102,30 @@ views: eco
 			openroad -exit -no_splash -threads $(NUM_CORES) flow/views.tcl || exit 1; \
 	done
 	bash scripts/check_views.sh build/views
+
+# RELEASE 1.5 SOURCES
+
+# The functional ECO's RTL, bench and model are release 1.4's with the patches in eco/ applied, in a
+# copy under the build folder, so that rtl/, tb/ and model/ stay release 1.4's.
+ECO_SOURCE := build/eco/source
+
+eco-source:
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb model $(ECO_SOURCE)/
+	for patch in eco/*.patch; do patch -s -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+
+# The patched RTL through the frozen synthesis step, as variant swap_hold_rtl. Sign-off proves the
+# ECO's netlist against it.
+ECO_RTL_RESULTS := $(FLOW_WORK)/results/asap7/axc/swap_hold_rtl
+ECO_SOURCES = $(addprefix $(CURDIR)/$(ECO_SOURCE)/,$(filter-out +% -% //%,$(shell cat rtl/files.f)))
+
+eco-synth: eco-source
+	$(BY_CONTENT) eco-synth $(ECO_RTL_RESULTS)/1_2_yosys.v -- eco/*.patch $(SYNTH_INPUTS) -- \
+		sh -c 'rm -f $(ECO_RTL_RESULTS)/1_* && $(FLOW) FLOW_VARIANT=swap_hold_rtl AXC_SOURCES="$(ECO_SOURCES)" synth'
+
+eco-bench: eco-source
+	signoff run signoff/axc_eco.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff/eco_bench
 
 # CHECKS
 

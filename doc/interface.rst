@@ -89,6 +89,36 @@ set into the active set.
 So only a complete set from one source becomes active: a frame strobe can
 never activate a set that is partly written.
 
+Swap hold (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 adds CONTROL bit 2, ``SWAP_HOLD``, so that firmware can keep the
+active set while the link retrains or while it reads diagnostics, without
+losing a swap that an update has armed. Release 1.4 has no such bit: there
+CONTROL bit 2 reads 0 and a write to it has no effect.
+
+* While ``SWAP_HOLD`` is set, an accepted vector with ``smp_frame`` set does
+  not swap. The arming is unchanged (``STATUS.SWAP_ARMED`` stays set),
+  SWAP_COUNT does not count, and that vector and the ones after it are
+  predicted with the active set.
+* The first accepted vector with ``smp_frame`` set after ``SWAP_HOLD`` has
+  cleared swaps if the swap is still armed, exactly as without the hold.
+* The hold changes no other rule. Loads and ``ARM_SWAP`` arm, and loads,
+  shadow writes and CONTROL writes with ``OVERRIDE`` set disarm, as above,
+  whether the hold is set or not, and a swap is still never taken while a
+  load writes a word.
+* A write of CONTROL with ``OVERRIDE`` set disarms whether it sets or clears
+  ``SWAP_HOLD``. With ``OVERRIDE`` set, software times the swap by
+  ``ARM_SWAP`` itself, so the swap is armed by an ``ARM_SWAP`` issued after
+  the write that clears the hold. The hold serves swaps armed by an update's
+  load, or by ``ARM_SWAP`` with ``OVERRIDE`` clear.
+* The core reset clears ``SWAP_HOLD``. A ring reset alone leaves it.
+
+A write of CONTROL takes effect in the core before its response leaves the
+block. A frame vector accepted after the response of the write that sets (or
+clears) the hold sees the new value, and one accepted before the request was
+sent sees the old value. Between the two, either may apply.
+
 Update
 ------
 
@@ -158,7 +188,8 @@ response and changes nothing. Reads have no side effects.
 address        name             access  reset  fields
 =============  ===============  ======  =====  =============================================
 0x000          ID               R       -      0xAC00 + ``OLDER_TAPS``
-0x001          CONTROL          RW      0      bit 0 CANCEL_ENABLE, bit 1 OVERRIDE
+0x001          CONTROL          RW      0      bit 0 CANCEL_ENABLE, bit 1 OVERRIDE,
+                                                bit 2 SWAP_HOLD (release 1.5)
 0x002          COMMAND          W       -      bit 0 START_UPDATE, bit 1 ARM_SWAP (reads 0)
 0x003          STATUS           R       0      see below
 0x004          UPDATE_CYCLES    R       0      cycles of the last update, saturating
@@ -171,6 +202,12 @@ address        name             access  reset  fields
 
 Word i runs over 0..15 + 4L (design plan, Coefficient words). Writes to
 SHADOW take bits 11:0. CAPTURE_DATA is refused during an update.
+
+A write of CONTROL writes its defined bits together and ignores the others.
+In release 1.5 CONTROL reads ``{13'd0, SWAP_HOLD, OVERRIDE, CANCEL_ENABLE}``,
+and in release 1.4 ``{14'd0, OVERRIDE, CANCEL_ENABLE}``, so the read-back of
+bit 2 after a write of 0x4 tells the two releases apart. The ID is the same in
+both.
 
 STATUS fields:
 
@@ -196,7 +233,8 @@ reset low for at least 16 ns (four cycles of the ring clock).
 Core reset alone (``rst_n``). The core goes into reset two ``clk`` cycles after
 ``rst_n`` falls and leaves it four cycles after it rises. In reset it ignores
 ``smp_valid``, drives ``fb_valid`` and ``dm_valid`` low, and clears every core
-register: coefficients, control, status, the update, the error history. The
+register: coefficients, control (``SWAP_HOLD`` too), status, the update, the
+error history. The
 ring keeps forwarding flits. The ring side takes the core as in reset from
 the fall of ``rst_n`` until the third ``ring_clk`` edge after its rise, through
 its own synchronizer, and a request for this slave that arrives in that time
@@ -207,7 +245,8 @@ out of reset, and is never executed after the reset.
 Ring reset alone (``ring_rst_n``). The ring side drops incoming flits and
 drives ``ring_out_valid`` low. A request in flight is lost with no response;
 if the core had already executed it, its effect stays. The core keeps
-processing samples and any update carries on.
+processing samples and any update carries on. CONTROL, ``SWAP_HOLD``
+included, keeps its value.
 
 First cycle after a reset. A vector offered in the first cycle after the core
 leaves reset is accepted. A flit offered in the first ``ring_clk`` cycle after
@@ -229,4 +268,15 @@ CAPTURE_DATA read during an update       error response
 capture write and walk read, one cycle   the capture write goes first, the read next cycle
 two requests for this slave              the second is answered with an error response
 request while the core is in reset       error response
+frame strobe, armed, ``SWAP_HOLD`` set   no swap, still armed, SWAP_COUNT unchanged (1.5)
+load ends with ``SWAP_HOLD`` set         arms; swaps at the first frame strobe after the
+                                         hold clears (1.5)
+``ARM_SWAP`` with ``SWAP_HOLD`` set      arms when ``OVERRIDE`` is clear; swaps at the first
+                                         frame strobe after the hold clears (1.5)
+CONTROL write with ``OVERRIDE`` set,     disarms, whether ``SWAP_HOLD`` is set or cleared;
+``SWAP_HOLD`` set or cleared             an ``ARM_SWAP`` after the write that clears the
+                                         hold arms again (1.5)
 =======================================  ===================================================
+
+Rows marked 1.5 hold for release 1.5 only. In release 1.4 the bit does not
+exist, so a frame strobe swaps whenever the swap is armed.
