@@ -405,6 +405,9 @@ We derive the sizes as follows.
   rectangle-only markers (``Rect Only``) on M4 and M5 at the trunk's vias
   after 20 iterations of detailed routing in run ``full10``, which was
   stopped there. The placement estimate takes every clock wire on M5.
+  Nothing holds the trunk to M6, and routed it runs mostly on M4, with long
+  runs on M6 only on ``clock_trunk_1``, ``clock_trunk_b0``,
+  ``clock_trunk_b01`` and ``clock_trunk_b11`` (run record *Run full13*).
 - Nets below a tap. The builder's depth follows the count of registers on a
   net, and before the split the 1,226 ungated registers of region 0 arrived
   80 ps after the 54 of the solver in region 5 (trial t1). A region's
@@ -462,9 +465,14 @@ mean is 445.2 and 309.9 ps.
 
 Placement estimates read the builder's routed tree 14.5 ps later on the mean
 and 30 ps wider in skew than sign-off's extraction (run record *Run tree2*).
-If the trunk's routed tree widens as much, its skew lands at about 51 ps at
-SS and 47 ps at FF, within the 60 ps aim. It has not been routed. The enable
-of the covariance engine's gate now runs to copies up to 350 um apart.
+Had the trunk's routed tree widened as much, its skew would have landed at
+about 51 ps at SS and 47 ps at FF. Routed in release 1.4, it came out
+narrower. Sign-off's extraction reads the ``clk`` registers at 429.9 / 445.2
+/ 469.9 ps at SS, a skew of 40.0 ps, and at 295.0 / 309.9 / 331.0 ps at FF,
+a skew of 36.1 ps, within the 60 ps aim (run record *Run full12*). Run
+``full13`` built the same commit again and gave the same figures (run record
+*Run full13*). The enable of the covariance engine's gate now runs to copies
+up to 350 um apart.
 Unbuffered at placement it meets setup at SS with 13.6 ps to spare (copy
 ``gate_r6_1``), because the delay match puts the copies' clocks 302 to 341 ps
 after the pin, and the flow's repair met setup with its 20 ps margin.
@@ -874,16 +882,81 @@ round:
    then restored, and the flow's final report and GDS steps write
    ``6_final.*``.
 
-The 23 clock trunk nets with a non-default rule from the tree builder
-(double spacing) lose that rule for the detailed route and get it back
-afterwards. The router reads their routed pin access without the taper to the
-default rule, so it saw double spacing broken wherever a trunk reaches a pin
-next to a rail, ripped those trunks up and could not route them again. On run
-``full1`` that left 55 violations, every one between a trunk net (``clk``,
-``clknet_0_*``, ``predictor.shadow_clock``) and the M1 or M2 rails, and pin
-access vias of trunks that stayed in place came back without their taper. The
-trunks' own wires already keep double spacing, so under the default rule they
-are clean and the router leaves them alone.
+Every net with a non-default rule loses that rule for the detailed route
+and gets it back afterwards. These are clock nets on double spacing. In
+release 1.4 there are 89 of them: the 21 trunk and tap nets (rule
+``clock_trunk``) and, for each of the tree builder's 34 trees, the net into
+its root buffer and the root's output net (rules ``CTS_NDR_0`` to
+``CTS_NDR_33``). The router reads their routed pin access without the taper
+to the default rule, so it saw double spacing broken wherever a trunk reaches
+a pin next to a rail, ripped those trunks up and could not route them again.
+On run ``full1`` that left 55 violations, every one between a trunk net
+(``clk``, ``clknet_0_*``, ``predictor.shadow_clock``) and the M1 or M2 rails,
+and pin access vias of trunks that stayed in place came back without their
+taper. The trunks' own wires already keep double spacing, so under the
+default rule they are clean and the router leaves them alone.
+
+We measured what the two rounds left on release 1.4's final database, against
+the routed database before the ECO, with ``flow/ndr_report.tcl``
+(``scripts/ndr_report.sh``). We ran it on run ``full13``'s build, whose
+sign-off figures are those of run ``full12`` (run record *Run full13*). For
+each ruled net the script takes its segments and the metal of its vias and
+finds the nearest wire of another net on the same layer within 0.2 um, supply
+wires included, edge to edge or corner to corner. Cell pins and obstructions
+are not counted.
+
+- All 89 nets still carry their rule in the final database. None lost or
+  gained one, and their wires are the same rectangles as before the ECO.
+- The rule is gone from their wiring, though. Before the ECO, 2,593 of their
+  3,877 rectangles were written under the rule and the rest was the taper to
+  the default rule at pins. After it none is under the rule, because the
+  router wrote every path again as default-rule wiring (run record *Run
+  eco2* saw the same). A later route on this database starts from that
+  state.
+- On M1 and M2 almost every one of the nets comes closer than twice the
+  minimum spacing to a rail or a signal wire, in both databases, and every
+  such place lies on the taper. Before the ECO the wiring under the rule kept
+  double spacing on every layer.
+- The ECO's own wires came closer. Nets that it added or routed again run at
+  the layer's minimum spacing beside seven of the clock nets on M4, and at
+  19.7 nm beside ``clock_tap_4`` on M3.
+
+So wires do sit closer than twice the layer's minimum spacing, at the pin
+tapers on M1 and M2 and in the eight places below. By layer, with the figure
+before the ECO in parentheses (nm):
+
+=====  ===========  ========  ============  ================================
+layer  nets on the  twice     smallest      nets closer than twice the
+       layer        minimum   spacing       minimum
+=====  ===========  ========  ============  ================================
+M1     89           36        25 (25)       83 (83), all at pin tapers
+M2     89           36        18 (18)       85 (85), all at pin tapers
+M3     84           36        19.7 (35.8)   2 (1), one at a pin taper
+M4     82           48        24.0 (48.0)   7 (0)
+M5     60           48        50 (50)       none
+M6     10           64        96 (96)       none
+=====  ===========  ========  ============  ================================
+
+The clock nets that the ECO's wires came closer to (every one uses M1 to M5,
+``clock_trunk_4`` M6 as well and
+``clknet_0_cov_engine.clock_gate.gated_clk_r4_1`` only M1 to M4):
+
+=================================================  =====  =============  ====================================
+net                                                layer  spacing after  nearest wire after the ECO
+                                                          (before), nm
+=================================================  =====  =============  ====================================
+``clock_tap_4``                                    M3     19.7 (42.0)    ``net9934``, new (``load_slew9947``)
+``clock_tap_4``                                    M4     24.0 (50.0)    ``_006485_``, routed again
+``clock_trunk_2``                                  M4     24.0 (72.0)    ``net6275``, routed again
+``clock_trunk_4``                                  M4     24.0 (48.0)    ``net5835``, routed again
+``clock_trunk_b0_1``                               M4     24.0 (50.0)    ``_006914_``, routed again
+``clock_trunk_b1``                                 M4     24.0 (54.0)    ``net9947``, new (``hold9960``)
+``clknet_0_cov_engine.clock_gate.gated_clk_r2``    M4     24.1 (60.9)    ``net9938``, new (``load_slew9951``)
+``clknet_0_cov_engine.clock_gate.gated_clk_r4_1``  M4     24.0 (72.0)    ``net9936``, new (``wire9949``)
+=================================================  =====  =============  ====================================
+
+Release 1.4 was signed off on this database as it stands. What these
+neighbours add to the trunk's delay or noise was not analysed apart.
 
 On run ``full1``'s database (run ``eco2``, with 2 ps of setup margin then)
 the round resized 10 cells and inserted 11 hold buffers, and the router
@@ -897,6 +970,82 @@ the repair left alone, stops it; the script then clears that cell's nets and
 routes again, at most three times. A round costs a detailed-routing pass over
 the whole block (its first iterations visit every region) and about as much
 memory as the full route.
+
+Release 1.5 ECO
+---------------
+
+Release 1.5 adds CONTROL bit 2, ``SWAP_HOLD`` (*Alien-crosstalk canceller:
+interface*, section Swap hold), as a metal-only change of release 1.4's final
+database. Every cell keeps its master and place, so the new register and its
+logic are built from spare cells and wires alone. ``flow/eco_swap_hold.tcl``
+makes the connections, finding each net from release 1.4's registers and
+checking the gates around it, and the used cells are listed with their
+function in ``eco/swap_hold_spares.txt``.
+
+The logic
+~~~~~~~~~
+
+The RTL change is one register, its read-back bit and the predictor's use of
+``swap_armed``. In gates it needs:
+
+* the register, a DFFHQNx1 whose QN gives ``~SWAP_HOLD``;
+* its next state, ``NOR2(reset, AO22(write, ~csr_wdata[2], ~write, QN))``.
+  This is the same form as ``OVERRIDE``'s, whose enable (``write``) and
+  core reset branch it shares. It takes an inverter for ``~write``, an AO22
+  and a NOR2;
+* a scan mux in front of D (an AO22 and an inverter on the scan enable), since
+  the spare flop has no scan input;
+* the read-back. ``cross_rdata[2]`` loads an AO32 whose first product is the
+  load of a read value. ``NOR2(~select_control, QN)`` gives
+  ``select_control & SWAP_HOLD``, and an AOI21 and an inverter OR its product
+  with the load term into the AO32's output;
+* the swap gate, ``NAND2(swap_armed, QN)`` and an inverter, on the
+  ``swap_armed`` input of the swap condition.
+
+That is eleven cells. A module holds one AO22, one NOR2 and two inverters, so
+two modules are needed near the register file and one at the swap condition.
+
+Where the gate goes
+~~~~~~~~~~~~~~~~~~~
+
+In release 1.4 the swap condition (``smp_valid & smp_frame & swap_armed``
+with the load and reset terms) is one AND3x1 at x 56 um, between the west
+pins and the register file. Read at the slow corner on run full13's
+extraction (which equals full12's), the path from ``smp_valid`` through its C
+input to the active words has +25.2 ps, and the path from the ``swap_armed``
+register through its B input +356.7 ps. A gate after the AND3 would sit on the
+first path, with an x1 spare 25 um away and no upsizing allowed, so the hold
+gates ``swap_armed`` at the B input instead, which is the same function. The
+read-back path into ``cross_rdata[2]`` has +94.8 ps, which leaves room for the
+AOI21 and the inverter.
+
+Which modules
+~~~~~~~~~~~~~
+
+The CONTROL registers, the write enable, ``csr_wdata[2]``, ``select_control``
+and ``cross_rdata[2]`` lie between x 95 and 104 um at y 49 to 54 um. The
+nearest modules are number 19 (flop at x 90.5, y 53.5 um) and 20 (x 110.0, y
+53.5 um), each about 12 um from the middle of that group. The nearest module
+to the swap condition's AND3 is number 17 (x 51.5, y 53.5 um, 8 um away).
+
+* Module 19 takes the register, its scan mux and the read-back (six cells),
+  since the register's scan link and its read-back lie west of the group, and
+  it is the one with clock leaf nets of ``clk`` within 3 um.
+* Module 20 takes the next state (AO22, NOR2 and the enable's inverter), next
+  to the write enable's driver and the reset branch that ``OVERRIDE`` uses.
+* Module 17 takes the swap gate (NAND2 and inverter), so that the gated net
+  to the AND3 stays short and only ``~SWAP_HOLD`` crosses the 40 um from the
+  register.
+
+The register takes the leaf net of ``clk`` with the sink nearest its flop,
+which is ``clknet_leaf_6_clock_region_1_1``, and it joins chain 3 in the link
+between the two nearest flops on that leaf. The flop's QN inverts, so chain 3
+grows from 999 to 1,000 flops and no longer inverts. The new and changed nets
+are 24: the 11 new ones, the three modules' tie nets, which lose pins, and
+10 nets that gain or lose a pin (write enable, reset branch, ``~csr_wdata[2]``,
+``~select_control``, the read load term, ``cross_rdata[2]``'s old next
+state, ``swap_armed``, the scan enable, the scan link and the clock leaf).
+The ECO's sign-off allows 26 rerouted nets.
 
 Threshold flavors
 -----------------
