@@ -4,6 +4,26 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures {}
 
+# CELLS THAT AN ECO USED
+# An ECO's table lists the spare cells that it rewired, one name first on a line. They are left out
+# of the tie checks, and their modules no longer count as complete for the reach.
+set used {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  set handle [open $::env(SPARE_USED)]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    set name [lindex $line 0]
+    if {[$block findInst $name] eq "NULL"} {
+      lappend failures "used spare $name is not in the database"
+    }
+    lappend used $name
+  }
+  close $handle
+  if {![llength $used]} {
+    error "spare check: no cell in $::env(SPARE_USED)"
+  }
+}
+
 # MODULES BY INDEX
 
 set modules {}
@@ -45,6 +65,7 @@ foreach index [lsort -integer [dict keys $modules]] {
 
   # Every input of the module must be on the net of its own tie, and every output but the tie's open.
   set tie_role [lindex $::spare_tie 0]
+  set complete 1
   set tie_net "NULL"
   if {[dict exists $cells $tie_role]} {
     foreach iterm [[dict get $cells $tie_role] getITerms] {
@@ -59,6 +80,10 @@ foreach index [lsort -integer [dict keys $modules]] {
   dict for {role inst} $cells {
     if {![$inst isFixed]} {
       lappend failures "[$inst getName] is [$inst getPlacementStatus], not fixed"
+    }
+    if {[lsearch -exact $used [$inst getName]] >= 0} {
+      set complete 0
+      continue
     }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
@@ -77,7 +102,9 @@ foreach index [lsort -integer [dict keys $modules]] {
   }
   if {$tie_net ne "NULL"} {
     foreach iterm [$tie_net getITerms] {
-      if {![string match "spare_${index}_*" [[$iterm getInst] getName]]} {
+      if {[lsearch -exact $used [[$iterm getInst] getName]] >= 0} {
+        lappend failures "the tie of module $index still drives the used cell [[$iterm getInst] getName]"
+      } elseif {![string match "spare_${index}_*" [[$iterm getInst] getName]]} {
         lappend failures "the tie of module $index also drives [[$iterm getInst] getName]"
       }
     }
@@ -97,7 +124,9 @@ foreach index [lsort -integer [dict keys $modules]] {
     }
   }
   lassign $box x0 y0 x1 y1
-  lappend centres [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+  if {$complete} {
+    lappend centres [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+  }
 }
 
 # SCAN
@@ -134,13 +163,16 @@ foreach row [$block getRows] {
   }
   if {$covered < [$box xMax]} {
     incr far
-    if {$far <= 10} {
+    if {[llength $used]} {
+      puts [format "spare check: row %s has no complete module within %.1f um from x %.3f um" [$row getName] \
+        $::spare_reach [expr {double($covered) / $dbu}]]
+    } elseif {$far <= 10} {
       lappend failures [format "row %s has no module within %.1f um from x %.3f um (y %.3f um)" [$row getName] \
         $::spare_reach [expr {double($covered) / $dbu}] [expr {$y / $dbu}]]
     }
   }
 }
-if {$far > 10} {
+if {$far > 10 && ![llength $used]} {
   lappend failures "[expr {$far - 10}] more rows without a module in reach"
 }
 
@@ -152,8 +184,12 @@ dict for {master count} $counts {
 foreach failure $failures {
   puts "spare check: $failure"
 }
-puts [format "spare check: %d modules, %d rows within %.1f um of a module" [dict size $modules] \
-  [expr {[llength [$block getRows]] - $far}] $::spare_reach]
+puts [format "spare check: %d modules, %d complete, %d of %d rows within %.1f um of a complete module" \
+  [dict size $modules] [llength $centres] [expr {[llength [$block getRows]] - $far}] [llength [$block getRows]] \
+  $::spare_reach]
+if {[llength $used]} {
+  puts "spare check: [llength $used] cells used by the ECO's table"
+}
 if {[llength $failures]} {
   puts "spare check: FAIL [llength $failures] findings"
   exit 1
