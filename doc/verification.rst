@@ -884,14 +884,26 @@ falling edge, where ``scan_out`` is also sampled. Each ``scan_out[i]`` must
 equal the bit that entered chain i as many cycles earlier as the chain has
 flops, inverted when that count is odd. Unknown values count as wrong. The
 run lasts the longest chain plus 32 cycles, so 32 or 33 bits leave each chain
-after passing through every one of its flops. The chain lengths in the report
-must also add up to the number of scan flops in the netlist. Chains cannot
-share a flop, so a pass means that every scan flop is on a chain.
+after passing through every one of its flops.
 
-Every scan flop model is wrapped with a 10 ps clock-to-output delay. The
-netlist has no delays, and without them a flop behind a clock gate, the test
-mode mux or a clock tree could see its edge after its neighbour's output had
-already changed. Runs without the wrapper on ``3_place.odb`` and
+The number of chain flops is the sum of the chain lengths in the report. It
+must equal the netlist's SDFH and SDFL cells plus the spare flops
+(DFFHQNx1) whose clock is live, and no flop may be listed twice, so a pass
+means that every scan flop is on a chain. Before the simulation starts,
+``tests/scan/write_netlist.tcl`` traces the clock pin of every flop in the
+database back through buffers, inverters and clock gates. A clock is live
+when it comes from a port or a logic cell (the test mode mux), and tied when
+it reaches a tie cell or a ``spare_<index>_tie_low`` net. Every chain entry
+that is not an SDFH or SDFL cell must be a DFFHQNx1 with a live clock. The
+spare flops that still wait on their tie are left out of the count. A
+metal-only ECO that builds a scanned register from a spare flop therefore
+passes once the flop is clocked, stitched and listed in the report at its
+place, with that chain's polarity turned over, since DFFHQNx1 has only QN.
+
+The models of the scan flops and of DFFHQNx1 are wrapped with a 10 ps
+clock-to-output delay. The netlist has no delays, and without them a flop
+behind a clock gate, the test mode mux or a clock tree could see its edge
+after its neighbour's output had already changed. Runs without the wrapper on ``3_place.odb`` and
 ``4_cts.odb`` passed as well, so it is a guard and not the fix of an observed
 failure.
 
@@ -919,6 +931,36 @@ scan.
 one flop from the chain. The run must fail on chain 3 alone. On
 ``3_place.odb`` it gave 14 wrong bits of 32 on chain 3 and none elsewhere.
 
+``tests/scan/run_spare.sh`` checks a chain with a spare flop in it. It makes
+two copies of the database with ``tests/scan/stitch_spare_case.tcl``, which
+takes the unused spare flop nearest to a link of chain 5 on which flop A
+drives the SI pin of flop B directly. The spare is put on A's clock net, its
+D on A's scan output and its QN on B's SI, and the report gets the spare
+after A with chain 5 one flop longer and of the other polarity. No scan mux
+is built and nothing is placed or routed, so the copy serves only this
+simulation. The run must pass on the copy, and it must fail before the
+simulation when the original report is used (the spare is on no chain) and
+on the second copy, whose spare keeps its clock on the tie. The script is
+not run by CI.
+
+Release 1.4's ``6_final.odb`` (variant ``eco``, chains of 1,000 and 999
+flops) gave:
+
+=====================================  =============================  ==============
+run                                    result                         run time
+=====================================  =============================  ==============
+``run.sh``                             pass, 0 wrong                  4 min 20 s
+``run_bad.sh``                         fail, chain 3 15 of 33 wrong   4 min 48 s
+``run_spare.sh``, spare in the report  pass, chain 5 1,000 flops,     5 min 36 s for
+                                       32 bits, 0 wrong               all three
+``run_spare.sh``, original report      fail, spare on no chain
+``run_spare.sh``, spare clock tied     fail, clock tied
+=====================================  =============================  ==============
+
+The spare was ``spare_59_flop_0``, 5.3 um from the link after flop 930 of
+chain 5. The same stitched netlist with the plain DFFHQNx1 model in place of
+its wrapper passed as well.
+
 Not checked:
 
 * Capture. ``scan_en`` is never low, so the D side of the scan mux and the
@@ -927,7 +969,11 @@ Not checked:
   mode ``shift``.
 * The chain order. Only the length, the polarity and the total are compared
   with the report, so a chain through the right number of flops in another
-  order would pass.
+  order would pass. This includes the place of a stitched spare flop.
+* The source of a live clock. A spare flop clocked from any port or logic
+  cell counts as live, even if that is not the clock of its chain.
+* A spare flop as the middle flop of chain 3 or its predecessor.
+  ``break_chain.py`` needs an SI pin on both and stops.
 * A toggling ``ring_clk`` in test mode.
 * The L and SL cells themselves. Their RVT twins stand in for them, which
   assumes the same logic function.

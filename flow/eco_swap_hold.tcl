@@ -1,11 +1,11 @@
 # RELEASE 1.5 FUNCTIONAL ECO: CONTROL.SWAP_HOLD FROM SPARE CELLS
 #
-# Reads release 1.4's final database (ECO_IN), rewires spare cells into the new register, its scan
-# mux, the CONTROL read-back and the predictor's swap gate, and writes the database without routes
-# on the changed nets (ECO_OUT), the list of changed nets (ECO_NETS) and the new register's chain
-# link (ECO_LINK). Every cell stays where it is. Nets, pins and registers are found from the
-# registers of release 1.4's netlist and checked against the function they must have; a netlist
-# that differs stops the script.
+# Reads release 1.4's final database (ECO_IN), its chain list (ECO_CHAINS) and the table of used
+# spares (ECO_SPARES), rewires spare cells into the new register, its scan mux, the CONTROL
+# read-back and the predictor's swap gate, and writes the database (ECO_OUT), the list of changed
+# nets (ECO_NETS) and the new register's chain link (ECO_LINK). Every cell stays where it is. Nets,
+# pins and registers are found from the registers of release 1.4's netlist and checked against the
+# function they must have, so a netlist that differs stops the script.
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -131,6 +131,19 @@ set write_inverter [spare $mux_module inv]
 set reset_gate [spare $mux_module nor2]
 set swap_nand [spare $gate_module nand2]
 set swap_inverter [spare $gate_module inv]
+
+# The cells must be those of the ECO's table, which the spare check reads.
+set table {}
+set handle [open $::env(ECO_SPARES)]
+while {[gets $handle line] >= 0} {
+  if {![regexp {^\s*(#|$)} $line]} {
+    lappend table [lindex $line 0]
+  }
+}
+close $handle
+if {[lsort $table] ne [lsort $used]} {
+  fail "the cells used differ from $::env(ECO_SPARES)"
+}
 
 # REGISTERS OF RELEASE 1.4
 set override [register {csr.override$_SDFFE_PP0P_}]

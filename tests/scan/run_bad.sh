@@ -2,7 +2,7 @@
 # The shift simulation must fail on a netlist in which chain 3 skips one flop.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
-work=build/scan/bad
+work=${SCAN_WORK:-build/scan}/bad
 if SCAN_WORK=$work SCAN_BREAK=3 tests/scan/run.sh "$@"; then
     echo "shift simulation passed on the broken netlist"
     exit 1

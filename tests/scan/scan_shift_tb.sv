@@ -69,12 +69,14 @@ module scan_shift_tb;
         longest = length[chain];
     end
 
-    // Chains are disjoint, so once each shifts in its own length, this puts every scan flop on a chain.
+    // Chains are disjoint, so once each shifts in its own length, this puts every scan flop and every
+    // clocked spare flop on a chain.
     if (!$value$plusargs("scan_flops=%d", scan_flops) || scan_flops != total) begin
-      $display("SCAN FAIL: %0d flops on the chains, %0d scan flops in the netlist", total, scan_flops);
+      $display("SCAN FAIL: %0d flops on the chains, %0d scan and clocked spare flops in the netlist", total,
+               scan_flops);
       $finish;
     end
-    $display("%0d scan flops in the netlist and on the chains of the report", scan_flops);
+    $display("%0d scan and clocked spare flops in the netlist and on the chains of the report", scan_flops);
 
     if (!$value$plusargs("cycles=%d", cycles))
       cycles = longest + 32;
