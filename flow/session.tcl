@@ -1,8 +1,8 @@
 # TIMING SESSION
 # Reads the cells of one corner (slow, fast or typical), the SRAM view, a database, the project's
-# wire RC and the functional constraints with propagated clocks. Shared by the trace and report
+# wire RC and the functional constraints (or SDC) with propagated clocks. Shared by the trace and report
 # scripts that read a built database by hand.
-proc axc_session {corner database} {
+proc axc_session {corner database {sdc ""}} {
   set platform $::env(FLOW_HOME)/platforms/asap7
   set suffix [dict get {slow SS fast FF typical TT} $corner]
   if {![file exists $database]} {
@@ -19,6 +19,9 @@ proc axc_session {corner database} {
   set ::env(PLATFORM_DIR) $platform
   source $::env(AXC_ROOT)/flow/rc.tcl
   set ::clock_tree_built 1
-  read_sdc $::env(AXC_ROOT)/constraints/axc_func.sdc
+  if {$sdc eq ""} {
+    set sdc $::env(AXC_ROOT)/constraints/axc_func.sdc
+  }
+  read_sdc $sdc
   set_propagated_clock [all_clocks]
 }

@@ -54,6 +54,11 @@ def main():
             "--work", "build/ci/solver_hand_made"])
         results["capture readback among walk reads"] = run("capture", [
             "bash", "tests/unit/capture/run.sh", "rtl", "build/ci/capture"])
+        # Release 1.5's RTL and bench: the patches in eco/ applied to a copy.
+        results["release 1.5 sources"] = run("eco_source", ["make", "--no-print-directory", "eco-source"])
+        results["signoff bench, release 1.5"] = run("signoff_eco_bench", [
+            "signoff", "run", "signoff/axc_eco.toml", "--only", "lock,design,bench",
+            "-j", "6", "--out", "build/signoff/ci_eco_bench"])
 
     side = threading.Thread(target=function_checks)
     side.start()
