@@ -271,8 +271,9 @@ request while the core is in reset       error response
 frame strobe, armed, ``SWAP_HOLD`` set   no swap, still armed, SWAP_COUNT unchanged (1.5)
 load ends with ``SWAP_HOLD`` set         arms; swaps at the first frame strobe after the
                                          hold clears (1.5)
-``ARM_SWAP`` with ``SWAP_HOLD`` set      arms when ``OVERRIDE`` is clear; swaps at the first
-                                         frame strobe after the hold clears (1.5)
+``ARM_SWAP`` with ``SWAP_HOLD`` set      arms; swaps at the first frame strobe after the
+                                         hold clears, unless a CONTROL write with
+                                         ``OVERRIDE`` set has disarmed it (1.5)
 CONTROL write with ``OVERRIDE`` set,     disarms, whether ``SWAP_HOLD`` is set or cleared;
 ``SWAP_HOLD`` set or cleared             an ``ARM_SWAP`` after the write that clears the
                                          hold arms again (1.5)

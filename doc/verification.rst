@@ -852,6 +852,165 @@ Not checked
   the synthesized and the final netlist from three random starts and from all
   ones (22 items, passed in run ``full1``).
 
+Release 1.5 bench
+~~~~~~~~~~~~~~~~~
+
+Release 1.5 adds ``CONTROL.SWAP_HOLD`` (interface, Swap hold (release 1.5)).
+Its testbench is release 1.4's with ``eco/swap_hold_tb.patch`` applied, which
+``make eco-source`` writes to ``build/eco/source/tb/axc_tb.sv``, and
+``eco/design.json`` adds the twelfth run, ``+test=swap_hold``. The test was
+written from the interface sections Swap hold (release 1.5), Registers, Resets
+and Meeting requests, without the ECO's RTL.
+
+The bench's predictor now follows the hold. Each accepted vector records the
+hold as the bench knows it at that time. It is clear or set, or either while a
+``CONTROL`` write that changes the bit is between its request and its
+response, where the interface allows both. A flagged vector that sees the
+hold set must not swap, so the vector after it must use the active set. One
+that may see either value may swap or not. The deadline of an expected swap
+applies only to a flagged vector that sees the hold clear. The test sends no
+flagged vector while such a write is in flight, so that window is never
+judged. The core reset clears the bench's hold with the rest of its model.
+
+The ``swap_hold`` run takes these steps in order:
+
+* It measures the delay of a ``CONTROL`` write as the ``load`` run does, and
+  runs pass 0 of the ``load`` run. Its swap marks the end of the load of
+  ``update_coupled`` (26,388 cycles after row 0 at L = 2).
+* From a reset it sets ``CANCEL_ENABLE`` and ``SWAP_HOLD`` and runs
+  ``update_coupled``, whose vectors are followed by random vectors, all of them
+  flagged. ``STATUS`` must read ``DONE`` and ``SWAP_ARMED`` after the update.
+  Every flagged vector after the load must leave the zero set active, and
+  ``SWAP_COUNT`` must stay 0. The hold is then cleared, four unflagged vectors
+  and a flagged one follow, and the loaded set must serve from the vector
+  after the flag, with ``SWAP_COUNT`` 1 and ``SWAP_ARMED`` clear.
+* From another reset it swaps in a random set and clears ``CANCEL_ENABLE`` for
+  the capture. A write of ``CANCEL_ENABLE`` and ``SWAP_HOLD`` is aimed at the
+  middle of the load. The first vector computed with ``CANCEL_ENABLE`` set
+  shows where the write landed, which must lie from 14 + 4L to 2 cycles
+  before the swap of pass 0, inside the load. The random vectors carry no flag until the
+  response of that write and all carry one after it. The checks of the
+  previous step follow, and ``UPDATE_CYCLES`` must equal that of the previous
+  step.
+* It sets the hold with ``OVERRIDE`` clear and then sends ``ARM_SWAP``. Sixteen
+  flagged vectors must not swap, and the swap must follow the first flag
+  after the hold clears.
+* With a swap armed by ``ARM_SWAP`` under ``OVERRIDE``, a write of ``OVERRIDE``
+  and ``SWAP_HOLD`` must disarm. ``ARM_SWAP`` with both set must arm, a shadow
+  write must disarm, and ``ARM_SWAP`` must arm again. The write that clears the
+  hold with ``OVERRIDE`` set must disarm too, so 16 flagged vectors with the
+  hold clear must not swap. ``ARM_SWAP`` after that write must swap at the
+  next flag.
+* It arms a swap by ``ARM_SWAP`` with ``OVERRIDE`` clear and sets the hold with
+  ``OVERRIDE`` clear, which must not disarm. A ring reset follows while 200
+  flagged vectors pass. ``CONTROL`` must still read 5, and the swap must still
+  be held.
+* A core reset with the hold set and the swap armed. ``CONTROL``, ``STATUS`` and
+  ``SWAP_COUNT`` must then read 0. ``ARM_SWAP``, with no ``CONTROL`` write in
+  between, must be taken at the next flag (``SWAP_COUNT`` 1, ``SWAP_ARMED``
+  clear).
+* ``CONTROL`` is written and read back with each of the eight values of bits
+  2 to 0, then with 0xFFFF, which must read 7, and 0xFFF8, which must read 0.
+
+In run ``eco_bench_tb`` the two updates held 212 and 227 flagged vectors after
+their loads. The aimed write was first seen at cycle 26,376 of the stream,
+inside the 24 cycles of the load that ends before cycle 26,388. That check
+rests on the bench's reading that a ``CONTROL`` write and the arm of a load
+reach the vectors with the same delay. The interface gives no such figure.
+
+No check of release 1.4 changed. Its runs send a ``CONTROL`` write with bit 2
+set only with a nonzero hop (the write of 7 in ``ring_reset``, and any that
+the random forwarding burst of ``registers`` draws). Such flits are forwarded
+and not executed, so no expected read value changes.
+The patch changes the following lines of existing code. With the hold clear
+each gives release 1.4's result.
+
+=============================================  ==============================================  ==========================================
+code                                           change                                          reason
+=============================================  ==============================================  ==========================================
+class ``Vector``                               new field ``hold``                              the hold that the vector may see
+``core_drive``                                 records the bench's hold with each              the hold applies to accepted vectors
+                                               accepted vector
+``model_reset``                                clears the bench's hold                         the core reset clears ``SWAP_HOLD``
+                                                                                               (interface, Resets)
+``evaluate``: ``may_change``, ``must_change``  no swap after a flagged vector that sees the     interface, Swap hold (release 1.5), first
+and the condition of a change                  hold set, and the deadline only after one       two rules
+                                               that sees it clear
+``evaluate``: the message of a mismatch        names a swap taken with the hold set            a clearer first message
+``test_names``, the watchdog, one ``initial``  the ``swap_hold`` run, with a limit of          the bench's own form for a run
+process                                        400 us
+=============================================  ==============================================  ==========================================
+
+The bullet under Not checked on ``CONTROL`` bits above bit 1 stands for
+release 1.4. For release 1.5 the interface gives their read value, and the
+``swap_hold`` run checks it.
+
+Runs on release 1.5's RTL (``build/eco/source`` after ``make eco-source``):
+
+=========================================================================  ======================================================
+command (``signoff run signoff/axc_eco.toml`` with)                        result
+=========================================================================  ======================================================
+``--only lock,design,bench -j 4 --out build/signoff/eco_bench_tb``         12 of 12 runs passed, ``swap_hold`` in 1.04 s of
+                                                                           7.42 s for all twelve
+``--only coverage,mutants -j 4 --out build/signoff/eco_mutants``           lines 1,074 of 1,086 (98.9 %), branches 463 of 469
+                                                                           (98.7 %), mutants 29 of 30 and 19 of 20
+=========================================================================  ======================================================
+
+The lines and branches left uncovered are those of release 1.4. The
+survivors are mutants 15 and 107, the readback return and the upper bound of
+the ratio check (mutant 110 of the earlier draws), which Mutants argues. No
+mutant of the draw lies in the hold logic, so the mutant check says nothing
+about it.
+
+The patched bench was built with Verilator against release 1.4's RTL, in a
+build kept out of the repository. There the eleven runs of release 1.4
+passed, and ``swap_hold`` failed with
+
+::
+
+   MISMATCH vector 11528 (cycle 57395): swapped after the flagged vector of
+   cycle 57393 with SWAP_HOLD set, expected the active set ...
+
+at the first flag after the load of the first held update. A copy of that
+bench with the limit of 20 errors lifted, also kept out of the repository and
+run with ``+keep_going``, printed 881 mismatches. Every step failed except the
+core reset step, which release 1.4 passes because it has no hold. Among them
+were ``CONTROL after the ring reset (001) reads 0001, expected 0005`` and the
+read-back of the values 4 to 7, whose bit 2 read 0. The core reset step has
+therefore not been seen to fail.
+
+A review draw of mutants (``--only mutants --seed 2 -j 4 --out
+build/signoff/eco_mutants_seed2``) caught 26 of 30 and 16 of 20. Neither
+draw put a mutant on a line that the ECO changed. The eight survivors of the
+review draw all lie in logic of release 1.4 and are not answered here:
+
+======  ==========================================================================
+number  mutant
+======  ==========================================================================
+7       predictor, pair 2: bit 65 of ``tap_stage`` stuck at 0
+10      update control: ``!override`` stuck at 1 in the logic of ``arm``
+13      CSR: ``csr_response`` stuck at 1 in the logic of ``cross_error``
+22      ring reset synchronizer: first stage never reset
+91      solver divider: ``start`` taken as always set for ``negative``
+97      update control: ``counting`` never cleared
+99      update control: ``!override`` stuck at 1 in the logic of ``result_aborted``
+108     solver: ``multiply_valid`` stuck at 1 for ``accumulator_carry``
+======  ==========================================================================
+
+Not checked for release 1.5:
+
+* A flagged vector accepted while a write that changes the hold is in flight,
+  which the interface leaves open.
+* The hold cleared during a load, and an update aborted or dropped with the
+  hold set.
+* The hold in test mode.
+* The reference model. ``model/axc_model.py`` has no hold, and no case uses
+  one, so the vectors after each capture are judged by the bench's predictor
+  alone.
+* Sign-off's ``gatesim`` on the patched bench, which was not run.
+* A mutant in the hold logic. No draw so far has placed one there, and the
+  core reset step has no bad input (see above).
+
 Four-state run
 --------------
 
