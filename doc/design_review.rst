@@ -307,3 +307,85 @@ with runs ``full10`` and ``full11``, which stopped before sign-off.
      - Met: on ``full12`` the case picked
        ``solver.clock_gate.gate_r1_1`` on ``clock_tap_1`` and failed at
        303.7 ps; on ``full9``'s build it picked the solver's gate.
+
+Plan for release 1.5
+--------------------
+
+Five cases were found against the plan for release 1.5, the metal-only ECO
+that adds ``SWAP_HOLD``, before it was started. The last column gives the
+state at the time of writing; runs that have not been made are named as
+such.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 28 22 18
+
+   * - no.
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - 28
+     - With ``OVERRIDE`` set, software writes the shadow words and
+       ``ARM_SWAP``, then writes CONTROL = 0x7 to set the hold. The write
+       has ``OVERRIDE`` set, so it disarms, and clearing the hold later with
+       CONTROL = 0x3 disarms again: the armed swap is lost.
+     - The disarm rule stays. The interface notes say that with
+       ``OVERRIDE`` set the swap is armed by an ``ARM_SWAP`` after the write
+       that clears the hold, and that the hold serves swaps armed by a load
+       or by ``ARM_SWAP`` with ``OVERRIDE`` clear; the meeting table has the
+       row.
+     - ``+test=swap_hold``: a CONTROL write with ``OVERRIDE`` and
+       ``SWAP_HOLD`` set disarms, clearing the hold with ``OVERRIDE`` set
+       disarms, and the ``ARM_SWAP`` after it swaps at the next frame strobe.
+     - Met on the patched RTL (the patched bench's 12 runs pass); the run
+       fails on release 1.4's RTL.
+   * - 29
+     - ANDing ``~SWAP_HOLD`` after the swap condition puts an x1 spare gate
+       25 um away on the path from ``smp_valid`` and ``smp_frame`` (360 ps of
+       input delay) to the active words' enables, which had +25.2 ps at SS in
+       ``full12``, with no upsizing allowed.
+     - The hold gates the register-launched ``swap_armed`` where it enters
+       the swap condition (+356.7 ps in ``full12``), which is the same
+       function; the notes read both slacks before choosing the spare.
+     - The ECO's path report at both corners in both modes
+       (``scripts/eco_paths.sh``).
+     - Paths placed at the gate as planned; slacks from a routed ECO not yet
+       made.
+   * - 30
+     - The flow's router moves neighbours and clock trunks whatever their
+       wire type, and release 1.4's timing ECO rerouted every signal net after
+       a pin without access and wrote the trunks' wiring without their rule,
+       so ``nets_rerouted`` would be far beyond the changed nets.
+     - Only the changed nets are routed, in a scratch session from the DEF in
+       which every other net is special with its shapes, and their wiring is
+       spliced back; ``nets_rerouted`` is bounded by the list of changed nets.
+     - ``[frozen]`` of the ECO's sign-off and its ``nets_rerouted`` goal (at
+       most 26 for the 24 changed nets).
+     - The route tool compares every unlisted net's wiring before and after;
+       the ECO's sign-off not yet run.
+   * - 31
+     - ``[frozen]`` compares with the rebuild, not with what was released: a
+       ``make signoff`` at other thread counts rebuilds release 1.4 with
+       cells elsewhere, and the metal would fit base layers never taped out.
+     - A digest of release 1.4's placed cells (master, place and orientation
+       of every instance, fill and taps included) is committed with its
+       generator; the ECO stage fails when the rebuilt start differs;
+       ``make signoff`` runs only at the pinned thread counts.
+     - The digest check in the ECO stage and in ``make signoff``, seen failing
+       on a copy with one filler moved by one site.
+     - Met for the check: release 1.4's build of run ``full13`` matches, and
+       the moved copy fails naming the cell.
+   * - 32
+     - The scan shift simulation counts SDFH/SDFL cells and delays only
+       their outputs, so a chain with a stitched DFFHQNx1 has one flop more
+       than the count, counting every DFFHQNx1 would add the tied spares, and
+       without a clock-to-output delay the next flop can capture the new
+       value and the chain drops a bit.
+     - The count comes from the chain file; each chain entry that is not a
+       scan flop must be a DFFHQNx1 with a live clock; DFFHQNx1 gets the
+       scan flops' delayed model.
+     - The simulation and its bad case on release 1.4's and on the ECO's
+       netlists; a copy with a spare stitched into chain 5.
+     - Met on release 1.4's final database and the stitched copy; the ECO's
+       netlist not yet run.
