@@ -361,7 +361,7 @@ such.
        which every other net is special with its shapes, and their wiring is
        spliced back; ``nets_rerouted`` is bounded by the list of changed nets.
      - ``[frozen]`` of the ECO's sign-off and its ``nets_rerouted`` goal (at
-       most 26 for the 24 changed nets).
+       most 30 for the 28 changed nets).
      - The route tool compares every unlisted net's wiring before and after;
        the ECO's sign-off not yet run.
    * - 31

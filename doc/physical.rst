@@ -995,15 +995,26 @@ The RTL change is one register, its read-back bit and the predictor's use of
   and a NOR2;
 * a scan mux in front of D (an AO22 and an inverter on the scan enable), since
   the spare flop has no scan input;
-* the read-back. ``cross_rdata[2]`` loads an AO32 whose first product is the
-  load of a read value. ``NOR2(~select_control, QN)`` gives
-  ``select_control & SWAP_HOLD``, and an AOI21 and an inverter OR its product
-  with the load term into the AO32's output;
+* the read-back. In the read data a later select takes over from an earlier
+  one, so the new bit must be seen only when ``select_control`` is set and
+  none of the later selects is, and never in the readback state. Bit 2 had
+  no term below STATUS, and its value runs inverted through an OA222 for
+  STATUS, UPDATE_CYCLES and SWAP_COUNT, which is 1 whenever none of those
+  three selects is set, then through the stages for CAPTURE_ROW, SHADOW,
+  ACTIVE and the readback state. The new term, ``select_control`` and
+  ``SWAP_HOLD`` with none of the OA222's three selects set, is taken out of
+  the OA222's output, so every later stage still takes over as before. It
+  takes a NOR2 (``select_control & SWAP_HOLD``), two NAND2, an OAI21 and an
+  inverter. A plain OR of the term into ``cross_rdata[2]``'s next state was
+  tried first and failed sign-off's ``equiv`` on that register, since a
+  later select must still take over when both are set, even though the
+  decode never sets two;
 * the swap gate, ``NAND2(swap_armed, QN)`` and an inverter, on the
   ``swap_armed`` input of the swap condition.
 
-That is eleven cells. A module holds one AO22, one NOR2 and two inverters, so
-two modules are needed near the register file and one at the swap condition.
+That is thirteen cells. A module holds one AO22, one NAND2, one NOR2 and two
+inverters, so two modules are needed near the register file and one at the
+swap condition.
 
 Where the gate goes
 ~~~~~~~~~~~~~~~~~~~
@@ -1028,11 +1039,13 @@ nearest modules are number 19 (flop at x 90.5, y 53.5 um) and 20 (x 110.0, y
 53.5 um), each about 12 um from the middle of that group. The nearest module
 to the swap condition's AND3 is number 17 (x 51.5, y 53.5 um, 8 um away).
 
-* Module 19 takes the register, its scan mux and the read-back (six cells),
-  since the register's scan link and its read-back lie west of the group, and
-  it is the one with clock leaf nets of ``clk`` within 3 um.
+* Module 19 takes the register, its scan mux, and the read-back's NOR2 and
+  the NAND2 of ``select_status`` and ``select_cycles`` (five cells). It has
+  clock leaf nets of ``clk`` within 3 um.
 * Module 20 takes the next state (AO22, NOR2 and the enable's inverter), next
-  to the write enable's driver and the reset branch that ``OVERRIDE`` uses.
+  to the write enable's driver and the reset branch that ``OVERRIDE`` uses,
+  and the rest of the read-back (NAND2, OAI21 and inverter), next to the
+  OA222 at x 110.6 um.
 * Module 17 takes the swap gate (NAND2 and inverter), so that the gated net
   to the AND3 stays short and only ``~SWAP_HOLD`` crosses the 40 um from the
   register.
@@ -1041,11 +1054,11 @@ The register takes the leaf net of ``clk`` with the sink nearest its flop,
 which is ``clknet_leaf_6_clock_region_1_1``, and it joins chain 3 in the link
 between the two nearest flops on that leaf. The flop's QN inverts, so chain 3
 grows from 999 to 1,000 flops and no longer inverts. The new and changed nets
-are 24: the 11 new ones, the three modules' tie nets, which lose pins, and
-10 nets that gain or lose a pin (write enable, reset branch, ``~csr_wdata[2]``,
-``~select_control``, the read load term, ``cross_rdata[2]``'s old next
-state, ``swap_armed``, the scan enable, the scan link and the clock leaf).
-The ECO's sign-off allows 26 rerouted nets.
+are 28: the 13 new ones, the three modules' tie nets, which lose pins, and
+12 nets that gain or lose a pin (write enable, reset branch, ``~csr_wdata[2]``,
+the QN of ``select_control``, ``select_status``, ``select_cycles`` and
+``select_swaps``, the OA222's output, ``swap_armed``, the scan enable, the
+scan link and the clock leaf). The ECO's sign-off allows 30 rerouted nets.
 
 Threshold flavors
 -----------------

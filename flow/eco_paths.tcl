@@ -37,7 +37,7 @@ judge "SWAP_HOLD to its loads" -from [get_pins $register/CLK]
 # The register's next state, with the scan mux in shift.
 judge "next state of SWAP_HOLD" -to [get_pins $register/D]
 # The read-back bit through the new term.
-judge "CONTROL read-back into cross_rdata\[2\]" -through [get_nets swap_hold_rdata]
+judge "CONTROL read-back into cross_rdata\[2\]" -through [get_nets swap_hold_read_bit]
 if {$mode eq "shift"} {
   # Scan link out of the new register.
   judge "scan link out of SWAP_HOLD" -from [get_pins $register/CLK] -through [get_nets swap_hold_qn] \

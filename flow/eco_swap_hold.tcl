@@ -123,12 +123,14 @@ set used {}
 set hold [spare $hold_module flop_0]
 set scan_mux [spare $hold_module mux_ao22]
 set scan_enable_inverter [spare $hold_module mux_inv]
-set readback_and [spare $hold_module nor2]
-set readback_or [spare $hold_module aoi21]
-set readback_inverter [spare $hold_module inv]
+set read_select [spare $hold_module nor2]
+set read_low_selects [spare $hold_module nand2]
 set hold_mux [spare $mux_module mux_ao22]
 set write_inverter [spare $mux_module inv]
 set reset_gate [spare $mux_module nor2]
+set read_term [spare $mux_module nand2]
+set read_gate [spare $mux_module oai21]
+set read_inverter [spare $mux_module mux_inv]
 set swap_nand [spare $gate_module nand2]
 set swap_inverter [spare $gate_module inv]
 
@@ -149,6 +151,9 @@ if {[lsort $table] ne [lsort $used]} {
 set override [register {csr.override$_SDFFE_PP0P_}]
 set wdata_2 [register {csr.csr_wdata\[2\]$_DFFE_PP_}]
 set select_control [register {csr.select_control$_DFFE_PP_}]
+set select_status [register {csr.select_status$_DFFE_PP_}]
+set select_cycles [register {csr.select_cycles$_DFFE_PP_}]
+set select_swaps [register {csr.select_swaps$_DFFE_PP_}]
 set rdata_2 [register {csr.cross_rdata\[2\]$_SDFFCE_PP0P_}]
 set swap_armed [register {update_ctrl.swap_armed$_SDFFE_PP0P_}]
 set swap_done [register {predictor.swap_done$_SDFF_PP0_}]
@@ -183,16 +188,41 @@ if {[llength [$reset getITerms]] < 8} {
 set wdata_2_qn [pin_net $wdata_2 QN]
 
 # READ-BACK OF CONTROL BIT 2
-# cross_rdata[2] loads AO32(A1 A2 A3, B1 B2) with A1 the load of a read value, A2 and A3 its bit 2,
-# B1 the hold of the last answer and B2 the register's own value. The new term A1 and
-# select_control and SWAP_HOLD is ORed after the AO32.
-set rdata_next [pin_net $rdata_2 D]
-set rdata_gate [driver $rdata_next]
+# In the read data, a later select takes over from an earlier one, and bit 2 had no term below
+# STATUS. Its value runs, inverted, through an OA222 for STATUS, UPDATE_CYCLES and SWAP_COUNT, an
+# AO221 for CAPTURE_ROW and SHADOW, an AO32 for ACTIVE and a NAND2 with the readback state into
+# cross_rdata[2]'s AO32. The new term, select_control and SWAP_HOLD with none of the three selects
+# of the OA222 set, is taken out of the OA222's output, which is 1 whenever none of them is set, so
+# the later selects and the readback state still take over exactly as before.
+set rdata_gate [driver [pin_net $rdata_2 D]]
 expect_master $rdata_gate AO32x* "the gate of cross_rdata\[2\]'s next state"
-set answer_load [pin_net $rdata_gate A1]
-set keep_inverter [driver [pin_net $rdata_gate B2]]
-if {![string match INVx* [master_of $keep_inverter]] || [pin_net $keep_inverter A] ne [pin_net $rdata_2 QN]} {
-  fail "cross_rdata\[2\]'s AO32 does not hold the register's own value on B2"
+set readback_nand [driver [pin_net $rdata_gate A3]]
+expect_master $readback_nand NAND2x* "the readback state's gate of cross_rdata\[2\]"
+set active_stage ""
+foreach pin {A B} {
+  set inst [driver [pin_net $readback_nand $pin]]
+  if {[string match AO32x* [master_of $inst]]} {
+    set active_stage $inst
+  }
+}
+if {$active_stage eq ""} {
+  fail "no AO32 for ACTIVE behind cross_rdata\[2\]'s readback gate"
+}
+set row_stage [driver [pin_net $active_stage B1]]
+expect_master $row_stage AO221x* "the CAPTURE_ROW and SHADOW stage of read bit 2"
+set low_stage_pin [$row_stage findITerm B1]
+set low_stage [driver [$low_stage_pin getNet]]
+expect_master $low_stage OA222x* "the STATUS, UPDATE_CYCLES and SWAP_COUNT stage of read bit 2"
+set status_qn [pin_net $select_status QN]
+set cycles_qn [pin_net $select_cycles QN]
+set swaps_qn [pin_net $select_swaps QN]
+set status_or [driver [pin_net $low_stage C1]]
+if {![string match OR3x* [master_of $status_or]] || [pin_net $status_or A] ne $status_qn} {
+  fail "the OA222 of read bit 2 does not take select_status on its C1"
+}
+set low_read_old [$low_stage_pin getNet]
+if {[llength [$low_read_old getITerms]] != 2} {
+  fail "the OA222 of read bit 2 drives more than the CAPTURE_ROW and SHADOW stage"
 }
 
 # SWAP CONDITION IN THE PREDICTOR
@@ -306,9 +336,11 @@ set hold_next [new_net swap_hold_next]
 set hold_mux_out [new_net swap_hold_mux]
 set write_enable_n [new_net swap_hold_write_n]
 set scan_enable_n [new_net swap_hold_scan_enable_n]
-set readback_term [new_net swap_hold_read]
-set readback_n [new_net swap_hold_rdata_n]
-set readback [new_net swap_hold_rdata]
+set read_selected [new_net swap_hold_read_select]
+set read_low_selects_n [new_net swap_hold_read_low_n]
+set read_term_n [new_net swap_hold_read_term_n]
+set low_read_n [new_net swap_hold_read_bit_n]
+set low_read [new_net swap_hold_read_bit]
 set swap_gate_n [new_net swap_hold_armed_n]
 set swap_gate [new_net swap_hold_armed]
 
@@ -339,17 +371,25 @@ join_pin $hold D $hold_d
 join_pin $link_to SI $hold_qn
 
 # READ-BACK
-# rdata next = ~AOI21(A1 of the AO32, select_control and SWAP_HOLD, the AO32's output).
-join_pin $readback_and A $select_control_qn
-join_pin $readback_and B $hold_qn
-join_pin $readback_and Y $readback_term
-join_pin $readback_or A1 $answer_load
-join_pin $readback_or A2 $readback_term
-join_pin $readback_or B $rdata_next
-join_pin $readback_or Y $readback_n
-join_pin $readback_inverter A $readback_n
-join_pin $readback_inverter Y $readback
-join_pin $rdata_2 D $readback
+# OA222 output and not (select_control, SWAP_HOLD, and none of status, cycles and swaps selected):
+# OAI21(NAND2(select_control and SWAP_HOLD, ~select_swaps), NAND2(~select_status, ~select_cycles),
+# OA222 output), inverted.
+join_pin $read_select A $select_control_qn
+join_pin $read_select B $hold_qn
+join_pin $read_select Y $read_selected
+join_pin $read_low_selects A $status_qn
+join_pin $read_low_selects B $cycles_qn
+join_pin $read_low_selects Y $read_low_selects_n
+join_pin $read_term A $read_selected
+join_pin $read_term B $swaps_qn
+join_pin $read_term Y $read_term_n
+join_pin $read_gate A1 $read_term_n
+join_pin $read_gate A2 $read_low_selects_n
+join_pin $read_gate B $low_read_old
+join_pin $read_gate Y $low_read_n
+join_pin $read_inverter A $low_read_n
+join_pin $read_inverter Y $low_read
+join_pin $row_stage B1 $low_read
 
 # SWAP GATE
 # swap_take's armed input becomes swap_armed and not SWAP_HOLD.

@@ -42,8 +42,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The plan changes 24 nets (physical design notes, Release 1.5 ECO), and 2 more are allowed for a
+# The plan changes 28 nets (physical design notes, Release 1.5 ECO), and 2 more are allowed for a
 # net that the tool counts as rerouted where only its connections changed.
 [[goal]]
 figure = "nets_rerouted"
-max = 26
+max = 30

@@ -1,0 +1,549 @@
+set step $::env(ECO_ROUTE_STEP)
+set work $::env(ECO_ROUTE_WORK)
+set dry_run [expr {[info exists ::env(ECO_ROUTE_DRY_RUN)] && $::env(ECO_ROUTE_DRY_RUN) eq "1"}]
+
+# LISTED NETS
+set listed {}
+set handle [open $::env(ECO_ROUTE_NETS)]
+while {[gets $handle line] >= 0} {
+  set name [string trim $line]
+  if {$name eq ""} continue
+  if {[dict exists $listed $name]} {
+    error "eco route: $name is listed twice"
+  }
+  dict set listed $name 1
+}
+close $handle
+if {![dict size $listed]} {
+  error "eco route: no net listed in $::env(ECO_ROUTE_NETS)"
+}
+
+# SHAPES OF A WIRE
+# Segments as rectangles, vias at their origin with their boxes on every layer they span. The path
+# iterator leaves out the rectangles of a wire (the router's patches), so callers add those.
+proc wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set point [$item cget -point]
+        set x [$point getX]
+        set y [$point getY]
+        set boxes {}
+        foreach box [$via getBoxes] {
+          lappend boxes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+        lappend shapes [list via $via $x $y $boxes]
+      } else {
+        lappend shapes [list segment [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  $item -delete
+  $path -delete
+  $paths -delete
+  return $shapes
+}
+
+# Boxes of the shapes above on one list, each as {layer x1 y1 x2 y2}.
+proc shape_boxes {shapes} {
+  set boxes {}
+  foreach shape $shapes {
+    if {[lindex $shape 0] eq "via"} {
+      lappend boxes {*}[lindex $shape 4]
+    } else {
+      lappend boxes [lrange $shape 1 end]
+    }
+  }
+  return $boxes
+}
+
+proc gap {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  set dx [expr {max(0, $bx1 - $ax2, $ax1 - $bx2)}]
+  set dy [expr {max(0, $by1 - $ay2, $ay1 - $by2)}]
+  return [expr {hypot($dx, $dy)}]
+}
+
+proc subtract {rects zone} {
+  lassign $zone zx1 zy1 zx2 zy2
+  set pieces {}
+  foreach rect $rects {
+    lassign $rect x1 y1 x2 y2
+    if {$x2 <= $zx1 || $zx2 <= $x1 || $y2 <= $zy1 || $zy2 <= $y1} {
+      lappend pieces $rect
+      continue
+    }
+    if {$x1 < $zx1} { lappend pieces [list $x1 $y1 $zx1 $y2] }
+    if {$zx2 < $x2} { lappend pieces [list $zx2 $y1 $x2 $y2] }
+    set cx1 [expr {max($x1, $zx1)}]
+    set cx2 [expr {min($x2, $zx2)}]
+    if {$y1 < $zy1} { lappend pieces [list $cx1 $y1 $cx2 $zy1] }
+    if {$zy2 < $y2} { lappend pieces [list $cx1 $zy2 $cx2 $y2] }
+  }
+  return $pieces
+}
+
+# RULE EXTENTS OF A HELD NET
+# Where a new wire must keep the held net's non-default spacing: its segments and via boxes on the
+# signal layers, each as {layer x1 y1 x2 y2 spacing}. The router tapers a rule net to the default
+# rule at its pins, and in the release database other nets come within default spacing of the
+# trunks' and tree roots' pin stacks (up to 61 nm from the pin), so a zone of taper_reach around
+# each of the net's own pins is left out.
+set taper_reach 100
+proc rule_extents {net} {
+  set rule [$net getNonDefaultRule]
+  set tech [[ord::get_db] getTech]
+  set bottom [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+  set top [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  set zones {}
+  set pin_boxes {}
+  foreach iterm [$net getITerms] {
+    lappend pin_boxes [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pin_boxes [$bterm getBBox]
+  }
+  foreach box $pin_boxes {
+    lappend zones [list [expr {[$box xMin] - $::taper_reach}] [expr {[$box yMin] - $::taper_reach}] \
+      [expr {[$box xMax] + $::taper_reach}] [expr {[$box yMax] + $::taper_reach}]]
+  }
+  set extents {}
+  foreach box [shape_boxes [wire_shapes [$net getWire]]] {
+    set layer [lindex $box 0]
+    set level [$layer getRoutingLevel]
+    if {$level < $bottom || $level > $top} continue
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL" || [$layer_rule getSpacing] <= [$layer getSpacing]} continue
+    set pieces [list [lrange $box 1 end]]
+    foreach zone $zones {
+      set pieces [subtract $pieces $zone]
+    }
+    foreach piece $pieces {
+      lappend extents [list $layer {*}$piece [$layer_rule getSpacing]]
+    }
+  }
+  return $extents
+}
+
+# EXPORT
+# The router runs in a scratch session read from DEF, since it is known to crash on nets made
+# special in the database itself.
+if {$step eq "export"} {
+  read_db $::env(ECO_ROUTE_IN)
+  set block [ord::get_db_block]
+  foreach name [dict keys $listed] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco route: listed net $name is not in $::env(ECO_ROUTE_IN)"
+    }
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      error "eco route: listed net $name is special or a supply"
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      error "eco route: listed net $name has fewer than two pins"
+    }
+    set rule [$net getNonDefaultRule]
+    puts "eco route: $name, [llength [$net getITerms]] instance pins, [llength [$net getBTerms]] ports, rule [expr {$rule eq "NULL" ? "default" : [$rule getName]}], [expr {[$net getWire] eq "NULL" ? "no wire" : "with a wire"}]"
+  }
+  write_def $work/input.def
+  puts "eco route: export done"
+  exit
+}
+
+# SCRATCH SESSION
+if {$step eq "route"} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  read_def $work/input.def
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+
+  # CHANGED NETS
+  foreach name [dict keys $listed] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco route: listed net $name is not in the scratch DEF"
+    }
+    if {!$dry_run && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
+  # HELD NETS
+  # Every other net becomes special, each segment and via of its wire a special wire shape, so the
+  # router takes it as fixed. The router is not known to keep a special net's non-default spacing,
+  # so the rule extents of nets with a rule become keep-outs, grown by the rule's extra spacing.
+  # Their design-rule width is the layer's, since a wide keep-out would otherwise draw the
+  # wide-metal spacing of M4 and up.
+  set start [clock seconds]
+  set swires {}
+  set extents {}
+  set held 0
+  set shapes 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $listed [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        lappend extents {*}[rule_extents $net]
+      }
+      set swire [odb::dbSWire_create $net ROUTED]
+      foreach shape [wire_shapes $wire] {
+        if {[lindex $shape 0] eq "via"} {
+          lassign $shape kind via x y
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          lassign $shape kind layer x1 y1 x2 y2
+          odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+        }
+        incr shapes
+      }
+      dict set swires [$net getName] $swire
+      odb::dbWire_destroy $wire
+    }
+    $net setSpecial
+    incr held
+  }
+
+  # The held nets' patches, from the DEF. Every line with a rectangle must parse.
+  set handle [open $work/input.def]
+  set section ""
+  set patches 0
+  set rect_lines 0
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^(NETS|END NETS)\M} $line -> section]} continue
+    if {$section ne "NETS"} continue
+    if {[regexp {^\s+- (\S+)} $line -> name]} continue
+    if {![string match {* RECT *} $line]} continue
+    incr rect_lines
+    if {![regexp {(?:\+ ROUTED|NEW) (\S+)(?: TAPER)? \( (-?\d+) (-?\d+)(?: -?\d+)? \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} \
+      $line -> layer_name x y dx1 dy1 dx2 dy2]} {
+      error "eco route: unparsed patch of net $name: $line"
+    }
+    if {[dict exists $listed $name]} continue
+    odb::dbSBox_create [dict get $swires $name] [$tech findLayer $layer_name] \
+      [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}] NONE
+    incr patches
+  }
+  close $handle
+  if {!$rect_lines} {
+    error "eco route: no patch found in the DEF's nets"
+  }
+
+  foreach extent $extents {
+    lassign $extent layer x1 y1 x2 y2 spacing
+    set grow [expr {$spacing - [$layer getSpacing]}]
+    set keepout [odb::dbObstruction_create $block $layer [expr {$x1 - $grow}] [expr {$y1 - $grow}] \
+      [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
+    $keepout setEffectiveWidth [$layer getWidth]
+  }
+  puts "eco route: $held nets held, $shapes wire shapes and $patches patches made special, [llength $extents] rule keep-outs, [expr {[clock seconds] - $start}] s"
+
+  # ROUTE
+  # One detailed route at a time on this machine, on four threads.
+  set_thread_count 4
+  source $::env(FASTROUTE_TCL)
+  pin_access
+  # The global router does not count special signal wires against its capacity (on the release
+  # database it derated M2 to M7 by 25.7 to 32.4 %, its layer adjustment and the supply grid), so its
+  # guides can run through full gcells, and the detailed router must find the way there.
+  global_route -congestion_report_file $work/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  if {$dry_run} {
+    puts "eco route: dry run, no detailed route; the listed nets keep the wires they came with"
+  } else {
+    set drc_report $work/route_drc.rpt
+    file delete $drc_report
+    detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+      -verbose 1 -drc_report_iter_step 5 \
+      -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+    set violations [detailed_route_num_drvs]
+    if {![file exists $drc_report]} {
+      error "eco route: the router wrote no report $drc_report"
+    }
+    set handle [open $drc_report]
+    set markers [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+    puts "eco route: the router ends with $violations violations, $markers markers in $drc_report"
+    if {$violations != 0 || $markers != 0} {
+      error "eco route: routing violations remain, see $drc_report"
+    }
+  }
+
+  foreach name [dict keys $listed] {
+    if {[[$block findNet $name] getWire] eq "NULL"} {
+      error "eco route: listed net $name is unrouted"
+    }
+  }
+  write_def $work/scratch.def
+  puts "eco route: route done"
+  exit
+}
+
+# SPLICE
+# The listed nets' routing is read from the scratch DEF's text and written into the input database
+# with the wire encoder, path by path as the DEF reader does it. Nothing else is changed.
+if {$step ne "splice"} {
+  error "eco route: unknown step $step"
+}
+read_db $::env(ECO_ROUTE_IN)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+set statements {}
+set handle [open $work/scratch.def]
+set section ""
+set name ""
+while {[gets $handle line] >= 0} {
+  if {[regexp {^(NETS|END NETS)\M} $line -> section]} continue
+  if {$section ne "NETS"} continue
+  if {[regexp {^\s+- (\S+)} $line -> next]} {
+    set name [expr {[dict exists $listed $next] ? $next : ""}]
+  }
+  if {$name ne ""} {
+    dict append statements $name " $line"
+  }
+}
+close $handle
+
+# Writes the routing tokens of one DEF net statement into NET's wire and returns its patches as
+# {layer x1 y1 x2 y2}.
+proc encode_routing {net tokens} {
+  set tech [[ord::get_db] getTech]
+  set block [$net getBlock]
+  set rule [$net getNonDefaultRule]
+  set start [lsearch -exact $tokens ROUTED]
+  if {$start < 1 || [lindex $tokens $start-1] ne "+"} {
+    error "eco route: [$net getName] has no routing in the scratch DEF"
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  set patches {}
+  set i [expr {$start + 1}]
+  set new_path 1
+  while {1} {
+    set token [lindex $tokens $i]
+    if {$token in {; +}} break
+    if {$new_path || $token eq "NEW"} {
+      if {$token eq "NEW"} {
+        incr i
+      }
+      set new_path 0
+      set layer [$tech findLayer [lindex $tokens $i]]
+      if {$layer eq "NULL"} {
+        error "eco route: [$net getName]: unknown layer [lindex $tokens $i]"
+      }
+      incr i
+      set path_rule $rule
+      if {[lindex $tokens $i] eq "TAPER"} {
+        set path_rule NULL
+        incr i
+      } elseif {[lindex $tokens $i] eq "TAPERRULE"} {
+        set path_rule [$block findNonDefaultRule [lindex $tokens $i+1]]
+        incr i 2
+      }
+      if {$path_rule eq "NULL"} {
+        $encoder newPath $layer ROUTED
+      } else {
+        set layer_rule [$path_rule getLayerRule $layer]
+        if {$layer_rule eq "NULL"} {
+          error "eco route: [$net getName]: rule [$path_rule getName] has no [$layer getName]"
+        }
+        $encoder newPath $layer ROUTED $layer_rule
+      }
+      continue
+    }
+    if {$token eq "("} {
+      lassign [lrange $tokens $i+1 $i+4] x_token y_token third fourth
+      if {$x_token ne "*"} { set x $x_token }
+      if {$y_token ne "*"} { set y $y_token }
+      if {$third eq ")"} {
+        $encoder addPoint $x $y
+        incr i 4
+      } elseif {$fourth eq ")"} {
+        $encoder addPoint $x $y $third
+        incr i 5
+      } else {
+        error "eco route: [$net getName]: unparsed point at token $i"
+      }
+    } elseif {$token eq "RECT"} {
+      lassign [lrange $tokens $i+1 $i+6] open dx1 dy1 dx2 dy2 close
+      if {$open ne "(" || $close ne ")"} {
+        error "eco route: [$net getName]: unparsed patch at token $i"
+      }
+      $encoder addRect $dx1 $dy1 $dx2 $dy2
+      lappend patches [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+      incr i 7
+    } elseif {$token in {VIRTUAL MASK STYLE N S E W FN FS FE FW}} {
+      error "eco route: [$net getName]: $token in the routing is not handled"
+    } else {
+      set via [$tech findVia $token]
+      if {$via ne "NULL"} {
+        $encoder addTechVia $via
+      } else {
+        set via [$block findVia $token]
+        if {$via eq "NULL"} {
+          error "eco route: [$net getName]: via $token is neither in the technology nor in the input database"
+        }
+        $encoder addVia $via
+      }
+      set layer [expr {[$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
+      incr i
+    }
+  }
+  $encoder end
+  $encoder -delete
+  return $patches
+}
+
+set failures {}
+set new_boxes {}
+set patches {}
+foreach name [dict keys $listed] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco route: listed net $name is not in $::env(ECO_ROUTE_IN)"
+  }
+  if {![dict exists $statements $name]} {
+    error "eco route: listed net $name is not in the scratch DEF"
+  }
+  set tokens [regexp -all -inline {\S+} [dict get $statements $name]]
+  set rule [$net getNonDefaultRule]
+  set scratch_rule ""
+  set index [lsearch -exact $tokens NONDEFAULTRULE]
+  if {$index > 0} {
+    set scratch_rule [lindex $tokens $index+1]
+  }
+  if {$scratch_rule ne [expr {$rule eq "NULL" ? "" : [$rule getName]}]} {
+    lappend failures "$name was routed with rule '$scratch_rule' in the scratch session"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set patches $name [encode_routing $net $tokens]
+}
+
+# CHECKS
+# Opens: every pin of a listed net must reach its wire through touching boxes on one layer, a via
+# joining its own layers.
+foreach name [dict keys $listed] {
+  set net [$block findNet $name]
+  set items {}
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set boxes {}
+    foreach pair [$iterm getGeometries] {
+      lassign $pair layer rect
+      lappend boxes [list $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+    lappend pins [llength $items] [$iterm getName]
+    lappend items $boxes
+  }
+  foreach bterm [$net getBTerms] {
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend pins [llength $items] [$bterm getName]
+    lappend items $boxes
+  }
+  set shapes [wire_shapes [$net getWire]]
+  foreach shape $shapes {
+    lappend items [shape_boxes [list $shape]]
+  }
+  foreach patch [dict get $patches $name] {
+    lappend items [list $patch]
+  }
+  lappend new_boxes {*}[shape_boxes $shapes] {*}[dict get $patches $name]
+
+  set count [llength $items]
+  for {set i 0} {$i < $count} {incr i} {
+    set parent($i) $i
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      set joined 0
+      foreach a [lindex $items $i] {
+        foreach b [lindex $items $j] {
+          if {[lindex $a 0] eq [lindex $b 0] && [gap [lrange $a 1 4] [lrange $b 1 4]] == 0} {
+            set joined 1
+            break
+          }
+        }
+        if {$joined} break
+      }
+      if {!$joined} continue
+      set root_i $i
+      while {$parent($root_i) != $root_i} { set root_i $parent($root_i) }
+      set root_j $j
+      while {$parent($root_j) != $root_j} { set root_j $parent($root_j) }
+      set parent($root_j) $root_i
+    }
+  }
+  set groups {}
+  foreach {item pin} $pins {
+    set root $item
+    while {$parent($root) != $root} { set root $parent($root) }
+    dict lappend groups $root $pin
+  }
+  array unset parent
+  if {[dict size $groups] != 1} {
+    lappend failures "$name is open: [dict size $groups] separate groups of pins: [join [dict values $groups] { | }]"
+  }
+  puts "eco route: $name, [llength $shapes] shapes, [llength [dict get $patches $name]] patches, [expr {[llength $pins] / 2}] pins in [dict size $groups] groups"
+}
+
+# Rule spacing: no new box may come nearer a held net's rule extents than the rule's spacing.
+set extents {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $listed [$net getName]]} continue
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    foreach extent [rule_extents $net] {
+      lappend extents [list [$net getName] {*}$extent]
+    }
+  }
+}
+foreach box $new_boxes {
+  foreach extent $extents {
+    lassign $extent held layer x1 y1 x2 y2 spacing
+    if {[lindex $box 0] ne $layer} continue
+    set distance [gap [lrange $box 1 4] [list $x1 $y1 $x2 $y2]]
+    if {$distance < $spacing} {
+      lappend failures "new [$layer getName] box ([join [lrange $box 1 4]]) is [format %.1f $distance] from $held, whose rule asks $spacing"
+    }
+  }
+}
+puts "eco route: [llength $new_boxes] new boxes checked against [llength $extents] rule extents of held nets"
+
+foreach name [dict keys $listed] {
+  set antenna [check_antennas -net $name]
+  if {$antenna != 0} {
+    lappend failures "$name has $antenna antenna violations"
+  }
+}
+
+if {[llength $failures]} {
+  foreach failure $failures {
+    puts "eco route: FAIL $failure"
+  }
+  error "eco route: [llength $failures] failures in the splice checks"
+}
+write_db $::env(ECO_ROUTE_OUT)
+write_def $work/output.def
+puts "eco route: splice done"

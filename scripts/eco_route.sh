@@ -1,0 +1,92 @@
+#!/usr/bin/env bash
+# Usage: eco_route.sh INPUT.odb NETS.txt OUTPUT.odb WORK-FOLDER [FIRST-STEP]
+#
+# NETS.txt holds one net name a line, as the database spells it. FIRST-STEP (export, route, splice
+# or compare) takes up an earlier run's work folder. ECO_ROUTE_DRY_RUN=1 runs no detailed route and
+# keeps the listed nets' own wires, to check the round trip.
+set -euo pipefail
+cd "$(dirname "$0")/.."
+[[ $# -eq 4 || $# -eq 5 ]] || { echo "usage: eco_route.sh INPUT.odb NETS.txt OUTPUT.odb WORK-FOLDER [FIRST-STEP]"; exit 2; }
+[[ -f $1 ]] || { echo "eco route: FAIL no database $1"; exit 1; }
+[[ -f $2 ]] || { echo "eco route: FAIL no net list $2"; exit 1; }
+[[ -n ${FLOW_HOME:-} ]] || { echo "eco route: FAIL FLOW_HOME is not set"; exit 1; }
+input=$(realpath "$1")
+nets=$(realpath "$2")
+output=$(realpath -m "$3")
+work=$(realpath -m "$4")
+first=${5:-export}
+case $first in export | route | splice | compare) ;; *) echo "eco route: FAIL unknown step $first"; exit 2 ;; esac
+mkdir -p "$work"
+rm -f "$output"
+
+# FLOW SETTINGS
+# LEFs, layers and router settings as the flow's own route step has them.
+flow_make=(make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$PWD/flow/config.mk"
+    WORK_HOME="$work/flow" FLOW_VARIANT=eco_route NUM_CORES=4)
+settings="OPENROAD_EXE TECH_LEF SC_LEF ADDITIONAL_LEFS FASTROUTE_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+    MIN_CLK_ROUTING_LAYER DETAILED_ROUTE_END_ITERATION GLOBAL_ROUTE_ARGS"
+printed=$("${flow_make[@]}" $(printf 'print-%s ' $settings))
+for name in $settings; do
+    value=$(sed -n "s/^$name: //p" <<< "$printed" | sed 's/ *$//')
+    [[ -n $value ]] || { echo "eco route: FAIL the flow gives no $name"; exit 1; }
+    export "$name=$value"
+done
+export ECO_ROUTE_IN=$input ECO_ROUTE_NETS=$nets ECO_ROUTE_OUT=$output.partial ECO_ROUTE_WORK=$work
+
+# STEP $1 IN OPENROAD, WITH ITS TIME AND PEAK MEMORY
+# Each step must end on its own last line: an error, a crash or a missing line fails.
+run_step() {
+    local step=$1 log=$work/$1.log
+    rm -f "$log" "$work/$step.time"
+    if ! ECO_ROUTE_STEP=$step /usr/bin/time -f "%e %M" -o "$work/$step.time" \
+        "$OPENROAD_EXE" -exit -no_init -no_splash -threads 4 flow/eco_route.tcl > "$log" 2>&1; then
+        grep 'eco route\|ERROR\|Error' "$log" | tail -20
+        echo "eco route: FAIL step $step, see $log"
+        exit 1
+    fi
+    if ! grep -q "^eco route: $step done$" "$log"; then
+        echo "eco route: FAIL step $step ended without its last line, see $log"
+        exit 1
+    fi
+    grep '^eco route' "$log"
+    read -r seconds kilobytes < "$work/$step.time"
+    echo "eco route: step $step took $seconds s, peak memory $((kilobytes / 1024)) MB"
+}
+
+steps="export route splice compare"
+steps=${steps#*"${first%% *}"}
+steps="$first$steps"
+for step in $steps; do
+    case $step in
+    route)
+        free -h
+        [[ -f $work/input.def ]] || { echo "eco route: FAIL no $work/input.def from the export step"; exit 1; }
+        rm -f "$work/scratch.def"
+        run_step route
+        ;;
+    compare)
+        if ! python3 scripts/eco_route_compare.py "$nets" "$work/input.def" "$work/output.def" \
+            "$work/scratch.def" > "$work/compare.log" 2>&1; then
+            cat "$work/compare.log"
+            echo "eco route: FAIL the comparison, see $work/compare.log"
+            exit 1
+        fi
+        cat "$work/compare.log"
+        ;;
+    splice)
+        rm -f "$output.partial" "$work/output.def"
+        run_step splice
+        ;;
+    *)
+        run_step "$step"
+        ;;
+    esac
+done
+
+# The output is written under its own name only when every step has passed.
+mv "$output.partial" "$output"
+if [[ ${ECO_ROUTE_DRY_RUN:-0} == 1 ]]; then
+    echo "eco route: DRY RUN PASS $output (no detailed route ran)"
+else
+    echo "eco route: PASS $output"
+fi
