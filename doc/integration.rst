@@ -373,3 +373,32 @@ rerun on the final database (``RESULTS`` below is its results folder and
 * bus figures: ``scripts/bus_report.sh RESULTS PARASITICS RUN build/bus
   doc/bus_plan_tables.inc``;
 * IR drop and power: sign-off's ``ir`` and ``power`` checks of that run.
+
+Release 1.5
+-----------
+
+Release 1.5 is a metal-only change of release 1.4: every cell, fill and tap
+stays where release 1.4 placed it, and only wires on M1 to M7 and their vias
+differ. It adds CONTROL bit 2, ``SWAP_HOLD`` (*Alien-crosstalk canceller:
+interface*, section Swap hold), which holds an armed swap while it is set, so
+that firmware can keep the active coefficient set while the link retrains or
+while it reads diagnostics.
+
+What software sees:
+
+* CONTROL reads ``{13'd0, SWAP_HOLD, OVERRIDE, CANCEL_ENABLE}``. Release 1.4
+  reads bit 2 as 0, so a write of 0x4 to CONTROL followed by a read tells the
+  two releases apart. The ID register is the same (0xAC02) in both.
+* While ``SWAP_HOLD`` is set, a frame strobe does not swap and the arming
+  stays; the first frame strobe after the hold clears swaps. A CONTROL write
+  with ``OVERRIDE`` set still disarms, so in override mode the swap is armed
+  by an ``ARM_SWAP`` after the write that clears the hold.
+* The core reset clears the bit, and a ring reset alone leaves it.
+
+What the top sees: the LEF, the pins and their order, the outline and the
+ports are release 1.4's, so the pin and bus tables above stand. The new
+register is clocked from a leaf of ``clk`` and sits in scan chain 3, which
+grows from 999 to 1,000 flops and no longer inverts; the chain table under
+`Pins`_ gives release 1.4's chains, and the chain list of release 1.5 is
+``scan_chains.txt`` in the results of flow variant ``swap_hold``. The views
+of release 1.5 come from ``make eco-views`` (``build/views_eco``).

@@ -269,8 +269,7 @@ if {$step eq "route"} {
     set drc_report $work/route_drc.rpt
     file delete $drc_report
     detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-      -verbose 1 -drc_report_iter_step 5 \
-      -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+      -verbose 1 -drc_report_iter_step 5
     set violations [detailed_route_num_drvs]
     if {![file exists $drc_report]} {
       error "eco route: the router wrote no report $drc_report"

@@ -36,6 +36,11 @@ def split_routing(text):
     for index in range(len(words) - 1):
         if words[index] == "+" and words[index + 1] in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
             return " ".join(words[:index]), " ".join(words[index:])
+    # A net without routing ends its statement on its attributes.
+    if words and words[-1] == ";":
+        words = words[:-1]
+    elif words and words[-1].endswith(";"):
+        words = words[:-1] + [words[-1][:-1]]
     return " ".join(words), ""
 
 
