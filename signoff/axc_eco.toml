@@ -21,10 +21,10 @@ gds = "build/flow/results/asap7/axc/$variant/6_final.gds"
 start = "build/flow/results/asap7/axc/eco/6_final.odb"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["spare_19_flop_0"]
-# The new wires run on the signal layers M2 to M7 and reach the cells' pins on M1 through V1. The
-# grid's M8 and M9 and every cell stay as they are.
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
-reason = "spare_19_flop_0 is the SWAP_HOLD register: it gains a clock from its nearest leaf net of clk, so the clock tree gains a sink"
+# The listed layers must stay as release 1.4 drew them. The changed nets are routed on M1 to M6, so
+# V6 and M7, which hold the upper runs of the clock trunk, and the grid's V7 to M9 are held whole.
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "spare_19_flop_0 is the SWAP_HOLD register: it gains a clock from its nearest leaf net of clk, so the clock tree gains a sink. A metal-only change may redraw any metal and via, and the ECO keeps to M1 to M6"
 
 [[goal]]
 figure = "cells_added"
