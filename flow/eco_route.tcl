@@ -140,6 +140,59 @@ proc rule_extents {net} {
 # EXPORT
 # The router runs in a scratch session read from DEF, since it is known to crash on nets made
 # special in the database itself.
+# CHECK
+# The router keeps the minimum spacing to the held special wires but does not see the 20 nm corner
+# to corner spacing of M2 and M3 against them (13 markers in run swap1). The router's own checker,
+# run on the spliced database where every net is regular, finds them. Each marker of a listed net
+# becomes a keep-out, grown by the corner spacing, for the next round.
+if {$step eq "check"} {
+  read_db $::env(ECO_ROUTE_OUT)
+  set block [ord::get_db_block]
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  foreach name [dict keys $listed] {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+  }
+  drt::check_drc -box [list $x0 $y0 $x1 $y1] -output_file $work/check.rpt -marker_name eco_route
+  set dbu [$block getDbUnitsPerMicron]
+  set grow [expr {round(0.020 * $dbu)}]
+  set handle [open $work/check.rpt]
+  set report [read $handle]
+  close $handle
+  set own 0
+  set keepouts [open $work/keepouts.txt a]
+  foreach {all type sources bx1 by1 bx2 by2 layer} [regexp -all -inline \
+    {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $report] {
+    set mine 0
+    foreach source $sources {
+      if {[regexp {^net:(.*)$} $source -> name] && [dict exists $listed $name]} {
+        set mine 1
+      }
+    }
+    if {!$mine} continue
+    incr own
+    puts "eco route: marker $type on $layer at $bx1 $by1 ($sources)"
+    puts $keepouts [list $layer [expr {round($bx1 * $dbu) - $grow}] [expr {round($by1 * $dbu) - $grow}] \
+      [expr {round($bx2 * $dbu) + $grow}] [expr {round($by2 * $dbu) + $grow}]]
+  }
+  close $keepouts
+  set total [regexp -all {violation type:} $report]
+  puts "eco route: $own markers of listed nets, [expr {$total - $own}] of other nets alone left as they were"
+  set handle [open $work/check.txt w]
+  puts $handle $own
+  close $handle
+  puts "eco route: check done"
+  exit
+}
+
 if {$step eq "export"} {
   read_db $::env(ECO_ROUTE_IN)
   set block [ord::get_db_block]
@@ -244,6 +297,23 @@ if {$step eq "route"} {
   if {!$rect_lines} {
     error "eco route: no patch found in the DEF's nets"
   }
+
+  # Keep-outs where an earlier round left a marker of the listed nets (see CHECK).
+  set marked 0
+  if {[file exists $work/keepouts.txt]} {
+    set handle [open $work/keepouts.txt]
+    while {[gets $handle line] >= 0} {
+      lassign $line layer_name x1 y1 x2 y2
+      set layer [$tech findLayer $layer_name]
+      if {$layer eq "NULL" || [llength $line] != 5} {
+        error "eco route: unread keep-out $line"
+      }
+      odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+      incr marked
+    }
+    close $handle
+  }
+  puts "eco route: $marked keep-outs at the markers of earlier rounds"
 
   foreach extent $extents {
     lassign $extent layer x1 y1 x2 y2 spacing

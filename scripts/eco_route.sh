@@ -15,7 +15,7 @@ nets=$(realpath "$2")
 output=$(realpath -m "$3")
 work=$(realpath -m "$4")
 first=${5:-export}
-case $first in export | route | splice | compare) ;; *) echo "eco route: FAIL unknown step $first"; exit 2 ;; esac
+case $first in export | route | splice | compare | check) ;; *) echo "eco route: FAIL unknown step $first"; exit 2 ;; esac
 mkdir -p "$work"
 rm -f "$output"
 
@@ -53,9 +53,15 @@ run_step() {
     echo "eco route: step $step took $seconds s, peak memory $((kilobytes / 1024)) MB"
 }
 
-steps="export route splice compare"
+# ROUNDS
+# A round routes, splices, compares and checks. Markers of the listed nets become keep-outs of the
+# next round, up to three rounds.
+case $first in export | route) rm -f "$work/keepouts.txt" ;; esac
+steps="export route splice compare check"
 steps=${steps#*"${first%% *}"}
 steps="$first$steps"
+round=1
+while true; do
 for step in $steps; do
     case $step in
     route)
@@ -77,10 +83,23 @@ for step in $steps; do
         rm -f "$output.partial" "$work/output.def"
         run_step splice
         ;;
+    check)
+        ECO_ROUTE_OUT=$output.partial run_step check
+        ;;
     *)
         run_step "$step"
         ;;
     esac
+done
+markers=$(cat "$work/check.txt")
+[[ $markers == 0 ]] && break
+if [[ $round -ge 3 || ${ECO_ROUTE_DRY_RUN:-0} == 1 ]]; then
+    echo "eco route: FAIL $markers markers of the listed nets after round $round"
+    exit 1
+fi
+echo "eco route: round $round left $markers markers of the listed nets; routing again with keep-outs there"
+round=$((round + 1))
+steps="route splice compare check"
 done
 
 # The output is written under its own name only when every step has passed.
