@@ -144,7 +144,10 @@ proc rule_extents {net} {
 # The router keeps the minimum spacing to the held special wires but does not see the 20 nm corner
 # to corner spacing of M2 and M3 against them (13 markers in run swap1). The router's own checker,
 # run on the spliced database where every net is regular, finds them. Each marker of a listed net
-# becomes a keep-out, grown by the corner spacing, for the next round.
+# becomes a keep-out for the next round, grown by 4 nm: the router keeps its minimum spacing of
+# 18 nm to the keep-out, which holds the held corner inside by 4 nm, so the corners end at least
+# 22 nm apart. Keep-outs grown by the corner spacing (20 nm) blocked pin access on M2 and left a
+# short and three spacing markers that the router could not clear (run swap1).
 if {$step eq "check"} {
   read_db $::env(ECO_ROUTE_OUT)
   set block [ord::get_db_block]
@@ -163,7 +166,7 @@ if {$step eq "check"} {
   }
   drt::check_drc -box [list $x0 $y0 $x1 $y1] -output_file $work/check.rpt -marker_name eco_route
   set dbu [$block getDbUnitsPerMicron]
-  set grow [expr {round(0.020 * $dbu)}]
+  set grow [expr {round(0.004 * $dbu)}]
   set handle [open $work/check.rpt]
   set report [read $handle]
   close $handle

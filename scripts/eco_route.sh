@@ -56,7 +56,7 @@ run_step() {
 # ROUNDS
 # A round routes, splices, compares and checks. Markers of the listed nets become keep-outs of the
 # next round, up to three rounds.
-case $first in export | route) rm -f "$work/keepouts.txt" ;; esac
+[[ $first == export ]] && rm -f "$work/keepouts.txt"
 steps="export route splice compare check"
 steps=${steps#*"${first%% *}"}
 steps="$first$steps"
