@@ -339,7 +339,8 @@ such.
        ``SWAP_HOLD`` set disarms, clearing the hold with ``OVERRIDE`` set
        disarms, and the ``ARM_SWAP`` after it swaps at the next frame strobe.
      - Met on the patched RTL (the patched bench's 12 runs pass); the run
-       fails on release 1.4's RTL.
+       fails on release 1.4's RTL. In trial ``swap1`` sign-off's ``bench``
+       and ``gatesim`` passed on the ECO's netlist with the test in.
    * - 29
      - ANDing ``~SWAP_HOLD`` after the swap condition puts an x1 spare gate
        25 um away on the path from ``smp_valid`` and ``smp_frame`` (360 ps of
@@ -350,8 +351,11 @@ such.
        function; the notes read both slacks before choosing the spare.
      - The ECO's path report at both corners in both modes
        (``scripts/eco_paths.sh``).
-     - Paths placed at the gate as planned; slacks from a routed ECO not yet
-       made.
+     - Met in trial ``swap1`` on sign-off's extraction: the gated
+       ``swap_armed`` path has +310.7 ps of setup at SS and +146.1 ps of
+       hold at FF, the read-back +242.9 ps and +144.3 ps, and sign-off's
+       worst setup (+10.2 ps) is release 1.4's path. That route is not the
+       hand-off (case 30).
    * - 30
      - The flow's router moves neighbours and clock trunks whatever their
        wire type, and release 1.4's timing ECO rerouted every signal net after
@@ -362,8 +366,10 @@ such.
        spliced back; ``nets_rerouted`` is bounded by the list of changed nets.
      - ``[frozen]`` of the ECO's sign-off and its ``nets_rerouted`` goal (at
        most 30 for the 28 changed nets).
-     - The route tool compares every unlisted net's wiring before and after;
-       the ECO's sign-off not yet run.
+     - Partly met in trial ``swap1``: ``frozen`` passes (no cell added,
+       removed, resized or moved, base layers and placement unchanged) with
+       28 nets rerouted, but the scratch router left 13 corner-spacing
+       markers against held wires, so ``routing`` and ``drc`` fail. Open.
    * - 31
      - ``[frozen]`` compares with the rebuild, not with what was released: a
        ``make signoff`` at other thread counts rebuilds release 1.4 with
@@ -387,5 +393,6 @@ such.
        scan flops' delayed model.
      - The simulation and its bad case on release 1.4's and on the ECO's
        netlists; a copy with a spare stitched into chain 5.
-     - Met on release 1.4's final database and the stitched copy; the ECO's
-       netlist not yet run.
+     - Met on release 1.4's final database, the stitched copy and the
+       ECO's netlist of trial ``swap1`` (chain 3 with the spare flop passes,
+       the broken chain fails).

@@ -67,6 +67,7 @@ full13      2         clock tree and repair    -           0           +15.7    
 full13      2         detailed route           -           -           -         -         0      -
 full13      2         ECO'd route, signoff     +10.2       0           +8.2      -         0      9,201
 power1      2         clock tree and repair    -           0           +14.7     -         -      -
+swap1       2         metal ECO, signoff       +10.2       0           +8.1      -         13     9,201
 ==========  ========  =======================  ==========  ==========  ========  ========  =====  ============
 
 In the first ``base`` placement row the scan flops were barred from resizing
@@ -153,3 +154,7 @@ Records:
   release run, and the trunk's delay and the worst setup path traced.
 * ``power1.rst``: a trial of the tree step on ``full13``'s placement with
   BUFx12f in place of BUFx24 as the branch trees' roots.
+* ``swap1.rst``: the first trials of the release 1.5 ECO (``SWAP_HOLD``) on
+  ``full13``'s build: the read-back term moved after ``equiv`` failed, the
+  first route of the changed nets with 13 corner-spacing markers, the
+  ``[frozen]`` layer list corrected, and the new paths' slacks.

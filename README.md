@@ -37,7 +37,10 @@ and 36.1 ps at FF (103.7 and 95.3 ps in release 1.3), 1,240 hold buffers in
 place of 2,092. The mean insertion came out 13.4 ps later at SS and 24.8 ps
 at FF, a change of the clock interface, and power rose to 57.43 mW; see Open
 items. `signoff/pending` is empty. The release judgement is under
-[Release](#release).
+[Release](#release). Release 1.5, a metal-only ECO that adds CONTROL bit 2
+(`SWAP_HOLD`), is built by `make signoff` after release 1.4 but is not yet
+signed off (its route of the changed nets fails sign-off's `routing` and
+`drc`; see Open items).
 
 ## Targets and results
 
@@ -91,6 +94,26 @@ the mean insertion, 13.4 ps later at SS and 24.8 ps at FF (aim: within
 the integration notes carry; and power below 56.19 mW (57.430 mW), where the
 clock network took 1.43 mW more. Release 1.2 against release 1.3 is in the
 run record *Run full9*.
+
+### Release 1.4 against the release 1.5 trial
+
+Release 1.5 adds `SWAP_HOLD` as a metal-only ECO of release 1.4's final
+database. Its trial (run `swap1`, on run `full13`'s build of d72244c with
+the commits of this section's date; not handed off, since its route fails
+sign-off's `routing` and `drc`) gave:
+
+| figure | release 1.4 (`full12`, `full13`) | release 1.5 trial (`swap1`) |
+|---|---|---|
+| spare cells used, by master | none | 13: DFFHQNx1 1, AO22x1 2, NAND2x1 3, NOR2x1 2, OAI21x1 1, INVx1 4 (modules 17, 19, 20) |
+| `frozen` (sign-off): cells added, removed, resized, moved | - | 0, 0, 0, 0; base layers, placement, ports, pins, pin order, outline unchanged; one clock sink added |
+| nets rerouted (sign-off) | - | 28 (goal at most 30) |
+| placed-cell digest (own check) | c98c900f… (170,547 cells) | equal |
+| setup SS, hold FF `func` / `shift` (sign-off) | +10.2 ps, +10.0 / +8.2 ps | +10.2 ps, +10.0 / +8.1 ps |
+| the ECO's paths, worst setup SS / hold FF | - | read-back +242.9 / +144.3 ps, swap gate +310.7 / +146.1 ps, next state +258.6 / +30.5 ps (`shift`), scan link hold +44.5 ps |
+| `clk` skew SS / FF (own check) | 40.0 / 36.1 ps | 40.0 / 36.1 ps (7,916 pins) |
+| power (sign-off, bench workload) | 57.430 mW | 57.432 mW |
+| scan chains | 2 to 7 inverting, chain 3 999 flops | chain 3 1,000 flops with the spare flop, not inverting |
+| routing, DRC (sign-off) | 0, 0 | 13 router markers, 8 DRC markers (corner spacing), failed |
 
 ## Building and testing
 
@@ -222,6 +245,20 @@ Icarus Verilog, KLayout, and Python 3 with NumPy.
 
 ## Release
 
+Release 1.5, the metal-only ECO that adds CONTROL bit 2 (`SWAP_HOLD`) to
+release 1.4, is **not released and not signed off**. Its stages, sign-off
+configuration (`signoff/axc_eco.toml`, with `[frozen]` and its own goals),
+bench, spare-cell table, placed-cell digest of release 1.4 and own checks
+have landed, and its trial on run `full13`'s build (run record *Run
+swap1*) passed 26 of sign-off's checks (among them `frozen` after its
+layer list was corrected, `equiv` and `rtl` against the patched RTL,
+`gatesim` and `bench` with the new test, `slack`, `power` and `ir`), but
+`routing` and `drc` failed on 13 corner-spacing markers of the rerouted
+nets; see Open items. No `make signoff` from a clean checkout has built
+release 1.4 and the ECO end to end yet. Release 1.4 (commit d72244c) stays
+the signed-off release and is still buildable: a checkout of d72244c and
+`make signoff` rebuild it.
+
 Release 1.4 is commit d72244c, built by run `full12` with `make signoff` from
 a clean checkout of that commit with an empty build folder and an empty
 HOME, end to end (SIGNOFF PASS, every own check passed), on a checkout that
@@ -286,6 +323,26 @@ the targets table are this build's, compared line by line with the recorded
 
 ## Open items
 
+- Release 1.5: the route of the ECO's 28 changed nets, made in a scratch
+  session with every other net held as special wiring, meets the router's
+  own rules but leaves 13 corner-spacing markers (20 nm, M2 and M3) against
+  held wires, which the scratch router does not see and sign-off's
+  `routing` and `drc` checks do (run record *Run swap1*). The route tool now
+  finds them with the router's checker on the spliced database and routes
+  again with keep-outs there; keep-outs grown by 20 nm and by 4 nm each
+  stopped at a short and end-of-line markers at M2 pin access (4 and 6
+  markers), and routing the changed nets at twice the spacing at 122
+  markers. Until the route is clean, the ECO's sign-off fails `routing` and
+  `drc`, and the done-when run (`make signoff` from a clean checkout,
+  SIGNOFF PASS on both configurations, `--release` on the ECO) has not
+  been made.
+- The next respin folds `SWAP_HOLD` into `rtl/` (with the bench's test and
+  the interface notes' release 1.5 rows), so that the patches in `eco/` and
+  the ECO stage are dropped.
+- No mutant of sign-off's draw on the patched RTL lands on the lines that
+  the ECO changed, so the mutant bar says nothing about the hold logic; the
+  bench's `swap_hold` test is its only cover, and its core-reset step has
+  not been seen to fail on a bad input.
 `signoff/pending` is empty, and every sign-off check passed in runs `full4`
 to `full6`, `full8`, `full9` and `full12`.
 
