@@ -1060,6 +1060,29 @@ the QN of ``select_control``, ``select_status``, ``select_cycles`` and
 ``select_swaps``, the OA222's output, ``swap_armed``, the scan enable, the
 scan link and the clock leaf). The ECO's sign-off allows 30 rerouted nets.
 
+Routing the changed nets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's router moves neighbours and clock trunks on a routed database, so
+``scripts/eco_route.sh`` (``flow/eco_route.tcl``) routes the changed nets in
+a scratch session read from the DEF, where every other net is made special
+with its segments, vias and patches as special wires, and splices the new
+wiring into the database with the wire encoder. A comparison of the whole
+DEF before and after, the listed nets' routing left out, must find every
+other line equal. On release 1.4's database the round trip without a route
+gives the same database byte for byte.
+
+In trial ``swap1`` (run record *Run swap1*) the 28 nets routed with no
+marker of the router in 13 minutes on 4 threads (peak 4.5 GB), but the
+router keeps only the minimum spacing (18 nm) to special wires and not the
+corner spacing of M2 and M3 (20 nm), and sign-off found 13 such corners
+between a new wire and a held one. The router's own checker on the spliced
+database, where every net is regular, finds the same 13, so each round of
+the tool now ends with it and the next round routes with a keep-out at each
+marker. So far neither keep-outs grown by 20 nm nor by 4 nm let the router
+finish clean, since some markers sit at M2 pin access, and the route stays
+open.
+
 Threshold flavors
 -----------------
 
