@@ -1079,9 +1079,12 @@ corner spacing of M2 and M3 (20 nm), and sign-off found 13 such corners
 between a new wire and a held one. The router's own checker on the spliced
 database, where every net is regular, finds the same 13, so each round of
 the tool now ends with it and the next round routes with a keep-out at each
-marker. So far neither keep-outs grown by 20 nm nor by 4 nm let the router
-finish clean, since some markers sit at M2 pin access, and the route stays
-open.
+marker. Keep-outs over the whole marker, grown by 20 or 4 nm, also covered
+the new wire's own end and left the router at a few M2 markers at pin
+access. The tool now puts an 8 nm square on the held net's corner alone,
+which cleared 12 of the 13 places in one round. At the last one (M2, at
+108.75, 49.81 um) the QN of ``select_cycles`` could not leave the square next
+to ``net7907``, so the route stays open.
 
 Threshold flavors
 -----------------

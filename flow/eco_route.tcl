@@ -144,10 +144,9 @@ proc rule_extents {net} {
 # The router keeps the minimum spacing to the held special wires but does not see the 20 nm corner
 # to corner spacing of M2 and M3 against them (13 markers in run swap1). The router's own checker,
 # run on the spliced database where every net is regular, finds them. Each marker of a listed net
-# becomes a keep-out for the next round, grown by 4 nm: the router keeps its minimum spacing of
-# 18 nm to the keep-out, which holds the held corner inside by 4 nm, so the corners end at least
-# 22 nm apart. Keep-outs grown by the corner spacing (20 nm) blocked pin access on M2 and left a
-# short and three spacing markers that the router could not clear (run swap1).
+# is written with its held net, whose corner gets a keep-out in the next round. Keep-outs over the
+# whole marker, grown by 20 or 4 nm, also covered the new wire's own end and blocked pin access on
+# M2 (run swap1).
 if {$step eq "check"} {
   read_db $::env(ECO_ROUTE_OUT)
   set block [ord::get_db_block]
@@ -166,7 +165,6 @@ if {$step eq "check"} {
   }
   drt::check_drc -box [list $x0 $y0 $x1 $y1] -output_file $work/check.rpt -marker_name eco_route
   set dbu [$block getDbUnitsPerMicron]
-  set grow [expr {round(0.004 * $dbu)}]
   set handle [open $work/check.rpt]
   set report [read $handle]
   close $handle
@@ -183,8 +181,16 @@ if {$step eq "check"} {
     if {!$mine} continue
     incr own
     puts "eco route: marker $type on $layer at $bx1 $by1 ($sources)"
-    puts $keepouts [list $layer [expr {round($bx1 * $dbu) - $grow}] [expr {round($by1 * $dbu) - $grow}] \
-      [expr {round($bx2 * $dbu) + $grow}] [expr {round($by2 * $dbu) + $grow}]]
+    set held_name ""
+    foreach source $sources {
+      if {[regexp {^net:(.*)$} $source -> name] && ![dict exists $listed $name]} {
+        set held_name $name
+      }
+    }
+    if {$held_name ne ""} {
+      puts $keepouts [list $layer [expr {round($bx1 * $dbu)}] [expr {round($by1 * $dbu)}] \
+        [expr {round($bx2 * $dbu)}] [expr {round($by2 * $dbu)}] $held_name]
+    }
   }
   close $keepouts
   set total [regexp -all {violation type:} $report]
@@ -301,17 +307,42 @@ if {$step eq "route"} {
     error "eco route: no patch found in the DEF's nets"
   }
 
-  # Keep-outs where an earlier round left a marker of the listed nets (see CHECK).
+  # Keep-outs where an earlier round left a marker of the listed nets (see CHECK): a square of 8 nm
+  # on the held net's corner nearest the marker. The router keeps its 18 nm to the square, so the
+  # new wire's corner ends at least 22 nm from the held one.
   set marked 0
   if {[file exists $work/keepouts.txt]} {
     set handle [open $work/keepouts.txt]
     while {[gets $handle line] >= 0} {
-      lassign $line layer_name x1 y1 x2 y2
+      lassign $line layer_name mx1 my1 mx2 my2 held_name
       set layer [$tech findLayer $layer_name]
-      if {$layer eq "NULL" || [llength $line] != 5} {
+      set held_net [$block findNet $held_name]
+      if {$layer eq "NULL" || $held_net eq "NULL"} {
         error "eco route: unread keep-out $line"
       }
-      odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+      set cx [expr {($mx1 + $mx2) / 2.0}]
+      set cy [expr {($my1 + $my2) / 2.0}]
+      set best ""
+      set best_distance 1e9
+      foreach swire [$held_net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+          foreach px [list [$box xMin] [$box xMax]] {
+            foreach py [list [$box yMin] [$box yMax]] {
+              set distance [expr {hypot($px - $cx, $py - $cy)}]
+              if {$distance < $best_distance} {
+                set best_distance $distance
+                set best [list $px $py]
+              }
+            }
+          }
+        }
+      }
+      if {$best eq "" || $best_distance > 40} {
+        error "eco route: no corner of $held_name on $layer_name near the marker at $cx $cy"
+      }
+      lassign $best px py
+      odb::dbObstruction_create $block $layer [expr {$px - 4}] [expr {$py - 4}] [expr {$px + 4}] [expr {$py + 4}]
       incr marked
     }
     close $handle

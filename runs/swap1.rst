@@ -58,8 +58,14 @@ signoff/axc_eco.toml --record`` on the result gave::
   markers after five of the router's iterations, and keep-outs grown by the
   corner spacing (20 nm) blocked pin access on M2, so that the second round
   stayed at 4 markers (a short, two spacing and one end-of-line) from its
-  fifth iteration on. The keep-outs are now grown by 4 nm, which with the
-  router's 18 nm to the keep-out still holds the corners 22 nm apart.
+  fifth iteration on, and keep-outs grown by 4 nm at 6 markers (a short and
+  five end-of-line markers on M2). Both boxes covered the new wire's own end
+  as well as the held corner. An 8 nm square on the held net's corner alone
+  cleared 12 of the 13 places in one round; the router stayed at a short and
+  three end-of-line markers on M2 between ``_000396_`` (the QN of
+  ``select_cycles``, which the read-back now also loads) and the square at
+  108.75, 49.81 um, next to ``net7907``, and the round was stopped. The tool
+  now writes the corner squares; the last place is open.
 * ``frozen``: the configuration listed the layers that the ECO may change,
   but ``[frozen] layers`` names the layers that must stay as they were, so
   every changed net's M1 to M6 wiring counted as a miss. With V6 to M9 listed

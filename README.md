@@ -329,10 +329,13 @@ the targets table are this build's, compared line by line with the recorded
   held wires, which the scratch router does not see and sign-off's
   `routing` and `drc` checks do (run record *Run swap1*). The route tool now
   finds them with the router's checker on the spliced database and routes
-  again with keep-outs there; keep-outs grown by 20 nm and by 4 nm each
-  stopped at a short and end-of-line markers at M2 pin access (4 and 6
-  markers), and routing the changed nets at twice the spacing at 122
-  markers. Until the route is clean, the ECO's sign-off fails `routing` and
+  again with keep-outs there. Keep-outs over the whole marker (grown by 20
+  or 4 nm) stopped at 4 and 6 markers at M2 pin access, routing the changed
+  nets at twice the spacing at 122 markers, and M4 as their lowest layer
+  found no path for the reset branch (DRT-0255). An 8 nm square on the held
+  net's corner, which the tool now writes, cleared 12 of the 13 places; the
+  router stayed at one place on M2, where `_000396_` (the QN of
+  `select_cycles`) meets the square next to `net7907`. Until the route is clean, the ECO's sign-off fails `routing` and
   `drc`, and the done-when run (`make signoff` from a clean checkout,
   SIGNOFF PASS on both configurations, `--release` on the ECO) has not
   been made.
