@@ -64,8 +64,11 @@ signoff/axc_eco.toml --record`` on the result gave::
   cleared 12 of the 13 places in one round; the router stayed at a short and
   three end-of-line markers on M2 between ``_000396_`` (the QN of
   ``select_cycles``, which the read-back now also loads) and the square at
-  108.75, 49.81 um, next to ``net7907``, and the round was stopped. The tool
-  now writes the corner squares; the last place is open.
+  108.75, 49.81 um, next to ``net7907``, and the round was stopped. A 4 nm
+  square there went down to one marker by the router's twelfth iteration (a
+  short between ``_000396_`` and ``_018149_`` at 108.68 to 108.74, 49.86 um)
+  and swung between one and two up to the 33rd, where it was stopped. The
+  tool writes the 8 nm squares; the last place is open.
 * ``frozen``: the configuration listed the layers that the ECO may change,
   but ``[frozen] layers`` names the layers that must stay as they were, so
   every changed net's M1 to M6 wiring counted as a miss. With V6 to M9 listed

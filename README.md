@@ -335,7 +335,10 @@ the targets table are this build's, compared line by line with the recorded
   found no path for the reset branch (DRT-0255). An 8 nm square on the held
   net's corner, which the tool now writes, cleared 12 of the 13 places; the
   router stayed at one place on M2, where `_000396_` (the QN of
-  `select_cycles`) meets the square next to `net7907`. Until the route is clean, the ECO's sign-off fails `routing` and
+  `select_cycles`) meets the square next to `net7907`; a 4 nm square there
+  left one or two markers (a short with `_000396_`) through 33 iterations.
+  Taking `select_cycles`' complement from another net, so that `_000396_`
+  keeps its wiring, is the next thing to try. Until the route is clean, the ECO's sign-off fails `routing` and
   `drc`, and the done-when run (`make signoff` from a clean checkout,
   SIGNOFF PASS on both configurations, `--release` on the ECO) has not
   been made.
