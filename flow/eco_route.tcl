@@ -137,6 +137,110 @@ proc rule_extents {net} {
   return $extents
 }
 
+# PINS AND CONNECTIVITY
+# A pin's boxes as {layer x1 y1 x2 y2}.
+proc iterm_boxes {iterm} {
+  set boxes {}
+  foreach pair [$iterm getGeometries] {
+    lassign $pair layer rect
+    lappend boxes [list $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+  }
+  return $boxes
+}
+
+proc bterm_boxes {bterm} {
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+# Whether any box of A touches or overlaps any box of B on the same layer.
+proc touches {a b} {
+  foreach box_a $a {
+    foreach box_b $b {
+      if {[lindex $box_a 0] eq [lindex $box_b 0] && [gap [lrange $box_a 1 4] [lrange $box_b 1 4]] == 0} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Joins a net's pins through ITEMS, each a list of boxes that are one piece of wire. Returns a
+# dict with 'pins' (each pin's name and object, in the net's order), 'roots' (each pin's group)
+# and 'item_roots' (each item's group); pins and items in one group touch through wire.
+proc join_pins {net items} {
+  set pins {}
+  set all {}
+  foreach iterm [$net getITerms] {
+    lappend pins [list [$iterm getName] $iterm]
+    lappend all [iterm_boxes $iterm]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list [$bterm getName] $bterm]
+    lappend all [bterm_boxes $bterm]
+  }
+  set pin_count [llength $all]
+  lappend all {*}$items
+  set count [llength $all]
+  for {set i 0} {$i < $count} {incr i} {
+    set parent($i) $i
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      if {![touches [lindex $all $i] [lindex $all $j]]} continue
+      set root_i $i
+      while {$parent($root_i) != $root_i} { set root_i $parent($root_i) }
+      set root_j $j
+      while {$parent($root_j) != $root_j} { set root_j $parent($root_j) }
+      set parent($root_j) $root_i
+    }
+  }
+  set roots {}
+  for {set i 0} {$i < $count} {incr i} {
+    set root $i
+    while {$parent($root) != $root} { set root $parent($root) }
+    lappend roots $root
+  }
+  return [dict create pins $pins roots [lrange $roots 0 $pin_count-1] item_roots [lrange $roots $pin_count end]]
+}
+
+# The net patches of a DEF written by write_def, as a dict of net name to {layer x1 y1 x2 y2}
+# boxes. Every line of its NETS with a rectangle must parse.
+proc def_patches {path} {
+  set tech [[ord::get_db] getTech]
+  set patches {}
+  set handle [open $path]
+  set section ""
+  set rect_lines 0
+  set name ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^(NETS|END NETS)\M} $line -> section]} continue
+    if {$section ne "NETS"} continue
+    if {[regexp {^\s+- (\S+)} $line -> name]} continue
+    if {![string match {* RECT *} $line]} continue
+    incr rect_lines
+    if {![regexp {(?:\+ ROUTED|NEW) (\S+)(?: TAPER)? \( (-?\d+) (-?\d+)(?: -?\d+)? \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} \
+      $line -> layer_name x y dx1 dy1 dx2 dy2]} {
+      error "eco route: unparsed patch of net $name: $line"
+    }
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "eco route: unknown layer in a patch of net $name: $line"
+    }
+    dict lappend patches $name [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+  }
+  close $handle
+  if {!$rect_lines} {
+    error "eco route: no patch found in the nets of $path"
+  }
+  return $patches
+}
+
 # EXPORT
 # The router runs in a scratch session read from DEF, since it is known to crash on nets made
 # special in the database itself.
@@ -235,13 +339,168 @@ if {$step eq "route"} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
 
+  set patches [def_patches $work/input.def]
+
+  # KEPT NETS
+  # A listed net that only gained pins keeps its wire, and only a branch from its new pins to the
+  # wire is routed: its wire stays where the release routed it, next to pins and wires that the
+  # router found crowded (in run swap1 the QN of select_cycles, rerouted whole, could not reach its
+  # old OA211 pin again between the held wires of its neighbours). The net is held like the others,
+  # its new pins go to a branch net, and the branch net gets a port on the wire: a junction box on a
+  # straight segment of M2 to M5, nearest the new pins, with a hole in the held segment around it so
+  # that the junction keeps the held net's spacing. The splice joins the wire and the branch. A net
+  # whose wire reaches a pin of another listed net lost that pin, and is routed anew.
+  set kept {}
+  set holes {}
+  if {!$dry_run} {
+    set listed_pins {}
+    foreach name [dict keys $listed] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco route: listed net $name is not in the scratch DEF"
+      }
+      foreach iterm [$net getITerms] {
+        lappend listed_pins [list $name [iterm_boxes $iterm]]
+      }
+    }
+    set index 0
+    foreach name [dict keys $listed] {
+      set net [$block findNet $name]
+      if {[$net getWire] eq "NULL"} continue
+      set shapes [wire_shapes [$net getWire]]
+      set items {}
+      foreach shape $shapes {
+        lappend items [shape_boxes [list $shape]]
+      }
+      set own_patches [expr {[dict exists $patches $name] ? [dict get $patches $name] : {}}]
+      foreach patch $own_patches {
+        lappend items [list $patch]
+      }
+      set boxes [concat {*}$items]
+      set lost ""
+      foreach entry $listed_pins {
+        lassign $entry other pin_boxes
+        if {$other ne $name && [touches $pin_boxes $boxes]} {
+          set lost $other
+          break
+        }
+      }
+      if {$lost ne ""} {
+        puts "eco route: $name, routed anew: its wire reaches a pin of $lost"
+        continue
+      }
+      set joined [join_pins $net $items]
+      set wire_roots [lsort -unique [dict get $joined item_roots]]
+      set reached {}
+      set new_pins {}
+      foreach pin [dict get $joined pins] root [dict get $joined roots] {
+        if {$root in $wire_roots} {
+          lappend reached $pin
+        } else {
+          lappend new_pins $pin
+        }
+      }
+      if {[llength $wire_roots] != 1 || [llength $reached] < 2 || ![llength $new_pins] || [$net getBTerms] ne ""} {
+        puts "eco route: $name, routed anew: its wire joins [llength $reached] pins in [llength $wire_roots] groups, [llength $new_pins] pins off it"
+        continue
+      }
+      # The junction: nearest the new pins' centre, at least 150 nm from a segment's ends (its vias)
+      # and with a hole of three pitches on either side that no other shape of the net comes near.
+      set cx 0.0
+      set cy 0.0
+      foreach pin $new_pins {
+        set box [[[lindex $pin 1] getInst] getBBox]
+        set cx [expr {$cx + ([$box xMin] + [$box xMax]) / 2.0 / [llength $new_pins]}]
+        set cy [expr {$cy + ([$box yMin] + [$box yMax]) / 2.0 / [llength $new_pins]}]
+      }
+      set best ""
+      set best_distance 1e18
+      foreach shape $shapes {
+        if {[lindex $shape 0] ne "segment"} continue
+        lassign $shape kind layer x1 y1 x2 y2
+        set level [$layer getRoutingLevel]
+        if {$level < 2 || $level > 5} continue
+        set half [expr {max([$layer getWidth], 20)}]
+        set reach [expr {$half + 3 * [$layer getPitch]}]
+        set margin [expr {150 + $reach}]
+        set horizontal [expr {$x2 - $x1 > $y2 - $y1}]
+        if {$horizontal} {
+          lassign [list $x1 $x2 $cx] low high target
+        } else {
+          lassign [list $y1 $y2 $cy] low high target
+        }
+        if {$high - $low < 2 * $margin} continue
+        set at [expr {round(min(max($target, $low + $margin), $high - $margin))}]
+        if {$horizontal} {
+          set junction [list [expr {$at - $half}] $y1 [expr {$at + $half}] $y2]
+          set hole [list [expr {$at - $reach}] $y1 [expr {$at + $reach}] $y2]
+          set distance [expr {abs($at - $cx) + abs(($y1 + $y2) / 2.0 - $cy)}]
+        } else {
+          set junction [list $x1 [expr {$at - $half}] $x2 [expr {$at + $half}]]
+          set hole [list $x1 [expr {$at - $reach}] $x2 [expr {$at + $reach}]]
+          set distance [expr {abs(($x1 + $x2) / 2.0 - $cx) + abs($at - $cy)}]
+        }
+        if {$distance >= $best_distance} continue
+        set clear 1
+        foreach box $boxes {
+          if {[lindex $box 0] ne $layer || [lrange $box 1 4] eq [list $x1 $y1 $x2 $y2]} continue
+          if {[gap [lrange $box 1 4] $hole] < [$layer getSpacing] * 2} {
+            set clear 0
+            break
+          }
+        }
+        if {!$clear} continue
+        set best [list $layer [list $x1 $y1 $x2 $y2] $junction $hole]
+        set best_distance $distance
+      }
+      if {$best eq ""} {
+        puts "eco route: $name, routed anew: no straight segment of M2 to M5 takes a junction"
+        continue
+      }
+      lassign $best layer segment junction hole
+      incr index
+      set branch_name eco_branch_$index
+      if {[$block findNet $branch_name] ne "NULL"} {
+        error "eco route: net $branch_name exists already"
+      }
+      set branch [odb::dbNet_create $block $branch_name]
+      $branch setSigType [$net getSigType]
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $branch setNonDefaultRule [$net getNonDefaultRule]
+      }
+      set names {}
+      foreach pin $new_pins {
+        set iterm [lindex $pin 1]
+        $iterm disconnect
+        $iterm connect $branch
+        lappend names [lindex $pin 0]
+      }
+      set bterm [odb::dbBTerm_create $branch eco_junction_$index]
+      $bterm setIoType INOUT
+      $bterm setSigType [$net getSigType]
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $layer {*}$junction
+      $bpin setPlacementStatus FIRM
+      dict set kept $name [list $branch_name [$layer getName] {*}$junction]
+      dict set holes $name [list $layer $segment $hole]
+      puts "eco route: $name, wire kept: branch $branch_name from [join $names { }] to a junction on [$layer getName] at [join $junction { }], [format %.2f [expr {$best_distance / 1000.0}]] um from the new pins"
+    }
+  }
+  set branches {}
+  set handle [open $work/kept.txt w]
+  dict for {name line} $kept {
+    puts $handle [list $name {*}$line]
+    dict set branches [lindex $line 0] 1
+  }
+  close $handle
+
   # CHANGED NETS
   foreach name [dict keys $listed] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       error "eco route: listed net $name is not in the scratch DEF"
     }
-    if {!$dry_run && [$net getWire] ne "NULL"} {
+    if {!$dry_run && [$net getWire] ne "NULL" && ![dict exists $kept $name]} {
       odb::dbWire_destroy [$net getWire]
     }
   }
@@ -258,7 +517,9 @@ if {$step eq "route"} {
   set held 0
   set shapes 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $listed [$net getName]]} continue
+    set name [$net getName]
+    if {[$net isSpecial] || ([dict exists $listed $name] && ![dict exists $kept $name])} continue
+    if {[dict exists $branches $name]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       if {[$net getNonDefaultRule] ne "NULL"} {
@@ -271,41 +532,36 @@ if {$step eq "route"} {
           odb::dbSBox_create $swire $via $x $y NONE
         } else {
           lassign $shape kind layer x1 y1 x2 y2
-          odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+          set pieces [list [list $x1 $y1 $x2 $y2]]
+          if {[dict exists $holes $name]} {
+            lassign [dict get $holes $name] hole_layer segment hole
+            if {$hole_layer eq $layer && $segment eq [list $x1 $y1 $x2 $y2]} {
+              set pieces [subtract $pieces $hole]
+            }
+          }
+          foreach piece $pieces {
+            odb::dbSBox_create $swire $layer {*}$piece NONE
+          }
         }
         incr shapes
       }
-      dict set swires [$net getName] $swire
+      dict set swires $name $swire
       odb::dbWire_destroy $wire
     }
     $net setSpecial
     incr held
   }
 
-  # The held nets' patches, from the DEF. Every line with a rectangle must parse.
-  set handle [open $work/input.def]
-  set section ""
-  set patches 0
-  set rect_lines 0
-  while {[gets $handle line] >= 0} {
-    if {[regexp {^(NETS|END NETS)\M} $line -> section]} continue
-    if {$section ne "NETS"} continue
-    if {[regexp {^\s+- (\S+)} $line -> name]} continue
-    if {![string match {* RECT *} $line]} continue
-    incr rect_lines
-    if {![regexp {(?:\+ ROUTED|NEW) (\S+)(?: TAPER)? \( (-?\d+) (-?\d+)(?: -?\d+)? \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} \
-      $line -> layer_name x y dx1 dy1 dx2 dy2]} {
-      error "eco route: unparsed patch of net $name: $line"
+  # The held nets' patches, from the DEF.
+  set count 0
+  dict for {name boxes} $patches {
+    if {[dict exists $listed $name] && ![dict exists $kept $name]} continue
+    foreach box $boxes {
+      odb::dbSBox_create [dict get $swires $name] {*}$box NONE
+      incr count
     }
-    if {[dict exists $listed $name]} continue
-    odb::dbSBox_create [dict get $swires $name] [$tech findLayer $layer_name] \
-      [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}] NONE
-    incr patches
   }
-  close $handle
-  if {!$rect_lines} {
-    error "eco route: no patch found in the DEF's nets"
-  }
+  set patches $count
 
   # Keep-outs where an earlier round left a marker of the listed nets (see CHECK): a square of 8 nm
   # on the held net's corner nearest the marker. The router keeps its 18 nm to the square, so the
@@ -388,7 +644,11 @@ if {$step eq "route"} {
   }
 
   foreach name [dict keys $listed] {
-    if {[[$block findNet $name] getWire] eq "NULL"} {
+    set routed $name
+    if {[dict exists $kept $name]} {
+      set routed [lindex [dict get $kept $name] 0]
+    }
+    if {[[$block findNet $routed] getWire] eq "NULL"} {
       error "eco route: listed net $name is unrouted"
     }
   }
@@ -407,21 +667,59 @@ read_db $::env(ECO_ROUTE_IN)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
-set statements {}
-set handle [open $work/scratch.def]
-set section ""
-set name ""
+# Net statements of the NETS section of a DEF, for the names in dict NAMES.
+proc net_statements {path names} {
+  set statements {}
+  set handle [open $path]
+  set section ""
+  set name ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^(NETS|END NETS)\M} $line -> section]} continue
+    if {$section ne "NETS"} continue
+    if {[regexp {^\s+- (\S+)} $line -> next]} {
+      set name [expr {[dict exists $names $next] ? $next : ""}]
+    }
+    if {$name ne ""} {
+      dict append statements $name " $line"
+    }
+  }
+  close $handle
+  return $statements
+}
+
+# The routing of a net statement's tokens, from the token after ROUTED to its end.
+proc routing_tokens {name tokens} {
+  set start [lsearch -exact $tokens ROUTED]
+  if {$start < 1 || [lindex $tokens $start-1] ne "+"} {
+    error "eco route: $name has no routing"
+  }
+  set routing {}
+  foreach token [lrange $tokens $start+1 end] {
+    if {$token in {; +}} break
+    lappend routing $token
+  }
+  return $routing
+}
+
+# Kept nets (see KEPT NETS): each with its branch net and junction.
+if {![file exists $work/kept.txt]} {
+  error "eco route: no $work/kept.txt from the route step"
+}
+set kept {}
+set handle [open $work/kept.txt]
 while {[gets $handle line] >= 0} {
-  if {[regexp {^(NETS|END NETS)\M} $line -> section]} continue
-  if {$section ne "NETS"} continue
-  if {[regexp {^\s+- (\S+)} $line -> next]} {
-    set name [expr {[dict exists $listed $next] ? $next : ""}]
+  if {[llength $line] != 7 || ![dict exists $listed [lindex $line 0]]} {
+    error "eco route: unread line of kept.txt: $line"
   }
-  if {$name ne ""} {
-    dict append statements $name " $line"
-  }
+  dict set kept [lindex $line 0] [lrange $line 1 end]
 }
 close $handle
+set wanted $listed
+dict for {name line} $kept {
+  dict set wanted [lindex $line 0] 1
+}
+set statements [net_statements $work/scratch.def $wanted]
+set old_statements [net_statements $work/input.def $kept]
 
 # Writes the routing tokens of one DEF net statement into NET's wire and returns its patches as
 # {layer x1 y1 x2 y2}.
@@ -516,15 +814,21 @@ proc encode_routing {net tokens} {
 set failures {}
 set new_boxes {}
 set patches {}
+set old_boxes {}
+set input_patches [def_patches $work/input.def]
 foreach name [dict keys $listed] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "eco route: listed net $name is not in $::env(ECO_ROUTE_IN)"
   }
-  if {![dict exists $statements $name]} {
-    error "eco route: listed net $name is not in the scratch DEF"
+  set routed $name
+  if {[dict exists $kept $name]} {
+    set routed [lindex [dict get $kept $name] 0]
   }
-  set tokens [regexp -all -inline {\S+} [dict get $statements $name]]
+  if {![dict exists $statements $routed]} {
+    error "eco route: net $routed is not in the scratch DEF's nets"
+  }
+  set tokens [regexp -all -inline {\S+} [dict get $statements $routed]]
   set rule [$net getNonDefaultRule]
   set scratch_rule ""
   set index [lsearch -exact $tokens NONDEFAULTRULE]
@@ -535,7 +839,25 @@ foreach name [dict keys $listed] {
     lappend failures "$name was routed with rule '$scratch_rule' in the scratch session"
   }
   if {[$net getWire] ne "NULL"} {
+    if {[dict exists $kept $name]} {
+      set boxes {}
+      foreach box [shape_boxes [wire_shapes [$net getWire]]] {
+        lappend boxes $box
+      }
+      if {[dict exists $input_patches $name]} {
+        lappend boxes {*}[dict get $input_patches $name]
+      }
+      dict set old_boxes $name $boxes
+    }
     odb::dbWire_destroy [$net getWire]
+  }
+  if {[dict exists $kept $name]} {
+    # The kept wire's routing from the input DEF, and the branch as further paths.
+    if {![dict exists $old_statements $name]} {
+      error "eco route: kept net $name is not in the input DEF's nets"
+    }
+    set old_tokens [regexp -all -inline {\S+} [dict get $old_statements $name]]
+    set tokens [list + ROUTED {*}[routing_tokens $name $old_tokens] NEW {*}[routing_tokens $routed $tokens] {;}]
   }
   dict set patches $name [encode_routing $net $tokens]
 }
@@ -545,71 +867,29 @@ foreach name [dict keys $listed] {
 # joining its own layers.
 foreach name [dict keys $listed] {
   set net [$block findNet $name]
-  set items {}
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set boxes {}
-    foreach pair [$iterm getGeometries] {
-      lassign $pair layer rect
-      lappend boxes [list $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-    }
-    lappend pins [llength $items] [$iterm getName]
-    lappend items $boxes
-  }
-  foreach bterm [$net getBTerms] {
-    set boxes {}
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    lappend pins [llength $items] [$bterm getName]
-    lappend items $boxes
-  }
   set shapes [wire_shapes [$net getWire]]
+  set items {}
   foreach shape $shapes {
     lappend items [shape_boxes [list $shape]]
   }
   foreach patch [dict get $patches $name] {
     lappend items [list $patch]
   }
-  lappend new_boxes {*}[shape_boxes $shapes] {*}[dict get $patches $name]
-
-  set count [llength $items]
-  for {set i 0} {$i < $count} {incr i} {
-    set parent($i) $i
-  }
-  for {set i 0} {$i < $count} {incr i} {
-    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
-      set joined 0
-      foreach a [lindex $items $i] {
-        foreach b [lindex $items $j] {
-          if {[lindex $a 0] eq [lindex $b 0] && [gap [lrange $a 1 4] [lrange $b 1 4]] == 0} {
-            set joined 1
-            break
-          }
-        }
-        if {$joined} break
-      }
-      if {!$joined} continue
-      set root_i $i
-      while {$parent($root_i) != $root_i} { set root_i $parent($root_i) }
-      set root_j $j
-      while {$parent($root_j) != $root_j} { set root_j $parent($root_j) }
-      set parent($root_j) $root_i
+  # A kept net's own wire is the release's, so its new boxes are the branch's.
+  foreach box [concat [shape_boxes $shapes] [dict get $patches $name]] {
+    if {![dict exists $old_boxes $name] || [lsearch -exact [dict get $old_boxes $name] $box] < 0} {
+      lappend new_boxes $box
     }
   }
+  set joined [join_pins $net $items]
   set groups {}
-  foreach {item pin} $pins {
-    set root $item
-    while {$parent($root) != $root} { set root $parent($root) }
-    dict lappend groups $root $pin
+  foreach pin [dict get $joined pins] root [dict get $joined roots] {
+    dict lappend groups $root [lindex $pin 0]
   }
-  array unset parent
   if {[dict size $groups] != 1} {
     lappend failures "$name is open: [dict size $groups] separate groups of pins: [join [dict values $groups] { | }]"
   }
-  puts "eco route: $name, [llength $shapes] shapes, [llength [dict get $patches $name]] patches, [expr {[llength $pins] / 2}] pins in [dict size $groups] groups"
+  puts "eco route: $name, [llength $shapes] shapes, [llength [dict get $patches $name]] patches, [llength [dict get $joined pins]] pins in [dict size $groups] groups[expr {[dict exists $kept $name] ? ", its wire kept" : ""}]"
 }
 
 # Rule spacing: no new box may come nearer a held net's rule extents than the rule's spacing.

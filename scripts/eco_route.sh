@@ -72,7 +72,7 @@ for step in $steps; do
         ;;
     compare)
         if ! python3 scripts/eco_route_compare.py "$nets" "$work/input.def" "$work/output.def" \
-            "$work/scratch.def" > "$work/compare.log" 2>&1; then
+            "$work/scratch.def" "$work/kept.txt" > "$work/compare.log" 2>&1; then
             cat "$work/compare.log"
             echo "eco route: FAIL the comparison, see $work/compare.log"
             exit 1

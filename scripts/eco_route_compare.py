@@ -45,18 +45,38 @@ def split_routing(text):
 
 
 def main():
-    if len(sys.argv) not in (4, 5):
-        raise SystemExit("usage: eco_route_compare.py NETS INPUT.def OUTPUT.def [SCRATCH.def]")
+    if len(sys.argv) not in (4, 5, 6):
+        raise SystemExit("usage: eco_route_compare.py NETS INPUT.def OUTPUT.def [SCRATCH.def [KEPT.txt]]")
     with open(sys.argv[1]) as handle:
         listed = {line.strip() for line in handle if line.strip()}
     if not listed:
         raise SystemExit("eco route compare: FAIL no net listed")
 
+    # A kept net's wire is its input routing with the branch net's routing as further paths.
+    kept = {}
+    if len(sys.argv) == 6:
+        with open(sys.argv[5]) as handle:
+            for line in handle:
+                fields = line.split()
+                if len(fields) != 7 or fields[0] not in listed:
+                    raise SystemExit(f"eco route compare: FAIL unread line of {sys.argv[5]}: {line.strip()}")
+                kept[fields[0]] = fields[1]
+
     scratch = {}
-    if len(sys.argv) == 5:
+    if len(sys.argv) >= 5:
+        branches = {}
         for name, text in chunks(sys.argv[4]):
             if name in listed:
                 scratch[name] = split_routing(text)[1]
+            if name in kept.values():
+                branches[name] = split_routing(text)[1].split()
+        old = {name: split_routing(text)[1].split() for name, text in chunks(sys.argv[2]) if name in kept}
+        for name, branch in kept.items():
+            if branch not in branches or branches[branch][:2] != ["+", "ROUTED"]:
+                raise SystemExit(f"eco route compare: FAIL branch {branch} of {name} has no routing in the scratch DEF")
+            if name not in old or old[name][:2] != ["+", "ROUTED"] or old[name][-1] != ";":
+                raise SystemExit(f"eco route compare: FAIL kept net {name} has no routing in the input DEF")
+            scratch[name] = " ".join(old[name][:-1] + ["NEW"] + branches[branch][2:])
 
     differences = []
     equal = 0
@@ -89,7 +109,7 @@ def main():
     missing = listed - seen
     if missing:
         differences.append(f"listed nets not found: {' '.join(sorted(missing))}")
-    if scratch.keys() != listed and len(sys.argv) == 5:
+    if scratch.keys() != listed and len(sys.argv) >= 5:
         differences.append(f"listed nets not in the scratch DEF: {' '.join(sorted(listed - scratch.keys()))}")
 
     for line in differences[:20]:

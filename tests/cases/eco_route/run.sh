@@ -53,6 +53,35 @@ else
     failed=1
 fi
 
+# KEPT CASE
+# The same edit with the old wires kept: the fourth net only gains the NAND's input, so its wire
+# stays and only a branch to it is routed; the other four are routed anew. A line of the kept net's
+# old routing dropped from the output DEF must fail the comparison.
+make_case 0 eco_kept.odb
+kept_net=$(sed -n 4p "$work/nets.txt")
+if [[ ${ECO_ROUTE_TEST_NO_ROUTE:-0} == 1 ]]; then
+    echo "eco route test: kept case NOT RUN"
+    failed=1
+elif scripts/eco_route.sh "$work/eco_kept.odb" "$work/nets.txt" "$work/kept.odb" "$work/kept" > "$work/kept.out" 2>&1 &&
+    grep -q "^eco route: $kept_net, wire kept: branch" "$work/kept.out"; then
+    grep '^eco route: .*\(wire kept\|anew\|PASS\)' "$work/kept.out"
+    echo "eco route test: kept case passes"
+    kept_line=$(awk -v name="$kept_net" '$1 == "-" { net = $2 } net == name && /NEW M/ && !/;$/ { print NR; exit }' "$work/kept/output.def")
+    sed "${kept_line}d" "$work/kept/output.def" > "$work/kept_dropped.def"
+    if python3 scripts/eco_route_compare.py "$work/nets.txt" "$work/kept/input.def" "$work/kept_dropped.def" \
+        "$work/kept/scratch.def" "$work/kept/kept.txt" > "$work/kept_dropped.out" 2>&1; then
+        echo "eco route test: FAIL the comparison passed a kept net with a line of its old routing dropped"
+        failed=1
+    else
+        echo "eco route test: comparison fails on a kept net's dropped line as it should"
+        grep -m 2 'compare' "$work/kept_dropped.out"
+    fi
+else
+    grep '^eco route' "$work/kept.out" | tail -20
+    echo "eco route test: FAIL kept case (no branch for $kept_net, or the route failed)"
+    failed=1
+fi
+
 # ROUND TRIP
 # The same nets on the release database, their own wires kept and no detailed route: the output
 # must come back as the input, and the scratch session's held wires must have the input's geometry.
@@ -76,7 +105,6 @@ fi
 # the NAND's input. net9936 of the release database runs 24 nm beside clock_tap_4 on M4, whose rule
 # asks 48 nm.
 ECO_ROUTE_DRY_RUN=1 must_fail unrouted "is unrouted" "$work/eco.odb" "$work/nets.txt" "$work/unrouted.odb" "$work/unrouted"
-make_case 0 eco_kept.odb
 ECO_ROUTE_DRY_RUN=1 must_fail open "is open" "$work/eco_kept.odb" "$work/nets.txt" "$work/open.odb" "$work/open"
 echo net9936 > "$work/spacing.txt"
 ECO_ROUTE_DRY_RUN=1 must_fail spacing "whose rule asks" "$database" "$work/spacing.txt" "$work/spacing.odb" "$work/spacing"
