@@ -1078,13 +1078,56 @@ router keeps only the minimum spacing (18 nm) to special wires and not the
 corner spacing of M2 and M3 (20 nm), and sign-off found 13 such corners
 between a new wire and a held one. The router's own checker on the spliced
 database, where every net is regular, finds the same 13, so each round of
-the tool now ends with it and the next round routes with a keep-out at each
-marker. Keep-outs over the whole marker, grown by 20 or 4 nm, also covered
-the new wire's own end and left the router at a few M2 markers at pin
-access. The tool now puts an 8 nm square on the held net's corner alone,
-which cleared 12 of the 13 places in one round. At the last one (M2, at
-108.75, 49.81 um) the QN of ``select_cycles`` could not leave the square next
-to ``net7907``, so the route stays open.
+the tool ends with it and the next round routes with a keep-out at each
+marker: an 8 nm square on the held net's corner (keep-outs over the whole
+marker, grown by 20 or 4 nm, also covered the new wire's own end and left
+the router at a few M2 markers at pin access). That cleared 12 of the 13
+places in one round; at the last one (M2, at 108.75, 49.81 um) the QN of
+``select_cycles``, rerouted whole, could not reach its old pin on the OA211
+``_065294_`` again, whose other inputs are ``_018149_`` and ``net7907``,
+held beside it.
+
+All 13 places lay on wires that were rerouted only because their net gained
+a pin, far from the new pin. So the tool now keeps the wire of every
+changed net that only gained pins, as the release routed it, and routes only
+a branch from the new pins to it:
+
+* A listed net whose wire reaches a pin of another listed net lost that pin
+  (the three tie nets, the scan link, ``swap_armed``'s inverted net and the
+  OA222's output); it is routed anew, as before.
+* Any other listed net whose wire joins all its old pins in one piece keeps
+  it. In the scratch session it is held like every other net, its new pins
+  go to a branch net, and the branch net gets a port on the wire: a junction
+  box on the straight M2 to M5 segment nearest the new pins, at least
+  150 nm from the segment's ends, with a hole of three pitches on either
+  side cut from the held segment, so that the junction keeps the spacing of
+  a foreign net in the scratch session.
+* The splice writes the kept wire's routing from the input DEF and the
+  branch's as further paths of the same net, and the comparison checks that
+  every kept net's output routing is exactly its input routing followed by
+  its branch.
+
+On release 1.4's connected database (run ``full13``'s build) 9 nets keep
+their wires (the QNs of ``select_control``, ``select_status``,
+``select_cycles`` and ``select_swaps``, ``~csr_wdata[2]``, the write
+enable, the clock leaf, the reset branch and the scan enable), with
+junctions 0.7 to 17.5 um from their new pins, and 19 are routed anew. In
+trial ``swap2`` (run record *Run swap2*, ``make eco-swap-hold``) the router
+ended each round with no marker of its own in 6.5 minutes on 4 threads
+(peak 4.0 GB); the checker on the spliced database found 4 corner-spacing
+markers of listed nets after the first round, all on nets routed anew (the
+scan link's new net ``swap_hold_qn``, ``swap_armed``'s inverted net and two
+tie nets, at 4 of the 13 places of trial ``swap1``), and none after the
+second, with 8 nm squares at those 4. A route of the same input outside the
+flow, a few minutes earlier, found no marker after its first round, so the
+router's result on 4 threads does not repeat exactly, and the tool's up to
+three rounds are needed. The checker's other 81 markers, between nets that
+the ECO does not touch, are marker for marker the ones that it finds on
+release 1.4's final database over the same box, where sign-off's ``drc``
+passed. ``tests/cases/eco_route/run.sh``
+has a kept case (a net next to spare module 30 that gains the NAND's input)
+and fails the comparison when a line of the kept net's old routing is
+dropped from the output.
 
 Threshold flavors
 -----------------
