@@ -68,6 +68,7 @@ full13      2         detailed route           -           -           -        
 full13      2         ECO'd route, signoff     +10.2       0           +8.2      -         0      9,201
 power1      2         clock tree and repair    -           0           +14.7     -         -      -
 swap1       2         metal ECO, signoff       +10.2       0           +8.1      -         13     9,201
+swap2       2         metal ECO, signoff       +10.2       0           +8.1      -         0      9,201
 ==========  ========  =======================  ==========  ==========  ========  ========  =====  ============
 
 In the first ``base`` placement row the scan flops were barred from resizing
@@ -158,3 +159,5 @@ Records:
   ``full13``'s build: the read-back term moved after ``equiv`` failed, the
   first route of the changed nets with 13 corner-spacing markers, the
   ``[frozen]`` layer list corrected, and the new paths' slacks.
+* ``swap2.rst``: the ECO with kept wires on ``full13``'s build: two route
+  rounds, no marker, and sign-off of ``axc_eco`` passing (not recorded).
