@@ -354,8 +354,9 @@ such.
      - Met in trial ``swap1`` on sign-off's extraction: the gated
        ``swap_armed`` path has +310.7 ps of setup at SS and +146.1 ps of
        hold at FF, the read-back +242.9 ps and +144.3 ps, and sign-off's
-       worst setup (+10.2 ps) is release 1.4's path. That route is not the
-       hand-off (case 30).
+       worst setup (+10.2 ps) is release 1.4's path. Trial ``swap2``, with
+       the kept wires of case 30, passed sign-off's ``slack`` with the same
+       worst figures; its ECO paths were not reported.
    * - 30
      - The flow's router moves neighbours and clock trunks whatever their
        wire type, and release 1.4's timing ECO rerouted every signal net after
@@ -366,10 +367,13 @@ such.
        spliced back; ``nets_rerouted`` is bounded by the list of changed nets.
      - ``[frozen]`` of the ECO's sign-off and its ``nets_rerouted`` goal (at
        most 30 for the 28 changed nets).
-     - Partly met in trial ``swap1``: ``frozen`` passes (no cell added,
-       removed, resized or moved, base layers and placement unchanged) with
-       28 nets rerouted, but the scratch router left 13 corner-spacing
-       markers against held wires, so ``routing`` and ``drc`` fail. Open.
+     - Met in trial ``swap2`` (not yet in a ``make signoff``): ``frozen``
+       and the goals pass (no cell added, removed, resized or moved, base
+       layers and placement unchanged, 28 nets rerouted), and ``routing``
+       and ``drc`` pass since nets that only gained pins keep their wires
+       and get a routed branch. In trial ``swap1``, with whole reroutes,
+       the scratch router left 13 corner-spacing markers against held
+       wires.
    * - 31
      - ``[frozen]`` compares with the rebuild, not with what was released: a
        ``make signoff`` at other thread counts rebuilds release 1.4 with

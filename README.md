@@ -38,9 +38,11 @@ place of 2,092. The mean insertion came out 13.4 ps later at SS and 24.8 ps
 at FF, a change of the clock interface, and power rose to 57.43 mW; see Open
 items. `signoff/pending` is empty. The release judgement is under
 [Release](#release). Release 1.5, a metal-only ECO that adds CONTROL bit 2
-(`SWAP_HOLD`), is built by `make signoff` after release 1.4 but is not yet
-signed off (its route of the changed nets fails sign-off's `routing` and
-`drc`; see Open items).
+(`SWAP_HOLD`), is built by `make signoff` after release 1.4. Its trial
+`swap2` on run `full13`'s build passed the ECO's sign-off (SIGNOFF PASS, 30
+passed, without `--record`); the `make signoff` that builds release 1.4 and
+the ECO and signs both off (run `full14`) was running when this was written,
+so release 1.5 is not yet released (see [Release](#release)).
 
 ## Targets and results
 
@@ -98,11 +100,14 @@ run record *Run full9*.
 ### Release 1.4 against the release 1.5 trial
 
 Release 1.5 adds `SWAP_HOLD` as a metal-only ECO of release 1.4's final
-database. Its trial (run `swap1`, on run `full13`'s build of d72244c with
-the commits of this section's date; not handed off, since its route fails
-sign-off's `routing` and `drc`) gave:
+database. Its trials ran on run `full13`'s build of d72244c: `swap1` (whole
+reroutes of the changed nets, which failed sign-off's `routing` and `drc`)
+and `swap2` (commit 8205648, kept wires with routed branches, which passed
+sign-off; not recorded, and the own checks did not run on it). The figures
+below are `swap1`'s except the last row and where `swap2` is named; `swap2`
+gave the same `frozen`, goals, slack and power figures.
 
-| figure | release 1.4 (`full12`, `full13`) | release 1.5 trial (`swap1`) |
+| figure | release 1.4 (`full12`, `full13`) | release 1.5 trials (`swap1`, `swap2`) |
 |---|---|---|
 | spare cells used, by master | none | 13: DFFHQNx1 1, AO22x1 2, NAND2x1 3, NOR2x1 2, OAI21x1 1, INVx1 4 (modules 17, 19, 20) |
 | `frozen` (sign-off): cells added, removed, resized, moved | - | 0, 0, 0, 0; base layers, placement, ports, pins, pin order, outline unchanged; one clock sink added |
@@ -113,7 +118,7 @@ sign-off's `routing` and `drc`) gave:
 | `clk` skew SS / FF (own check) | 40.0 / 36.1 ps | 40.0 / 36.1 ps (7,916 pins) |
 | power (sign-off, bench workload) | 57.430 mW | 57.432 mW |
 | scan chains | 2 to 7 inverting, chain 3 999 flops | chain 3 1,000 flops with the spare flop, not inverting |
-| routing, DRC (sign-off) | 0, 0 | 13 router markers, 8 DRC markers (corner spacing), failed |
+| routing, DRC (sign-off) | 0, 0 | `swap1`: 13 router markers, 8 DRC markers (corner spacing), failed; `swap2`: 0, 0, passed (SIGNOFF PASS, 30 passed) |
 
 ## Building and testing
 
@@ -219,7 +224,7 @@ Own checks (each seen to fail on a bad input):
 | `clk` skew of the ECO within 2 ps of release 1.4's | `scripts/skew_delta.py` | `tests/cases/skew_delta_bad/` |
 | slack of the ECO's paths (swap gate, the new register's data and loads, the read-back, its scan link) at SS and FF in both modes, setup at least 0 and hold at least 6 ps | `scripts/eco_paths.sh` (`flow/eco_paths.tcl`) | release 1.4's database, which has none of the paths |
 | scan shift with a spare flop stitched into a chain: count from the chain file, every chain entry a scan flop or a DFFHQNx1 with a live clock | `tests/scan/run.sh` | `tests/scan/run_spare.sh` (the spare left off the chain file, its clock tied) |
-| routing of an ECO's changed nets only, every other net's DEF equal, no marker of the router's own checker on a changed net | `scripts/eco_route.sh` (`flow/eco_route.tcl`, `scripts/eco_route_compare.py`) | `tests/cases/eco_route/run.sh` (a moved net, a changed listed net, a dropped via, an unrouted net) |
+| routing of an ECO's changed nets only, every other net's DEF equal, no marker of the router's own checker on a changed net | `scripts/eco_route.sh` (`flow/eco_route.tcl`, `scripts/eco_route_compare.py`) | `tests/cases/eco_route/run.sh` (a moved net, a changed listed net, a dropped via, an unrouted net; a kept net's dropped line, added with the kept wires and not yet run) |
 | hold gap per endpoint and class between the flow's estimate after global route and sign-off's extraction at FF (a report, not in `make signoff`) | `scripts/hold_gap.sh` (`flow/hold_gap.tcl`) | `tests/cases/hold_gap_bad/run.sh` (four bad inputs) |
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD and
@@ -246,18 +251,21 @@ Icarus Verilog, KLayout, and Python 3 with NumPy.
 ## Release
 
 Release 1.5, the metal-only ECO that adds CONTROL bit 2 (`SWAP_HOLD`) to
-release 1.4, is **not released and not signed off**. Its stages, sign-off
-configuration (`signoff/axc_eco.toml`, with `[frozen]` and its own goals),
-bench, spare-cell table, placed-cell digest of release 1.4 and own checks
-have landed, and its trial on run `full13`'s build (run record *Run
-swap1*) passed 26 of sign-off's checks (among them `frozen` after its
-layer list was corrected, `equiv` and `rtl` against the patched RTL,
-`gatesim` and `bench` with the new test, `slack`, `power` and `ir`), but
-`routing` and `drc` failed on 13 corner-spacing markers of the rerouted
-nets; see Open items. No `make signoff` from a clean checkout has built
-release 1.4 and the ECO end to end yet. Release 1.4 (commit d72244c) stays
-the signed-off release and is still buildable: a checkout of d72244c and
-`make signoff` rebuild it.
+release 1.4, is **not released and not signed off** at the time of writing.
+Its stages, sign-off configuration (`signoff/axc_eco.toml`, with `[frozen]`
+and its own goals), bench, spare-cell table, placed-cell digest of release
+1.4 and own checks have landed. Trial `swap2` (run record *Run swap2*, on
+run `full13`'s build) gave SIGNOFF PASS for `axc_eco` (30 passed, 0 cells
+added, removed, resized or moved, 28 nets rerouted), without `--record` and
+without the own checks. Run `full14` is the done-when run: a clean clone of
+5bcfa6d with an empty build folder ran `make views eco-synth` (release 1.4's
+flow to its views, 3 h 56 min), then the clone was moved to 6456d14, whose
+changes touch only the ECO's route tool, its test and the notes, and `make
+signoff` ran in the same build folder (release 1.4's stages were kept by
+their content stamps). That `make signoff` had not ended when this was
+written, and `signoff run signoff/axc_eco.toml --release` has not been run;
+see Open items. Release 1.4 (commit d72244c) stays the signed-off release
+and is still buildable: a checkout of d72244c and `make signoff` rebuild it.
 
 Release 1.4 is commit d72244c, built by run `full12` with `make signoff` from
 a clean checkout of that commit with an empty build folder and an empty
@@ -323,25 +331,17 @@ the targets table are this build's, compared line by line with the recorded
 
 ## Open items
 
-- Release 1.5: the route of the ECO's 28 changed nets, made in a scratch
-  session with every other net held as special wiring, meets the router's
-  own rules but leaves 13 corner-spacing markers (20 nm, M2 and M3) against
-  held wires, which the scratch router does not see and sign-off's
-  `routing` and `drc` checks do (run record *Run swap1*). The route tool now
-  finds them with the router's checker on the spliced database and routes
-  again with keep-outs there. Keep-outs over the whole marker (grown by 20
-  or 4 nm) stopped at 4 and 6 markers at M2 pin access, routing the changed
-  nets at twice the spacing at 122 markers, and M4 as their lowest layer
-  found no path for the reset branch (DRT-0255). An 8 nm square on the held
-  net's corner, which the tool now writes, cleared 12 of the 13 places; the
-  router stayed at one place on M2, where `_000396_` (the QN of
-  `select_cycles`) meets the square next to `net7907`; a 4 nm square there
-  left one or two markers (a short with `_000396_`) through 33 iterations.
-  Taking `select_cycles`' complement from another net, so that `_000396_`
-  keeps its wiring, is the next thing to try. Until the route is clean, the ECO's sign-off fails `routing` and
-  `drc`, and the done-when run (`make signoff` from a clean checkout,
-  SIGNOFF PASS on both configurations, `--release` on the ECO) has not
-  been made.
+- Release 1.5: the route of the ECO's changed nets is clean since the route
+  tool keeps the wires of nets that only gained pins (trial `swap2`; whole
+  reroutes in trial `swap1` left 13 corner-spacing markers against held
+  wires, the last of them at the old OA211 pin of `select_cycles`' QN). The
+  router's result on 4 threads does not repeat exactly (0 and 4 markers
+  after the first round on the same input), so the ECO stage may need its
+  second or third round. The done-when run (`full14`: `make signoff` with
+  SIGNOFF PASS and `--record` on both configurations, the own checks on
+  both databases, and `signoff run signoff/axc_eco.toml --release`) had not
+  ended when this was written, and its start was not one `make signoff`
+  from a clean checkout of one commit (see [Release](#release)).
 - The next respin folds `SWAP_HOLD` into `rtl/` (with the bench's test and
   the interface notes' release 1.5 rows), so that the patches in `eco/` and
   the ECO stage are dropped.
