@@ -64,3 +64,16 @@ Pictures
 ``swap2_region.png`` (``scripts/eco_image.sh``): the ECO's region, x 44 to
 116 um, with the placed cells, the 13 used spares and the 28 changed nets'
 wires, kept wires included.
+
+Comparison on a bad input
+-------------------------
+
+On this trial's DEFs the comparison with the kept-net list passes; with the
+first ``NEW M`` line of ``_000396_``'s kept routing deleted from the output
+DEF it fails::
+
+    eco route compare: listed net _000396_: routing differs from the scratch session's
+    eco route compare: FAIL 1 differences
+
+``tests/cases/eco_route/run.sh``, which now makes the same bad input on its
+own kept case, was not run after the change.
