@@ -77,3 +77,19 @@ DEF it fails::
 
 ``tests/cases/eco_route/run.sh``, which now makes the same bad input on its
 own kept case, was not run after the change.
+
+Own checks
+----------
+
+After sign-off, part of ``make signoff``'s own checks of the ECO ran by hand
+on this database with the sign-off's extraction (``build/signoff/swap2``),
+all passing: the clock report at both corners (``clk`` skew 40.0 ps at SS
+and 36.1 ps at FF, +0.0 ps against release 1.4's), the ECO's paths (worst
+setup at SS +244.1 ps, the read-back; worst hold +30.1 ps, the next state
+in ``shift`` at FF; the swap gate +310.4 ps setup and +146.4 ps hold), the
+spare check with the ECO's table (88 complete modules, 1,739 of 1,739 rows
+within 25 um of one, 13 used cells), the scan shift of all eight chains
+(chain 3 with ``spare_19_flop_0``, 1,000 flops, not inverting, 0 wrong),
+slew at the clock gates and the hold classes. Not run on it: power by
+group, pin order, the views and their bad cases, the LEF comparison and
+the bad cases of the scan shift, spare check and ECO paths.
