@@ -75,8 +75,13 @@ DEF it fails::
     eco route compare: listed net _000396_: routing differs from the scratch session's
     eco route compare: FAIL 1 differences
 
-``tests/cases/eco_route/run.sh``, which now makes the same bad input on its
-own kept case, was not run after the change.
+``tests/cases/eco_route/run.sh`` on release 1.4's final database (run
+``full13``'s build, 33 minutes) passed: the routed case, the kept case
+(``net5112`` gains spare module 30's NAND input, keeps its wire and gets a
+branch to a junction on M4 0.51 um away; the other four nets are routed
+anew), the kept net's dropped line failing the comparison, the round trip,
+the held geometry, and the unrouted, open, spacing, moved, listed and
+dropped-wire bad cases failing as they should.
 
 Own checks
 ----------

@@ -224,7 +224,7 @@ Own checks (each seen to fail on a bad input):
 | `clk` skew of the ECO within 2 ps of release 1.4's | `scripts/skew_delta.py` | `tests/cases/skew_delta_bad/` |
 | slack of the ECO's paths (swap gate, the new register's data and loads, the read-back, its scan link) at SS and FF in both modes, setup at least 0 and hold at least 6 ps | `scripts/eco_paths.sh` (`flow/eco_paths.tcl`) | release 1.4's database, which has none of the paths |
 | scan shift with a spare flop stitched into a chain: count from the chain file, every chain entry a scan flop or a DFFHQNx1 with a live clock | `tests/scan/run.sh` | `tests/scan/run_spare.sh` (the spare left off the chain file, its clock tied) |
-| routing of an ECO's changed nets only, every other net's DEF equal, no marker of the router's own checker on a changed net | `scripts/eco_route.sh` (`flow/eco_route.tcl`, `scripts/eco_route_compare.py`) | `tests/cases/eco_route/run.sh` (a moved net, a changed listed net, a dropped via, an unrouted net; a kept net's dropped line: seen failing on trial swap2's DEFs, the script's kept case not yet run) |
+| routing of an ECO's changed nets only, every other net's DEF equal, no marker of the router's own checker on a changed net | `scripts/eco_route.sh` (`flow/eco_route.tcl`, `scripts/eco_route_compare.py`) | `tests/cases/eco_route/run.sh` (a moved net, a changed listed net, a dropped via, an unrouted net; a kept case and a kept net's dropped line) |
 | hold gap per endpoint and class between the flow's estimate after global route and sign-off's extraction at FF (a report, not in `make signoff`) | `scripts/hold_gap.sh` (`flow/hold_gap.tcl`) | `tests/cases/hold_gap_bad/run.sh` (four bad inputs) |
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD and
