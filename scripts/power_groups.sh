@@ -8,7 +8,8 @@ database=$(realpath -m "$1")
 table=$(realpath -m "$2")
 report=$(realpath -m "$3")
 cd "$(dirname "$0")/.."
-toml=$(realpath -m "${POWER_TOML:-signoff/axc.toml}")
+# The [power] table with macro_mw lies in the settings that both configurations include.
+toml=$(realpath -m "${POWER_TOML:-signoff/axc_common.toml}")
 for file in "$database" "$table" "$report" "$toml"; do
     [[ -f $file ]] || { echo "power groups: FAIL no file $file"; exit 1; }
 done
