@@ -367,7 +367,9 @@ such.
        spliced back; ``nets_rerouted`` is bounded by the list of changed nets.
      - ``[frozen]`` of the ECO's sign-off and its ``nets_rerouted`` goal (at
        most 30 for the 28 changed nets).
-     - Met in trial ``swap2`` (not yet in a ``make signoff``): ``frozen``
+     - Met in trial ``swap2`` and on run ``full14``'s ECO database (a
+       sign-off run of its own, SIGNOFF PASS; not yet in a completed
+       ``make signoff``): ``frozen``
        and the goals pass (no cell added, removed, resized or moved, base
        layers and placement unchanged, 28 nets rerouted), and ``routing``
        and ``drc`` pass since nets that only gained pins keep their wires
@@ -384,8 +386,9 @@ such.
        ``make signoff`` runs only at the pinned thread counts.
      - The digest check in the ECO stage and in ``make signoff``, seen failing
        on a copy with one filler moved by one site.
-     - Met for the check: release 1.4's build of run ``full13`` matches, and
-       the moved copy fails naming the cell.
+     - Met for the check: release 1.4's builds of runs ``full13`` and
+       ``full14`` (the latter from a clean clone, in the ECO stage) match,
+       and the moved copy fails naming the cell.
    * - 32
      - The scan shift simulation counts SDFH/SDFL cells and delays only
        their outputs, so a chain with a stitched DFFHQNx1 has one flop more

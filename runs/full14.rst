@@ -30,7 +30,32 @@ What the second step had shown when this record was written:
   route, as there, left 4 markers of listed nets after the first round and
   none after the second (``eco route: PASS``); the ECO's views passed their
   read-back.
-* ``scripts/full_checks.py`` (both sign-offs with ``--record`` and every own
-  check) had started; its results are not in this record.
+* ``scripts/full_checks.py`` then ran. Its ``signoff run signoff/axc.toml
+  --record`` on the rebuilt release 1.4 gave::
+
+    SIGNOFF PASS axc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+  and left ``runs/signoff.csv`` byte for byte as committed (the ``axc``
+  figures repeat). Of the own checks on release 1.4's database, the
+  floorplan, SLVT share, clock reports and their bad copies, the
+  unclocked-register case, gate slew and its bad copies, scan shift, spare
+  check, hold classes, pin order and the views' bad cases passed; **power
+  by group failed**: since the release 1.5 configuration moved ``[power]``
+  into ``signoff/axc_common.toml``, the script still read ``macro_mw`` from
+  ``signoff/axc.toml``, found no SRAM allowance and summed 33.43 mW against
+  the report's 57.43 mW. The script now reads ``signoff/axc_common.toml``
+  and passes on the same files (57.4298 mW both); the fix came after this
+  run's start, so the run stays failed on that check. The ECO's sign-off
+  with ``--record`` and the own checks on the ECO's database had not run
+  when this record was written.
+* Beside it, ``signoff run signoff/axc_eco.toml -j 6`` (not ``--record``,
+  own ``--out``) on this build's ECO database gave::
+
+    SIGNOFF PASS axc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+  with ``frozen`` 14 of 14, the goals 0 cells added, removed, resized or
+  moved and 28 nets rerouted, setup +10.2 ps at SS, hold +8.1 ps at FF in
+  ``shift``, power 57.432 mW and ``record`` 23 of 23 (44 minutes, while
+  the own checks ran).
 
 ``signoff run signoff/axc_eco.toml --release`` was not run.

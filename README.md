@@ -38,11 +38,14 @@ place of 2,092. The mean insertion came out 13.4 ps later at SS and 24.8 ps
 at FF, a change of the clock interface, and power rose to 57.43 mW; see Open
 items. `signoff/pending` is empty. The release judgement is under
 [Release](#release). Release 1.5, a metal-only ECO that adds CONTROL bit 2
-(`SWAP_HOLD`), is built by `make signoff` after release 1.4. Its trial
-`swap2` on run `full13`'s build passed the ECO's sign-off (SIGNOFF PASS, 30
-passed, without `--record`); the `make signoff` that builds release 1.4 and
-the ECO and signs both off (run `full14`) was running when this was written,
-so release 1.5 is not yet released (see [Release](#release)).
+(`SWAP_HOLD`), is built by `make signoff` after release 1.4. In run
+`full14` (release 1.4 rebuilt from a clean clone, its placed-cell digest
+equal to the committed one) the ECO's database passed its sign-off (SIGNOFF
+PASS, 30 passed, in a run of its own without `--record`), and the release
+1.4 sign-off with `--record` passed again; but that run's `make signoff`
+had not ended, one own check failed on a script fault since fixed, and the
+ECO's `--release` run has not been made, so release 1.5 is not yet
+released (see [Release](#release)).
 
 ## Targets and results
 
@@ -262,9 +265,17 @@ without the own checks. Run `full14` is the done-when run: a clean clone of
 flow to its views, 3 h 56 min), then the clone was moved to 6456d14, whose
 changes touch only the ECO's route tool, its test and the notes, and `make
 signoff` ran in the same build folder (release 1.4's stages were kept by
-their content stamps). That `make signoff` had not ended when this was
-written, and `signoff run signoff/axc_eco.toml --release` has not been run;
-see Open items. Release 1.4 (commit d72244c) stays the signed-off release
+their content stamps). The rebuilt release 1.4's placed-cell digest equals the
+committed one, the ECO routed clean in two rounds, `signoff run
+signoff/axc.toml --record` gave SIGNOFF PASS (28 passed) and left
+`runs/signoff.csv` unchanged, and a separate `signoff run
+signoff/axc_eco.toml` (no `--record`) on that build's ECO database gave
+SIGNOFF PASS (30 passed). The own check of power by group failed there on a
+script fault (it read the SRAM allowance from the wrong configuration file;
+fixed after the run started), and the `make signoff` had not reached the
+ECO's recorded sign-off and own checks when this was written;
+`signoff run signoff/axc_eco.toml --release` has not been run. See Open
+items and run record *Run full14*. Release 1.4 (commit d72244c) stays the signed-off release
 and is still buildable: a checkout of d72244c and `make signoff` rebuild it.
 
 Release 1.4 is commit d72244c, built by run `full12` with `make signoff` from
@@ -340,8 +351,13 @@ the targets table are this build's, compared line by line with the recorded
   second or third round. The done-when run (`full14`: `make signoff` with
   SIGNOFF PASS and `--record` on both configurations, the own checks on
   both databases, and `signoff run signoff/axc_eco.toml --release`) had not
-  ended when this was written, and its start was not one `make signoff`
-  from a clean checkout of one commit (see [Release](#release)).
+  ended when this was written, its start was not one `make signoff` from a
+  clean checkout of one commit, and its power-by-group check failed on a
+  script fault fixed since (see [Release](#release) and *Run full14*). The
+  next step is one `make signoff` from a clean checkout of the release
+  commit (about 6.5 hours on this machine) and the `--release` run on its
+  build.
+
 - The next respin folds `SWAP_HOLD` into `rtl/` (with the bench's test and
   the interface notes' release 1.5 rows), so that the patches in `eco/` and
   the ECO stage are dropped.
