@@ -1007,9 +1007,64 @@ Not checked for release 1.5:
 * The reference model. ``model/axc_model.py`` has no hold, and no case uses
   one, so the vectors after each capture are judged by the bench's predictor
   alone.
-* Sign-off's ``gatesim`` on the patched bench, which was not run.
-* A mutant in the hold logic. No draw so far has placed one there, and the
-  core reset step has no bad input (see above).
+* The hold mutants on the gate netlist. They run on the RTL only.
+
+Sign-off's ``gatesim`` ran the patched bench on the ECO's netlists in run
+``full14`` (``signoff run signoff/axc_eco.toml -j 6``, its own ``--out``):
+all twelve runs passed from each of the four starts (``seed1`` to ``seed3``
+and ``ones``), on the synthesized netlist of the patched RTL and on the
+ECO's final netlist.
+
+Mutants of the hold logic
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since sign-off's draws put no mutant on the hold logic, 15 mutants of the
+release 1.5 lines are drawn by hand in ``tests/cases/swap_hold_mutants``,
+one patch each on top of ``eco/*.patch``. ``run.sh`` builds the patched
+bench with Verilator at ``-O0`` on two threads, runs each mutant's named
+tests and counts it killed only on a ``BENCH FAIL`` with a ``MISMATCH``
+line. A patch that does not apply, a bench that does not build, a crash, a
+time-out or a run without a verdict counts as not run, and the script fails
+unless every mutant is killed and the unmutated bench passes. CI runs it.
+
+==========================================  ==============================================================
+mutant                                      first failure (``+test=swap_hold``)
+==========================================  ==============================================================
+take ignores the hold                       vector 11528 swapped after the flagged vector with SWAP_HOLD set
+core reset keeps the hold                   CONTROL after the core reset reads 0004, expected 0000
+CONTROL read without bit 2                  CONTROL after the ring reset reads 0001, expected 0005
+CONTROL read with the hold at bit 3         CONTROL after the ring reset reads 0009, expected 0005
+hold written from data bit 1                vector 1 still computed with the old set
+hold written from data bit 3                vector 11528 swapped with SWAP_HOLD set
+ring reset clears the hold                  vector 6 swapped with SWAP_HOLD set
+hold disarms                                STATUS 10 after the update with the hold set, expected 90
+hold blocks arming                          STATUS 10 after the update with the hold set, expected 90
+a CONTROL write with the hold disarms       STATUS after SWAP_HOLD was set with the swap armed reads 0010
+hold ignored with OVERRIDE set              vector 1 swapped with SWAP_HOLD set
+hold misses the first flag                  vector 11531 mismatch
+release misses the first flag               vector 5 still computed with the old set
+OVERRIDE write setting the hold keeps arm   STATUS after SWAP_HOLD was set with OVERRIDE reads 0090
+OVERRIDE write clearing the hold keeps arm  vector 1 mismatch
+==========================================  ==============================================================
+
+All 15 were killed (``swap hold mutants: 15 of 15 killed``, 13 minutes
+beside a flow run). The script was seen to fail on bad inputs kept out of
+the repository: a comment-only patch (``SURVIVED``), a patch that does not
+apply, one that does not build and one with a combinational loop on the
+take (``NOT RUN``), and a copy whose RTL patch lost the hold in the take,
+where the unmutated run failed first.
+
+The core reset step now has a bad input: with the mutant that keeps the hold
+through the core reset, run with ``+keep_going``, its read-back, its
+``SWAP_COUNT`` after a flag (0000, expected 0001) and its ``STATUS`` (0080,
+expected 0000) fail. Only the ``swap_hold`` run catches these mutants. The
+``registers``, ``core_reset`` and ``ring_reset`` runs pass on the read-back
+mutants, the bit 3 write and the reset mutants, and only the bit 1 write
+also fails ``registers``. Two pairs of mutants are first caught by the same
+check (the take and the bit 3 write, the two arming mutants). A hold taken
+one cycle late inside the core was not drawn, since the interface lets
+vectors in flight during a CONTROL write see either value, so that mutant
+would be equivalent.
 
 Four-state run
 --------------

@@ -60,8 +60,15 @@ def main():
             "signoff", "run", "signoff/axc_eco.toml", "--only", "lock,design,bench",
             "-j", "6", "--out", "build/signoff/ci_eco_bench"])
 
+    # Hand-made mutants of the release 1.5 lines, on two threads of their own.
+    def mutant_checks():
+        results["bench on mutants of the SWAP_HOLD lines"] = run("swap_hold_mutants", [
+            "bash", "tests/cases/swap_hold_mutants/run.sh"])
+
     side = threading.Thread(target=function_checks)
     side.start()
+    mutants = threading.Thread(target=mutant_checks)
+    mutants.start()
 
     bad = os.path.join("tests", "cases", "floorplan_bad")
     expected = [line.strip() for line in open(os.path.join(bad, "expected.txt")) if line.strip()]
@@ -117,6 +124,7 @@ def main():
             results[name] = False
 
     side.join()
+    mutants.join()
     passed = sum(results.values())
     failed = len(results) - passed
     print(f"ci: {passed} passed, {failed} failed")

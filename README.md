@@ -361,10 +361,13 @@ the targets table are this build's, compared line by line with the recorded
 - The next respin folds `SWAP_HOLD` into `rtl/` (with the bench's test and
   the interface notes' release 1.5 rows), so that the patches in `eco/` and
   the ECO stage are dropped.
-- No mutant of sign-off's draw on the patched RTL lands on the lines that
-  the ECO changed, so the mutant bar says nothing about the hold logic; the
-  bench's `swap_hold` test is its only cover, and its core-reset step has
-  not been seen to fail on a bad input.
+- No mutant of sign-off's draws on the patched RTL lands on the lines that
+  the ECO changed, so the mutant bar says nothing about the hold logic. The
+  15 hand-made mutants of those lines in `tests/cases/swap_hold_mutants`
+  (run in CI) are all killed, each by the bench's `swap_hold` run alone;
+  they run on the RTL only (verification notes, *Mutants of the hold
+  logic*).
+
 `signoff/pending` is empty, and every sign-off check passed in runs `full4`
 to `full6`, `full8`, `full9` and `full12`.
 
