@@ -10,6 +10,14 @@ set hold_limit $::env(PATHS_HOLD_PS)
 set register spare_19_flop_0
 set failures 0
 
+# A database without the ECO's nets fails here rather than on a Tcl error.
+foreach net {swap_hold_armed swap_hold_read_bit swap_hold_qn} {
+  if {[get_nets -quiet $net] eq ""} {
+    puts "eco paths: FAIL no net $net"
+    exit 1
+  }
+}
+
 proc worst {kind args} {
   set paths [find_timing_paths -path_delay $kind {*}$args -group_path_count 1]
   if {![llength $paths]} {

@@ -162,7 +162,8 @@ foreach {group sides title} $sections {
 
 # SCAN CHAINS
 # Each chain is followed from its scan_in pin through buffers and inverters to the next SI pin or
-# lockup latch, until it reaches its scan_out pin.
+# lockup latch, until it reaches its scan_out pin. A spare flop stitched in by an ECO joins through
+# its scan mux, an AO22 with the chain on A2 and the flop's D on its output.
 proc follow {net} {
   set found {}
   set queue [list $net]
@@ -182,6 +183,14 @@ proc follow {net} {
         lappend found [list flop $inst]
       } elseif {[string match DLL* $master] && $pin eq "D"} {
         lappend found [list lockup $inst]
+      } elseif {[string match AO22x* $master] && $pin eq "A2"} {
+        set mux_net [[$inst findITerm Y] getNet]
+        if {$mux_net eq "NULL"} continue
+        foreach load [$mux_net getITerms] {
+          if {[string match DFFHQNx* [[[$load getInst] getMaster] getName]] && [[$load getMTerm] getName] eq "D"} {
+            lappend found [list flop [$load getInst]]
+          }
+        }
       } elseif {[regexp {^(BUF|INV|HB)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

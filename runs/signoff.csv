@@ -36,8 +36,8 @@ axc_eco,exceptions,12
 axc_eco,hold_slack_ns,0.008133
 axc_eco,max_delays_ns,0.889
 axc_eco,period_ns,0.889
-axc_eco,power_mw,57.4322
+axc_eco,power_mw,57.4321
 axc_eco,setup_slack_ns,0.010168
 axc_eco,synth_cells,61832
 axc_eco,timed_endpoints,42817
-axc_eco,wire_length_um,462524
+axc_eco,wire_length_um,462522

@@ -16,7 +16,10 @@ for corner in slow fast; do
             openroad -exit -no_splash -threads 2 flow/eco_paths.tcl > "$log" 2>&1
         result=$?
         grep '^eco paths: \|^Error' "$log"
-        [[ $result -eq 0 && $(tail -1 "$log") == "eco paths: PASS" ]] || status=1
+        if [[ $result -ne 0 || $(tail -1 "$log") != "eco paths: PASS" ]]; then
+            echo "eco paths: FAIL $corner $mode session ended without its PASS line"
+            status=1
+        fi
         rm -f "$log"
     done
 done
