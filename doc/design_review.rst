@@ -356,7 +356,10 @@ such.
        hold at FF, the read-back +242.9 ps and +144.3 ps, and sign-off's
        worst setup (+10.2 ps) is release 1.4's path. Trial ``swap2``, with
        the kept wires of case 30, passed sign-off's ``slack`` with the same
-       worst figures; its ECO paths were not reported.
+       worst figures. In run ``full14`` the ECO paths were reported on the
+       recorded sign-off's extraction: swap gate +310.4 ps setup at SS and
+       +146.4 ps hold at FF, read-back +244.1 ps, worst hold +30.1 ps at FF
+       in ``shift`` on the register's next state.
    * - 30
      - The flow's router moves neighbours and clock trunks whatever their
        wire type, and release 1.4's timing ECO rerouted every signal net after
@@ -367,9 +370,8 @@ such.
        spliced back; ``nets_rerouted`` is bounded by the list of changed nets.
      - ``[frozen]`` of the ECO's sign-off and its ``nets_rerouted`` goal (at
        most 30 for the 28 changed nets).
-     - Met in trial ``swap2`` and on run ``full14``'s ECO database (a
-       sign-off run of its own, SIGNOFF PASS; not yet in a completed
-       ``make signoff``): ``frozen``
+     - Met in trial ``swap2`` and in run ``full14``'s ``make signoff``
+       (``signoff run signoff/axc_eco.toml --record``, SIGNOFF PASS): ``frozen``
        and the goals pass (no cell added, removed, resized or moved, base
        layers and placement unchanged, 28 nets rerouted), and ``routing``
        and ``drc`` pass since nets that only gained pins keep their wires
@@ -401,5 +403,5 @@ such.
      - The simulation and its bad case on release 1.4's and on the ECO's
        netlists; a copy with a spare stitched into chain 5.
      - Met on release 1.4's final database, the stitched copy and the
-       ECO's netlist of trial ``swap1`` (chain 3 with the spare flop passes,
-       the broken chain fails).
+       ECO's netlists of trial ``swap1`` and run ``full14`` (chain 3 with
+       the spare flop, 1,000 flops, passes, the broken chain fails).

@@ -159,8 +159,11 @@ Records:
   ``full13``'s build: the read-back term moved after ``equiv`` failed, the
   first route of the changed nets with 13 corner-spacing markers, the
   ``[frozen]`` layer list corrected, and the new paths' slacks.
-* ``full14.rst``: release 1.4 and the ECO from a clean clone, in two steps
-  in one build folder; the rebuilt start's digest equals release 1.4's; not
-  ended when recorded.
+* ``full14.rst``: release 1.4 and the ECO from a clean clone, in three
+  steps in one build folder; the rebuilt start's digest equals release
+  1.4's, both sign-offs pass with ``--record``, two own checks of the ECO
+  failed on script faults since fixed, and the ECO's release run.
+* ``full15.rst``: one ``make signoff`` of release 1.4 and the ECO from a
+  clean clone; not ended when recorded.
 * ``swap2.rst``: the ECO with kept wires on ``full13``'s build: two route
   rounds, no marker, and sign-off of ``axc_eco`` passing (not recorded).

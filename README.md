@@ -37,15 +37,23 @@ and 36.1 ps at FF (103.7 and 95.3 ps in release 1.3), 1,240 hold buffers in
 place of 2,092. The mean insertion came out 13.4 ps later at SS and 24.8 ps
 at FF, a change of the clock interface, and power rose to 57.43 mW; see Open
 items. `signoff/pending` is empty. The release judgement is under
-[Release](#release). Release 1.5, a metal-only ECO that adds CONTROL bit 2
-(`SWAP_HOLD`), is built by `make signoff` after release 1.4. In run
-`full14` (release 1.4 rebuilt from a clean clone, its placed-cell digest
-equal to the committed one) the ECO's database passed its sign-off (SIGNOFF
-PASS, 30 passed, in a run of its own without `--record`), and the release
-1.4 sign-off with `--record` passed again; but that run's `make signoff`
-had not ended, one own check failed on a script fault since fixed, and the
-ECO's `--release` run has not been made, so release 1.5 is not yet
-released (see [Release](#release)).
+[Release](#release).
+
+**Release 1.5** (commit 3b40fdc), a metal-only ECO of release 1.4 that adds
+CONTROL bit 2 (`SWAP_HOLD`) from 13 spare cells, is built by `make signoff`
+after release 1.4. Run `full14` built both from a clean clone with an empty
+build folder and an empty HOME, in three steps of `make` in one build folder
+(the clone moved between commits whose changes are named in its record):
+the rebuilt release 1.4's placed-cell digest equals the committed one,
+`signoff run signoff/axc.toml --record` and `signoff run
+signoff/axc_eco.toml --record` both gave SIGNOFF PASS (28 and 29 passed),
+and `signoff run signoff/axc_eco.toml --release` on that build gave
+**SIGNOFF PASS** (30 passed, `record` 23 of 23). Two of the 39 own checks
+failed in that run on faults of their scripts (the ECO path check's bad
+case printed no FAIL line, and pin order did not follow the stitched spare
+flop); both were fixed in 3b40fdc and give the right verdicts on the run's
+files. One `make signoff` from a clean checkout of one commit, run end to
+end, is run `full15` (see [Release](#release)).
 
 ## Targets and results
 
@@ -253,30 +261,30 @@ Icarus Verilog, KLayout, and Python 3 with NumPy.
 
 ## Release
 
-Release 1.5, the metal-only ECO that adds CONTROL bit 2 (`SWAP_HOLD`) to
-release 1.4, is **not released and not signed off** at the time of writing.
-Its stages, sign-off configuration (`signoff/axc_eco.toml`, with `[frozen]`
-and its own goals), bench, spare-cell table, placed-cell digest of release
-1.4 and own checks have landed. Trial `swap2` (run record *Run swap2*, on
-run `full13`'s build) gave SIGNOFF PASS for `axc_eco` (30 passed, 0 cells
-added, removed, resized or moved, 28 nets rerouted), without `--record` and
-without the own checks. Run `full14` is the done-when run: a clean clone of
-5bcfa6d with an empty build folder ran `make views eco-synth` (release 1.4's
-flow to its views, 3 h 56 min), then the clone was moved to 6456d14, whose
-changes touch only the ECO's route tool, its test and the notes, and `make
-signoff` ran in the same build folder (release 1.4's stages were kept by
-their content stamps). The rebuilt release 1.4's placed-cell digest equals the
-committed one, the ECO routed clean in two rounds, `signoff run
-signoff/axc.toml --record` gave SIGNOFF PASS (28 passed) and left
-`runs/signoff.csv` unchanged, and a separate `signoff run
-signoff/axc_eco.toml` (no `--record`) on that build's ECO database gave
-SIGNOFF PASS (30 passed). The own check of power by group failed there on a
-script fault (it read the SRAM allowance from the wrong configuration file;
-fixed after the run started), and the `make signoff` had not reached the
-ECO's recorded sign-off and own checks when this was written;
-`signoff run signoff/axc_eco.toml --release` has not been run. See Open
-items and run record *Run full14*. Release 1.4 (commit d72244c) stays the signed-off release
-and is still buildable: a checkout of d72244c and `make signoff` rebuild it.
+Release 1.5 is commit 3b40fdc: the metal-only ECO that adds CONTROL bit 2
+(`SWAP_HOLD`) to release 1.4, with its own sign-off configuration
+(`signoff/axc_eco.toml`, with `[frozen]` and its own goals), the patched RTL
+and bench in `eco/`, the spare-cell table and the placed-cell digest of
+release 1.4. Run `full14` built it (run record *Run full14*): a clean clone
+of 5bcfa6d with an empty build folder and an empty HOME ran `make views
+eco-synth` (3 h 56 min); the clone was moved to 6456d14 (the ECO's route
+tool) and `make signoff` ran in the same build folder, which the session's
+stop ended during the ECO's sign-off; the clone was moved to 94b88a9 (the
+power-by-group script's configuration file) and `make signoff` ran again
+(2 h 32 min), every stage kept by its content stamp. That last `make
+signoff` gave SIGNOFF PASS with `--record` on both configurations (28 and
+29 passed), left release 1.4's rows of `runs/signoff.csv` unchanged and
+rewrote two `axc_eco` rows (power 57.4321 mW, wire length 462,522 um), which
+3b40fdc carries; 37 own checks passed and 2 failed on script faults fixed in
+3b40fdc (see the run record). `signoff run signoff/axc_eco.toml --release`
+on that build at 3b40fdc gave **SIGNOFF PASS** (30 passed, `record` 23 of
+23; not applicable: `antenna`, `rebuilt`, `levels`, `faults`), so **release
+1.5 is signed off by sign-off's release run**, on a build that was not one
+`make signoff` from a clean checkout of one commit. Run `full15`, one `make
+signoff` from a clean clone of 94b88a9 brought to 3b40fdc before its own
+checks (the changes touch no flow stage's input), is the end-to-end run; its
+state is in its record. Release 1.4 (commit d72244c) is still buildable: a
+checkout of d72244c and `make signoff` rebuild it.
 
 Release 1.4 is commit d72244c, built by run `full12` with `make signoff` from
 a clean checkout of that commit with an empty build folder and an empty
@@ -342,21 +350,14 @@ the targets table are this build's, compared line by line with the recorded
 
 ## Open items
 
-- Release 1.5: the route of the ECO's changed nets is clean since the route
-  tool keeps the wires of nets that only gained pins (trial `swap2`; whole
-  reroutes in trial `swap1` left 13 corner-spacing markers against held
-  wires, the last of them at the old OA211 pin of `select_cycles`' QN). The
-  router's result on 4 threads does not repeat exactly (0 and 4 markers
-  after the first round on the same input), so the ECO stage may need its
-  second or third round. The done-when run (`full14`: `make signoff` with
-  SIGNOFF PASS and `--record` on both configurations, the own checks on
-  both databases, and `signoff run signoff/axc_eco.toml --release`) had not
-  ended when this was written, its start was not one `make signoff` from a
-  clean checkout of one commit, and its power-by-group check failed on a
-  script fault fixed since (see [Release](#release) and *Run full14*). The
-  next step is one `make signoff` from a clean checkout of the release
-  commit (about 6.5 hours on this machine) and the `--release` run on its
-  build.
+- Release 1.5: the router's result on 4 threads does not repeat exactly
+  (0 and 4 markers after the first round on the same input), so the ECO
+  stage may need its second or third round; runs `full14` and trial `swap2`
+  needed two and gave the same wires. Release 1.5 was built by run `full14`
+  in three steps of `make` in one build folder, not by one `make signoff`
+  from a clean checkout of one commit, and two own checks failed there on
+  script faults fixed since; run `full15` is the end-to-end run (see
+  [Release](#release) and the run records).
 
 - The next respin folds `SWAP_HOLD` into `rtl/` (with the bench's test and
   the interface notes' release 1.5 rows), so that the patches in `eco/` and
