@@ -108,28 +108,35 @@ the integration notes carry; and power below 56.19 mW (57.430 mW), where the
 clock network took 1.43 mW more. Release 1.2 against release 1.3 is in the
 run record *Run full9*.
 
-### Release 1.4 against the release 1.5 trial
+### Release 1.4 against release 1.5
 
 Release 1.5 adds `SWAP_HOLD` as a metal-only ECO of release 1.4's final
-database. Its trials ran on run `full13`'s build of d72244c: `swap1` (whole
-reroutes of the changed nets, which failed sign-off's `routing` and `drc`)
-and `swap2` (commit 8205648, kept wires with routed branches, which passed
-sign-off; not recorded, and the own checks did not run on it). The figures
-below are `swap1`'s except the last row and where `swap2` is named; `swap2`
-gave the same `frozen`, goals, slack and power figures.
+database. The release 1.5 column is run `full14`'s (sign-off with
+`--record` and `--release`, and the own checks); its trials on run
+`full13`'s build are in the run records *Run swap1* (whole reroutes of the
+changed nets, which failed sign-off's `routing` and `drc`) and *Run swap2*
+(kept wires with routed branches, the method of the release, whose wires
+`full14` repeated).
 
-| figure | release 1.4 (`full12`, `full13`) | release 1.5 trials (`swap1`, `swap2`) |
+| figure | release 1.4 (`full12`, `full13`) | release 1.5 (`full14`) |
 |---|---|---|
 | spare cells used, by master | none | 13: DFFHQNx1 1, AO22x1 2, NAND2x1 3, NOR2x1 2, OAI21x1 1, INVx1 4 (modules 17, 19, 20) |
-| `frozen` (sign-off): cells added, removed, resized, moved | - | 0, 0, 0, 0; base layers, placement, ports, pins, pin order, outline unchanged; one clock sink added |
+| `frozen` (sign-off): cells added, removed, resized, moved | - | 0, 0, 0, 0; base layers, placement, ports, pins, pin order, outline and V6 to M9 unchanged; one clock sink added |
 | nets rerouted (sign-off) | - | 28 (goal at most 30) |
 | placed-cell digest (own check) | c98c900f… (170,547 cells) | equal |
-| setup SS, hold FF `func` / `shift` (sign-off) | +10.2 ps, +10.0 / +8.2 ps | +10.2 ps, +10.0 / +8.1 ps |
-| the ECO's paths, worst setup SS / hold FF | - | read-back +242.9 / +144.3 ps, swap gate +310.7 / +146.1 ps, next state +258.6 / +30.5 ps (`shift`), scan link hold +44.5 ps |
-| `clk` skew SS / FF (own check) | 40.0 / 36.1 ps | 40.0 / 36.1 ps (7,916 pins) |
+| setup SS, hold FF `func` / `shift` (sign-off) | +10.2 ps, +10.0 / +8.2 ps | +10.2 ps, hold +8.1 ps worst |
+| the ECO's paths, worst setup SS / hold FF (own check) | - | read-back +244.1 / +145.2 ps, swap gate +310.4 / +146.4 ps, next state +260.4 / +30.1 ps (`shift`), scan link hold +44.7 ps |
+| `clk` skew SS / FF (own check) | 40.0 / 36.1 ps | 40.0 / 36.1 ps (moved +0.0 ps) |
 | power (sign-off, bench workload) | 57.430 mW | 57.432 mW |
 | scan chains | 2 to 7 inverting, chain 3 999 flops | chain 3 1,000 flops with the spare flop, not inverting |
-| routing, DRC (sign-off) | 0, 0 | `swap1`: 13 router markers, 8 DRC markers (corner spacing), failed; `swap2`: 0, 0, passed (SIGNOFF PASS, 30 passed) |
+| routing, DRC (sign-off) | 0, 0 | 0, 0 |
+
+![The ECO's region, trial swap2 and run full14](runs/swap2_region.png)
+
+*The ECO's region, x 44 to 116 um: placed cells, the 13 used spares and the
+28 changed nets' wires, kept wires included. `scripts/eco_image.sh` drew it
+from trial `swap2`'s database, and the picture drawn from run `full14`'s is
+byte for byte the same.*
 
 ## Building and testing
 
