@@ -28,6 +28,28 @@ clock tree and shift hold repair       17:20
 global route                           17:31
 detailed route and fill                18:52
 final report and GDS                   19:01
+release 1.4's timing ECO, GDS          20:51
+release 1.4's views (read back, PASS)  20:55
+release 1.5 ECO, GDS                   21:32
+release 1.5 views (read back, PASS)    21:37
+patched RTL through synthesis          21:49
+own checks and sign-offs started       21:50
 =====================================  ==========
+
+In the ECO stage the placed-cell digest of the rebuilt release 1.4 equals
+the committed one::
+
+    placed digest: PASS build/flow/results/asap7/axc/eco/6_final.odb, 170547 cells, digest c98c900fbb93c12a96142042dbda60553a3d2087222701ac00d302900f78e937 as in eco/release_1.4_placed.sha256
+
+The ECO used the same 13 spare cells and 28 changed nets as run ``full14``.
+Its route left 4 markers of listed nets after the first round and none after
+the second, with the 81 markers of other nets left as they were::
+
+    eco route: 0 markers of listed nets, 81 of other nets alone left as they were
+    eco route: PASS
+
+At 21:50, when ``scripts/full_checks.py`` started, ``signoff run
+signoff/axc_eco.toml --release -j 6 --out build/signoff/release_eco`` was
+started beside it on the same build, at 3b40fdc.
 
 The rest of the run had not ended when this record was written.
