@@ -52,4 +52,19 @@ At 21:50, when ``scripts/full_checks.py`` started, ``signoff run
 signoff/axc_eco.toml --release -j 6 --out build/signoff/release_eco`` was
 started beside it on the same build, at 3b40fdc.
 
+The release run ended first (48 minutes)::
+
+    PASS  frozen       14 of 14 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS axc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+so this build's ECO gives the figures that ``runs/signoff.csv`` carries from
+run ``full14``. In ``scripts/full_checks.py``, ``signoff run
+signoff/axc.toml --record`` gave::
+
+    SIGNOFF PASS axc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and left ``runs/signoff.csv`` unchanged.
+
 The rest of the run had not ended when this record was written.
