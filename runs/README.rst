@@ -164,6 +164,7 @@ Records:
   1.4's, both sign-offs pass with ``--record``, two own checks of the ECO
   failed on script faults since fixed, and the ECO's release run.
 * ``full15.rst``: one ``make signoff`` of release 1.4 and the ECO from a
-  clean clone; not ended when recorded.
+  clean clone, end to end: both sign-offs and every own check pass, and the
+  ECO's release run.
 * ``swap2.rst``: the ECO with kept wires on ``full13``'s build: two route
   rounds, no marker, and sign-off of ``axc_eco`` passing (not recorded).

@@ -1,5 +1,5 @@
-Run full15: release 1.4 and release 1.5 by one make signoff (not ended)
-=======================================================================
+Run full15: release 1.4 and release 1.5 by one make signoff
+===========================================================
 
 Run ``full15`` is one ``make signoff NUM_CORES=8`` (``ROUTE_CORES`` at its
 default of 14) from a clean clone of commit 94b88a9, with an empty build
@@ -67,4 +67,18 @@ signoff/axc.toml --record`` gave::
 
 and left ``runs/signoff.csv`` unchanged.
 
-The rest of the run had not ended when this record was written.
+``signoff run signoff/axc_eco.toml --record`` gave::
+
+    SIGNOFF PASS axc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+again with ``runs/signoff.csv`` unchanged, and every own check passed on
+both databases, the two fixed after run ``full14`` among them (the ECO path
+check's bad case printed ``eco paths: FAIL no net swap_hold_armed``, and pin
+order traced chain 3 to 1,000 flops on the ECO's database)::
+
+    signoff: 39 passed, 0 failed
+
+The ``make signoff`` ended with return code 0 after 7 h 26 min.
+
+Not run on this build: the hand-made mutants of the hold logic, which run on
+the RTL in CI.

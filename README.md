@@ -52,8 +52,13 @@ and `signoff run signoff/axc_eco.toml --release` on that build gave
 failed in that run on faults of their scripts (the ECO path check's bad
 case printed no FAIL line, and pin order did not follow the stitched spare
 flop); both were fixed in 3b40fdc and give the right verdicts on the run's
-files. One `make signoff` from a clean checkout of one commit, run end to
-end, is run `full15` (see [Release](#release)).
+files. Run `full15` then built both again with one `make signoff` from a
+clean clone of 94b88a9 with an empty build folder and an empty HOME, end to
+end (7 h 26 min; the clone was brought to 3b40fdc before the own checks, which
+changes no flow stage's input): the placed-cell digest matched, both
+sign-offs gave SIGNOFF PASS with `--record`, `runs/signoff.csv` stayed as
+committed, all 39 own checks passed, and `--release` on its build gave
+SIGNOFF PASS (30 passed, `record` 23 of 23).
 
 ## Targets and results
 
@@ -287,10 +292,16 @@ rewrote two `axc_eco` rows (power 57.4321 mW, wire length 462,522 um), which
 on that build at 3b40fdc gave **SIGNOFF PASS** (30 passed, `record` 23 of
 23; not applicable: `antenna`, `rebuilt`, `levels`, `faults`), so **release
 1.5 is signed off by sign-off's release run**, on a build that was not one
-`make signoff` from a clean checkout of one commit. Run `full15`, one `make
-signoff` from a clean clone of 94b88a9 brought to 3b40fdc before its own
-checks (the changes touch no flow stage's input), is the end-to-end run; its
-state is in its record. Release 1.4 (commit d72244c) is still buildable: a
+`make signoff` from a clean checkout of one commit. Run `full15` (run record *Run full15*) is one `make signoff NUM_CORES=8` from
+a clean clone of 94b88a9 with an empty build folder and an empty HOME, run
+end to end as one command (7 h 26 min); the clone was brought to 3b40fdc at
+19:12, before the own checks, and those commits change no input of a flow
+stage. It rebuilt release 1.4 with the committed placed-cell digest, routed
+the ECO clean in two rounds, gave SIGNOFF PASS with `--record` on
+`signoff/axc.toml` (28 passed) and `signoff/axc_eco.toml` (29 passed) with
+`runs/signoff.csv` unchanged, and passed all 39 own checks on both
+databases; `signoff run signoff/axc_eco.toml --release` on its build at
+3b40fdc gave **SIGNOFF PASS** (30 passed, `record` 23 of 23). Release 1.4 (commit d72244c) is still buildable: a
 checkout of d72244c and `make signoff` rebuild it.
 
 Release 1.4 is commit d72244c, built by run `full12` with `make signoff` from
@@ -360,11 +371,7 @@ the targets table are this build's, compared line by line with the recorded
 - Release 1.5: the router's result on 4 threads does not repeat exactly
   (0 and 4 markers after the first round on the same input), so the ECO
   stage may need its second or third round; runs `full14` and trial `swap2`
-  needed two and gave the same wires. Release 1.5 was built by run `full14`
-  in three steps of `make` in one build folder, not by one `make signoff`
-  from a clean checkout of one commit, and two own checks failed there on
-  script faults fixed since; run `full15` is the end-to-end run (see
-  [Release](#release) and the run records).
+  needed two and gave the same wires; so did run `full15`.
 
 - The next respin folds `SWAP_HOLD` into `rtl/` (with the bench's test and
   the interface notes' release 1.5 rows), so that the patches in `eco/` and
