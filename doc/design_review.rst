@@ -388,8 +388,9 @@ such.
        ``make signoff`` runs only at the pinned thread counts.
      - The digest check in the ECO stage and in ``make signoff``, seen failing
        on a copy with one filler moved by one site.
-     - Met for the check: release 1.4's builds of runs ``full13`` and
-       ``full14`` (the latter from a clean clone, in the ECO stage) match,
+     - Met for the check: release 1.4's builds of runs ``full13``,
+       ``full14`` and ``full15`` (the latter two from clean clones, in the
+       ECO stage) match,
        and the moved copy fails naming the cell.
    * - 32
      - The scan shift simulation counts SDFH/SDFL cells and delays only

@@ -24,7 +24,7 @@ M8 and M9 are not drawn. `flow/routed_image.py` made the picture.*
 taps in colour by depth, the trees below the branches in black, leaf nets in
 grey. `scripts/clock_image.sh` made the picture.*
 
-**Status: signed off, release 1.4.** Run `full12`, one `make signoff` from a
+**Status: signed off, release 1.5** (below), a metal-only ECO of release 1.4. Release 1.4: run `full12`, one `make signoff` from a
 clean checkout of commit d72244c with an empty build folder and an empty
 HOME, run end to end as one command on a checkout that did not change while
 it ran, ended with SIGNOFF PASS (`signoff run signoff/axc.toml --record`: 28
