@@ -34,8 +34,7 @@ ECO_INPUTS := $(STAMPS)/final.sha256 flow/eco.tcl scripts/eco.sh
 BY_CONTENT := $(PYTHON) scripts/by_content.py
 
 .PHONY: all vectors residual bench mutants synth floorplan place-gp place cts grt route final eco views \
-	early check-floorplan check-floorplan-bad scan-shift xstate update-three-taps ci signoff clean \
-	eco-source eco-synth eco-bench eco-swap-hold eco-views pinned-cores
+	early check-floorplan check-floorplan-bad scan-shift xstate update-three-taps ci signoff clean pinned-cores
 
 all: views
 
@@ -103,49 +102,6 @@ views: eco
 	done
 	bash scripts/check_views.sh build/views
 
-# RELEASE 1.5 SOURCES
-
-# The functional ECO's RTL, bench and model are release 1.4's with the patches in eco/ applied, in a
-# copy under the build folder, so that rtl/, tb/ and model/ stay release 1.4's.
-ECO_SOURCE := build/eco/source
-
-eco-source:
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb model $(ECO_SOURCE)/
-	for patch in eco/*.patch; do patch -s -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-
-# The patched RTL through the frozen synthesis step, as variant swap_hold_rtl. Sign-off proves the
-# ECO's netlist against it.
-ECO_RTL_RESULTS := $(FLOW_WORK)/results/asap7/axc/swap_hold_rtl
-ECO_SOURCES = $(addprefix $(CURDIR)/$(ECO_SOURCE)/,$(filter-out +% -% //%,$(shell cat rtl/files.f)))
-
-eco-synth: eco-source
-	$(BY_CONTENT) eco-synth $(ECO_RTL_RESULTS)/1_2_yosys.v -- eco/*.patch $(SYNTH_INPUTS) -- \
-		sh -c 'rm -f $(ECO_RTL_RESULTS)/1_* && $(FLOW) FLOW_VARIANT=swap_hold_rtl AXC_SOURCES="$(ECO_SOURCES)" synth'
-
-# Release 1.5's metal-only ECO on release 1.4's final database, as variant swap_hold
-# (scripts/eco_swap_hold.sh), and its hand-off views.
-SWAP_HOLD_RESULTS := $(FLOW_WORK)/results/asap7/axc/swap_hold
-SWAP_HOLD_INPUTS := $(STAMPS)/eco.sha256 scripts/eco_swap_hold.sh flow/eco_swap_hold.tcl eco/swap_hold_spares.txt \
-	eco/release_1.4_placed.sha256 scripts/placed_digest.sh flow/placed_digest.tcl scripts/eco_route.sh \
-	flow/eco_route.tcl scripts/eco_route_compare.py flow/scan_chains.tcl
-
-eco-swap-hold: eco
-	$(BY_CONTENT) eco-swap-hold $(SWAP_HOLD_RESULTS)/6_final.gds -- $(SWAP_HOLD_INPUTS) -- \
-		bash scripts/eco_swap_hold.sh $(FLOW)
-
-eco-views: eco-swap-hold
-	rm -rf $(CURDIR)/build/views_eco
-	for corner in slow fast; do \
-		AXC_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) VIEWS_RESULTS=$(SWAP_HOLD_RESULTS) VIEWS_OUT=$(CURDIR)/build/views_eco \
-			VIEWS_CORNER=$$corner openroad -exit -no_splash -threads $(NUM_CORES) flow/views.tcl || exit 1; \
-	done
-	bash scripts/check_views.sh build/views_eco
-
-eco-bench: eco-source
-	signoff run signoff/axc_eco.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff/eco_bench
-
 # CHECKS
 
 early: place-gp
@@ -179,8 +135,8 @@ ci:
 pinned-cores:
 	test "$(NUM_CORES)" = 8 && test "$(ROUTE_CORES)" = 14 || { echo "make signoff runs at NUM_CORES=8 and ROUTE_CORES=14"; exit 1; }
 
-signoff: pinned-cores views eco-views eco-synth
+signoff: pinned-cores views
 	$(PYTHON) scripts/full_checks.py
 
 clean:
-	rm -rf build/flow build/signoff build/views build/views_eco build/eco build/stamps
+	rm -rf build/flow build/signoff build/views build/stamps

@@ -49,7 +49,8 @@
       "+test=meeting",
       "+test=load",
       "+test=core_reset",
-      "+test=ring_reset"
+      "+test=ring_reset",
+      "+test=swap_hold"
     ]
   },
   "spec": "doc/plan.rst",

@@ -401,4 +401,5 @@ register is clocked from a leaf of ``clk`` and sits in scan chain 3, which
 grows from 999 to 1,000 flops and no longer inverts; the chain table under
 `Pins`_ gives release 1.4's chains, and the chain list of release 1.5 is
 ``scan_chains.txt`` in the results of flow variant ``swap_hold``. The views
-of release 1.5 come from ``make eco-views`` (``build/views_eco``).
+of release 1.5 come from ``make eco-views`` (``build/views_eco``) at its
+commit, 3b40fdc.

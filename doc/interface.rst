@@ -89,13 +89,12 @@ set into the active set.
 So only a complete set from one source becomes active: a frame strobe can
 never activate a set that is partly written.
 
-Swap hold (release 1.5)
-~~~~~~~~~~~~~~~~~~~~~~~
+Swap hold
+~~~~~~~~~
 
-Release 1.5 adds CONTROL bit 2, ``SWAP_HOLD``, so that firmware can keep the
-active set while the link retrains or while it reads diagnostics, without
-losing a swap that an update has armed. Release 1.4 has no such bit: there
-CONTROL bit 2 reads 0 and a write to it has no effect.
+CONTROL bit 2, ``SWAP_HOLD``, lets firmware keep the active set while the
+link retrains or while it reads diagnostics, without losing a swap that an
+update has armed.
 
 * While ``SWAP_HOLD`` is set, an accepted vector with ``smp_frame`` set does
   not swap. The arming is unchanged (``STATUS.SWAP_ARMED`` stays set),
@@ -189,7 +188,7 @@ address        name             access  reset  fields
 =============  ===============  ======  =====  =============================================
 0x000          ID               R       -      0xAC00 + ``OLDER_TAPS``
 0x001          CONTROL          RW      0      bit 0 CANCEL_ENABLE, bit 1 OVERRIDE,
-                                                bit 2 SWAP_HOLD (release 1.5)
+                                                bit 2 SWAP_HOLD
 0x002          COMMAND          W       -      bit 0 START_UPDATE, bit 1 ARM_SWAP (reads 0)
 0x003          STATUS           R       0      see below
 0x004          UPDATE_CYCLES    R       0      cycles of the last update, saturating
@@ -204,10 +203,7 @@ Word i runs over 0..15 + 4L (design plan, Coefficient words). Writes to
 SHADOW take bits 11:0. CAPTURE_DATA is refused during an update.
 
 A write of CONTROL writes its defined bits together and ignores the others.
-In release 1.5 CONTROL reads ``{13'd0, SWAP_HOLD, OVERRIDE, CANCEL_ENABLE}``,
-and in release 1.4 ``{14'd0, OVERRIDE, CANCEL_ENABLE}``, so the read-back of
-bit 2 after a write of 0x4 tells the two releases apart. The ID is the same in
-both.
+CONTROL reads ``{13'd0, SWAP_HOLD, OVERRIDE, CANCEL_ENABLE}``.
 
 STATUS fields:
 
@@ -268,16 +264,33 @@ CAPTURE_DATA read during an update       error response
 capture write and walk read, one cycle   the capture write goes first, the read next cycle
 two requests for this slave              the second is answered with an error response
 request while the core is in reset       error response
-frame strobe, armed, ``SWAP_HOLD`` set   no swap, still armed, SWAP_COUNT unchanged (1.5)
+frame strobe, armed, ``SWAP_HOLD`` set   no swap, still armed, SWAP_COUNT unchanged
 load ends with ``SWAP_HOLD`` set         arms; swaps at the first frame strobe after the
-                                         hold clears (1.5)
+                                         hold clears
 ``ARM_SWAP`` with ``SWAP_HOLD`` set      arms; swaps at the first frame strobe after the
                                          hold clears, unless a CONTROL write with
-                                         ``OVERRIDE`` set has disarmed it (1.5)
+                                         ``OVERRIDE`` set has disarmed it
 CONTROL write with ``OVERRIDE`` set,     disarms, whether ``SWAP_HOLD`` is set or cleared;
 ``SWAP_HOLD`` set or cleared             an ``ARM_SWAP`` after the write that clears the
-                                         hold arms again (1.5)
+                                         hold arms again
 =======================================  ===================================================
 
-Rows marked 1.5 hold for release 1.5 only. In release 1.4 the bit does not
-exist, so a frame strobe swaps whenever the swap is armed.
+Revision history
+----------------
+
+=======  ==================================================================
+release  change of the interface
+=======  ==================================================================
+1.4      the interface of this document without ``SWAP_HOLD``
+1.5      CONTROL bit 2, ``SWAP_HOLD``, and the swap hold rules above, added
+         as a metal-only change of release 1.4
+1.6      none against release 1.5: ``SWAP_HOLD`` is now in the RTL
+=======  ==================================================================
+
+Up to release 1.4 CONTROL bit 2 does not exist. It reads 0, a write to it has
+no effect, CONTROL reads ``{14'd0, OVERRIDE, CANCEL_ENABLE}``, and a frame
+strobe swaps whenever the swap is armed, so the four rows of *Meeting
+requests* that name ``SWAP_HOLD`` do not apply. The ID is the same in every
+release. Software tells release 1.4 from releases 1.5 and 1.6 by writing
+0x4 to CONTROL and reading bit 2 back. Releases 1.5 and 1.6 behave alike and
+cannot be told apart by software.

@@ -980,7 +980,9 @@ database. Every cell keeps its master and place, so the new register and its
 logic are built from spare cells and wires alone. ``flow/eco_swap_hold.tcl``
 makes the connections, finding each net from release 1.4's registers and
 checking the gates around it, and the used cells are listed with their
-function in ``eco/swap_hold_spares.txt``.
+function in ``eco/swap_hold_spares.txt``. These files, the patches and the
+ECO's stage are in release 1.5's commit, 3b40fdc. From release 1.6 the hold
+is in the RTL and the flow builds it from synthesis.
 
 The logic
 ~~~~~~~~~

@@ -846,21 +846,21 @@ Not checked
   ``CANCEL_ENABLE`` clear. Every other update case and every pass of ``load``
   starts from its own reset.
 * The data of a read refused with an error, which the interface leaves open.
-* Writes of ``CONTROL`` bits above bit 1 and of ``CAPTURE_ROW`` bits above bit
-  11, whose read-back the interface does not give.
+* Writes of ``CAPTURE_ROW`` bits above bit 11, whose read-back the interface
+  does not give.
 * Nothing beyond sign-off's ``gatesim``, which runs every run of the bench on
   the synthesized and the final netlist from three random starts and from all
   ones (22 items, passed in run ``full1``).
 
-Release 1.5 bench
-~~~~~~~~~~~~~~~~~
+Swap hold test
+~~~~~~~~~~~~~~
 
-Release 1.5 adds ``CONTROL.SWAP_HOLD`` (interface, Swap hold (release 1.5)).
-Its testbench is release 1.4's with ``eco/swap_hold_tb.patch`` applied, which
-``make eco-source`` writes to ``build/eco/source/tb/axc_tb.sv``, and
-``eco/design.json`` adds the twelfth run, ``+test=swap_hold``. The test was
-written from the interface sections Swap hold (release 1.5), Registers, Resets
-and Meeting requests, without the ECO's RTL.
+``CONTROL.SWAP_HOLD`` (interface, Swap hold) is checked by the bench's twelfth
+run, ``+test=swap_hold``. The test came with release 1.5, where the hold was a
+metal-only change and the bench was release 1.4's with a patch applied. Since
+release 1.6 the hold is in ``rtl/`` and ``tb/axc_tb.sv`` is that patched bench
+byte for byte. The test was written from the interface sections Swap hold,
+Registers, Resets and Meeting requests, without the hold's RTL.
 
 The bench's predictor now follows the hold. Each accepted vector records the
 hold as the bench knows it at that time. It is clear or set, or either while a
@@ -922,8 +922,8 @@ No check of release 1.4 changed. Its runs send a ``CONTROL`` write with bit 2
 set only with a nonzero hop (the write of 7 in ``ring_reset``, and any that
 the random forwarding burst of ``registers`` draws). Such flits are forwarded
 and not executed, so no expected read value changes.
-The patch changes the following lines of existing code. With the hold clear
-each gives release 1.4's result.
+Against release 1.4's bench the test changes the following lines of
+existing code. With the hold clear each gives release 1.4's result.
 
 =============================================  ==============================================  ==========================================
 code                                           change                                          reason
@@ -933,7 +933,7 @@ class ``Vector``                               new field ``hold``               
                                                accepted vector
 ``model_reset``                                clears the bench's hold                         the core reset clears ``SWAP_HOLD``
                                                                                                (interface, Resets)
-``evaluate``: ``may_change``, ``must_change``  no swap after a flagged vector that sees the     interface, Swap hold (release 1.5), first
+``evaluate``: ``may_change``, ``must_change``  no swap after a flagged vector that sees the     interface, Swap hold, first
 and the condition of a change                  hold set, and the deadline only after one       two rules
                                                that sees it clear
 ``evaluate``: the message of a mismatch        names a swap taken with the hold set            a clearer first message
@@ -941,11 +941,11 @@ and the condition of a change                  hold set, and the deadline only a
 process                                        400 us
 =============================================  ==============================================  ==========================================
 
-The bullet under Not checked on ``CONTROL`` bits above bit 1 stands for
-release 1.4. For release 1.5 the interface gives their read value, and the
+The interface gives the read value of every ``CONTROL`` bit, and the
 ``swap_hold`` run checks it.
 
-Runs on release 1.5's RTL (``build/eco/source`` after ``make eco-source``):
+Runs on release 1.5's RTL (release 1.4's with the patches that commit 3b40fdc
+keeps in ``eco/``, applied by its ``make eco-source``):
 
 =========================================================================  ======================================================
 command (``signoff run signoff/axc_eco.toml`` with)                        result
@@ -997,7 +997,7 @@ number  mutant
 108     solver: ``multiply_valid`` stuck at 1 for ``accumulator_carry``
 ======  ==========================================================================
 
-Not checked for release 1.5:
+Not checked:
 
 * A flagged vector accepted while a write that changes the hold is in flight,
   which the interface leaves open.
@@ -1018,10 +1018,9 @@ ECO's final netlist.
 Mutants of the hold logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Since sign-off's draws put no mutant on the hold logic, 15 mutants of the
-release 1.5 lines are drawn by hand in ``tests/cases/swap_hold_mutants``,
-one patch each on top of ``eco/*.patch``. ``run.sh`` builds the patched
-bench with Verilator at ``-O0`` on two threads, runs each mutant's named
+Since sign-off's draws on release 1.5 put no mutant on the hold logic, 15
+mutants of its lines are drawn by hand in ``tests/cases/swap_hold_mutants``,
+one patch each against ``rtl/``. ``run.sh`` builds the bench with Verilator at ``-O0`` on two threads, runs each mutant's named
 tests and counts it killed only on a ``BENCH FAIL`` with a ``MISMATCH``
 line. A patch that does not apply, a bench that does not build, a crash, a
 time-out or a run without a verdict counts as not run, and the script fails

@@ -124,6 +124,7 @@ module axc #(
   // REGISTERS
   logic        cancel_enable;
   logic        override;
+  logic        swap_hold;
   logic        override_write;
   logic        start_request;
   logic        ring_load_valid;
@@ -157,6 +158,7 @@ module axc #(
     .cross_rdata(cross_rdata),
     .cancel_enable(cancel_enable),
     .override(override),
+    .swap_hold(swap_hold),
     .override_write(override_write),
     .start_request(start_request),
     .ring_load_valid(ring_load_valid),
@@ -250,6 +252,7 @@ module axc #(
     .load_index(load_index),
     .load_data(load_data),
     .swap_armed(swap_armed),
+    .swap_hold(swap_hold),
     .swap_done(swap_done),
     .read_index(read_index),
     .shadow_data(shadow_data),

@@ -14,6 +14,7 @@ module axc_csr #(
   output logic [15:0] cross_rdata,
   output logic        cancel_enable,
   output logic        override,
+  output logic        swap_hold,
   output logic        override_write,
   output logic        start_request,
   output logic        ring_load_valid,
@@ -216,7 +217,7 @@ module axc_csr #(
     if (select_identity)
       read_value = IDENTITY;
     if (select_control)
-      read_value = {14'd0, override, cancel_enable};
+      read_value = {13'd0, swap_hold, override, cancel_enable};
     if (select_status)
       read_value = {8'd0, status};
     if (select_cycles)
@@ -252,11 +253,13 @@ module axc_csr #(
     if (reset) begin
       cancel_enable <= 1'b0;
       override <= 1'b0;
+      swap_hold <= 1'b0;
       capture_row <= 12'd0;
     end else if (register_write) begin
       if (select_control) begin
         cancel_enable <= csr_wdata[0];
         override <= csr_wdata[1];
+        swap_hold <= csr_wdata[2];
       end
       if (select_row)
         capture_row <= csr_wdata[11:0];

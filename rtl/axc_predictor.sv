@@ -13,6 +13,7 @@ module axc_predictor #(
   input  logic [5:0]  load_index,
   input  logic [11:0] load_data,
   input  logic        swap_armed,
+  input  logic        swap_hold,
   output logic        swap_done,
   input  logic [5:0]  read_index,
   output logic [11:0] shadow_data,
@@ -95,8 +96,9 @@ module axc_predictor #(
 
   // SWAP
   // A word written in the swap cycle would reach the matrix but not the taps,
-  // so a swap is not taken while a word is being written.
-  assign swap_take = smp_valid & smp_frame & swap_armed & ~load_valid & ~reset;
+  // so a swap is not taken while a word is being written. The hold keeps the
+  // arming and only stops the take.
+  assign swap_take = smp_valid & smp_frame & (swap_armed & ~swap_hold) & ~load_valid & ~reset;
 
   always_ff @(posedge clk) begin
     if (reset) begin

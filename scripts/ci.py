@@ -54,13 +54,8 @@ def main():
             "--work", "build/ci/solver_hand_made"])
         results["capture readback among walk reads"] = run("capture", [
             "bash", "tests/unit/capture/run.sh", "rtl", "build/ci/capture"])
-        # Release 1.5's RTL and bench: the patches in eco/ applied to a copy.
-        results["release 1.5 sources"] = run("eco_source", ["make", "--no-print-directory", "eco-source"])
-        results["signoff bench, release 1.5"] = run("signoff_eco_bench", [
-            "signoff", "run", "signoff/axc_eco.toml", "--only", "lock,design,bench",
-            "-j", "6", "--out", "build/signoff/ci_eco_bench"])
 
-    # Hand-made mutants of the release 1.5 lines, on two threads of their own.
+    # Hand-made mutants of the hold logic, on two threads of their own.
     def mutant_checks():
         results["bench on mutants of the SWAP_HOLD lines"] = run("swap_hold_mutants", [
             "bash", "tests/cases/swap_hold_mutants/run.sh"])

@@ -12,12 +12,11 @@ for tool in verilator patch timeout; do
     command -v "$tool" > /dev/null || { echo "swap hold mutants: FAIL no $tool"; exit 1; }
 done
 
-# PATCHED SOURCES
+# SOURCES
 source=$work/source
 rm -rf "$source"
 mkdir -p "$source"
 cp -r rtl tb model "$source/"
-for patch in eco/*.patch; do patch -s -d "$source" -p1 --no-backup-if-mismatch < "$patch"; done
 
 # The bench is built at -O0, which takes a third of the compile time of the default and is
 # still fast enough to run.

@@ -24,7 +24,11 @@ M8 and M9 are not drawn. `flow/routed_image.py` made the picture.*
 taps in colour by depth, the trees below the branches in black, leaf nets in
 grey. `scripts/clock_image.sh` made the picture.*
 
-**Status: signed off, release 1.5** (below), a metal-only ECO of release 1.4. Release 1.4: run `full12`, one `make signoff` from a
+**Status: release 1.6 in work.** The RTL and the bench now hold `SWAP_HOLD`
+(CONTROL bit 2), which release 1.5 added as a metal-only ECO, and `make signoff`
+builds the RTL from synthesis, without release 1.5's ECO stage. No build of
+this RTL has been signed off yet, so the figures below are release 1.4's and
+1.5's. **Signed off: release 1.5** (below), a metal-only ECO of release 1.4. Release 1.4: run `full12`, one `make signoff` from a
 clean checkout of commit d72244c with an empty build folder and an empty
 HOME, run end to end as one command on a checkout that did not change while
 it ran, ended with SIGNOFF PASS (`signoff run signoff/axc.toml --record`: 28
@@ -139,7 +143,7 @@ changed nets, which failed sign-off's `routing` and `drc`) and *Run swap2*
 ![The ECO's region, trial swap2 and run full14](runs/swap2_region.png)
 
 *The ECO's region, x 44 to 116 um: placed cells, the 13 used spares and the
-28 changed nets' wires, kept wires included. `scripts/eco_image.sh` drew it
+28 changed nets' wires, kept wires included. `scripts/eco_image.sh` (commit 3b40fdc) drew it
 from trial `swap2`'s database, and the picture drawn from run `full14`'s is
 byte for byte the same.*
 
@@ -159,8 +163,7 @@ synthesized netlist, the scan shift simulation of all eight chains on the
 placed netlist, the pin order against the pin plan, the spare check, the
 four-state Icarus run, the equivalence proof of the compressor trees, and the
 two unit-bench runs on the solver's abort cycle and the capture's readback,
-and release 1.5's bench (`make eco-source`, then `signoff run
-signoff/axc_eco.toml --only lock,design,bench`).
+and the hand-made mutants of the hold logic (`tests/cases/swap_hold_mutants`).
 The floorplan check, the SLVT share, the clock report, the hold classes, the
 pin order, the spare check, the placement check's clock test, the tree
 proof, the shift simulation and the four-state run are each also run on a
@@ -173,27 +176,20 @@ The whole design, from a clean checkout to the GDS and sign-off, is
     make signoff
 
 which runs the flow (`build/flow`, variant `base`), the timing ECO on the
-routed database (variant `eco`, release 1.4), the hand-off views
-(`build/views`), release 1.5's metal-only ECO on that database (variant
-`swap_hold`, `scripts/eco_swap_hold.sh`) and its views (`build/views_eco`),
-the patched RTL through the frozen synthesis step (variant `swap_hold_rtl`),
-then `signoff run signoff/axc.toml --record` and `signoff run
-signoff/axc_eco.toml --record` and the project's own checks on both
-databases (`scripts/full_checks.py`). It refuses thread counts other than
-`NUM_CORES` = 8 and `ROUTE_CORES` = 14, since the ECO's base layers must be
-release 1.4's. The own checks of release 1.4 are: the floorplan and utilization check, the
+routed database (variant `eco`), the hand-off views (`build/views`), then
+`signoff run signoff/axc.toml --record` and the project's own checks
+(`scripts/full_checks.py`). It refuses thread counts other than
+`NUM_CORES` = 8 and `ROUTE_CORES` = 14, since a later metal-only ECO must
+start from the release's base layers. The own checks are: the floorplan and utilization check, the
 SLVT share of the final netlist, the clock report at both corners and the
 clock gates' slew at TT (both on sign-off's extraction, and both also on bad
 copies of it, and the clock report on a copy with an unclocked register),
 the spare check, the bench workload's power by group, the hold classes, the
 pin order, the views' read-back on bad inputs, the scan shift
-simulation of the final netlist, the four-state run and the update run at
-three taps; on the ECO's database the same checks run again, with the
-spare check reading the ECO's table of used cells, plus the placed-cell
-digest of the start against release 1.4's, the `clk` skew against release
-1.4's (at most 2 ps apart), the slack of the ECO's own paths, the scan shift
-with the spare flop in chain 3, and the ECO's LEF against release 1.4's. It
-closes with a count; `signoff run` counts as passed at SIGNOFF
+simulation of the final netlist, the placed-cell digest of the final
+database (written to `build/full/placed.sha256`, and checked to fail on a
+copy with one cell moved), the scan shift with a spare flop stitched in,
+the four-state run and the update run at three taps. It closes with a count; `signoff run` counts as passed at SIGNOFF
 PASS or SIGNOFF OPEN, and only SIGNOFF PASS is signed off. From an empty build folder it took 1 h 44 min
 on this machine in run `full5` (detailed routing 25 min on 14 threads and
 28.4 GB, the sign-off run 15 min), and 3 h 25 min in run `full4` (detailed
@@ -210,8 +206,6 @@ Other targets:
 | `make synth`, `floorplan`, `place-gp`, `place`, `cts`, `grt`, `route`, `final` | the flow up to each stage, in `build/flow`, variant `base` |
 | `make eco` | the timing ECO on the routed database (`scripts/eco.sh`, `flow/eco.tcl`), variant `eco` |
 | `make views` | hand-off views (LEF, netlist, SPEF, Liberty at both corners, SDCs, GDS) from the ECO's database |
-| `make eco-source`, `eco-bench`, `eco-synth` | release 1.5's RTL, bench and model (release 1.4's with `eco/*.patch` applied, in `build/eco/source`), its bench, and its synthesis by the frozen step (variant `swap_hold_rtl`) |
-| `make eco-swap-hold`, `eco-views` | release 1.5's metal-only ECO on release 1.4's final database (variant `swap_hold`) and its views (`build/views_eco`) |
 | `make signoff` | all of the above, then sign-off and the project's own checks |
 | `make update-three-taps` | the update run of the bench on the RTL built at three taps |
 
@@ -242,10 +236,8 @@ Own checks (each seen to fail on a bad input):
 | bench workload power by group (clock network, registers, hold buffers, SRAMs, other logic) from sign-off's per-instance table; fails on an unparsed line, an instance in one input only or a total off sign-off's | `scripts/power_groups.sh` (`flow/power_groups.tcl`) | `tests/cases/power_groups_bad/` |
 | spare modules: each with its full mix, every input on its own module's tie, no output connected, no spare scan flop, every row within 25 um of a module; prints the count of each master | `scripts/spare_check.sh` (`flow/spare_check.tcl`) | `tests/cases/spares_bad/run.sh` (a module without its XOR2x1, a pair channel without its modules) |
 | no register without a clock but the spare flops on their own tie, in the placement check, the floorplan check and the clock report; no scan flop without a clock in the scan stitch | `flow/check_placed.tcl`, `scripts/check_floorplan.py`, `scripts/clock_report.sh`, `flow/scan_stitch.tcl` | `tests/cases/unclocked_bad/placed.sh` (placed database, a scan flop's clock cut), `tests/cases/unclocked_bad/stitch.sh` (the same before stitching), `tests/cases/unclocked_bad/tree.sh` (the same on the final database with spares; in `make signoff`) |
-| placed cells (master, place, orientation of every instance, fill and taps) equal to release 1.4's committed digest | `scripts/placed_digest.sh` (`flow/placed_digest.tcl`), record `eco/release_1.4_placed.sha256` | `tests/cases/placed_digest_bad/run.sh` (one filler moved by a site) |
-| spare check with an ECO's table: the listed cells may be rewired, any other changed spare fails; rows within 25 um of a complete module | `scripts/spare_check.sh DATABASE eco/swap_hold_spares.txt` | `tests/cases/spare_eco_bad/run.sh` (a used cell left out of the table) |
-| `clk` skew of the ECO within 2 ps of release 1.4's | `scripts/skew_delta.py` | `tests/cases/skew_delta_bad/` |
-| slack of the ECO's paths (swap gate, the new register's data and loads, the read-back, its scan link) at SS and FF in both modes, setup at least 0 and hold at least 6 ps | `scripts/eco_paths.sh` (`flow/eco_paths.tcl`) | release 1.4's database, which has none of the paths |
+| placed cells (master, place, orientation of every instance, fill and taps) against a recorded digest; `make signoff` records the final database's, which a release commits for its later metal-only ECOs (release 1.4's is `eco/release_1.4_placed.sha256`) | `scripts/placed_digest.sh` (`flow/placed_digest.tcl`) | `tests/cases/placed_digest_bad/run.sh` (one filler moved by a site) |
+| spare check with an ECO's table: the listed cells may be rewired, any other changed spare fails; rows within 25 um of a complete module | `scripts/spare_check.sh DATABASE TABLE` | release 1.5's case, `tests/cases/spare_eco_bad/run.sh` at commit 3b40fdc (a used cell left out of the table) |
 | scan shift with a spare flop stitched into a chain: count from the chain file, every chain entry a scan flop or a DFFHQNx1 with a live clock | `tests/scan/run.sh` | `tests/scan/run_spare.sh` (the spare left off the chain file, its clock tied) |
 | routing of an ECO's changed nets only, every other net's DEF equal, no marker of the router's own checker on a changed net | `scripts/eco_route.sh` (`flow/eco_route.tcl`, `scripts/eco_route_compare.py`) | `tests/cases/eco_route/run.sh` (a moved net, a changed listed net, a dropped via, an unrouted net; a kept case and a kept net's dropped line) |
 | hold gap per endpoint and class between the flow's estimate after global route and sign-off's extraction at FF (a report, not in `make signoff`) | `scripts/hold_gap.sh` (`flow/hold_gap.tcl`) | `tests/cases/hold_gap_bad/run.sh` (four bad inputs) |
@@ -272,6 +264,15 @@ Icarus Verilog, KLayout, and Python 3 with NumPy.
 | `runs/` | the runs table, run records and layout pictures |
 
 ## Release
+
+Releases 1.5 and 1.4 are rebuilt from their own commits: a clean checkout of
+3b40fdc (release 1.5) and `make signoff` build release 1.4 and then release
+1.5's ECO on it, and a checkout of d72244c (release 1.4) and `make signoff`
+build release 1.4 alone. The locked testbench is now release 1.5's bench,
+that is release 1.4's with the swap hold test, so at both commits `tb/`
+differs from the locked bench and `signoff lock` fails there; release 1.5's
+own bench is the one that its `make eco-source` writes, which equals the
+locked one.
 
 Release 1.5 is commit 3b40fdc: the metal-only ECO that adds CONTROL bit 2
 (`SWAP_HOLD`) to release 1.4, with its own sign-off configuration
