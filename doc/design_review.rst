@@ -231,7 +231,8 @@ run ``full8`` and run ``full7``, the first routed run of the new tree).
      - The mean stays within 10 ps of release 1.2's at each corner, or the
        change is declared as a clock interface change with new timing
        models.
-     - The release comparison table in the README and the integration notes.
+     - The release comparison table (run record *Run full9*) and the
+       integration notes.
      - Met in ``full9``: mean 431.8 ps at SS (+6.0) and 285.1 ps at FF
        (+0.0); no interface change.
 
@@ -406,3 +407,86 @@ such.
      - Met on release 1.4's final database, the stitched copy and the
        ECO's netlists of trial ``swap1`` and run ``full14`` (chain 3 with
        the spare flop, 1,000 flops, passes, the broken chain fails).
+
+Plan for release 1.6
+--------------------
+
+Four cases were found against the plan for release 1.6, the full respin
+with ``SWAP_HOLD`` in the RTL, before it was started. No build of release
+1.6 exists yet, so every case is open, and the last column names what has
+not been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 28 22 18
+
+   * - no.
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - 33
+     - A trunk rule of double width on M6 and M7 is not a legal width. Both
+       layers have a minimum width of 32 nm and a width table of 0.032,
+       0.16, 0.288, 0.416 and 0.544 um, and the DRC deck flags a width that
+       is an even multiple of the minimum (M6.W.3, M7.W.3). A 64 nm trunk
+       would fail sign-off's ``drc`` on nearly every draw (about 48 of the
+       416 windows hold the trunk, and 84 are drawn), while the router and
+       a check that only asks for the rule's width accept it. A taper on M6
+       or M7 is a non-rectangle, the class of run ``full10``'s 78 ``Rect
+       Only`` markers.
+     - The rule's width on M6 and M7 comes from the width table (160 nm,
+       spacing at least 72 nm) and is landed with bar vias whose cuts are
+       0.16 um long, so every shape is a rectangle. M5 and below keep the
+       default width. Minimum width with double spacing is used instead if
+       the derivation shows that the layer alone is enough.
+     - A routed trial of the trunk, with the deck's M6 and M7 width and
+       rectangle rules on every window that it crosses, before the first
+       full run. The layer check must fail on a width outside the table.
+     - Open. The routed trunk trial has not been made, and the layer check
+       has not been run on a width outside the table.
+   * - 34
+     - The power aims could not be reached by the named levers. The clock
+       network takes 9.108 mW (run ``full12``) and the block 57.432 mW
+       (run ``full14``). BUFx12f roots saved 0.77 mW on the estimate (run
+       ``power1``), LVT trunk buffers about 0.01 mW, and the whole trunk
+       draws only about 0.22 mW. The best case was about 8.33 and
+       56.67 mW against the earlier aims of 7.9 and 56.2 mW.
+     - The aims are 8.2 mW for the clock network and 56.5 mW in total, set
+       from an estimate that names further levers: the 454 BUFx16f fan-out
+       buffers of the branch trees, the count of gate copies and the match
+       buffers. Each is estimated at the tree step before the first full
+       run.
+     - The tree-step estimates in the physical design notes, then power by
+       group and sign-off's ``power`` in the release run.
+     - Open. The tree-step estimates have not been made, and no release
+       run exists.
+   * - 35
+     - Fixed wiring drawn in the tree step would not hold the trunk. Global
+       routing skips nets that already have wires, so the trunk gets no
+       guides. The detailed router moves clock trunks whatever their wire
+       type, and in the timing ECO of run ``full1`` it ripped up the ruled
+       trunk's pin access next to the rails (55 violations). The route would then fail or
+       reroute the trunk, which only the layer check on the final database
+       would show, one full run later.
+     - The way the trunk is held is chosen on a routed trial of one placed
+       database. The flow's clock layer range applies to every clock net,
+       not to one net, so its cost on the inner nets of the branch trees is
+       counted.
+     - The routed trunk trial and the layer check on its database, before
+       the first full run.
+     - Open. The routed trunk trial has not been made.
+   * - 36
+     - Putting the multiplier on one tap without moving it gains little
+       setup. The worst path (+10.2 ps) loses 47.5 ps by launching behind
+       tap 3 and capturing behind tap 5. With the registers left in regions
+       1 to 5 on one tap's solver copy, that net spans about 250 to 317 um,
+       and a copy spanning 159 um was already 29.5 ps wide at SS (trial t4
+       of run ``trunk1``). The 5 % derates on the roughly 146 ps below a
+       tap still cost about 15 ps, so the slack lands near +14 ps against
+       the aim of +20 ps.
+     - The multiplier's registers and logic are placed in one region,
+       within one tap's reach of 68 um, and the tap assignment follows. The
+       path's clock cost is read at the tree step.
+     - The worst-path table by class at the tree step and at sign-off.
+     - Open. No tree step of release 1.6 has run.
