@@ -403,3 +403,38 @@ grows from 999 to 1,000 flops and no longer inverts; the chain table under
 ``scan_chains.txt`` in the results of flow variant ``swap_hold``. The views
 of release 1.5 come from ``make eco-views`` (``build/views_eco``) at its
 commit, 3b40fdc.
+
+Release 1.6
+-----------
+
+Release 1.6 is a full respin of release 1.5. ``SWAP_HOLD`` is now part of
+the RTL, so its register and logic are synthesized and placed with the rest
+of the block, and the spare cells that release 1.5 used are spare again.
+Software sees release 1.5's behaviour unchanged:
+
+* The ID register reads 0xAC02, as in releases 1.4 and 1.5. It was not
+  changed, since the RTL is frozen apart from the hold.
+* Software tells release 1.4 apart from releases 1.5 and 1.6 by writing
+  0x4 to CONTROL and reading bit 2 back, which reads 1 only where the hold
+  exists. Releases 1.5 and 1.6 cannot be told apart by software, and they
+  need not be, since their register maps and behaviour are the same
+  (*Alien-crosstalk canceller: interface*, section Revision history).
+
+What the top sees: the outline, the pins, their order and the ports are
+release 1.4's, and an own check holds the LEF's pins to release 1.4's. The
+scan chains are stitched again by the flow, so the chain table under
+`Pins`_ is refreshed from the release build. The clock trunk is routed on
+M6 and M7, so the mean ``clk`` insertion moves. The release's clock table
+will give it against releases 1.4 and 1.5:
+
+=============  ========================  ============================  ==============
+corner         release 1.4 (``full12``)  release 1.5 (``full14``)      release 1.6
+=============  ========================  ============================  ==============
+SS mean, skew  445.2 ps, 40.0 ps         skew 40.0 ps (moved +0.0 ps)  not yet built
+FF mean, skew  309.9 ps, 36.1 ps         skew 36.1 ps (moved +0.0 ps)  not yet built
+=============  ========================  ============================  ==============
+
+Release 1.5 changed no clock buffer or clock wire of release 1.4 and added
+one sink, so its means are release 1.4's within the skew check's 2 ps. The
+aims for release 1.6 are a mean of at most 440 ps at SS and 295 ps at FF,
+with the skew at most 45 ps at both corners.
