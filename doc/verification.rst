@@ -962,6 +962,14 @@ the ratio check (mutant 110 of the earlier draws), which Mutants argues. No
 mutant of the draw lies in the hold logic, so the mutant check says nothing
 about it.
 
+With the hold in ``rtl/`` (release 1.6), ``signoff run signoff/axc.toml
+--only lock,design,bench,coverage,mutants -j 6`` with its own ``--out`` gave
+the same figures: all twelve runs passed, lines 1,074 of 1,086 (98.9 %) and
+branches 463 of 469 (98.7 %) were covered, and mutants 29 of 30 and 19 of 20
+were caught, with the same two survivors. Its draw puts no mutant on the
+hold's lines either (one draw lands in ``axc_csr.sv``, on the capture row's
+write), so the hand-made mutants below stay the only mutants of the hold.
+
 The patched bench was built with Verilator against release 1.4's RTL, in a
 build kept out of the repository. There the eleven runs of release 1.4
 passed, and ``swap_hold`` failed with
