@@ -19,7 +19,7 @@ SYNTH_INPUTS := rtl/*.sv rtl/files.f flow/config.mk flow/rc.tcl flow/axc_flow.sd
 FLOORPLAN_INPUTS := $(STAMPS)/synth.sha256 flow/outline.tcl flow/scan_twin.tcl flow/scan_swap.tcl \
 	flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
 PLACE_GP_INPUTS := $(STAMPS)/floorplan.sha256 flow/stations.tcl flow/spares.tcl flow/spare_module.tcl \
-	flow/global_place_post.tcl flow/scan_stitch.tcl \
+	flow/global_place_post.tcl flow/solver_region.tcl flow/scan_stitch.tcl \
 	flow/check_placed.tcl
 PLACE_INPUTS := $(STAMPS)/place-gp.sha256
 CTS_INPUTS := $(STAMPS)/place.sha256 flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/scan_order.tcl \

@@ -69,6 +69,12 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(AXC_ROOT)/flow/stations.tcl
 export AXC_MACRO_HALO = $(MACRO_ROWS_HALO_X)
 export AXC_SCAN_CHAINS = 8
 export POST_GLOBAL_PLACE_TCL = $(AXC_ROOT)/flow/global_place_post.tcl
+# The solver's multiply stage (operand registers, multiplier, multiply registers) is fenced into this
+# box (x0 y0 x1 y1, um) for global placement, so that its paths part from the clock only below tap 4.
+# The box lies where the multiplier settles without it and leaves a channel at the foot of the band.
+# Placed 100 um west of there (taps 2 and 3), it split the rest of the solver across the block.
+export PRE_GLOBAL_PLACE_TCL = $(AXC_ROOT)/flow/solver_region.tcl
+export AXC_SOLVER_REGION ?= 284.0 55.08 314.5 75.6
 export AXC_CHECK_SDC = $(SDC_FILE) $(AXC_ROOT)/constraints/axc_func.sdc $(AXC_ROOT)/constraints/axc_shift.sdc
 export AXC_SYNC_FIRST ?= *.first_stage*
 

@@ -11,6 +11,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "stations: $freed flops freed"
 
+# SOLVER FENCE LIFTED
+
+# flow/solver_region.tcl fenced the solver's multiply stage for global placement. The cells stay where
+# the placer put them, and the fence goes, so that later buffers may stand beside them.
+set region [[ord::get_db_block] findRegion solver_multiply]
+if {$region ne "NULL"} {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+  puts "solver region: fence lifted"
+}
+
 source $::env(AXC_ROOT)/flow/scan_stitch.tcl
 
 # Cells added since the grid was built (port, repair and scan buffers) take their supplies here.

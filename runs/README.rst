@@ -69,6 +69,8 @@ full13      2         ECO'd route, signoff     +10.2       0           +8.2     
 power1      2         clock tree and repair    -           0           +14.7     -         -      -
 swap1       2         metal ECO, signoff       +10.2       0           +8.1      -         13     9,201
 swap2       2         metal ECO, signoff       +10.2       0           +8.1      -         0      9,201
+t16         2         clock tree and repair    -           0           +15.5     -         -      -
+solver1     2         clock tree and repair    -           0           +15.9     -         -      -
 ==========  ========  =======================  ==========  ==========  ========  ========  =====  ============
 
 In the first ``base`` placement row the scan flops were barred from resizing
@@ -168,3 +170,9 @@ Records:
   ECO's release run.
 * ``swap2.rst``: the ECO with kept wires on ``full13``'s build: two route
   rounds, no marker, and sign-off of ``axc_eco`` passing (not recorded).
+* ``solver1.rst``: the solver's multiply stage fenced into tap 4's region
+  for global placement, on the release 1.6 RTL at the tree step; boxes
+  further west split the solver and were stopped.
+* ``t16`` is the release 1.6 RTL through the tree step with release 1.4's
+  flow settings, the baseline of the release 1.6 trials (its figures are in
+  *Run solver1*).
