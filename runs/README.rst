@@ -7,71 +7,71 @@ of setup and 8 ps of hold uncertainty, and 5 % derates. Before routing the
 parasitics are the flow's estimates, so the slacks are the flow's and not
 sign-off's. Area is the standard-cell and macro area that OpenROAD reports.
 
-==========  ========  =======================  ==========  ==========  ========  ========  =====  ============
-run         taps (L)  stage                    WNS (ps)    TNS (ps)    hold (ps) overflow  DRC    area (um²)
-==========  ========  =======================  ==========  ==========  ========  ========  =====  ============
-trial       3         synthesis                -           -           -         -         -      19,785
-base        2         placement, scan fixed    −53.5       −740        −12.2     -         -      19,964
-base        2         placement                −9.1        −22.8       −12.7     -         -      19,964
-base        2         clock tree and repair    −11.9       −11.9       +7.1      -         -      -
-base        2         global route and repair  +0.0        0           +15.0     0         -      -
-route1      2         detailed route           -           -           -         -         0      -
-full1       2         clock tree and repair    −1.1        −1.1        +8.7      -         -      -
-full1       2         global route and repair  +0.0        0           -         0         -      -
-full1       2         detailed route, signoff  −14.9       −53.0       −0.5      -         0      9,358
-full1 eco   2         timing ECO, not landed   +4.1 (est.) 0 (est.)    +4.1 (est.) -         55     -
-tree1 h4a   2         clock tree and repair    +0.0        0           +16.1     -         -      -
-tree1 h4c   2         clock tree and repair    +0.0        0           +5.2      -         -      -
-eco2        2         timing ECO, signoff      −1.7        −2.7        +4.1      -         0      -
-full3       2         clock tree and repair    +0.0        0           +16.0     -         -      -
-full3       2         global route and repair  +0.0        0           +16.0     0         -      -
-full3       2         detailed route           -           -           -         -         0      -
-full3 eco   2         timing ECO               +12.1       0           +5.1 (est.) -       0      -
-full3       2         ECO'd route, signoff     +11.9       0           +5.1      -         0      9,454
-eco4        2         ECO trial, 4 checks      +19.5       0           +5.1      -         0      -
-eco6        2         ECO trial, 4 checks      +19.1       0           +3.7      -         0      -
-full4       2         global route and repair  +0.0        0           +16.0     0         -      -
-full4       2         detailed route           -           -           -         -         0      -
-full4 eco   2         timing ECO               +17.4       0           +4.7 (est.) -       0      -
-full4       2         ECO'd route, signoff     +19.1       0           +3.7      -         0      9,457
-full5       2         global route and repair  +0.0        0           +16.0     0         -      -
-full5       2         detailed route           -           -           -         -         0      -
-full5 eco   2         timing ECO               +17.4       0           +4.7 (est.) -       0      -
-full5       2         ECO'd route, signoff     +19.1       0           +3.7      -         0      9,457
-eco7        2         ECO trial, 5 checks      +19.7       0           +9.1      -         0      9,460
-full6 eco   2         timing ECO               +17.4       0           +10.0 (est.) -      0      -
-full6       2         ECO'd route, signoff     +19.7       0           +9.1      -         0      9,460
-full7       2         clock tree and repair    +0.0        0           +15.9     -         -      -
-full7       2         global route and repair  +0.0        0           +16.0     0         -      -
-full7       2         routed, extracted        +1.4        0           −18.3     -         0      -
-full7 eco   2         timing ECO, stopped      -           -           -         -         846    -
-full8       2         clock tree and repair    +0.0        0           +15.4     -         -      -
-full8       2         global route and repair  +0.0        0           +16.0     0         -      -
-full8       2         detailed route           -           -           -         -         0      -
-full8       2         ECO'd route, signoff     +22.2       0           +9.3      -         0      9,059
-full9       2         global route and repair  +0.0        0           +16.0     0         -      -
-full9       2         detailed route           -           -           -         -         0      -
-full9       2         ECO'd route, signoff     +22.3       0           +8.3      -         0      9,054
-full10      2         clock tree and repair    -           0           +15.1     -         -      -
-full10      2         global route and repair  -           -           -         0         -      -
-full10      2         detailed route, stopped  -           -           -         -         78     -
-full11      2         clock tree and repair    -           0           +15.7     -         -      -
-full11      2         global route and repair  -           -           -         0         -      -
-full11      2         detailed route           -           -           -         -         0      -
-full11      2         ECO's extraction, failed -           -           -         -         -      -
-full12      2         clock tree and repair    -           0           +15.7     -         -      -
-full12      2         global route and repair  -           -           -         0         -      -
-full12      2         detailed route           -           -           -         -         0      -
-full12      2         ECO'd route, signoff     +10.2       0           +8.2      -         0      9,201
-full13      2         clock tree and repair    -           0           +15.7     -         -      -
-full13      2         detailed route           -           -           -         -         0      -
-full13      2         ECO'd route, signoff     +10.2       0           +8.2      -         0      9,201
-power1      2         clock tree and repair    -           0           +14.7     -         -      -
-swap1       2         metal ECO, signoff       +10.2       0           +8.1      -         13     9,201
-swap2       2         metal ECO, signoff       +10.2       0           +8.1      -         0      9,201
-t16         2         clock tree and repair    -           0           +15.5     -         -      -
-solver1     2         clock tree and repair    -           0           +15.9     -         -      -
-==========  ========  =======================  ==========  ==========  ========  ========  =====  ============
+=========  ========  ========================  ===========  ========  ============  ========  ===  ==========
+run        taps (L)  stage                     WNS (ps)     TNS (ps)  hold (ps)     overflow  DRC  area (um²)
+=========  ========  ========================  ===========  ========  ============  ========  ===  ==========
+trial      3         synthesis                 -            -         -             -         -    19,785
+base       2         placement, scan fixed     −53.5        −740      −12.2         -         -    19,964
+base       2         placement                 −9.1         −22.8     −12.7         -         -    19,964
+base       2         clock tree and repair     −11.9        −11.9     +7.1          -         -    -
+base       2         global route and repair   +0.0         0         +15.0         0         -    -
+route1     2         detailed route            -            -         -             -         0    -
+full1      2         clock tree and repair     −1.1         −1.1      +8.7          -         -    -
+full1      2         global route and repair   +0.0         0         -             0         -    -
+full1      2         detailed route, signoff   −14.9        −53.0     −0.5          -         0    9,358
+full1 eco  2         timing ECO, not landed    +4.1 (est.)  0 (est.)  +4.1 (est.)   -         55   -
+tree1 h4a  2         clock tree and repair     +0.0         0         +16.1         -         -    -
+tree1 h4c  2         clock tree and repair     +0.0         0         +5.2          -         -    -
+eco2       2         timing ECO, signoff       −1.7         −2.7      +4.1          -         0    -
+full3      2         clock tree and repair     +0.0         0         +16.0         -         -    -
+full3      2         global route and repair   +0.0         0         +16.0         0         -    -
+full3      2         detailed route            -            -         -             -         0    -
+full3 eco  2         timing ECO                +12.1        0         +5.1 (est.)   -         0    -
+full3      2         ECO'd route, signoff      +11.9        0         +5.1          -         0    9,454
+eco4       2         ECO trial, 4 checks       +19.5        0         +5.1          -         0    -
+eco6       2         ECO trial, 4 checks       +19.1        0         +3.7          -         0    -
+full4      2         global route and repair   +0.0         0         +16.0         0         -    -
+full4      2         detailed route            -            -         -             -         0    -
+full4 eco  2         timing ECO                +17.4        0         +4.7 (est.)   -         0    -
+full4      2         ECO'd route, signoff      +19.1        0         +3.7          -         0    9,457
+full5      2         global route and repair   +0.0         0         +16.0         0         -    -
+full5      2         detailed route            -            -         -             -         0    -
+full5 eco  2         timing ECO                +17.4        0         +4.7 (est.)   -         0    -
+full5      2         ECO'd route, signoff      +19.1        0         +3.7          -         0    9,457
+eco7       2         ECO trial, 5 checks       +19.7        0         +9.1          -         0    9,460
+full6 eco  2         timing ECO                +17.4        0         +10.0 (est.)  -         0    -
+full6      2         ECO'd route, signoff      +19.7        0         +9.1          -         0    9,460
+full7      2         clock tree and repair     +0.0         0         +15.9         -         -    -
+full7      2         global route and repair   +0.0         0         +16.0         0         -    -
+full7      2         routed, extracted         +1.4         0         −18.3         -         0    -
+full7 eco  2         timing ECO, stopped       -            -         -             -         846  -
+full8      2         clock tree and repair     +0.0         0         +15.4         -         -    -
+full8      2         global route and repair   +0.0         0         +16.0         0         -    -
+full8      2         detailed route            -            -         -             -         0    -
+full8      2         ECO'd route, signoff      +22.2        0         +9.3          -         0    9,059
+full9      2         global route and repair   +0.0         0         +16.0         0         -    -
+full9      2         detailed route            -            -         -             -         0    -
+full9      2         ECO'd route, signoff      +22.3        0         +8.3          -         0    9,054
+full10     2         clock tree and repair     -            0         +15.1         -         -    -
+full10     2         global route and repair   -            -         -             0         -    -
+full10     2         detailed route, stopped   -            -         -             -         78   -
+full11     2         clock tree and repair     -            0         +15.7         -         -    -
+full11     2         global route and repair   -            -         -             0         -    -
+full11     2         detailed route            -            -         -             -         0    -
+full11     2         ECO's extraction, failed  -            -         -             -         -    -
+full12     2         clock tree and repair     -            0         +15.7         -         -    -
+full12     2         global route and repair   -            -         -             0         -    -
+full12     2         detailed route            -            -         -             -         0    -
+full12     2         ECO'd route, signoff      +10.2        0         +8.2          -         0    9,201
+full13     2         clock tree and repair     -            0         +15.7         -         -    -
+full13     2         detailed route            -            -         -             -         0    -
+full13     2         ECO'd route, signoff      +10.2        0         +8.2          -         0    9,201
+power1     2         clock tree and repair     -            0         +14.7         -         -    -
+swap1      2         metal ECO, signoff        +10.2        0         +8.1          -         13   9,201
+swap2      2         metal ECO, signoff        +10.2        0         +8.1          -         0    9,201
+t16        2         clock tree and repair     -            0         +15.5         -         -    -
+solver1    2         clock tree and repair     -            0         +15.9         -         -    -
+=========  ========  ========================  ===========  ========  ============  ========  ===  ==========
 
 In the first ``base`` placement row the scan flops were barred from resizing
 (``SDF*`` in the flow's don't-use list), so a scan flop driving the
