@@ -27,7 +27,8 @@ CTS_INPUTS := $(STAMPS)/place.sha256 flow/cts_pre.tcl flow/cts_post.tcl flow/clo
 GRT_INPUTS := $(STAMPS)/cts.sha256
 ROUTE_INPUTS := $(STAMPS)/grt.sha256
 FINAL_INPUTS := $(STAMPS)/route.sha256
-ECO_INPUTS := $(STAMPS)/final.sha256 flow/eco.tcl scripts/eco.sh
+ECO_INPUTS := $(STAMPS)/final.sha256 flow/eco.tcl scripts/eco.sh scripts/eco_route.sh flow/eco_route.tcl \
+	scripts/eco_route_compare.py
 
 # A stage runs again only when the content of its inputs changed, since a
 # checkout gives every file a new date.

@@ -254,28 +254,79 @@ proc def_patches {path} {
 if {$step eq "check"} {
   read_db $::env(ECO_ROUTE_OUT)
   set block [ord::get_db_block]
-  set x0 1e12
-  set y0 1e12
-  set x1 -1e12
-  set y1 -1e12
+  set dbu [$block getDbUnitsPerMicron]
+
+  # The checker's memory grows with the area of its box (on release 1.4's final database a box of
+  # 150 by 78 um passed 19 GB, one of 20 by 20 um peaked at 2.8 GB), and a timing ECO changes nets
+  # all over the block. So the check runs on tiles of 20 um that a listed net's pins or wire come
+  # within 1 um of, joined along each row into boxes of up to five tiles.
+  set tile [expr {20 * $dbu}]
+  set grow $dbu
+  set tiles {}
   foreach name [dict keys $listed] {
-    foreach iterm [[$block findNet $name] getITerms] {
-      set box [[$iterm getInst] getBBox]
-      set x0 [expr {min($x0, [$box xMin])}]
-      set y0 [expr {min($y0, [$box yMin])}]
-      set x1 [expr {max($x1, [$box xMax])}]
-      set y1 [expr {max($y1, [$box yMax])}]
+    set net [$block findNet $name]
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      lappend boxes [[$iterm getInst] getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend boxes [$bterm getBBox]
+    }
+    set rects [lmap box $boxes {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    if {[$net getWire] ne "NULL"} {
+      foreach box [shape_boxes [wire_shapes [$net getWire]]] {
+        lappend rects [lrange $box 1 4]
+      }
+    }
+    foreach rect $rects {
+      lassign $rect rx1 ry1 rx2 ry2
+      for {set ty [expr {max(0, ($ry1 - $grow) / $tile)}]} {$ty <= ($ry2 + $grow) / $tile} {incr ty} {
+        for {set tx [expr {max(0, ($rx1 - $grow) / $tile)}]} {$tx <= ($rx2 + $grow) / $tile} {incr tx} {
+          dict set tiles $ty $tx 1
+        }
+      }
     }
   }
-  drt::check_drc -box [list $x0 $y0 $x1 $y1] -output_file $work/check.rpt -marker_name eco_route
-  set dbu [$block getDbUnitsPerMicron]
-  set handle [open $work/check.rpt]
-  set report [read $handle]
-  close $handle
+  set die [$block getDieArea]
+  set check_boxes {}
+  foreach ty [lsort -integer [dict keys $tiles]] {
+    set first ""
+    foreach tx [lsort -integer [dict keys [dict get $tiles $ty]]] {
+      if {$first ne "" && $tx == $last + 1 && $tx - $first < 5} {
+        set last $tx
+        continue
+      }
+      if {$first ne ""} {
+        lappend check_boxes [list $first $last $ty]
+      }
+      set first $tx
+      set last $tx
+    }
+    lappend check_boxes [list $first $last $ty]
+  }
+  set report ""
+  set index 0
+  foreach item $check_boxes {
+    lassign $item first last ty
+    set box [list [expr {$first * $tile}] [expr {$ty * $tile}] \
+      [expr {min(($last + 1) * $tile, [$die xMax])}] [expr {min(($ty + 1) * $tile, [$die yMax])}]]
+    incr index
+    file delete $work/check_$index.rpt
+    drt::check_drc -box $box -output_file $work/check_$index.rpt -marker_name eco_route_$index
+    set handle [open $work/check_$index.rpt]
+    append report [read $handle] "\n"
+    close $handle
+  }
+  set tile_count [llength [concat {*}[lmap ty [dict keys $tiles] {dict keys [dict get $tiles $ty]}]]]
+  puts "eco route: checker run on [llength $check_boxes] boxes covering $tile_count tiles of 20 um"
+  # A marker near the edge of two boxes can be written by both.
   set own 0
+  set seen {}
   set keepouts [open $work/keepouts.txt a]
   foreach {all type sources bx1 by1 bx2 by2 layer} [regexp -all -inline \
     {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $report] {
+    if {[dict exists $seen $all]} continue
+    dict set seen $all 1
     set mine 0
     foreach source $sources {
       if {[regexp {^net:(.*)$} $source -> name] && [dict exists $listed $name]} {
@@ -297,7 +348,10 @@ if {$step eq "check"} {
     }
   }
   close $keepouts
-  set total [regexp -all {violation type:} $report]
+  set total [dict size $seen]
+  if {$total != [llength [lsort -unique [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n[^\n]*} $report]]]} {
+    error "eco route: unparsed markers in the checker's reports"
+  }
   puts "eco route: $own markers of listed nets, [expr {$total - $own}] of other nets alone left as they were"
   set handle [open $work/check.txt w]
   puts $handle $own
@@ -615,8 +669,8 @@ if {$step eq "route"} {
   puts "eco route: $held nets held, $shapes wire shapes and $patches patches made special, [llength $extents] rule keep-outs, [expr {[clock seconds] - $start}] s"
 
   # ROUTE
-  # One detailed route at a time on this machine, on four threads.
-  set_thread_count 4
+  # One detailed route at a time on this machine.
+  set_thread_count $::env(ECO_ROUTE_CORES)
   source $::env(FASTROUTE_TCL)
   pin_access
   # The global router does not count special signal wires against its capacity (on the release

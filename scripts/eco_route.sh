@@ -3,7 +3,8 @@
 #
 # NETS.txt holds one net name a line, as the database spells it. FIRST-STEP (export, route, splice
 # or compare) takes up an earlier run's work folder. ECO_ROUTE_DRY_RUN=1 runs no detailed route and
-# keeps the listed nets' own wires, to check the round trip.
+# keeps the listed nets' own wires, to check the round trip. ECO_ROUTE_CORES sets the thread count
+# of every step (4 when unset); the router's result repeats only at one count.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 [[ $# -eq 4 || $# -eq 5 ]] || { echo "usage: eco_route.sh INPUT.odb NETS.txt OUTPUT.odb WORK-FOLDER [FIRST-STEP]"; exit 2; }
@@ -15,6 +16,8 @@ nets=$(realpath "$2")
 output=$(realpath -m "$3")
 work=$(realpath -m "$4")
 first=${5:-export}
+cores=${ECO_ROUTE_CORES:-4}
+[[ $cores =~ ^[1-9][0-9]*$ ]] || { echo "eco route: FAIL ECO_ROUTE_CORES is not a thread count: $cores"; exit 2; }
 case $first in export | route | splice | compare | check) ;; *) echo "eco route: FAIL unknown step $first"; exit 2 ;; esac
 mkdir -p "$work"
 rm -f "$output"
@@ -22,7 +25,7 @@ rm -f "$output"
 # FLOW SETTINGS
 # LEFs, layers and router settings as the flow's own route step has them.
 flow_make=(make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$PWD/flow/config.mk"
-    WORK_HOME="$work/flow" FLOW_VARIANT=eco_route NUM_CORES=4)
+    WORK_HOME="$work/flow" FLOW_VARIANT=eco_route NUM_CORES=$cores)
 settings="OPENROAD_EXE TECH_LEF SC_LEF ADDITIONAL_LEFS FASTROUTE_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
     MIN_CLK_ROUTING_LAYER DETAILED_ROUTE_END_ITERATION GLOBAL_ROUTE_ARGS"
 printed=$("${flow_make[@]}" $(printf 'print-%s ' $settings))
@@ -31,7 +34,7 @@ for name in $settings; do
     [[ -n $value ]] || { echo "eco route: FAIL the flow gives no $name"; exit 1; }
     export "$name=$value"
 done
-export ECO_ROUTE_IN=$input ECO_ROUTE_NETS=$nets ECO_ROUTE_OUT=$output.partial ECO_ROUTE_WORK=$work
+export ECO_ROUTE_CORES=$cores ECO_ROUTE_IN=$input ECO_ROUTE_NETS=$nets ECO_ROUTE_OUT=$output.partial ECO_ROUTE_WORK=$work
 
 # STEP $1 IN OPENROAD, WITH ITS TIME AND PEAK MEMORY
 # Each step must end on its own last line: an error, a crash or a missing line fails.
@@ -39,7 +42,7 @@ run_step() {
     local step=$1 log=$work/$1.log
     rm -f "$log" "$work/$step.time"
     if ! ECO_ROUTE_STEP=$step /usr/bin/time -f "%e %M" -o "$work/$step.time" \
-        "$OPENROAD_EXE" -exit -no_init -no_splash -threads 4 flow/eco_route.tcl > "$log" 2>&1; then
+        "$OPENROAD_EXE" -exit -no_init -no_splash -threads "$cores" flow/eco_route.tcl > "$log" 2>&1; then
         grep 'eco route\|ERROR\|Error' "$log" | tail -20
         echo "eco route: FAIL step $step, see $log"
         exit 1

@@ -61,6 +61,17 @@ def main():
     results["pin order against the pin plan"] = run("full_pin_order", [
         "bash", "scripts/pin_order.sh", f"{FINAL}/6_final.odb", os.path.join(OUT, "pins.inc"), "final"])
     results["views read back on bad inputs"] = run("full_views_bad", ["bash", "tests/cases/views_bad/run.sh", "build/views"])
+    # The ECO routes only the nets that it changes, so no net with a non-default rule may lose wiring
+    # under its rule, and the views keep release 1.4's pins.
+    results["wiring under non-default rules, routed database against the ECO's"] = run("full_ndr_keep", [
+        sys.executable, "scripts/ndr_keep.py", f"{RESULTS}/6_final.def", f"{FINAL}/6_final.def"])
+    results["non-default rule check on bad copies"] = run("full_ndr_keep_bad", [
+        "bash", "tests/cases/ndr_keep_bad/run.sh", f"{FINAL}/6_final.def", "build/ndr_keep_bad"])
+    results["LEF pins against release 1.4's"] = run("full_lef_pins", [
+        sys.executable, "scripts/lef_pins.py", "build/views/axc.lef", "--check", "eco/release_1.4_pins.txt"])
+    results["LEF pins on a copy with one pin moved"] = run("full_lef_pins_bad", [
+        "bash", "tests/cases/lef_pins_bad/run.sh", "build/views/axc.lef", "eco/release_1.4_pins.txt",
+        "build/lef_pins_bad"])
     results["scan shift on a bad input, final netlist"] = run("full_scan_shift_bad", [
         "env", "SCAN_WORK=build/scan_final", "bash", "tests/scan/run_bad.sh", f"{FINAL}/6_final.odb"])
     # The release commits this digest, so that a later metal-only ECO can check its start against it.
