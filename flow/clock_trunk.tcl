@@ -9,6 +9,12 @@ set tap_count $::env(AXC_CLOCK_TAPS)
 set pitch [expr {([$core xMax] - [$core xMin]) / double($tap_count)}]
 set trunk_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set trunk_master [[ord::get_db] findMaster $::env(AXC_CLOCK_TRUNK_CELL)]
+set tap_master [[ord::get_db] findMaster $::env(AXC_CLOCK_TAP_CELL)]
+foreach {variable master} [list AXC_CLOCK_TRUNK_CELL $trunk_master AXC_CLOCK_TAP_CELL $tap_master] {
+  if {$master eq "NULL"} {
+    error "clock trunk: no cell $::env($variable) ($variable)"
+  }
+}
 if {$tap_count < 2 || $tap_count & ($tap_count - 1)} {
   error "clock trunk: AXC_CLOCK_TAPS must be a power of two, not $tap_count"
 }
@@ -99,7 +105,7 @@ while {[llength $nodes]} {
   set nodes [lrange $nodes 1 end]
   if {$span == 1} {
     set tap [expr {int(($x - [$core xMin]) / $pitch)}]
-    dict set tap_nets $tap [trunk_stage $block $trunk_master clock_tap_$tap $x $trunk_y $net]
+    dict set tap_nets $tap [trunk_stage $block $tap_master clock_tap_$tap $x $trunk_y $net]
     continue
   }
   set branch [expr {$span * $pitch / 4.0}]

@@ -105,12 +105,20 @@ export AXC_CLOCK_DELAY_CELL = BUFx4f_ASAP7_75t_L
 # Own trunk of clk: taps along the strip, each with a delay stage ahead of its ungated registers and
 # a copy of every clock gate that has at least AXC_CLOCK_GATE_MIN registers in its region.
 export AXC_CLOCK_TAPS ?= 8
+# The trunk stays in SLVT, since each of its nine stages in LVT makes every register 5 to 6 ps later
+# at SS. Only the tap stage is in LVT, which the earlier arrival of the smaller trees below pays for.
 export AXC_CLOCK_TRUNK_CELL ?= BUFx16f_ASAP7_75t_SL
+export AXC_CLOCK_TAP_CELL ?= BUFx16f_ASAP7_75t_L
 export AXC_CLOCK_MATCH_CELLS ?= BUFx4f_ASAP7_75t_L
 export AXC_CLOCK_GATE_MIN ?= 40
 export AXC_CLOCK_NET_SINKS ?= 400
+# Below the taps the builder's roots and leaf buffers are BUFx12f and it adds no dummy loads, because
+# the delay match and the leaf balance even out the branches. Against BUFx24 roots, BUFx16f leaves and
+# the dummy loads this saved a quarter of the clock network's power at the tree step (run power2).
+# Leaves of 25 registers saved more but widened the skew at SS by 3 ps, and leaves of 30 by 14 ps.
 export CTS_BUF_LIST = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_L -buf_list "$(CTS_BUF_LIST)"
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -root_buf BUFx12f_ASAP7_75t_L \
+	-sink_clustering_buffer BUFx12f_ASAP7_75t_L -buf_list "$(CTS_BUF_LIST)"
 export SKIP_REPORT_METRICS = 1
 
 # ROUTING

@@ -176,3 +176,7 @@ Records:
 * ``t16`` is the release 1.6 RTL through the tree step with release 1.4's
   flow settings, the baseline of the release 1.6 trials (its figures are in
   *Run solver1*).
+* ``power2.rst``: clock power levers at the tree step on build ``t16``'s
+  placement (no dummy loads, BUFx12f roots and leaf buffers, LVT taps, leaf
+  size, gate minimum, trunk flavour), with the clock network's power by
+  item; the flow takes trial t6.
