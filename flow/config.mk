@@ -126,3 +126,6 @@ export SKIP_REPORT_METRICS = 1
 # Signals stay on M2 to M7; M8 and M9 carry the power grid.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Clock nets above the leaves go on M6 and M7, which holds the clk trunk there (run trunk2). The
+# range is written into the database at the floorplan, and the tree's inner nets take it too.
+export MIN_CLK_ROUTING_LAYER = M6

@@ -180,3 +180,7 @@ Records:
   placement (no dummy loads, BUFx12f roots and leaf buffers, LVT taps, leaf
   size, gate minimum, trunk flavour), with the clock network's power by
   item; the flow takes trial t6.
+* ``trunk2.rst``: the ``clk`` trunk held on M6 and M7 by the clock layer
+  range, a routed trial of the trunk alone on the release 1.6 RTL's tree
+  step, the width chosen from sign-off's extraction, and the deck on the
+  windows that the trunk crosses.

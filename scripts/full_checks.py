@@ -72,6 +72,10 @@ def main():
     results["LEF pins on a copy with one pin moved"] = run("full_lef_pins_bad", [
         "bash", "tests/cases/lef_pins_bad/run.sh", "build/views/axc.lef", "eco/release_1.4_pins.txt",
         "build/lef_pins_bad"])
+    results["clk trunk on M6 and M7 under its rule"] = run("full_trunk_layers", [
+        "bash", "scripts/trunk_layers.sh", f"{FINAL}/6_final.odb"])
+    results["trunk layer check on bad copies"] = run("full_trunk_layers_bad", [
+        "bash", "tests/cases/trunk_layers_bad/run.sh", f"{FINAL}/6_final.odb", f"{RESULTS}/3_place.odb"])
     results["scan shift on a bad input, final netlist"] = run("full_scan_shift_bad", [
         "env", "SCAN_WORK=build/scan_final", "bash", "tests/scan/run_bad.sh", f"{FINAL}/6_final.odb"])
     # The release commits this digest, so that a later metal-only ECO can check its start against it.

@@ -145,6 +145,7 @@ Own checks (each seen to fail on a bad input):
 | routing of an ECO's changed nets only, every other net's DEF equal, no marker of the router's own checker on a changed net | `scripts/eco_route.sh` (`flow/eco_route.tcl`, `scripts/eco_route_compare.py`) | `tests/cases/eco_route/run.sh` (a moved net, a changed listed net, a dropped via, an unrouted net; a kept case and a kept net's dropped line) |
 | wiring under non-default rules kept through the timing ECO: for every net with a rule in the routed DEF (variant `base`), its wire segments, vias and patches written under the rule are counted in the ECO's DEF; a net with fewer, a lost or changed rule, or a missing net fails, as do an unreadable DEF, no net with a rule or no wiring under one | `scripts/ndr_keep.py BASE.def ECO.def` | `tests/cases/ndr_keep_bad/run.sh` (the net with the most wiring under its rule rewritten under the default rule, rules removed, every path tapered, a missing DEF) |
 | hand-off LEF pins (name, direction, use, layer, rectangles) equal to release 1.4's, committed as `eco/release_1.4_pins.txt` (written by `scripts/lef_pins.py --write` from release 1.4's LEF) | `scripts/lef_pins.py build/views/axc.lef --check eco/release_1.4_pins.txt` | `tests/cases/lef_pins_bad/run.sh` (pin `clk` moved up by 48 nm) |
+| clk trunk on M6 and M7: each trunk and tap net's routed length by layer and under its rule, outside 1 um of its cells; fails below 80 % on M6 or M7 under the rule for the trunk or any one net, on a width not in the layer's width table, a net without rule or wire, or an item it cannot read | `scripts/trunk_layers.sh` (`flow/trunk_layers.tcl`) | `tests/cases/trunk_layers_bad/run.sh` (a segment moved to M4, a 64 nm wire on M6, a virtual wire, an unreadable file, no trunk) |
 | hold gap per endpoint and class between the flow's estimate after global route and sign-off's extraction at FF (a report, not in `make signoff`) | `scripts/hold_gap.sh` (`flow/hold_gap.tcl`) | `tests/cases/hold_gap_bad/run.sh` (four bad inputs) |
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD and
