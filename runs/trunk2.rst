@@ -331,6 +331,6 @@ Not done
   losing their rule in global routing.
 * The check leaves out wire within 1 um of every cell on a net, so a short
   run on a lower layer beside a buffer is not counted against the trunk.
-* The check does not run in ``make signoff`` or CI, and on the ECO's
-  database it fails for the reason above until the ECO keeps the rule on the
-  trunk's paths.
+* The check does not run in CI. ``make signoff`` runs it on the ECO's final
+  database, where it fails for the reason above until the ECO keeps the rule
+  on the trunk's paths.
