@@ -1184,6 +1184,96 @@ and the eight chains from ``scan_in[i]`` to ``scan_out[i]``. It is seen to fail
 on ``tests/cases/floorplan_bad/axc_bad.def``, with the failures listed in
 ``expected.txt`` beside it.
 
+Release 1.6 plan
+----------------
+
+Release 1.6 is a full respin with ``SWAP_HOLD`` in the RTL. The outline,
+the pins and the die area stay frozen. Synthesis of the release 1.6 RTL
+(build ``t16``) gives 61,832 cells and the 16 macros, and the outline script
+reads 8,022.4 um² of cells, 582.8 um² of scan twins and 53.3 % utilization
+on the frozen core, against 8,027.1 um² and 53.3 % for release 1.4's netlist
+(build of run ``full15``). The changes below were each chosen on a trial
+before the first full run.
+
+Clock trunk on M6 and M7
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk's long runs belong on M6 and its cross runs on M7 (11.9 and
+12.5 ohm/um in sign-off's extraction, against 18.0 on M4). A wider rule
+must take its width from the layers' width table (32, 160, 288 nm and up),
+since 64 nm breaks M6.W.3 and M7.W.3. We keep minimum width with double
+spacing, because sign-off's extraction rules hold one width a layer: a
+160 nm wire of 63.36 um extracts at 754.6 ohm against 753.1 ohm at 32 nm
+(run record *Run trunk2*), so the wider rule would show in no sign-off
+figure, and it would need bar vias that the technology LEF does not define.
+
+One stage, a BUFx16f in SLVT driving 63.36 um into the next, takes 28.7 ps at
+SS and 21.1 ps at FF on M4 and 26.3 and 18.8 ps on M6 in an OpenSTA chain
+with release 1.4's capacitance per micron. Release 1.4's routed stages
+through sign-off's extraction took 28.8 ps on M6 and 35.4 to 41.8 ps on M4
+at SS, since its M4 runs also carried detours and neighbours. Nine stages
+lead from the pin to a tap, so the layer is worth 22 ps at SS on the chain
+model and up to about 60 ps against release 1.4's routed stages. The trial
+routed without neighbours showed almost none of it (below), so the figure
+rests on the routed environment.
+
+The router has no per-net layer range here, so the trunk is held by the
+clock range, ``MIN_CLK_ROUTING_LAYER = M6``, which every clock net above the
+leaves takes: 13 trunk, 8 tap and 199 inner nets of the branch trees. In the
+trial's global route this cost 928 um (15 %) more guide length on the inner
+nets, 3,505 um and 1,682 vias more in the block, and 4 min more of global
+routing, with no overflow left. The trunk routed alone put 100 % of its
+length on M6 and M7 under its rule (release 1.4: 21.2 %) with no M6 or M7
+width, spacing or via marker of the deck in the 115 windows it crosses.
+
+Expected insertion. With the trunk's nets extracted and the rest estimated,
+the trial read a ``clk`` mean of 395.4 ps at SS and 264.7 ps at FF, routed
+alone. Put back into release 1.4's routed environment (its capacitance
+ratio on M6, x 1.21) the trunk gives 409.3 and 274.2 ps, and an M4 trunk
+432.0 and 295.4 ps. Against the aims of 440 ps and 295 ps we expect the
+mean to land between those, with the M6 trunk about 20 ps inside both
+aims. That is an extrapolation until the release run routes the block.
+
+Clock power by item
+~~~~~~~~~~~~~~~~~~~
+
+At the tree step (run record *Run power2*) the estimate of release 1.4's
+clock group read 11.34 mW against 9.108 mW at sign-off, a factor of 0.803.
+With that factor, the release 1.6 RTL at release 1.4's settings reads
+8.73 mW in the clock network: trunk 0.38, builder roots 2.32, branch leaf
+buffers 3.04, dummy loads 0.95, gate copies 0.05, match stages and buffers
+0.12, SRAM feeds and the ring tree 0.33 and the clock pins 1.55 mW. The flow
+takes the builder without dummy loads, BUFx12f roots and leaf buffers and an
+LVT tap stage, which read 8.24 mW estimated, 2.62 mW below release 1.4's
+settings. On release 1.5's sign-off figures that gives about 7.0 mW for the
+clock network and 55.3 mW in total, against the aims of 8.2 and 56.5 mW.
+The other levers were estimated too. A gate minimum of 130 saves 0.20 mW
+but makes the mean 13 ps later, smaller match stages save 0.006 mW, and a
+whole LVT trunk makes the mean 47 ps later, so none of them is taken. Leaves
+of 25 registers would save another 0.76 mW for 2.9 ps more skew at SS. The
+clock network then holds 13 SLVT cells (the trunk's stages other than the
+taps).
+
+Solver multiply stage
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's worst setup path of releases 1.4 and 1.5 (+10.2 ps) runs from
+``solver.operand_digit[9]`` behind tap 3 to ``solver.multiply_sum[22]``
+behind tap 5, and the clock paths part at ``clock_trunk_4``, which costs
+47.5 ps. ``flow/solver_region.tcl`` fences the operand and multiply
+registers and the cells between them (145 registers, 2,016 cells,
+290.2 um²) into x 284.0 to 314.5 um and y 55.08 to 75.6 um, inside tap 4's
+window and where the multiplier settles unfenced, at a density of 0.47, for
+global placement only. At the tree step (run record *Run solver1*) the
+path's clock cost falls from 42.2 to 7.3 ps, the parting point moves below
+the solver gate copy's root on tap 4, and the worst operand to multiply
+path goes from +78.5 to +146.0 ps. The worst 10 setup paths after the tree
+step's repair lie at its 20 ps margin before and after: loop 5, other 4 and
+solver 1 without the fence, loop 4, other 4 and solver 2 with it. Boxes on
+taps 2 and 3 split the rest of the solver across the block and were
+stopped at global placement. No register is duplicated, since the path
+keeps 146 ps at the tree step.
+
 Runs
 ----
 
