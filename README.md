@@ -157,12 +157,14 @@ Icarus Verilog, KLayout, and Python 3 with NumPy.
 **Release 1.6 is in work.** The RTL and the testbench now hold `SWAP_HOLD`
 (CONTROL bit 2), which release 1.5 added as a metal-only ECO, and `make
 signoff` builds the block from synthesis without release 1.5's ECO stage
-(commit d5f39e5). Release 1.6 is a full respin. Beyond the hold it moves the
-clock trunk onto M6 and M7 under its own wiring rule, uses smaller roots
-below the taps and further clock power levers, places the solver's
-multiplier within one tap's reach for setup margin, and changes the timing
-ECO so that it routes only the nets that it changes and keeps their
-non-default rules. No build of release 1.6 has been made. The cases found
+(commit d5f39e5). Release 1.6 is a full respin. Beyond the hold, the flow
+now holds the clock trunk on M6 and M7 by the clock layer range (run record
+*Run trunk2*), builds the branch trees with BUFx12f roots and leaf buffers,
+no dummy loads and LVT taps (*Run power2*), and fences the solver's
+multiply stage into one tap region for global placement (*Run solver1*),
+each chosen on a trial before the first full run. The timing ECO that
+routes only the nets it changes is still on trial. No full build of release
+1.6 has been made. The cases found
 against its plan are in *Design review*, section Plan for release 1.6.
 
 **Signed off:** release 1.5 (commit 3b40fdc, runs `full14` and `full15`),
