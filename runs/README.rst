@@ -71,6 +71,8 @@ swap1      2         metal ECO, signoff        +10.2        0         +8.1      
 swap2      2         metal ECO, signoff        +10.2        0         +8.1          -         0    9,201
 t16        2         clock tree and repair     -            0         +15.5         -         -    -
 solver1    2         clock tree and repair     -            0         +15.9         -         -    -
+int1       2         clock tree and repair     -            0         +16.0         -         -    -
+int1       2         global route and repair   +20.1        0         +16.2         0         -    -
 =========  ========  ========================  ===========  ========  ============  ========  ===  ==========
 
 In the first ``base`` placement row the scan flops were barred from resizing
@@ -184,3 +186,5 @@ Records:
   range, a routed trial of the trunk alone on the release 1.6 RTL's tree
   step, the width chosen from sign-off's extraction, and the deck on the
   windows that the trunk crosses.
+* ``int1.rst``: release 1.6's flow changes together from a clean clone, the
+  tree step and global route.

@@ -1,0 +1,62 @@
+Run int1: release 1.6's flow changes together, to global route
+==============================================================
+
+A build of commit 6ab21c7 from a clean clone with an empty build folder
+(``make grt NUM_CORES=8``), the first with all of release 1.6's flow
+changes together: the solver's multiply stage fenced for global placement
+(run record *Run solver1*), the branch trees' BUFx12f roots and leaf
+buffers without dummy loads and LVT taps (*Run power2*), and the clock
+range on M6 and M7 (*Run trunk2*). It started at 04:03 UTC, reached the
+tree step at 04:46 and the end of global route and its repair at 04:58.
+Every figure is the flow's, on placement estimates up to the tree step and
+global-route estimates after it.
+
+Tree step
+---------
+
+=============================================  =========================  =========================
+figure                                         ``t16`` (release 1.4's     ``int1``
+                                               settings, no fence)
+=============================================  =========================  =========================
+``clk`` SS min / mean / max, skew (ps)         448.0 / 462.3 / 480.1,     441.4 / 456.9 / 469.5,
+                                               32.0                       28.0
+``clk`` FF min / mean / max, skew (ps)         308.4 / 318.1 / 334.3,     300.5 / 310.7 / 323.3,
+                                               25.9                       22.8
+``ring_clk`` SS mean, skew (ps)                176.6, 18.9                182.0, 26.8
+hold buffers, func repair and shift step       921 + 422                  846 + 412 (1,258)
+clock group estimate (mW)                      10.860                     8.467
+SLVT cells in the clock network                166                        13
+worst clock gate CLK slew at TT (ps)           30.7                       26.3
+worst register clock slew at TT (ps)           47.3                       65.6
+=============================================  =========================  =========================
+
+The clock report passes at both corners, every SRAM within its window.
+The clock network by item (``flow/tree_power.tcl``, mW): trunk 0.449,
+builder roots 2.377, branch leaves 3.081, SRAM feeds 0.247, match stages
+and delays 0.152, gate copies 0.055, ring tree 0.066, clock pins 2.020. At
+the factor of run ``power2`` (0.803) the clock network reads 6.80 mW.
+
+The worst register clock slew is an estimate on
+``core_reset_ring_sync.first_stage``, clocked by the ring slave's leaf
+buffer ``clkbuf_3_4__f_core_reset_ring_sync.clk`` at x 86.2 um, 84 um
+from the flop at the west edge. Sign-off's limit is 60 ps at TT. The
+timing ECO's clock round repairs clock pins above 50 ps at TT on sign-off's
+extraction, but this estimate was not traced further here.
+
+Global route
+------------
+
+No overflow after the extra iterations, 545,904 um of wire and 539,008
+vias, with usage of 33.5 % on M2, 21.2 % on M3, 23.2 % on M4, 2.9 % on M5,
+14.4 % on M6 and 0.7 % on M7. The router took the rule off one branch root
+(``clknet_0_cov_engine.clock_gate.gated_clk_r1``, GRT-0273). The repair
+after it inserted 15 buffers for 8 slew misses, ended setup at +20.091 ps
+against its 20 ps margin (worst endpoint
+``predictor.pairs[1].slicer.soft_value[11]``) and hold at +16.2 ps with 2
+hold buffers.
+
+Not done
+--------
+
+Detailed routing, the timing ECO, extraction and sign-off had not run when
+this record was written.
