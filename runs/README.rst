@@ -188,3 +188,5 @@ Records:
   windows that the trunk crosses.
 * ``int1.rst``: release 1.6's flow changes together from a clean clone, the
   tree step and global route.
+* ``eco8.rst``: trials of a timing ECO that routes only the nets it changes
+  on release 1.4's routed build; no round converged.

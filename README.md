@@ -209,6 +209,11 @@ and `signoff lock` fails there. Release 1.5's own bench is the one that its
   `solver.operand_digit[9]` to `solver.multiply_sum[22]`. The path launches
   behind tap 3 and captures behind tap 5, and the taps' spread and the
   derates cost it 47.5 ps (run `full13`). It meets sign-off.
+- The timing ECO that routes only the nets it changes, for release 1.6,
+  has not converged on its trials (run record *Run eco8*): the checker
+  finds corner spacing against held wires that the router does not see.
+  Until it does, the flow keeps release 1.4's ECO, and on its database the
+  trunk layer check and the rule-wiring check fail.
 - The timing ECO reroutes the nets that it changes without their
   non-default rule (89 nets in run `full12`, clock nets among them), and
   after a pin without access (DRT-1231, run `full7`) it reroutes every
