@@ -89,4 +89,5 @@ Not done
   session cut to 3 um around the listed nets) failed the tool's own test:
   in its round-trip case a listed net's routing differed from the scratch
   session's. That version is not in the flow; the flow keeps the tool of
-  changed2 (tiled check) and release 1.4's ECO.
+  changed2 (tiled check) and release 1.4's ECO. The ECO and tool of
+  changed3 are kept on branch ``wip/eco-changed-nets``.
