@@ -73,6 +73,7 @@ t16        2         clock tree and repair     -            0         +15.5     
 solver1    2         clock tree and repair     -            0         +15.9         -         -    -
 int1       2         clock tree and repair     -            0         +16.0         -         -    -
 int1       2         global route and repair   +20.1        0         +16.2         0         -    -
+int1       2         detailed route            -            -         -             -         0    -
 =========  ========  ========================  ===========  ========  ============  ========  ===  ==========
 
 In the first ``base`` placement row the scan flops were barred from resizing

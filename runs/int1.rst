@@ -55,8 +55,26 @@ against its 20 ps margin (worst endpoint
 ``predictor.pairs[1].slicer.soft_value[11]``) and hold at +16.2 ps with 2
 hold buffers.
 
+Detailed route
+--------------
+
+``make route NUM_CORES=8 ROUTE_CORES=10`` and ``make final`` followed in
+the same build (10 threads rather than the release's 14, since other runs
+shared the machine). Detailed routing ended with 0 violations after
+1 h 17 min, at a peak of 26.2 GB, with 679,856 vias.
+
+The trunk layer check on the routed database (``5_route.odb``) reads 99.1 %
+of the 13 trunk nets' 1,050.7 um and 99.9 % of the tap nets' 551.9 um on M6
+and M7 under the rule, every net at 90.1 % or more (``clock_trunk_b1_1``,
+with 5.1 um on M4), against 21.2 % in release 1.4. It still fails::
+
+    trunk layers: FAIL clock_tap_4 has a patch 0.027 um wide on M6, not in the layer's width table
+
+The router's patch is a rectangle 27 nm across on M6 beside the tap net's
+wire. Whether the deck flags the merged shape was not run, so it is not
+known whether the check or the layout is at fault.
+
 Not done
 --------
 
-Detailed routing, the timing ECO, extraction and sign-off had not run when
-this record was written.
+The timing ECO, the views and the full sign-off did not run on this build.
