@@ -74,7 +74,44 @@ The router's patch is a rectangle 27 nm across on M6 beside the tap net's
 wire. Whether the deck flags the merged shape was not run, so it is not
 known whether the check or the layout is at fault.
 
+Sign-off's extraction, before the ECO
+-------------------------------------
+
+``signoff run signoff/axc.toml -D variant=base --only
+parasitics,slack,clocks,power -j 8`` with its own ``--out`` on the routed
+database (``base/6_final.odb``, before any timing ECO), then the clock report
+and the power by group on its extraction and power table:
+
+==========================================  =====================  =====================  ==============
+figure                                      release 1.4 (signed    ``int1``, before the   aim
+                                            off, run ``full12``)   ECO
+==========================================  =====================  =====================  ==============
+``clk`` SS min / mean / max, skew (ps)      429.9 / 445.2 /        385.2 / 402.1 /        mean 440,
+                                            469.9, 40.0            419.3, 34.1            skew 45
+``clk`` FF min / mean / max, skew (ps)      295.0 / 309.9 /        256.0 / 267.1 /        mean 295,
+                                            331.0, 36.1            279.1, 23.2            skew 45
+setup at SS, hold at FF (ps)                +10.2, +8.2            +23.9, +3.9            +20, +6
+power: total, clock network (mW)            57.430, 9.108          54.841, 6.791          56.5, 8.2
+hold buffers                                1,240                  1,260                  -
+==========================================  =====================  =====================  ==============
+
+``parasitics``, ``slack`` and ``power`` passed, and the clock report passes
+at both corners, every SRAM in its window. ``clocks`` failed on the clock
+slew at TT of three ring pins::
+
+    fail slew/func/TT: 72.399 ps (at most 60), core_reset_ring_sync.first_stage$_DFF_PN0_/CLK; 3 of 8005 pins over
+
+which is the ring leaf of the tree step above. Before the ECO the block
+therefore misses only the hold margin that the ECO keeps (+3.9 against
++6 ps) and those three clock pins, both of which are the timing ECO's
+work, so release 1.6's ECO will have nets to route. The mean insertion
+landed within the trunk trial's range (409.3 and 274.2 ps expected, run
+record *Run trunk2*).
+
 Not done
 --------
 
-The timing ECO, the views and the full sign-off did not run on this build.
+The timing ECO, the views, the rest of sign-off (``drc``, ``lvs``,
+``routing`` among them) and the own checks other than the trunk layer
+check, the clock report and the power by group did not run on this build.
+The build ran at 10 threads for detailed routing, not the release's 14.
