@@ -198,7 +198,11 @@ and `signoff lock` fails there. Release 1.5's own bench is the one that its
   to the balanced trunk's 475 um path, routed mostly on M4 with
   single-width wires. Release 1.5 added one clock sink and moved the skew
   by +0.0 ps (run `full14`). Release 1.6 aims at 440 ps at SS and 295 ps at
-  FF; its trunk on M6 and M7 has not been routed yet.
+  FF. Run `int1`, release 1.6's flow routed before its timing ECO, reads
+  402.1 and 267.1 ps with 34.1 and 23.2 ps of skew on sign-off's
+  extraction, setup +23.9 ps and 54.84 mW (6.79 mW in the clock network),
+  but hold +3.9 ps and three ring clock pins at 72.4 ps are left to the ECO
+  (run record *Run int1*).
 - Power. Release 1.5 takes 57.432 mW (run `full14`), above release 1.4's
   aim of 56.19 mW; release 1.6 aims at 56.5 mW in total and 8.2 mW in the
   clock network. In release 1.4 the clock network took 9.108 mW against 7.680 mW
