@@ -101,6 +101,60 @@ proc outside_length {lo hi zones} {
   return $length
 }
 
+# PATCHES
+# The router's patch often continues a wire's end or a via's landing, so it is judged, as the deck
+# judges it, by the rectangle that it forms with the net's own shapes on its layer. A patch that
+# stands alone or bends the wire keeps its own size.
+proc wire_boxes {wire} {
+  set boxes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set point [$item cget -point]
+        foreach box [$via getBoxes] {
+          dict lappend boxes [$box getTechLayer] [list [expr {[$point getX] + [$box xMin]}] \
+            [expr {[$point getY] + [$box yMin]}] [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]]
+        }
+      } else {
+        dict lappend boxes [$shape getTechLayer] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  $item -delete
+  $path -delete
+  $paths -delete
+  return $boxes
+}
+
+proc merged_rectangle {rect boxes} {
+  set grown 1
+  while {$grown} {
+    set grown 0
+    lassign $rect x1 y1 x2 y2
+    foreach box $boxes {
+      lassign $box bx1 by1 bx2 by2
+      set inside [expr {$x1 <= $bx1 && $bx2 <= $x2 && $y1 <= $by1 && $by2 <= $y2}]
+      set along_x [expr {$by1 == $y1 && $by2 == $y2 && $bx1 <= $x2 && $x1 <= $bx2}]
+      set along_y [expr {$bx1 == $x1 && $bx2 == $x2 && $by1 <= $y2 && $y1 <= $by2}]
+      set covers [expr {$bx1 <= $x1 && $x2 <= $bx2 && $by1 <= $y1 && $y2 <= $by2}]
+      if {$inside || !($along_x || $along_y || $covers)} continue
+      set rect [list [expr {min($x1, $bx1)}] [expr {min($y1, $by1)}] [expr {max($x2, $bx2)}] [expr {max($y2, $by2)}]]
+      set grown 1
+      break
+    }
+  }
+  return $rect
+}
+
 # WIRES
 set failures {}
 set rows {}
@@ -135,10 +189,11 @@ foreach entry $trunk_nets {
   set patches {}
   for {set index 0} {$index < [$wire length]} {incr index} {
     if {([$wire getOpcode $index] & 0x1f) != 14} continue
-    lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] dx1 dy1 dx2 dy2
-    lappend patches [expr {min(abs($dx2 - $dx1), abs($dy2 - $dy1))}]
+    lappend patches [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
   }
   set patch 0
+  set patch_rects {}
+  set unread 0
 
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
@@ -224,20 +279,35 @@ foreach entry $trunk_nets {
           lappend failures "$net_name has more patches than its wire's opcodes hold"
           continue
         }
-        set width [lindex $patches $patch]
+        lassign [lindex $patches $patch] dx1 dy1 dx2 dy2
         incr patch
-        if {![allowed_width $layer $width]} {
-          lappend failures [format "%s has a patch %.3f um wide on %s, not in the layer's width table" \
-            $net_name [expr {$width / double($dbu)}] [$layer getName]]
-        }
+        lassign $previous x y
+        lappend patch_rects [list $layer $x $y [list [expr {$x + min($dx1, $dx2)}] [expr {$y + min($dy1, $dy2)}] \
+          [expr {$x + max($dx1, $dx2)}] [expr {$y + max($dy1, $dy2)}]]]
       } \
       $odb::dbWireDecoder_ITERM - \
       $odb::dbWireDecoder_BTERM {} \
       default {
         lappend failures "$net_name has a wire item of kind $op that this check does not read"
+        set unread 1
       }
   }
   $decoder -delete
+
+  # The path iterator crashes on a wire item that the decoder could not read.
+  if {!$unread && [llength $patch_rects]} {
+    set net_boxes [wire_boxes $wire]
+    foreach item $patch_rects {
+      lassign $item layer x y rect
+      lassign [merged_rectangle $rect [expr {[dict exists $net_boxes $layer] ? [dict get $net_boxes $layer] : {}}]] \
+        mx1 my1 mx2 my2
+      set width [expr {min($mx2 - $mx1, $my2 - $my1)}]
+      if {![allowed_width $layer $width]} {
+        lappend failures [format "%s has a patch on %s at (%.3f, %.3f) that is not part of a rectangle of a width in the layer's width table (%.3f um)" \
+          $net_name [$layer getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$width / double($dbu)}]]
+      }
+    }
+  }
 
   set all 0
   dict for {name length} $lengths {

@@ -58,3 +58,15 @@ if count != 1:
     sys.exit(f"trunk_layers_bad: FAIL {net} carries no NONDEFAULTRULE clock_trunk")
 wide = wide[:statement_start] + body + wide[statement_end:]
 write("wide_m6", wide, f"{net} under a rule of 64 nm on M6")
+
+# PATCHES 27 NM LONG
+# One beside the run's end that bends it (16 nm off its centre line), one standing 0.2 um beyond it.
+x1, x2, y = int(run.group(2)), int(run.group(4)), int(run.group(3))
+sign = 1 if x2 >= x1 else -1
+for name, offsets, note in (
+        ("bent_patch", (16, 0, 43, 32), "a patch bending the end"),
+        ("stray_patch", (200, -16, 227, 16), "a patch 0.2 um beyond the end")):
+    dx1, dy1, dx2, dy2 = offsets
+    left, right = sorted((sign * dx1, sign * dx2))
+    patch = f" NEW M6 ( {x2} {y} ) RECT ( {left} {dy1} {right} {dy2} )"
+    write(name, text[:end] + patch + text[end:], f"{net}, {note} of its run on M6")

@@ -27,7 +27,7 @@ TRUNK_BAD_STEP=export TRUNK_BAD_IN=$good TRUNK_BAD_OUT=$work/good.def \
     openroad -exit -no_splash -threads 1 tests/cases/trunk_layers_bad/copy.tcl > "$work/export.log" 2>&1 \
     && [[ -s $work/good.def ]] || { tail -5 "$work/export.log"; echo "trunk_layers_bad: FAIL no DEF of $good"; exit 1; }
 python3 tests/cases/trunk_layers_bad/make_bad.py "$work/good.def" "$work" || exit 1
-cases="moved_to_m4 wide_m6"
+cases="moved_to_m4 wide_m6 bent_patch stray_patch"
 for case in $cases; do
     TRUNK_BAD_STEP=import TRUNK_BAD_IN=$work/$case.def TRUNK_BAD_OUT=$work/$case.odb \
         openroad -exit -no_splash -threads 1 tests/cases/trunk_layers_bad/copy.tcl > "$work/$case.import.log" 2>&1 \
@@ -45,6 +45,8 @@ cases="$cases virtual_wire unreadable no_trunk"
 declare -A expected=(
     [moved_to_m4]="^trunk layers: FAIL clock_trunk_\S+ has [0-9.]+ % of its [0-9.]+ um on M6 and M7 under its rule"
     [wide_m6]="^trunk layers: FAIL clock_trunk_\S+ has a wire 0.064 um wide on M6 at"
+    [bent_patch]="^trunk layers: FAIL clock_trunk_\S+ has a patch on M6 at .* not part of a rectangle of a width in the layer's width table \(0.027 um\)"
+    [stray_patch]="^trunk layers: FAIL clock_trunk_\S+ has a patch on M6 at .* not part of a rectangle of a width in the layer's width table \(0.027 um\)"
     [virtual_wire]="^trunk layers: FAIL clock_trunk_\S+ has a wire item of kind [0-9]+ that this check does not read"
     [unreadable]="^Error: .*trunk layers: cannot read"
     [no_trunk]="^Error: .*trunk layers: no trunk net in"
