@@ -102,6 +102,9 @@ export AXC_CLOCK_GATE_DRIVER = BUFx24_ASAP7_75t_L
 export AXC_CLOCK_WINDOW = 10
 export AXC_CLOCK_REACH = 60
 export AXC_CLOCK_DELAY_CELL = BUFx4f_ASAP7_75t_L
+# A register further than this (um) from its leaf buffer gets a leaf buffer of its own (run int1).
+export AXC_CLOCK_LEAF_REACH = 60
+export AXC_CLOCK_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
 # Own trunk of clk: taps along the strip, each with a delay stage ahead of its ungated registers and
 # a copy of every clock gate that has at least AXC_CLOCK_GATE_MIN registers in its region.
 export AXC_CLOCK_TAPS ?= 8

@@ -426,6 +426,64 @@ source $::env(AXC_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# FAR REGISTERS OF A LEAF
+
+# The builder can hang a few registers on a leaf far from the rest: in run int1 the ring tree's
+# leaf buffer at x 86 um also clocked the three reset flops at the west edge, which sign-off read
+# at 72.4 ps of slew at TT. Registers more than AXC_CLOCK_LEAF_REACH um from their leaf buffer get
+# a leaf buffer of their own at their centre, on each side of the old one, fed from the same net.
+set reach [expr {$::env(AXC_CLOCK_LEAF_REACH) * [$block getDbUnitsPerMicron]}]
+set far_leaves {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm Y]
+  set leaf [$output getNet]
+  if {$leaf eq "NULL" || [$leaf getSigType] ne "CLOCK"} continue
+  lassign [location_of $inst] x y
+  set sides {}
+  foreach iterm [$leaf getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || ![$master isSequential]} continue
+    lassign [location_of [$iterm getInst]] sink_x sink_y
+    if {abs($sink_x - $x) + abs($sink_y - $y) <= $reach} continue
+    dict lappend sides [expr {$sink_x < $x ? "west" : "east"}] $iterm
+  }
+  if {[dict size $sides]} {
+    lappend far_leaves [list $inst $sides]
+  }
+}
+set reach_count 0
+foreach item $far_leaves {
+  lassign $item inst sides
+  set feed [[$inst findITerm A] getNet]
+  dict for {side sinks} $sides {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+      lassign [location_of [$iterm getInst]] sink_x sink_y
+      incr sum_x $sink_x
+      incr sum_y $sink_y
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(AXC_CLOCK_LEAF_BUFFER)] \
+      clkbuf_leaf_reach_$reach_count]
+    $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_leaf_reach_$reach_count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts "clock tree: [llength $sinks] registers $side of [$inst getName] more than $::env(AXC_CLOCK_LEAF_REACH) um away move to clkbuf_leaf_reach_$reach_count"
+    incr reach_count
+  }
+}
+global_connect
+puts "clock tree: $reach_count leaf buffers added for far registers"
+estimate_parasitics -placement
+
 # TEST CLOCK INPUT OF THE CLOCK MUX
 
 # In test mode the ring slave must be clocked with the core. The mux's delay and the ring tree behind
