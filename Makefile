@@ -91,9 +91,10 @@ final: route
 
 # The timing ECO on the routed database writes flow variant eco (scripts/eco.sh, flow/eco.tcl). With
 # no setup or hold miss it copies variant base unchanged, so the views and sign-off always read eco.
+# Its route of the changed nets runs on NUM_CORES threads, since a scratch session peaked near 12 GB.
 eco: final
 	$(BY_CONTENT) eco $(ECO_RESULTS)/6_final.gds -- $(ECO_INPUTS) -- \
-		env ROUTE_CORES=$(ROUTE_CORES) bash scripts/eco.sh $(FLOW)
+		env ROUTE_CORES=$(ROUTE_CORES) ECO_ROUTE_CORES=$(NUM_CORES) bash scripts/eco.sh $(FLOW)
 
 views: eco
 	rm -rf $(CURDIR)/build/views

@@ -137,6 +137,78 @@ proc rule_extents {net} {
   return $extents
 }
 
+# MARKERS AND THE NETS THEY ADD
+# A marker of the router's or checker's report: type, sources, box in um and layer.
+set marker_pattern {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)}
+
+# A held net without a rule that shares a marker with a routed net is routed in the next round too,
+# since the router cannot move it where it stands and does not see every rule against it (the
+# corner spacing of M2 to M4 against held wires, run eco8). A marker that names no such net (routed
+# nets alone, or one with a cell's pin or a keep-out) brings in every held net without a rule that
+# has a shape within 0.5 um of it, when NEAR (a proc giving {name ...} for a box in database units)
+# is given. A net with a rule is never added, so the routed net must move. Returns a dict of names.
+proc held_nets_to_add {block found listed branches held {near ""}} {
+  set dbu [$block getDbUnitsPerMicron]
+  set added {}
+  foreach {all type sources bx1 by1 bx2 by2 layer_name} $found {
+    set mine {}
+    set others {}
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {![regexp {^net:(.*)$} $source -> name]} continue
+      if {[dict exists $listed $name] || [dict exists $branches $name]} {
+        lappend mine $name
+      } else {
+        lappend others $name
+      }
+    }
+    if {![llength $mine]} continue
+    set candidates {}
+    set ruled {}
+    foreach name $others {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || ![dict exists $held $name]} continue
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        lappend ruled $name
+      } elseif {[dict get $held $name] >= 2} {
+        lappend candidates $name
+      }
+    }
+    set reason "in the marker"
+    if {![llength $candidates] && $near ne ""} {
+      set reason "within 0.5 um"
+      set grow [expr {$dbu / 2}]
+      foreach name [$near [expr {round($bx1 * $dbu) - $grow}] [expr {round($by1 * $dbu) - $grow}] \
+        [expr {round($bx2 * $dbu) + $grow}] [expr {round($by2 * $dbu) + $grow}]] {
+        if {![dict exists $held $name]} continue
+        if {[[$block findNet $name] getNonDefaultRule] ne "NULL"} {
+          lappend ruled $name
+        } elseif {[dict get $held $name] >= 2} {
+          lappend candidates $name
+        }
+      }
+    }
+    set ruled [lsort -unique $ruled]
+    if {[llength $ruled]} {
+      puts "eco route: marker $type on $layer_name of [join $mine { }] with [join $ruled { }], under a rule: the routed net must move"
+    }
+    foreach name [lsort -unique $candidates] {
+      if {![dict exists $added $name]} {
+        puts "eco route: marker $type on $layer_name at $bx1 $by1 of [join $mine { }]: $name ($reason) is routed in the next round"
+      }
+      dict set added $name 1
+    }
+  }
+  return $added
+}
+
+proc write_added {path added} {
+  set handle [open $path w]
+  foreach name [dict keys $added] {
+    puts $handle $name
+  }
+  close $handle
+}
+
 # PINS AND CONNECTIVITY
 # A pin's boxes as {layer x1 y1 x2 y2}.
 proc iterm_boxes {iterm} {
@@ -246,11 +318,12 @@ proc def_patches {path} {
 # special in the database itself.
 # CHECK
 # The router keeps the minimum spacing to the held special wires but does not see the 20 nm corner
-# to corner spacing of M2 and M3 against them (13 markers in run swap1). The router's own checker,
-# run on the spliced database where every net is regular, finds them. Each marker of a listed net
-# is written with its held net, whose corner gets a keep-out in the next round. Keep-outs over the
-# whole marker, grown by 20 or 4 nm, also covered the new wire's own end and blocked pin access on
-# M2 (run swap1).
+# to corner spacing of M2 to M4 against them (13 markers in run swap1, 94 in run eco8). The
+# router's own checker, run on the spliced database where every net is regular, finds them. A held
+# net without a rule in a marker of a listed net joins the list of the next round, where the router
+# sees both. A held net with a rule stays, and its corner gets a keep-out in the next round instead.
+# Keep-outs over the whole marker, grown by 20 or 4 nm, also covered the new wire's own end and
+# blocked pin access on M2 (run swap1).
 if {$step eq "check"} {
   read_db $::env(ECO_ROUTE_OUT)
   set block [ord::get_db_block]
@@ -323,10 +396,11 @@ if {$step eq "check"} {
   set own 0
   set seen {}
   set keepouts [open $work/keepouts.txt a]
-  foreach {all type sources bx1 by1 bx2 by2 layer} [regexp -all -inline \
-    {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $report] {
+  set added {}
+  foreach {all type sources bx1 by1 bx2 by2 layer} [regexp -all -inline $marker_pattern $report] {
     if {[dict exists $seen $all]} continue
     dict set seen $all 1
+    set sources [regexp -all -inline {\S+} $sources]
     set mine 0
     foreach source $sources {
       if {[regexp {^net:(.*)$} $source -> name] && [dict exists $listed $name]} {
@@ -336,18 +410,21 @@ if {$step eq "check"} {
     if {!$mine} continue
     incr own
     puts "eco route: marker $type on $layer at $bx1 $by1 ($sources)"
-    set held_name ""
     foreach source $sources {
-      if {[regexp {^net:(.*)$} $source -> name] && ![dict exists $listed $name]} {
-        set held_name $name
+      if {![regexp {^net:(.*)$} $source -> name] || [dict exists $listed $name]} continue
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        puts $keepouts [list $layer [expr {round($bx1 * $dbu)}] [expr {round($by1 * $dbu)}] \
+          [expr {round($bx2 * $dbu)}] [expr {round($by2 * $dbu)}] $name]
+      } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        dict set added $name 1
       }
-    }
-    if {$held_name ne ""} {
-      puts $keepouts [list $layer [expr {round($bx1 * $dbu)}] [expr {round($by1 * $dbu)}] \
-        [expr {round($bx2 * $dbu)}] [expr {round($by2 * $dbu)}] $held_name]
     }
   }
   close $keepouts
+  write_added $work/check_added.txt $added
+  puts "eco route: [dict size $added] held nets without a rule in those markers are routed in the next round"
   set total [dict size $seen]
   if {$total != [llength [lsort -unique [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n[^\n]*} $report]]]} {
     error "eco route: unparsed markers in the checker's reports"
@@ -568,7 +645,7 @@ if {$step eq "route"} {
   set start [clock seconds]
   set swires {}
   set extents {}
-  set held 0
+  set held {}
   set shapes 0
   foreach net [$block getNets] {
     set name [$net getName]
@@ -603,7 +680,7 @@ if {$step eq "route"} {
       odb::dbWire_destroy $wire
     }
     $net setSpecial
-    incr held
+    dict set held $name [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
   }
 
   # The held nets' patches, from the DEF.
@@ -666,7 +743,37 @@ if {$step eq "route"} {
       [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
     $keepout setEffectiveWidth [$layer getWidth]
   }
-  puts "eco route: $held nets held, $shapes wire shapes and $patches patches made special, [llength $extents] rule keep-outs, [expr {[clock seconds] - $start}] s"
+  puts "eco route: [dict size $held] nets held, $shapes wire shapes and $patches patches made special, [llength $extents] rule keep-outs, [expr {[clock seconds] - $start}] s"
+
+  # Held nets with a shape in a box, from an index of the held shapes in tiles of 1 um that is
+  # built on the first call.
+  proc near_held {x1 y1 x2 y2} {
+    set tile [[ord::get_db_block] getDbUnitsPerMicron]
+    if {![info exists ::near_index]} {
+      set ::near_index {}
+      dict for {name swire} $::swires {
+        foreach box [$swire getWires] {
+          for {set ty [expr {[$box yMin] / $tile}]} {$ty <= [$box yMax] / $tile} {incr ty} {
+            for {set tx [expr {[$box xMin] / $tile}]} {$tx <= [$box xMax] / $tile} {incr tx} {
+              dict lappend ::near_index "$tx $ty" [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+          }
+        }
+      }
+    }
+    set names {}
+    for {set ty [expr {max(0, $y1 / $tile)}]} {$ty <= $y2 / $tile} {incr ty} {
+      for {set tx [expr {max(0, $x1 / $tile)}]} {$tx <= $x2 / $tile} {incr tx} {
+        if {![dict exists $::near_index "$tx $ty"]} continue
+        foreach item [dict get $::near_index "$tx $ty"] {
+          lassign $item name bx1 by1 bx2 by2
+          if {$bx2 < $x1 || $x2 < $bx1 || $by2 < $y1 || $y2 < $by1} continue
+          lappend names $name
+        }
+      }
+    }
+    return [lsort -unique $names]
+  }
 
   # ROUTE
   # One detailed route at a time on this machine.
@@ -680,20 +787,37 @@ if {$step eq "route"} {
   if {$dry_run} {
     puts "eco route: dry run, no detailed route; the listed nets keep the wires they came with"
   } else {
+    # The iterations are capped, since a marker that stays for a few iterations stayed for twenty
+    # in trial changed1 of run eco8, and the next round with more nets is cheaper than waiting.
+    set iterations [expr {min($::env(DETAILED_ROUTE_END_ITERATION), $::env(ECO_ROUTE_ITERATIONS))}]
     set drc_report $work/route_drc.rpt
     file delete $drc_report
-    detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-      -verbose 1 -drc_report_iter_step 5
+    detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1 -drc_report_iter_step 5
     set violations [detailed_route_num_drvs]
     if {![file exists $drc_report]} {
       error "eco route: the router wrote no report $drc_report"
     }
     set handle [open $drc_report]
-    set markers [regexp -all -line {^violation type:} [read $handle]]
+    set report [read $handle]
     close $handle
-    puts "eco route: the router ends with $violations violations, $markers markers in $drc_report"
-    if {$violations != 0 || $markers != 0} {
-      error "eco route: routing violations remain, see $drc_report"
+    set found [regexp -all -inline $marker_pattern $report]
+    set markers [expr {[llength $found] / 8}]
+    if {$markers != [regexp -all -line {^violation type:} $report]} {
+      error "eco route: unparsed markers in $drc_report"
+    }
+    puts "eco route: the router ends with $violations violations, $markers markers in $drc_report after at most $iterations iterations"
+    if {!$markers && $violations} {
+      error "eco route: the router counts $violations violations but reports no marker"
+    }
+    set handle [open $work/route_markers.txt w]
+    puts $handle $markers
+    close $handle
+    if {$markers} {
+      set added [held_nets_to_add $block $found $listed $branches $held near_held]
+      write_added $work/added.txt $added
+      puts "eco route: $markers router markers, [dict size $added] held nets without a rule to add"
+      puts "eco route: route done"
+      exit
     }
   }
 
@@ -706,6 +830,9 @@ if {$step eq "route"} {
       error "eco route: listed net $name is unrouted"
     }
   }
+  set handle [open $work/route_markers.txt w]
+  puts $handle 0
+  close $handle
   write_def $work/scratch.def
   puts "eco route: route done"
   exit
