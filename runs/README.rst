@@ -74,6 +74,8 @@ solver1    2         clock tree and repair     -            0         +15.9     
 int1       2         clock tree and repair     -            0         +16.0         -         -    -
 int1       2         global route and repair   +20.1        0         +16.2         0         -    -
 int1       2         detailed route            -            -         -             -         0    -
+leaf1      2         clock tree and repair     -            0         +15.5         -         -    -
+leaf1      2         global route and repair   +20.1        0         +16.2         0         -    -
 =========  ========  ========================  ===========  ========  ============  ========  ===  ==========
 
 In the first ``base`` placement row the scan flops were barred from resizing
@@ -191,3 +193,5 @@ Records:
   tree step and global route.
 * ``eco8.rst``: trials of a timing ECO that routes only the nets it changes
   on release 1.4's routed build; no round converged.
+* ``leaf1.rst``: far registers of a leaf get a leaf buffer of their own, on
+  ``int1``'s placement, through global route.

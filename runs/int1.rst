@@ -70,9 +70,23 @@ with 5.1 um on M4), against 21.2 % in release 1.4. It still fails::
 
     trunk layers: FAIL clock_tap_4 has a patch 0.027 um wide on M6, not in the layer's width table
 
-The router's patch is a rectangle 27 nm across on M6 beside the tap net's
-wire. Whether the deck flags the merged shape was not run, so it is not
-known whether the check or the layout is at fault.
+The router's patch, ``NEW M6 TAPER ( 304400 46864 ) RECT ( 27 -16 54 16 )``,
+is 27 by 32 nm and abuts the east edge of the VIA67 landing at the end of a
+32 nm M6 segment, so wire, landing and patch form one rectangle 1.809 um
+long and 32 nm wide. The platform's deck, cut to its set-up and its M5, V5,
+M6, V6 and M7 rules and run on 5 um windows of ``6_final.gds`` around the
+patch and two unpatched trunk ends, drew no marker on the patch or its wire
+(the only markers were on the supply grid's vias and an M5 wire cut by the
+window's edge). Two copies of the patch, one standing alone and one moved
+16 nm to bend the wire, raised M6.W.5 and M6.AUX.3. The check was at fault:
+it took a patch's own shorter side as its width. It now judges a patch by
+the rectangle that it forms with the net's own shapes on its layer, passes
+on this database (99.1 % and 99.9 % as above), and fails on two new bad
+copies, a patch that bends a trunk wire and one that stands alone. Of the
+35 patches on M6 and M7 of the trunk and tap nets, 24 lie inside their
+wire and 10 extend a wire end or a via landing, each merging into a
+rectangle 32 nm wide. The deck's M6.W.4, M6.AUX.1, M6.AUX.2 and M6.AUX.4
+have no code in the deck, and its rules below M5 were not run.
 
 Sign-off's extraction, before the ECO
 -------------------------------------
