@@ -84,6 +84,9 @@ export AXC_SYNC_FIRST ?= *.first_stage*
 export HOLD_SLACK_MARGIN = 16
 # The QN-to-SI links' own margin: the 99th percentile of their gap inside one leaf plus the ECO's 10 ps.
 export AXC_SCAN_HOLD_MARGIN = 13
+# Links between two clock taps read up to 9.1 ps less at sign-off (run int1); they keep 6 ps and more.
+export AXC_SCAN_TAP_HOLD_MARGIN = 17.5
+export AXC_SCAN_TAP_HOLD_CELL = BUFx2_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(AXC_ROOT)/flow/cts_pre.tcl

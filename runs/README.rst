@@ -76,6 +76,7 @@ int1       2         global route and repair   +20.1        0         +16.2     
 int1       2         detailed route            -            -         -             -         0    -
 leaf1      2         clock tree and repair     -            0         +15.5         -         -    -
 leaf1      2         global route and repair   +20.1        0         +16.2         0         -    -
+leaf2      2         global route and repair   +20.1        0         +16.2         0         -    -
 =========  ========  ========================  ===========  ========  ============  ========  ===  ==========
 
 In the first ``base`` placement row the scan flops were barred from resizing
@@ -194,4 +195,5 @@ Records:
 * ``eco8.rst``: trials of a timing ECO that routes only the nets it changes
   on release 1.4's routed build; no round converged.
 * ``leaf1.rst``: far registers of a leaf get a leaf buffer of their own, on
-  ``int1``'s placement, through global route.
+  ``int1``'s placement, through global route; trial ``leaf2`` adds hold
+  margin to scan links between taps.

@@ -1,5 +1,5 @@
-Run leaf1: a leaf buffer of its own for far registers
-=====================================================
+Run leaf1: a leaf buffer of its own for far registers, and trial leaf2
+=====================================================================
 
 A trial of the tree step and global route on run ``int1``'s placement
 (commit 6ab21c7's flow, with the change below), at 4 threads.
@@ -50,3 +50,24 @@ Not done
 
 The trial was not routed or extracted. The clock slew of the three
 registers on sign-off's extraction is read from the release run.
+
+Trial leaf2: scan links between taps
+------------------------------------
+
+Run ``int1``'s sign-off extraction read its two worst hold endpoints on scan
+links between taps, ``bank[2].pair.return_out_data[47]`` to ``bank[3]...[58]``
+at +3.9 ps and ``bank[4]...`` to ``bank[5]...`` at +7.6 ps, both left at the
+13 ps of the links' margin by the shift-mode hold step. Their launch and
+capture clocks part above the taps, where the estimate reads less spread
+than sign-off's extraction. ``flow/shift_hold.tcl`` now traces each link's
+two flops to the tap above them and gives the links between taps delay
+buffers ahead of SI until they reach ``AXC_SCAN_TAP_HOLD_MARGIN`` (17.5 ps,
+int1's gap of 9.1 ps plus the 6 ps that the block keeps, rounded up) before
+the other repairs. On ``leaf1``'s tree::
+
+    shift hold: pass 0, 22 links between taps under 17.5 ps took a delay buffer each
+    shift hold: 102 links between taps, 22 delay buffers added, 0 still under 17.5 ps
+
+Global route after it had no overflow, with setup +20.1 ps and hold
++16.2 ps. Giving the same margin to every link between two leaf nets (959
+links) took 244 buffers, and was not kept.
