@@ -27,8 +27,7 @@ CTS_INPUTS := $(STAMPS)/place.sha256 flow/cts_pre.tcl flow/cts_post.tcl flow/clo
 GRT_INPUTS := $(STAMPS)/cts.sha256
 ROUTE_INPUTS := $(STAMPS)/grt.sha256
 FINAL_INPUTS := $(STAMPS)/route.sha256
-ECO_INPUTS := $(STAMPS)/final.sha256 flow/eco.tcl scripts/eco.sh scripts/eco_route.sh flow/eco_route.tcl \
-	scripts/eco_route_compare.py
+ECO_INPUTS := $(STAMPS)/final.sha256 flow/eco.tcl flow/def_routing.tcl scripts/eco.sh
 
 # A stage runs again only when the content of its inputs changed, since a
 # checkout gives every file a new date.
@@ -91,10 +90,9 @@ final: route
 
 # The timing ECO on the routed database writes flow variant eco (scripts/eco.sh, flow/eco.tcl). With
 # no setup or hold miss it copies variant base unchanged, so the views and sign-off always read eco.
-# Its route of the changed nets runs on NUM_CORES threads, since a scratch session peaked near 12 GB.
 eco: final
 	$(BY_CONTENT) eco $(ECO_RESULTS)/6_final.gds -- $(ECO_INPUTS) -- \
-		env ROUTE_CORES=$(ROUTE_CORES) ECO_ROUTE_CORES=$(NUM_CORES) bash scripts/eco.sh $(FLOW)
+		env ROUTE_CORES=$(ROUTE_CORES) bash scripts/eco.sh $(FLOW)
 
 views: eco
 	rm -rf $(CURDIR)/build/views

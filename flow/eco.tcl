@@ -1,27 +1,12 @@
 # TIMING AND SLEW ECO ON THE ROUTED DATABASE
 #
-# Run through the flow's `run` target in two steps. ECO_STEP=repair reads ECO_IN (routed database,
-# fillers included) and sign-off's extraction of it at each corner (ECO_SPEF_SLOW, ECO_SPEF_FAST,
-# ECO_SPEF_TYP), repairs in ECO_MODE (func or shift) what ECO_SETUP, ECO_HOLD and ECO_SLEW ask
-# (1 to repair), and writes ECO_STATUS ("repaired" or "unchanged"); when repaired, it also writes
-# ECO_OUT, the repaired database without fillers, in which the changed nets still have their old
-# wires, and ECO_NETS, their names. ECO_STEP=fill reads the routed database ECO_IN and writes it
-# with fillers as ECO_OUT.
+# Run through the flow's `run` target, with ECO_IN (routed database, fillers included), ECO_OUT,
+# ECO_STATUS (file that receives "repaired" or "unchanged"), ECO_REROUTED (file that receives the
+# names of the nets whose routing changed), ECO_MODE (func or shift), ECO_SETUP
+# and ECO_HOLD (1 to repair), ECO_SLEW (1 to repair data and clock slew), and sign-off's
+# extraction of ECO_IN at each corner in ECO_SPEF_SLOW, ECO_SPEF_FAST and ECO_SPEF_TYP.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-
-# FILL
-if {$::env(ECO_STEP) eq "fill"} {
-  read_db $::env(ECO_IN)
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
-  write_db $::env(ECO_OUT)
-  exit
-}
-if {$::env(ECO_STEP) ne "repair"} {
-  error "eco: unknown step $::env(ECO_STEP)"
-}
 
 # LIBRARIES
 # The flow's slow and fast corners, and the typical one, at which sign-off limits the slew at
@@ -131,21 +116,18 @@ if {!$setup_miss && !$hold_miss && !$slew_miss && !$clock_miss} {
 }
 
 # REPAIR
-# Each instance's place, master and nets before the repair, fillers left out, to find what it
-# changed.
-remove_fillers
-proc connections {inst} {
-  lmap iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    expr {$net eq "NULL" ? "-" : [$net getName]}
-  }
-}
-
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [connections $inst]]
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+
+# The global router only follows the nets that the repair changes: it skips the routed ones.
+# Buffer removal and gate cloning crashed on a routed database, so both are left out.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route
+global_route -start_incremental
 
 # CLOCK SLEW
 # The tree builder's clusters can hold a register far from the rest (run full3: a leaf of the
@@ -273,7 +255,6 @@ if {$slew_miss || $clock_miss} {
 # -1.7 ps in sign-off's extraction of the result, so setup gets 10 ps.
 set setup_miss [expr {$::env(ECO_SETUP) && [sta::worst_slack_cmd max] < 10}]
 set hold_miss [expr {$::env(ECO_HOLD) && [sta::worst_slack_cmd min] < $hold_target}]
-# Buffer removal and gate cloning crashed on a routed database, so both are left out.
 if {$setup_miss} {
   repair_timing -setup -setup_margin 10 -skip_buffer_removal -skip_gate_cloning -skip_last_gasp -verbose
 }
@@ -301,158 +282,187 @@ foreach inst $locked {
 check_placement -verbose
 
 # CHANGES
-# The nets of every new, resized or moved instance, the nets of an instance's pins that moved to
-# another net, and the clock nets that the clock round touched. Their wires stay in the database:
-# the route tool keeps the wire of a net that only gained pins and routes the rest anew.
 set touched {}
 set changed {}
-set placed {}
-proc touch {name} {
-  if {$name eq "-"} return
-  set net [$::block findNet $name]
-  if {$net ne "NULL" && ![$net isSpecial]} {
-    dict set ::touched $name 1
-  }
-}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  set nets [connections $inst]
   if {![dict exists $before $name]} {
     lappend changed "new      $name $master"
-    lappend placed $inst
   } else {
-    lassign [dict get $before $name] location old_master old_nets
+    lassign [dict get $before $name] location old_master
     if {$old_master ne $master} {
       lappend changed "resized  $name $old_master -> $master"
     } elseif {$location ne [$inst getLocation]} {
       lappend changed "moved    $name $master"
-    } elseif {$old_nets ne $nets} {
-      lappend changed "rewired  $name $master"
-      foreach old $old_nets new $nets {
-        if {$old ne $new} {
-          touch $old
-          touch $new
-        }
-      }
-      continue
     } else {
       continue
     }
-    lappend placed $inst
-    foreach old $old_nets {
-      touch $old
-    }
   }
-  foreach net $nets {
-    touch $net
-  }
-}
-dict for {name item} $before {
-  if {[$block findInst $name] eq "NULL"} {
-    lappend changed "removed  $name [lindex $item 1]"
-    foreach old [lindex $item 2] {
-      touch $old
-    }
-  }
-}
-foreach name $clock_nets_touched {
-  touch $name
-}
-
-# WIRES OVER NEW PINS
-# The route tool holds every other wire as it is, and a cell that the repair places often sits
-# under M2 wires that crossed the fillers there. Wires across the free tracks of a new pin leave it
-# without access (trial changed1: hold9966/Y ended each of 19 router iterations in a short with the
-# M2 wire of _032855_, among four nets' wires across the cell), so a net with an M1 or M2 shape over
-# a signal pin of a new, resized or moved cell is routed again too. A net with a non-default rule
-# stays as routed. Patches of a wire are not looked at.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set pin_rows {}
-foreach inst $placed {
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
-    foreach pair [$iterm getGeometries] {
-      set rect [lindex $pair 1]
-      set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-      for {set row [expr {[$rect yMin] / $row_height}]} {$row <= [$rect yMax] / $row_height} {incr row} {
-        dict lappend pin_rows $row $box
-      }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
     }
   }
 }
-
-proc over_pin {x1 y1 x2 y2} {
-  for {set row [expr {$y1 / $::row_height}]} {$row <= $y2 / $::row_height} {incr row} {
-    if {![dict exists $::pin_rows $row]} continue
-    foreach box [dict get $::pin_rows $row] {
-      lassign $box px1 py1 px2 py2
-      if {$x1 < $px2 && $px1 < $x2 && $y1 < $py2 && $py1 < $y2} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
-set crossing 0
-set paths [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set item [odb::dbWirePathShape]
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || [dict exists $touched $name] || [$net getWire] eq "NULL"} continue
-  set over 0
-  $paths begin [$net getWire]
-  while {!$over && [$paths getNextPath $path]} {
-    while {!$over && [$paths getNextShape $item]} {
-      set shape [$item cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set point [$item cget -point]
-        foreach box [$via getBoxes] {
-          set layer [$box getTechLayer]
-          if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > 2} continue
-          set over [over_pin [expr {[$point getX] + [$box xMin]}] [expr {[$point getY] + [$box yMin]}] \
-            [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]]
-          if {$over} break
-        }
-      } elseif {[[$shape getTechLayer] getRoutingLevel] <= 2} {
-        set over [over_pin [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-    }
-  }
-  if {!$over} continue
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    puts "eco $mode: $name crosses a new pin but keeps its wire under rule [$rule getName]"
-    continue
-  }
-  puts "eco $mode: $name crosses a new pin and is routed again"
-  touch $name
-  incr crossing
-}
-$item -delete
-$path -delete
-$paths -delete
-puts "eco $mode: [llength $placed] cells placed, [expr {[dict size $touched] - $crossing}] nets changed and $crossing nets over their pins"
-
 foreach line $changed {
   puts "eco $mode: $line"
 }
-puts "eco $mode: [llength $changed] instances new, resized, moved, rewired or removed; [dict size $touched] nets to route again"
-if {![dict size $touched]} {
-  error "eco $mode: the repair changed no net"
+foreach name [lsort -unique $clock_nets_touched] {
+  dict set touched $name [$block findNet $name]
+}
+puts "eco $mode: [llength $changed] instances new, resized or moved; [dict size $touched] nets to route again"
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -allow_congestion
+
+# RULE WIRING
+# The routing before the router runs, to find the nets that it rerouted and to give the nets with a
+# rule their wiring back (see below).
+source $::env(AXC_ROOT)/flow/def_routing.tcl
+set routed_before $::env(RESULTS_DIR)/6_0_eco_${mode}_before.def
+write_def $routed_before
+
+# ROUTE
+# The clock trunks lose their non-default rules while the router runs and get them back after.
+# The router reads their routed pin access without the taper to the default rule, so it finds
+# double spacing broken at every trunk pin next to a rail, rips the trunks up and cannot route
+# them again (run full1: 55 markers, all between trunk nets and the M1 or M2 rails). Their wires
+# are already at double spacing, so under the default rule they are clean and stay in place.
+set trunks {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend trunks $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+puts "eco $mode: [expr {[llength $trunks] / 2}] nets routed without their non-default rule"
+
+# A pin that the router finds without access (DRT-1231), even on a cell that the repair left
+# alone, stops it. Clearing that cell's nets and routing again did not converge in run full7 (a
+# second pin failed, and the third attempt ended at 846 markers), so every signal wire but the
+# clock trunks' is taken up once and the whole block is routed globally and in detail again,
+# which gives every pin fresh access.
+set drc_report $::env(REPORTS_DIR)/eco_${mode}_drc.rpt
+file delete $drc_report
+if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
+  if {![regexp {DRT-1231} $message]} {
+    error "eco $mode: detailed routing failed: $message"
+  }
+  set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+  set text [read $log]
+  close $log
+  set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $text]]
+  if {![llength $pins]} {
+    error "eco $mode: detailed routing stopped on a pin without access, and the log names none"
+  }
+  set kept {}
+  foreach {net rule} $trunks {
+    dict set kept $net 1
+  }
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $kept $net] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  puts "eco $mode: routing stopped on pins without access ([join $pins {, }]); $cleared nets lose their wires and the block is routed again"
+  global_route -allow_congestion
+  file delete $drc_report
+  if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
+    error "eco $mode: detailed routing failed again: $message"
+  }
 }
 
-report_state "after (placement estimates on the changed nets, extraction on the rest)"
+set markers [detailed_route_num_drvs]
+puts "eco $mode: the router ends with $markers violations"
+if {$markers != 0} {
+  error "eco $mode: $markers routing violations remain, see $drc_report"
+}
+if {![design_is_routed]} {
+  error "eco $mode: the design has unrouted nets"
+}
 
-# RESULT
-set handle [open $::env(ECO_NETS) w]
-puts $handle [join [lsort [dict keys $touched]] \n]
+foreach {net rule} $trunks {
+  $net setNonDefaultRule $rule
+}
+
+# The router rewrites every wire under the default rule while the rules are off, even one that it
+# left in place, which took every net's wiring off its rule in release 1.4 (run eco8). A net with a
+# rule whose geometry the router kept gets its routing from before back, under its rule; one that
+# it moved stops the ECO. A net counts as rerouted when its routing differs from before.
+set routed_after $::env(RESULTS_DIR)/6_0_eco_${mode}_after.def
+write_def $routed_after
+set names {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set names [$net getName] 1
+  }
+}
+set before_statements [net_statements $routed_before $names]
+set after_statements [net_statements $routed_after $names]
+proc geometry {name statement} {
+  set tokens [regexp -all -inline {\S+} $statement]
+  if {[lsearch -exact $tokens ROUTED] < 0} {
+    return ""
+  }
+  set kept {}
+  set skip 0
+  foreach token [routing_tokens $name $tokens] {
+    if {$skip} {
+      set skip 0
+      continue
+    }
+    if {$token eq "TAPER"} continue
+    if {$token eq "TAPERRULE"} {
+      set skip 1
+      continue
+    }
+    lappend kept $token
+  }
+  return $kept
+}
+set rerouted {}
+set moved_rules {}
+set restored 0
+dict for {name -} $names {
+  if {![dict exists $after_statements $name]} {
+    error "eco $mode: $name is not in $routed_after"
+  }
+  set before_statement [expr {[dict exists $before_statements $name] ? [dict get $before_statements $name] : ""}]
+  set same [expr {[geometry $name $before_statement] eq [geometry $name [dict get $after_statements $name]]}]
+  if {!$same} {
+    lappend rerouted $name
+  }
+  set net [$block findNet $name]
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  if {!$same} {
+    lappend moved_rules $name
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  encode_routing $net [regexp -all -inline {\S+} $before_statement]
+  incr restored
+}
+set handle [open $::env(ECO_REROUTED) w]
+puts $handle [join $rerouted \n]
 close $handle
-write_db $::env(ECO_OUT)
+puts "eco $mode: [llength $rerouted] nets rerouted, $restored nets given their routing under their rule back"
+if {[llength $moved_rules]} {
+  error "eco $mode: the router moved [llength $moved_rules] nets with a rule: [join $moved_rules { }]"
+}
+
+# FINISH
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+report_state "after (placement estimates on the changed nets, extraction on the rest)"
+orfs_write_db $::env(ECO_OUT)
 write_status repaired
