@@ -896,6 +896,23 @@ and pin access vias of trunks that stayed in place came back without their
 taper. The trunks' own wires already keep double spacing, so under the
 default rule they are clean and the router leaves them alone.
 
+The router writes every wire again when it ends, so with the rules off all
+of their wiring came back as default-rule wiring (release 1.4, below). From
+release 1.6 the round writes the routing of every net to DEF before and
+after the router runs. A net with a rule whose geometry the router kept (the
+same segments, vias and patches, tapers aside) gets its routing from before
+back through the wire encoder, under its rule; a net with a rule that the
+router moved stops the round. Every net whose routing differs is listed in
+``eco_rerouted_nets_func.txt`` and ``eco_rerouted_nets_shift.txt`` of
+variant ``eco``, and ``scripts/ndr_keep.py`` then compares the rule wiring of
+the final DEF against the routed one. The router in this session sees every
+other net as a routed net of its own, so it keeps corner spacing to them. The
+changed-nets route tool of release 1.5 (section Routing the changed nets)
+holds every other net as a special net instead, against which the router
+does not see that rule, and its rounds of a timing ECO of 56 nets did not
+converge (run records *Run eco8* and *Run eco9*). It stays for metal-only
+ECOs.
+
 We measured what the two rounds left on release 1.4's final database, against
 the routed database before the ECO, with ``flow/ndr_report.tcl``
 (``scripts/ndr_report.sh``). We ran it on run ``full13``'s build, whose
