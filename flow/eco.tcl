@@ -104,8 +104,8 @@ set hold_keep 6.0
 set hold_target 10.0
 
 # NOTHING TO REPAIR
-set setup_miss [expr {$::env(ECO_SETUP) && [sta::worst_slack_cmd max] < 0}]
-set hold_miss [expr {$::env(ECO_HOLD) && [sta::worst_slack_cmd min] < $hold_keep}]
+set setup_miss [expr {$::env(ECO_SETUP) && [sta::time_sta_ui [sta::worst_slack_cmd max]] < 0}]
+set hold_miss [expr {$::env(ECO_HOLD) && [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_keep}]
 set slew_miss [expr {$::env(ECO_SLEW) && ([sta::max_slew_violation_count] > 0
   || [sta::max_capacitance_violation_count] > 0)}]
 set clock_miss [expr {$::env(ECO_SLEW) && [llength [clock_slew_pins $clock_slew_limit]] > 0}]
@@ -253,8 +253,8 @@ if {$slew_miss || $clock_miss} {
 
 # The changed nets are only estimated here: in run eco2 a margin of 2 ps left two endpoints at
 # -1.7 ps in sign-off's extraction of the result, so setup gets 10 ps.
-set setup_miss [expr {$::env(ECO_SETUP) && [sta::worst_slack_cmd max] < 10}]
-set hold_miss [expr {$::env(ECO_HOLD) && [sta::worst_slack_cmd min] < $hold_target}]
+set setup_miss [expr {$::env(ECO_SETUP) && [sta::time_sta_ui [sta::worst_slack_cmd max]] < 10}]
+set hold_miss [expr {$::env(ECO_HOLD) && [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_target}]
 if {$setup_miss} {
   repair_timing -setup -setup_margin 10 -skip_buffer_removal -skip_gate_cloning -skip_last_gasp -verbose
 }
@@ -313,6 +313,11 @@ foreach name [lsort -unique $clock_nets_touched] {
   dict set touched $name [$block findNet $name]
 }
 puts "eco $mode: [llength $changed] instances new, resized or moved; [dict size $touched] nets to route again"
+if {![dict size $touched]} {
+  puts "eco $mode: the repair changed nothing; the database passes through unchanged"
+  write_status unchanged
+  exit
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
