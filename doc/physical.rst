@@ -477,6 +477,20 @@ Unbuffered at placement it meets setup at SS with 13.6 ps to spare (copy
 ``gate_r6_1``), because the delay match puts the copies' clocks 302 to 341 ps
 after the pin, and the flow's repair met setup with its 20 ps margin.
 
+Far registers of a leaf
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The builder clusters registers by load and gives a cluster no diameter, so
+a leaf can reach across the strip. On run ``int1`` the ring tree's leaf
+buffer at x 86 um also clocked the three ring reset flops at the west edge,
+84 um away, at 72.4 ps of clock slew at TT on sign-off's extraction against
+60 ps. Its 532 other leaves kept every register within 51 um of the buffer.
+After the leaf balance and the SRAM feeds, ``flow/cts_post.tcl`` gives the
+registers of a leaf that lie more than ``AXC_CLOCK_LEAF_REACH`` = 60 um from
+its buffer a BUFx12f leaf buffer of their own at their centre, one on each
+side of the old buffer, fed from the old buffer's input net (run record *Run
+leaf1*).
+
 Leaf balance
 ~~~~~~~~~~~~
 
@@ -600,6 +614,21 @@ global routing starts. On the tree of run ``base`` it inserted 86 hold buffers a
 worst ``shift`` hold slack from −11.5 ps to +14.8 ps (placement estimates).
 The buffers lengthen paths that ``func`` bounds by a whole core cycle, so
 ``func`` setup is not at risk there; global routing times ``func`` again.
+
+Links between clock taps keep more. On run ``int1`` the two worst hold
+endpoints at sign-off were scan links whose flops hang below different taps
+(``bank[2]`` to ``bank[3]`` at +3.9 ps and ``bank[4]`` to ``bank[5]`` at
++7.6 ps), both left at the links' 13 ps by this step, so their gap was
+9.1 ps, against 2.7 ps for the 99th percentile inside a leaf. Their launch
+and capture clocks part above the taps, on the trunk, whose extracted spread
+the estimate does not see. Before the other repairs the step traces each
+link's two flops up to their tap and gives the links between taps a
+``BUFx2`` ahead of SI, one a pass, until they reach
+``AXC_SCAN_TAP_HOLD_MARGIN`` = 17.5 ps (the gap of 9.1 ps plus the 6 ps that
+the block keeps, rounded up). On ``int1``'s placement 22 of the 102 links
+between taps took one (trial ``leaf2``, run record *Run leaf1*). The
+buffers are named ``scan_tap_hold_*``, outside the ``hold*`` names that the
+hold classes count, so their count is given beside that check's.
 
 Clock report
 ~~~~~~~~~~~~
