@@ -107,7 +107,7 @@ Other targets:
 | `make residual` | residual noise with no canceller, the matrix alone, and the matrix and taps |
 | `make bench` | the sign-off bench check alone |
 | `make synth`, `floorplan`, `place-gp`, `place`, `cts`, `grt`, `route`, `final` | the flow up to each stage, in `build/flow`, variant `base` |
-| `make eco` | the timing ECO on the routed database (`scripts/eco.sh`, `flow/eco.tcl`), variant `eco` |
+| `make eco` | the timing ECO on the routed database (`scripts/eco.sh`, `flow/eco.tcl`), variant `eco`; it lists the nets whose routing changed and gives every net with a non-default rule its routed wiring back under the rule |
 | `make views` | hand-off views (LEF, netlist, SPEF, Liberty at both corners, SDCs, GDS) from the ECO's database |
 | `make signoff` | all of the above, then sign-off and the project's own checks |
 | `make update-three-taps` | the update run of the bench on the RTL built at three taps |
@@ -142,10 +142,10 @@ Own checks (each seen to fail on a bad input):
 | placed cells (master, place, orientation of every instance, fill and taps) against a recorded digest; `make signoff` records the final database's, which a release commits for its later metal-only ECOs (release 1.4's is `eco/release_1.4_placed.sha256`) | `scripts/placed_digest.sh` (`flow/placed_digest.tcl`) | `tests/cases/placed_digest_bad/run.sh` (one filler moved by a site) |
 | spare check with an ECO's table: the listed cells may be rewired, any other changed spare fails; rows within 25 um of a complete module | `scripts/spare_check.sh DATABASE TABLE` | release 1.5's case, `tests/cases/spare_eco_bad/run.sh` at commit 3b40fdc (a used cell left out of the table) |
 | scan shift with a spare flop stitched into a chain: count from the chain file, every chain entry a scan flop or a DFFHQNx1 with a live clock | `tests/scan/run.sh` | `tests/scan/run_spare.sh` (the spare left off the chain file, its clock tied) |
-| routing of an ECO's changed nets only, every other net's DEF equal, no marker of the router's own checker on a changed net | `scripts/eco_route.sh` (`flow/eco_route.tcl`, `scripts/eco_route_compare.py`) | `tests/cases/eco_route/run.sh` (a moved net, a changed listed net, a dropped via, an unrouted net; a kept case and a kept net's dropped line) |
+| metal-only ECOs (not in `make signoff`): routing of an ECO's changed nets only, every other net's DEF equal, no marker of the router's own checker on a changed net | `scripts/eco_route.sh` (`flow/eco_route.tcl`, `scripts/eco_route_compare.py`) | `tests/cases/eco_route/run.sh` (a moved net, a changed listed net, a dropped via, an unrouted net; a kept case and a kept net's dropped line) |
 | wiring under non-default rules kept through the timing ECO: for every net with a rule in the routed DEF (variant `base`), its wire segments, vias and patches written under the rule are counted in the ECO's DEF; a net with fewer, a lost or changed rule, or a missing net fails, as do an unreadable DEF, no net with a rule or no wiring under one | `scripts/ndr_keep.py BASE.def ECO.def` | `tests/cases/ndr_keep_bad/run.sh` (the net with the most wiring under its rule rewritten under the default rule, rules removed, every path tapered, a missing DEF) |
 | hand-off LEF pins (name, direction, use, layer, rectangles) equal to release 1.4's, committed as `eco/release_1.4_pins.txt` (written by `scripts/lef_pins.py --write` from release 1.4's LEF) | `scripts/lef_pins.py build/views/axc.lef --check eco/release_1.4_pins.txt` | `tests/cases/lef_pins_bad/run.sh` (pin `clk` moved up by 48 nm) |
-| clk trunk on M6 and M7: each trunk and tap net's routed length by layer and under its rule, outside 1 um of its cells; fails below 80 % on M6 or M7 under the rule for the trunk or any one net, on a width not in the layer's width table, a net without rule or wire, or an item it cannot read | `scripts/trunk_layers.sh` (`flow/trunk_layers.tcl`) | `tests/cases/trunk_layers_bad/run.sh` (a segment moved to M4, a 64 nm wire on M6, a virtual wire, an unreadable file, no trunk) |
+| clk trunk on M6 and M7: each trunk and tap net's routed length by layer and under its rule, outside 1 um of its cells; fails below 80 % on M6 or M7 under the rule for the trunk or any one net, on a width not in the layer's width table (a router patch judged by the rectangle that it forms with the net's own shapes), a net without rule or wire, or an item it cannot read | `scripts/trunk_layers.sh` (`flow/trunk_layers.tcl`) | `tests/cases/trunk_layers_bad/run.sh` (a segment moved to M4, a 64 nm wire on M6, a patch that bends a trunk wire and one that stands alone, a virtual wire, an unreadable file, no trunk) |
 | hold gap per endpoint and class between the flow's estimate after global route and sign-off's extraction at FF (a report, not in `make signoff`) | `scripts/hold_gap.sh` (`flow/hold_gap.tcl`) | `tests/cases/hold_gap_bad/run.sh` (four bad inputs) |
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD and
