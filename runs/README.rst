@@ -196,4 +196,9 @@ Records:
   on release 1.4's routed build; no round converged.
 * ``leaf1.rst``: far registers of a leaf get a leaf buffer of their own, on
   ``int1``'s placement, through global route; trial ``leaf2`` adds hold
-  margin to scan links between taps.
+  margin to scan links between taps, and trial ``slew1`` a slew margin
+  after global routing, which was not kept.
+* ``eco9.rst``: the changed-nets route tool on run ``int1``'s timing ECO;
+  its rounds did not converge.
+* ``eco10.rst``: the timing ECO in one session with the rule wiring given
+  back, on run ``int1``'s routed build.

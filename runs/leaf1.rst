@@ -71,3 +71,17 @@ the other repairs. On ``leaf1``'s tree::
 Global route after it had no overflow, with setup +20.1 ps and hold
 +16.2 ps. Giving the same margin to every link between two leaf nets (959
 links) took 244 buffers, and was not kept.
+
+Trial slew1: a slew margin after global routing
+-----------------------------------------------
+
+Run ``int1``'s sign-off extraction read 79 pins over the 0.32 ns signal slew
+limit (worst 0.348 ns), all loads of two nets of 95 loads driven by BUFx10
+(``net5175`` and ``net7533``), which the timing ECO had to split. On
+``leaf1``'s tree, the repair after global routing with ``SLEW_MARGIN`` = 15
+inserted 18 buffers in 13 nets (15 in 8 without it) and left both nets
+alone, since their estimate after global routing reads about 139 ps at the
+loads. On ``int1``'s routed database at SS, sign-off's extraction gives
+``net5175`` 18.3 fF of wire and 32.5 to 52.4 fF of pins, 348.4 ps at its
+loads and 177.4 ps at its driver's input. The gap is not a margin's, so the
+margin was not kept, and the cause was not traced further.
