@@ -424,17 +424,18 @@ What the top sees: the outline, the pins, their order and the ports are
 release 1.4's, and an own check holds the LEF's pins to release 1.4's. The
 scan chains are stitched again by the flow, so the chain table under
 `Pins`_ is refreshed from the release build. The clock trunk is routed on
-M6 and M7, so the mean ``clk`` insertion moves. The release's clock table
-will give it against releases 1.4 and 1.5:
+M6 and M7, so the mean ``clk`` insertion moves, 44.1 ps earlier at SS and
+43.8 ps earlier at FF than in releases 1.4 and 1.5 (clock report on
+sign-off's extraction of run ``full16``):
 
-=============  ========================  ============================  ==============
-corner         release 1.4 (``full12``)  release 1.5 (``full14``)      release 1.6
-=============  ========================  ============================  ==============
-SS mean, skew  445.2 ps, 40.0 ps         skew 40.0 ps (moved +0.0 ps)  not yet built
-FF mean, skew  309.9 ps, 36.1 ps         skew 36.1 ps (moved +0.0 ps)  not yet built
-=============  ========================  ============================  ==============
+=============  ========================  ============================  ==========================
+corner         release 1.4 (``full12``)  release 1.5 (``full14``)      release 1.6 (``full16``)
+=============  ========================  ============================  ==========================
+SS mean, skew  445.2 ps, 40.0 ps         skew 40.0 ps (moved +0.0 ps)  401.1 ps, 30.4 ps
+FF mean, skew  309.9 ps, 36.1 ps         skew 36.1 ps (moved +0.0 ps)  266.1 ps, 20.2 ps
+=============  ========================  ============================  ==========================
 
 Release 1.5 changed no clock buffer or clock wire of release 1.4 and added
 one sink, so its means are release 1.4's within the skew check's 2 ps. The
-aims for release 1.6 are a mean of at most 440 ps at SS and 295 ps at FF,
-with the skew at most 45 ps at both corners.
+aims for release 1.6 were a mean of at most 440 ps at SS and 295 ps at FF,
+with the skew at most 45 ps at both corners, and release 1.6 meets them.

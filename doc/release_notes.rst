@@ -49,13 +49,15 @@ also takes up what release 1.4 left open:
   non-default rules
 
 The cases found against this plan, and what must run before the first full
-run, are in *Design review*, section Plan for release 1.6. No build of
-release 1.6 exists yet.
+run, are in *Design review*, section Plan for release 1.6. Release 1.6
+was built and signed off in run ``full16`` from commit ae0081c (README,
+section Status).
 
 Release 1.6 against release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The release 1.6 column will be filled from its release run. Release 1.5
+The release 1.6 column is run ``full16``'s (commit ae0081c), sign-off's
+figures and the own checks on its final database. Release 1.5
 is a metal-only change of release 1.4, in which no cell was added, removed,
 resized or moved (``frozen`` in run ``full14``). Where the records of
 release 1.5's runs give no figure of their own, the row carries release
@@ -74,27 +76,27 @@ hold.
    * - ``clk`` mean insertion, SS / FF
      - 445.2 / 309.9 ps
      - ``full12``, clock report (release 1.4's database)
-     - not yet measured
+     - 401.1 / 266.1 ps
    * - ``clk`` skew, SS / FF
      - 40.0 / 36.1 ps
      - ``full14``, clock report
-     - not yet measured
+     - 30.4 / 20.2 ps
    * - power, clock network
      - 9.108 mW
      - ``full12``, power by group (release 1.4's database)
-     - not yet measured
+     - 6.792 mW
    * - power, total (bench workload)
      - 57.432 mW
      - ``full14``, sign-off
-     - not yet measured
+     - 54.843 mW
    * - setup at SS, ``func`` / ``shift``
      - +10.2 ps / not recorded
      - ``full14``, sign-off
-     - not yet measured
+     - +22.8 / +413.5 ps
    * - hold at FF, ``func`` / ``shift``
      - +10.0 / +8.1 ps
      - trial ``swap2`` (``func``) and ``full14`` (``shift``), sign-off
-     - not yet measured
+     - +10.0 / +10.0 ps
    * - hold buffers
      - 1,240
      - ``full12``, hold classes (release 1.4's database)
@@ -102,7 +104,7 @@ hold.
    * - SLVT share
      - 10.4 % of 64,027 placed cells
      - ``full12``, SLVT share (release 1.4's database)
-     - not yet measured
+     - 10.4 % of 63,388 placed cells
    * - clock trunk length on M6 and M7
      - not measured. The trunk runs mostly on M4, with long runs on M6
        only on ``clock_trunk_1``, ``clock_trunk_b0``, ``clock_trunk_b01``
@@ -112,11 +114,11 @@ hold.
    * - cells, placed (without fill and taps) and synthesized
      - 64,027 and 61,832
      - ``full12`` (release 1.4's database) and ``full14``, sign-off
-     - not yet measured
+     - 63,388 and 61,832
    * - utilization and cell area (sign-off)
      - 55.3 % and 9,200.5 um²
      - ``full12`` (release 1.4's database) and ``full14``
-     - not yet measured
+     - 55.0 % and 9,065.3 um²
 
 Release 1.5
 -----------
