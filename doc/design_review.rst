@@ -444,13 +444,14 @@ has and has not been run.
      - A routed trial of the trunk, with the deck's M6 and M7 width and
        rectangle rules on every window that it crosses, before the first
        full run. The layer check must fail on a width outside the table.
-     - Open. Trial ``trunk2`` chose minimum width with double spacing,
+     - Closed. Trial ``trunk2`` chose minimum width with double spacing,
        since sign-off extracts a 160 nm wire as a 32 nm one, and routed the
        trunk alone on M6 and M7 (100 % of its length under the rule) with
        no M6 or M7 width, spacing or via marker in the 115 windows that it
        crosses, only the deck's rules from M4 up having run. The layer check
-       failed on a 64 nm wire on M6 and on four other bad copies. No full
-       route has run.
+       failed on a 64 nm wire on M6 and on four other bad copies. Closed by
+       run ``full16`` (release 1.6): the trunk layer check passes on the
+       final database, and sign-off's ``drc`` passes.
    * - 34
      - The power aims could not be reached by the named levers. The clock
        network takes 9.108 mW (run ``full12``) and the block 57.432 mW
@@ -465,11 +466,12 @@ has and has not been run.
        run.
      - The tree-step estimates in the physical design notes, then power by
        group and sign-off's ``power`` in the release run.
-     - Open. Trial ``power2`` estimated each lever at the tree step: no
+     - Closed. Trial ``power2`` estimated each lever at the tree step: no
        dummy loads, BUFx12f roots and leaf buffers and an LVT tap stage
        take the clock group from 10.86 to 8.24 mW estimated, about 7.0 mW
-       and 55.3 mW in total at sign-off's scale. The release run has not
-       been made.
+       and 55.3 mW in total at sign-off's scale. Closed by run ``full16``:
+       the clock network takes 6.792 mW and the block 54.843 mW
+       (sign-off), under both aims.
    * - 35
      - Fixed wiring drawn in the tree step would not hold the trunk. Global
        routing skips nets that already have wires, so the trunk gets no
@@ -484,11 +486,13 @@ has and has not been run.
        counted.
      - The routed trunk trial and the layer check on its database, before
        the first full run.
-     - Open. Trial ``trunk2`` found no per-net layer range and held the
+     - Closed. Trial ``trunk2`` found no per-net layer range and held the
        trunk by the clock range (``MIN_CLK_ROUTING_LAYER = M6``), at a
        cost on the inner nets of 928 um of guides (15 %) and two branch
        roots whose rule the global router dropped. Its routed trunk passed
-       the layer check. No full route has run.
+       the layer check. Closed by run ``full16``: the layer check passes on
+       the final database, after the timing ECO, which now gives every net
+       with a rule its wiring back (run record *Run eco10*).
    * - 36
      - Putting the multiplier on one tap without moving it gains little
        setup. The worst path (+10.2 ps) loses 47.5 ps by launching behind
@@ -502,7 +506,9 @@ has and has not been run.
        within one tap's reach of 68 um, and the tap assignment follows. The
        path's clock cost is read at the tree step.
      - The worst-path table by class at the tree step and at sign-off.
-     - Open. Trial ``solver1`` fenced the multiply stage into tap 4's
+     - Closed. Trial ``solver1`` fenced the multiply stage into tap 4's
        window for global placement: at the tree step the path's clock cost
        fell from 42.2 to 7.3 ps and the worst operand to multiply path from
-       +78.5 to +146.0 ps. Sign-off's figure awaits the release run.
+       +78.5 to +146.0 ps. Closed by run ``full16``: setup at SS is
+       +22.8 ps at sign-off, against the aim of +20 ps (worst paths in run
+       record *Run full16*).

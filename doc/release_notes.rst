@@ -100,7 +100,7 @@ hold.
    * - hold buffers
      - 1,240
      - ``full12``, hold classes (release 1.4's database)
-     - not yet measured
+     - 1,282 (``hold*``) and 22 delay buffers of scan links between taps (``scan_tap_hold_*``)
    * - SLVT share
      - 10.4 % of 64,027 placed cells
      - ``full12``, SLVT share (release 1.4's database)
@@ -110,7 +110,7 @@ hold.
        only on ``clock_trunk_1``, ``clock_trunk_b0``, ``clock_trunk_b01``
        and ``clock_trunk_b11``
      - ``full13``, trunk trace (release 1.4's database)
-     - not yet measured
+     - 1,047.0 of the 13 trunk nets' 1,048.0 um (99.9 %) and 551.7 of the tap nets' 552.1 um on M6 and M7 under the rule (trunk layer check)
    * - cells, placed (without fill and taps) and synthesized
      - 64,027 and 61,832
      - ``full12`` (release 1.4's database) and ``full14``, sign-off

@@ -77,6 +77,10 @@ int1       2         detailed route            -            -         -         
 leaf1      2         clock tree and repair     -            0         +15.5         -         -    -
 leaf1      2         global route and repair   +20.1        0         +16.2         0         -    -
 leaf2      2         global route and repair   +20.1        0         +16.2         0         -    -
+full16     2         clock tree and repair     -            0         +15.5         -         -    -
+full16     2         global route and repair   +20.1        0         +16.2         0         -    -
+full16     2         detailed route            -            -         -             -         0    -
+full16     2         ECO'd route, signoff      +22.8        0         +10.0         -         0    9,065
 =========  ========  ========================  ===========  ========  ============  ========  ===  ==========
 
 In the first ``base`` placement row the scan flops were barred from resizing
@@ -202,3 +206,5 @@ Records:
   its rounds did not converge.
 * ``eco10.rst``: the timing ECO in one session with the rule wiring given
   back, on run ``int1``'s routed build.
+* ``full16.rst``: release 1.6, one ``make signoff`` from a clean clone of
+  ae0081c, end to end, and the release run.

@@ -11,44 +11,44 @@ loads them into shadow registers, which become active at a frame strobe. A
 register ring gives control and readback. The block is flat, in ASAP7, in a
 strip of about 7:1 between the transmit datapath and the next port.
 
-![The routed block, run full12](runs/full12_layout.png)
+![The routed block, run full16](runs/full16_layout.png)
 
-*Run `full12` (release 1.4), the routed GDS after the timing ECO: signal and
+*Run `full16` (release 1.6), the routed GDS after the timing ECO: signal and
 clock wiring on M2 (blue), M3 (green), M4 (red), M5 (purple), M6 (orange)
-and M7 (cyan, mostly the supply straps), with the sixteen macros outlined
-along the south edge. M1, M8 and M9 are not drawn. `flow/routed_image.py`
-made the picture.*
+and M7 (cyan), with the sixteen macros outlined along the south edge. M1,
+M8 and M9 are not drawn. `flow/routed_image.py` made the picture.*
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 889 ps | setup +10.2 ps (SS), hold +8.2 ps (FF, `shift`; +10.0 ps in `func`), every mode and corner met, sign-off with extracted parasitics | `full12` |
-| ring clock | 4 ns | met (sign-off) | `full6` |
-| throughput | ≤ 2 cycles a vector | 2.000 | bench `test=workload`, `full6` |
-| decision to next decision | 2 cycles | 2 | bench `test=workload`, `full6` |
-| west input to `fb_*` | ≤ 6 cycles | 4 | bench `test=workload`, `full6` |
-| west input to `dm_*` | ≤ 8 cycles | 6 | bench `test=workload`, `full6` |
-| coefficient update | ≤ 36 us at three taps | 23.5 us at two taps (built); 31.3 us at three taps | bench `test=update`, `full6`; `scripts/update_at_three_taps.sh`, `full6` |
-| utilization at RTL freeze | 53 % | 53.0 % of the frozen RTL's scan netlist (outline script, `full1`); the netlist of the current RTL reads 53.3 % on the same core (`full3`); 56.0 % routed (sign-off, with taps, fill left out, `full6`) | `full1`, `full3`, `full6` |
-| outline | about 7:1 | core 506.898 x 73.440 um (6.90:1), die 511.218 x 77.760 um (39,752 um², goal at most 39,753), frozen | `full6` |
-| SLVT share | ≤ 25 % of instances | 10.4 % of the final netlist's 64,027 placed cells (own check) | `full12` |
-| instances | about 50,000 | 61,807 synthesized cells and 16 macros, 64,027 placed cells without fill and taps (1,274 of them spare cells) | `full12` |
-| signal layers | M1 to M7 | M2 to M7, nothing above M7 (sign-off routing) | `full6` |
-| static IR drop | ≤ 2 % a rail | 1.43 % (10.0 mV), at 57.4 mW with 1.5 mW an SRAM | `full12` |
-| clock slew | ≤ 60 ps | 35.4 ps at TT, worst of 8,004 register and SRAM clock pins (sign-off); the 35 clock gates' own clock pins, an own check: 36.3 ps at worst | `full12` |
-| signal slew | ≤ 0.32 ns | 0.276 ns, worst at SS and FF, none over | `full6` |
-| DRC, LVS | no class beyond a stock block's | passed (no violation; 45,015 markers in rules that stock blocks break too, in the 84 of 416 windows the deck drew) | `full6` |
-| coverage | 90 % of lines and branches | 98.9 % lines, 98.7 % branches | `full6`, CI |
-| mutants | 85 % of 30, 70 % of 20 in control | 96.7 %, 95 % | `full6`, CI |
+| core clock at SS 0.63 V 100 C | 889 ps | setup +22.8 ps (SS, `func`), hold +10.0 ps (FF, `func` and `shift`), every mode and corner met, sign-off with extracted parasitics | `full16` |
+| ring clock | 4 ns | met (sign-off) | `full16` |
+| throughput | ≤ 2 cycles a vector | 2.000 | bench `test=workload`, `full16` |
+| decision to next decision | 2 cycles | 2 | bench `test=workload`, `full16` |
+| west input to `fb_*` | ≤ 6 cycles | 4 | bench `test=workload`, `full16` |
+| west input to `dm_*` | ≤ 8 cycles | 6 | bench `test=workload`, `full16` |
+| coefficient update | ≤ 36 us at three taps | 23.5 us at two taps (built); 31.3 us at three taps | bench `test=update`, `full16`; `scripts/update_at_three_taps.sh`, `full6` |
+| utilization at RTL freeze | 53 % | 53.3 % of release 1.6's synthesized netlist on the frozen core (physical design notes, section Release 1.6 plan); 55.0 % placed and routed (sign-off, with taps, fill left out) | `t16`, `full16` |
+| outline | about 7:1 | core 506.898 x 73.440 um (6.90:1), die 511.218 x 77.760 um (39,752 um², goal at most 39,753), frozen | `full16` |
+| SLVT share | ≤ 25 % of instances | 10.4 % of the final netlist's 63,388 placed cells (own check) | `full16` |
+| instances | about 50,000 | 61,832 synthesized cells and 16 macros, 63,388 placed cells without fill and taps (1,092 of them in the 91 spare modules, spare check) | `full16` |
+| signal layers | M1 to M7 | M2 to M7, nothing above M7 (sign-off routing) | `full16` |
+| static IR drop | ≤ 2 % a rail | 1.51 % (10.5 mV), at 54.8 mW with 1.5 mW an SRAM | `full16` |
+| clock slew | ≤ 60 ps | met at every register and SRAM clock pin at TT (sign-off `clocks`); the clock gates' own clock pins, an own check: 25.2 ps at worst, of 33 gates | `full16` |
+| `clk` insertion, mean and skew | aims 440 ps at SS, 295 ps at FF, skew 45 ps | 401.1 ps and 30.4 ps at SS, 266.1 ps and 20.2 ps at FF (clock report on sign-off's extraction) | `full16` |
+| power, bench workload | aims 56.5 mW, clock network 8.2 mW | 54.843 mW, clock network 6.792 mW (sign-off) | `full16` |
+| DRC, LVS | no class beyond a stock block's | passed (no violation; 45,984 markers in rules that stock blocks break too, in the windows that the deck drew) | `full16` |
+| coverage | 90 % of lines and branches | 98.9 % lines, 98.7 % branches | `full16`, CI |
+| mutants | 85 % of 30, 70 % of 20 in control | 96.7 %, 95 % | `full16`, CI |
 
-Each figure comes from the run in its last column. Those of run `full12`
-(release 1.4, commit d72244c, `make signoff` from a clean checkout, see its
+Each figure comes from the run in its last column. Those of run `full16`
+(release 1.6, commit ae0081c, `make signoff` from a clean checkout, see its
 record) are sign-off's (`signoff run signoff/axc.toml --record`, recorded in
-`runs/signoff.csv`) unless the row says otherwise. Release 1.5's figures are
-in *Alien-crosstalk canceller: release notes*, section Release 1.5. No build
-of release 1.6 exists yet, and its release run will measure every row again.
-Run records are in `runs/`.
+`runs/signoff.csv`) unless the row says otherwise. The three-tap update
+figure is run `full6`'s, from a build at three taps that the release run
+does not make. Earlier releases' figures are in *Alien-crosstalk canceller:
+release notes*. Run records are in `runs/`.
 
 ## Building and testing
 
@@ -93,11 +93,10 @@ simulation of the final netlist, the placed-cell digest of the final
 database (written to `build/full/placed.sha256`, and checked to fail on a
 copy with one cell moved), the scan shift with a spare flop stitched in,
 the four-state run and the update run at three taps. It closes with a count; `signoff run` counts as passed at SIGNOFF
-PASS or SIGNOFF OPEN, and only SIGNOFF PASS is signed off. From an empty build folder it took 1 h 44 min
-on this machine in run `full5` (detailed routing 25 min on 14 threads and
-28.4 GB, the sign-off run 15 min), and 3 h 25 min in run `full4` (detailed
-routing 51 min). With the routed database kept, the ECO and everything after
-it took 57 min in run `full6`.
+PASS or SIGNOFF OPEN, and only SIGNOFF PASS is signed off. From an empty build folder release 1.6 took 4 h 53 min on this machine in run
+`full16`: detailed routing 1 h 14 min on 14 threads at 27.3 GB, the timing
+ECO's two rounds about 1 h 30 min with their extractions, final reports and GDS, and the sign-off
+run 27 min.
 
 Other targets:
 
@@ -154,96 +153,88 @@ Icarus Verilog, KLayout, and Python 3 with NumPy.
 
 ## Status
 
-**Release 1.6 is in work.** The RTL and the testbench now hold `SWAP_HOLD`
-(CONTROL bit 2), which release 1.5 added as a metal-only ECO, and `make
-signoff` builds the block from synthesis without release 1.5's ECO stage
-(commit d5f39e5). Release 1.6 is a full respin. Beyond the hold, the flow
-now holds the clock trunk on M6 and M7 by the clock layer range (run record
-*Run trunk2*), builds the branch trees with BUFx12f roots and leaf buffers,
-no dummy loads and LVT taps (*Run power2*), and fences the solver's
-multiply stage into one tap region for global placement (*Run solver1*),
-each chosen on a trial before the first full run. The timing ECO that
-routes only the nets it changes is still on trial. No full build of release
-1.6 has been made. The cases found
-against its plan are in *Design review*, section Plan for release 1.6.
+**Release 1.6 (commit ae0081c, run `full16`).** A full respin of release
+1.5 with `SWAP_HOLD` (CONTROL bit 2) in the RTL and the testbench. `make
+signoff` from a clean clone of ae0081c, with an empty build folder and an
+empty HOME, at `NUM_CORES` = 8 and `ROUTE_CORES` = 14, on a checkout that
+did not move, ran end to end from 09:37 UTC: the sign-off run with
+`--record` gave SIGNOFF PASS (28 passed), and the own checks ended at
+`signoff: 27 passed, 0 failed` (the sign-off run and 26 own checks), in
+4 h 53 min. `signoff run signoff/axc.toml --release` on that build gave
+SIGNOFF PASS (29 passed). The flow holds the clock trunk on M6 and M7 by the clock
+layer range (run record *Run trunk2*), builds the branch trees with BUFx12f
+roots and leaf buffers, no dummy loads and LVT taps (*Run power2*), fences
+the solver's multiply stage into tap 4's region for global placement (*Run
+solver1*), gives far registers of a leaf their own leaf buffer and scan
+links between taps 17.5 ps of hold (*Run leaf1*), and its timing ECO keeps
+every net's non-default rule wiring (*Run eco10*). Every aim of the
+release is met on sign-off's extraction: mean `clk` insertion 401.1 ps at
+SS and 266.1 ps at FF (aims 440 and 295 ps), skew 30.4 and 20.2 ps (45 ps),
+6.792 mW in the clock network (8.2 mW) and 54.843 mW in all (56.5 mW),
+setup +22.8 ps (+20 ps) and hold +10.0 ps in both modes (+6 ps). Release 1.6's figures
+against release 1.5's are in *Alien-crosstalk canceller: release notes*,
+section Release 1.6 against release 1.5, and the release 1.6 cases of the
+plan in *Design review*, cases 33 to 36. Release 1.6's placed-cell digest is
+`eco/release_1.6_placed.sha256`, for a later metal-only ECO.
 
-**Signed off:** release 1.5 (commit 3b40fdc, runs `full14` and `full15`),
-release 1.4 (d72244c, `full12`, built again in `full13`), release 1.3
-(fb720be, `full9`), release 1.2 (aa56e3a, `full6`) and release 1.1 (37d6709,
-`full5`), each by SIGNOFF PASS of `signoff run --release` on its build.
-Release 1.0 (1a4b60b, `full3`) gave SIGNOFF FAIL and is not signed off.
-Release 1.5 is the metal-only ECO of release 1.4 that adds `SWAP_HOLD` from
-13 spare cells. Run `full15` built release 1.4 and the ECO with one `make
-signoff` from a clean clone (moved from 94b88a9 to 3b40fdc during the run,
-before the own checks, which changes no input of a flow stage): both sign-offs with
-`--record` gave SIGNOFF PASS, all 39 own checks passed, and the release run
-gave SIGNOFF PASS (30 passed, `record` 23 of 23). Each release's build and
-caveats are in *Alien-crosstalk canceller: release notes*.
+**Signed off before:** release 1.5 (commit 3b40fdc, runs `full14` and
+`full15`), release 1.4 (d72244c, `full12`, built again in `full13`), release
+1.3 (fb720be, `full9`), release 1.2 (aa56e3a, `full6`) and release 1.1
+(37d6709, `full5`), each by SIGNOFF PASS of `signoff run --release` on its
+build. Release 1.0 (1a4b60b, `full3`) gave SIGNOFF FAIL and is not signed
+off. Each release's build and caveats are in the release notes.
 
 Releases 1.5 and 1.4 are rebuilt from their own commits. A clean checkout of
 3b40fdc and `make signoff` build release 1.4 and then release 1.5's ECO on
 it, and a checkout of d72244c and `make signoff` build release 1.4 alone.
-The locked testbench is now release 1.5's bench, which is release 1.4's with
-the swap hold test, so at both commits `tb/` differs from the locked bench
-and `signoff lock` fails there. Release 1.5's own bench is the one that its
+The locked testbench is release 1.5's bench, which is release 1.4's with the
+swap hold test, so at both commits `tb/` differs from the locked bench and
+`signoff lock` fails there. Release 1.5's own bench is the one that its
 `make eco-source` writes, and it equals the locked one.
 
 `signoff/pending` is empty.
 
 ### Open items
 
-- Mean `clk` insertion. Release 1.4 reads 445.2 ps at SS and 309.9 ps at
-  FF, 13.4 and 24.8 ps later than release 1.3, so the aim (within 10 ps or
-  lower) is missed and the clock interface changed. Run `full13` traced it
-  to the balanced trunk's 475 um path, routed mostly on M4 with
-  single-width wires. Release 1.5 added one clock sink and moved the skew
-  by +0.0 ps (run `full14`). Release 1.6 aims at 440 ps at SS and 295 ps at
-  FF. Run `int1`, release 1.6's flow routed before its timing ECO, reads
-  402.1 and 267.1 ps with 34.1 and 23.2 ps of skew on sign-off's
-  extraction, setup +23.9 ps and 54.84 mW (6.79 mW in the clock network),
-  but hold +3.9 ps and three ring clock pins at 72.4 ps are left to the ECO
-  (run record *Run int1*).
-- Power. Release 1.5 takes 57.432 mW (run `full14`), above release 1.4's
-  aim of 56.19 mW; release 1.6 aims at 56.5 mW in total and 8.2 mW in the
-  clock network. In release 1.4 the clock network took 9.108 mW against 7.680 mW
-  in release 1.3 (run `full12`). BUFx12f roots cut the clock group's
-  estimate by 0.77 mW at the tree step (run `power1`), which was not
-  routed. Release 1.6's levers have not been estimated yet.
-- Setup at SS has +10.2 ps (release 1.3: +22.3 ps), from
-  `solver.operand_digit[9]` to `solver.multiply_sum[22]`. The path launches
-  behind tap 3 and captures behind tap 5, and the taps' spread and the
-  derates cost it 47.5 ps (run `full13`). It meets sign-off.
-- The timing ECO that routes only the nets it changes, for release 1.6,
-  has not converged on its trials (run record *Run eco8*): the checker
-  finds corner spacing against held wires that the router does not see.
-  Until it does, the flow keeps release 1.4's ECO, and on its database the
-  trunk layer check and the rule-wiring check fail.
-- The timing ECO reroutes the nets that it changes without their
-  non-default rule (89 nets in run `full12`, clock nets among them), and
-  after a pin without access (DRT-1231, run `full7`) it reroutes every
-  signal wire but the clock trunks' once. Their spacing was not checked
-  apart from sign-off's DRC.
-- The ECO route tool's result on 4 threads does not repeat exactly (0 and 4
-  markers after the first round on the same input), so a metal-only ECO may
-  need a second or third round. Trial `swap2` and runs `full14` and
-  `full15` needed two.
+- The release commit's ECO reads slacks in seconds against limits in
+  picoseconds, so in run `full16` each round repaired hold to 10 ps
+  whatever its slack: the `shift` round added 2 hold buffers at +8.5 ps,
+  where 6 ps are kept, and routed again. The fix (commit a8db4f9) came after
+  the release commit, and a round whose repair changes nothing now passes
+  the database through. The same comparison stood in every ECO since
+  release 1.2.
+- Two nets of 95 loads each (`net5175`, `net7533` in run `int1`) read about
+  140 ps of slew in the flow's global-route estimate and 348 ps on
+  sign-off's extraction, against 0.32 ns. A slew margin of 15 % in the
+  repair after global routing did not reach them (trial on `leaf1`'s tree),
+  so the cause is not the margin (run record *Run leaf1*, trial slew1), and
+  the timing ECO splits such nets.
+- The changed-nets route tool (`scripts/eco_route.sh`) serves metal-only
+  ECOs. On a timing ECO of 56 nets its rounds did not converge, since the
+  router does not keep corner spacing to the held wires and the deck flags
+  what it leaves (M2.S.6, M3.S.6; run record *Run eco9*). Its own test
+  (`tests/cases/eco_route/run.sh`) was not run again after its list growth
+  and the move of its DEF procedures to `flow/def_routing.tcl`. Its result on
+  4 threads does not repeat exactly (0 and 4 markers after the first round
+  on the same input), so a metal-only ECO may need a second or third round;
+  trial `swap2` and runs `full14` and `full15` needed two.
+- The delay buffers of the scan links between taps are named
+  `scan_tap_hold_*`, outside the `hold*` names that the hold classes
+  count, so their 22 are given beside that check's figure.
 - The ECO keeps 6 ps of hold above sign-off's bar for the chip's flat
-  timing (+8.2 ps in run `full12`). The 6 ps are not derived from a
-  measurement, since no chip top exists here, so the top's flat timing run
-  must still be read for hold inside each instance (integration notes,
-  section Clocks).
+  timing. The 6 ps are not derived from a measurement, since no chip top
+  exists here, so the top's flat timing run must still be read for hold
+  inside each instance (integration notes, section Clocks).
 - Sign-off's recorded port skew is its `shift` item, in which every scan
-  flop is a port register, so it follows the tree's latest register
-  (24.3 ps in `full12`).
+  flop is a port register, so it follows the tree's latest register.
 - The DRC deck ran on the windows that sign-off draws. Other windows were
   not run.
 - Two mutants survive sign-off's draw (`capture.return_is_readback`,
   `solver.ratio_fits`). The verification notes argue that neither can
-  change an output of the block, and each is killed in a unit bench.
-  Sign-off's draws on release 1.5 put no mutant on the hold logic. The 15
-  hand-made mutants of those lines (`tests/cases/swap_hold_mutants`, in CI)
-  are all killed, each by the bench's `swap_hold` run alone, and they run
-  on the RTL only (verification notes, *Mutants of the hold logic*).
+  change an output of the block, and each is killed in a unit bench. The 15
+  hand-made mutants of the hold logic (`tests/cases/swap_hold_mutants`, in
+  CI) are all killed, each by the bench's `swap_hold` run alone, and they
+  run on the RTL only (verification notes, *Mutants of the hold logic*).
 - A ring write to a shadow word held during a load is checked with the ring
   side on `clk` (test mode) only, since on `ring_clk` the ports cannot reach
   it at two or three taps.
