@@ -104,7 +104,7 @@ hold.
    * - SLVT share
      - 10.4 % of 64,027 placed cells
      - ``full12``, SLVT share (release 1.4's database)
-     - 10.4 % of 63,388 placed cells
+     - 10.4 % of 63,388 placed cells; in the clock network 13 of the 738 cells that drive clock nets (the trunk's BUFx16f stages)
    * - clock trunk length on M6 and M7
      - not measured. The trunk runs mostly on M4, with long runs on M6
        only on ``clock_trunk_1``, ``clock_trunk_b0``, ``clock_trunk_b01``

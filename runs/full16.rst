@@ -30,7 +30,8 @@ Hold buffers number 1,282 named ``hold*`` (SRAM inputs 576, loop 352, scan
 shift 280, crossings 44, other 22, stations 8), against release 1.4's
 1,240, and 22 ``scan_tap_hold_*`` delay buffers of scan links between taps.
 The 33 clock gates' clock pins read 25.2 ps at worst at TT. The SLVT share
-is 10.4 % of 63,388 cells. Power by group: clock network 6.792 mW,
+is 10.4 % of 63,388 cells, and 13 of the 738 cells that drive clock nets are
+SLVT, the trunk's BUFx16f stages (a query of the final database). Power by group: clock network 6.792 mW,
 registers 10.853 mW, hold buffers 0.180 mW, other logic 8.978 mW, SRAMs
 4.041 mW and the 24 mW allowance.
 
