@@ -1320,6 +1320,13 @@ taps 2 and 3 split the rest of the solver across the block and were
 stopped at global placement. No register is duplicated, since the path
 keeps 146 ps at the tree step.
 
+At sign-off (run ``full16``, release 1.6) setup is +22.8 ps at SS against
+release 1.4's +10.2 ps, and the worst 10 ``clk`` setup endpoints are solver
+5 (the divider, from ``ratio_address`` and ``divider.dividend``, +22.8 to
++31.6 ps) and ports 5 (``smp_frame`` to ``predictor.active``, +31.0 to
++31.6 ps), with no station, loop or SRAM path among them and the multiply
+stage's path no longer in the list (table in run record *Run full16*).
+
 Runs
 ----
 
