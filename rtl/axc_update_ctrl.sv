@@ -167,7 +167,9 @@ module axc_update_ctrl #(
   logic arm;
   logic disarm;
 
-  assign arm = (load_end && !override_seen && !override) || ring_arm_accept;
+  // A CONTROL write with OVERRIDE set in the load's last cycle is not yet in
+  // the override register, so the load's term sees the write itself.
+  assign arm = (load_end && !override_seen && !override && !override_write) || ring_arm_accept;
   assign disarm = swap_done || override_write || ring_write_accept || (solver_word && word_index == 6'd0);
 
   always_ff @(posedge clk) begin

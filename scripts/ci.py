@@ -54,6 +54,13 @@ def main():
             "--work", "build/ci/solver_hand_made"])
         results["capture readback among walk reads"] = run("capture", [
             "bash", "tests/unit/capture/run.sh", "rtl", "build/ci/capture"])
+        for taps in ("2", "3"):
+            results[f"update control and ring side at {taps} taps"] = run(f"control_{taps}", [
+                "sh", "tests/unit/control/run.sh", "rtl", f"ci_{taps}", taps])
+        results["update control bench on broken copies"] = run("control_broken", [
+            "sh", "tests/unit/control/broken_copies.sh"])
+        results["update time at three taps on bad run logs"] = run("update_three_taps_bad", [
+            "bash", "tests/cases/update_three_taps_bad/run.sh"])
 
     # Hand-made mutants of the hold logic, on two threads of their own.
     def mutant_checks():

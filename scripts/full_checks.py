@@ -88,6 +88,8 @@ def main():
         "env", "SCAN_WORK=build/scan_spare", "bash", "tests/scan/run_spare.sh", f"{FINAL}/6_final.odb"])
     results["four-state run"] = run("full_xstate", ["bash", "tests/xstate/run.sh"])
     results["update at three taps"] = run("full_update_three_taps", ["bash", "scripts/update_at_three_taps.sh"])
+    results["update at three taps on bad run logs"] = run("full_update_three_taps_bad", [
+        "bash", "tests/cases/update_three_taps_bad/run.sh"])
 
     passed = sum(results.values())
     failed = len(results) - passed

@@ -1,8 +1,9 @@
 `timescale 1ns / 1ps
 
-module control_tb;
+module control_tb #(
+  parameter int OLDER_TAPS = 3
+);
 
-  localparam int OLDER_TAPS = 3;
   localparam int WORD_COUNT = 16 + 4 * OLDER_TAPS;
 
   // SOLVER STUB SETTINGS
@@ -110,7 +111,11 @@ module control_tb;
   longint      finish_cycle;
   longint      ring_accept_cycle;
 
+  longint override_write_cycle;
+
   always @(posedge clk) begin
+    if (dut.override_write)
+      override_write_cycle <= clk_cycle;
     if (dut.request_valid[0] && dut.request_write[0])
       image[dut.request_row[0]] <= dut.request_data[0];
     if (dut.first_row_written)
@@ -223,6 +228,10 @@ module control_tb;
   longint      sent_cycle;
   logic        error;
   logic [15:0] rdata;
+  int          hits [5];
+  int          offset;
+  int          delay;
+  logic [15:0] swaps;
 
   initial begin
     $timeformat(-9, 1, " ns", 10);
@@ -250,7 +259,7 @@ module control_tb;
     // REGISTER MAP
     read_expect(11'h001, 16'h0000);
     write_expect(11'h001, 16'hFFFF, 1'b0);
-    read_expect(11'h001, 16'h0003);
+    read_expect(11'h001, 16'h0007);
     write_expect(11'h001, 16'h0001, 1'b0);
     write_expect(11'h000, 16'h1234, 1'b1);
     read_expect(11'h000, 16'hAC00 + OLDER_TAPS);
@@ -502,6 +511,43 @@ module control_tb;
     wait (!dut.core_reset_in_ring);
     quiet(100, "after core reset during a readback");
     read_expect(11'h000, 16'hAC00 + OLDER_TAPS);
+
+    // OVERRIDE WRITE AROUND THE LOAD'S LAST WORD
+    // The CONTROL write is sent once the solve has started, and the solver's
+    // stream delay moves the load's last word across the cycle in which the
+    // write lands in the core. Whatever the order, the swap is not armed once
+    // the write's response has left, and the load's words stay in the shadow set.
+    hits = '{default: 0};
+    for (int trial = 0; trial < 20; trial++) begin
+      delay = trial % 10 + 5 * (trial / 10);
+      write_expect(11'h001, 16'h0001, 1'b0);
+      stream_delay = delay;
+      solver_seed = 7 + delay;
+      write_expect(11'h002, 16'h0001, 1'b0);
+      wait_phase(3'd3);
+      repeat (50 + trial / 10) @(posedge ring_clk);
+      write_expect(11'h001, 16'h0003, 1'b0);
+      wait_idle();
+      offset = int'(override_write_cycle - last_word_cycle);
+      $display("NOTE override write %0d cycles from the last word (stream delay %0d)", offset, delay);
+      if (offset >= -2 && offset <= 2)
+        hits[offset + 2]++;
+      read_expect(11'h003, dut.status[4] ? 16'h0010 : 16'h0040);
+      if (dut.status[4])
+        shadow_expect_solver($sformatf("override write %0d cycles from the last word", offset));
+      check(!dut.swap_armed, $sformatf("swap armed after an override write %0d cycles from the last word", offset));
+      swaps = dut.swap_count;
+      frame_strobe();
+      read_expect(11'h005, swaps);
+    end
+    for (int offset_index = 0; offset_index < 5; offset_index++)
+      check(hits[offset_index] != 0, $sformatf("no trial with the override write %0d cycles from the last word", offset_index - 2));
+    swaps = dut.swap_count;
+    write_expect(11'h002, 16'h0002, 1'b0);
+    read_expect(11'h003, 16'h0090);
+    frame_strobe();
+    read_expect(11'h005, swaps + 16'd1);
+    read_expect(11'h003, 16'h0010);
 
     if (errors == 0)
       $display("BENCH PASS");

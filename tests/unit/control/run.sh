@@ -3,11 +3,12 @@ set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/control
 rtl=${1:-$root/rtl}
+taps=${3:-3}
 out=$root/build/control/${2:-verilator}
 mkdir -p "$out"
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
-  --top-module control_tb -Mdir "$out" \
+  --top-module control_tb -GOLDER_TAPS="$taps" -Mdir "$out" \
   "$here/control_tb.sv" "$here/stub_units.sv" "$here/kit_cells.sv" "$here/fakeram_model.sv" \
   "$rtl/axc_clock_gate.sv" "$rtl/axc_clock_mux.sv" "$rtl/axc_sync.sv" \
   "$rtl/axc_reset_sync.sv" "$rtl/axc_ring_slave.sv" "$rtl/axc_csr.sv" \

@@ -13,6 +13,7 @@ module axc_predictor #(
   input  logic [5:0]  load_index,
   input  logic [11:0] load_data,
   input  logic        swap_armed,
+  input  logic        swap_hold,
   output logic        swap_done,
   input  logic [5:0]  read_index,
   output logic [11:0] shadow_data,
@@ -30,6 +31,10 @@ module axc_predictor #(
   localparam int WORD_COUNT = 16 + 4 * OLDER_TAPS;
 
   logic [11:0] shadow [WORD_COUNT];
+  logic        swap_take;
+
+  // As in the predictor: no swap while held or while a word is written.
+  assign swap_take = smp_valid && smp_frame && swap_armed && !swap_hold && !load_valid;
   logic [11:0] active [WORD_COUNT];
   logic [2:0]  valid_pipe;
   logic [2:0]  frame_pipe;
@@ -53,8 +58,8 @@ module axc_predictor #(
       data_pipe[0] <= smp_data;
       data_pipe[1] <= data_pipe[0];
       data_pipe[2] <= data_pipe[1];
-      swap_done <= smp_valid && smp_frame && swap_armed;
-      if (smp_valid && smp_frame && swap_armed) begin
+      swap_done <= swap_take;
+      if (swap_take) begin
         for (int index = 0; index < WORD_COUNT; index++)
           active[index] <= shadow[index];
       end
