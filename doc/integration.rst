@@ -196,7 +196,8 @@ pin             domain        behaviour in reset
                               the core still running
 ==============  ============  ==========================================================
 
-Each pin must be held low for at least 16 ns. Both enter reset synchronizers
+Each pin must be held low for at least four ``ring_clk`` cycles and at
+least 16 ns. Both enter reset synchronizers
 with asynchronous assertion, so the top needs no synchronizer of its own and
 no timing relation between the pin and either clock. The constraints bound
 the wire from the pin to the synchronizers at 889 ps.

@@ -48,7 +48,8 @@ A vector is accepted in each cycle in which ``smp_valid`` is high and the core
 is out of reset. Vectors may arrive in any pattern with at least one idle
 cycle between two of them, so at most one every two cycles; a vector that
 follows the previous one directly is outside this specification. The four
-pairs of the vector are processed together.
+pairs of the vector are processed together. Each vector is predicted wholly
+with or wholly without cancellation.
 
 For each accepted vector the block drives ``fb_valid`` for one cycle exactly 4
 cycles after ``smp_valid`` (counting the cycle in which ``smp_valid`` is high
@@ -73,8 +74,10 @@ set into the active set.
   the next vector wholly with the new set.
 * An update's load writes every shadow word, in index order, one a cycle.
   It disarms the swap at its first word and arms it after its last, unless
-  ``OVERRIDE`` was set at any time during the load.
-* ``OVERRIDE`` is sampled when an update's load would start. If it is set,
+  ``OVERRIDE`` was set at any time during the load. PHASE shows 4 one cycle
+  before the load disarms the swap, and a frame strobe in that cycle may
+  still swap the armed set.
+* ``OVERRIDE`` is sampled when the solve ends, also when it aborts. If it is set,
   the solver's result is dropped whole: no shadow word is written, the arming
   is unchanged, the abort checks are not applied, and ``DROPPED`` is set.
 * A write of CONTROL with ``OVERRIDE`` set (whether or not it was set
@@ -83,7 +86,8 @@ set into the active set.
 * A ring write to a shadow word, or ``ARM_SWAP``, that arrives during a load is
   held until the load has ended and then takes effect; its response comes
   after that. With ``OVERRIDE`` clear, a ring write to a shadow word is
-  refused with an error response.
+  refused at once with an error response, also during a load, and changes
+  nothing, the arming included.
 * An aborted update writes no shadow word and leaves the arming unchanged.
 
 So only a complete set from one source becomes active: a frame strobe can
@@ -121,11 +125,14 @@ sent sees the old value. Between the two, either may apply.
 Update
 ------
 
-``START_UPDATE`` begins an update when none is running. The capture starts
+``START_UPDATE`` begins an update when none is running. Like a write of
+CONTROL, ``START_UPDATE`` reaches the core before its response leaves the
+block. The capture starts
 with the first error vector that leaves the slicers after the command has
 reached the core, and takes 4,096 consecutive accepted vectors. The walk,
 solve and load follow as the design plan describes. ``STATUS.PHASE`` shows the
-step. At the end ``DONE``, ``ABORTED`` or ``DROPPED`` is set, and
+step: PHASE becomes 2 within two cycles of the last row's write, 3 when the
+walk ends and 4 when the solve ends. At the end ``DONE``, ``ABORTED`` or ``DROPPED`` is set, and
 ``UPDATE_CYCLES`` gives the number of ``clk`` cycles from the write of row 0 to
 the last shadow word (or to the end of the solve when nothing was loaded),
 saturating at 65,535. ``START_UPDATE`` during an update is refused with an
@@ -139,7 +146,9 @@ therefore give the same ``UPDATE_CYCLES`` when both load, and when both abort
 at the same solver operation.
 
 The capture memory can be read over the ring while no update runs. A
-readback request during an update is refused with an error response.
+readback request during an update is refused with an error response. The
+capture memory keeps its rows through a core reset; rows not yet written read
+undefined data.
 
 Ring flits
 ----------
@@ -155,7 +164,8 @@ bits     field           meaning
 29       error           in a response: the request was refused or cut by a reset
 28:27    hop             see below
 26:16    address         register address
-15:0     data            write data, or read data in a read response (0 otherwise)
+15:0     data            write data, or read data in a read response (0 otherwise,
+                         and in every error response)
 =======  ==============  ========================================================
 
 Forwarding. A request with hop 0 is for this slave. A request with any other
@@ -165,16 +175,20 @@ hop of a response that reaches the master counts the slaves that forwarded
 it, which identifies the port that sent it. Forwarded flits leave
 ``ring_out_*`` one ``ring_clk`` cycle after they arrive.
 
-Requests for this slave. The slave holds one request at a time and passes it
-to the core domain. Its response has the request's address, kind plus 2, and
+Requests for this slave. The slave holds one request at a time, from its
+arrival until its response has left, and passes it to the core domain. Its response has the request's address, kind plus 2, and
 hop 0. It leaves on the first cycle in which the slave has no flit to forward.
 A request that arrives while one is held, or while the core domain is in
 reset, is turned in place into an error response, in the same cycle slot as a
 forwarded flit would take.
 
-Latency. A register read or write takes a few ``ring_clk`` cycles for the
-clock crossing, plus, for a capture read, the memory read, and, for a held
-request, the end of a load.
+Latency. With ``ring_clk`` at 4 ns, the response to a register read or write
+leaves ``ring_out_*`` 6 or 7 ``ring_clk`` cycles after its request arrives,
+and that of a capture read at most 11 cycles after (the farthest banks take
+longest). In test mode, with the ring side on ``clk``, they take 11 or 12 and
+at most 32 ``clk`` cycles. A request held during a load waits in addition for
+the load's end, at most 16 + 4L cycles of ``clk``, and a response waits for
+a cycle in which the slave has no flit to forward.
 
 Registers
 ---------
@@ -191,7 +205,9 @@ address        name             access  reset  fields
                                                 bit 2 SWAP_HOLD
 0x002          COMMAND          W       -      bit 0 START_UPDATE, bit 1 ARM_SWAP (reads 0)
 0x003          STATUS           R       0      see below
-0x004          UPDATE_CYCLES    R       0      cycles of the last update, saturating
+0x004          UPDATE_CYCLES    R       0      cycles of the last update, saturating;
+                                                while an update runs, the count so far
+                                                (0 until row 0 is written)
 0x005          SWAP_COUNT       R       0      swaps since reset, modulo 2^16
 0x008          CAPTURE_ROW      RW      0      bits 11:0, the row for readback
 0x010 + p      CAPTURE_DATA[p]  R       -      pair p's 16-bit word of row CAPTURE_ROW
@@ -224,22 +240,29 @@ Resets
 ------
 
 Each reset is asynchronous in assertion and synchronous in release. Hold each
-reset low for at least 16 ns (four cycles of the ring clock).
+reset low for at least four ``ring_clk`` cycles, and at least 16 ns.
+``ring_clk`` has a period of 4 ns or more: the block is timed at 4 ns, and
+the handshake between the domains does not depend on the ratio of the
+clocks.
 
 Core reset alone (``rst_n``). The core goes into reset two ``clk`` cycles after
 ``rst_n`` falls and leaves it four cycles after it rises. In reset it ignores
 ``smp_valid``, drives ``fb_valid`` and ``dm_valid`` low, and clears every core
 register: coefficients, control (``SWAP_HOLD`` too), status, the update, the
-error history. The
-ring keeps forwarding flits. The ring side takes the core as in reset from
-the fall of ``rst_n`` until the third ``ring_clk`` edge after its rise, through
-its own synchronizer, and a request for this slave that arrives in that time
-gets an error response in place. A request that the core had not
-answered when its reset came gets an error response once the ring side is
-out of reset, and is never executed after the reset.
+error history. From the third ``clk`` edge after ``rst_n`` falls,
+``fb_valid`` and ``dm_valid`` are low, and no earlier vector appears. The
+ring keeps forwarding flits. A request for this slave sampled at the first
+two ``ring_clk`` edges after ``rst_n`` falls is held and answered with an
+error, and is never executed. From the third edge after the fall to the
+fourth edge after the rise, such a request gets an error response in place;
+from the fifth edge it is taken. A request that the core had not answered
+when its reset came gets an error response as soon as the ring side sees the
+core reset, in the slave's next free cycle, and is never executed after the
+reset.
 
-Ring reset alone (``ring_rst_n``). The ring side drops incoming flits and
-drives ``ring_out_valid`` low. A request in flight is lost with no response;
+Ring reset alone (``ring_rst_n``). The ring side goes into reset two
+``ring_clk`` cycles after ``ring_rst_n`` falls and leaves it four cycles after
+it rises. In reset it drops incoming flits and drives ``ring_out_valid`` low. A request in flight is lost with no response;
 if the core had already executed it, its effect stays. The core keeps
 processing samples and any update carries on. CONTROL, ``SWAP_HOLD``
 included, keeps its value.

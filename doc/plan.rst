@@ -68,9 +68,13 @@ word, and the slicer and the error are bit selections:
 * the error is e = y − a(d) modulo 4096. Bits 6:0 of ``e`` equal those of ``y``,
   and bits 11:7 are y[11:7] − {d ^ 8, 1} in 5-bit arithmetic.
 
-With cancellation disabled, S is zero and z equals y. The error is the noise
-estimate of the equalized sample, so it does not depend on the coefficients in
-use, and a solve from captured errors replaces the coefficients outright.
+With cancellation disabled, S is zero and z equals y. While the decisions
+are right, the error is the noise estimate of the equalized sample, so it
+does not depend on the coefficients in use, and a solve from captured errors
+replaces the coefficients outright. A wrong decision moves the error by a
+multiple of 256 and makes it depend on the coefficients through the
+decision, so cancellation and updates are to be used only while the link's
+decisions are reliable.
 
 Errors of symbols before the first symbol after a reset are zero.
 
@@ -274,8 +278,10 @@ ordinary flip-flops of the same domain. The second of these drives every
 synchronous reset and every forced gate enable, so assertion is synchronous
 as well as release, and no register or clock gate sees an asynchronous edge on
 a data or enable input. ASAP7 scan flip-flops have no asynchronous reset, so
-every other register resets synchronously. Each reset is also synchronized
-into the other domain, with asynchronous assertion, for the ring handshake.
+every other register resets synchronously. Each reset pin also enters a
+synchronizer of the other domain, with asynchronous assertion, for the ring
+handshake, and the other domain sees that reset, like its own, through two
+ordinary flip-flops after that synchronizer.
 
 A reset of one domain alone leaves the other running. The core ignores
 ``smp_valid`` and drives ``fb_valid`` and ``dm_valid`` low while in reset; the

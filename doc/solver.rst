@@ -51,9 +51,10 @@ cycles.
 Formats
 -------
 
-Every stored value must lie strictly inside its range, so the most negative
-code of a format is never produced. A value that does not fit aborts the
-solve.
+Every stored value but the coefficient word must lie strictly inside its
+range, so the most negative code of those formats is never produced; the
+coefficient word may be −2048, which the predictor uses exactly. A value
+that does not fit aborts the solve.
 
 ==============  ======  ==============================  ===================================
 value           bits    meaning of one LSB              range
