@@ -64,15 +64,17 @@ unconnected supply), `signoff run --early` on the placed database,
 `scripts/check_floorplan.py` on the placed design, the SLVT share of the
 synthesized netlist, the scan shift simulation of all eight chains on the
 placed netlist, the pin order against the pin plan, the spare check, the
-four-state Icarus run, the equivalence proof of the compressor trees, and the
+four-state Icarus run, the equivalence proof of the compressor trees, the
 two unit-bench runs on the solver's abort cycle and the capture's readback,
-and the hand-made mutants of the hold logic (`tests/cases/swap_hold_mutants`).
+the update control's unit bench at two and three taps with its broken
+copies, the three-tap update check on bad run logs, and the hand-made
+mutants of the hold logic (`tests/cases/swap_hold_mutants`).
 The floorplan check, the SLVT share, the clock report, the hold classes, the
 pin order, the spare check, the placement check's clock test, the tree
 proof, the shift simulation and the four-state run are each also run on a
 bad input, where they must fail (the clock report on the placed database,
 which has no clock tree yet). It closes with a count of passed and failed
-checks, 27 in all.
+checks, 31 in all.
 
 The whole design, from a clean checkout to the GDS and sign-off, is
 
@@ -92,7 +94,7 @@ pin order, the views' read-back on bad inputs, the scan shift
 simulation of the final netlist, the placed-cell digest of the final
 database (written to `build/full/placed.sha256`, and checked to fail on a
 copy with one cell moved), the scan shift with a spare flop stitched in,
-the four-state run and the update run at three taps. It closes with a count; `signoff run` counts as passed at SIGNOFF
+the four-state run and the update run at three taps with its bad run logs. It closes with a count; `signoff run` counts as passed at SIGNOFF
 PASS or SIGNOFF OPEN, and only SIGNOFF PASS is signed off. From an empty build folder release 1.6 took 4 h 53 min on this machine in run
 `full16`: detailed routing 1 h 14 min on 14 threads at 27.3 GB, the timing
 ECO's two rounds about 1 h 30 min with their extractions, final reports and GDS, and the sign-off
@@ -134,6 +136,8 @@ Own checks (each seen to fail on a bad input):
 | stage B and the older-tap sum read the trees' carry-save words only through their sum, so the trees' proof covers the loop (one cycle of the pair with every register cut, ABC `cec`, at 2 to 5 older taps) | `tests/equiv/stage_b.sh` | `tests/cases/stage_b_wrong/` |
 | solver abort one cycle apart on each side of the ratio bound (unit bench) | `tests/unit/solver/run_bench.py --hand-made` | the ratio-bound mutant, seen once |
 | capture readback among walk reads in flight (unit bench) | `tests/unit/capture/run.sh` | the readback-flag mutant, seen once |
+| update control and ring side with the whole top and stub units: register map, ring forwarding and requests, swap arming, held requests, resets, and a CONTROL write with `OVERRIDE` landing from 5 cycles before to 8 after the load's last word (the cycles -1, 0 and +1 required), at two and three taps | `tests/unit/control/run.sh rtl NAME TAPS` | `tests/unit/control/broken_copies.sh` (eight broken copies of the RTL, among them the load's arming without `!override_write`) |
+| coefficient update at three taps within 36,000 ns of the first row: the bench built at `OLDER_TAPS` = 3 must end with BENCH PASS and one `update_ns` figure at or under the limit | `scripts/update_at_three_taps.sh` (`--judge LOG` judges a log) | `tests/cases/update_three_taps_bad/run.sh` (40,000 ns, no figure, BENCH FAIL, an unparsed figure, no log) |
 | slew at every clock gate's clock pin at most 60 ps at TT, on the final database with sign-off's extraction (sign-off judges only register and SRAM clock pins); fails too when a gate's clock net has no parasitics or a slew cannot be read | `scripts/gate_clock_slew.sh` (`flow/gate_clock_slew.tcl`) | `tests/cases/gate_slew_bad/run.sh` (the net of the gate whose clock net carries the most capacitance, found by query, stretched to 200 um of RC and left out); run `full6` (13 gates over 60 ps) |
 | bench workload power by group (clock network, registers, hold buffers, SRAMs, other logic) from sign-off's per-instance table; fails on an unparsed line, an instance in one input only or a total off sign-off's | `scripts/power_groups.sh` (`flow/power_groups.tcl`) | `tests/cases/power_groups_bad/` |
 | spare modules: each with its full mix, every input on its own module's tie, no output connected, no spare scan flop, every row within 25 um of a module; prints the count of each master | `scripts/spare_check.sh` (`flow/spare_check.tcl`) | `tests/cases/spares_bad/run.sh` (a module without its XOR2x1, a pair channel without its modules) |
