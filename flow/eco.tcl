@@ -44,6 +44,10 @@ set_propagated_clock [all_clocks]
 # the repair with RSZ-0074, since the global router skips routed nets.
 est::set_parasitics_src placement
 set_dont_use $::env(DONT_USE_CELLS)
+# Buffers that a round adds stay at BUFx12f or smaller. In run full17 the slew round put eight
+# BUFx24 among the locked cells, and the router left 76 markers, 63 of them within 12 um of those
+# buffers, through 64 iterations of a whole-block route; the flow's own 27 BUFx24 route clean.
+set_dont_use [get_lib_cells {BUFx24_ASAP7_75t_* BUFx16f_ASAP7_75t_*}]
 
 # Sign-off's limit on the slew at a clock pin of a register or SRAM, at the typical corner, in the
 # library's unit (ps), and the target that the clock round repairs to: the new wires are only
@@ -274,6 +278,16 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+}
+# A new cell keeps one free site on each side, so that its pins have room among the locked cells.
+set fresh {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend fresh [sta::find_instance [$inst getName]]
+  }
+}
+if {[llength $fresh]} {
+  set_placement_padding -instances $fresh -left 1 -right 1
 }
 detailed_placement
 foreach inst $locked {
