@@ -364,16 +364,24 @@ foreach net [$block getNets] {
 puts "eco $mode: [expr {[llength $trunks] / 2}] nets routed without their non-default rule"
 
 # A pin that the router finds without access (DRT-1231), even on a cell that the repair left
-# alone, stops it. Clearing that cell's nets and routing again did not converge in run full7 (a
-# second pin failed, and the third attempt ended at 846 markers), so every signal wire but the
-# clock trunks' is taken up once and the whole block is routed globally and in detail again,
-# which gives every pin fresh access.
+# alone, stops it. Run full17's functional round stopped so on an untouched flop's SE pin, with
+# BUFx24 and again with BUFx12f as the new buffers, and the whole-block route that followed stalled
+# at 76 and 82 markers around the changed nets. So the nets of the named pins first lose their
+# wires too and the changed nets are routed again, twice at most (as the flow's notes on ECOs
+# advise); only then is every signal wire but the clock trunks' taken up and the whole block routed
+# globally and in detail again, which gives every pin fresh access (run full7).
 set drc_report $::env(REPORTS_DIR)/eco_${mode}_drc.rpt
+set kept {}
+foreach {net rule} $trunks {
+  dict set kept $net 1
+}
+set attempts 0
 file delete $drc_report
-if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
+while {[catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
   if {![regexp {DRT-1231} $message]} {
     error "eco $mode: detailed routing failed: $message"
   }
+  incr attempts
   set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
   set text [read $log]
   close $log
@@ -381,22 +389,42 @@ if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 
   if {![llength $pins]} {
     error "eco $mode: detailed routing stopped on a pin without access, and the log names none"
   }
-  set kept {}
-  foreach {net rule} $trunks {
-    dict set kept $net 1
+  if {$attempts <= 2} {
+    global_route -start_incremental
+    set cleared {}
+    foreach line $pins {
+      regexp {Pin (\S+) does not have access point} $line -> pin
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco $mode: no instance for the pin $pin that the router names"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL"} {
+        error "eco $mode: no pin $pin in the database"
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [dict exists $kept $net]} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend cleared [$net getName]
+    }
+    global_route -end_incremental -allow_congestion
+    puts "eco $mode: routing stopped on pins without access ([join $pins {, }]); their nets ([join [lsort -unique $cleared] {, }]) lose their wires and the changed nets are routed again"
+  } elseif {$attempts == 3} {
+    set cleared 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [dict exists $kept $net] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+    puts "eco $mode: routing stopped on pins without access ([join $pins {, }]); $cleared nets lose their wires and the block is routed again"
+    global_route -allow_congestion
+  } else {
+    error "eco $mode: detailed routing failed again on pins without access: $message"
   }
-  set cleared 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $kept $net] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-  puts "eco $mode: routing stopped on pins without access ([join $pins {, }]); $cleared nets lose their wires and the block is routed again"
-  global_route -allow_congestion
   file delete $drc_report
-  if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
-    error "eco $mode: detailed routing failed again: $message"
-  }
 }
 
 set markers [detailed_route_num_drvs]
