@@ -468,6 +468,9 @@ command                                                            what the run 
                                                                    bound (see below)
 ``tests/unit/capture/run.sh``                                      readbacks issued while walk reads are in flight         2.1
                                                                    (see below)
+``tests/unit/control/run.sh rtl NAME TAPS``                        the update control and the ring side in the whole top,  29
+                                                                   with a CONTROL write around the load's last word
+                                                                   (see below), at TAPS = 2 and 3
 =================================================================  ======================================================  ====
 
 In the solver run, the back step of B[0][0] gives a ratio of
@@ -488,6 +491,21 @@ read on the request bus that neither the walk nor a pending readback
 explains fails the run, and so do fewer than 20 readbacks issued with two or
 more walk reads in flight. In the run 369 of the 636 readbacks were, with up
 to four walk reads in flight.
+
+The control run builds the whole top with stand-ins for the predictor,
+solver and macros, and drives the ring at 4 ns in functional mode. Besides
+the register map, forwarding, held requests and resets, it sends a CONTROL
+write with ``OVERRIDE`` in 20 updates whose solver stream starts 0 to 14
+cycles late, so that the write lands in the core from 5 cycles before to 8
+cycles after the load's last word (at L = 3; -2 to 9 at L = 2). The run
+fails unless the cycles -1, 0 and +1 are among them, and after each write's
+response it requires ``SWAP_ARMED`` clear, the loaded words in the shadow
+set and no swap at the next frame strobe (*Alien-crosstalk canceller:
+interface*, section Coefficient sets and the swap). On the RTL before the
+load's arming term took the write itself, the run failed in the two updates
+whose write landed in the last word's cycle (STATUS 0x0090, SWAP_COUNT
+counting). ``tests/unit/control/broken_copies.sh`` runs it on eight broken
+copies of the RTL, each of which it must fail; CI runs both.
 
 The times are wall times of single runs on the shared host, the solver's
 including the build of its two bench binaries. The whole solver bench
