@@ -5,14 +5,14 @@ Alien-crosstalk canceller: integration notes
 of the PHY. Its die is 511.218 x 77.760 um with the core 2.16 um inside it on
 every side. Signal pins are on M4 along the west and east edges only, the
 supply pins are straps on M8 and M9, and signals are routed on M2 to M7. The
-block is release 1.4, built by run ``full12`` (``make signoff`` from a
-clean checkout, SIGNOFF PASS and every own check passed). Its clock trunk
-along the strip and its spare cells are new, and its function, outline and
-pins are those of the earlier releases. The mean clock insertion is later
-than release 1.3's (see `Clocks`_), which the top must take into account.
-The views, the clock table, the hold figures, the ring slack and the pin,
-chain and bus tables below are from ``full12``, read from that run's build by
-the commands under `Refreshing the figures`_.
+block delivered is release 1.6, built by run ``full16`` (``make signoff``
+from a clean checkout, SIGNOFF PASS and every own check passed); its
+outline, pins and ports are release 1.4's, and it has one known fault (see
+`Release 1.6`_). The views check, the clock table, the ring slack and the
+pin, chain and bus tables below are release 1.4's, from run ``full12``,
+read from that run's build by the commands under `Refreshing the figures`_;
+they have not been refreshed from a release 1.6 build. Release 1.6's clock
+means, hold, IR drop and power are given where they stand, with the run.
 
 Every figure below names the run it comes from. Unless stated otherwise the
 timing figures use sign-off's extraction of the routed database.
@@ -171,8 +171,8 @@ All four instances are the same layout, so their trees match. The port
 budgets count from these means, so the top's registers that talk to a block
 should be clocked at the block's clock pin arrival plus the mean above.
 
-Hold inside the block has +10.0 ps at sign-off in ``func`` and +8.2 ps in
-``shift`` (FF, run ``full12``). Flat timing at the top can read hold inside an
+Hold inside the block has +10.0 ps at sign-off in ``func`` and in
+``shift`` (FF, run ``full16``). Flat timing at the top can read hold inside an
 instance a few picoseconds worse than the block alone, since the clock and
 the inputs arrive with the top's own slews. The timing ECO keeps 6 ps of
 hold above zero for that (*Alien-crosstalk canceller: physical design*,
@@ -328,18 +328,20 @@ on M8 (horizontal). Straps of one net stand 21.6 um apart, with 2 um between a
 VDD and a VSS strap. The LEF gives all of them as the block's supply pins, and
 the top joins its grid to them.
 
-Sign-off's static IR drop of run ``full12``, with the supply held ideal on
-all 24 M9 pin shapes of each net, is 1.43 % (10.0 mV) on the worse rail. Of
-the 2 % that the specification allows per rail, the block takes 1.43 %, so
-the chip's grid down to the block's M9 straps may drop at most 0.57 %. The block's figure takes 1.5 mW for each of the sixteen SRAMs, all
+Sign-off's static IR drop of run ``full16`` (release 1.6), with the supply
+held ideal on all 24 M9 pin shapes of each net, is 1.51 % (10.5 mV) on the
+worse rail. Of the 2 % that the specification allows per rail, the block
+takes 1.51 %, so the chip's grid down to the block's M9 straps may drop at
+most 0.49 %. The block's figure takes 1.5 mW for each of the sixteen SRAMs, all
 counted as active.
 
 Power
 -----
 
-Sign-off gives 57.4 mW for one instance on the bench workload (mode ``func``,
-TT corner, run ``full12``): 28.0 mW in the SRAMs, 9.1 mW in the clock network
-and 2.2 mW of leakage. Four instances take about 230 mW. The activity comes
+Sign-off gives 54.8 mW for one instance on the bench workload (mode ``func``,
+TT corner, run ``full16``): 28.0 mW in the SRAMs (4.0 mW from their Liberty
+and 1.5 mW a macro from the IR-drop target) and 6.8 mW in the clock network.
+Four instances take about 220 mW. The activity comes
 from a simulation without cell delays, so glitch power is left out.
 
 Estimates
@@ -423,8 +425,9 @@ Software sees release 1.5's behaviour unchanged:
 
 What the top sees: the outline, the pins, their order and the ports are
 release 1.4's, and an own check holds the LEF's pins to release 1.4's. The
-scan chains are stitched again by the flow, so the chain table under
-`Pins`_ is refreshed from the release build. The clock trunk is routed on
+scan chains are stitched again by the flow, so their lengths and polarities
+may differ from the chain table under `Pins`_, which is release 1.4's; release
+1.6's chain list is ``scan_chains.txt`` in the results of its build. The clock trunk is routed on
 M6 and M7, so the mean ``clk`` insertion moves, 44.1 ps earlier at SS and
 43.8 ps earlier at FF than in releases 1.4 and 1.5 (clock report on
 sign-off's extraction of run ``full16``):
@@ -440,3 +443,15 @@ Release 1.5 changed no clock buffer or clock wire of release 1.4 and added
 one sink, so its means are release 1.4's within the skew check's 2 ps. The
 aims for release 1.6 were a mean of at most 440 ps at SS and 295 ps at FF,
 with the skew at most 45 ps at both corners, and release 1.6 meets them.
+
+Known fault of release 1.6: a CONTROL write with ``OVERRIDE`` set whose
+register write lands in the core in the cycle of an update's last load word
+does not stop that load from arming the swap, so the next frame strobe can
+swap the solved set in although firmware has taken over (a write one cycle
+earlier or later disarms as the interface says). The RTL is mended for
+release 1.7, which is not built yet. Derived from the RTL and not simulated
+on release 1.6's netlist: firmware avoids the fault by writing CONTROL with
+``OVERRIDE`` and ``SWAP_HOLD`` set, then once more with both set, and then
+with ``OVERRIDE`` set and ``SWAP_HOLD`` as wanted. The hold keeps a wrongly
+armed swap from being taken, the second write disarms it, and with
+``OVERRIDE`` already in the register no load arms again.

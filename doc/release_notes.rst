@@ -9,7 +9,8 @@ it, and the run records are in ``runs/``.
 =======  =======  ================  ==============================================
 release  commit   build             release run
 =======  =======  ================  ==============================================
-1.6      -        not yet built     not yet run
+1.7      -        not yet built     not yet run
+1.6      ae0081c  ``full16``        SIGNOFF PASS (29 passed)
 1.5      3b40fdc  ``full14``,       SIGNOFF PASS (30 passed), on both builds
                   ``full15``
 1.4      d72244c  ``full12``,       SIGNOFF PASS (29 passed), on both builds
@@ -33,8 +34,23 @@ differs from the locked bench and ``signoff lock`` fails there. Release
 1.5's own bench is the one that its ``make eco-source`` writes, and it
 equals the locked one.
 
+Release 1.7
+-----------
+
+Release 1.7 mends one fault of release 1.6 in the RTL (commit 32f4220): a
+CONTROL write with ``OVERRIDE`` set whose register write lands in the core in
+the cycle of an update's last load word no longer lets that load arm the
+swap. Nothing else changes at the ports or in the register map. Its build,
+run ``full17`` from commit f7601c3, stopped in the timing ECO, whose route
+did not converge on the new slew buffers (run record *Run full17*), so
+release 1.7 is not built and not signed off.
+
 Release 1.6
 -----------
+
+Known fault, found after the release: the one that release 1.7 mends. The
+integration notes (section Release 1.6) give a CONTROL write sequence that
+avoids it, derived from the RTL.
 
 Release 1.6 is a full respin. ``SWAP_HOLD`` (CONTROL bit 2), which release
 1.5 added as a metal-only ECO, is now in ``rtl/`` and ``tb/`` (commit

@@ -81,6 +81,9 @@ full16     2         clock tree and repair     -            0         +15.5     
 full16     2         global route and repair   +20.1        0         +16.2         0         -    -
 full16     2         detailed route            -            -         -             -         0    -
 full16     2         ECO'd route, signoff      +22.8        0         +10.0         -         0    9,065
+full17     2         global route and repair   +20.6        0         +16.0         0         -    -
+full17     2         detailed route            -            -         -             -         0    -
+full17     2         timing ECO, stopped       −0.4 (ext.)  -         +7.0 (ext.)   -         82   -
 =========  ========  ========================  ===========  ========  ============  ========  ===  ==========
 
 In the first ``base`` placement row the scan flops were barred from resizing
@@ -208,3 +211,6 @@ Records:
   back, on run ``int1``'s routed build.
 * ``full16.rst``: release 1.6, one ``make signoff`` from a clean clone of
   ae0081c, end to end, and the release run.
+* ``full17.rst``: release 1.7 from a clean clone of f7601c3, stopped in the
+  timing ECO's functional round, whose route stalled at 76 and 82 markers
+  in three attempts; not built.

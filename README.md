@@ -46,8 +46,9 @@ Each figure comes from the run in its last column. Those of run `full16`
 (release 1.6, commit ae0081c, `make signoff` from a clean checkout, see its
 record) are sign-off's (`signoff run signoff/axc.toml --record`, recorded in
 `runs/signoff.csv`) unless the row says otherwise. The three-tap update
-figure is run `full6`'s, from a build at three taps that the release run
-does not make. Earlier releases' figures are in *Alien-crosstalk canceller:
+figure is run `full6`'s (release 1.2); `make signoff` runs the three-tap
+check among its own checks, and no release run since has recorded its
+figure. Earlier releases' figures are in *Alien-crosstalk canceller:
 release notes*. Run records are in `runs/`.
 
 ## Building and testing
@@ -181,6 +182,18 @@ section Release 1.6 against release 1.5, and the release 1.6 cases of the
 plan in *Design review*, cases 33 to 36. Release 1.6's placed-cell digest is
 `eco/release_1.6_placed.sha256`, for a later metal-only ECO.
 
+**Release 1.7 is not built.** The RTL on main differs from release 1.6's
+in one term (commit 32f4220): a CONTROL write with `OVERRIDE` set that lands
+in the cycle of an update's last load word no longer lets that load arm the
+swap, which release 1.6 does (a known fault of the delivered block; the
+integration notes give a CONTROL write sequence that avoids it). Run
+`full17`, `make signoff` from a clean clone of f7601c3, stopped in the
+timing ECO's functional round: its route stalled at 76 markers, and at 82
+in two attempts with changed ECO scripts (715f224, 37a1ef8), around the
+buffers that split four nets of 64 to 115 loads (run record *Run full17*).
+So the hand-off views, tables and figures are still release 1.6's and 1.4's,
+as each names.
+
 **Signed off before:** release 1.5 (commit 3b40fdc, runs `full14` and
 `full15`), release 1.4 (d72244c, `full12`, built again in `full13`), release
 1.3 (fb720be, `full9`), release 1.2 (aa56e3a, `full6`) and release 1.1
@@ -200,6 +213,20 @@ swap hold test, so at both commits `tb/` differs from the locked bench and
 
 ### Open items
 
+- Release 1.7 is not built (above). The four high-fanout nets that the ECO
+  must split are driven by the flow's placement buffers and read about
+  340 ps of slew on sign-off's extraction against 320 ps, set by the wires
+  and loads (an SLVT driver gave 339 ps); the ECO's buffers on them in the
+  locked placement did not route. A trial that splits nets of more than 32
+  loads before routing (`fan1`) had not ended at the time of writing.
+- The timing ECO bars BUFx24 and BUFx16f from its repairs, pads each new
+  cell by a site, and on a pin without access clears that pin's net and
+  routes the changed nets again before it routes the whole block. None of
+  the three changed run `full17`'s outcome; they stay, untested on a
+  completed build.
+- The pin, chain, clock and bus tables of the integration notes and the bus
+  plan are release 1.4's (run `full12`); they are refreshed from the next
+  release build.
 - The release commit's ECO reads slacks in seconds against limits in
   picoseconds, so in run `full16` each round repaired hold to 10 ps
   whatever its slack: the `shift` round added 2 hold buffers at +8.5 ps,
