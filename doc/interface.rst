@@ -308,6 +308,10 @@ release  change of the interface
 1.5      CONTROL bit 2, ``SWAP_HOLD``, and the swap hold rules above, added
          as a metal-only change of release 1.4
 1.6      none against release 1.5: ``SWAP_HOLD`` is now in the RTL
+1.7      none in the rules above; release 1.6 breaks them in one case,
+         which 1.7 mends: a CONTROL write with ``OVERRIDE`` set that
+         reaches the core in the cycle of a load's last word lets the
+         load arm the swap
 =======  ==================================================================
 
 Up to release 1.4 CONTROL bit 2 does not exist. It reads 0, a write to it has
