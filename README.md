@@ -244,8 +244,12 @@ swap hold test, so at both commits `tb/` differs from the locked bench and
   ECOs. On a timing ECO of 56 nets its rounds did not converge, since the
   router does not keep corner spacing to the held wires and the deck flags
   what it leaves (M2.S.6, M3.S.6; run record *Run eco9*). Its own test
-  (`tests/cases/eco_route/run.sh`) was not run again after its list growth
-  and the move of its DEF procedures to `flow/def_routing.tcl`. Its result on
+  (`tests/cases/eco_route/run.sh`), run again on run `full17`'s routed
+  database, fails: the routed, kept, round-trip, unrouted, open, listed and
+  held-geometry cases behave as they should, but the spacing case and the
+  moved-net comparison name `net9936`, a net of the release databases that
+  this database does not have (the spacing case needs a wire 24 nm beside a
+  ruled one, which the test does not find by itself). Its result on
   4 threads does not repeat exactly (0 and 4 markers after the first round
   on the same input), so a metal-only ECO may need a second or third round;
   trial `swap2` and runs `full14` and `full15` needed two.
