@@ -6,3 +6,8 @@ source $::env(AXC_ROOT)/constraints/axc_func.sdc
 # corner in run full1.
 unset_case_analysis [get_ports scan_en]
 set_max_delay 5000 -from [get_ports scan_en]
+
+# Nets of more than 32 loads are split by the flow's repair. In run full17 four placement-buffer
+# nets of 64 to 115 loads read up to 341.6 ps of slew on sign-off's extraction against 320 ps,
+# wire-dominated (an SLVT driver gave 339 ps), and the ECO's buffers on them could not be routed.
+set_max_fanout 32 [current_design]
