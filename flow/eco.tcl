@@ -493,6 +493,9 @@ dict for {name -} $names {
     lappend moved_rules $name
     continue
   }
+  # A ruled net without wiring (trial fan1: clock_tap_7, its driver alone) has nothing to give back;
+  # destroying its missing wire crashed the session.
+  if {[geometry $name $before_statement] eq ""} continue
   odb::dbWire_destroy [$net getWire]
   encode_routing $net [regexp -all -inline {\S+} $before_statement]
   incr restored
