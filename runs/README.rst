@@ -84,6 +84,9 @@ full16     2         ECO'd route, signoff      +22.8        0         +10.0     
 full17     2         global route and repair   +20.6        0         +16.0         0         -    -
 full17     2         detailed route            -            -         -             -         0    -
 full17     2         timing ECO, stopped       −0.4 (ext.)  -         +7.0 (ext.)   -         82   -
+fan1       2         global route and repair   +20.1        0         +16.1         0         -    -
+fan1       2         detailed route            -            -         -             -         0    -
+fan1       2         timing ECO, crashed       +32.8 ext.   -         +3.7 (ext.)   -         0    -
 =========  ========  ========================  ===========  ========  ============  ========  ===  ==========
 
 In the first ``base`` placement row the scan flops were barred from resizing
@@ -214,3 +217,6 @@ Records:
 * ``full17.rst``: release 1.7 from a clean clone of f7601c3, stopped in the
   timing ECO's functional round, whose route stalled at 76 and 82 markers
   in three attempts; not built.
+* ``fan1.rst``: nets of more than 32 loads split by the flow; routed clean
+  and the ECO's route converged, then the ECO crashed on a ruled net
+  without wiring.

@@ -78,6 +78,6 @@ What follows
 The four nets are the kind that runs ``int1`` and ``full16`` showed (two
 95-load nets at 348 ps), which the flow's estimate reads at about half of
 sign-off's slew. A trial that lets the flow split nets of more than 32
-loads before routing (``set_max_fanout 32`` in the flow's constraints, trial
-``fan1``, on a branch) was started at 02:44 UTC and had not ended when this
-record was written.
+loads before routing (``set_max_fanout 32`` in the flow's constraints) is
+trial ``fan1`` (run record *Trial fan1*): its ECO found 4 slew misses and
+routed clean.

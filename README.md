@@ -217,13 +217,19 @@ swap hold test, so at both commits `tb/` differs from the locked bench and
   must split are driven by the flow's placement buffers and read about
   340 ps of slew on sign-off's extraction against 320 ps, set by the wires
   and loads (an SLVT driver gave 339 ps); the ECO's buffers on them in the
-  locked placement did not route. A trial that splits nets of more than 32
-  loads before routing (`fan1`) had not ended at the time of writing.
+  locked placement did not route. The flow now splits nets of more than 32
+  loads (36a3812): in trial `fan1` the ECO then found 4 slew misses and its
+  route converged, and the session crashed on `clock_tap_7`, a ruled net
+  without wiring, which the ECO now passes over (01ca55a). Neither change
+  has run in a complete build.
+- `clock_tap_7` drives nothing in runs `full17` and `fan1`, so the trunk
+  layer check, which fails on a trunk or tap net that is not routed, will
+  fail on such a build. The cause is not traced.
 - The timing ECO bars BUFx24 and BUFx16f from its repairs, pads each new
   cell by a site, and on a pin without access clears that pin's net and
   routes the changed nets again before it routes the whole block. None of
-  the three changed run `full17`'s outcome; they stay, untested on a
-  completed build.
+  the three changed run `full17`'s outcome; the last served in trial
+  `fan1`. They stay, untested on a completed build.
 - The pin, chain, clock and bus tables of the integration notes and the bus
   plan are release 1.4's (run `full12`); they are refreshed from the next
   release build.
