@@ -39,6 +39,11 @@ proc match_mean {net} {
 set branches {}
 for {set tap 0} {$tap < $::env(AXC_CLOCK_TAPS)} {incr tap} {
   set tap_net [$::match_block findNet clock_tap_$tap]
+  # The clock trunk removes a tap that clocks nothing; any other missing tap is an error.
+  if {$tap_net eq "NULL" && [$::match_block findInst clock_tap_${tap}_buffer] eq "NULL" &&
+      [info exists ::trunk_taps_removed] && $tap in $::trunk_taps_removed} {
+    continue
+  }
   if {$tap_net eq "NULL"} {
     error "clock match: no net clock_tap_$tap"
   }

@@ -245,6 +245,31 @@ foreach gate $gates {
     ([join [lmap {t c} $counts {format %s:%s $t $c}] { }])"
 }
 
+# TAPS WITHOUT LOADS
+# A tap whose region has no ungated register and no gate copy clocks nothing (tap 7 in runs full17
+# and fan1, where the strip's end holds only memories and a few solver registers that join tap 6's
+# gate copy). Its buffer and net are removed, so that no ruled clock net is left without a load.
+set ::trunk_taps_removed {}
+dict for {tap net} $tap_nets {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {!$loads} {
+    set buffer [[$net getFirstOutput] getInst]
+    set ::trunk_nets [lsearch -all -inline -not -exact $::trunk_nets $net]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    lappend ::trunk_taps_removed $tap
+  }
+}
+if {[llength $::trunk_taps_removed] == $tap_count} {
+  error "clock trunk: no tap clocks anything"
+}
+puts "clock trunk: taps without loads removed: [expr {[llength $::trunk_taps_removed] ? [lsort -integer $::trunk_taps_removed] : {none}}]"
+
 # RING SLAVE
 # The clock mux's output carries the ring slave's registers, so it needs a tree of its own.
 foreach iterm [[[$block findBTerm ring_clk] getNet] getITerms] {
