@@ -186,7 +186,8 @@ Latency. With ``ring_clk`` at 4 ns, the response to a register read or write
 leaves ``ring_out_*`` 6 or 7 ``ring_clk`` cycles after its request arrives,
 and that of a capture read at most 11 cycles after (the farthest banks take
 longest). In test mode, with the ring side on ``clk``, they take 11 or 12 and
-at most 32 ``clk`` cycles. A request held during a load waits in addition for
+at most 32 ``clk`` cycles, and up to two more for a request that arrives
+within two cycles of the previous response. A request held during a load waits in addition for
 the load's end, at most 16 + 4L cycles of ``clk``, and a response waits for
 a cycle in which the slave has no flit to forward.
 
@@ -256,9 +257,9 @@ two ``ring_clk`` edges after ``rst_n`` falls is held and answered with an
 error, and is never executed. From the third edge after the fall to the
 fourth edge after the rise, such a request gets an error response in place;
 from the fifth edge it is taken. A request that the core had not answered
-when its reset came gets an error response as soon as the ring side sees the
-core reset, in the slave's next free cycle, and is never executed after the
-reset.
+when its reset came gets an error response in the slave's first free cycle
+from the fourth ``ring_clk`` edge after ``rst_n`` falls, and is never executed
+after the reset.
 
 Ring reset alone (``ring_rst_n``). The ring side goes into reset two
 ``ring_clk`` cycles after ``ring_rst_n`` falls and leaves it four cycles after
