@@ -222,9 +222,12 @@ swap hold test, so at both commits `tb/` differs from the locked bench and
   route converged, and the session crashed on `clock_tap_7`, a ruled net
   without wiring, which the ECO now passes over (01ca55a). Neither change
   has run in a complete build.
-- `clock_tap_7` drives nothing in runs `full17` and `fan1`, so the trunk
-  layer check, which fails on a trunk or tap net that is not routed, will
-  fail on such a build. The cause is not traced.
+- `clock_tap_7` drove nothing in runs `full17` and `fan1`: region 7, at the
+  strip's east end, holds no ungated register and only 6 of the solver
+  gate's registers, which join tap 6's copy. The clock trunk now removes a
+  tap that clocks nothing with its net (cfcf3f3; seen on `fan1`'s placed
+  database), so the trunk layer check no longer meets a tap net without
+  wire. The change has not run in a complete build.
 - The timing ECO bars BUFx24 and BUFx16f from its repairs, pads each new
   cell by a site, and on a pin without access clears that pin's net and
   routes the changed nets again before it routes the whole block. None of
