@@ -369,7 +369,11 @@ strip, and a binary tree along the strip ends in eight taps, one in the
 middle of each region of 63.36 um. Every path from the pin to a tap has the
 same length, the same number of buffers and the same segment lengths. Each
 tap drives, for its region, the ungated registers through a delay stage and a
-copy of every clock gate that has registers there. The tree builder is then
+copy of every clock gate that has registers there. A tap whose region has
+neither is removed with its net, so that no ruled clock net is left with its
+driver alone: in run ``full18`` that is tap 7, at the strip's east end, whose
+region holds only SRAMs and 6 of the solver gate's registers, and those join
+tap 6's copy. The tree builder is then
 run on those nets alone (``-clk_nets``, added to ``CTS_ARGS`` by the hook),
 together with the clock mux's output, so that it neither buffers the trunk
 again nor leaves a gate's net without a tree.
@@ -388,7 +392,8 @@ We derive the sizes as follows.
 - Repeaters. A buffer stands every pitch, so no segment is longer than
   63.36 um. Its wire delay is then small beside the buffer's, 0.5 r c L²
   = 6.7 ps on M5 (19.3 ohm/um, 0.172 fF/um) and 4.1 ps on M6. Nine buffers
-  lead from the pin to a tap, 21 in all.
+  lead from the pin to a tap, 21 in all with eight taps (20 in run
+  ``full18``, with tap 7 removed).
 - Buffers. BUFx16f in SLVT (``AXC_CLOCK_TRUNK_CELL``). In LVT the taps were
   reached at 293 to 299 ps at SS (33 ps a stage, trial t1 of run record *Run
   trunk1*), in SLVT at 251 to 257 ps (28.5 ps a stage, trial t2). The 21
@@ -416,9 +421,10 @@ We derive the sizes as follows.
 - Gate copies. A gate gets a copy (``cov_engine.clock_gate.gate_r3``, with the
   same ENA, SE and master) in each region with at least 40 of its registers
   (``AXC_CLOCK_GATE_MIN``), and one more for every further net of 400.
-  The registers of a smaller share join the nearest copy. The covariance
-  engine's gate has 10 copies on taps 2 to 7, the solver's 6 on taps 1 to 5,
-  and the shadow registers' gate stays alone on tap 0. With a minimum of 100
+  The registers of a smaller share join the nearest copy. In run
+  ``full18``'s tree step the covariance engine's gate stands on taps 1 to 5
+  with 9 copies, the solver's on taps 4 to 6 with 4, and the shadow
+  registers' gate alone on tap 0. With a minimum of 100
   the solver's 69 registers in region 3 and 56 in region 5 joined the copy of
   region 4, whose net then spanned x from 192 to 351 um and 29.5 ps at SS
   (trial t4).
