@@ -7,19 +7,19 @@ axc,bench_update_register_cycles,26383
 axc,bench_west_latency_cycles,4
 axc,bench_workload_end_ns,4903.3
 axc,bench_workload_start_ns,1011.2
-axc,cell_area_um2,9065.28
+axc,cell_area_um2,8948.02
 axc,core_area_um2,37226.6
 axc,die_area_um2,39752.3
 axc,excepted_endpoints,130
 axc,exceptions,12
-axc,hold_slack_ns,0.010017
+axc,hold_slack_ns,0.007352
 axc,max_delays_ns,0.889
 axc,period_ns,0.889
-axc,power_mw,54.8435
-axc,setup_slack_ns,0.022782
-axc,synth_cells,61832
-axc,timed_endpoints,42814
-axc,wire_length_um,438569
+axc,power_mw,54.8188
+axc,setup_slack_ns,0.022891
+axc,synth_cells,61823
+axc,timed_endpoints,42811
+axc,wire_length_um,444562
 axc_eco,bench_cycles_per_vector,2
 axc_eco,bench_decision_loop_cycles,2
 axc_eco,bench_east_latency_cycles,6
