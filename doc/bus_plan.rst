@@ -30,9 +30,9 @@ ring          33          ring slave (west zone) to the   none; one ``ring_clk``
                           east edge
 ============  ==========  ==============================  ===========================================
 
-The plan fixes no routing layer for any bus. Every bus met its cycle with at
-least 250 ps of routed setup slack in run ``full12`` with the router free to
-use M2 to M7, so no layer needs to be reserved. The plan fixes the position of
+The plan fixes no routing layer for any bus. Every bus meets its cycle with
+at least 107 ps of routed setup slack in run ``full18`` with the router free
+to use M2 to M7, so no layer needs to be reserved. The plan fixes the position of
 the request and return stations (each in its own pair's channel), but not of
 the ``dm_*`` and coefficient stations, which only have to stand in the band
 above the macros. ``flow/stations.tcl`` finds each pair's station registers
@@ -40,11 +40,11 @@ and macros by name, packs the registers into the rows of the pair's channel
 before global placement and holds them there until the placer has built the
 rest around them (see `Pair channels`_).
 
-Routed buses, run ``full12``
+Routed buses, run ``full18``
 ----------------------------
 
 The tables below are written by ``scripts/bus_report.sh`` from the final
-database of run ``full12`` (flow variant ``eco``, the hand-off) with
+database of run ``full18`` (release 1.7, flow variant ``eco``, the hand-off) with
 sign-off's extraction of it. The script runs ``flow/bus_report.tcl`` once at
 the slow corner (setup) and once at the fast corner (hold), each in an
 OpenROAD session of its own in sign-off's ``func`` mode, and merges them
@@ -76,39 +76,43 @@ The columns are read as follows:
 How the plan came out
 ---------------------
 
-Every planned bus keeps at least 250 ps of routed setup slack at the slow
-corner (``dm_*`` +250.7 ps, return +255.5 ps, coefficient +279.2 ps, request
-+498.1 ps) and at least 10 ps of hold at the fast corner. Routing put the
-``dm_*`` legs mostly on M6 (62 %) and the request and return legs on M2 to M6
-with M6 at about a fifth. M7 holds less than 5 % of any leg.
+Every planned bus keeps at least 107 ps of routed setup slack at the slow
+corner (``dm_*`` +107.2 ps, coefficient +294.3 ps, return +307.8 ps, request
++504.5 ps, ring +1,891.3 ps) and at least 12 ps of hold at the fast corner.
+The tightest leg is the last of ``dm_*``, from the east output register's
+station at x = 355 um to the ports on the east edge (112.8 um, two repeaters
+a bit), whose paths also carry the port's 450 ps outside the block. Routing
+put the two ``dm_*`` legs that cross the strip mostly on M6 (69 and 60 %),
+the last leg on M2 (42 %) and M6 (39 %), and the request and return legs on
+M2 to M6 with M6 at about a fifth. M7 holds less than 5 % of
+any leg.
 
 Every pair's 62 request and 65 return registers stand in their own channel
 (the pair channel table), against 1 to 3 of 62 in pairs 4 to 6 in run
-``full1``. The request bus to the macros has +10.8 ps of hold at the fast
+``full1``. The request bus to the macros has +12.9 ps of hold at the fast
 corner (and had +54.0 ps at the slow one in run ``full3``, which this table
 does not give), and no hold miss of the block is on a bus in this run.
 
-The coefficient load is no long bus in this placement: the solver's word
-registers were placed in the west zone next to the update control and the
-predictor, so the whole load spans 24 to 114 um.
+The coefficient load is a long bus in this placement: the solver's word
+registers stand at x = 344 to 359 um, so the words run 141.9 um at most to
+the update control's load registers (two repeaters a bit, +371.6 ps) and then
+58.2 um to the shadow registers in the west zone (+294.3 ps).
 
 The placement makes other connections longer than a third of the core. Most
 are inside the covariance engine and the solver, which spread along the band
 above the macros. They are listed in the last table and reported like buses
-in the first. The tightest is the stage A words of the predictor's slicers
-(``predictor.pairs[*].slicer.stage_a``, +37.8 ps of setup at SS), followed
-by ``cov_engine.sums_low`` (+41.0 ps), ``solver.total`` (+44.0 ps) and the
-statistics select (``cov_engine.stat_select``, +55.7 ps), the register that
-the engine keeps beside its sums. The core reset register (``reset``) also reaches registers along
+in the first. The tightest is the covariance engine's product words
+(``cov_engine.product_carry``, +241.5 ps of setup at SS, and
+``cov_engine.product_sum``, +272.0 ps), followed by the engine's clear
+(``cov_engine.clear_sums``, +340.4 ps). The core reset register (``reset``) also reaches registers along
 the whole strip through a buffer tree. It is a broadcast, not a bus, and its
 paths are in sign-off's timing.
 
 Open items
 ----------
 
-* The covariance engine's long internal connections have the least setup
-  margin of any long connection (+37.8 ps on the predictor's stage A
-  words, run ``full12``), and
-  none of them is registered on its way.
-* The packed station rows lengthen the wiring of the whole block (585 mm at
-  global route, against 537 mm in run ``full1``).
+* The long internal connections of the covariance engine and the solver
+  are not registered on their way; the least setup margin among them is
+  +241.5 ps (``cov_engine.product_carry``, run ``full18``).
+* The packed station rows lengthen the wiring of the whole block (552 mm at
+  global route in run ``full18``, against 537 mm in run ``full1``).
