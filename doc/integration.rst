@@ -5,14 +5,13 @@ Alien-crosstalk canceller: integration notes
 of the PHY. Its die is 511.218 x 77.760 um with the core 2.16 um inside it on
 every side. Signal pins are on M4 along the west and east edges only, the
 supply pins are straps on M8 and M9, and signals are routed on M2 to M7. The
-block delivered is release 1.6, built by run ``full16`` (``make signoff``
-from a clean checkout, SIGNOFF PASS and every own check passed); its
-outline, pins and ports are release 1.4's, and it has one known fault (see
-`Release 1.6`_). The views check, the clock table, the ring slack and the
-pin, chain and bus tables below are release 1.4's, from run ``full12``,
-read from that run's build by the commands under `Refreshing the figures`_;
-they have not been refreshed from a release 1.6 build. Release 1.6's clock
-means, hold, IR drop and power are given where they stand, with the run.
+block delivered is release 1.7, built by run ``full18`` (``make signoff``
+from a clean checkout of commit cfcf3f3, SIGNOFF PASS with ``--record`` and
+with ``--release``, and every own check passed); its outline, pins and ports
+are release 1.4's (see `Release 1.7`_). The views check, the clock table,
+the ring slack, the pin and chain tables, the hold, IR drop and power below
+are run ``full18``'s, read from that run's build by the commands under
+`Refreshing the figures`_.
 
 Every figure below names the run it comes from. Unless stated otherwise the
 timing figures use sign-off's extraction of the routed database.
@@ -55,22 +54,22 @@ pins of no capacitance, which the netlist does not have.
 missing or unreadable one: the netlist with its SPEF, mode constraints and
 timing model in OpenSTA for both modes at both corners, and the LEF and GDS in
 KLayout against the netlist's ports. On views written by ``flow/views.tcl``
-from the final database of run ``full12`` it printed (trimmed)::
+from the final database of run ``full18`` it printed (trimmed)::
 
-    views check: func slow: clocks clk ring_clk, worst setup slack 10.2 ps, worst hold slack 27.5 ps
-    views check: shift slow: clocks clk, worst setup slack 740.4 ps, worst hold slack 27.5 ps
-    views check: func fast: clocks clk ring_clk, worst setup slack 195.0 ps, worst hold slack 10.0 ps
-    views check: shift fast: clocks clk, worst setup slack 854.3 ps, worst hold slack 8.1 ps
-    views check: func slow: 1417 unannotated drivers (1417 without a load), 0 partially annotated
+    views check: func slow: clocks clk ring_clk, worst setup slack 22.9 ps, worst hold slack 26.2 ps
+    views check: shift slow: clocks clk, worst setup slack 823.4 ps, worst hold slack 26.2 ps
+    views check: func fast: clocks clk ring_clk, worst setup slack 218.1 ps, worst hold slack 7.4 ps
+    views check: shift fast: clocks clk, worst setup slack 855.0 ps, worst hold slack 7.4 ps
+    views check: func slow: 1001 unannotated drivers (1001 without a load), 0 partially annotated
     views check: func slow: timing model axc_slow with 271 pins, the netlist's ports and VDD, VSS
     views check: LEF macro axc 511.218 x 77.760 um, 269 signal pins on M4, as the netlist's ports
     views check: LEF supply M8: 8 horizontal straps of VDD and VSS, width [1.6] um, start-to-start [2.0, 19.6] um
     views check: LEF supply M9: 48 vertical straps of VDD and VSS, width [1.6] um, start-to-start [2.0, 19.6] um
-    views check: GDS top cell axc 511.218 x 77.760 um, 183 cells, a label for every port
+    views check: GDS top cell axc 511.218 x 77.760 um, 155 cells, a label for every port
     views check: PASS
 
-Sign-off's figures for that run are setup +10.2 ps at SS and hold +10.0 ps
-at FF in ``func``, and hold +8.2 ps at FF in ``shift``, within 0.1 ps of
+Sign-off's figures for that run are setup +22.9 ps at SS and hold +7.4 ps
+at FF in ``func``, and hold +7.4 ps at FF in ``shift``, within 0.1 ps of
 what the views give, although the views' SPEF is the flow's extraction and
 not sign-off's. The unannotated drivers are the clock tree's
 dummy loads and the spare cells' open outputs, which drive no net. The check was seen to fail on copies of the
@@ -108,7 +107,7 @@ and 3 north of it.
 ``scripts/pin_order.sh DATABASE TABLE RUN`` reads every pin from a database,
 writes the tables below and fails when a pin's layer or place differs from
 the flow's pin plan (``flow/pins.tcl``) or when an edge's order differs from
-the plan's. It passed on the final database of run ``full12``, and was seen to
+the plan's. It passed on the final database of run ``full18``, and was seen to
 fail on a copy with ``smp_data[5]`` moved north by one track
 (``tests/cases/pins_bad/run.sh``). Offsets are those of the pin's centre from
 the die's south-west corner. Position counts the pins of the edge from the
@@ -145,7 +144,9 @@ Clocks
 ------
 
 ``clk`` (889 ps) enters at mid-height on the west edge and drives a trunk of
-21 BUFx16f buffers to eight taps along the strip, 63.36 um apart. Each tap
+BUFx16f buffers to taps along the strip, 63.36 um apart: seven taps and 20
+buffers in run ``full18``, since the eighth place, at the east end, has
+nothing to clock and its tap is removed. Each tap
 drives delay-matched branches (its region's ungated registers, a copy of
 each clock gate with registers there, and the SRAM gates and the clock mux
 nearest to it), and a tree of BUFx24, BUFx16f, BUFx12f and BUFx8 below each
@@ -156,23 +157,22 @@ slave on ``clk``.
 The top balances its own registers that talk to the block against the
 block's mean insertion delay, from the clock pin to the registers' clock pins.
 The figures are from ``scripts/clock_report.sh`` on the final database of run
-``full12`` with sign-off's extraction, in ``func``, tabled by
+``full18`` with sign-off's extraction, in ``func``, tabled by
 ``scripts/clock_table.py``:
 
 .. include:: integration_clocks.inc
 
-The means are 13.4 ps later than release 1.3's at SS (431.8 ps) and 24.8 ps
-later at FF (285.1 ps), so this is a change of the clock interface. The
-port budgets count from the mean and the views carry the new arrivals, but
-a top that balances its own registers against the block must take the new
-means.
+The means are 4.1 ps later than release 1.6's at SS (401.1 ps, run
+``full16``) and 2.8 ps later at FF (266.1 ps). The port budgets count from
+the mean and the views carry the new arrivals, but a top that balances its
+own registers against the block must take the means above.
 
 All four instances are the same layout, so their trees match. The port
 budgets count from these means, so the top's registers that talk to a block
 should be clocked at the block's clock pin arrival plus the mean above.
 
-Hold inside the block has +10.0 ps at sign-off in ``func`` and in
-``shift`` (FF, run ``full16``). Flat timing at the top can read hold inside an
+Hold inside the block has +7.4 ps at sign-off in ``func`` and in
+``shift`` (FF, run ``full18``). Flat timing at the top can read hold inside an
 instance a few picoseconds worse than the block alone, since the clock and
 the inputs arrive with the top's own slews. The timing ECO keeps 6 ps of
 hold above zero for that (*Alien-crosstalk canceller: physical design*,
@@ -225,8 +225,8 @@ fourth                 3            0
 enters at the north end of the west edge, so each hop between abutting
 instances crosses the length of the strip at the top, about 590 um. The
 constraints leave 1600 ps outside the block on each side of a hop for it. Inside the
-block the output leg met its 4 ns cycle with +1,825.3 ps of setup slack in run
-``full12`` (*Alien-crosstalk canceller: bus plan*).
+block the output leg met its 4 ns cycle with +1,891.3 ps of setup slack in run
+``full18`` (*Alien-crosstalk canceller: bus plan*).
 
 Test
 ----
@@ -242,8 +242,8 @@ a clock leaf the shift runs from the latest-clocked flop to the earliest. The
 chains' members, ends and lengths stay those of the first stitch. Chain 7
 also holds the ring slave's flops, with a lockup latch where it enters and
 leaves them. The scan flops (SDFH) have only an inverting output, so a chain
-with an odd number of flops returns its input inverted (chains 2 to 7 in run
-``full12``). The order of every chain, with its polarity, is in
+with an odd number of flops returns its input inverted (chains 3 to 7 in run
+``full18``). The order of every chain, with its polarity, is in
 ``scan_chains.txt`` in the flow's results folder. The table of chains under
 `Pins`_ is traced from the database by ``scripts/pin_order.sh``.
 
@@ -328,19 +328,19 @@ on M8 (horizontal). Straps of one net stand 21.6 um apart, with 2 um between a
 VDD and a VSS strap. The LEF gives all of them as the block's supply pins, and
 the top joins its grid to them.
 
-Sign-off's static IR drop of run ``full16`` (release 1.6), with the supply
-held ideal on all 24 M9 pin shapes of each net, is 1.51 % (10.5 mV) on the
-worse rail. Of the 2 % that the specification allows per rail, the block
-takes 1.51 %, so the chip's grid down to the block's M9 straps may drop at
-most 0.49 %. The block's figure takes 1.5 mW for each of the sixteen SRAMs, all
+Sign-off's static IR drop of run ``full18`` (release 1.7), with the supply
+held ideal on all 24 M9 pin shapes of each net, is 1.25 % (8.78 mV) on the
+worse rail, VDD. Of the 2 % that the specification allows per rail, the block
+takes 1.25 %, so the chip's grid down to the block's M9 straps may drop at
+most 0.75 %. The block's figure takes 1.5 mW for each of the sixteen SRAMs, all
 counted as active.
 
 Power
 -----
 
 Sign-off gives 54.8 mW for one instance on the bench workload (mode ``func``,
-TT corner, run ``full16``): 28.0 mW in the SRAMs (4.0 mW from their Liberty
-and 1.5 mW a macro from the IR-drop target) and 6.8 mW in the clock network.
+TT corner, run ``full18``): 28.0 mW in the SRAMs (4.0 mW from their Liberty
+and 1.5 mW a macro from the IR-drop target) and 6.9 mW in the clock network.
 Four instances take about 220 mW. The activity comes
 from a simulation without cell delays, so glitch power is left out.
 
@@ -402,7 +402,7 @@ What the top sees: the LEF, the pins and their order, the outline and the
 ports are release 1.4's, so the pin and bus tables above stand. The new
 register is clocked from a leaf of ``clk`` and sits in scan chain 3, which
 grows from 999 to 1,000 flops and no longer inverts; the chain table under
-`Pins`_ gives release 1.4's chains, and the chain list of release 1.5 is
+`Pins`_ gives release 1.7's chains, and the chain list of release 1.5 is
 ``scan_chains.txt`` in the results of flow variant ``swap_hold``. The views
 of release 1.5 come from ``make eco-views`` (``build/views_eco``) at its
 commit, 3b40fdc.
@@ -426,8 +426,8 @@ Software sees release 1.5's behaviour unchanged:
 What the top sees: the outline, the pins, their order and the ports are
 release 1.4's, and an own check holds the LEF's pins to release 1.4's. The
 scan chains are stitched again by the flow, so their lengths and polarities
-may differ from the chain table under `Pins`_, which is release 1.4's; release
-1.6's chain list is ``scan_chains.txt`` in the results of its build. The clock trunk is routed on
+may differ from release 1.4's; release 1.6's chain list is
+``scan_chains.txt`` in the results of its build. The clock trunk is routed on
 M6 and M7, so the mean ``clk`` insertion moves, 44.1 ps earlier at SS and
 43.8 ps earlier at FF than in releases 1.4 and 1.5 (clock report on
 sign-off's extraction of run ``full16``):
@@ -444,14 +444,35 @@ one sink, so its means are release 1.4's within the skew check's 2 ps. The
 aims for release 1.6 were a mean of at most 440 ps at SS and 295 ps at FF,
 with the skew at most 45 ps at both corners, and release 1.6 meets them.
 
-Known fault of release 1.6: a CONTROL write with ``OVERRIDE`` set whose
-register write lands in the core in the cycle of an update's last load word
-does not stop that load from arming the swap, so the next frame strobe can
-swap the solved set in although firmware has taken over (a write one cycle
-earlier or later disarms as the interface says). The RTL is mended for
-release 1.7, which is not built yet. Derived from the RTL and not simulated
-on release 1.6's netlist: firmware avoids the fault by writing CONTROL with
-``OVERRIDE`` and ``SWAP_HOLD`` set, then once more with both set, and then
-with ``OVERRIDE`` set and ``SWAP_HOLD`` as wanted. The hold keeps a wrongly
-armed swap from being taken, the second write disarms it, and with
-``OVERRIDE`` already in the register no load arms again.
+Release 1.7
+-----------
+
+Release 1.7 is a full respin of release 1.6 with one term of the update
+control mended: a CONTROL write with ``OVERRIDE`` set whose register write
+lands in the core in the cycle of an update's last load word now disarms the
+swap, as the interface's override rule asks, where release 1.6 let that
+load arm it, so that the next frame strobe could swap the solved set in
+although firmware had taken over. The register map, the ID (0xAC02) and
+every other behaviour are release 1.6's, and software cannot tell the two
+apart. On release 1.6, firmware can avoid the fault by writing CONTROL with
+``OVERRIDE`` and ``SWAP_HOLD`` set, then once more with both set, then with
+``OVERRIDE`` set and ``SWAP_HOLD`` as wanted (derived from the RTL, not
+simulated on release 1.6's netlist); the same writes are harmless on
+release 1.7.
+
+What the top sees: the outline, the pins, their order and the ports are
+release 1.4's (the own check of the LEF's pins against release 1.4's passed
+in run ``full18``). The chains are stitched again, and the chain table under
+`Pins`_ is release 1.7's. The clock trunk has seven taps, since the eighth
+clocks nothing in this placement, and the means move by a few picoseconds
+(clock report on sign-off's extraction):
+
+=============  ==========================  ==========================
+corner         release 1.6 (``full16``)    release 1.7 (``full18``)
+=============  ==========================  ==========================
+SS mean, skew  401.1 ps, 30.4 ps           405.2 ps, 43.3 ps
+FF mean, skew  266.1 ps, 20.2 ps           268.9 ps, 27.2 ps
+=============  ==========================  ==========================
+
+Both releases meet release 1.6's aims of a mean of at most 440 ps at SS and
+295 ps at FF with the skew at most 45 ps.
