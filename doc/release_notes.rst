@@ -9,7 +9,7 @@ it, and the run records are in ``runs/``.
 =======  =======  ================  ==============================================
 release  commit   build             release run
 =======  =======  ================  ==============================================
-1.7      -        not yet built     not yet run
+1.7      cfcf3f3  ``full18``        SIGNOFF PASS (29 passed)
 1.6      ae0081c  ``full16``        SIGNOFF PASS (29 passed)
 1.5      3b40fdc  ``full14``,       SIGNOFF PASS (30 passed), on both builds
                   ``full15``
@@ -37,20 +37,86 @@ equals the locked one.
 Release 1.7
 -----------
 
-Release 1.7 mends one fault of release 1.6 in the RTL (commit 32f4220): a
-CONTROL write with ``OVERRIDE`` set whose register write lands in the core in
-the cycle of an update's last load word no longer lets that load arm the
-swap. Nothing else changes at the ports or in the register map. Its build,
-run ``full17`` from commit f7601c3, stopped in the timing ECO, whose route
-did not converge on the new slew buffers (run record *Run full17*), so
-release 1.7 is not built and not signed off.
+Release 1.7 is commit cfcf3f3, a full respin of release 1.6 that mends one
+fault of it in the RTL (commit 32f4220): a CONTROL write with ``OVERRIDE``
+set whose register write lands in the core in the cycle of an update's last
+load word no longer lets that load arm the swap. Nothing else changes at the
+ports or in the register map. The flow changes with it: nets of more than
+32 loads are split by the flow's repair (``set_max_fanout 32``), a clock tap
+that clocks nothing is removed with its net, and the timing ECO bars BUFx24
+and BUFx16f, pads its new cells and routes again around a pin without
+access; in run ``full18`` the ECO found nothing to repair and passed the
+routed database through. Release 1.7 was built by run ``full18``
+(``make signoff`` from a clean clone of cfcf3f3, SIGNOFF PASS with
+``--record``, 28 of 28 passed) and signed off by ``signoff run
+signoff/axc.toml --release`` on that build (SIGNOFF PASS, 29 passed). Its
+placed-cell digest is ``eco/release_1.7_placed.sha256``.
+
+Release 1.7 against release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both columns are sign-off's figures and the own checks on each run's final
+database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - release 1.6 (``full16``)
+     - release 1.7 (``full18``)
+   * - ``clk`` mean insertion, SS / FF
+     - 401.1 / 266.1 ps
+     - 405.2 / 268.9 ps
+   * - ``clk`` skew, SS / FF
+     - 30.4 / 20.2 ps
+     - 43.3 / 27.2 ps
+   * - power, clock network
+     - 6.792 mW
+     - 6.852 mW
+   * - power, total (bench workload)
+     - 54.843 mW
+     - 54.819 mW
+   * - setup at SS, ``func`` / ``shift``
+     - +22.8 / +413.5 ps
+     - +22.9 / +823.4 ps
+   * - hold at FF, ``func`` / ``shift``
+     - +10.0 / +10.0 ps
+     - +7.4 / +7.4 ps
+   * - hold buffers
+     - 1,282 (``hold*``) and 22 ``scan_tap_hold_*``
+     - 1,246 (``hold*``) and 21 ``scan_tap_hold_*``
+   * - SLVT share
+     - 10.4 % of 63,388 placed cells; 13 of the 738 cells that drive clock nets
+     - 10.0 % of 63,374 placed cells; 13 of the 734 cells that drive clock nets
+   * - clock trunk on M6 and M7 under the rule
+     - trunk nets 1,047.0 of 1,048.0 um (99.9 %), tap nets 551.7 of 552.1 um
+     - trunk nets 1,001.6 of 1,007.3 um (99.4 %), tap nets 554.2 of 555.8 um (99.7 %), seven taps
+   * - cells, placed (without fill and taps) and synthesized
+     - 63,388 and 61,832
+     - 63,374 and 61,823
+   * - utilization and cell area (sign-off)
+     - 55.0 % and 9,065.3 um²
+     - 54.6 % and 8,948.0 um²
+   * - static IR drop, worse rail
+     - 1.51 % (10.5 mV)
+     - 1.25 % (8.78 mV)
+   * - wire length, vias
+     - 438,569 um, 679,920
+     - 444,562 um, 683,835
+   * - DRC (stock-class markers)
+     - 0 (45,984)
+     - 0 (44,916)
+   * - coefficient update at three taps (``scripts/update_at_three_taps.sh``)
+     - run by its own checks, figure not recorded
+     - 31,296.0 ns (limit 36,000)
 
 Release 1.6
 -----------
 
 Known fault, found after the release: the one that release 1.7 mends. The
-integration notes (section Release 1.6) give a CONTROL write sequence that
-avoids it, derived from the RTL.
+integration notes (section Release 1.7) give a CONTROL write sequence that
+avoids it on release 1.6, derived from the RTL.
 
 Release 1.6 is a full respin. ``SWAP_HOLD`` (CONTROL bit 2), which release
 1.5 added as a metal-only ECO, is now in ``rtl/`` and ``tb/`` (commit
