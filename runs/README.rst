@@ -87,6 +87,10 @@ full17     2         timing ECO, stopped       −0.4 (ext.)  -         +7.0 (ex
 fan1       2         global route and repair   +20.1        0         +16.1         0         -    -
 fan1       2         detailed route            -            -         -             -         0    -
 fan1       2         timing ECO, crashed       +32.8 ext.   -         +3.7 (ext.)   -         0    -
+full18     2         clock tree and repair     -            0         +10.6         -         -    -
+full18     2         global route and repair   +20.1        0         +16.0         0         -    -
+full18     2         detailed route            -            -         -             -         0    -
+full18     2         routed, signoff (no ECO)  +22.9        0         +7.4          -         0    8,948
 =========  ========  ========================  ===========  ========  ============  ========  ===  ==========
 
 In the first ``base`` placement row the scan flops were barred from resizing
@@ -220,3 +224,6 @@ Records:
 * ``fan1.rst``: nets of more than 32 loads split by the flow; routed clean
   and the ECO's route converged, then the ECO crashed on a ruled net
   without wiring.
+* ``full18.rst``: release 1.7, one ``make signoff`` from a clean clone of
+  cfcf3f3, end to end (the ECO found nothing to repair), and the release
+  run.
