@@ -11,9 +11,9 @@ loads them into shadow registers, which become active at a frame strobe. A
 register ring gives control and readback. The block is flat, in ASAP7, in a
 strip of about 7:1 between the transmit datapath and the next port.
 
-![The routed block, run full16](runs/full16_layout.png)
+![The routed block, run full18](runs/full18_layout.png)
 
-*Run `full16` (release 1.6), the routed GDS after the timing ECO: signal and
+*Run `full18` (release 1.7), the routed GDS after the timing ECO: signal and
 clock wiring on M2 (blue), M3 (green), M4 (red), M5 (purple), M6 (orange)
 and M7 (cyan), with the sixteen macros outlined along the south edge. M1,
 M8 and M9 are not drawn. `flow/routed_image.py` made the picture.*
@@ -22,33 +22,32 @@ M8 and M9 are not drawn. `flow/routed_image.py` made the picture.*
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 889 ps | setup +22.8 ps (SS, `func`), hold +10.0 ps (FF, `func` and `shift`), every mode and corner met, sign-off with extracted parasitics | `full16` |
-| ring clock | 4 ns | met (sign-off) | `full16` |
-| throughput | ≤ 2 cycles a vector | 2.000 | bench `test=workload`, `full16` |
-| decision to next decision | 2 cycles | 2 | bench `test=workload`, `full16` |
-| west input to `fb_*` | ≤ 6 cycles | 4 | bench `test=workload`, `full16` |
-| west input to `dm_*` | ≤ 8 cycles | 6 | bench `test=workload`, `full16` |
-| coefficient update | ≤ 36 us at three taps | 23.5 us at two taps (built); 31.3 us at three taps | bench `test=update`, `full16`; `scripts/update_at_three_taps.sh`, `full6` |
-| utilization at RTL freeze | 53 % | 53.3 % of release 1.6's synthesized netlist on the frozen core (physical design notes, section Release 1.6 plan); 55.0 % placed and routed (sign-off, with taps, fill left out) | `t16`, `full16` |
-| outline | about 7:1 | core 506.898 x 73.440 um (6.90:1), die 511.218 x 77.760 um (39,752 um², goal at most 39,753), frozen | `full16` |
-| SLVT share | ≤ 25 % of instances | 10.4 % of the final netlist's 63,388 placed cells (own check) | `full16` |
-| instances | about 50,000 | 61,832 synthesized cells and 16 macros, 63,388 placed cells without fill and taps (1,092 of them in the 91 spare modules, spare check) | `full16` |
-| signal layers | M1 to M7 | M2 to M7, nothing above M7 (sign-off routing) | `full16` |
-| static IR drop | ≤ 2 % a rail | 1.51 % (10.5 mV), at 54.8 mW with 1.5 mW an SRAM | `full16` |
-| clock slew | ≤ 60 ps | met at every register and SRAM clock pin at TT (sign-off `clocks`); the clock gates' own clock pins, an own check: 25.2 ps at worst, of 33 gates | `full16` |
-| `clk` insertion, mean and skew | aims 440 ps at SS, 295 ps at FF, skew 45 ps | 401.1 ps and 30.4 ps at SS, 266.1 ps and 20.2 ps at FF (clock report on sign-off's extraction) | `full16` |
-| power, bench workload | aims 56.5 mW, clock network 8.2 mW | 54.843 mW, clock network 6.792 mW (sign-off) | `full16` |
-| DRC, LVS | no class beyond a stock block's | passed (no violation; 45,984 markers in rules that stock blocks break too, in the windows that the deck drew) | `full16` |
-| coverage | 90 % of lines and branches | 98.9 % lines, 98.7 % branches | `full16`, CI |
-| mutants | 85 % of 30, 70 % of 20 in control | 96.7 %, 95 % | `full16`, CI |
+| core clock at SS 0.63 V 100 C | 889 ps | setup +22.9 ps (SS, `func`), hold +7.4 ps (FF, `func` and `shift`), every mode and corner met, sign-off with extracted parasitics | `full18` |
+| ring clock | 4 ns | met (sign-off) | `full18` |
+| throughput | ≤ 2 cycles a vector | 2.000 | bench `test=workload`, `full18` |
+| decision to next decision | 2 cycles | 2 | bench `test=workload`, `full18` |
+| west input to `fb_*` | ≤ 6 cycles | 4 | bench `test=workload`, `full18` |
+| west input to `dm_*` | ≤ 8 cycles | 6 | bench `test=workload`, `full18` |
+| coefficient update | ≤ 36 us at three taps | 31.3 us at three taps (31,296.0 ns); 23.5 us at two taps (built) | `scripts/update_at_three_taps.sh` and bench `test=update`, `full18` |
+| utilization at RTL freeze | 53 % | 53.3 % of release 1.6's synthesized netlist on the frozen core (physical design notes, section Release 1.6 plan); 54.6 % placed and routed in release 1.7 (sign-off, with taps, fill left out) | `t16`, `full18` |
+| outline | about 7:1 | core 506.898 x 73.440 um (6.90:1), die 511.218 x 77.760 um (39,752 um², goal at most 39,753), frozen | `full18` |
+| SLVT share | ≤ 25 % of instances | 10.0 % of the final netlist's 63,374 placed cells (own check) | `full18` |
+| instances | about 50,000 | 61,823 synthesized cells and 16 macros, 63,374 placed cells without fill and taps (1,092 of them in the 91 spare modules, spare check) | `full18` |
+| signal layers | M1 to M7 | M2 to M7, nothing above M7 (sign-off routing) | `full18` |
+| static IR drop | ≤ 2 % a rail | 1.25 % (8.78 mV), at 54.8 mW with 1.5 mW an SRAM | `full18` |
+| clock slew | ≤ 60 ps | met at every register and SRAM clock pin at TT (sign-off `clocks`, 40.0 ps at worst); the clock gates' own clock pins, an own check: 24.3 ps at worst, of 32 gates | `full18` |
+| `clk` insertion, mean and skew | aims 440 ps at SS, 295 ps at FF, skew 45 ps | 405.2 ps and 43.3 ps at SS, 268.9 ps and 27.2 ps at FF (clock report on sign-off's extraction) | `full18` |
+| power, bench workload | aims 56.5 mW, clock network 8.2 mW | 54.819 mW, clock network 6.852 mW (sign-off) | `full18` |
+| DRC, LVS | no class beyond a stock block's | passed (no violation; 44,916 markers in rules that stock blocks break too, in the windows that the deck drew) | `full18` |
+| coverage | 90 % of lines and branches | 98.9 % lines, 98.7 % branches | `full18`, CI |
+| mutants | 85 % of 30, 70 % of 20 in control | 96.7 %, 95 % | `full18`, CI |
 
-Each figure comes from the run in its last column. Those of run `full16`
-(release 1.6, commit ae0081c, `make signoff` from a clean checkout, see its
+Each figure comes from the run in its last column. Those of run `full18`
+(release 1.7, commit cfcf3f3, `make signoff` from a clean checkout, see its
 record) are sign-off's (`signoff run signoff/axc.toml --record`, recorded in
 `runs/signoff.csv`) unless the row says otherwise. The three-tap update
-figure is run `full6`'s (release 1.2); `make signoff` runs the three-tap
-check among its own checks, and no release run since has recorded its
-figure. Earlier releases' figures are in *Alien-crosstalk canceller:
+figure is that build's own check (`scripts/update_at_three_taps.sh`, run by
+`make signoff`, log `build/ci/full_update_three_taps.log`). Earlier releases' figures are in *Alien-crosstalk canceller:
 release notes*. Run records are in `runs/`.
 
 ## Building and testing
@@ -96,10 +95,12 @@ simulation of the final netlist, the placed-cell digest of the final
 database (written to `build/full/placed.sha256`, and checked to fail on a
 copy with one cell moved), the scan shift with a spare flop stitched in,
 the four-state run and the update run at three taps with its bad run logs. It closes with a count; `signoff run` counts as passed at SIGNOFF
-PASS or SIGNOFF OPEN, and only SIGNOFF PASS is signed off. From an empty build folder release 1.6 took 4 h 53 min on this machine in run
-`full16`: detailed routing 1 h 14 min on 14 threads at 27.3 GB, the timing
-ECO's two rounds about 1 h 30 min with their extractions, final reports and GDS, and the sign-off
-run 27 min.
+PASS or SIGNOFF OPEN, and only SIGNOFF PASS is signed off. From an empty build folder release 1.7 took 2 h 6 min on this machine in run
+`full18`: detailed routing 38 min on 14 threads at 27.5 GB, the timing
+ECO's extraction and two rounds 8 min (they found nothing to repair), the
+views and their check 10 min, the sign-off run 17 min and the own checks
+13 min. Release 1.6 took 4 h 53 min in run `full16`, whose ECO routed
+twice.
 
 Other targets:
 
@@ -158,44 +159,34 @@ Icarus Verilog, KLayout, and Python 3 with NumPy.
 
 ## Status
 
-**Release 1.6 (commit ae0081c, run `full16`).** A full respin of release
-1.5 with `SWAP_HOLD` (CONTROL bit 2) in the RTL and the testbench. `make
-signoff` from a clean clone of ae0081c, with an empty build folder and an
-empty HOME, at `NUM_CORES` = 8 and `ROUTE_CORES` = 14, on a checkout that
-did not move, ran end to end from 09:37 UTC: the sign-off run with
-`--record` gave SIGNOFF PASS (28 passed), and the own checks ended at
-`signoff: 27 passed, 0 failed` (the sign-off run and 26 own checks), in
-4 h 53 min. `signoff run signoff/axc.toml --release` on that build gave
-SIGNOFF PASS (29 passed). The flow holds the clock trunk on M6 and M7 by the clock
-layer range (run record *Run trunk2*), builds the branch trees with BUFx12f
-roots and leaf buffers, no dummy loads and LVT taps (*Run power2*), fences
-the solver's multiply stage into tap 4's region for global placement (*Run
-solver1*), gives far registers of a leaf their own leaf buffer and scan
-links between taps 17.5 ps of hold (*Run leaf1*), and its timing ECO keeps
-every net's non-default rule wiring (*Run eco10*). Every aim of the
-release is met on sign-off's extraction: mean `clk` insertion 401.1 ps at
-SS and 266.1 ps at FF (aims 440 and 295 ps), skew 30.4 and 20.2 ps (45 ps),
-6.792 mW in the clock network (8.2 mW) and 54.843 mW in all (56.5 mW),
-setup +22.8 ps (+20 ps) and hold +10.0 ps in both modes (+6 ps). Release 1.6's figures
-against release 1.5's are in *Alien-crosstalk canceller: release notes*,
-section Release 1.6 against release 1.5, and the release 1.6 cases of the
-plan in *Design review*, cases 33 to 36. Release 1.6's placed-cell digest is
-`eco/release_1.6_placed.sha256`, for a later metal-only ECO.
+**Release 1.7 (commit cfcf3f3, run `full18`).** A full respin of release
+1.6 that mends one term of the update control (32f4220): a CONTROL write
+with `OVERRIDE` set that lands in the cycle of an update's last load word no
+longer lets that load arm the swap. `make signoff` from a clean clone of
+cfcf3f3, with an empty build folder and an empty HOME, at `NUM_CORES` = 8
+and `ROUTE_CORES` = 14, on a checkout that did not move, ran end to end from
+06:15 UTC: the sign-off run with `--record` gave SIGNOFF PASS (28 passed),
+and the own checks ended at `signoff: 28 passed, 0 failed` (the sign-off run
+and 27 own checks), in 2 h 6 min. `signoff run signoff/axc.toml --release`
+on that build gave SIGNOFF PASS (29 passed). Beside release 1.6's flow, the
+flow's repair splits nets of more than 32 loads (36a3812), the clock trunk
+removes a tap that clocks nothing (cfcf3f3; tap 7 in this placement), and
+the timing ECO bars BUFx24 and BUFx16f, pads its new cells and routes again
+around a pin without access (715f224, 37a1ef8, 01ca55a); in `full18` the
+ECO found nothing to repair and passed the routed database through. Every
+aim of release 1.6 is still met on sign-off's extraction: mean `clk`
+insertion 405.2 ps at SS and 268.9 ps at FF (aims 440 and 295 ps), skew
+43.3 and 27.2 ps (45 ps), 6.852 mW in the clock network (8.2 mW) and
+54.819 mW in all (56.5 mW), setup +22.9 ps (+20 ps) and hold +7.4 ps in
+both modes (+6 ps). Release 1.7's figures against release 1.6's are in
+*Alien-crosstalk canceller: release notes*, section Release 1.7 against
+release 1.6. Its placed-cell digest is `eco/release_1.7_placed.sha256`, for
+a later metal-only ECO. The hand-off views, the integration notes' pin,
+chain and clock tables and the bus plan's tables are this run's.
 
-**Release 1.7 is not built.** The RTL on main differs from release 1.6's
-in one term (commit 32f4220): a CONTROL write with `OVERRIDE` set that lands
-in the cycle of an update's last load word no longer lets that load arm the
-swap, which release 1.6 does (a known fault of the delivered block; the
-integration notes give a CONTROL write sequence that avoids it). Run
-`full17`, `make signoff` from a clean clone of f7601c3, stopped in the
-timing ECO's functional round: its route stalled at 76 markers, and at 82
-in two attempts with changed ECO scripts (715f224, 37a1ef8), around the
-buffers that split four nets of 64 to 115 loads (run record *Run full17*).
-So the hand-off views, tables and figures are still release 1.6's and 1.4's,
-as each names.
-
-**Signed off before:** release 1.5 (commit 3b40fdc, runs `full14` and
-`full15`), release 1.4 (d72244c, `full12`, built again in `full13`), release
+**Signed off before:** release 1.6 (commit ae0081c, run `full16`), which
+has the fault that release 1.7 mends, release 1.5 (commit 3b40fdc, runs
+`full14` and `full15`), release 1.4 (d72244c, `full12`, built again in `full13`), release
 1.3 (fb720be, `full9`), release 1.2 (aa56e3a, `full6`) and release 1.1
 (37d6709, `full5`), each by SIGNOFF PASS of `signoff run --release` on its
 build. Release 1.0 (1a4b60b, `full3`) gave SIGNOFF FAIL and is not signed
@@ -213,42 +204,28 @@ swap hold test, so at both commits `tb/` differs from the locked bench and
 
 ### Open items
 
-- Release 1.7 is not built (above). The four high-fanout nets that the ECO
-  must split are driven by the flow's placement buffers and read about
-  340 ps of slew on sign-off's extraction against 320 ps, set by the wires
-  and loads (an SLVT driver gave 339 ps); the ECO's buffers on them in the
-  locked placement did not route. The flow now splits nets of more than 32
-  loads (36a3812): in trial `fan1` the ECO then found 4 slew misses and its
-  route converged, and the session crashed on `clock_tap_7`, a ruled net
-  without wiring, which the ECO now passes over (01ca55a). Neither change
-  has run in a complete build.
-- `clock_tap_7` drove nothing in runs `full17` and `fan1`: region 7, at the
-  strip's east end, holds no ungated register and only 6 of the solver
-  gate's registers, which join tap 6's copy. The clock trunk now removes a
-  tap that clocks nothing with its net (cfcf3f3; seen on `fan1`'s placed
-  database), so the trunk layer check no longer meets a tap net without
-  wire. The change has not run in a complete build.
-- The timing ECO bars BUFx24 and BUFx16f from its repairs, pads each new
-  cell by a site, and on a pin without access clears that pin's net and
-  routes the changed nets again before it routes the whole block. None of
-  the three changed run `full17`'s outcome; the last served in trial
-  `fan1`. They stay, untested on a completed build.
-- The pin, chain, clock and bus tables of the integration notes and the bus
-  plan are release 1.4's (run `full12`); they are refreshed from the next
-  release build.
-- The release commit's ECO reads slacks in seconds against limits in
-  picoseconds, so in run `full16` each round repaired hold to 10 ps
+- The timing ECO's changes of this round (BUFx24 and BUFx16f barred from
+  its repairs, each new cell padded by a site, and on a pin without access
+  that pin's net cleared and the changed nets routed again before the whole
+  block; a ruled net without wiring passed over when the rule wiring is
+  given back) did not run in a complete build: in run `full18` the ECO found
+  nothing to repair. The pin-access retry served once, in trial `fan1`.
+- Release 1.7's `clk` skew at SS is 43.3 ps, within the 45 ps aim but 13 ps
+  wider than release 1.6's 30.4 ps; the cause was not traced.
+- Release 1.6's commit (ae0081c) has an ECO that reads slacks in seconds
+  against limits in picoseconds, so in run `full16` each round repaired hold to 10 ps
   whatever its slack: the `shift` round added 2 hold buffers at +8.5 ps,
   where 6 ps are kept, and routed again. The fix (commit a8db4f9) came after
-  the release commit, and a round whose repair changes nothing now passes
+  that commit and is in release 1.7, and a round whose repair changes nothing now passes
   the database through. The same comparison stood in every ECO since
   release 1.2.
 - Two nets of 95 loads each (`net5175`, `net7533` in run `int1`) read about
   140 ps of slew in the flow's global-route estimate and 348 ps on
   sign-off's extraction, against 0.32 ns. A slew margin of 15 % in the
   repair after global routing did not reach them (trial on `leaf1`'s tree),
-  so the cause is not the margin (run record *Run leaf1*, trial slew1), and
-  the timing ECO splits such nets.
+  so the cause is not the margin (run record *Run leaf1*, trial slew1). The
+  flow's repair now splits nets of more than 32 loads (36a3812), and the
+  timing ECO splits any that still miss.
 - The changed-nets route tool (`scripts/eco_route.sh`) serves metal-only
   ECOs. On a timing ECO of 56 nets its rounds did not converge, since the
   router does not keep corner spacing to the held wires and the deck flags
